@@ -1,0 +1,368 @@
+Matlock-LMM interface
+=====================
+
+This document gives what is seen at the ports and registers of ``lmm``: the ports,
+the handshakes, the step protocol, the register-ring messages, the register map, the
+outcome of requests that meet on one address or resource, and the resets.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - main clock, 12.0 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - reset of the ``clk`` domain, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register-ring clock, 50.0 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - reset of the ``ring_clk`` domain, active low
+   * - ``mech_state_valid``, ``mech_state_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - mover state handshake
+   * - ``mech_state_pos``
+     - in
+     - 32
+     - ``clk``
+     - position :math:`x`, unsigned Q16.16 electrical periods
+   * - ``mech_state_vel``
+     - in
+     - 24
+     - ``clk``
+     - velocity :math:`u`, Q4.20
+   * - ``mech_thrust_valid``, ``mech_thrust_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - thrust handshake
+   * - ``mech_thrust_data``
+     - out
+     - 24
+     - ``clk``
+     - thrust :math:`F`, Q4.20
+   * - ``cnv_volt_valid``, ``cnv_volt_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - phase voltage handshake
+   * - ``cnv_volt_data``
+     - in
+     - 96
+     - ``clk``
+     - voltage of phase :math:`p` in bits :math:`16p+15:16p`, Q1.15
+   * - ``cnv_curr_valid``, ``cnv_curr_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - phase current handshake
+   * - ``cnv_curr_data``
+     - out
+     - 144
+     - ``clk``
+     - current of phase :math:`p` in bits :math:`24p+23:24p`, Q4.20
+   * - ``ring_in_valid``, ``ring_in_ready``
+     - in, out
+     - 1, 1
+     - ``ring_clk``
+     - incoming flit handshake
+   * - ``ring_in_data``
+     - in
+     - 32
+     - ``ring_clk``
+     - incoming flit
+   * - ``ring_out_valid``, ``ring_out_ready``
+     - out, in
+     - 1, 1
+     - ``ring_clk``
+     - outgoing flit handshake
+   * - ``ring_out_data``
+     - out
+     - 32
+     - ``ring_clk``
+     - outgoing flit
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - test mode, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - both
+     - scan chains: chain 15 is clocked by ``ring_clk``, chains 0 to 14 by ``clk``
+
+Phases 0 to 2 always belong to slot 0 (the even segment of the active pair) and
+phases 3 to 5 to slot 1 (the odd segment).
+
+Every data port has a register next to its pin. A transfer takes place at a rising
+edge of its clock at which both valid and ready are 1. A sender holds valid and the
+data stable until the transfer. Outputs come from registers. ``lmm`` never makes its
+ready depend combinationally on the same interface's valid.
+
+Step protocol
+-------------
+
+Each step takes one ``mech_state`` transfer and one ``cnv_volt`` transfer, and gives
+one ``mech_thrust`` transfer and one ``cnv_curr`` transfer, in step order. The thrust
+of a step depends on the step's ``mech_state`` and on the currents at the start of the
+step. The currents of a step depend on the step's ``mech_state`` and ``cnv_volt``
+and on all earlier steps. The thrust of step :math:`n` leaves before the step needs
+anything else, so the mechanical model can answer it with the ``mech_state`` of step
+:math:`n+1`. The voltages of step :math:`n+1` may be the converter model's answer to
+the currents of step :math:`n-1`.
+
+``mech_state_ready`` and ``cnv_volt_ready`` are 0 while ``CONTROL.run`` is 0 and
+while ``clk``'s domain is in reset. With every input valid and every output ready,
+a step starts every 64 cycles between handoffs at four lanes.
+
+Register ring
+-------------
+
+The ring carries 32-bit flits. A message is a header flit, followed by one data flit
+for a write request and for a read response. This node's number is the parameter
+``NODE`` of ``lmm`` (8 bits, default 8'h11).
+
+.. list-table:: Header flit
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:24
+     - destination node
+   * - 23:16
+     - source node
+   * - 15:13
+     - opcode
+   * - 12:0
+     - word address
+
+.. list-table:: Opcodes
+   :header-rows: 1
+
+   * - opcode
+     - message
+     - data flit
+   * - 000
+     - read request
+     - no
+   * - 001
+     - write request
+     - yes
+   * - 100
+     - read response
+     - yes
+   * - 101
+     - write acknowledge
+     - no
+   * - 110
+     - error response
+     - no
+   * - other
+     - reserved
+     - no
+
+Messages for other nodes are forwarded through one register stage, unchanged. A
+message for this node with a request opcode is executed in the ``clk`` domain and
+answered with exactly one response: a read response with the word, a write
+acknowledge, or an error response. A response carries the request's word address,
+this node as source and the request's source as destination. A message for this node
+with a response or reserved opcode is discarded, with its data flit for opcode 100.
+
+The two flits of a message always leave ``ring_out`` back to back: once a header has
+left, only its own data flit may follow. At a message boundary a forwarded message
+has priority over a local response.
+
+The ring side accepts a local request only when the response path has room for its
+response, so at most four requests are outstanding. Responses leave in request order.
+
+An error response means that the request may or may not have been executed. It is
+sent for an unmapped address, a write to a read-only register, a write to an active
+page, a reserved opcode addressed to this node, a request lost in a reset of
+``rst_n`` and a request that arrives while ``rst_n`` holds the ``clk`` domain in reset.
+
+Register map
+------------
+
+Word addresses are 13 bits. Registers are 32 bits wide. Bits not listed read as 0 and
+are ignored on writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x000
+     - ``ID``
+     - read only
+     - 31:0 constant 0x4C4D4D01
+   * - 0x001
+     - ``CONTROL``
+     - read-write
+     - 0 ``run`` (reset 0); 15:8 ``start_segment`` (reset 0)
+   * - 0x002
+     - ``STEP_SCALE``
+     - read-write
+     - 23:0 :math:`\Delta t`, Q1.23 (reset 0)
+   * - 0x003
+     - ``STATUS``
+     - read, write one to clear
+     - 0 ``reset_seen`` (reset 1, W1C); 1 ``table_miss`` (sticky, W1C); 2
+       ``write_refused`` (sticky, W1C); 3 reserved for ``handoff_overrun``, reads 0; 4
+       ``waiting`` (read only); 5 ``refactor_busy`` (read only); 6 ``pair_valid``
+       (read only); 15:8 ``miss_segment`` (read only); 23:16 ``lower_segment``
+       (read only)
+   * - 0x004, 0x005
+     - ``SLOT0_PAGE``, ``SLOT1_PAGE``
+     - read, write commits
+     - write: 7:0 segment number, commits the slot's standby page with it. Read: 0
+       active page; 1 standby page committed; 2 active page committed; 15:8 standby
+       segment; 23:16 active segment
+   * - 0x006
+     - ``STEP_COUNT``
+     - read only
+     - 31:0 steps completed since reset
+   * - 0x007
+     - ``HANDOFF_COUNT``
+     - read only
+     - 31:0 handoffs flagged since reset
+   * - 0x008
+     - ``REFACTOR_CYCLES``
+     - read only
+     - 7:0 cycles from the last handoff flag to its factor delivery; 15:8 the
+       largest since reset; both saturate at 255
+   * - 0x800 to 0xFFF
+     - banks
+     - read-write
+     - bits 10:9 bank (0 ``u_bank_ind0``, 1 ``u_bank_ind1``, 2 ``u_bank_thr0``, 3
+       ``u_bank_thr1``), bit 8 page, bits 7:0 word
+   * - 0x1000 to 0x10FF
+     - entry table
+     - read-write
+     - ``u_table_entry``
+   * - 0x1100 to 0x11FF
+     - exit table
+     - read-write
+     - ``u_table_exit``
+   * - 0x1200 to 0x12FF
+     - segment table
+     - read-write
+     - ``u_table_seg``
+
+Any other address is unmapped. A write to ``ID``, ``STEP_COUNT``, ``HANDOFF_COUNT``
+or ``REFACTOR_CYCLES`` gets an error response and changes nothing.
+
+Starting
+~~~~~~~~
+
+After reset the pair is none and stepping is stopped. Software loads
+``u_table_seg``, the end-effect tables and the standby pages of both slots for the
+starting pair :math:`(k_0, k_0+1)`, commits the pages with ``SLOT0_PAGE`` and
+``SLOT1_PAGE``, writes :math:`k_0` to ``CONTROL.start_segment`` with ``run`` set. The
+first step then takes both slots' committed pages and refactors as at a handoff.
+
+Pages
+~~~~~
+
+Each slot has an active and a standby page, and each page a commit flag and a segment
+number; after reset page 0 is active and neither page is committed. A write to
+``SLOTn_PAGE`` commits the standby page with the written segment. A write to a
+standby page of either bank of the slot clears that page's commit. A write to the
+active page is refused: it gets an error response, sets ``STATUS.write_refused``
+and changes nothing. A swap that asks for segment :math:`k` is granted when the
+standby page is committed with :math:`k`. Active and standby then change places, and
+the old active page stays committed with its segment, so a mover that crosses a
+boundary and comes back needs no reload.
+
+Requests that meet
+------------------
+
+The ``clk`` domain takes its decisions in one fixed order within a cycle:
+
+1. a page swap of the tracker, with the page state at the start of the cycle;
+2. a ring request, with the page state after that swap;
+3. port-1 reads of the tables against a ring write of the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - ring write to a standby page and a swap that makes it active, in one cycle
+     - the swap is granted; the write is refused
+   * - page commit and a swap on the same slot, in one cycle
+     - the swap sees the page uncommitted and waits; it is granted in the next cycle
+   * - ring write to a standby page that the swap request is waiting for
+     - written; the commit stays cleared until software commits again
+   * - ring write to a table word and a port-1 read of the same word, in one cycle
+     - the read returns the old word; the write is held for one cycle
+   * - ring read of a table or bank word and a port-1 read of any word
+     - independent; ring reads use port 0
+   * - ring write to a bank word and a port-1 read of that bank
+     - never the same word: port 1 reads only active pages and the ring writes only
+       standby pages
+   * - ring write to ``CONTROL`` while a step runs
+     - takes effect at once; ``run`` = 0 stops stepping before the next step starts
+   * - ring write to ``STEP_SCALE`` while a step runs
+     - the step uses the value that was set when it started
+   * - ring response and a forwarded message at a message boundary
+     - the forwarded message leaves first
+   * - ring response and a forwarded message while a message is half sent
+     - the half-sent message finishes first, whichever it is
+   * - two handoffs while one refactorization runs
+     - the second reads its coupling entries at once and is factored when the first
+       ends; the front stage waits for a third
+
+Resets
+------
+
+Each domain has its own active-low reset. A reset of one domain alone never stops
+the other.
+
+``rst_n`` clears the engine (tracker, interpolator, assembler, refactorization unit,
+lanes with their currents and derivatives, register file with the page state), the
+``clk`` half of both FIFOs, and every request and response held in the FIFOs. The
+ring side keeps forwarding traffic, and every request that it had passed to the
+``clk`` domain and not yet answered gets an error response. Requests that arrive
+while the ``clk`` domain is in reset get an error response at once. Memory contents
+are kept. The reset takes effect in the ``clk`` domain at once and is released two
+``clk`` edges after ``rst_n`` rises.
+
+``ring_rst_n`` clears the ring side (parser, response generator, forwarding stage,
+outstanding-request list) and both FIFOs. The engine keeps stepping. A message that
+the ring side had half received or half sent is lost.
+
+No port accepts a transfer while the logic behind it is in reset. Memory writes that
+were already accepted complete whole; a reset never makes a memory write a partial
+or wrong word.
+
+The minimum length of each reset, alone or both together, is given in the clocking
+section of the specification, and is long enough for the synchronizers of both
+domains, the slower clock, and one ``clk`` edge for the memory deselect.

@@ -1,0 +1,407 @@
+Matlock-LMM specification
+=========================
+
+Matlock-LMM is the linear-machine model engine of the maglev hardware-in-the-loop
+simulator chip. Each model step it takes the mover position and velocity from the
+mechanical-model engine and six phase voltages from the converter-model engine,
+finds the two active stator segments, solves the six coupled phase equations of that
+pair, and returns six phase currents to the converter model and the thrust to the
+mechanical model. The block is one flat hardened level, ``lmm``, in sky130hd with
+seven SRAM macros, clocked at 83.3 MHz (12.0 ns).
+
+The ports, the ring messages and the register map are given in the interface
+description. This document gives the model, the number formats, the units and their
+timing, the memories, clocking and reset, and the floorplan.
+
+Model
+-----
+
+The engine solves
+
+.. math::
+
+   L(x)\,\frac{di}{dt} = v - R\,i - u\,(G(x)\,i + K(x))
+
+for the six currents :math:`i` of the active pair, where :math:`x` is the position,
+:math:`u` the velocity, :math:`R` the phase resistances, :math:`L(x) = L_0 + dL(x)`
+the coupling matrix, :math:`G = dL/dx` and :math:`K` the thrust-harmonic (back-EMF)
+shape. All quantities are in per-unit form. The scale factors of the machine (time
+step, sample spacing, base voltage and current) are folded into the table contents
+and the step scale register, so the engine works on plain fixed-point numbers.
+
+:math:`L_0` depends only on the active pair and is symmetric. It is factored once at
+each handoff as :math:`L\,D\,L^T` with a unit lower-triangular :math:`L`. Each step
+the lanes correct the right-hand side for :math:`dL(x)` with the previous step's
+derivative, run forward and back substitution with the stored factors, and integrate
+the currents by one time step. The thrust of the step is formed from the currents at
+the start of the step.
+
+Segments, slots and phases
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The track has up to 256 stator segments, numbered 0 to 255 in the direction of
+increasing position. Each segment has three phases. The active pair is two adjacent
+segments :math:`k` and :math:`k+1`, with :math:`k` the lower one. Segment :math:`s`
+always sits in slot :math:`s \bmod 2`. Phases 0 to 2 of every vector belong to slot 0,
+phases 3 to 5 to slot 1, whatever the pair. A phase index :math:`p = 3s + a` names
+phase :math:`a` of the segment in slot :math:`s`. The converter model therefore sees
+the same phase order at every handoff: when slot 0 changes from segment 4 to
+segment 6, phases 0 to 2 are segment 6's from the first step of the new pair on.
+
+At a handoff the slot that takes the new segment starts from zero: its three currents
+and its three stored derivatives are cleared before the first step of the new pair
+uses them. The other slot keeps its currents.
+
+Number formats
+--------------
+
+All values are two's complement unless marked unsigned. A format Qm.n has m integer
+bits including the sign and n fraction bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - format
+   * - position :math:`x` (``mech_state_pos``)
+     - 32
+     - unsigned Q16.16, in electrical periods; bits 31:16 count periods along the track
+   * - velocity :math:`u` (``mech_state_vel``)
+     - 24
+     - Q4.20
+   * - voltage :math:`v_p` (``cnv_volt_data``)
+     - 16
+     - Q1.15
+   * - current :math:`i_p` (``cnv_curr_data``), derivative :math:`d_p`, thrust (``mech_thrust_data``)
+     - 24
+     - Q4.20
+   * - table samples and differences
+     - 16
+     - Q1.15
+   * - segment start offset :math:`O_k`
+     - 16
+     - unsigned, in electrical periods
+   * - phase resistance :math:`R_k`
+     - 16
+     - Q1.15
+   * - coupling entries of :math:`L_0`
+     - 16
+     - Q1.15
+   * - step matrices :math:`dL`, :math:`G`, :math:`K` (assembler outputs)
+     - 24
+     - Q4.20
+   * - factor entries :math:`L_{ij}`
+     - 24
+     - Q4.20
+   * - pivots and column values :math:`v_{ij}`, :math:`D_j`
+     - 24
+     - Q1.23
+   * - pivot reciprocal :math:`r_j`
+     - 24 + 5
+     - mantissa :math:`m_j` Q1.23, left shift :math:`h_j` unsigned 0 to 31
+   * - step scale :math:`\Delta t` (``STEP_SCALE``)
+     - 24
+     - Q1.23
+
+A reciprocal stands for :math:`r_j = m_j \cdot 2^{h_j} / 2^{23}` as a real number, so
+a Q1.23 pivot :math:`D_j` (integer :math:`D`) has :math:`r_j \approx 2^{23}/D`.
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every result is formed from its exact sum of products and then rounded once and
+saturated once. With integers (the stored bit patterns) the operators are
+
+* :math:`\mathrm{rnd}_s(a) = \lfloor (a + 2^{s-1}) / 2^s \rfloor`, round half up, for
+  :math:`s \ge 1`;
+* :math:`\mathrm{sat}_w(a)` clamps to :math:`[-2^{w-1}, 2^{w-1}-1]`;
+* :math:`\mathrm{scl}_c(a, r)` with :math:`r = (m, h)` is
+  :math:`\mathrm{sat}_{24}(\mathrm{rnd}_{c-h}(a \cdot m))` when :math:`h < c`, and
+  :math:`\mathrm{sat}_{24}(a \cdot m \cdot 2^{h-c})` when :math:`h \ge c`.
+
+No intermediate sum wraps or saturates: the lane and refactorization accumulators are
+wide enough for every sum below (56 bits).
+
+Interpolation
+~~~~~~~~~~~~~
+
+A table word holds a sample in bits 15:0 and its difference to the next sample in
+bits 31:16. A lookup with a 16-bit unsigned fraction :math:`f` gives
+
+.. math::
+
+   \mathrm{ip}(w, f) = \mathrm{sat}_{16}(w_{15:0} + \mathrm{rnd}_{16}(w_{31:16} \cdot f))
+
+Each lookup is one word read, so a table rewritten while stepping runs gives each
+lookup either its old or its new word, never a mix.
+
+Tracker
+-------
+
+The per-segment table ``u_table_seg`` holds one word per segment: :math:`O_k` in
+bits 31:16 and :math:`R_k` in bits 15:0. Segment :math:`k` covers the positions whose
+period count :math:`x_{31:16}` lies in :math:`[O_k, O_{k+1})`. The end of segment 255
+is taken as :math:`O_{256} = 65536`.
+
+After reset the pair is none. The first step after ``run`` is set takes the pair
+:math:`(k_0, k_0+1)` with :math:`k_0` from ``CONTROL.start_segment`` (at most 254),
+and both slots take their segments as at a handoff. Every later step compares the
+step's position with the current pair :math:`(k, k+1)`:
+
+* if :math:`x_{31:16} \ge O_{k+1}` and :math:`k \le 253`, the pair moves forward to
+  :math:`(k+1, k+2)` and the slot of :math:`k` takes segment :math:`k+2`;
+* else if :math:`x_{31:16} < O_k` and :math:`k \ge 1`, the pair moves back to
+  :math:`(k-1, k)` and the slot of :math:`k+1` takes segment :math:`k-1`;
+* else the pair stays.
+
+At most one handoff happens per step, so a jump of several segments takes several
+steps. The tracker reads :math:`O_k`, :math:`O_{k+1}` and :math:`O_{k+2}` of the pair
+that the step uses (after any handoff of that step) with :math:`R_k` and
+:math:`R_{k+1}`, and passes each slot its start offset, its end offset (the next
+segment's start) and its resistance. A handoff is flagged to the refactorization unit
+(``handoff_flag``) in the cycle in which both slots' page swaps have been granted.
+
+Page swap
+~~~~~~~~~
+
+Each slot has two pages in each of its two banks (inductance and thrust harmonic),
+with one page bit that selects the active page of both banks. For each page the
+register file keeps a commit flag and a segment number. The page state, the swap
+rule and the ring's writes are described under Memories. A slot that takes a new
+segment requests a swap with that segment's number. If the swap is refused the step
+waits, ``STATUS.waiting`` is 1, the sticky ``STATUS.table_miss`` is set and
+``STATUS.miss_segment`` holds the segment number, and the request is repeated every
+cycle until the page is committed.
+
+Interpolator
+------------
+
+For a step with position :math:`x`, every slot :math:`s` with segment :math:`k_s`,
+start offset :math:`S_s` and end offset :math:`E_s` (17 bits, so 65536 is possible)
+gets eight lookups:
+
+* the sample index :math:`j = x_{15:10}` and fraction :math:`f = x_{9:0} \cdot 2^6`;
+* inductance :math:`\ell_{s,n} = \mathrm{ip}(w, f)` and slope :math:`g_{s,n} = w_{31:16}`
+  for :math:`n = 0, 1, 2`, with :math:`w` the word at :math:`64 + 64n + j` of the
+  slot's active inductance page;
+* harmonic :math:`\kappa_{s,a} = \mathrm{ip}(w, f)` for :math:`a = 0, 1, 2`, with
+  :math:`w` the word at :math:`64 + 64a + j` of the slot's active thrust page;
+* the entry factor from the distance into the segment
+  :math:`D^{in} = x - S_s \cdot 2^{16}` and the exit factor from the distance to its
+  end :math:`D^{out} = E_s \cdot 2^{16} - 1 - x`, each clamped to
+  :math:`[0, 2^{18}-1]`, looked up in ``u_table_entry`` and ``u_table_exit`` at
+  index :math:`D_{17:10}` with fraction :math:`D_{9:0} \cdot 2^6`.
+
+Inductance pattern :math:`n` is the entry of the segment's own 3 x 3 block at phases
+:math:`a, b` with :math:`(a + b) \bmod 3 = n`, so the block is
+:math:`dL_{ab} = \ell_{(a+b) \bmod 3}`. Words 0 to 7 of an inductance page are the
+segment's header (the constant coupling entries of :math:`L_0`), words 8 to 63 of
+every page are unused.
+
+At a handoff the interpolator first reads the eleven header words of the new pair
+(three from each slot's page and five more from the lower segment's page) and passes
+them to the refactorization unit, then the step's samples.
+
+Assembler
+---------
+
+For each slot the end-effect factor is
+:math:`e_s = \mathrm{sat}_{16}(\mathrm{rnd}_{15}(\epsilon^{in}_s \cdot \epsilon^{out}_s))`
+and the step matrices, in Q4.20, are
+
+* :math:`dL_{s,n} = \mathrm{rnd}_{10}(e_s \cdot \ell_{s,n})`,
+* :math:`G_{s,n} = \mathrm{rnd}_{10}(e_s \cdot g_{s,n})`,
+* :math:`K_{s,a} = \mathrm{rnd}_{10}(e_s \cdot \kappa_{s,a})`.
+
+None of these can saturate. :math:`dL` and :math:`G` are block diagonal: phase
+:math:`p = 3s+a` couples only to the phases :math:`3s+b` of its own slot, with entry
+:math:`dL_{s,(a+b) \bmod 3}` or :math:`G_{s,(a+b) \bmod 3}`. The segment's resistance
+enters the lanes as :math:`\bar R_s = R_{k_s} \cdot 2^5` (Q4.20).
+
+Refactorization
+---------------
+
+:math:`L_0` is built from the header words in slot order. A header word holds two
+entries, the first in bits 15:0 and the second in bits 31:16. Words 0 to 2 of a page
+hold the segment's own block in the order (0,0), (1,0), (1,1), (2,0), (2,1), (2,2).
+Words 3 to 7 of the lower segment :math:`k` of the pair hold its coupling :math:`M`
+to segment :math:`k+1` in the order :math:`M_{00}, M_{01}, M_{02}, M_{10}, M_{11},
+M_{12}, M_{20}, M_{21}, M_{22}` (the second half of word 7 is unused), where
+:math:`M_{ab}` couples phase :math:`a` of segment :math:`k` with phase :math:`b` of
+segment :math:`k+1`. With :math:`A = L_0`:
+
+* :math:`A_{3s+a,\,3s+b}` is slot :math:`s`'s own block;
+* if the lower segment is in slot 0, :math:`A_{a,\,3+b} = M_{ab}`; if it is in slot 1,
+  :math:`A_{3+a,\,b} = M_{ab}`;
+* :math:`A` is symmetric.
+
+The entries :math:`A_{pq}` (Q1.15) are factored column by column. For column 0,
+:math:`v_{i0} = A_{i0} \cdot 2^8` for :math:`i = 0 \ldots 5` and :math:`D_0 = v_{00}`.
+Then for :math:`j = 0 \ldots 5`:
+
+1. :math:`r_j = \mathrm{recip}(D_j)`;
+2. :math:`L_{ij} = \mathrm{scl}_{26}(v_{ij}, r_j)` for :math:`i > j`;
+3. for :math:`j < 5`, the next column, with all products exact:
+
+   * :math:`P_j = \mathrm{sat}_{24}(\mathrm{rnd}_{23}(v_{j+1,j}^2))` and
+     :math:`T_j = \mathrm{scl}_{26}(P_j, r_j)`;
+   * :math:`D_{j+1} = v_{j+1,j+1} = \mathrm{sat}_{24}(\mathrm{rnd}_{20}(A_{j+1,j+1}
+     2^{28} - \sum_{k<j} L_{j+1,k}\,v_{j+1,k} - T_j\,2^{23}))`;
+   * :math:`v_{i,j+1} = \mathrm{sat}_{24}(\mathrm{rnd}_{20}(A_{i,j+1} 2^{28} -
+     \sum_{k \le j} L_{ik}\,v_{j+1,k}))` for :math:`i > j+1`.
+
+The pivot uses :math:`T_j = v_{j+1,j}^2 r_j` in place of :math:`L_{j+1,j}\,v_{j+1,j}`.
+Its square is formed while the reciprocal runs, so each pivot waits for one
+reciprocal and one multiply-subtract only.
+
+Reciprocal
+~~~~~~~~~~
+
+:math:`\mathrm{recip}(D)` for a 24-bit pivot :math:`D`:
+
+1. :math:`a = |D|` as a 24-bit unsigned number (:math:`D = -2^{23}` gives
+   :math:`2^{23}`). If :math:`a = 0` the result is :math:`m = 2^{23}-1`,
+   :math:`h = 31`: a zero pivot gives the largest shift with a positive sign.
+2. :math:`q` is the position of the leading one of :math:`a` (0 to 23) and
+   :math:`n = a \cdot 2^{23-q}`, so bit 23 of :math:`n` is set.
+3. The seed index is :math:`t = n_{22:17}` and the seed is
+   :math:`y_0 = \mathrm{SEED}[t] \cdot 2^{12}` with
+   :math:`\mathrm{SEED}[t] = \lfloor 2^{18}/(129 + 2t) + 1/2 \rfloor` (2032 down to
+   1028), the reciprocal at the middle of the interval.
+4. One Newton-Raphson iteration:
+   :math:`c = \lfloor n\,y_0 / 2^{23} \rfloor`, :math:`e = 2^{24} - c`,
+   :math:`y_1 = \lfloor y_0\,e / 2^{23} \rfloor`.
+5. :math:`|m| = \min(y_1, 2^{23}-1)`, :math:`m` takes the sign of :math:`D`, and
+   :math:`h = 23 - q`.
+
+The relative error of :math:`r_j` is below :math:`2^{-15}`.
+
+Step
+----
+
+Each step takes :math:`x, u` from one ``mech_state`` transfer and :math:`v` from one
+``cnv_volt`` transfer, and uses the currents :math:`i_p` and derivatives :math:`d_p`
+left by the previous step (after clearing an incoming slot). With
+:math:`\bar v_p = v_p \cdot 2^5` and, for :math:`p = 3s+a`, sums over :math:`b` running
+over :math:`0, 1, 2` with :math:`q = 3s+b` and :math:`n = (a+b) \bmod 3`:
+
+1. :math:`\gamma_p = \mathrm{sat}_{24}(\mathrm{rnd}_{20}(\sum_b G_{s,n}\,i_q))`;
+2. thrust :math:`F = \mathrm{sat}_{24}(\mathrm{rnd}_{21}(\sum_p i_p\gamma_p + 2\sum_p i_p K_p))`;
+3. :math:`\rho_p = \mathrm{sat}_{24}(\mathrm{rnd}_{20}(\bar v_p 2^{20} - \bar R_s i_p
+   - u\gamma_p - u K_p - \sum_b dL_{s,n}\,d_q))`;
+4. forward: :math:`y_0 = \rho_0`, :math:`y_i = \mathrm{sat}_{24}(\mathrm{rnd}_{20}(\rho_i
+   2^{20} - \sum_{k<i} L_{ik}\,y_k))`;
+5. scaling: :math:`z_i = \mathrm{scl}_{23}(y_i, r_i)`;
+6. back: :math:`d'_5 = z_5`, :math:`d'_i = \mathrm{sat}_{24}(\mathrm{rnd}_{20}(z_i 2^{20}
+   - \sum_{k>i} L_{ki}\,d'_k))`;
+7. integration: :math:`i'_p = \mathrm{sat}_{24}(\mathrm{rnd}_{23}(i_p 2^{23} + \Delta t\,d'_p))`.
+
+The step returns :math:`F` on ``mech_thrust_data`` and :math:`i'` on
+``cnv_curr_data``, and keeps :math:`i'` and :math:`d'` for the next step.
+
+Units
+-----
+
+The engine is a two-stage pipeline. The front stage (tracker, interpolator,
+assembler) prepares step :math:`n+1` while the lane stage runs step :math:`n`, and
+hands each step over as one step record. The refactorization unit runs beside them at
+a handoff. The register-ring client serves software.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - function
+   * - segment tracker
+     - ``lmm_tracker``
+     - takes ``mech_state``, reads ``u_table_seg``, keeps the pair, swaps pages, flags handoffs
+   * - interpolator
+     - ``lmm_interp``
+     - reads the banks and tables on port 1, interpolates, passes the coupling entries at a handoff
+   * - matrix assembler
+     - ``lmm_assembler``
+     - forms :math:`dL`, :math:`G` and :math:`K` and the step record
+   * - refactorization unit
+     - ``lmm_refactor``, ``lmm_recip``
+     - factors :math:`L_0` as :math:`L D L^T` into the standby factor set
+   * - multiply-accumulate lanes
+     - ``lmm_lanes``, ``lmm_lane``
+     - step sequencer, factor store with two sets, ``LANES`` lanes of 24 x 24 multiply-accumulate, the step's outputs
+   * - register-ring client
+     - ``lmm_ring`` and its modules
+     - ring protocol, request and response FIFOs, register file, page state, memory write arbiter
+   * - wrappers
+     - ``lmm_sram_512x32``, ``lmm_sram_256x32``, ``lmm_clock_gate``, ``lmm_sync``, ``lmm_reset_sync``
+     - macros, clock gates and synchronizers
+
+Internal buses
+~~~~~~~~~~~~~~
+
+Buses with valid and ready follow the port handshake: a transfer at an edge with
+both at 1, and the payload stable while valid waits. Slot-indexed fields are packed
+with slot 0 in the low bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - from, to
+     - content
+   * - ``step_*``
+     - tracker, interpolator
+     - position, velocity, each slot's start offset (16 bits), end offset (17 bits) and
+       resistance; ``step_handoff`` (first step of a new pair), ``step_clear`` (slots
+       that take a new segment), ``step_lower_slot`` (the slot of segment :math:`k`)
+   * - ``samp_*``
+     - interpolator, assembler
+     - :math:`\ell_{s,n}`, :math:`g_{s,n}`, :math:`\kappa_{s,a}` at bits
+       :math:`16(3s+n)`, entry and exit factors per slot, and the velocity,
+       resistances, handoff and clear bits passed on
+   * - ``l0_*``
+     - interpolator, refactorization unit
+     - ``l0_start`` for one cycle with ``l0_transpose`` (1 when segment :math:`k` is in
+       slot 1), then eleven cycles, not always adjacent, with ``l0_we`` and word index
+       0 to 10: slot 0's header words 0 to 2, slot 1's words 0 to 2, and words 3 to 7
+       of segment :math:`k`. ``l0_start`` is given only while ``l0_ready`` is 1 (a
+       free coupling buffer)
+   * - ``rec_*``
+     - assembler, lanes
+     - :math:`dL_{s,n}` and :math:`G_{s,n}` at bits :math:`24(3s+n)`, :math:`K_p` at
+       bits :math:`24p`, :math:`u`, both raw resistances, ``rec_handoff`` and
+       ``rec_clear``; taken at the step start
+   * - ``fs_*``
+     - refactorization unit, lanes
+     - writes to the standby factor set: address :math:`i(i-1)/2 + j` (0 to 14) for
+       :math:`L_{ij}`, 16 + :math:`j` for :math:`r_j` as :math:`\{h_j, m_j\}`.
+       ``fs_done`` for one cycle when the set is complete (the delivery).
+       ``fs_ready`` is 1 while the standby set may be written, that is, while no
+       delivered set waits for the lanes
+   * - ``seg_rd_*``, ``bank_rd_*``, ``table_rd_*``
+     - tracker and interpolator, memory wrappers
+     - port-1 reads: enable and address in cycle :math:`t`, the word in cycle
+       :math:`t+3`, held until the next read's word
+   * - ``mem_*``
+     - ring client, memory wrappers
+     - port-0 requests with one enable per macro (0 ``u_bank_ind0``, 1
+       ``u_bank_ind1``, 2 ``u_bank_thr0``, 3 ``u_bank_thr1``, 4 ``u_table_entry``, 5
+       ``u_table_exit``, 6 ``u_table_seg``), read word in cycle :math:`t+3`.
+       ``table_wr_ready`` is 0 for a table write that meets a port-1 read of the same
+       word in its cycle; that write is not taken and is presented again
+   * - ``swap_*``, ``page_active``
+     - tracker, register file
+     - ``swap_req`` per slot with the segment number, held until ``swap_grant``,
+       which answers in the same cycle; the active page bit of each slot
+   * - status and events
+     - units, register file
+     - ``waiting``, ``pair_valid``, ``lower_segment``, ``handoff_flag`` (one cycle
+       per handoff), ``refactor_busy`` (a factorization runs or waits),
+       ``factor_delivered`` (``fs_done``), ``step_done`` (one cycle when a step's
+       currents enter the output register)
+
+The lanes start a step when a step record, a voltage transfer and, for a record with
+``rec_handoff``, a delivered factor set are all there, the previous thrust has been
+taken, and ``run`` is 1. At that start they swap factor sets if ``rec_handoff`` is
+set, clear the currents and derivatives of the slots in ``rec_clear``, and take
+:math:`\Delta t`.
