@@ -127,6 +127,8 @@ package lmm_model_pkg;
     // swap requests of a step that waits
     logic        pending;
     logic [7:0]  pending_lower;
+    logic [31:0] pending_pos;
+    logic [23:0] pending_vel;
     logic        request [2];
     logic [7:0]  request_segment [2];
     logic        granted [2];
@@ -193,6 +195,8 @@ package lmm_model_pkg;
       handoff_count = 32'd0;
       pending = 1'b0;
       pending_lower = 8'd0;
+      pending_pos = 32'd0;
+      pending_vel = 24'd0;
       for (int i = 0; i < 6; i++) begin
         pivot[i] = 24'sd0;
         recip_mantissa[i] = 24'sd0;
@@ -230,6 +234,8 @@ package lmm_model_pkg;
       other.handoff_count = handoff_count;
       other.pending = pending;
       other.pending_lower = pending_lower;
+      other.pending_pos = pending_pos;
+      other.pending_vel = pending_vel;
       other.request = request;
       other.request_segment = request_segment;
       other.granted = granted;
@@ -619,8 +625,12 @@ package lmm_model_pkg;
       if (!run)
         return 2;
 
-      if (!pending)
+      // a waiting step keeps the state it was given
+      if (!pending) begin
+        pending_pos = pos;
+        pending_vel = vel;
         track(pos[31:16]);
+      end
 
       if (pending) begin
         if (swap_pages() != 0)
@@ -639,8 +649,8 @@ package lmm_model_pkg;
         last_handoff = 1'b0;
       end
 
-      assemble(pos);
-      velocity = acc_t'($signed(vel));
+      assemble(pending_pos);
+      velocity = acc_t'($signed(pending_vel));
 
       // thrust from the currents at the start of the step
       for (int p = 0; p < 6; p++) begin

@@ -30,17 +30,19 @@ module lmm_model_test;
                                                  4194241, -8388096, -8388096, -5864061, 5592244};
     int                 golden_shift [11] = '{23, 22, 14, 7, 1, 1, 1, 23, 0, 2, 1};
 
+    // zero pivot
     recip(24'sd0, mantissa, shift);
     check("recip(0) mantissa", longint'(mantissa), 64'sd8388607);
     check("recip(0) shift", longint'(shift), 64'sd31);
 
+    // golden values from a separate implementation of the seed and newton step
     for (int i = 0; i < 11; i++) begin
       recip(24'(pivots[i]), mantissa, shift);
       check($sformatf("recip(%0d) mantissa", pivots[i]), longint'(mantissa), longint'(golden_mantissa[i]));
       check($sformatf("recip(%0d) shift", pivots[i]), longint'(shift), longint'(golden_shift[i]));
     end
 
-    // every normalized mantissa, and a spread of small and negative pivots
+    // pivots from 2^22 up reach every normalized mantissa
     worst = 0.0;
     for (int pivot = 1; pivot < 8388608; pivot += (pivot < 4194304) ? 997 : 1) begin
       for (int sign = 0; sign < 2; sign++) begin
@@ -154,11 +156,11 @@ module lmm_model_test;
     end
   endtask
 
-  // steps of one driven phase with diagonal coupling
   function automatic int ring_write(lmm_model model, input logic [12:0] address, input logic [31:0] data);
     return model.write(address, data);
   endfunction
 
+  // diagonal coupling 0.5, slot 0 slope 0.25 and harmonic 0.5 at phase 0
   task automatic load_segment_page(lmm_model model, input int slot, input logic page);
     logic [12:0] ind;
     logic [12:0] thr;
@@ -176,12 +178,14 @@ module lmm_model_test;
     end
   endtask
 
+  // steps of one driven phase
   task automatic test_steps();
     lmm_model    model;
     lmm_model    saved;
     logic [31:0] word;
     logic [23:0] thrust;
     logic [143:0] curr;
+    // worked from the step formulas with every pivot 2^22, so r = (2^23 - 2^9, 1)
     int          expected_thrust [3] = '{0, 33276, 63232};
     int          expected_current [3] = '{65532, 122873, 34312};
     logic [23:0] velocity [3] = '{24'd0, 24'd0, 24'h100000};
@@ -249,7 +253,7 @@ module lmm_model_test;
     load_segment_page(model, 0, 1'b0);
     respond("commit segment 6", ring_write(model, 13'h004, 32'd6), 0);
     saved = model.copy();
-    respond("forward step", model.step(position, 24'd0, 96'd0, thrust, curr), 0);
+    respond("forward step", model.step(32'h0013_0000, 24'd0, 96'd0, thrust, curr), 0);
     check("forward handoff", longint'({model.last_handoff, model.lower_segment}), 64'h105);
     check("slot 1 kept", longint'($signed(curr[95:72])), 1000);
     check("slot 0 cleared", longint'($signed(curr[23:0])), 0);
@@ -270,6 +274,17 @@ module lmm_model_test;
     // run cleared
     respond("stop", ring_write(model, 13'h001, 32'h0000_0400), 0);
     respond("step while stopped", model.step(position, 24'd0, 96'd0, thrust, curr), 2);
+    respond("restart", ring_write(model, 13'h001, 32'h0000_0001), 0);
+    respond("step after restart", model.step(position, 24'd0, 96'd0, thrust, curr), 0);
+    check("pair kept after restart", longint'({model.last_handoff, model.lower_segment}), 64'h004);
+
+    // start segment 255 is taken as 254
+    model = new();
+    respond("commit 254", ring_write(model, 13'h004, 32'd254), 0);
+    respond("commit 255", ring_write(model, 13'h005, 32'd255), 0);
+    respond("start at 255", ring_write(model, 13'h001, 32'h0000_FF01), 0);
+    respond("last pair", model.step(32'hFFFF_FFFF, 24'd0, 96'd0, thrust, curr), 0);
+    check("last pair lower", longint'(model.lower_segment), 254);
   endtask
 
   initial begin
