@@ -251,6 +251,7 @@ module lmm_ring #(
   wire        bank_slot;
   wire        bank_page;
   wire        bank_refused;
+  wire        mem_load;
   wire        mem_issue;
   wire [6:0]  mem_select;
   wire        mem_write;
@@ -279,6 +280,7 @@ module lmm_ring #(
     .bank_slot      (bank_slot),
     .bank_page      (bank_page),
     .bank_refused   (bank_refused),
+    .mem_load       (mem_load),
     .mem_issue      (mem_issue),
     .mem_select     (mem_select),
     .mem_write      (mem_write),
@@ -292,6 +294,7 @@ module lmm_ring #(
     .clk            (clk),
     .rst_n          (clk_side_rst_n),
     .abort          (!clk_run),
+    .load           (mem_load),
     .issue          (mem_issue),
     .issue_select   (mem_select),
     .issue_write    (mem_write),

@@ -23,6 +23,7 @@ module lmm_ring_exec #(
   output wire         bank_page,
   input  wire         bank_refused,
 
+  output wire         mem_load,
   output wire         mem_issue,
   output wire [6:0]   mem_select,
   output wire         mem_write,
@@ -94,6 +95,7 @@ module lmm_ring_exec #(
   wire exec_error   = unmapped || (is_register && write && read_only) || (is_bank && write && bank_refused);
   wire exec_memory  = (is_bank || is_table) && !exec_error;
 
+  assign mem_load    = in_exec;
   assign mem_issue   = in_exec && exec_memory;
   assign mem_select  = select;
   assign mem_write   = write;

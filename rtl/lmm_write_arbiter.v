@@ -3,6 +3,7 @@ module lmm_write_arbiter (
   input  wire        rst_n,
   input  wire        abort,
 
+  input  wire        load,
   input  wire        issue,
   input  wire [6:0]  issue_select,
   input  wire        issue_write,
@@ -35,9 +36,10 @@ module lmm_write_arbiter (
     end
   end
 
-  // address and data change only with a new request, never in a reset
+  // address and data load in every execute cycle, ahead of the page check, to
+  // keep that check off their enables; they change only with a new request
   always @(posedge clk) begin
-    if (issue) begin
+    if (load) begin
       mem_addr  <= issue_address;
       mem_wdata <= issue_data;
     end
