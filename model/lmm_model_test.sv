@@ -278,6 +278,14 @@ module lmm_model_test;
     respond("step after restart", model.step(position, 24'd0, 96'd0, thrust, curr), 0);
     check("pair kept after restart", longint'({model.last_handoff, model.lower_segment}), 64'h004);
 
+    // reset keeps the memories
+    model.reset_engine();
+    check("bank kept", longint'(model.bank[0][{1'b1, 8'd64}]), 64'h2000_0000);
+    respond("STATUS after engine reset", model.read(13'h003, word), 0);
+    check("STATUS reset", longint'(word), 1);
+    respond("SLOT0_PAGE after engine reset", model.read(13'h004, word), 0);
+    check("pages reset", longint'(word), 0);
+
     // start segment 255 is taken as 254
     model = new();
     respond("commit 254", ring_write(model, 13'h004, 32'd254), 0);
