@@ -21,7 +21,10 @@ module lmm_async_fifo #(
   // write side
   reg  [2:0]       write_binary;
   reg  [2:0]       write_gray;
-  reg  [WIDTH-1:0] storage [0:3];
+  reg  [WIDTH-1:0] entry0;
+  reg  [WIDTH-1:0] entry1;
+  reg  [WIDTH-1:0] entry2;
+  reg  [WIDTH-1:0] entry3;
   wire [2:0]       read_gray_sync;
 
   wire       write_go          = write_run && write_push && !write_full;
@@ -40,9 +43,16 @@ module lmm_async_fifo #(
     end
   end
 
+  // entries are plain registers so that the words read across keep their names
   always @(posedge write_clk) begin
-    if (write_go)
-      storage[write_binary[1:0]] <= write_data;
+    if (write_go && (write_binary[1:0] == 2'd0))
+      entry0 <= write_data;
+    if (write_go && (write_binary[1:0] == 2'd1))
+      entry1 <= write_data;
+    if (write_go && (write_binary[1:0] == 2'd2))
+      entry2 <= write_data;
+    if (write_go && (write_binary[1:0] == 2'd3))
+      entry3 <= write_data;
   end
 
   // read side
@@ -54,7 +64,18 @@ module lmm_async_fifo #(
   wire [2:0] read_binary_next = read_binary + 3'd1;
 
   assign read_empty = (read_gray == write_gray_sync);
-  assign read_data  = storage[read_binary[1:0]];
+  reg [WIDTH-1:0] read_word;
+
+  always @(*) begin
+    case (read_binary[1:0])
+      2'd0:    read_word = entry0;
+      2'd1:    read_word = entry1;
+      2'd2:    read_word = entry2;
+      default: read_word = entry3;
+    endcase
+  end
+
+  assign read_data = read_word;
 
   always @(posedge read_clk) begin
     if (read_clear) begin
