@@ -1,0 +1,118 @@
+# modes: func and shift as signoff sets SIGNOFF_MODE; the flow leaves scan_en and test_mode free
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(LMM_MODE)]} {
+  set mode $::env(LMM_MODE)
+} else {
+  set mode flow
+}
+
+if {$mode eq "shift"} {
+  set clk_period 40.0
+  set ring_period 40.0
+} else {
+  set clk_period 12.0
+  set ring_period 50.0
+}
+
+# clocks
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+set_clock_uncertainty -setup 0.36 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# test controls
+if {$mode eq "func"} {
+  # functional mode holds scan and test off
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+  # scan shift: every flip-flop shifts and the reset synchronizers are bypassed
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 [all_inputs]
+set_load 0.010 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the SRAMs have a typical view only, so their arcs carry a wider derate
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_*]
+
+source /opt/signoff/sdc.tcl
+
+# mechanical-model interface, across the die
+set clk_outside [at_mean_arrival clk]
+set mech_inputs [get_ports {mech_state_valid mech_state_pos[*] mech_state_vel[*] mech_thrust_ready}]
+set mech_outputs [get_ports {mech_state_ready mech_thrust_valid mech_thrust_data[*]}]
+set_input_delay {*}$clk_outside -max 6.0 $mech_inputs
+set_input_delay {*}$clk_outside -min 0.0 $mech_inputs
+set_output_delay {*}$clk_outside -max 6.0 $mech_outputs
+set_output_delay {*}$clk_outside -min 0.0 $mech_outputs
+
+# converter-model interface, adjacent
+set cnv_inputs [get_ports {cnv_volt_valid cnv_volt_data[*] cnv_curr_ready}]
+set cnv_outputs [get_ports {cnv_volt_ready cnv_curr_valid cnv_curr_data[*]}]
+set_input_delay {*}$clk_outside -max 4.2 $cnv_inputs
+set_input_delay {*}$clk_outside -min 0.0 $cnv_inputs
+set_output_delay {*}$clk_outside -max 4.2 $cnv_outputs
+set_output_delay {*}$clk_outside -min 0.0 $cnv_outputs
+
+# register ring
+set ring_outside [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_out_ready}]
+set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring_outside -max 22.5 $ring_inputs
+set_input_delay {*}$ring_outside -min 0.0 $ring_inputs
+set_output_delay {*}$ring_outside -max 22.5 $ring_outputs
+set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
+
+# scan ports: chains 0 to 14 shift on clk, chain 15 on ring_clk
+set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$clk_outside -max 4.0 $clk_scan_in
+set_input_delay {*}$clk_outside -min 0.0 $clk_scan_in
+set_output_delay {*}$clk_outside -max 4.0 $clk_scan_out
+set_output_delay {*}$clk_outside -min 0.0 $clk_scan_out
+set_input_delay {*}$ring_outside -max 4.0 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_outside -max 4.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[15]}]
+
+# the scan enable reaches both domains' flip-flops
+if {$mode ne "func" && $mode ne "shift"} {
+  set_input_delay {*}$clk_outside -max 4.0 [get_ports scan_en]
+  set_input_delay {*}$clk_outside -min 0.0 [get_ports scan_en]
+  set_input_delay {*}$ring_outside -max 4.0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$ring_outside -min 0.0 -add_delay [get_ports scan_en]
+}
+
+# asynchronous resets: asserted at any time and released through synchronizers, so
+# only a bound on their spread is kept and hold does not apply
+set reset_ports [get_ports {rst_n ring_rst_n}]
+set_max_delay 12.0 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+if {$mode ne "func" && $mode ne "shift"} {
+  # test_mode is static in every mode; in the flow it is bounded like a reset
+  set_max_delay 12.0 -ignore_clock_latency -from [get_ports test_mode]
+  set_false_path -hold -from [get_ports test_mode]
+}
+
+# clock-domain crossings: Gray pointers and flags go through two-flop synchronizers and
+# FIFO words are read only after their pointer is synchronized, so each path is bounded
+# to one clk period and has no hold relation
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
