@@ -1,0 +1,96 @@
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+OPENROAD ?= openroad
+YOSYS ?= yosys
+
+# pinned so that runs repeat exactly
+NUM_CORES := 8
+
+ROOT := $(CURDIR)
+BUILD_DIR := $(ROOT)/build
+VIEWS_DIR := $(BUILD_DIR)/views
+FLOW_WORK := $(BUILD_DIR)/flow
+FLOW_VARIANT ?= base
+DESIGN_CONFIG := $(ROOT)/flow/config.mk
+
+VERILOG_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.v))
+SDC_FILE ?= $(ROOT)/constraints/lmm.sdc
+
+RESULTS_DIR := $(FLOW_WORK)/results/sky130hd/lmm/$(FLOW_VARIANT)
+REPORTS_DIR := $(FLOW_WORK)/reports/sky130hd/lmm/$(FLOW_VARIANT)
+LOG_DIR := $(FLOW_WORK)/logs/sky130hd/lmm/$(FLOW_VARIANT)
+
+# run-time macro views
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_VIEWS := $(foreach macro,$(SRAMS),$(VIEWS_DIR)/$(macro).lef $(VIEWS_DIR)/$(macro).lib)
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(DESIGN_CONFIG) \
+	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(VERILOG_FILES)" \
+	SDC_FILE=$(SDC_FILE) \
+	LMM_ROOT=$(ROOT) \
+	LMM_VIEWS_DIR=$(VIEWS_DIR)
+
+.PHONY: views synth floorplan place count-cells check-floorplan place-image ci-flow ci-flow-checks flow-clean
+
+# views
+views: $(SRAM_VIEWS)
+
+$(VIEWS_DIR)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -e '/^ *max_transition *: *0\.04 *; *$$/d' $< > $@.tmp
+	! grep -q 'max_transition *: *0\.04' $@.tmp
+	mv $@.tmp $@
+
+$(VIEWS_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@.tmp
+	test $$(grep -c 'ANTENNAGATEAREA 0.06' $@.tmp) -eq $$(grep -c 'DIRECTION INPUT' $<)
+	mv $@.tmp $@
+
+# flow stages
+synth: views
+	$(ORFS) synth
+
+floorplan: views
+	$(ORFS) floorplan
+
+place: views
+	$(ORFS) place
+
+$(RESULTS_DIR)/1_2_yosys.v: views
+	$(ORFS) $@
+
+count-cells: $(RESULTS_DIR)/1_2_yosys.v
+	@mkdir -p $(REPORTS_DIR)
+	LMM_NETLIST=$< LMM_COUNT_FILE=$(REPORTS_DIR)/cell_count.txt LMM_VIEWS_DIR=$(VIEWS_DIR) PDK_ROOT=$(PDK_ROOT) \
+	$(YOSYS) -q -c $(ROOT)/scripts/count_cells.tcl
+
+PLACED_ODB ?= $(firstword $(wildcard $(RESULTS_DIR)/3_place.odb) $(RESULTS_DIR)/3_3_place_gp.odb)
+
+check-floorplan:
+	LMM_ROOT=$(ROOT) LMM_VIEWS_DIR=$(VIEWS_DIR) LMM_PLACED_ODB=$(PLACED_ODB) SDC_FILE=$(SDC_FILE) \
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/scripts/check_floorplan.tcl
+
+place-image:
+	LMM_PLACED_ODB=$(PLACED_ODB) LMM_IMAGE=$(REPORTS_DIR)/placement.png QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/image.tcl
+
+# ci: synthesis through detailed placement
+ci-flow: views
+	$(ORFS) place
+	$(MAKE) --no-print-directory count-cells
+	$(MAKE) --no-print-directory ci-flow-checks PLACED_ODB=$(RESULTS_DIR)/3_place.odb
+
+ci-flow-checks:
+	LMM_ROOT=$(ROOT) LMM_VIEWS_DIR=$(VIEWS_DIR) LMM_PLACED_ODB=$(PLACED_ODB) SDC_FILE=$(SDC_FILE) \
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/ci_checks.tcl
+	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(PLACED_ODB)
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results/sky130hd/lmm/$(FLOW_VARIANT) $(FLOW_WORK)/logs/sky130hd/lmm/$(FLOW_VARIANT) \
+		$(FLOW_WORK)/reports/sky130hd/lmm/$(FLOW_VARIANT) $(FLOW_WORK)/objects/sky130hd/lmm/$(FLOW_VARIANT)

@@ -1,0 +1,76 @@
+export DESIGN_NAME = lmm
+export DESIGN_NICKNAME = lmm
+export PLATFORM = sky130hd
+
+LMM_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+LMM_VIEWS_DIR ?= $(LMM_ROOT)/build/views
+export LMM_ROOT
+export LMM_VIEWS_DIR
+FLOW_DIR := $(LMM_ROOT)/flow
+
+export VERILOG_FILES ?= $(sort $(wildcard $(LMM_ROOT)/rtl/*.v))
+export SDC_FILE ?= $(LMM_ROOT)/constraints/lmm.sdc
+
+# macros
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LIBS := $(foreach macro,$(SRAM_MASTERS),$(LMM_VIEWS_DIR)/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MASTERS),$(LMM_VIEWS_DIR)/$(macro).lef)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(macro).gds)
+
+# corners
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+# synthesis maps against the slow corner
+override LIB_FILES = $(SLOW_LIB_FILES)
+export LIB_FILES
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# synthesis
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+
+# the lane and refactorization schedules are constant tables of up to 6,336 bits, mapped to gates
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# floorplan: planned areas after scan, in um2
+export LMM_CELL_AREA = 450000
+export LMM_TAP_AREA = 50000
+export LMM_SPARE_SHARE = 0.03
+export LMM_UTILIZATION = 0.45
+export LMM_CORE_MARGIN = 10.12
+export LMM_MACRO_HALO = 10
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = $(LMM_MACRO_HALO) $(LMM_MACRO_HALO)
+export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# layers
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# placement
+export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+export LMM_SPARE_RADIUS = 60
+# spares follow the repair buffers too, so they go in once placement is resized
+export POST_RESIZE_TCL = $(FLOW_DIR)/spares.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/legalize.tcl
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+
+export SKIP_REPORT_METRICS ?= 0

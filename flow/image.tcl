@@ -1,0 +1,6 @@
+read_db $::env(LMM_PLACED_ODB)
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+save_image -resolution 2.0 $::env(LMM_IMAGE)
