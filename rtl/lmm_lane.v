@@ -1,4 +1,6 @@
-module lmm_lane (
+module lmm_lane #(
+  parameter SCALE = 1
+) (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        scan_en,
@@ -94,14 +96,12 @@ module lmm_lane (
   end
 
   // accumulate
-  // A subtracted term is added inverted, and the two missing ones come in as the constant 2.
+  // A subtraction is done as acc - h - l = ~(~acc + h + l), so no carry-in is needed,
+  // and the three addends go through one carry-save row into a single adder.
   wire signed [55:0] high_term = {{8{high_q[35]}}, high_q, 12'd0};
   wire signed [55:0] low_term = {{19{low_q[36]}}, low_q};
-  wire signed [55:0] high_scaled = partial_double ? {high_term[54:0], 1'b0} : high_term;
-  wire signed [55:0] low_scaled = partial_double ? {low_term[54:0], 1'b0} : low_term;
-  wire signed [55:0] high_addend = partial_subtract ? ~high_scaled : high_scaled;
-  wire signed [55:0] low_addend = partial_subtract ? ~low_scaled : low_scaled;
-  wire        [55:0] correction = {54'd0, partial_subtract, 1'b0};
+  wire        [55:0] high_scaled = partial_double ? {high_term[54:0], 1'b0} : high_term;
+  wire        [55:0] low_scaled = partial_double ? {low_term[54:0], 1'b0} : low_term;
 
   reg [55:0] round_constant;
 
@@ -116,16 +116,18 @@ module lmm_lane (
 
   reg signed [55:0] accumulator;
   reg        [1:0]  accumulator_kind;
-  reg        [4:0]  accumulator_shift;
 
   wire [55:0] accumulator_base = partial_first ? round_constant : accumulator;
-  wire [55:0] accumulator_next = accumulator_base + high_addend + low_addend + correction;
+  wire [55:0] base_addend = accumulator_base ^ {56{partial_subtract}};
+  wire [55:0] save_sum = base_addend ^ high_scaled ^ low_scaled;
+  wire [55:0] save_carry = (base_addend & high_scaled) | (base_addend & low_scaled) | (high_scaled & low_scaled);
+  wire [55:0] total = save_sum + {save_carry[54:0], 1'b0};
+  wire [55:0] accumulator_next = total ^ {56{partial_subtract}};
 
   always @(posedge gclk) begin
     if (partial_valid) begin
       accumulator <= accumulator_next;
       accumulator_kind <= partial_kind;
-      accumulator_shift <= partial_shift;
     end
   end
 
@@ -155,30 +157,44 @@ module lmm_lane (
   // scaling by the reciprocal, one stage further
   // The product is moved up by 8 and then down by 31 - h, which covers right shifts
   // of 1 to 23 and left shifts of 0 to 8 with a single right shifter.
-  wire signed [55:0] scale_input = {accumulator[47:0], 8'd0};
-  wire        [4:0]  scale_distance = 5'd31 - accumulator_shift;
-  wire signed [55:0] scale_shifted = scale_input >>> scale_distance;
+  generate
+    if (SCALE) begin : scale
+      reg [4:0] accumulator_shift;
 
-  reg               scale_select;
-  reg signed [55:0] scale_q;
+      always @(posedge gclk) begin
+        if (partial_valid) begin
+          accumulator_shift <= partial_shift;
+        end
+      end
 
-  always @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      scale_select <= 1'b0;
-    end else begin
-      scale_select <= (accumulator_kind == SCL23);
+      wire signed [55:0] scale_input = {accumulator[47:0], 8'd0};
+      wire        [4:0]  scale_distance = 5'd31 - accumulator_shift;
+      wire signed [55:0] scale_shifted = scale_input >>> scale_distance;
+
+      reg               scale_select;
+      reg signed [55:0] scale_q;
+
+      always @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+          scale_select <= 1'b0;
+        end else begin
+          scale_select <= (accumulator_kind == SCL23);
+        end
+      end
+
+      always @(posedge gclk) begin
+        if (accumulator_kind == SCL23) begin
+          scale_q <= scale_shifted;
+        end
+      end
+
+      wire scale_fits = (scale_q[55:23] == {33{scale_q[23]}});
+      wire [23:0] scaled = scale_fits ? scale_q[23:0] : {scale_q[55], {23{~scale_q[55]}}};
+
+      assign result = scale_select ? scaled : rounded;
+    end else begin : fixed
+      assign result = rounded;
     end
-  end
-
-  always @(posedge gclk) begin
-    if (accumulator_kind == SCL23) begin
-      scale_q <= scale_shifted;
-    end
-  end
-
-  wire scale_fits = (scale_q[55:23] == {33{scale_q[23]}});
-  wire [23:0] scaled = scale_fits ? scale_q[23:0] : {scale_q[55], {23{~scale_q[55]}}};
-
-  assign result = scale_select ? scaled : rounded;
+  endgenerate
 
 endmodule

@@ -3,18 +3,55 @@ module lmm_lane_schedule #(
   parameter LANES = 4
 ) (
   input  wire [6:0]          cycle,
-  output reg  [LANES*24-1:0] control,
+  output reg  [LANES*18-1:0] control,
+  output reg  [34:0]             write,
   output reg  [LANES-1:0]    busy,
-  output reg                 thrust_write,
   output reg                 volt_release,
-  output reg                 step_end
+  output reg                 step_end,
+  output wire [104:0]            writer,
+  output wire [LANES*37-1:0] a_used,
+  output wire [LANES*57-1:0] b_used
 );
 
-  // lane control word: issue, a source, b source, subtract, double, first, kind, destination
+  // lane control word: issue, a source, b source, subtract, double, first, kind
+  localparam W_I0 = 0;
+  localparam W_I1 = 1;
+  localparam W_I2 = 2;
+  localparam W_I3 = 3;
+  localparam W_I4 = 4;
+  localparam W_I5 = 5;
+  localparam W_D0 = 6;
+  localparam W_D1 = 7;
+  localparam W_D2 = 8;
+  localparam W_D3 = 9;
+  localparam W_D4 = 10;
+  localparam W_D5 = 11;
+  localparam W_R0 = 12;
+  localparam W_R1 = 13;
+  localparam W_R2 = 14;
+  localparam W_R3 = 15;
+  localparam W_R4 = 16;
+  localparam W_R5 = 17;
+  localparam W_Y1 = 18;
+  localparam W_Y2 = 19;
+  localparam W_Y3 = 20;
+  localparam W_Y4 = 21;
+  localparam W_Y5 = 22;
+  localparam W_Z0 = 23;
+  localparam W_Z1 = 24;
+  localparam W_Z2 = 25;
+  localparam W_Z3 = 26;
+  localparam W_Z4 = 27;
+  localparam W_GAMMA0 = 28;
+  localparam W_GAMMA1 = 29;
+  localparam W_GAMMA2 = 30;
+  localparam W_GAMMA3 = 31;
+  localparam W_GAMMA4 = 32;
+  localparam W_GAMMA5 = 33;
+  localparam W_THRUST = 34;
 
   generate
     if (LANES == 2) begin : table_2
-      localparam [5:0] A_ZERO = 6'd0;
       localparam [5:0] A_I0 = 6'd1;
       localparam [5:0] A_I1 = 6'd2;
       localparam [5:0] A_I2 = 6'd3;
@@ -37,21 +74,15 @@ module lmm_lane_schedule #(
       localparam [5:0] A_Y2 = 6'd20;
       localparam [5:0] A_Y3 = 6'd21;
       localparam [5:0] A_Y4 = 6'd22;
-      localparam [5:0] A_Z0 = 6'd24;
-      localparam [5:0] A_Z1 = 6'd25;
-      localparam [5:0] A_Z2 = 6'd26;
-      localparam [5:0] A_Z3 = 6'd27;
-      localparam [5:0] A_Z4 = 6'd28;
-      localparam [5:0] A_V0 = 6'd29;
-      localparam [5:0] A_V1 = 6'd30;
-      localparam [5:0] A_V2 = 6'd31;
-      localparam [5:0] A_V3 = 6'd32;
-      localparam [5:0] A_V4 = 6'd33;
-      localparam [5:0] A_V5 = 6'd34;
-      localparam [5:0] A_U = 6'd35;
-      localparam [5:0] A_LANE0 = 6'd36;
-      localparam [5:0] A_LANE1 = 6'd37;
-      localparam [5:0] B_ZERO = 6'd0;
+      localparam [5:0] A_V0 = 6'd24;
+      localparam [5:0] A_V1 = 6'd25;
+      localparam [5:0] A_V2 = 6'd26;
+      localparam [5:0] A_V3 = 6'd27;
+      localparam [5:0] A_V4 = 6'd28;
+      localparam [5:0] A_V5 = 6'd29;
+      localparam [5:0] A_U = 6'd30;
+      localparam [5:0] A_LANE0 = 6'd31;
+      localparam [5:0] A_LANE1 = 6'd32;
       localparam [5:0] B_G0 = 6'd1;
       localparam [5:0] B_G1 = 6'd2;
       localparam [5:0] B_G2 = 6'd3;
@@ -102,419 +133,450 @@ module lmm_lane_schedule #(
       localparam [5:0] B_DT = 6'd48;
       localparam [5:0] B_C20 = 6'd49;
       localparam [5:0] B_CM23 = 6'd50;
-      localparam [5:0] W_NONE = 6'd0;
-      localparam [5:0] W_I0 = 6'd1;
-      localparam [5:0] W_I1 = 6'd2;
-      localparam [5:0] W_I2 = 6'd3;
-      localparam [5:0] W_I3 = 6'd4;
-      localparam [5:0] W_I4 = 6'd5;
-      localparam [5:0] W_I5 = 6'd6;
-      localparam [5:0] W_D0 = 6'd7;
-      localparam [5:0] W_D1 = 6'd8;
-      localparam [5:0] W_D2 = 6'd9;
-      localparam [5:0] W_D3 = 6'd10;
-      localparam [5:0] W_D4 = 6'd11;
-      localparam [5:0] W_D5 = 6'd12;
-      localparam [5:0] W_R0 = 6'd13;
-      localparam [5:0] W_R1 = 6'd14;
-      localparam [5:0] W_R2 = 6'd15;
-      localparam [5:0] W_R3 = 6'd16;
-      localparam [5:0] W_R4 = 6'd17;
-      localparam [5:0] W_R5 = 6'd18;
-      localparam [5:0] W_Y1 = 6'd19;
-      localparam [5:0] W_Y2 = 6'd20;
-      localparam [5:0] W_Y3 = 6'd21;
-      localparam [5:0] W_Y4 = 6'd22;
-      localparam [5:0] W_Y5 = 6'd23;
-      localparam [5:0] W_Z0 = 6'd24;
-      localparam [5:0] W_Z1 = 6'd25;
-      localparam [5:0] W_Z2 = 6'd26;
-      localparam [5:0] W_Z3 = 6'd27;
-      localparam [5:0] W_Z4 = 6'd28;
-      localparam [5:0] W_GAMMA0 = 6'd29;
-      localparam [5:0] W_GAMMA1 = 6'd30;
-      localparam [5:0] W_GAMMA2 = 6'd31;
-      localparam [5:0] W_GAMMA3 = 6'd32;
-      localparam [5:0] W_GAMMA4 = 6'd33;
-      localparam [5:0] W_GAMMA5 = 6'd34;
-      localparam [5:0] W_THRUST = 6'd35;
       localparam [1:0] RND20 = 2'd0;
       localparam [1:0] RND21 = 2'd1;
       localparam [1:0] RND23 = 2'd2;
       localparam [1:0] SCL23 = 2'd3;
 
+      // lane that writes each destination
+      assign writer[3*W_I0 +: 3] = 3'd0;
+      assign writer[3*W_I1 +: 3] = 3'd1;
+      assign writer[3*W_I2 +: 3] = 3'd1;
+      assign writer[3*W_I3 +: 3] = 3'd0;
+      assign writer[3*W_I4 +: 3] = 3'd1;
+      assign writer[3*W_I5 +: 3] = 3'd0;
+      assign writer[3*W_D0 +: 3] = 3'd0;
+      assign writer[3*W_D1 +: 3] = 3'd1;
+      assign writer[3*W_D2 +: 3] = 3'd0;
+      assign writer[3*W_D3 +: 3] = 3'd1;
+      assign writer[3*W_D4 +: 3] = 3'd1;
+      assign writer[3*W_D5 +: 3] = 3'd0;
+      assign writer[3*W_R0 +: 3] = 3'd1;
+      assign writer[3*W_R1 +: 3] = 3'd0;
+      assign writer[3*W_R2 +: 3] = 3'd0;
+      assign writer[3*W_R3 +: 3] = 3'd1;
+      assign writer[3*W_R4 +: 3] = 3'd1;
+      assign writer[3*W_R5 +: 3] = 3'd1;
+      assign writer[3*W_Y1 +: 3] = 3'd1;
+      assign writer[3*W_Y2 +: 3] = 3'd1;
+      assign writer[3*W_Y3 +: 3] = 3'd0;
+      assign writer[3*W_Y4 +: 3] = 3'd0;
+      assign writer[3*W_Y5 +: 3] = 3'd1;
+      assign writer[3*W_Z0 +: 3] = 3'd0;
+      assign writer[3*W_Z1 +: 3] = 3'd0;
+      assign writer[3*W_Z2 +: 3] = 3'd0;
+      assign writer[3*W_Z3 +: 3] = 3'd0;
+      assign writer[3*W_Z4 +: 3] = 3'd0;
+      assign writer[3*W_GAMMA0 +: 3] = 3'd0;
+      assign writer[3*W_GAMMA1 +: 3] = 3'd1;
+      assign writer[3*W_GAMMA2 +: 3] = 3'd0;
+      assign writer[3*W_GAMMA3 +: 3] = 3'd1;
+      assign writer[3*W_GAMMA4 +: 3] = 3'd1;
+      assign writer[3*W_GAMMA5 +: 3] = 3'd0;
+      assign writer[3*W_THRUST +: 3] = 3'd0;
+
+      // operand sources that each lane reads
+      assign a_used[0*37 +: 37] = 37'b0000111000110001110111011111111111110;
+      assign b_used[0*57 +: 57] = 57'b000000111111111001011111111011011111111111110001111111110;
+      assign a_used[1*37 +: 37] = 37'b0000111111001011111011111111111111110;
+      assign b_used[1*57 +: 57] = 57'b000000111000000111111010010111111110011110011111111111110;
+
       always @(*) begin
-        control = {LANES*24{1'b0}};
+        control = {LANES*18{1'b0}};
+        write = 35'd0;
         busy = {LANES{1'b0}};
-        thrust_write = 1'b0;
         volt_release = 1'b0;
         step_end = 1'b0;
         case (cycle)
           7'd0: begin
-            control[0*24 +: 24] = {1'b1, A_I0, B_G1, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma1 I0*G1
-            control[1*24 +: 24] = {1'b1, A_I0, B_G0, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma0 I0*G0
+            control[0*18 +: 18] = {1'b1, A_I0, B_G0, 1'b0, 1'b0, 1'b1, RND20};  // gamma0 I0*G0
+            control[1*18 +: 18] = {1'b1, A_I0, B_G1, 1'b0, 1'b0, 1'b1, RND20};  // gamma1 I0*G1
             busy = 2'b11;
           end
           7'd1: begin
-            control[0*24 +: 24] = {1'b1, A_I1, B_G2, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma1 I1*G2
-            control[1*24 +: 24] = {1'b1, A_I1, B_G1, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma0 I1*G1
+            control[0*18 +: 18] = {1'b1, A_I1, B_G1, 1'b0, 1'b0, 1'b0, RND20};  // gamma0 I1*G1
+            control[1*18 +: 18] = {1'b1, A_I1, B_G2, 1'b0, 1'b0, 1'b0, RND20};  // gamma1 I1*G2
             busy = 2'b11;
           end
           7'd2: begin
-            control[0*24 +: 24] = {1'b1, A_I2, B_G0, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma1 I2*G0
-            control[1*24 +: 24] = {1'b1, A_I2, B_G2, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma0 I2*G2
+            control[0*18 +: 18] = {1'b1, A_I2, B_G2, 1'b0, 1'b0, 1'b0, RND20};  // gamma0 I2*G2
+            control[1*18 +: 18] = {1'b1, A_I2, B_G0, 1'b0, 1'b0, 1'b0, RND20};  // gamma1 I2*G0
             busy = 2'b11;
           end
           7'd3: begin
-            control[0*24 +: 24] = {1'b1, A_V0, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho0 V0*C20
-            control[1*24 +: 24] = {1'b1, A_I0, B_G2, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma2 I0*G2
+            control[0*18 +: 18] = {1'b1, A_I0, B_G2, 1'b0, 1'b0, 1'b1, RND20};  // gamma2 I0*G2
+            control[1*18 +: 18] = {1'b1, A_V0, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho0 V0*C20
             busy = 2'b11;
           end
           7'd4: begin
-            control[0*24 +: 24] = {1'b1, A_I0, B_RES0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 I0*RES0
-            control[1*24 +: 24] = {1'b1, A_I1, B_G0, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma2 I1*G0
+            control[0*18 +: 18] = {1'b1, A_I1, B_G0, 1'b0, 1'b0, 1'b0, RND20};  // gamma2 I1*G0
+            control[1*18 +: 18] = {1'b1, A_I0, B_RES0, 1'b1, 1'b0, 1'b0, RND20};  // rho0 I0*RES0
             busy = 2'b11;
           end
           7'd5: begin
-            control[0*24 +: 24] = {1'b1, A_U, B_K0, 1'b1, 1'b0, 1'b0, RND20, W_GAMMA1};  // rho0 U*K0, gamma1 out
-            control[1*24 +: 24] = {1'b1, A_I2, B_G1, 1'b0, 1'b0, 1'b0, RND20, W_GAMMA0};  // gamma2 I2*G1, gamma0 out
+            control[0*18 +: 18] = {1'b1, A_I2, B_G1, 1'b0, 1'b0, 1'b0, RND20};  // gamma2 I2*G1
+            control[1*18 +: 18] = {1'b1, A_U, B_K0, 1'b1, 1'b0, 1'b0, RND20};  // rho0 U*K0
+            write[W_GAMMA0] = 1'b1;  // gamma0 out
+            write[W_GAMMA1] = 1'b1;  // gamma1 out
             busy = 2'b11;
           end
           7'd6: begin
-            control[0*24 +: 24] = {1'b1, A_D0, B_DL0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 D0*DL0
-            control[1*24 +: 24] = {1'b1, A_V1, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho1 V1*C20
+            control[0*18 +: 18] = {1'b1, A_V1, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho1 V1*C20
+            control[1*18 +: 18] = {1'b1, A_D0, B_DL0, 1'b1, 1'b0, 1'b0, RND20};  // rho0 D0*DL0
             busy = 2'b11;
           end
           7'd7: begin
-            control[0*24 +: 24] = {1'b1, A_D1, B_DL1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 D1*DL1
-            control[1*24 +: 24] = {1'b1, A_I1, B_RES0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 I1*RES0
+            control[0*18 +: 18] = {1'b1, A_I1, B_RES0, 1'b1, 1'b0, 1'b0, RND20};  // rho1 I1*RES0
+            control[1*18 +: 18] = {1'b1, A_D1, B_DL1, 1'b1, 1'b0, 1'b0, RND20};  // rho0 D1*DL1
             busy = 2'b11;
           end
           7'd8: begin
-            control[0*24 +: 24] = {1'b1, A_D2, B_DL2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 D2*DL2
-            control[1*24 +: 24] = {1'b1, A_U, B_K1, 1'b1, 1'b0, 1'b0, RND20, W_GAMMA2};  // rho1 U*K1, gamma2 out
+            control[0*18 +: 18] = {1'b1, A_U, B_K1, 1'b1, 1'b0, 1'b0, RND20};  // rho1 U*K1
+            control[1*18 +: 18] = {1'b1, A_D2, B_DL2, 1'b1, 1'b0, 1'b0, RND20};  // rho0 D2*DL2
+            write[W_GAMMA2] = 1'b1;  // gamma2 out
             busy = 2'b11;
           end
           7'd9: begin
-            control[0*24 +: 24] = {1'b1, A_U, B_GAMMA0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 U*GAMMA0
-            control[1*24 +: 24] = {1'b1, A_D0, B_DL1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 D0*DL1
+            control[0*18 +: 18] = {1'b1, A_D0, B_DL1, 1'b1, 1'b0, 1'b0, RND20};  // rho1 D0*DL1
+            control[1*18 +: 18] = {1'b1, A_U, B_GAMMA0, 1'b1, 1'b0, 1'b0, RND20};  // rho0 U*GAMMA0
             busy = 2'b11;
           end
           7'd10: begin
-            control[0*24 +: 24] = {1'b1, A_V2, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho2 V2*C20
-            control[1*24 +: 24] = {1'b1, A_D1, B_DL2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 D1*DL2
+            control[0*18 +: 18] = {1'b1, A_D1, B_DL2, 1'b1, 1'b0, 1'b0, RND20};  // rho1 D1*DL2
+            control[1*18 +: 18] = {1'b1, A_I3, B_G3, 1'b0, 1'b0, 1'b1, RND20};  // gamma3 I3*G3
             busy = 2'b11;
           end
           7'd11: begin
-            control[0*24 +: 24] = {1'b1, A_I2, B_RES0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho2 I2*RES0
-            control[1*24 +: 24] = {1'b1, A_D2, B_DL0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 D2*DL0
+            control[0*18 +: 18] = {1'b1, A_D2, B_DL0, 1'b1, 1'b0, 1'b0, RND20};  // rho1 D2*DL0
+            control[1*18 +: 18] = {1'b1, A_I4, B_G4, 1'b0, 1'b0, 1'b0, RND20};  // gamma3 I4*G4
             busy = 2'b11;
           end
           7'd12: begin
-            control[0*24 +: 24] = {1'b1, A_U, B_K2, 1'b1, 1'b0, 1'b0, RND20, W_R0};  // rho2 U*K2, rho0 out
-            control[1*24 +: 24] = {1'b1, A_U, B_GAMMA1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 U*GAMMA1
+            control[0*18 +: 18] = {1'b1, A_U, B_GAMMA1, 1'b1, 1'b0, 1'b0, RND20};  // rho1 U*GAMMA1
+            control[1*18 +: 18] = {1'b1, A_I5, B_G5, 1'b0, 1'b0, 1'b0, RND20};  // gamma3 I5*G5
+            write[W_R0] = 1'b1;  // rho0 out
             busy = 2'b11;
           end
           7'd13: begin
-            control[0*24 +: 24] = {1'b1, A_D0, B_DL2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho2 D0*DL2
-            control[1*24 +: 24] = {1'b1, A_I3, B_G3, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma3 I3*G3
+            control[0*18 +: 18] = {1'b1, A_V2, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho2 V2*C20
+            control[1*18 +: 18] = {1'b1, A_I3, B_G4, 1'b0, 1'b0, 1'b1, RND20};  // gamma4 I3*G4
             busy = 2'b11;
           end
           7'd14: begin
-            control[0*24 +: 24] = {1'b1, A_D1, B_DL0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho2 D1*DL0
-            control[1*24 +: 24] = {1'b1, A_I4, B_G4, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma3 I4*G4
+            control[0*18 +: 18] = {1'b1, A_I2, B_RES0, 1'b1, 1'b0, 1'b0, RND20};  // rho2 I2*RES0
+            control[1*18 +: 18] = {1'b1, A_I4, B_G5, 1'b0, 1'b0, 1'b0, RND20};  // gamma4 I4*G5
             busy = 2'b11;
           end
           7'd15: begin
-            control[0*24 +: 24] = {1'b1, A_D2, B_DL1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho2 D2*DL1
-            control[1*24 +: 24] = {1'b1, A_I5, B_G5, 1'b0, 1'b0, 1'b0, RND20, W_R1};  // gamma3 I5*G5, rho1 out
+            control[0*18 +: 18] = {1'b1, A_U, B_K2, 1'b1, 1'b0, 1'b0, RND20};  // rho2 U*K2
+            control[1*18 +: 18] = {1'b1, A_I5, B_G3, 1'b0, 1'b0, 1'b0, RND20};  // gamma4 I5*G3
+            write[W_R1] = 1'b1;  // rho1 out
+            write[W_GAMMA3] = 1'b1;  // gamma3 out
             busy = 2'b11;
           end
           7'd16: begin
-            control[0*24 +: 24] = {1'b1, A_U, B_GAMMA2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho2 U*GAMMA2
-            control[1*24 +: 24] = {1'b1, A_I3, B_G4, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma4 I3*G4
+            control[0*18 +: 18] = {1'b1, A_D0, B_DL2, 1'b1, 1'b0, 1'b0, RND20};  // rho2 D0*DL2
+            control[1*18 +: 18] = {1'b1, A_R0, B_L0, 1'b1, 1'b0, 1'b1, RND20};  // y1 R0*L0
             busy = 2'b11;
           end
           7'd17: begin
-            control[0*24 +: 24] = {1'b1, A_R0, B_L0, 1'b1, 1'b0, 1'b1, RND20, W_NONE};  // y1 R0*L0
-            control[1*24 +: 24] = {1'b1, A_I4, B_G5, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma4 I4*G5
+            control[0*18 +: 18] = {1'b1, A_D1, B_DL0, 1'b1, 1'b0, 1'b0, RND20};  // rho2 D1*DL0
+            control[1*18 +: 18] = {1'b1, A_R1, B_C20, 1'b0, 1'b0, 1'b0, RND20};  // y1 R1*C20
             busy = 2'b11;
           end
           7'd18: begin
-            control[0*24 +: 24] = {1'b1, A_R1, B_C20, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // y1 R1*C20
-            control[1*24 +: 24] = {1'b1, A_I5, B_G3, 1'b0, 1'b0, 1'b0, RND20, W_GAMMA3};  // gamma4 I5*G3, gamma3 out
+            control[0*18 +: 18] = {1'b1, A_D2, B_DL1, 1'b1, 1'b0, 1'b0, RND20};  // rho2 D2*DL1
+            control[1*18 +: 18] = {1'b1, A_V3, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho3 V3*C20
+            write[W_GAMMA4] = 1'b1;  // gamma4 out
             busy = 2'b11;
           end
           7'd19: begin
-            control[0*24 +: 24] = {1'b1, A_V3, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_R2};  // rho3 V3*C20, rho2 out
-            control[1*24 +: 24] = {1'b1, A_I3, B_G5, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma5 I3*G5
+            control[0*18 +: 18] = {1'b1, A_U, B_GAMMA2, 1'b1, 1'b0, 1'b0, RND20};  // rho2 U*GAMMA2
+            control[1*18 +: 18] = {1'b1, A_I3, B_RES1, 1'b1, 1'b0, 1'b0, RND20};  // rho3 I3*RES1
             busy = 2'b11;
           end
           7'd20: begin
-            control[0*24 +: 24] = {1'b1, A_I3, B_RES1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho3 I3*RES1
-            control[1*24 +: 24] = {1'b1, A_I4, B_G3, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma5 I4*G3
+            control[0*18 +: 18] = {1'b1, A_I3, B_G5, 1'b0, 1'b0, 1'b1, RND20};  // gamma5 I3*G5
+            control[1*18 +: 18] = {1'b1, A_U, B_K3, 1'b1, 1'b0, 1'b0, RND20};  // rho3 U*K3
+            write[W_Y1] = 1'b1;  // y1 out
             busy = 2'b11;
           end
           7'd21: begin
-            control[0*24 +: 24] = {1'b1, A_U, B_K3, 1'b1, 1'b0, 1'b0, RND20, W_Y1};  // rho3 U*K3, y1 out
-            control[1*24 +: 24] = {1'b1, A_I5, B_G4, 1'b0, 1'b0, 1'b0, RND20, W_GAMMA4};  // gamma5 I5*G4, gamma4 out
+            control[0*18 +: 18] = {1'b1, A_I4, B_G3, 1'b0, 1'b0, 1'b0, RND20};  // gamma5 I4*G3
+            control[1*18 +: 18] = {1'b1, A_D3, B_DL3, 1'b1, 1'b0, 1'b0, RND20};  // rho3 D3*DL3
             busy = 2'b11;
           end
           7'd22: begin
-            control[0*24 +: 24] = {1'b1, A_D3, B_DL3, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho3 D3*DL3
-            control[1*24 +: 24] = {1'b1, A_I0, B_K0, 1'b0, 1'b1, 1'b1, RND21, W_NONE};  // thrust I0*K0
+            control[0*18 +: 18] = {1'b1, A_I5, B_G4, 1'b0, 1'b0, 1'b0, RND20};  // gamma5 I5*G4
+            control[1*18 +: 18] = {1'b1, A_D4, B_DL4, 1'b1, 1'b0, 1'b0, RND20};  // rho3 D4*DL4
+            write[W_R2] = 1'b1;  // rho2 out
             busy = 2'b11;
           end
           7'd23: begin
-            control[0*24 +: 24] = {1'b1, A_D4, B_DL4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho3 D4*DL4
-            control[1*24 +: 24] = {1'b1, A_I1, B_K1, 1'b0, 1'b1, 1'b0, RND21, W_NONE};  // thrust I1*K1
+            control[0*18 +: 18] = {1'b1, A_I0, B_K0, 1'b0, 1'b1, 1'b1, RND21};  // thrust I0*K0
+            control[1*18 +: 18] = {1'b1, A_D5, B_DL5, 1'b1, 1'b0, 1'b0, RND20};  // rho3 D5*DL5
             busy = 2'b11;
           end
           7'd24: begin
-            control[0*24 +: 24] = {1'b1, A_D5, B_DL5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho3 D5*DL5
-            control[1*24 +: 24] = {1'b1, A_I2, B_K2, 1'b0, 1'b1, 1'b0, RND21, W_GAMMA5};  // thrust I2*K2, gamma5 out
+            control[0*18 +: 18] = {1'b1, A_I1, B_K1, 1'b0, 1'b1, 1'b0, RND21};  // thrust I1*K1
+            control[1*18 +: 18] = {1'b1, A_U, B_GAMMA3, 1'b1, 1'b0, 1'b0, RND20};  // rho3 U*GAMMA3
             busy = 2'b11;
           end
           7'd25: begin
-            control[0*24 +: 24] = {1'b1, A_U, B_GAMMA3, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho3 U*GAMMA3
-            control[1*24 +: 24] = {1'b1, A_I3, B_K3, 1'b0, 1'b1, 1'b0, RND21, W_NONE};  // thrust I3*K3
+            control[0*18 +: 18] = {1'b1, A_I2, B_K2, 1'b0, 1'b1, 1'b0, RND21};  // thrust I2*K2
+            control[1*18 +: 18] = {1'b1, A_R0, B_L1, 1'b1, 1'b0, 1'b1, RND20};  // y2 R0*L1
+            write[W_GAMMA5] = 1'b1;  // gamma5 out
             busy = 2'b11;
           end
           7'd26: begin
-            control[0*24 +: 24] = {1'b1, A_R0, B_L1, 1'b1, 1'b0, 1'b1, RND20, W_NONE};  // y2 R0*L1
-            control[1*24 +: 24] = {1'b1, A_I4, B_K4, 1'b0, 1'b1, 1'b0, RND21, W_NONE};  // thrust I4*K4
+            control[0*18 +: 18] = {1'b1, A_I3, B_K3, 1'b0, 1'b1, 1'b0, RND21};  // thrust I3*K3
+            control[1*18 +: 18] = {1'b1, A_Y1, B_L2, 1'b1, 1'b0, 1'b0, RND20};  // y2 Y1*L2
             busy = 2'b11;
           end
           7'd27: begin
-            control[0*24 +: 24] = {1'b1, A_R2, B_C20, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // y2 R2*C20
-            control[1*24 +: 24] = {1'b1, A_I5, B_K5, 1'b0, 1'b1, 1'b0, RND21, W_NONE};  // thrust I5*K5
+            control[0*18 +: 18] = {1'b1, A_I4, B_K4, 1'b0, 1'b1, 1'b0, RND21};  // thrust I4*K4
+            control[1*18 +: 18] = {1'b1, A_R2, B_C20, 1'b0, 1'b0, 1'b0, RND20};  // y2 R2*C20
+            write[W_R3] = 1'b1;  // rho3 out
             busy = 2'b11;
           end
           7'd28: begin
-            control[0*24 +: 24] = {1'b1, A_Y1, B_L2, 1'b1, 1'b0, 1'b0, RND20, W_R3};  // y2 Y1*L2, rho3 out
-            control[1*24 +: 24] = {1'b1, A_I0, B_GAMMA0, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I0*GAMMA0
+            control[0*18 +: 18] = {1'b1, A_I5, B_K5, 1'b0, 1'b1, 1'b0, RND21};  // thrust I5*K5
+            control[1*18 +: 18] = {1'b1, A_V4, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho4 V4*C20
             busy = 2'b11;
           end
           7'd29: begin
-            control[0*24 +: 24] = {1'b1, A_V4, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho4 V4*C20
-            control[1*24 +: 24] = {1'b1, A_I1, B_GAMMA1, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I1*GAMMA1
+            control[0*18 +: 18] = {1'b1, A_I0, B_GAMMA0, 1'b0, 1'b0, 1'b0, RND21};  // thrust I0*GAMMA0
+            control[1*18 +: 18] = {1'b1, A_I4, B_RES1, 1'b1, 1'b0, 1'b0, RND20};  // rho4 I4*RES1
             busy = 2'b11;
           end
           7'd30: begin
-            control[0*24 +: 24] = {1'b1, A_I4, B_RES1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho4 I4*RES1
-            control[1*24 +: 24] = {1'b1, A_I2, B_GAMMA2, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I2*GAMMA2
+            control[0*18 +: 18] = {1'b1, A_I1, B_GAMMA1, 1'b0, 1'b0, 1'b0, RND21};  // thrust I1*GAMMA1
+            control[1*18 +: 18] = {1'b1, A_U, B_K4, 1'b1, 1'b0, 1'b0, RND20};  // rho4 U*K4
+            write[W_Y2] = 1'b1;  // y2 out
             busy = 2'b11;
           end
           7'd31: begin
-            control[0*24 +: 24] = {1'b1, A_U, B_K4, 1'b1, 1'b0, 1'b0, RND20, W_Y2};  // rho4 U*K4, y2 out
-            control[1*24 +: 24] = {1'b1, A_I3, B_GAMMA3, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I3*GAMMA3
+            control[0*18 +: 18] = {1'b1, A_I2, B_GAMMA2, 1'b0, 1'b0, 1'b0, RND21};  // thrust I2*GAMMA2
+            control[1*18 +: 18] = {1'b1, A_D3, B_DL4, 1'b1, 1'b0, 1'b0, RND20};  // rho4 D3*DL4
             busy = 2'b11;
           end
           7'd32: begin
-            control[0*24 +: 24] = {1'b1, A_D3, B_DL4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho4 D3*DL4
-            control[1*24 +: 24] = {1'b1, A_I4, B_GAMMA4, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I4*GAMMA4
+            control[0*18 +: 18] = {1'b1, A_I3, B_GAMMA3, 1'b0, 1'b0, 1'b0, RND21};  // thrust I3*GAMMA3
+            control[1*18 +: 18] = {1'b1, A_D4, B_DL5, 1'b1, 1'b0, 1'b0, RND20};  // rho4 D4*DL5
             busy = 2'b11;
           end
           7'd33: begin
-            control[0*24 +: 24] = {1'b1, A_D4, B_DL5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho4 D4*DL5
-            control[1*24 +: 24] = {1'b1, A_I5, B_GAMMA5, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I5*GAMMA5
+            control[0*18 +: 18] = {1'b1, A_I4, B_GAMMA4, 1'b0, 1'b0, 1'b0, RND21};  // thrust I4*GAMMA4
+            control[1*18 +: 18] = {1'b1, A_D5, B_DL3, 1'b1, 1'b0, 1'b0, RND20};  // rho4 D5*DL3
             busy = 2'b11;
           end
           7'd34: begin
-            control[0*24 +: 24] = {1'b1, A_D5, B_DL3, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho4 D5*DL3
-            control[1*24 +: 24] = {1'b1, A_R0, B_L3, 1'b1, 1'b0, 1'b1, RND20, W_NONE};  // y3 R0*L3
+            control[0*18 +: 18] = {1'b1, A_I5, B_GAMMA5, 1'b0, 1'b0, 1'b0, RND21};  // thrust I5*GAMMA5
+            control[1*18 +: 18] = {1'b1, A_U, B_GAMMA4, 1'b1, 1'b0, 1'b0, RND20};  // rho4 U*GAMMA4
             busy = 2'b11;
           end
           7'd35: begin
-            control[0*24 +: 24] = {1'b1, A_U, B_GAMMA4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho4 U*GAMMA4
-            control[1*24 +: 24] = {1'b1, A_Y1, B_L4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y3 Y1*L4
+            control[0*18 +: 18] = {1'b1, A_R0, B_L3, 1'b1, 1'b0, 1'b1, RND20};  // y3 R0*L3
+            control[1*18 +: 18] = {1'b1, A_V5, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho5 V5*C20
             busy = 2'b11;
-          end
-          7'd36: begin
-            control[0*24 +: 24] = {1'b1, A_V5, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho5 V5*C20
-            control[1*24 +: 24] = {1'b1, A_R3, B_C20, 1'b0, 1'b0, 1'b0, RND20, W_THRUST};  // y3 R3*C20, thrust out
-            busy = 2'b11;
-            thrust_write = 1'b1;
             volt_release = 1'b1;
           end
+          7'd36: begin
+            control[0*18 +: 18] = {1'b1, A_Y1, B_L4, 1'b1, 1'b0, 1'b0, RND20};  // y3 Y1*L4
+            control[1*18 +: 18] = {1'b1, A_I5, B_RES1, 1'b1, 1'b0, 1'b0, RND20};  // rho5 I5*RES1
+            busy = 2'b11;
+          end
           7'd37: begin
-            control[0*24 +: 24] = {1'b1, A_I5, B_RES1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho5 I5*RES1
-            control[1*24 +: 24] = {1'b1, A_Y2, B_L5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y3 Y2*L5
+            control[0*18 +: 18] = {1'b1, A_R3, B_C20, 1'b0, 1'b0, 1'b0, RND20};  // y3 R3*C20
+            control[1*18 +: 18] = {1'b1, A_U, B_K5, 1'b1, 1'b0, 1'b0, RND20};  // rho5 U*K5
+            write[W_THRUST] = 1'b1;  // thrust out
+            write[W_R4] = 1'b1;  // rho4 out
             busy = 2'b11;
           end
           7'd38: begin
-            control[0*24 +: 24] = {1'b1, A_U, B_K5, 1'b1, 1'b0, 1'b0, RND20, W_R4};  // rho5 U*K5, rho4 out
-            control[1*24 +: 24] = {1'b1, A_R0, B_L6, 1'b1, 1'b0, 1'b1, RND20, W_NONE};  // y4 R0*L6
+            control[0*18 +: 18] = {1'b1, A_Y2, B_L5, 1'b1, 1'b0, 1'b0, RND20};  // y3 Y2*L5
+            control[1*18 +: 18] = {1'b1, A_D3, B_DL5, 1'b1, 1'b0, 1'b0, RND20};  // rho5 D3*DL5
             busy = 2'b11;
           end
           7'd39: begin
-            control[0*24 +: 24] = {1'b1, A_D3, B_DL5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho5 D3*DL5
-            control[1*24 +: 24] = {1'b1, A_Y1, B_L7, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y4 Y1*L7
+            control[0*18 +: 18] = {1'b1, A_R0, B_L6, 1'b1, 1'b0, 1'b1, RND20};  // y4 R0*L6
+            control[1*18 +: 18] = {1'b1, A_D4, B_DL3, 1'b1, 1'b0, 1'b0, RND20};  // rho5 D4*DL3
             busy = 2'b11;
           end
           7'd40: begin
-            control[0*24 +: 24] = {1'b1, A_D4, B_DL3, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho5 D4*DL3
-            control[1*24 +: 24] = {1'b1, A_Y2, B_L8, 1'b1, 1'b0, 1'b0, RND20, W_Y3};  // y4 Y2*L8, y3 out
+            control[0*18 +: 18] = {1'b1, A_Y1, B_L7, 1'b1, 1'b0, 1'b0, RND20};  // y4 Y1*L7
+            control[1*18 +: 18] = {1'b1, A_D5, B_DL4, 1'b1, 1'b0, 1'b0, RND20};  // rho5 D5*DL4
             busy = 2'b11;
           end
           7'd41: begin
-            control[0*24 +: 24] = {1'b1, A_D5, B_DL4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho5 D5*DL4
-            control[1*24 +: 24] = {1'b1, A_R4, B_C20, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // y4 R4*C20
+            control[0*18 +: 18] = {1'b1, A_Y2, B_L8, 1'b1, 1'b0, 1'b0, RND20};  // y4 Y2*L8
+            control[1*18 +: 18] = {1'b1, A_U, B_GAMMA5, 1'b1, 1'b0, 1'b0, RND20};  // rho5 U*GAMMA5
+            write[W_Y3] = 1'b1;  // y3 out
             busy = 2'b11;
           end
           7'd42: begin
-            control[0*24 +: 24] = {1'b1, A_U, B_GAMMA5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho5 U*GAMMA5
-            control[1*24 +: 24] = {1'b1, A_Y3, B_L9, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y4 Y3*L9
+            control[0*18 +: 18] = {1'b1, A_R4, B_C20, 1'b0, 1'b0, 1'b0, RND20};  // y4 R4*C20
+            control[1*18 +: 18] = {1'b1, A_R0, B_L10, 1'b1, 1'b0, 1'b1, RND20};  // y5 R0*L10
             busy = 2'b11;
           end
           7'd43: begin
-            control[0*24 +: 24] = {1'b1, A_R0, B_L10, 1'b1, 1'b0, 1'b1, RND20, W_NONE};  // y5 R0*L10
-            control[1*24 +: 24] = {1'b1, A_Y3, B_M3, 1'b0, 1'b0, 1'b1, SCL23, W_NONE};  // z3 Y3*M3
+            control[0*18 +: 18] = {1'b1, A_Y3, B_L9, 1'b1, 1'b0, 1'b0, RND20};  // y4 Y3*L9
+            control[1*18 +: 18] = {1'b1, A_Y1, B_L11, 1'b1, 1'b0, 1'b0, RND20};  // y5 Y1*L11
             busy = 2'b11;
           end
           7'd44: begin
-            control[0*24 +: 24] = {1'b1, A_Y1, B_L11, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y5 Y1*L11
-            control[1*24 +: 24] = {1'b1, A_Y2, B_M2, 1'b0, 1'b0, 1'b1, SCL23, W_NONE};  // z2 Y2*M2
+            control[0*18 +: 18] = {1'b1, A_Y3, B_M3, 1'b0, 1'b0, 1'b1, SCL23};  // z3 Y3*M3
+            control[1*18 +: 18] = {1'b1, A_Y2, B_L12, 1'b1, 1'b0, 1'b0, RND20};  // y5 Y2*L12
+            write[W_R5] = 1'b1;  // rho5 out
             busy = 2'b11;
           end
           7'd45: begin
-            control[0*24 +: 24] = {1'b1, A_Y2, B_L12, 1'b1, 1'b0, 1'b0, RND20, W_R5};  // y5 Y2*L12, rho5 out
-            control[1*24 +: 24] = {1'b1, A_LANE1, B_M4, 1'b0, 1'b0, 1'b1, SCL23, W_Y4};  // z4 Y4*M4, y4 out
+            control[0*18 +: 18] = {1'b1, A_Y2, B_M2, 1'b0, 1'b0, 1'b1, SCL23};  // z2 Y2*M2
+            control[1*18 +: 18] = {1'b1, A_Y3, B_L13, 1'b1, 1'b0, 1'b0, RND20};  // y5 Y3*L13
             busy = 2'b11;
           end
           7'd46: begin
-            control[0*24 +: 24] = {1'b1, A_Y3, B_L13, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y5 Y3*L13
-            control[1*24 +: 24] = {1'b1, A_Y1, B_M1, 1'b0, 1'b0, 1'b1, SCL23, W_NONE};  // z1 Y1*M1
+            control[0*18 +: 18] = {1'b1, A_LANE0, B_M4, 1'b0, 1'b0, 1'b1, SCL23};  // z4 Y4*M4
+            control[1*18 +: 18] = {1'b1, A_R5, B_C20, 1'b0, 1'b0, 1'b0, RND20};  // y5 R5*C20
+            write[W_Y4] = 1'b1;  // y4 out
             busy = 2'b11;
           end
           7'd47: begin
-            control[0*24 +: 24] = {1'b1, A_R5, B_C20, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // y5 R5*C20
-            control[1*24 +: 24] = {1'b1, A_R0, B_M0, 1'b0, 1'b0, 1'b1, SCL23, W_Z3};  // z0 R0*M0, z3 out
+            control[0*18 +: 18] = {1'b1, A_Y1, B_M1, 1'b0, 1'b0, 1'b1, SCL23};  // z1 Y1*M1
+            control[1*18 +: 18] = {1'b1, A_Y4, B_L14, 1'b1, 1'b0, 1'b0, RND20};  // y5 Y4*L14
             busy = 2'b11;
           end
           7'd48: begin
-            control[0*24 +: 24] = {1'b1, A_Y4, B_L14, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y5 Y4*L14
-            control[1*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_Z2};  // z2 out
+            control[0*18 +: 18] = {1'b1, A_R0, B_M0, 1'b0, 1'b0, 1'b1, SCL23};  // z0 R0*M0
+            write[W_Z3] = 1'b1;  // z3 out
             busy = 2'b11;
           end
           7'd49: begin
-            control[1*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_Z4};  // z4 out
+            write[W_Z2] = 1'b1;  // z2 out
             busy = 2'b11;
           end
           7'd50: begin
-            control[1*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_Z1};  // z1 out
+            control[0*18 +: 18] = {1'b1, A_LANE1, B_M5, 1'b0, 1'b0, 1'b1, SCL23};  // dn5 Y5*M5
+            control[1*18 +: 18] = {1'b1, A_LANE0, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // dn4 R4*C20
+            write[W_Z4] = 1'b1;  // z4 out
+            write[W_Y5] = 1'b1;  // y5 out
             busy = 2'b11;
           end
           7'd51: begin
-            control[0*24 +: 24] = {1'b1, A_LANE0, B_M5, 1'b0, 1'b0, 1'b1, SCL23, W_Y5};  // dn5 Y5*M5, y5 out
-            control[1*24 +: 24] = {1'b1, A_Z4, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_Z0};  // dn4 Z4*C20, z0 out
+            control[0*18 +: 18] = {1'b1, A_I5, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in5 I5*CM23
+            write[W_Z1] = 1'b1;  // z1 out
             busy = 2'b11;
           end
           7'd52: begin
-            control[0*24 +: 24] = {1'b1, A_I5, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_NONE};  // in5 I5*CM23
+            write[W_Z0] = 1'b1;  // z0 out
             busy = 2'b11;
           end
           7'd53: begin
             busy = 2'b11;
           end
           7'd54: begin
+            control[0*18 +: 18] = {1'b1, A_LANE0, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in5 D5*DT
+            control[1*18 +: 18] = {1'b1, A_LANE0, B_L14, 1'b1, 1'b0, 1'b0, RND20};  // dn4 D5*L14
+            write[W_D5] = 1'b1;  // dn5 out
             busy = 2'b11;
           end
           7'd55: begin
-            control[0*24 +: 24] = {1'b1, A_LANE0, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_D5};  // in5 D5*DT, dn5 out
-            control[1*24 +: 24] = {1'b1, A_LANE0, B_L14, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn4 D5*L14
+            control[0*18 +: 18] = {1'b1, A_R2, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // dn2 R2*C20
+            control[1*18 +: 18] = {1'b1, A_R3, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // dn3 R3*C20
             busy = 2'b11;
           end
           7'd56: begin
-            control[0*24 +: 24] = {1'b1, A_Z3, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // dn3 Z3*C20
-            control[1*24 +: 24] = {1'b1, A_Z2, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // dn2 Z2*C20
+            control[0*18 +: 18] = {1'b1, A_D5, B_L12, 1'b1, 1'b0, 1'b0, RND20};  // dn2 D5*L12
+            control[1*18 +: 18] = {1'b1, A_D5, B_L13, 1'b1, 1'b0, 1'b0, RND20};  // dn3 D5*L13
             busy = 2'b11;
           end
           7'd57: begin
-            control[0*24 +: 24] = {1'b1, A_D5, B_L13, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn3 D5*L13
-            control[1*24 +: 24] = {1'b1, A_D5, B_L12, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn2 D5*L12
+            control[0*18 +: 18] = {1'b1, A_LANE1, B_L8, 1'b1, 1'b0, 1'b0, RND20};  // dn2 D4*L8
+            control[1*18 +: 18] = {1'b1, A_LANE1, B_L9, 1'b1, 1'b0, 1'b0, RND20};  // dn3 D4*L9
+            write[W_I5] = 1'b1;  // in5 out
+            write[W_D4] = 1'b1;  // dn4 out
             busy = 2'b11;
           end
           7'd58: begin
-            control[0*24 +: 24] = {1'b1, A_LANE1, B_L9, 1'b1, 1'b0, 1'b0, RND20, W_I5};  // dn3 D4*L9, in5 out
-            control[1*24 +: 24] = {1'b1, A_LANE1, B_L8, 1'b1, 1'b0, 1'b0, RND20, W_D4};  // dn2 D4*L8, dn4 out
+            control[1*18 +: 18] = {1'b1, A_R1, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // dn1 R1*C20
             busy = 2'b11;
           end
           7'd59: begin
-            control[0*24 +: 24] = {1'b1, A_Z1, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // dn1 Z1*C20
+            control[1*18 +: 18] = {1'b1, A_D5, B_L11, 1'b1, 1'b0, 1'b0, RND20};  // dn1 D5*L11
             busy = 2'b11;
           end
           7'd60: begin
-            control[0*24 +: 24] = {1'b1, A_D5, B_L11, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn1 D5*L11
+            control[0*18 +: 18] = {1'b1, A_LANE1, B_L5, 1'b1, 1'b0, 1'b0, RND20};  // dn2 D3*L5
+            control[1*18 +: 18] = {1'b1, A_D4, B_L7, 1'b1, 1'b0, 1'b0, RND20};  // dn1 D4*L7
+            write[W_D3] = 1'b1;  // dn3 out
             busy = 2'b11;
           end
           7'd61: begin
-            control[0*24 +: 24] = {1'b1, A_D4, B_L7, 1'b1, 1'b0, 1'b0, RND20, W_D3};  // dn1 D4*L7, dn3 out
-            control[1*24 +: 24] = {1'b1, A_LANE0, B_L5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn2 D3*L5
+            control[0*18 +: 18] = {1'b1, A_R0, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // dn0 R0*C20
+            control[1*18 +: 18] = {1'b1, A_D3, B_L4, 1'b1, 1'b0, 1'b0, RND20};  // dn1 D3*L4
             busy = 2'b11;
           end
           7'd62: begin
-            control[0*24 +: 24] = {1'b1, A_D3, B_L4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn1 D3*L4
-            control[1*24 +: 24] = {1'b1, A_Z0, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // dn0 Z0*C20
+            control[0*18 +: 18] = {1'b1, A_D5, B_L10, 1'b1, 1'b0, 1'b0, RND20};  // dn0 D5*L10
             busy = 2'b11;
           end
           7'd63: begin
-            control[1*24 +: 24] = {1'b1, A_D5, B_L10, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn0 D5*L10
+            control[0*18 +: 18] = {1'b1, A_D4, B_L6, 1'b1, 1'b0, 1'b0, RND20};  // dn0 D4*L6
+            control[1*18 +: 18] = {1'b1, A_LANE0, B_L2, 1'b1, 1'b0, 1'b0, RND20};  // dn1 D2*L2
+            write[W_D2] = 1'b1;  // dn2 out
             busy = 2'b11;
           end
           7'd64: begin
-            control[0*24 +: 24] = {1'b1, A_LANE1, B_L2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn1 D2*L2
-            control[1*24 +: 24] = {1'b1, A_D4, B_L6, 1'b1, 1'b0, 1'b0, RND20, W_D2};  // dn0 D4*L6, dn2 out
+            control[0*18 +: 18] = {1'b1, A_D3, B_L3, 1'b1, 1'b0, 1'b0, RND20};  // dn0 D3*L3
+            control[1*18 +: 18] = {1'b1, A_I1, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in1 I1*CM23
             busy = 2'b11;
           end
           7'd65: begin
-            control[0*24 +: 24] = {1'b1, A_I1, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_NONE};  // in1 I1*CM23
-            control[1*24 +: 24] = {1'b1, A_D3, B_L3, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn0 D3*L3
+            control[0*18 +: 18] = {1'b1, A_D2, B_L1, 1'b1, 1'b0, 1'b0, RND20};  // dn0 D2*L1
             busy = 2'b11;
           end
           7'd66: begin
-            control[1*24 +: 24] = {1'b1, A_D2, B_L1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn0 D2*L1
+            control[0*18 +: 18] = {1'b1, A_LANE1, B_L0, 1'b1, 1'b0, 1'b0, RND20};  // dn0 D1*L0
+            control[1*18 +: 18] = {1'b1, A_LANE1, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in1 D1*DT
+            write[W_D1] = 1'b1;  // dn1 out
             busy = 2'b11;
           end
           7'd67: begin
-            control[0*24 +: 24] = {1'b1, A_LANE0, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_D1};  // in1 D1*DT, dn1 out
-            control[1*24 +: 24] = {1'b1, A_LANE0, B_L0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn0 D1*L0
+            control[0*18 +: 18] = {1'b1, A_I3, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in3 I3*CM23
+            control[1*18 +: 18] = {1'b1, A_I2, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in2 I2*CM23
             busy = 2'b11;
           end
           7'd68: begin
-            control[0*24 +: 24] = {1'b1, A_I4, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_NONE};  // in4 I4*CM23
-            control[1*24 +: 24] = {1'b1, A_I3, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_NONE};  // in3 I3*CM23
+            control[0*18 +: 18] = {1'b1, A_D3, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in3 D3*DT
+            control[1*18 +: 18] = {1'b1, A_D2, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in2 D2*DT
             busy = 2'b11;
           end
           7'd69: begin
-            control[0*24 +: 24] = {1'b1, A_D4, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in4 D4*DT
-            control[1*24 +: 24] = {1'b1, A_D3, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in3 D3*DT
+            control[0*18 +: 18] = {1'b1, A_I0, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in0 I0*CM23
+            control[1*18 +: 18] = {1'b1, A_I4, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in4 I4*CM23
+            write[W_D0] = 1'b1;  // dn0 out
+            write[W_I1] = 1'b1;  // in1 out
             busy = 2'b11;
           end
           7'd70: begin
-            control[0*24 +: 24] = {1'b1, A_I2, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_I1};  // in2 I2*CM23, in1 out
-            control[1*24 +: 24] = {1'b1, A_I0, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_D0};  // in0 I0*CM23, dn0 out
+            control[0*18 +: 18] = {1'b1, A_D0, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in0 D0*DT
+            control[1*18 +: 18] = {1'b1, A_D4, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in4 D4*DT
             busy = 2'b11;
           end
           7'd71: begin
-            control[0*24 +: 24] = {1'b1, A_D2, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in2 D2*DT
-            control[1*24 +: 24] = {1'b1, A_D0, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in0 D0*DT
+            write[W_I3] = 1'b1;  // in3 out
+            write[W_I2] = 1'b1;  // in2 out
             busy = 2'b11;
           end
           7'd72: begin
-            control[0*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_I4};  // in4 out
-            control[1*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_I3};  // in3 out
             busy = 2'b11;
           end
           7'd73: begin
+            write[W_I0] = 1'b1;  // in0 out
+            write[W_I4] = 1'b1;  // in4 out
             busy = 2'b11;
           end
           7'd74: begin
-            control[0*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_I2};  // in2 out
-            control[1*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_I0};  // in0 out
-            busy = 2'b11;
-          end
-          7'd75: begin
             step_end = 1'b1;
           end
           default: begin
@@ -523,7 +585,6 @@ module lmm_lane_schedule #(
       end
     end
     else if (LANES == 3) begin : table_3
-      localparam [5:0] A_ZERO = 6'd0;
       localparam [5:0] A_I0 = 6'd1;
       localparam [5:0] A_I1 = 6'd2;
       localparam [5:0] A_I2 = 6'd3;
@@ -539,25 +600,21 @@ module lmm_lane_schedule #(
       localparam [5:0] A_R0 = 6'd13;
       localparam [5:0] A_R1 = 6'd14;
       localparam [5:0] A_R2 = 6'd15;
+      localparam [5:0] A_R3 = 6'd16;
       localparam [5:0] A_R4 = 6'd17;
       localparam [5:0] A_Y1 = 6'd19;
       localparam [5:0] A_Y2 = 6'd20;
       localparam [5:0] A_Y3 = 6'd21;
-      localparam [5:0] A_Z0 = 6'd24;
-      localparam [5:0] A_Z1 = 6'd25;
-      localparam [5:0] A_Z2 = 6'd26;
-      localparam [5:0] A_Z3 = 6'd27;
-      localparam [5:0] A_V0 = 6'd29;
-      localparam [5:0] A_V1 = 6'd30;
-      localparam [5:0] A_V2 = 6'd31;
-      localparam [5:0] A_V3 = 6'd32;
-      localparam [5:0] A_V4 = 6'd33;
-      localparam [5:0] A_V5 = 6'd34;
-      localparam [5:0] A_U = 6'd35;
-      localparam [5:0] A_LANE0 = 6'd36;
-      localparam [5:0] A_LANE1 = 6'd37;
-      localparam [5:0] A_LANE2 = 6'd38;
-      localparam [5:0] B_ZERO = 6'd0;
+      localparam [5:0] A_V0 = 6'd24;
+      localparam [5:0] A_V1 = 6'd25;
+      localparam [5:0] A_V2 = 6'd26;
+      localparam [5:0] A_V3 = 6'd27;
+      localparam [5:0] A_V4 = 6'd28;
+      localparam [5:0] A_V5 = 6'd29;
+      localparam [5:0] A_U = 6'd30;
+      localparam [5:0] A_LANE0 = 6'd31;
+      localparam [5:0] A_LANE1 = 6'd32;
+      localparam [5:0] A_LANE2 = 6'd33;
       localparam [5:0] B_G0 = 6'd1;
       localparam [5:0] B_G1 = 6'd2;
       localparam [5:0] B_G2 = 6'd3;
@@ -608,371 +665,404 @@ module lmm_lane_schedule #(
       localparam [5:0] B_DT = 6'd48;
       localparam [5:0] B_C20 = 6'd49;
       localparam [5:0] B_CM23 = 6'd50;
-      localparam [5:0] W_NONE = 6'd0;
-      localparam [5:0] W_I0 = 6'd1;
-      localparam [5:0] W_I1 = 6'd2;
-      localparam [5:0] W_I2 = 6'd3;
-      localparam [5:0] W_I3 = 6'd4;
-      localparam [5:0] W_I4 = 6'd5;
-      localparam [5:0] W_I5 = 6'd6;
-      localparam [5:0] W_D0 = 6'd7;
-      localparam [5:0] W_D1 = 6'd8;
-      localparam [5:0] W_D2 = 6'd9;
-      localparam [5:0] W_D3 = 6'd10;
-      localparam [5:0] W_D4 = 6'd11;
-      localparam [5:0] W_D5 = 6'd12;
-      localparam [5:0] W_R0 = 6'd13;
-      localparam [5:0] W_R1 = 6'd14;
-      localparam [5:0] W_R2 = 6'd15;
-      localparam [5:0] W_R3 = 6'd16;
-      localparam [5:0] W_R4 = 6'd17;
-      localparam [5:0] W_R5 = 6'd18;
-      localparam [5:0] W_Y1 = 6'd19;
-      localparam [5:0] W_Y2 = 6'd20;
-      localparam [5:0] W_Y3 = 6'd21;
-      localparam [5:0] W_Y4 = 6'd22;
-      localparam [5:0] W_Y5 = 6'd23;
-      localparam [5:0] W_Z0 = 6'd24;
-      localparam [5:0] W_Z1 = 6'd25;
-      localparam [5:0] W_Z2 = 6'd26;
-      localparam [5:0] W_Z3 = 6'd27;
-      localparam [5:0] W_Z4 = 6'd28;
-      localparam [5:0] W_GAMMA0 = 6'd29;
-      localparam [5:0] W_GAMMA1 = 6'd30;
-      localparam [5:0] W_GAMMA2 = 6'd31;
-      localparam [5:0] W_GAMMA3 = 6'd32;
-      localparam [5:0] W_GAMMA4 = 6'd33;
-      localparam [5:0] W_GAMMA5 = 6'd34;
-      localparam [5:0] W_THRUST = 6'd35;
       localparam [1:0] RND20 = 2'd0;
       localparam [1:0] RND21 = 2'd1;
       localparam [1:0] RND23 = 2'd2;
       localparam [1:0] SCL23 = 2'd3;
 
+      // lane that writes each destination
+      assign writer[3*W_I0 +: 3] = 3'd2;
+      assign writer[3*W_I1 +: 3] = 3'd0;
+      assign writer[3*W_I2 +: 3] = 3'd0;
+      assign writer[3*W_I3 +: 3] = 3'd1;
+      assign writer[3*W_I4 +: 3] = 3'd2;
+      assign writer[3*W_I5 +: 3] = 3'd1;
+      assign writer[3*W_D0 +: 3] = 3'd1;
+      assign writer[3*W_D1 +: 3] = 3'd2;
+      assign writer[3*W_D2 +: 3] = 3'd0;
+      assign writer[3*W_D3 +: 3] = 3'd1;
+      assign writer[3*W_D4 +: 3] = 3'd0;
+      assign writer[3*W_D5 +: 3] = 3'd0;
+      assign writer[3*W_R0 +: 3] = 3'd0;
+      assign writer[3*W_R1 +: 3] = 3'd1;
+      assign writer[3*W_R2 +: 3] = 3'd1;
+      assign writer[3*W_R3 +: 3] = 3'd2;
+      assign writer[3*W_R4 +: 3] = 3'd2;
+      assign writer[3*W_R5 +: 3] = 3'd0;
+      assign writer[3*W_Y1 +: 3] = 3'd0;
+      assign writer[3*W_Y2 +: 3] = 3'd0;
+      assign writer[3*W_Y3 +: 3] = 3'd0;
+      assign writer[3*W_Y4 +: 3] = 3'd2;
+      assign writer[3*W_Y5 +: 3] = 3'd1;
+      assign writer[3*W_Z0 +: 3] = 3'd0;
+      assign writer[3*W_Z1 +: 3] = 3'd0;
+      assign writer[3*W_Z2 +: 3] = 3'd0;
+      assign writer[3*W_Z3 +: 3] = 3'd0;
+      assign writer[3*W_Z4 +: 3] = 3'd0;
+      assign writer[3*W_GAMMA0 +: 3] = 3'd2;
+      assign writer[3*W_GAMMA1 +: 3] = 3'd0;
+      assign writer[3*W_GAMMA2 +: 3] = 3'd2;
+      assign writer[3*W_GAMMA3 +: 3] = 3'd2;
+      assign writer[3*W_GAMMA4 +: 3] = 3'd2;
+      assign writer[3*W_GAMMA5 +: 3] = 3'd0;
+      assign writer[3*W_THRUST +: 3] = 3'd1;
+
+      // operand sources that each lane reads
+      assign a_used[0*37 +: 37] = 37'b0001111100001001110001111111111111110;
+      assign b_used[0*57 +: 57] = 57'b000000111111111101000100111111111000011000011111111111110;
+      assign a_used[1*37 +: 37] = 37'b0001011000110001110010011111111111110;
+      assign b_used[1*57 +: 57] = 57'b000000111000000111111001001011011111111111110001110000000;
+      assign a_used[2*37 +: 37] = 37'b0000111011000001110100111110001111110;
+      assign b_used[2*57 +: 57] = 57'b000000111000000000101111010100100110000110001110001111110;
+
       always @(*) begin
-        control = {LANES*24{1'b0}};
+        control = {LANES*18{1'b0}};
+        write = 35'd0;
         busy = {LANES{1'b0}};
-        thrust_write = 1'b0;
         volt_release = 1'b0;
         step_end = 1'b0;
         case (cycle)
           7'd0: begin
-            control[0*24 +: 24] = {1'b1, A_V1, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho1 V1*C20
-            control[1*24 +: 24] = {1'b1, A_I0, B_G1, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma1 I0*G1
-            control[2*24 +: 24] = {1'b1, A_I0, B_G0, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma0 I0*G0
+            control[0*18 +: 18] = {1'b1, A_I0, B_G1, 1'b0, 1'b0, 1'b1, RND20};  // gamma1 I0*G1
+            control[1*18 +: 18] = {1'b1, A_V1, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho1 V1*C20
+            control[2*18 +: 18] = {1'b1, A_I0, B_G0, 1'b0, 1'b0, 1'b1, RND20};  // gamma0 I0*G0
             busy = 3'b111;
           end
           7'd1: begin
-            control[0*24 +: 24] = {1'b1, A_I1, B_RES0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 I1*RES0
-            control[1*24 +: 24] = {1'b1, A_I1, B_G2, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma1 I1*G2
-            control[2*24 +: 24] = {1'b1, A_I1, B_G1, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma0 I1*G1
+            control[0*18 +: 18] = {1'b1, A_I1, B_G2, 1'b0, 1'b0, 1'b0, RND20};  // gamma1 I1*G2
+            control[1*18 +: 18] = {1'b1, A_I1, B_RES0, 1'b1, 1'b0, 1'b0, RND20};  // rho1 I1*RES0
+            control[2*18 +: 18] = {1'b1, A_I1, B_G1, 1'b0, 1'b0, 1'b0, RND20};  // gamma0 I1*G1
             busy = 3'b111;
           end
           7'd2: begin
-            control[0*24 +: 24] = {1'b1, A_U, B_K1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 U*K1
-            control[1*24 +: 24] = {1'b1, A_I2, B_G0, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma1 I2*G0
-            control[2*24 +: 24] = {1'b1, A_I2, B_G2, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma0 I2*G2
+            control[0*18 +: 18] = {1'b1, A_I2, B_G0, 1'b0, 1'b0, 1'b0, RND20};  // gamma1 I2*G0
+            control[1*18 +: 18] = {1'b1, A_U, B_K1, 1'b1, 1'b0, 1'b0, RND20};  // rho1 U*K1
+            control[2*18 +: 18] = {1'b1, A_I2, B_G2, 1'b0, 1'b0, 1'b0, RND20};  // gamma0 I2*G2
             busy = 3'b111;
           end
           7'd3: begin
-            control[0*24 +: 24] = {1'b1, A_D0, B_DL1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 D0*DL1
-            control[1*24 +: 24] = {1'b1, A_I0, B_G2, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma2 I0*G2
-            control[2*24 +: 24] = {1'b1, A_V0, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho0 V0*C20
+            control[0*18 +: 18] = {1'b1, A_V0, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho0 V0*C20
+            control[1*18 +: 18] = {1'b1, A_D0, B_DL1, 1'b1, 1'b0, 1'b0, RND20};  // rho1 D0*DL1
+            control[2*18 +: 18] = {1'b1, A_I0, B_G2, 1'b0, 1'b0, 1'b1, RND20};  // gamma2 I0*G2
             busy = 3'b111;
           end
           7'd4: begin
-            control[0*24 +: 24] = {1'b1, A_D1, B_DL2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 D1*DL2
-            control[1*24 +: 24] = {1'b1, A_I1, B_G0, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma2 I1*G0
-            control[2*24 +: 24] = {1'b1, A_I0, B_RES0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 I0*RES0
+            control[0*18 +: 18] = {1'b1, A_I0, B_RES0, 1'b1, 1'b0, 1'b0, RND20};  // rho0 I0*RES0
+            control[1*18 +: 18] = {1'b1, A_D1, B_DL2, 1'b1, 1'b0, 1'b0, RND20};  // rho1 D1*DL2
+            control[2*18 +: 18] = {1'b1, A_I1, B_G0, 1'b0, 1'b0, 1'b0, RND20};  // gamma2 I1*G0
             busy = 3'b111;
           end
           7'd5: begin
-            control[0*24 +: 24] = {1'b1, A_D2, B_DL0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 D2*DL0
-            control[1*24 +: 24] = {1'b1, A_I2, B_G1, 1'b0, 1'b0, 1'b0, RND20, W_GAMMA1};  // gamma2 I2*G1, gamma1 out
-            control[2*24 +: 24] = {1'b1, A_U, B_K0, 1'b1, 1'b0, 1'b0, RND20, W_GAMMA0};  // rho0 U*K0, gamma0 out
+            control[0*18 +: 18] = {1'b1, A_U, B_K0, 1'b1, 1'b0, 1'b0, RND20};  // rho0 U*K0
+            control[1*18 +: 18] = {1'b1, A_D2, B_DL0, 1'b1, 1'b0, 1'b0, RND20};  // rho1 D2*DL0
+            control[2*18 +: 18] = {1'b1, A_I2, B_G1, 1'b0, 1'b0, 1'b0, RND20};  // gamma2 I2*G1
+            write[W_GAMMA1] = 1'b1;  // gamma1 out
+            write[W_GAMMA0] = 1'b1;  // gamma0 out
             busy = 3'b111;
           end
           7'd6: begin
-            control[0*24 +: 24] = {1'b1, A_U, B_GAMMA1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 U*GAMMA1
-            control[1*24 +: 24] = {1'b1, A_I3, B_G3, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma3 I3*G3
-            control[2*24 +: 24] = {1'b1, A_D0, B_DL0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 D0*DL0
+            control[0*18 +: 18] = {1'b1, A_D0, B_DL0, 1'b1, 1'b0, 1'b0, RND20};  // rho0 D0*DL0
+            control[1*18 +: 18] = {1'b1, A_U, B_GAMMA1, 1'b1, 1'b0, 1'b0, RND20};  // rho1 U*GAMMA1
+            control[2*18 +: 18] = {1'b1, A_I3, B_G3, 1'b0, 1'b0, 1'b1, RND20};  // gamma3 I3*G3
             busy = 3'b111;
           end
           7'd7: begin
-            control[0*24 +: 24] = {1'b1, A_V2, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho2 V2*C20
-            control[1*24 +: 24] = {1'b1, A_I4, B_G4, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma3 I4*G4
-            control[2*24 +: 24] = {1'b1, A_D1, B_DL1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 D1*DL1
+            control[0*18 +: 18] = {1'b1, A_D1, B_DL1, 1'b1, 1'b0, 1'b0, RND20};  // rho0 D1*DL1
+            control[1*18 +: 18] = {1'b1, A_V2, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho2 V2*C20
+            control[2*18 +: 18] = {1'b1, A_I4, B_G4, 1'b0, 1'b0, 1'b0, RND20};  // gamma3 I4*G4
             busy = 3'b111;
           end
           7'd8: begin
-            control[0*24 +: 24] = {1'b1, A_I2, B_RES0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho2 I2*RES0
-            control[1*24 +: 24] = {1'b1, A_I5, B_G5, 1'b0, 1'b0, 1'b0, RND20, W_GAMMA2};  // gamma3 I5*G5, gamma2 out
-            control[2*24 +: 24] = {1'b1, A_D2, B_DL2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 D2*DL2
+            control[0*18 +: 18] = {1'b1, A_D2, B_DL2, 1'b1, 1'b0, 1'b0, RND20};  // rho0 D2*DL2
+            control[1*18 +: 18] = {1'b1, A_I2, B_RES0, 1'b1, 1'b0, 1'b0, RND20};  // rho2 I2*RES0
+            control[2*18 +: 18] = {1'b1, A_I5, B_G5, 1'b0, 1'b0, 1'b0, RND20};  // gamma3 I5*G5
+            write[W_GAMMA2] = 1'b1;  // gamma2 out
             busy = 3'b111;
           end
           7'd9: begin
-            control[0*24 +: 24] = {1'b1, A_U, B_K2, 1'b1, 1'b0, 1'b0, RND20, W_R1};  // rho2 U*K2, rho1 out
-            control[1*24 +: 24] = {1'b1, A_I3, B_G4, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma4 I3*G4
-            control[2*24 +: 24] = {1'b1, A_U, B_GAMMA0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 U*GAMMA0
+            control[0*18 +: 18] = {1'b1, A_U, B_GAMMA0, 1'b1, 1'b0, 1'b0, RND20};  // rho0 U*GAMMA0
+            control[1*18 +: 18] = {1'b1, A_U, B_K2, 1'b1, 1'b0, 1'b0, RND20};  // rho2 U*K2
+            control[2*18 +: 18] = {1'b1, A_I3, B_G4, 1'b0, 1'b0, 1'b1, RND20};  // gamma4 I3*G4
+            write[W_R1] = 1'b1;  // rho1 out
             busy = 3'b111;
           end
           7'd10: begin
-            control[0*24 +: 24] = {1'b1, A_D0, B_DL2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho2 D0*DL2
-            control[1*24 +: 24] = {1'b1, A_I4, B_G5, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma4 I4*G5
-            control[2*24 +: 24] = {1'b1, A_R1, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // y1 R1*C20
+            control[0*18 +: 18] = {1'b1, A_R1, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // y1 R1*C20
+            control[1*18 +: 18] = {1'b1, A_D0, B_DL2, 1'b1, 1'b0, 1'b0, RND20};  // rho2 D0*DL2
+            control[2*18 +: 18] = {1'b1, A_I4, B_G5, 1'b0, 1'b0, 1'b0, RND20};  // gamma4 I4*G5
             busy = 3'b111;
           end
           7'd11: begin
-            control[0*24 +: 24] = {1'b1, A_D1, B_DL0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho2 D1*DL0
-            control[1*24 +: 24] = {1'b1, A_I5, B_G3, 1'b0, 1'b0, 1'b0, RND20, W_GAMMA3};  // gamma4 I5*G3, gamma3 out
+            control[1*18 +: 18] = {1'b1, A_D1, B_DL0, 1'b1, 1'b0, 1'b0, RND20};  // rho2 D1*DL0
+            control[2*18 +: 18] = {1'b1, A_I5, B_G3, 1'b0, 1'b0, 1'b0, RND20};  // gamma4 I5*G3
+            write[W_GAMMA3] = 1'b1;  // gamma3 out
             busy = 3'b111;
           end
           7'd12: begin
-            control[0*24 +: 24] = {1'b1, A_D2, B_DL1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho2 D2*DL1
-            control[1*24 +: 24] = {1'b1, A_V3, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho3 V3*C20
-            control[2*24 +: 24] = {1'b1, A_LANE2, B_L0, 1'b1, 1'b0, 1'b0, RND20, W_R0};  // y1 R0*L0, rho0 out
+            control[0*18 +: 18] = {1'b1, A_LANE0, B_L0, 1'b1, 1'b0, 1'b0, RND20};  // y1 R0*L0
+            control[1*18 +: 18] = {1'b1, A_D2, B_DL1, 1'b1, 1'b0, 1'b0, RND20};  // rho2 D2*DL1
+            control[2*18 +: 18] = {1'b1, A_V3, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho3 V3*C20
+            write[W_R0] = 1'b1;  // rho0 out
             busy = 3'b111;
           end
           7'd13: begin
-            control[0*24 +: 24] = {1'b1, A_U, B_GAMMA2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho2 U*GAMMA2
-            control[1*24 +: 24] = {1'b1, A_I3, B_RES1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho3 I3*RES1
-            control[2*24 +: 24] = {1'b1, A_I3, B_G5, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma5 I3*G5
+            control[0*18 +: 18] = {1'b1, A_I3, B_G5, 1'b0, 1'b0, 1'b1, RND20};  // gamma5 I3*G5
+            control[1*18 +: 18] = {1'b1, A_U, B_GAMMA2, 1'b1, 1'b0, 1'b0, RND20};  // rho2 U*GAMMA2
+            control[2*18 +: 18] = {1'b1, A_I3, B_RES1, 1'b1, 1'b0, 1'b0, RND20};  // rho3 I3*RES1
             busy = 3'b111;
           end
           7'd14: begin
-            control[0*24 +: 24] = {1'b1, A_I0, B_K0, 1'b0, 1'b1, 1'b1, RND21, W_NONE};  // thrust I0*K0
-            control[1*24 +: 24] = {1'b1, A_U, B_K3, 1'b1, 1'b0, 1'b0, RND20, W_GAMMA4};  // rho3 U*K3, gamma4 out
-            control[2*24 +: 24] = {1'b1, A_I4, B_G3, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma5 I4*G3
+            control[0*18 +: 18] = {1'b1, A_I4, B_G3, 1'b0, 1'b0, 1'b0, RND20};  // gamma5 I4*G3
+            control[1*18 +: 18] = {1'b1, A_I0, B_K0, 1'b0, 1'b1, 1'b1, RND21};  // thrust I0*K0
+            control[2*18 +: 18] = {1'b1, A_U, B_K3, 1'b1, 1'b0, 1'b0, RND20};  // rho3 U*K3
+            write[W_GAMMA4] = 1'b1;  // gamma4 out
             busy = 3'b111;
           end
           7'd15: begin
-            control[0*24 +: 24] = {1'b1, A_I1, B_K1, 1'b0, 1'b1, 1'b0, RND21, W_NONE};  // thrust I1*K1
-            control[1*24 +: 24] = {1'b1, A_D3, B_DL3, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho3 D3*DL3
-            control[2*24 +: 24] = {1'b1, A_I5, B_G4, 1'b0, 1'b0, 1'b0, RND20, W_Y1};  // gamma5 I5*G4, y1 out
+            control[0*18 +: 18] = {1'b1, A_I5, B_G4, 1'b0, 1'b0, 1'b0, RND20};  // gamma5 I5*G4
+            control[1*18 +: 18] = {1'b1, A_I1, B_K1, 1'b0, 1'b1, 1'b0, RND21};  // thrust I1*K1
+            control[2*18 +: 18] = {1'b1, A_D3, B_DL3, 1'b1, 1'b0, 1'b0, RND20};  // rho3 D3*DL3
+            write[W_Y1] = 1'b1;  // y1 out
             busy = 3'b111;
           end
           7'd16: begin
-            control[0*24 +: 24] = {1'b1, A_I2, B_K2, 1'b0, 1'b1, 1'b0, RND21, W_R2};  // thrust I2*K2, rho2 out
-            control[1*24 +: 24] = {1'b1, A_D4, B_DL4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho3 D4*DL4
-            control[2*24 +: 24] = {1'b1, A_R0, B_L1, 1'b1, 1'b0, 1'b1, RND20, W_NONE};  // y2 R0*L1
+            control[0*18 +: 18] = {1'b1, A_R0, B_L1, 1'b1, 1'b0, 1'b1, RND20};  // y2 R0*L1
+            control[1*18 +: 18] = {1'b1, A_I2, B_K2, 1'b0, 1'b1, 1'b0, RND21};  // thrust I2*K2
+            control[2*18 +: 18] = {1'b1, A_D4, B_DL4, 1'b1, 1'b0, 1'b0, RND20};  // rho3 D4*DL4
+            write[W_R2] = 1'b1;  // rho2 out
             busy = 3'b111;
           end
           7'd17: begin
-            control[0*24 +: 24] = {1'b1, A_I3, B_K3, 1'b0, 1'b1, 1'b0, RND21, W_NONE};  // thrust I3*K3
-            control[1*24 +: 24] = {1'b1, A_D5, B_DL5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho3 D5*DL5
-            control[2*24 +: 24] = {1'b1, A_Y1, B_L2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y2 Y1*L2
+            control[0*18 +: 18] = {1'b1, A_Y1, B_L2, 1'b1, 1'b0, 1'b0, RND20};  // y2 Y1*L2
+            control[1*18 +: 18] = {1'b1, A_I3, B_K3, 1'b0, 1'b1, 1'b0, RND21};  // thrust I3*K3
+            control[2*18 +: 18] = {1'b1, A_D5, B_DL5, 1'b1, 1'b0, 1'b0, RND20};  // rho3 D5*DL5
             busy = 3'b111;
           end
           7'd18: begin
-            control[0*24 +: 24] = {1'b1, A_I4, B_K4, 1'b0, 1'b1, 1'b0, RND21, W_NONE};  // thrust I4*K4
-            control[1*24 +: 24] = {1'b1, A_U, B_GAMMA3, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho3 U*GAMMA3
-            control[2*24 +: 24] = {1'b1, A_R2, B_C20, 1'b0, 1'b0, 1'b0, RND20, W_GAMMA5};  // y2 R2*C20, gamma5 out
+            control[0*18 +: 18] = {1'b1, A_R2, B_C20, 1'b0, 1'b0, 1'b0, RND20};  // y2 R2*C20
+            control[1*18 +: 18] = {1'b1, A_I4, B_K4, 1'b0, 1'b1, 1'b0, RND21};  // thrust I4*K4
+            control[2*18 +: 18] = {1'b1, A_U, B_GAMMA3, 1'b1, 1'b0, 1'b0, RND20};  // rho3 U*GAMMA3
+            write[W_GAMMA5] = 1'b1;  // gamma5 out
             busy = 3'b111;
           end
           7'd19: begin
-            control[0*24 +: 24] = {1'b1, A_I5, B_K5, 1'b0, 1'b1, 1'b0, RND21, W_NONE};  // thrust I5*K5
-            control[1*24 +: 24] = {1'b1, A_R0, B_L3, 1'b1, 1'b0, 1'b1, RND20, W_NONE};  // y3 R0*L3
-            control[2*24 +: 24] = {1'b1, A_V4, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho4 V4*C20
+            control[0*18 +: 18] = {1'b1, A_R0, B_L3, 1'b1, 1'b0, 1'b1, RND20};  // y3 R0*L3
+            control[1*18 +: 18] = {1'b1, A_I5, B_K5, 1'b0, 1'b1, 1'b0, RND21};  // thrust I5*K5
+            control[2*18 +: 18] = {1'b1, A_V4, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho4 V4*C20
             busy = 3'b111;
           end
           7'd20: begin
-            control[0*24 +: 24] = {1'b1, A_I0, B_GAMMA0, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I0*GAMMA0
-            control[1*24 +: 24] = {1'b1, A_Y1, B_L4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y3 Y1*L4
-            control[2*24 +: 24] = {1'b1, A_I4, B_RES1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho4 I4*RES1
+            control[0*18 +: 18] = {1'b1, A_Y1, B_L4, 1'b1, 1'b0, 1'b0, RND20};  // y3 Y1*L4
+            control[1*18 +: 18] = {1'b1, A_I0, B_GAMMA0, 1'b0, 1'b0, 1'b0, RND21};  // thrust I0*GAMMA0
+            control[2*18 +: 18] = {1'b1, A_I4, B_RES1, 1'b1, 1'b0, 1'b0, RND20};  // rho4 I4*RES1
             busy = 3'b111;
           end
           7'd21: begin
-            control[0*24 +: 24] = {1'b1, A_I1, B_GAMMA1, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I1*GAMMA1
-            control[1*24 +: 24] = {1'b1, A_LANE1, B_C20, 1'b0, 1'b0, 1'b0, RND20, W_R3};  // y3 R3*C20, rho3 out
-            control[2*24 +: 24] = {1'b1, A_U, B_K4, 1'b1, 1'b0, 1'b0, RND20, W_Y2};  // rho4 U*K4, y2 out
+            control[0*18 +: 18] = {1'b1, A_LANE2, B_C20, 1'b0, 1'b0, 1'b0, RND20};  // y3 R3*C20
+            control[1*18 +: 18] = {1'b1, A_I1, B_GAMMA1, 1'b0, 1'b0, 1'b0, RND21};  // thrust I1*GAMMA1
+            control[2*18 +: 18] = {1'b1, A_U, B_K4, 1'b1, 1'b0, 1'b0, RND20};  // rho4 U*K4
+            write[W_Y2] = 1'b1;  // y2 out
+            write[W_R3] = 1'b1;  // rho3 out
             busy = 3'b111;
           end
           7'd22: begin
-            control[0*24 +: 24] = {1'b1, A_I2, B_GAMMA2, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I2*GAMMA2
-            control[1*24 +: 24] = {1'b1, A_Y2, B_L5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y3 Y2*L5
-            control[2*24 +: 24] = {1'b1, A_D3, B_DL4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho4 D3*DL4
+            control[0*18 +: 18] = {1'b1, A_Y2, B_L5, 1'b1, 1'b0, 1'b0, RND20};  // y3 Y2*L5
+            control[1*18 +: 18] = {1'b1, A_I2, B_GAMMA2, 1'b0, 1'b0, 1'b0, RND21};  // thrust I2*GAMMA2
+            control[2*18 +: 18] = {1'b1, A_D3, B_DL4, 1'b1, 1'b0, 1'b0, RND20};  // rho4 D3*DL4
             busy = 3'b111;
           end
           7'd23: begin
-            control[0*24 +: 24] = {1'b1, A_I3, B_GAMMA3, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I3*GAMMA3
-            control[1*24 +: 24] = {1'b1, A_V5, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho5 V5*C20
-            control[2*24 +: 24] = {1'b1, A_D4, B_DL5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho4 D4*DL5
+            control[0*18 +: 18] = {1'b1, A_V5, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho5 V5*C20
+            control[1*18 +: 18] = {1'b1, A_I3, B_GAMMA3, 1'b0, 1'b0, 1'b0, RND21};  // thrust I3*GAMMA3
+            control[2*18 +: 18] = {1'b1, A_D4, B_DL5, 1'b1, 1'b0, 1'b0, RND20};  // rho4 D4*DL5
             busy = 3'b111;
             volt_release = 1'b1;
           end
           7'd24: begin
-            control[0*24 +: 24] = {1'b1, A_I4, B_GAMMA4, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I4*GAMMA4
-            control[1*24 +: 24] = {1'b1, A_I5, B_RES1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho5 I5*RES1
-            control[2*24 +: 24] = {1'b1, A_D5, B_DL3, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho4 D5*DL3
+            control[0*18 +: 18] = {1'b1, A_I5, B_RES1, 1'b1, 1'b0, 1'b0, RND20};  // rho5 I5*RES1
+            control[1*18 +: 18] = {1'b1, A_I4, B_GAMMA4, 1'b0, 1'b0, 1'b0, RND21};  // thrust I4*GAMMA4
+            control[2*18 +: 18] = {1'b1, A_D5, B_DL3, 1'b1, 1'b0, 1'b0, RND20};  // rho4 D5*DL3
             busy = 3'b111;
           end
           7'd25: begin
-            control[0*24 +: 24] = {1'b1, A_I5, B_GAMMA5, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I5*GAMMA5
-            control[1*24 +: 24] = {1'b1, A_U, B_K5, 1'b1, 1'b0, 1'b0, RND20, W_Y3};  // rho5 U*K5, y3 out
-            control[2*24 +: 24] = {1'b1, A_U, B_GAMMA4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho4 U*GAMMA4
+            control[0*18 +: 18] = {1'b1, A_U, B_K5, 1'b1, 1'b0, 1'b0, RND20};  // rho5 U*K5
+            control[1*18 +: 18] = {1'b1, A_I5, B_GAMMA5, 1'b0, 1'b0, 1'b0, RND21};  // thrust I5*GAMMA5
+            control[2*18 +: 18] = {1'b1, A_U, B_GAMMA4, 1'b1, 1'b0, 1'b0, RND20};  // rho4 U*GAMMA4
+            write[W_Y3] = 1'b1;  // y3 out
             busy = 3'b111;
           end
           7'd26: begin
-            control[0*24 +: 24] = {1'b1, A_R0, B_L6, 1'b1, 1'b0, 1'b1, RND20, W_NONE};  // y4 R0*L6
-            control[1*24 +: 24] = {1'b1, A_D3, B_DL5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho5 D3*DL5
-            control[2*24 +: 24] = {1'b1, A_R0, B_L10, 1'b1, 1'b0, 1'b1, RND20, W_NONE};  // y5 R0*L10
+            control[0*18 +: 18] = {1'b1, A_D3, B_DL5, 1'b1, 1'b0, 1'b0, RND20};  // rho5 D3*DL5
+            control[1*18 +: 18] = {1'b1, A_R0, B_L10, 1'b1, 1'b0, 1'b1, RND20};  // y5 R0*L10
+            control[2*18 +: 18] = {1'b1, A_R0, B_L6, 1'b1, 1'b0, 1'b1, RND20};  // y4 R0*L6
             busy = 3'b111;
           end
           7'd27: begin
-            control[0*24 +: 24] = {1'b1, A_Y1, B_L7, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y4 Y1*L7
-            control[1*24 +: 24] = {1'b1, A_D4, B_DL3, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho5 D4*DL3
-            control[2*24 +: 24] = {1'b1, A_Y1, B_L11, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y5 Y1*L11
+            control[0*18 +: 18] = {1'b1, A_D4, B_DL3, 1'b1, 1'b0, 1'b0, RND20};  // rho5 D4*DL3
+            control[1*18 +: 18] = {1'b1, A_Y1, B_L11, 1'b1, 1'b0, 1'b0, RND20};  // y5 Y1*L11
+            control[2*18 +: 18] = {1'b1, A_Y1, B_L7, 1'b1, 1'b0, 1'b0, RND20};  // y4 Y1*L7
             busy = 3'b111;
           end
           7'd28: begin
-            control[0*24 +: 24] = {1'b1, A_Y2, B_L8, 1'b1, 1'b0, 1'b0, RND20, W_THRUST};  // y4 Y2*L8, thrust out
-            control[1*24 +: 24] = {1'b1, A_D5, B_DL4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho5 D5*DL4
-            control[2*24 +: 24] = {1'b1, A_Y2, B_L12, 1'b1, 1'b0, 1'b0, RND20, W_R4};  // y5 Y2*L12, rho4 out
+            control[0*18 +: 18] = {1'b1, A_D5, B_DL4, 1'b1, 1'b0, 1'b0, RND20};  // rho5 D5*DL4
+            control[1*18 +: 18] = {1'b1, A_Y2, B_L12, 1'b1, 1'b0, 1'b0, RND20};  // y5 Y2*L12
+            control[2*18 +: 18] = {1'b1, A_Y2, B_L8, 1'b1, 1'b0, 1'b0, RND20};  // y4 Y2*L8
+            write[W_THRUST] = 1'b1;  // thrust out
+            write[W_R4] = 1'b1;  // rho4 out
             busy = 3'b111;
-            thrust_write = 1'b1;
           end
           7'd29: begin
-            control[0*24 +: 24] = {1'b1, A_Y3, B_L9, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y4 Y3*L9
-            control[1*24 +: 24] = {1'b1, A_U, B_GAMMA5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho5 U*GAMMA5
-            control[2*24 +: 24] = {1'b1, A_Y3, B_L13, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y5 Y3*L13
+            control[0*18 +: 18] = {1'b1, A_U, B_GAMMA5, 1'b1, 1'b0, 1'b0, RND20};  // rho5 U*GAMMA5
+            control[1*18 +: 18] = {1'b1, A_Y3, B_L13, 1'b1, 1'b0, 1'b0, RND20};  // y5 Y3*L13
+            control[2*18 +: 18] = {1'b1, A_Y3, B_L9, 1'b1, 1'b0, 1'b0, RND20};  // y4 Y3*L9
             busy = 3'b111;
           end
           7'd30: begin
-            control[0*24 +: 24] = {1'b1, A_R4, B_C20, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // y4 R4*C20
-            control[1*24 +: 24] = {1'b1, A_Y3, B_M3, 1'b0, 1'b0, 1'b1, SCL23, W_NONE};  // z3 Y3*M3
+            control[0*18 +: 18] = {1'b1, A_Y3, B_M3, 1'b0, 1'b0, 1'b1, SCL23};  // z3 Y3*M3
+            control[2*18 +: 18] = {1'b1, A_R4, B_C20, 1'b0, 1'b0, 1'b0, RND20};  // y4 R4*C20
             busy = 3'b111;
           end
           7'd31: begin
-            control[0*24 +: 24] = {1'b1, A_Y2, B_M2, 1'b0, 1'b0, 1'b1, SCL23, W_NONE};  // z2 Y2*M2
-            control[1*24 +: 24] = {1'b1, A_Y1, B_M1, 1'b0, 1'b0, 1'b1, SCL23, W_NONE};  // z1 Y1*M1
+            control[0*18 +: 18] = {1'b1, A_Y2, B_M2, 1'b0, 1'b0, 1'b1, SCL23};  // z2 Y2*M2
             busy = 3'b111;
           end
           7'd32: begin
-            control[1*24 +: 24] = {1'b1, A_R0, B_M0, 1'b0, 1'b0, 1'b1, SCL23, W_R5};  // z0 R0*M0, rho5 out
-            control[2*24 +: 24] = {1'b1, A_LANE1, B_C20, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // y5 R5*C20
+            control[0*18 +: 18] = {1'b1, A_Y1, B_M1, 1'b0, 1'b0, 1'b1, SCL23};  // z1 Y1*M1
+            control[1*18 +: 18] = {1'b1, A_LANE0, B_C20, 1'b0, 1'b0, 1'b0, RND20};  // y5 R5*C20
+            write[W_R5] = 1'b1;  // rho5 out
             busy = 3'b111;
           end
           7'd33: begin
-            control[0*24 +: 24] = {1'b1, A_LANE0, B_M4, 1'b0, 1'b0, 1'b1, SCL23, W_Y4};  // z4 Y4*M4, y4 out
-            control[2*24 +: 24] = {1'b1, A_LANE0, B_L14, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y5 Y4*L14
+            control[0*18 +: 18] = {1'b1, A_LANE2, B_M4, 1'b0, 1'b0, 1'b1, SCL23};  // z4 Y4*M4
+            control[1*18 +: 18] = {1'b1, A_LANE2, B_L14, 1'b1, 1'b0, 1'b0, RND20};  // y5 Y4*L14
+            write[W_Y4] = 1'b1;  // y4 out
             busy = 3'b111;
           end
           7'd34: begin
-            control[1*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_Z3};  // z3 out
-            busy = 3'b111;
+            control[0*18 +: 18] = {1'b1, A_R0, B_M0, 1'b0, 1'b0, 1'b1, SCL23};  // z0 R0*M0
+            write[W_Z3] = 1'b1;  // z3 out
+            busy = 3'b011;
           end
           7'd35: begin
-            control[0*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_Z2};  // z2 out
-            control[1*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_Z1};  // z1 out
-            busy = 3'b111;
+            write[W_Z2] = 1'b1;  // z2 out
+            busy = 3'b011;
           end
           7'd36: begin
-            control[0*24 +: 24] = {1'b1, A_LANE2, B_M5, 1'b0, 1'b0, 1'b1, SCL23, W_NONE};  // dn5 Y5*M5
-            control[1*24 +: 24] = {1'b1, A_I5, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_Z0};  // in5 I5*CM23, z0 out
-            control[2*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_Y5};  // y5 out
-            busy = 3'b111;
+            control[0*18 +: 18] = {1'b1, A_LANE1, B_M5, 1'b0, 1'b0, 1'b1, SCL23};  // dn5 Y5*M5
+            control[1*18 +: 18] = {1'b1, A_I5, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in5 I5*CM23
+            write[W_Z1] = 1'b1;  // z1 out
+            write[W_Y5] = 1'b1;  // y5 out
+            busy = 3'b011;
           end
           7'd37: begin
-            control[0*24 +: 24] = {1'b1, A_I4, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_Z4};  // in4 I4*CM23, z4 out
-            control[2*24 +: 24] = {1'b1, A_LANE0, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // dn4 Z4*C20
+            control[0*18 +: 18] = {1'b1, A_LANE0, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // dn4 R4*C20
+            control[2*18 +: 18] = {1'b1, A_I4, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in4 I4*CM23
+            write[W_Z4] = 1'b1;  // z4 out
             busy = 3'b111;
           end
           7'd38: begin
+            write[W_Z0] = 1'b1;  // z0 out
             busy = 3'b111;
           end
           7'd39: begin
             busy = 3'b111;
           end
           7'd40: begin
-            control[0*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_D5};  // dn5 out
-            control[1*24 +: 24] = {1'b1, A_LANE0, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in5 D5*DT
-            control[2*24 +: 24] = {1'b1, A_LANE0, B_L14, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn4 D5*L14
+            control[0*18 +: 18] = {1'b1, A_LANE0, B_L14, 1'b1, 1'b0, 1'b0, RND20};  // dn4 D5*L14
+            control[1*18 +: 18] = {1'b1, A_LANE0, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in5 D5*DT
+            write[W_D5] = 1'b1;  // dn5 out
             busy = 3'b111;
           end
           7'd41: begin
-            control[1*24 +: 24] = {1'b1, A_Z3, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // dn3 Z3*C20
-            control[2*24 +: 24] = {1'b1, A_Z2, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // dn2 Z2*C20
-            busy = 3'b110;
+            control[0*18 +: 18] = {1'b1, A_R2, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // dn2 R2*C20
+            control[1*18 +: 18] = {1'b1, A_R3, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // dn3 R3*C20
+            busy = 3'b011;
           end
           7'd42: begin
-            control[1*24 +: 24] = {1'b1, A_D5, B_L13, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn3 D5*L13
-            control[2*24 +: 24] = {1'b1, A_D5, B_L12, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn2 D5*L12
-            busy = 3'b110;
+            control[0*18 +: 18] = {1'b1, A_D5, B_L12, 1'b1, 1'b0, 1'b0, RND20};  // dn2 D5*L12
+            control[1*18 +: 18] = {1'b1, A_D5, B_L13, 1'b1, 1'b0, 1'b0, RND20};  // dn3 D5*L13
+            busy = 3'b011;
           end
           7'd43: begin
-            control[0*24 +: 24] = {1'b1, A_LANE2, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in4 D4*DT
-            control[1*24 +: 24] = {1'b1, A_LANE2, B_L9, 1'b1, 1'b0, 1'b0, RND20, W_I5};  // dn3 D4*L9, in5 out
-            control[2*24 +: 24] = {1'b1, A_LANE2, B_L8, 1'b1, 1'b0, 1'b0, RND20, W_D4};  // dn2 D4*L8, dn4 out
+            control[0*18 +: 18] = {1'b1, A_LANE0, B_L8, 1'b1, 1'b0, 1'b0, RND20};  // dn2 D4*L8
+            control[1*18 +: 18] = {1'b1, A_LANE0, B_L9, 1'b1, 1'b0, 1'b0, RND20};  // dn3 D4*L9
+            control[2*18 +: 18] = {1'b1, A_LANE0, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in4 D4*DT
+            write[W_D4] = 1'b1;  // dn4 out
+            write[W_I5] = 1'b1;  // in5 out
             busy = 3'b111;
           end
           7'd44: begin
-            control[0*24 +: 24] = {1'b1, A_Z1, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // dn1 Z1*C20
-            control[1*24 +: 24] = {1'b1, A_Z0, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // dn0 Z0*C20
+            control[1*18 +: 18] = {1'b1, A_R0, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // dn0 R0*C20
+            control[2*18 +: 18] = {1'b1, A_R1, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // dn1 R1*C20
             busy = 3'b111;
           end
           7'd45: begin
-            control[0*24 +: 24] = {1'b1, A_D5, B_L11, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn1 D5*L11
-            control[1*24 +: 24] = {1'b1, A_D5, B_L10, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn0 D5*L10
+            control[1*18 +: 18] = {1'b1, A_D5, B_L10, 1'b1, 1'b0, 1'b0, RND20};  // dn0 D5*L10
+            control[2*18 +: 18] = {1'b1, A_D5, B_L11, 1'b1, 1'b0, 1'b0, RND20};  // dn1 D5*L11
             busy = 3'b111;
           end
           7'd46: begin
-            control[0*24 +: 24] = {1'b1, A_D4, B_L7, 1'b1, 1'b0, 1'b0, RND20, W_I4};  // dn1 D4*L7, in4 out
-            control[1*24 +: 24] = {1'b1, A_D4, B_L6, 1'b1, 1'b0, 1'b0, RND20, W_D3};  // dn0 D4*L6, dn3 out
-            control[2*24 +: 24] = {1'b1, A_LANE1, B_L5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn2 D3*L5
+            control[0*18 +: 18] = {1'b1, A_LANE1, B_L5, 1'b1, 1'b0, 1'b0, RND20};  // dn2 D3*L5
+            control[1*18 +: 18] = {1'b1, A_D4, B_L6, 1'b1, 1'b0, 1'b0, RND20};  // dn0 D4*L6
+            control[2*18 +: 18] = {1'b1, A_D4, B_L7, 1'b1, 1'b0, 1'b0, RND20};  // dn1 D4*L7
+            write[W_D3] = 1'b1;  // dn3 out
+            write[W_I4] = 1'b1;  // in4 out
             busy = 3'b111;
           end
           7'd47: begin
-            control[0*24 +: 24] = {1'b1, A_D3, B_L4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn1 D3*L4
-            control[1*24 +: 24] = {1'b1, A_D3, B_L3, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn0 D3*L3
-            control[2*24 +: 24] = {1'b1, A_I3, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_NONE};  // in3 I3*CM23
+            control[0*18 +: 18] = {1'b1, A_I1, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in1 I1*CM23
+            control[1*18 +: 18] = {1'b1, A_D3, B_L3, 1'b1, 1'b0, 1'b0, RND20};  // dn0 D3*L3
+            control[2*18 +: 18] = {1'b1, A_D3, B_L4, 1'b1, 1'b0, 1'b0, RND20};  // dn1 D3*L4
             busy = 3'b111;
           end
           7'd48: begin
-            control[2*24 +: 24] = {1'b1, A_D3, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in3 D3*DT
             busy = 3'b111;
           end
           7'd49: begin
-            control[0*24 +: 24] = {1'b1, A_LANE2, B_L2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn1 D2*L2
-            control[1*24 +: 24] = {1'b1, A_LANE2, B_L1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn0 D2*L1
-            control[2*24 +: 24] = {1'b1, A_I0, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_D2};  // in0 I0*CM23, dn2 out
+            control[1*18 +: 18] = {1'b1, A_LANE0, B_L1, 1'b1, 1'b0, 1'b0, RND20};  // dn0 D2*L1
+            control[2*18 +: 18] = {1'b1, A_LANE0, B_L2, 1'b1, 1'b0, 1'b0, RND20};  // dn1 D2*L2
+            write[W_D2] = 1'b1;  // dn2 out
             busy = 3'b111;
           end
           7'd50: begin
-            control[0*24 +: 24] = {1'b1, A_I2, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_NONE};  // in2 I2*CM23
+            control[2*18 +: 18] = {1'b1, A_I0, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in0 I0*CM23
             busy = 3'b111;
           end
           7'd51: begin
-            control[0*24 +: 24] = {1'b1, A_D2, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in2 D2*DT
-            control[2*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_I3};  // in3 out
-            busy = 3'b111;
+            busy = 3'b110;
           end
           7'd52: begin
-            control[0*24 +: 24] = {1'b1, A_I1, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_D1};  // in1 I1*CM23, dn1 out
-            control[1*24 +: 24] = {1'b1, A_LANE0, B_L0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn0 D1*L0
+            control[0*18 +: 18] = {1'b1, A_LANE2, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in1 D1*DT
+            control[1*18 +: 18] = {1'b1, A_LANE2, B_L0, 1'b1, 1'b0, 1'b0, RND20};  // dn0 D1*L0
+            write[W_D1] = 1'b1;  // dn1 out
             busy = 3'b111;
           end
           7'd53: begin
-            control[0*24 +: 24] = {1'b1, A_D1, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in1 D1*DT
-            busy = 3'b011;
+            control[0*18 +: 18] = {1'b1, A_I2, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in2 I2*CM23
+            control[1*18 +: 18] = {1'b1, A_I3, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in3 I3*CM23
+            busy = 3'b111;
           end
           7'd54: begin
-            control[0*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_I2};  // in2 out
+            control[0*18 +: 18] = {1'b1, A_D2, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in2 D2*DT
+            control[1*18 +: 18] = {1'b1, A_D3, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in3 D3*DT
             busy = 3'b011;
           end
           7'd55: begin
-            control[1*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_D0};  // dn0 out
-            control[2*24 +: 24] = {1'b1, A_LANE1, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in0 D0*DT
+            control[2*18 +: 18] = {1'b1, A_LANE1, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in0 D0*DT
+            write[W_I1] = 1'b1;  // in1 out
+            write[W_D0] = 1'b1;  // dn0 out
             busy = 3'b111;
           end
           7'd56: begin
-            control[0*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_I1};  // in1 out
-            busy = 3'b101;
+            busy = 3'b111;
           end
           7'd57: begin
-            busy = 3'b100;
+            write[W_I2] = 1'b1;  // in2 out
+            write[W_I3] = 1'b1;  // in3 out
+            busy = 3'b111;
           end
           7'd58: begin
-            control[2*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_I0};  // in0 out
+            write[W_I0] = 1'b1;  // in0 out
             busy = 3'b100;
           end
           7'd59: begin
@@ -984,7 +1074,6 @@ module lmm_lane_schedule #(
       end
     end
     else if (LANES == 4) begin : table_4
-      localparam [5:0] A_ZERO = 6'd0;
       localparam [5:0] A_I0 = 6'd1;
       localparam [5:0] A_I1 = 6'd2;
       localparam [5:0] A_I2 = 6'd3;
@@ -1000,25 +1089,21 @@ module lmm_lane_schedule #(
       localparam [5:0] A_R0 = 6'd13;
       localparam [5:0] A_R1 = 6'd14;
       localparam [5:0] A_R2 = 6'd15;
+      localparam [5:0] A_R3 = 6'd16;
       localparam [5:0] A_Y1 = 6'd19;
       localparam [5:0] A_Y2 = 6'd20;
       localparam [5:0] A_Y3 = 6'd21;
-      localparam [5:0] A_Z0 = 6'd24;
-      localparam [5:0] A_Z1 = 6'd25;
-      localparam [5:0] A_Z2 = 6'd26;
-      localparam [5:0] A_Z3 = 6'd27;
-      localparam [5:0] A_V0 = 6'd29;
-      localparam [5:0] A_V1 = 6'd30;
-      localparam [5:0] A_V2 = 6'd31;
-      localparam [5:0] A_V3 = 6'd32;
-      localparam [5:0] A_V4 = 6'd33;
-      localparam [5:0] A_V5 = 6'd34;
-      localparam [5:0] A_U = 6'd35;
-      localparam [5:0] A_LANE0 = 6'd36;
-      localparam [5:0] A_LANE1 = 6'd37;
-      localparam [5:0] A_LANE2 = 6'd38;
-      localparam [5:0] A_LANE3 = 6'd39;
-      localparam [5:0] B_ZERO = 6'd0;
+      localparam [5:0] A_V0 = 6'd24;
+      localparam [5:0] A_V1 = 6'd25;
+      localparam [5:0] A_V2 = 6'd26;
+      localparam [5:0] A_V3 = 6'd27;
+      localparam [5:0] A_V4 = 6'd28;
+      localparam [5:0] A_V5 = 6'd29;
+      localparam [5:0] A_U = 6'd30;
+      localparam [5:0] A_LANE0 = 6'd31;
+      localparam [5:0] A_LANE1 = 6'd32;
+      localparam [5:0] A_LANE2 = 6'd33;
+      localparam [5:0] A_LANE3 = 6'd34;
       localparam [5:0] B_G0 = 6'd1;
       localparam [5:0] B_G1 = 6'd2;
       localparam [5:0] B_G2 = 6'd3;
@@ -1069,363 +1154,395 @@ module lmm_lane_schedule #(
       localparam [5:0] B_DT = 6'd48;
       localparam [5:0] B_C20 = 6'd49;
       localparam [5:0] B_CM23 = 6'd50;
+      localparam [5:0] B_LANE1 = 6'd52;
+      localparam [5:0] B_LANE2 = 6'd53;
       localparam [5:0] B_LANE3 = 6'd54;
-      localparam [5:0] W_NONE = 6'd0;
-      localparam [5:0] W_I0 = 6'd1;
-      localparam [5:0] W_I1 = 6'd2;
-      localparam [5:0] W_I2 = 6'd3;
-      localparam [5:0] W_I3 = 6'd4;
-      localparam [5:0] W_I4 = 6'd5;
-      localparam [5:0] W_I5 = 6'd6;
-      localparam [5:0] W_D0 = 6'd7;
-      localparam [5:0] W_D1 = 6'd8;
-      localparam [5:0] W_D2 = 6'd9;
-      localparam [5:0] W_D3 = 6'd10;
-      localparam [5:0] W_D4 = 6'd11;
-      localparam [5:0] W_D5 = 6'd12;
-      localparam [5:0] W_R0 = 6'd13;
-      localparam [5:0] W_R1 = 6'd14;
-      localparam [5:0] W_R2 = 6'd15;
-      localparam [5:0] W_R3 = 6'd16;
-      localparam [5:0] W_R4 = 6'd17;
-      localparam [5:0] W_R5 = 6'd18;
-      localparam [5:0] W_Y1 = 6'd19;
-      localparam [5:0] W_Y2 = 6'd20;
-      localparam [5:0] W_Y3 = 6'd21;
-      localparam [5:0] W_Y4 = 6'd22;
-      localparam [5:0] W_Y5 = 6'd23;
-      localparam [5:0] W_Z0 = 6'd24;
-      localparam [5:0] W_Z1 = 6'd25;
-      localparam [5:0] W_Z2 = 6'd26;
-      localparam [5:0] W_Z3 = 6'd27;
-      localparam [5:0] W_Z4 = 6'd28;
-      localparam [5:0] W_GAMMA0 = 6'd29;
-      localparam [5:0] W_GAMMA1 = 6'd30;
-      localparam [5:0] W_GAMMA2 = 6'd31;
-      localparam [5:0] W_GAMMA3 = 6'd32;
-      localparam [5:0] W_GAMMA4 = 6'd33;
-      localparam [5:0] W_GAMMA5 = 6'd34;
-      localparam [5:0] W_THRUST = 6'd35;
       localparam [1:0] RND20 = 2'd0;
       localparam [1:0] RND21 = 2'd1;
       localparam [1:0] RND23 = 2'd2;
       localparam [1:0] SCL23 = 2'd3;
 
+      // lane that writes each destination
+      assign writer[3*W_I0 +: 3] = 3'd0;
+      assign writer[3*W_I1 +: 3] = 3'd1;
+      assign writer[3*W_I2 +: 3] = 3'd1;
+      assign writer[3*W_I3 +: 3] = 3'd2;
+      assign writer[3*W_I4 +: 3] = 3'd2;
+      assign writer[3*W_I5 +: 3] = 3'd1;
+      assign writer[3*W_D0 +: 3] = 3'd3;
+      assign writer[3*W_D1 +: 3] = 3'd2;
+      assign writer[3*W_D2 +: 3] = 3'd0;
+      assign writer[3*W_D3 +: 3] = 3'd3;
+      assign writer[3*W_D4 +: 3] = 3'd0;
+      assign writer[3*W_D5 +: 3] = 3'd0;
+      assign writer[3*W_R0 +: 3] = 3'd1;
+      assign writer[3*W_R1 +: 3] = 3'd3;
+      assign writer[3*W_R2 +: 3] = 3'd2;
+      assign writer[3*W_R3 +: 3] = 3'd3;
+      assign writer[3*W_R4 +: 3] = 3'd2;
+      assign writer[3*W_R5 +: 3] = 3'd1;
+      assign writer[3*W_Y1 +: 3] = 3'd1;
+      assign writer[3*W_Y2 +: 3] = 3'd1;
+      assign writer[3*W_Y3 +: 3] = 3'd3;
+      assign writer[3*W_Y4 +: 3] = 3'd0;
+      assign writer[3*W_Y5 +: 3] = 3'd3;
+      assign writer[3*W_Z0 +: 3] = 3'd0;
+      assign writer[3*W_Z1 +: 3] = 3'd0;
+      assign writer[3*W_Z2 +: 3] = 3'd0;
+      assign writer[3*W_Z3 +: 3] = 3'd0;
+      assign writer[3*W_Z4 +: 3] = 3'd0;
+      assign writer[3*W_GAMMA0 +: 3] = 3'd2;
+      assign writer[3*W_GAMMA1 +: 3] = 3'd1;
+      assign writer[3*W_GAMMA2 +: 3] = 3'd2;
+      assign writer[3*W_GAMMA3 +: 3] = 3'd3;
+      assign writer[3*W_GAMMA4 +: 3] = 3'd1;
+      assign writer[3*W_GAMMA5 +: 3] = 3'd2;
+      assign writer[3*W_THRUST +: 3] = 3'd0;
+
+      // operand sources that each lane reads
+      assign a_used[0*37 +: 37] = 37'b0011010000000001110001011000001111110;
+      assign b_used[0*57 +: 57] = 57'b001110111111111101001111100000000000111111110000000000000;
+      assign a_used[1*37 +: 37] = 37'b0001111100001000000001111111111111110;
+      assign b_used[1*57 +: 57] = 57'b000000111000000000000000000111111000011000011111111111110;
+      assign a_used[2*37 +: 37] = 37'b0000011010100000000000101111111111110;
+      assign b_used[2*57 +: 57] = 57'b000000111000000000100010010100110101000101001111111111110;
+      assign a_used[3*37 +: 37] = 37'b0011111001010001110010011111111110100;
+      assign b_used[3*57 +: 57] = 57'b000000010000000111111001111011110010100010101111111110000;
+
       always @(*) begin
-        control = {LANES*24{1'b0}};
+        control = {LANES*18{1'b0}};
+        write = 35'd0;
         busy = {LANES{1'b0}};
-        thrust_write = 1'b0;
         volt_release = 1'b0;
         step_end = 1'b0;
         case (cycle)
           7'd0: begin
-            control[0*24 +: 24] = {1'b1, A_I0, B_K0, 1'b0, 1'b1, 1'b1, RND21, W_NONE};  // thrust I0*K0
-            control[1*24 +: 24] = {1'b1, A_I0, B_G2, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma2 I0*G2
-            control[2*24 +: 24] = {1'b1, A_I0, B_G0, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma0 I0*G0
-            control[3*24 +: 24] = {1'b1, A_I0, B_G1, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma1 I0*G1
+            control[0*18 +: 18] = {1'b1, A_I0, B_K0, 1'b0, 1'b1, 1'b1, RND21};  // thrust I0*K0
+            control[1*18 +: 18] = {1'b1, A_I0, B_G1, 1'b0, 1'b0, 1'b1, RND20};  // gamma1 I0*G1
+            control[2*18 +: 18] = {1'b1, A_I0, B_G0, 1'b0, 1'b0, 1'b1, RND20};  // gamma0 I0*G0
+            control[3*18 +: 18] = {1'b1, A_V1, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho1 V1*C20
             busy = 4'b1111;
           end
           7'd1: begin
-            control[0*24 +: 24] = {1'b1, A_I1, B_K1, 1'b0, 1'b1, 1'b0, RND21, W_NONE};  // thrust I1*K1
-            control[1*24 +: 24] = {1'b1, A_I1, B_G0, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma2 I1*G0
-            control[2*24 +: 24] = {1'b1, A_I1, B_G1, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma0 I1*G1
-            control[3*24 +: 24] = {1'b1, A_I1, B_G2, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma1 I1*G2
+            control[0*18 +: 18] = {1'b1, A_I1, B_K1, 1'b0, 1'b1, 1'b0, RND21};  // thrust I1*K1
+            control[1*18 +: 18] = {1'b1, A_I1, B_G2, 1'b0, 1'b0, 1'b0, RND20};  // gamma1 I1*G2
+            control[2*18 +: 18] = {1'b1, A_I1, B_G1, 1'b0, 1'b0, 1'b0, RND20};  // gamma0 I1*G1
+            control[3*18 +: 18] = {1'b1, A_I1, B_RES0, 1'b1, 1'b0, 1'b0, RND20};  // rho1 I1*RES0
             busy = 4'b1111;
           end
           7'd2: begin
-            control[0*24 +: 24] = {1'b1, A_I2, B_K2, 1'b0, 1'b1, 1'b0, RND21, W_NONE};  // thrust I2*K2
-            control[1*24 +: 24] = {1'b1, A_I2, B_G1, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma2 I2*G1
-            control[2*24 +: 24] = {1'b1, A_I2, B_G2, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma0 I2*G2
-            control[3*24 +: 24] = {1'b1, A_I2, B_G0, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma1 I2*G0
+            control[0*18 +: 18] = {1'b1, A_I2, B_K2, 1'b0, 1'b1, 1'b0, RND21};  // thrust I2*K2
+            control[1*18 +: 18] = {1'b1, A_I2, B_G0, 1'b0, 1'b0, 1'b0, RND20};  // gamma1 I2*G0
+            control[2*18 +: 18] = {1'b1, A_I2, B_G2, 1'b0, 1'b0, 1'b0, RND20};  // gamma0 I2*G2
+            control[3*18 +: 18] = {1'b1, A_U, B_K1, 1'b1, 1'b0, 1'b0, RND20};  // rho1 U*K1
             busy = 4'b1111;
           end
           7'd3: begin
-            control[0*24 +: 24] = {1'b1, A_I3, B_K3, 1'b0, 1'b1, 1'b0, RND21, W_NONE};  // thrust I3*K3
-            control[1*24 +: 24] = {1'b1, A_I3, B_G3, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma3 I3*G3
-            control[2*24 +: 24] = {1'b1, A_V0, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho0 V0*C20
-            control[3*24 +: 24] = {1'b1, A_V1, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho1 V1*C20
+            control[0*18 +: 18] = {1'b1, A_I3, B_K3, 1'b0, 1'b1, 1'b0, RND21};  // thrust I3*K3
+            control[1*18 +: 18] = {1'b1, A_V0, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho0 V0*C20
+            control[2*18 +: 18] = {1'b1, A_I0, B_G2, 1'b0, 1'b0, 1'b1, RND20};  // gamma2 I0*G2
+            control[3*18 +: 18] = {1'b1, A_D0, B_DL1, 1'b1, 1'b0, 1'b0, RND20};  // rho1 D0*DL1
             busy = 4'b1111;
           end
           7'd4: begin
-            control[0*24 +: 24] = {1'b1, A_I4, B_K4, 1'b0, 1'b1, 1'b0, RND21, W_NONE};  // thrust I4*K4
-            control[1*24 +: 24] = {1'b1, A_I4, B_G4, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma3 I4*G4
-            control[2*24 +: 24] = {1'b1, A_I0, B_RES0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 I0*RES0
-            control[3*24 +: 24] = {1'b1, A_I1, B_RES0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 I1*RES0
+            control[0*18 +: 18] = {1'b1, A_I4, B_K4, 1'b0, 1'b1, 1'b0, RND21};  // thrust I4*K4
+            control[1*18 +: 18] = {1'b1, A_I0, B_RES0, 1'b1, 1'b0, 1'b0, RND20};  // rho0 I0*RES0
+            control[2*18 +: 18] = {1'b1, A_I1, B_G0, 1'b0, 1'b0, 1'b0, RND20};  // gamma2 I1*G0
+            control[3*18 +: 18] = {1'b1, A_D1, B_DL2, 1'b1, 1'b0, 1'b0, RND20};  // rho1 D1*DL2
             busy = 4'b1111;
           end
           7'd5: begin
-            control[0*24 +: 24] = {1'b1, A_I5, B_K5, 1'b0, 1'b1, 1'b0, RND21, W_NONE};  // thrust I5*K5
-            control[1*24 +: 24] = {1'b1, A_I5, B_G5, 1'b0, 1'b0, 1'b0, RND20, W_GAMMA2};  // gamma3 I5*G5, gamma2 out
-            control[2*24 +: 24] = {1'b1, A_U, B_K0, 1'b1, 1'b0, 1'b0, RND20, W_GAMMA0};  // rho0 U*K0, gamma0 out
-            control[3*24 +: 24] = {1'b1, A_U, B_K1, 1'b1, 1'b0, 1'b0, RND20, W_GAMMA1};  // rho1 U*K1, gamma1 out
+            control[0*18 +: 18] = {1'b1, A_I5, B_K5, 1'b0, 1'b1, 1'b0, RND21};  // thrust I5*K5
+            control[1*18 +: 18] = {1'b1, A_U, B_K0, 1'b1, 1'b0, 1'b0, RND20};  // rho0 U*K0
+            control[2*18 +: 18] = {1'b1, A_I2, B_G1, 1'b0, 1'b0, 1'b0, RND20};  // gamma2 I2*G1
+            control[3*18 +: 18] = {1'b1, A_D2, B_DL0, 1'b1, 1'b0, 1'b0, RND20};  // rho1 D2*DL0
+            write[W_GAMMA1] = 1'b1;  // gamma1 out
+            write[W_GAMMA0] = 1'b1;  // gamma0 out
             busy = 4'b1111;
           end
           7'd6: begin
-            control[0*24 +: 24] = {1'b1, A_I0, B_GAMMA0, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I0*GAMMA0
-            control[1*24 +: 24] = {1'b1, A_V2, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho2 V2*C20
-            control[2*24 +: 24] = {1'b1, A_D0, B_DL0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 D0*DL0
-            control[3*24 +: 24] = {1'b1, A_D0, B_DL1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 D0*DL1
+            control[0*18 +: 18] = {1'b1, A_I0, B_GAMMA0, 1'b0, 1'b0, 1'b0, RND21};  // thrust I0*GAMMA0
+            control[1*18 +: 18] = {1'b1, A_D0, B_DL0, 1'b1, 1'b0, 1'b0, RND20};  // rho0 D0*DL0
+            control[2*18 +: 18] = {1'b1, A_V2, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho2 V2*C20
+            control[3*18 +: 18] = {1'b1, A_U, B_GAMMA1, 1'b1, 1'b0, 1'b0, RND20};  // rho1 U*GAMMA1
             busy = 4'b1111;
           end
           7'd7: begin
-            control[0*24 +: 24] = {1'b1, A_I1, B_GAMMA1, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I1*GAMMA1
-            control[1*24 +: 24] = {1'b1, A_I2, B_RES0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho2 I2*RES0
-            control[2*24 +: 24] = {1'b1, A_D1, B_DL1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 D1*DL1
-            control[3*24 +: 24] = {1'b1, A_D1, B_DL2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 D1*DL2
+            control[0*18 +: 18] = {1'b1, A_I1, B_GAMMA1, 1'b0, 1'b0, 1'b0, RND21};  // thrust I1*GAMMA1
+            control[1*18 +: 18] = {1'b1, A_D1, B_DL1, 1'b1, 1'b0, 1'b0, RND20};  // rho0 D1*DL1
+            control[2*18 +: 18] = {1'b1, A_I2, B_RES0, 1'b1, 1'b0, 1'b0, RND20};  // rho2 I2*RES0
+            control[3*18 +: 18] = {1'b1, A_I3, B_G3, 1'b0, 1'b0, 1'b1, RND20};  // gamma3 I3*G3
             busy = 4'b1111;
           end
           7'd8: begin
-            control[0*24 +: 24] = {1'b1, A_I2, B_GAMMA2, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I2*GAMMA2
-            control[1*24 +: 24] = {1'b1, A_U, B_K2, 1'b1, 1'b0, 1'b0, RND20, W_GAMMA3};  // rho2 U*K2, gamma3 out
-            control[2*24 +: 24] = {1'b1, A_D2, B_DL2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 D2*DL2
-            control[3*24 +: 24] = {1'b1, A_D2, B_DL0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 D2*DL0
+            control[0*18 +: 18] = {1'b1, A_I2, B_LANE2, 1'b0, 1'b0, 1'b0, RND21};  // thrust I2*GAMMA2
+            control[1*18 +: 18] = {1'b1, A_D2, B_DL2, 1'b1, 1'b0, 1'b0, RND20};  // rho0 D2*DL2
+            control[2*18 +: 18] = {1'b1, A_U, B_K2, 1'b1, 1'b0, 1'b0, RND20};  // rho2 U*K2
+            control[3*18 +: 18] = {1'b1, A_I4, B_G4, 1'b0, 1'b0, 1'b0, RND20};  // gamma3 I4*G4
+            write[W_GAMMA2] = 1'b1;  // gamma2 out
             busy = 4'b1111;
           end
           7'd9: begin
-            control[0*24 +: 24] = {1'b1, A_I3, B_GAMMA3, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I3*GAMMA3
-            control[1*24 +: 24] = {1'b1, A_D0, B_DL2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho2 D0*DL2
-            control[2*24 +: 24] = {1'b1, A_U, B_GAMMA0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 U*GAMMA0
-            control[3*24 +: 24] = {1'b1, A_U, B_GAMMA1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 U*GAMMA1
+            control[1*18 +: 18] = {1'b1, A_U, B_GAMMA0, 1'b1, 1'b0, 1'b0, RND20};  // rho0 U*GAMMA0
+            control[2*18 +: 18] = {1'b1, A_D0, B_DL2, 1'b1, 1'b0, 1'b0, RND20};  // rho2 D0*DL2
+            control[3*18 +: 18] = {1'b1, A_I5, B_G5, 1'b0, 1'b0, 1'b0, RND20};  // gamma3 I5*G5
+            write[W_R1] = 1'b1;  // rho1 out
             busy = 4'b1111;
           end
           7'd10: begin
-            control[1*24 +: 24] = {1'b1, A_D1, B_DL0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho2 D1*DL0
-            control[2*24 +: 24] = {1'b1, A_V3, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho3 V3*C20
-            control[3*24 +: 24] = {1'b1, A_I3, B_G4, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma4 I3*G4
+            control[1*18 +: 18] = {1'b1, A_I3, B_G4, 1'b0, 1'b0, 1'b1, RND20};  // gamma4 I3*G4
+            control[2*18 +: 18] = {1'b1, A_D1, B_DL0, 1'b1, 1'b0, 1'b0, RND20};  // rho2 D1*DL0
+            control[3*18 +: 18] = {1'b1, A_V3, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho3 V3*C20
             busy = 4'b1111;
           end
           7'd11: begin
-            control[1*24 +: 24] = {1'b1, A_D2, B_DL1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho2 D2*DL1
-            control[2*24 +: 24] = {1'b1, A_I3, B_RES1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho3 I3*RES1
-            control[3*24 +: 24] = {1'b1, A_I4, B_G5, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma4 I4*G5
+            control[1*18 +: 18] = {1'b1, A_I4, B_G5, 1'b0, 1'b0, 1'b0, RND20};  // gamma4 I4*G5
+            control[2*18 +: 18] = {1'b1, A_D2, B_DL1, 1'b1, 1'b0, 1'b0, RND20};  // rho2 D2*DL1
+            control[3*18 +: 18] = {1'b1, A_I3, B_RES1, 1'b1, 1'b0, 1'b0, RND20};  // rho3 I3*RES1
             busy = 4'b1111;
           end
           7'd12: begin
-            control[1*24 +: 24] = {1'b1, A_U, B_GAMMA2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho2 U*GAMMA2
-            control[2*24 +: 24] = {1'b1, A_U, B_K3, 1'b1, 1'b0, 1'b0, RND20, W_R0};  // rho3 U*K3, rho0 out
-            control[3*24 +: 24] = {1'b1, A_I5, B_G3, 1'b0, 1'b0, 1'b0, RND20, W_R1};  // gamma4 I5*G3, rho1 out
+            control[0*18 +: 18] = {1'b1, A_I3, B_LANE3, 1'b0, 1'b0, 1'b0, RND21};  // thrust I3*GAMMA3
+            control[1*18 +: 18] = {1'b1, A_I5, B_G3, 1'b0, 1'b0, 1'b0, RND20};  // gamma4 I5*G3
+            control[2*18 +: 18] = {1'b1, A_U, B_GAMMA2, 1'b1, 1'b0, 1'b0, RND20};  // rho2 U*GAMMA2
+            control[3*18 +: 18] = {1'b1, A_U, B_K3, 1'b1, 1'b0, 1'b0, RND20};  // rho3 U*K3
+            write[W_R0] = 1'b1;  // rho0 out
+            write[W_GAMMA3] = 1'b1;  // gamma3 out
             busy = 4'b1111;
           end
           7'd13: begin
-            control[1*24 +: 24] = {1'b1, A_R1, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // y1 R1*C20
-            control[2*24 +: 24] = {1'b1, A_D3, B_DL3, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho3 D3*DL3
-            control[3*24 +: 24] = {1'b1, A_I3, B_G5, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma5 I3*G5
-            busy = 4'b1110;
+            control[1*18 +: 18] = {1'b1, A_R1, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // y1 R1*C20
+            control[2*18 +: 18] = {1'b1, A_I3, B_G5, 1'b0, 1'b0, 1'b1, RND20};  // gamma5 I3*G5
+            control[3*18 +: 18] = {1'b1, A_D3, B_DL3, 1'b1, 1'b0, 1'b0, RND20};  // rho3 D3*DL3
+            busy = 4'b1111;
           end
           7'd14: begin
-            control[1*24 +: 24] = {1'b1, A_R0, B_L0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y1 R0*L0
-            control[2*24 +: 24] = {1'b1, A_D4, B_DL4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho3 D4*DL4
-            control[3*24 +: 24] = {1'b1, A_I4, B_G3, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma5 I4*G3
-            busy = 4'b1110;
+            control[1*18 +: 18] = {1'b1, A_R0, B_L0, 1'b1, 1'b0, 1'b0, RND20};  // y1 R0*L0
+            control[2*18 +: 18] = {1'b1, A_I4, B_G3, 1'b0, 1'b0, 1'b0, RND20};  // gamma5 I4*G3
+            control[3*18 +: 18] = {1'b1, A_D4, B_DL4, 1'b1, 1'b0, 1'b0, RND20};  // rho3 D4*DL4
+            busy = 4'b1111;
           end
           7'd15: begin
-            control[0*24 +: 24] = {1'b1, A_I4, B_LANE3, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I4*GAMMA4
-            control[1*24 +: 24] = {1'b1, A_R0, B_L1, 1'b1, 1'b0, 1'b1, RND20, W_R2};  // y2 R0*L1, rho2 out
-            control[2*24 +: 24] = {1'b1, A_D5, B_DL5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho3 D5*DL5
-            control[3*24 +: 24] = {1'b1, A_I5, B_G4, 1'b0, 1'b0, 1'b0, RND20, W_GAMMA4};  // gamma5 I5*G4, gamma4 out
+            control[0*18 +: 18] = {1'b1, A_I4, B_LANE1, 1'b0, 1'b0, 1'b0, RND21};  // thrust I4*GAMMA4
+            control[1*18 +: 18] = {1'b1, A_R0, B_L1, 1'b1, 1'b0, 1'b1, RND20};  // y2 R0*L1
+            control[2*18 +: 18] = {1'b1, A_I5, B_G4, 1'b0, 1'b0, 1'b0, RND20};  // gamma5 I5*G4
+            control[3*18 +: 18] = {1'b1, A_D5, B_DL5, 1'b1, 1'b0, 1'b0, RND20};  // rho3 D5*DL5
+            write[W_GAMMA4] = 1'b1;  // gamma4 out
+            write[W_R2] = 1'b1;  // rho2 out
             busy = 4'b1111;
           end
           7'd16: begin
-            control[1*24 +: 24] = {1'b1, A_R2, B_C20, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // y2 R2*C20
-            control[2*24 +: 24] = {1'b1, A_U, B_GAMMA3, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho3 U*GAMMA3
-            control[3*24 +: 24] = {1'b1, A_V4, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho4 V4*C20
+            control[1*18 +: 18] = {1'b1, A_R2, B_C20, 1'b0, 1'b0, 1'b0, RND20};  // y2 R2*C20
+            control[2*18 +: 18] = {1'b1, A_V4, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho4 V4*C20
+            control[3*18 +: 18] = {1'b1, A_U, B_GAMMA3, 1'b1, 1'b0, 1'b0, RND20};  // rho3 U*GAMMA3
             busy = 4'b1111;
           end
           7'd17: begin
-            control[1*24 +: 24] = {1'b1, A_LANE1, B_L2, 1'b1, 1'b0, 1'b0, RND20, W_Y1};  // y2 Y1*L2, y1 out
-            control[2*24 +: 24] = {1'b1, A_R0, B_L3, 1'b1, 1'b0, 1'b1, RND20, W_NONE};  // y3 R0*L3
-            control[3*24 +: 24] = {1'b1, A_I4, B_RES1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho4 I4*RES1
+            control[1*18 +: 18] = {1'b1, A_LANE1, B_L2, 1'b1, 1'b0, 1'b0, RND20};  // y2 Y1*L2
+            control[2*18 +: 18] = {1'b1, A_I4, B_RES1, 1'b1, 1'b0, 1'b0, RND20};  // rho4 I4*RES1
+            control[3*18 +: 18] = {1'b1, A_R0, B_L3, 1'b1, 1'b0, 1'b1, RND20};  // y3 R0*L3
+            write[W_Y1] = 1'b1;  // y1 out
             busy = 4'b1111;
           end
           7'd18: begin
-            control[0*24 +: 24] = {1'b1, A_I5, B_LANE3, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I5*GAMMA5
-            control[1*24 +: 24] = {1'b1, A_V5, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho5 V5*C20
-            control[2*24 +: 24] = {1'b1, A_Y1, B_L4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y3 Y1*L4
-            control[3*24 +: 24] = {1'b1, A_U, B_K4, 1'b1, 1'b0, 1'b0, RND20, W_GAMMA5};  // rho4 U*K4, gamma5 out
+            control[0*18 +: 18] = {1'b1, A_I5, B_LANE2, 1'b0, 1'b0, 1'b0, RND21};  // thrust I5*GAMMA5
+            control[1*18 +: 18] = {1'b1, A_V5, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho5 V5*C20
+            control[2*18 +: 18] = {1'b1, A_U, B_K4, 1'b1, 1'b0, 1'b0, RND20};  // rho4 U*K4
+            control[3*18 +: 18] = {1'b1, A_Y1, B_L4, 1'b1, 1'b0, 1'b0, RND20};  // y3 Y1*L4
+            write[W_GAMMA5] = 1'b1;  // gamma5 out
             busy = 4'b1111;
             volt_release = 1'b1;
           end
           7'd19: begin
-            control[0*24 +: 24] = {1'b1, A_Y1, B_M1, 1'b0, 1'b0, 1'b1, SCL23, W_NONE};  // z1 Y1*M1
-            control[1*24 +: 24] = {1'b1, A_I5, B_RES1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho5 I5*RES1
-            control[2*24 +: 24] = {1'b1, A_LANE2, B_C20, 1'b0, 1'b0, 1'b0, RND20, W_R3};  // y3 R3*C20, rho3 out
-            control[3*24 +: 24] = {1'b1, A_D3, B_DL4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho4 D3*DL4
+            control[0*18 +: 18] = {1'b1, A_Y1, B_M1, 1'b0, 1'b0, 1'b1, SCL23};  // z1 Y1*M1
+            control[1*18 +: 18] = {1'b1, A_I5, B_RES1, 1'b1, 1'b0, 1'b0, RND20};  // rho5 I5*RES1
+            control[2*18 +: 18] = {1'b1, A_D3, B_DL4, 1'b1, 1'b0, 1'b0, RND20};  // rho4 D3*DL4
+            control[3*18 +: 18] = {1'b1, A_LANE3, B_C20, 1'b0, 1'b0, 1'b0, RND20};  // y3 R3*C20
+            write[W_R3] = 1'b1;  // rho3 out
             busy = 4'b1111;
           end
           7'd20: begin
-            control[0*24 +: 24] = {1'b1, A_R0, B_L6, 1'b1, 1'b0, 1'b1, RND20, W_NONE};  // y4 R0*L6
-            control[1*24 +: 24] = {1'b1, A_U, B_K5, 1'b1, 1'b0, 1'b0, RND20, W_Y2};  // rho5 U*K5, y2 out
-            control[2*24 +: 24] = {1'b1, A_LANE1, B_L5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y3 Y2*L5
-            control[3*24 +: 24] = {1'b1, A_D4, B_DL5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho4 D4*DL5
+            control[0*18 +: 18] = {1'b1, A_R0, B_L6, 1'b1, 1'b0, 1'b1, RND20};  // y4 R0*L6
+            control[1*18 +: 18] = {1'b1, A_U, B_K5, 1'b1, 1'b0, 1'b0, RND20};  // rho5 U*K5
+            control[2*18 +: 18] = {1'b1, A_D4, B_DL5, 1'b1, 1'b0, 1'b0, RND20};  // rho4 D4*DL5
+            control[3*18 +: 18] = {1'b1, A_LANE1, B_L5, 1'b1, 1'b0, 1'b0, RND20};  // y3 Y2*L5
+            write[W_Y2] = 1'b1;  // y2 out
             busy = 4'b1111;
           end
           7'd21: begin
-            control[0*24 +: 24] = {1'b1, A_Y1, B_L7, 1'b1, 1'b0, 1'b0, RND20, W_THRUST};  // y4 Y1*L7, thrust out
-            control[1*24 +: 24] = {1'b1, A_D3, B_DL5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho5 D3*DL5
-            control[2*24 +: 24] = {1'b1, A_R0, B_L10, 1'b1, 1'b0, 1'b1, RND20, W_NONE};  // y5 R0*L10
-            control[3*24 +: 24] = {1'b1, A_D5, B_DL3, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho4 D5*DL3
+            control[0*18 +: 18] = {1'b1, A_Y1, B_L7, 1'b1, 1'b0, 1'b0, RND20};  // y4 Y1*L7
+            control[1*18 +: 18] = {1'b1, A_D3, B_DL5, 1'b1, 1'b0, 1'b0, RND20};  // rho5 D3*DL5
+            control[2*18 +: 18] = {1'b1, A_D5, B_DL3, 1'b1, 1'b0, 1'b0, RND20};  // rho4 D5*DL3
+            control[3*18 +: 18] = {1'b1, A_R0, B_L10, 1'b1, 1'b0, 1'b1, RND20};  // y5 R0*L10
+            write[W_THRUST] = 1'b1;  // thrust out
             busy = 4'b1111;
-            thrust_write = 1'b1;
           end
           7'd22: begin
-            control[0*24 +: 24] = {1'b1, A_Y2, B_L8, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y4 Y2*L8
-            control[1*24 +: 24] = {1'b1, A_D4, B_DL3, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho5 D4*DL3
-            control[2*24 +: 24] = {1'b1, A_Y1, B_L11, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y5 Y1*L11
-            control[3*24 +: 24] = {1'b1, A_U, B_GAMMA4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho4 U*GAMMA4
+            control[0*18 +: 18] = {1'b1, A_Y2, B_L8, 1'b1, 1'b0, 1'b0, RND20};  // y4 Y2*L8
+            control[1*18 +: 18] = {1'b1, A_D4, B_DL3, 1'b1, 1'b0, 1'b0, RND20};  // rho5 D4*DL3
+            control[2*18 +: 18] = {1'b1, A_U, B_GAMMA4, 1'b1, 1'b0, 1'b0, RND20};  // rho4 U*GAMMA4
+            control[3*18 +: 18] = {1'b1, A_Y1, B_L11, 1'b1, 1'b0, 1'b0, RND20};  // y5 Y1*L11
             busy = 4'b1111;
           end
           7'd23: begin
-            control[0*24 +: 24] = {1'b1, A_LANE2, B_L9, 1'b1, 1'b0, 1'b0, RND20, W_Z1};  // y4 Y3*L9, z1 out
-            control[1*24 +: 24] = {1'b1, A_D5, B_DL4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho5 D5*DL4
-            control[2*24 +: 24] = {1'b1, A_Y2, B_L12, 1'b1, 1'b0, 1'b0, RND20, W_Y3};  // y5 Y2*L12, y3 out
-            control[3*24 +: 24] = {1'b1, A_LANE2, B_M3, 1'b0, 1'b0, 1'b1, SCL23, W_NONE};  // z3 Y3*M3
+            control[0*18 +: 18] = {1'b1, A_LANE3, B_L9, 1'b1, 1'b0, 1'b0, RND20};  // y4 Y3*L9
+            control[1*18 +: 18] = {1'b1, A_D5, B_DL4, 1'b1, 1'b0, 1'b0, RND20};  // rho5 D5*DL4
+            control[3*18 +: 18] = {1'b1, A_Y2, B_L12, 1'b1, 1'b0, 1'b0, RND20};  // y5 Y2*L12
+            write[W_Z1] = 1'b1;  // z1 out
+            write[W_Y3] = 1'b1;  // y3 out
             busy = 4'b1111;
           end
           7'd24: begin
-            control[1*24 +: 24] = {1'b1, A_U, B_GAMMA5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho5 U*GAMMA5
-            control[2*24 +: 24] = {1'b1, A_Y3, B_L13, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y5 Y3*L13
-            control[3*24 +: 24] = {1'b1, A_Y2, B_M2, 1'b0, 1'b0, 1'b1, SCL23, W_NONE};  // z2 Y2*M2
+            control[1*18 +: 18] = {1'b1, A_U, B_GAMMA5, 1'b1, 1'b0, 1'b0, RND20};  // rho5 U*GAMMA5
+            control[3*18 +: 18] = {1'b1, A_Y3, B_L13, 1'b1, 1'b0, 1'b0, RND20};  // y5 Y3*L13
             busy = 4'b1111;
           end
           7'd25: begin
-            control[0*24 +: 24] = {1'b1, A_LANE3, B_C20, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // y4 R4*C20
-            control[1*24 +: 24] = {1'b1, A_R0, B_M0, 1'b0, 1'b0, 1'b1, SCL23, W_NONE};  // z0 R0*M0
-            control[3*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_R4};  // rho4 out
+            control[0*18 +: 18] = {1'b1, A_LANE2, B_C20, 1'b0, 1'b0, 1'b0, RND20};  // y4 R4*C20
+            write[W_R4] = 1'b1;  // rho4 out
             busy = 4'b1111;
           end
           7'd26: begin
-            busy = 4'b1111;
+            control[0*18 +: 18] = {1'b1, A_Y3, B_M3, 1'b0, 1'b0, 1'b1, SCL23};  // z3 Y3*M3
+            busy = 4'b1011;
           end
           7'd27: begin
-            control[1*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_R5};  // rho5 out
-            control[2*24 +: 24] = {1'b1, A_LANE1, B_C20, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // y5 R5*C20
-            control[3*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_Z3};  // z3 out
-            busy = 4'b1111;
+            control[0*18 +: 18] = {1'b1, A_Y2, B_M2, 1'b0, 1'b0, 1'b1, SCL23};  // z2 Y2*M2
+            control[3*18 +: 18] = {1'b1, A_LANE1, B_C20, 1'b0, 1'b0, 1'b0, RND20};  // y5 R5*C20
+            write[W_R5] = 1'b1;  // rho5 out
+            busy = 4'b1011;
           end
           7'd28: begin
-            control[0*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_Y4};  // y4 out
-            control[1*24 +: 24] = {1'b1, A_LANE0, B_M4, 1'b0, 1'b0, 1'b1, SCL23, W_NONE};  // z4 Y4*M4
-            control[2*24 +: 24] = {1'b1, A_LANE0, B_L14, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y5 Y4*L14
-            control[3*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_Z2};  // z2 out
-            busy = 4'b0111;
+            control[0*18 +: 18] = {1'b1, A_LANE0, B_M4, 1'b0, 1'b0, 1'b1, SCL23};  // z4 Y4*M4
+            control[3*18 +: 18] = {1'b1, A_LANE0, B_L14, 1'b1, 1'b0, 1'b0, RND20};  // y5 Y4*L14
+            write[W_Y4] = 1'b1;  // y4 out
+            busy = 4'b1001;
           end
           7'd29: begin
-            control[1*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_Z0};  // z0 out
-            busy = 4'b0110;
+            control[0*18 +: 18] = {1'b1, A_R0, B_M0, 1'b0, 1'b0, 1'b1, SCL23};  // z0 R0*M0
+            busy = 4'b1001;
           end
           7'd30: begin
-            busy = 4'b0110;
+            write[W_Z3] = 1'b1;  // z3 out
+            busy = 4'b1001;
           end
           7'd31: begin
-            control[0*24 +: 24] = {1'b1, A_I5, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_NONE};  // in5 I5*CM23
-            control[2*24 +: 24] = {1'b1, A_LANE2, B_M5, 1'b0, 1'b0, 1'b1, SCL23, W_Y5};  // dn5 Y5*M5, y5 out
-            busy = 4'b0111;
+            control[0*18 +: 18] = {1'b1, A_LANE3, B_M5, 1'b0, 1'b0, 1'b1, SCL23};  // dn5 Y5*M5
+            control[1*18 +: 18] = {1'b1, A_I5, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in5 I5*CM23
+            write[W_Z2] = 1'b1;  // z2 out
+            write[W_Y5] = 1'b1;  // y5 out
+            busy = 4'b1011;
           end
           7'd32: begin
-            control[1*24 +: 24] = {1'b1, A_LANE1, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_Z4};  // dn4 Z4*C20, z4 out
-            control[2*24 +: 24] = {1'b1, A_I4, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_NONE};  // in4 I4*CM23
+            control[0*18 +: 18] = {1'b1, A_LANE0, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // dn4 R4*C20
+            control[2*18 +: 18] = {1'b1, A_I4, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in4 I4*CM23
+            write[W_Z4] = 1'b1;  // z4 out
             busy = 4'b0111;
           end
           7'd33: begin
+            write[W_Z0] = 1'b1;  // z0 out
             busy = 4'b0111;
           end
           7'd34: begin
             busy = 4'b0111;
           end
           7'd35: begin
-            control[0*24 +: 24] = {1'b1, A_LANE2, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in5 D5*DT
-            control[1*24 +: 24] = {1'b1, A_LANE2, B_L14, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn4 D5*L14
-            control[2*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_D5};  // dn5 out
-            control[3*24 +: 24] = {1'b1, A_Z3, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // dn3 Z3*C20
+            control[0*18 +: 18] = {1'b1, A_LANE0, B_L14, 1'b1, 1'b0, 1'b0, RND20};  // dn4 D5*L14
+            control[1*18 +: 18] = {1'b1, A_LANE0, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in5 D5*DT
+            control[3*18 +: 18] = {1'b1, A_R3, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // dn3 R3*C20
+            write[W_D5] = 1'b1;  // dn5 out
             busy = 4'b1111;
           end
           7'd36: begin
-            control[0*24 +: 24] = {1'b1, A_Z2, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // dn2 Z2*C20
-            control[1*24 +: 24] = {1'b1, A_I2, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_NONE};  // in2 I2*CM23
-            control[3*24 +: 24] = {1'b1, A_D5, B_L13, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn3 D5*L13
+            control[0*18 +: 18] = {1'b1, A_R2, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // dn2 R2*C20
+            control[1*18 +: 18] = {1'b1, A_I2, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in2 I2*CM23
+            control[3*18 +: 18] = {1'b1, A_D5, B_L13, 1'b1, 1'b0, 1'b0, RND20};  // dn3 D5*L13
             busy = 4'b1011;
           end
           7'd37: begin
-            control[0*24 +: 24] = {1'b1, A_D5, B_L12, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn2 D5*L12
+            control[0*18 +: 18] = {1'b1, A_D5, B_L12, 1'b1, 1'b0, 1'b0, RND20};  // dn2 D5*L12
             busy = 4'b1011;
           end
           7'd38: begin
-            control[0*24 +: 24] = {1'b1, A_LANE1, B_L8, 1'b1, 1'b0, 1'b0, RND20, W_I5};  // dn2 D4*L8, in5 out
-            control[1*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_D4};  // dn4 out
-            control[2*24 +: 24] = {1'b1, A_LANE1, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in4 D4*DT
-            control[3*24 +: 24] = {1'b1, A_LANE1, B_L9, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn3 D4*L9
+            control[0*18 +: 18] = {1'b1, A_LANE0, B_L8, 1'b1, 1'b0, 1'b0, RND20};  // dn2 D4*L8
+            control[2*18 +: 18] = {1'b1, A_LANE0, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in4 D4*DT
+            control[3*18 +: 18] = {1'b1, A_LANE0, B_L9, 1'b1, 1'b0, 1'b0, RND20};  // dn3 D4*L9
+            write[W_D4] = 1'b1;  // dn4 out
+            write[W_I5] = 1'b1;  // in5 out
             busy = 4'b1111;
           end
           7'd39: begin
-            control[2*24 +: 24] = {1'b1, A_Z0, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // dn0 Z0*C20
-            control[3*24 +: 24] = {1'b1, A_Z1, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // dn1 Z1*C20
+            control[2*18 +: 18] = {1'b1, A_R1, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // dn1 R1*C20
+            control[3*18 +: 18] = {1'b1, A_R0, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // dn0 R0*C20
             busy = 4'b1111;
           end
           7'd40: begin
-            control[2*24 +: 24] = {1'b1, A_D5, B_L10, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn0 D5*L10
-            control[3*24 +: 24] = {1'b1, A_D5, B_L11, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn1 D5*L11
+            control[2*18 +: 18] = {1'b1, A_D5, B_L11, 1'b1, 1'b0, 1'b0, RND20};  // dn1 D5*L11
+            control[3*18 +: 18] = {1'b1, A_D5, B_L10, 1'b1, 1'b0, 1'b0, RND20};  // dn0 D5*L10
             busy = 4'b1101;
           end
           7'd41: begin
-            control[0*24 +: 24] = {1'b1, A_LANE3, B_L5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn2 D3*L5
-            control[2*24 +: 24] = {1'b1, A_D4, B_L6, 1'b1, 1'b0, 1'b0, RND20, W_I4};  // dn0 D4*L6, in4 out
-            control[3*24 +: 24] = {1'b1, A_D4, B_L7, 1'b1, 1'b0, 1'b0, RND20, W_D3};  // dn1 D4*L7, dn3 out
+            control[0*18 +: 18] = {1'b1, A_LANE3, B_L5, 1'b1, 1'b0, 1'b0, RND20};  // dn2 D3*L5
+            control[2*18 +: 18] = {1'b1, A_D4, B_L7, 1'b1, 1'b0, 1'b0, RND20};  // dn1 D4*L7
+            control[3*18 +: 18] = {1'b1, A_D4, B_L6, 1'b1, 1'b0, 1'b0, RND20};  // dn0 D4*L6
+            write[W_I4] = 1'b1;  // in4 out
+            write[W_D3] = 1'b1;  // dn3 out
             busy = 4'b1101;
           end
           7'd42: begin
-            control[0*24 +: 24] = {1'b1, A_I1, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_NONE};  // in1 I1*CM23
-            control[2*24 +: 24] = {1'b1, A_D3, B_L3, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn0 D3*L3
-            control[3*24 +: 24] = {1'b1, A_D3, B_L4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn1 D3*L4
+            control[0*18 +: 18] = {1'b1, A_I0, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in0 I0*CM23
+            control[2*18 +: 18] = {1'b1, A_D3, B_L4, 1'b1, 1'b0, 1'b0, RND20};  // dn1 D3*L4
+            control[3*18 +: 18] = {1'b1, A_D3, B_L3, 1'b1, 1'b0, 1'b0, RND20};  // dn0 D3*L3
             busy = 4'b1101;
           end
           7'd43: begin
             busy = 4'b1101;
           end
           7'd44: begin
-            control[0*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_D2};  // dn2 out
-            control[1*24 +: 24] = {1'b1, A_LANE0, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in2 D2*DT
-            control[2*24 +: 24] = {1'b1, A_LANE0, B_L1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn0 D2*L1
-            control[3*24 +: 24] = {1'b1, A_LANE0, B_L2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn1 D2*L2
+            control[1*18 +: 18] = {1'b1, A_LANE0, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in2 D2*DT
+            control[2*18 +: 18] = {1'b1, A_LANE0, B_L2, 1'b1, 1'b0, 1'b0, RND20};  // dn1 D2*L2
+            control[3*18 +: 18] = {1'b1, A_LANE0, B_L1, 1'b1, 1'b0, 1'b0, RND20};  // dn0 D2*L1
+            write[W_D2] = 1'b1;  // dn2 out
             busy = 4'b1111;
           end
           7'd45: begin
-            control[1*24 +: 24] = {1'b1, A_I3, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_NONE};  // in3 I3*CM23
-            control[3*24 +: 24] = {1'b1, A_I0, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_NONE};  // in0 I0*CM23
+            control[1*18 +: 18] = {1'b1, A_I1, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in1 I1*CM23
+            control[2*18 +: 18] = {1'b1, A_I3, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in3 I3*CM23
             busy = 4'b1111;
           end
           7'd46: begin
-            control[1*24 +: 24] = {1'b1, A_D3, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in3 D3*DT
+            control[2*18 +: 18] = {1'b1, A_D3, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in3 D3*DT
             busy = 4'b1110;
           end
           7'd47: begin
-            control[0*24 +: 24] = {1'b1, A_LANE3, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in1 D1*DT
-            control[1*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_I2};  // in2 out
-            control[2*24 +: 24] = {1'b1, A_LANE3, B_L0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn0 D1*L0
-            control[3*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_D1};  // dn1 out
-            busy = 4'b1111;
+            control[1*18 +: 18] = {1'b1, A_LANE2, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in1 D1*DT
+            control[3*18 +: 18] = {1'b1, A_LANE2, B_L0, 1'b1, 1'b0, 1'b0, RND20};  // dn0 D1*L0
+            write[W_I2] = 1'b1;  // in2 out
+            write[W_D1] = 1'b1;  // dn1 out
+            busy = 4'b1110;
           end
           7'd48: begin
-            busy = 4'b1111;
+            busy = 4'b1110;
           end
           7'd49: begin
-            control[1*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_I3};  // in3 out
-            busy = 4'b0111;
+            write[W_I3] = 1'b1;  // in3 out
+            busy = 4'b1110;
           end
           7'd50: begin
-            control[0*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_I1};  // in1 out
-            control[2*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_D0};  // dn0 out
-            control[3*24 +: 24] = {1'b1, A_LANE2, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in0 D0*DT
-            busy = 4'b1101;
+            control[0*18 +: 18] = {1'b1, A_LANE3, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in0 D0*DT
+            write[W_I1] = 1'b1;  // in1 out
+            write[W_D0] = 1'b1;  // dn0 out
+            busy = 4'b1011;
           end
           7'd51: begin
-            busy = 4'b1000;
+            busy = 4'b0001;
           end
           7'd52: begin
-            busy = 4'b1000;
+            busy = 4'b0001;
           end
           7'd53: begin
-            control[3*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_I0};  // in0 out
-            busy = 4'b1000;
+            write[W_I0] = 1'b1;  // in0 out
+            busy = 4'b0001;
           end
           7'd54: begin
             step_end = 1'b1;
@@ -1436,7 +1553,6 @@ module lmm_lane_schedule #(
       end
     end
     else if (LANES == 5) begin : table_5
-      localparam [5:0] A_ZERO = 6'd0;
       localparam [5:0] A_I0 = 6'd1;
       localparam [5:0] A_I1 = 6'd2;
       localparam [5:0] A_I2 = 6'd3;
@@ -1451,25 +1567,494 @@ module lmm_lane_schedule #(
       localparam [5:0] A_D5 = 6'd12;
       localparam [5:0] A_R0 = 6'd13;
       localparam [5:0] A_R1 = 6'd14;
+      localparam [5:0] A_R2 = 6'd15;
+      localparam [5:0] A_R3 = 6'd16;
       localparam [5:0] A_Y1 = 6'd19;
       localparam [5:0] A_Y2 = 6'd20;
-      localparam [5:0] A_Z0 = 6'd24;
-      localparam [5:0] A_Z1 = 6'd25;
-      localparam [5:0] A_Z2 = 6'd26;
-      localparam [5:0] A_Z3 = 6'd27;
-      localparam [5:0] A_V0 = 6'd29;
-      localparam [5:0] A_V1 = 6'd30;
-      localparam [5:0] A_V2 = 6'd31;
-      localparam [5:0] A_V3 = 6'd32;
-      localparam [5:0] A_V4 = 6'd33;
-      localparam [5:0] A_V5 = 6'd34;
-      localparam [5:0] A_U = 6'd35;
-      localparam [5:0] A_LANE0 = 6'd36;
-      localparam [5:0] A_LANE1 = 6'd37;
-      localparam [5:0] A_LANE2 = 6'd38;
-      localparam [5:0] A_LANE3 = 6'd39;
-      localparam [5:0] A_LANE4 = 6'd40;
-      localparam [5:0] B_ZERO = 6'd0;
+      localparam [5:0] A_Y3 = 6'd21;
+      localparam [5:0] A_V0 = 6'd24;
+      localparam [5:0] A_V1 = 6'd25;
+      localparam [5:0] A_V2 = 6'd26;
+      localparam [5:0] A_V3 = 6'd27;
+      localparam [5:0] A_V4 = 6'd28;
+      localparam [5:0] A_V5 = 6'd29;
+      localparam [5:0] A_U = 6'd30;
+      localparam [5:0] A_LANE0 = 6'd31;
+      localparam [5:0] A_LANE1 = 6'd32;
+      localparam [5:0] A_LANE2 = 6'd33;
+      localparam [5:0] A_LANE3 = 6'd34;
+      localparam [5:0] A_LANE4 = 6'd35;
+      localparam [5:0] B_G0 = 6'd1;
+      localparam [5:0] B_G1 = 6'd2;
+      localparam [5:0] B_G2 = 6'd3;
+      localparam [5:0] B_G3 = 6'd4;
+      localparam [5:0] B_G4 = 6'd5;
+      localparam [5:0] B_G5 = 6'd6;
+      localparam [5:0] B_DL0 = 6'd7;
+      localparam [5:0] B_DL1 = 6'd8;
+      localparam [5:0] B_DL2 = 6'd9;
+      localparam [5:0] B_DL3 = 6'd10;
+      localparam [5:0] B_DL4 = 6'd11;
+      localparam [5:0] B_DL5 = 6'd12;
+      localparam [5:0] B_K0 = 6'd13;
+      localparam [5:0] B_K1 = 6'd14;
+      localparam [5:0] B_K2 = 6'd15;
+      localparam [5:0] B_K3 = 6'd16;
+      localparam [5:0] B_K4 = 6'd17;
+      localparam [5:0] B_K5 = 6'd18;
+      localparam [5:0] B_GAMMA0 = 6'd19;
+      localparam [5:0] B_GAMMA1 = 6'd20;
+      localparam [5:0] B_GAMMA2 = 6'd21;
+      localparam [5:0] B_GAMMA3 = 6'd22;
+      localparam [5:0] B_GAMMA4 = 6'd23;
+      localparam [5:0] B_GAMMA5 = 6'd24;
+      localparam [5:0] B_RES0 = 6'd25;
+      localparam [5:0] B_RES1 = 6'd26;
+      localparam [5:0] B_L0 = 6'd27;
+      localparam [5:0] B_L1 = 6'd28;
+      localparam [5:0] B_L2 = 6'd29;
+      localparam [5:0] B_L3 = 6'd30;
+      localparam [5:0] B_L4 = 6'd31;
+      localparam [5:0] B_L5 = 6'd32;
+      localparam [5:0] B_L6 = 6'd33;
+      localparam [5:0] B_L7 = 6'd34;
+      localparam [5:0] B_L8 = 6'd35;
+      localparam [5:0] B_L9 = 6'd36;
+      localparam [5:0] B_L10 = 6'd37;
+      localparam [5:0] B_L11 = 6'd38;
+      localparam [5:0] B_L12 = 6'd39;
+      localparam [5:0] B_L13 = 6'd40;
+      localparam [5:0] B_L14 = 6'd41;
+      localparam [5:0] B_M0 = 6'd42;
+      localparam [5:0] B_M1 = 6'd43;
+      localparam [5:0] B_M2 = 6'd44;
+      localparam [5:0] B_M3 = 6'd45;
+      localparam [5:0] B_M4 = 6'd46;
+      localparam [5:0] B_M5 = 6'd47;
+      localparam [5:0] B_DT = 6'd48;
+      localparam [5:0] B_C20 = 6'd49;
+      localparam [5:0] B_CM23 = 6'd50;
+      localparam [5:0] B_LANE1 = 6'd52;
+      localparam [5:0] B_LANE2 = 6'd53;
+      localparam [5:0] B_LANE3 = 6'd54;
+      localparam [1:0] RND20 = 2'd0;
+      localparam [1:0] RND21 = 2'd1;
+      localparam [1:0] RND23 = 2'd2;
+      localparam [1:0] SCL23 = 2'd3;
+
+      // lane that writes each destination
+      assign writer[3*W_I0 +: 3] = 3'd4;
+      assign writer[3*W_I1 +: 3] = 3'd3;
+      assign writer[3*W_I2 +: 3] = 3'd0;
+      assign writer[3*W_I3 +: 3] = 3'd0;
+      assign writer[3*W_I4 +: 3] = 3'd0;
+      assign writer[3*W_I5 +: 3] = 3'd3;
+      assign writer[3*W_D0 +: 3] = 3'd2;
+      assign writer[3*W_D1 +: 3] = 3'd1;
+      assign writer[3*W_D2 +: 3] = 3'd4;
+      assign writer[3*W_D3 +: 3] = 3'd2;
+      assign writer[3*W_D4 +: 3] = 3'd1;
+      assign writer[3*W_D5 +: 3] = 3'd0;
+      assign writer[3*W_R0 +: 3] = 3'd2;
+      assign writer[3*W_R1 +: 3] = 3'd4;
+      assign writer[3*W_R2 +: 3] = 3'd1;
+      assign writer[3*W_R3 +: 3] = 3'd4;
+      assign writer[3*W_R4 +: 3] = 3'd3;
+      assign writer[3*W_R5 +: 3] = 3'd4;
+      assign writer[3*W_Y1 +: 3] = 3'd3;
+      assign writer[3*W_Y2 +: 3] = 3'd2;
+      assign writer[3*W_Y3 +: 3] = 3'd1;
+      assign writer[3*W_Y4 +: 3] = 3'd0;
+      assign writer[3*W_Y5 +: 3] = 3'd2;
+      assign writer[3*W_Z0 +: 3] = 3'd0;
+      assign writer[3*W_Z1 +: 3] = 3'd0;
+      assign writer[3*W_Z2 +: 3] = 3'd0;
+      assign writer[3*W_Z3 +: 3] = 3'd0;
+      assign writer[3*W_Z4 +: 3] = 3'd0;
+      assign writer[3*W_GAMMA0 +: 3] = 3'd3;
+      assign writer[3*W_GAMMA1 +: 3] = 3'd1;
+      assign writer[3*W_GAMMA2 +: 3] = 3'd1;
+      assign writer[3*W_GAMMA3 +: 3] = 3'd3;
+      assign writer[3*W_GAMMA4 +: 3] = 3'd3;
+      assign writer[3*W_GAMMA5 +: 3] = 3'd2;
+      assign writer[3*W_THRUST +: 3] = 3'd0;
+
+      // operand sources that each lane reads
+      assign a_used[0*37 +: 37] = 37'b0011110000000001110000010101001111110;
+      assign b_used[0*57 +: 57] = 57'b001110111111111000001111000000000010111111110000000000000;
+      assign a_used[1*37 +: 37] = 37'b0101111000100000010000111001110001110;
+      assign b_used[1*57 +: 57] = 57'b000000010000000100100010111100010001000001000001110001110;
+      assign a_used[2*37 +: 37] = 37'b0110111000001000110010011111111110010;
+      assign b_used[2*57 +: 57] = 57'b000000010000000111111001001111010000010000010001111110000;
+      assign a_used[3*37 +: 37] = 37'b0100111010000000000000011110001111110;
+      assign b_used[3*57 +: 57] = 57'b000000111000000000000000000001100100000100001110001111110;
+      assign a_used[4*37 +: 37] = 37'b0001111101010000000001001111111010110;
+      assign b_used[4*57 +: 57] = 57'b000000111000000001000100100000111010101010101111110000000;
+
+      always @(*) begin
+        control = {LANES*18{1'b0}};
+        write = 35'd0;
+        busy = {LANES{1'b0}};
+        volt_release = 1'b0;
+        step_end = 1'b0;
+        case (cycle)
+          7'd0: begin
+            control[0*18 +: 18] = {1'b1, A_I0, B_K0, 1'b0, 1'b1, 1'b1, RND21};  // thrust I0*K0
+            control[1*18 +: 18] = {1'b1, A_I0, B_G1, 1'b0, 1'b0, 1'b1, RND20};  // gamma1 I0*G1
+            control[2*18 +: 18] = {1'b1, A_V0, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho0 V0*C20
+            control[3*18 +: 18] = {1'b1, A_I0, B_G0, 1'b0, 1'b0, 1'b1, RND20};  // gamma0 I0*G0
+            control[4*18 +: 18] = {1'b1, A_V1, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho1 V1*C20
+            busy = 5'b11111;
+          end
+          7'd1: begin
+            control[0*18 +: 18] = {1'b1, A_I1, B_K1, 1'b0, 1'b1, 1'b0, RND21};  // thrust I1*K1
+            control[1*18 +: 18] = {1'b1, A_I1, B_G2, 1'b0, 1'b0, 1'b0, RND20};  // gamma1 I1*G2
+            control[2*18 +: 18] = {1'b1, A_I0, B_RES0, 1'b1, 1'b0, 1'b0, RND20};  // rho0 I0*RES0
+            control[3*18 +: 18] = {1'b1, A_I1, B_G1, 1'b0, 1'b0, 1'b0, RND20};  // gamma0 I1*G1
+            control[4*18 +: 18] = {1'b1, A_I1, B_RES0, 1'b1, 1'b0, 1'b0, RND20};  // rho1 I1*RES0
+            busy = 5'b11111;
+          end
+          7'd2: begin
+            control[0*18 +: 18] = {1'b1, A_I2, B_K2, 1'b0, 1'b1, 1'b0, RND21};  // thrust I2*K2
+            control[1*18 +: 18] = {1'b1, A_I2, B_G0, 1'b0, 1'b0, 1'b0, RND20};  // gamma1 I2*G0
+            control[2*18 +: 18] = {1'b1, A_U, B_K0, 1'b1, 1'b0, 1'b0, RND20};  // rho0 U*K0
+            control[3*18 +: 18] = {1'b1, A_I2, B_G2, 1'b0, 1'b0, 1'b0, RND20};  // gamma0 I2*G2
+            control[4*18 +: 18] = {1'b1, A_U, B_K1, 1'b1, 1'b0, 1'b0, RND20};  // rho1 U*K1
+            busy = 5'b11111;
+          end
+          7'd3: begin
+            control[0*18 +: 18] = {1'b1, A_I3, B_K3, 1'b0, 1'b1, 1'b0, RND21};  // thrust I3*K3
+            control[1*18 +: 18] = {1'b1, A_I0, B_G2, 1'b0, 1'b0, 1'b1, RND20};  // gamma2 I0*G2
+            control[2*18 +: 18] = {1'b1, A_D0, B_DL0, 1'b1, 1'b0, 1'b0, RND20};  // rho0 D0*DL0
+            control[3*18 +: 18] = {1'b1, A_I3, B_G3, 1'b0, 1'b0, 1'b1, RND20};  // gamma3 I3*G3
+            control[4*18 +: 18] = {1'b1, A_D0, B_DL1, 1'b1, 1'b0, 1'b0, RND20};  // rho1 D0*DL1
+            busy = 5'b11111;
+          end
+          7'd4: begin
+            control[0*18 +: 18] = {1'b1, A_I4, B_K4, 1'b0, 1'b1, 1'b0, RND21};  // thrust I4*K4
+            control[1*18 +: 18] = {1'b1, A_I1, B_G0, 1'b0, 1'b0, 1'b0, RND20};  // gamma2 I1*G0
+            control[2*18 +: 18] = {1'b1, A_D1, B_DL1, 1'b1, 1'b0, 1'b0, RND20};  // rho0 D1*DL1
+            control[3*18 +: 18] = {1'b1, A_I4, B_G4, 1'b0, 1'b0, 1'b0, RND20};  // gamma3 I4*G4
+            control[4*18 +: 18] = {1'b1, A_D1, B_DL2, 1'b1, 1'b0, 1'b0, RND20};  // rho1 D1*DL2
+            busy = 5'b11111;
+          end
+          7'd5: begin
+            control[0*18 +: 18] = {1'b1, A_I5, B_K5, 1'b0, 1'b1, 1'b0, RND21};  // thrust I5*K5
+            control[1*18 +: 18] = {1'b1, A_I2, B_G1, 1'b0, 1'b0, 1'b0, RND20};  // gamma2 I2*G1
+            control[2*18 +: 18] = {1'b1, A_D2, B_DL2, 1'b1, 1'b0, 1'b0, RND20};  // rho0 D2*DL2
+            control[3*18 +: 18] = {1'b1, A_I5, B_G5, 1'b0, 1'b0, 1'b0, RND20};  // gamma3 I5*G5
+            control[4*18 +: 18] = {1'b1, A_D2, B_DL0, 1'b1, 1'b0, 1'b0, RND20};  // rho1 D2*DL0
+            write[W_GAMMA1] = 1'b1;  // gamma1 out
+            write[W_GAMMA0] = 1'b1;  // gamma0 out
+            busy = 5'b11111;
+          end
+          7'd6: begin
+            control[0*18 +: 18] = {1'b1, A_I0, B_GAMMA0, 1'b0, 1'b0, 1'b0, RND21};  // thrust I0*GAMMA0
+            control[1*18 +: 18] = {1'b1, A_V2, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho2 V2*C20
+            control[2*18 +: 18] = {1'b1, A_U, B_GAMMA0, 1'b1, 1'b0, 1'b0, RND20};  // rho0 U*GAMMA0
+            control[3*18 +: 18] = {1'b1, A_I3, B_G4, 1'b0, 1'b0, 1'b1, RND20};  // gamma4 I3*G4
+            control[4*18 +: 18] = {1'b1, A_U, B_GAMMA1, 1'b1, 1'b0, 1'b0, RND20};  // rho1 U*GAMMA1
+            busy = 5'b11111;
+          end
+          7'd7: begin
+            control[0*18 +: 18] = {1'b1, A_I1, B_GAMMA1, 1'b0, 1'b0, 1'b0, RND21};  // thrust I1*GAMMA1
+            control[1*18 +: 18] = {1'b1, A_I2, B_RES0, 1'b1, 1'b0, 1'b0, RND20};  // rho2 I2*RES0
+            control[2*18 +: 18] = {1'b1, A_I3, B_G5, 1'b0, 1'b0, 1'b1, RND20};  // gamma5 I3*G5
+            control[3*18 +: 18] = {1'b1, A_I4, B_G5, 1'b0, 1'b0, 1'b0, RND20};  // gamma4 I4*G5
+            control[4*18 +: 18] = {1'b1, A_V3, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho3 V3*C20
+            busy = 5'b11111;
+          end
+          7'd8: begin
+            control[0*18 +: 18] = {1'b1, A_I2, B_LANE1, 1'b0, 1'b0, 1'b0, RND21};  // thrust I2*GAMMA2
+            control[1*18 +: 18] = {1'b1, A_U, B_K2, 1'b1, 1'b0, 1'b0, RND20};  // rho2 U*K2
+            control[2*18 +: 18] = {1'b1, A_I4, B_G3, 1'b0, 1'b0, 1'b0, RND20};  // gamma5 I4*G3
+            control[3*18 +: 18] = {1'b1, A_I5, B_G3, 1'b0, 1'b0, 1'b0, RND20};  // gamma4 I5*G3
+            control[4*18 +: 18] = {1'b1, A_I3, B_RES1, 1'b1, 1'b0, 1'b0, RND20};  // rho3 I3*RES1
+            write[W_GAMMA2] = 1'b1;  // gamma2 out
+            write[W_GAMMA3] = 1'b1;  // gamma3 out
+            busy = 5'b11111;
+          end
+          7'd9: begin
+            control[0*18 +: 18] = {1'b1, A_I3, B_GAMMA3, 1'b0, 1'b0, 1'b0, RND21};  // thrust I3*GAMMA3
+            control[1*18 +: 18] = {1'b1, A_D0, B_DL2, 1'b1, 1'b0, 1'b0, RND20};  // rho2 D0*DL2
+            control[2*18 +: 18] = {1'b1, A_I5, B_G4, 1'b0, 1'b0, 1'b0, RND20};  // gamma5 I5*G4
+            control[3*18 +: 18] = {1'b1, A_LANE4, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // y1 R1*C20
+            control[4*18 +: 18] = {1'b1, A_U, B_K3, 1'b1, 1'b0, 1'b0, RND20};  // rho3 U*K3
+            write[W_R0] = 1'b1;  // rho0 out
+            write[W_R1] = 1'b1;  // rho1 out
+            busy = 5'b11111;
+          end
+          7'd10: begin
+            control[1*18 +: 18] = {1'b1, A_D1, B_DL0, 1'b1, 1'b0, 1'b0, RND20};  // rho2 D1*DL0
+            control[2*18 +: 18] = {1'b1, A_R0, B_L1, 1'b1, 1'b0, 1'b1, RND20};  // y2 R0*L1
+            control[3*18 +: 18] = {1'b1, A_R0, B_L0, 1'b1, 1'b0, 1'b0, RND20};  // y1 R0*L0
+            control[4*18 +: 18] = {1'b1, A_D3, B_DL3, 1'b1, 1'b0, 1'b0, RND20};  // rho3 D3*DL3
+            busy = 5'b11111;
+          end
+          7'd11: begin
+            control[0*18 +: 18] = {1'b1, A_I4, B_LANE3, 1'b0, 1'b0, 1'b0, RND21};  // thrust I4*GAMMA4
+            control[1*18 +: 18] = {1'b1, A_D2, B_DL1, 1'b1, 1'b0, 1'b0, RND20};  // rho2 D2*DL1
+            control[3*18 +: 18] = {1'b1, A_V4, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho4 V4*C20
+            control[4*18 +: 18] = {1'b1, A_D4, B_DL4, 1'b1, 1'b0, 1'b0, RND20};  // rho3 D4*DL4
+            write[W_GAMMA4] = 1'b1;  // gamma4 out
+            busy = 5'b11111;
+          end
+          7'd12: begin
+            control[0*18 +: 18] = {1'b1, A_I5, B_LANE2, 1'b0, 1'b0, 1'b0, RND21};  // thrust I5*GAMMA5
+            control[1*18 +: 18] = {1'b1, A_U, B_GAMMA2, 1'b1, 1'b0, 1'b0, RND20};  // rho2 U*GAMMA2
+            control[3*18 +: 18] = {1'b1, A_I4, B_RES1, 1'b1, 1'b0, 1'b0, RND20};  // rho4 I4*RES1
+            control[4*18 +: 18] = {1'b1, A_D5, B_DL5, 1'b1, 1'b0, 1'b0, RND20};  // rho3 D5*DL5
+            write[W_GAMMA5] = 1'b1;  // gamma5 out
+            busy = 5'b11111;
+          end
+          7'd13: begin
+            control[0*18 +: 18] = {1'b1, A_R0, B_L6, 1'b1, 1'b0, 1'b1, RND20};  // y4 R0*L6
+            control[1*18 +: 18] = {1'b1, A_R0, B_L3, 1'b1, 1'b0, 1'b1, RND20};  // y3 R0*L3
+            control[2*18 +: 18] = {1'b1, A_LANE3, B_L2, 1'b1, 1'b0, 1'b0, RND20};  // y2 Y1*L2
+            control[3*18 +: 18] = {1'b1, A_U, B_K4, 1'b1, 1'b0, 1'b0, RND20};  // rho4 U*K4
+            control[4*18 +: 18] = {1'b1, A_U, B_GAMMA3, 1'b1, 1'b0, 1'b0, RND20};  // rho3 U*GAMMA3
+            write[W_Y1] = 1'b1;  // y1 out
+            busy = 5'b11111;
+          end
+          7'd14: begin
+            control[0*18 +: 18] = {1'b1, A_Y1, B_L7, 1'b1, 1'b0, 1'b0, RND20};  // y4 Y1*L7
+            control[1*18 +: 18] = {1'b1, A_Y1, B_L4, 1'b1, 1'b0, 1'b0, RND20};  // y3 Y1*L4
+            control[3*18 +: 18] = {1'b1, A_D3, B_DL4, 1'b1, 1'b0, 1'b0, RND20};  // rho4 D3*DL4
+            control[4*18 +: 18] = {1'b1, A_V5, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho5 V5*C20
+            busy = 5'b11111;
+            volt_release = 1'b1;
+          end
+          7'd15: begin
+            control[2*18 +: 18] = {1'b1, A_LANE1, B_C20, 1'b0, 1'b0, 1'b0, RND20};  // y2 R2*C20
+            control[3*18 +: 18] = {1'b1, A_D4, B_DL5, 1'b1, 1'b0, 1'b0, RND20};  // rho4 D4*DL5
+            control[4*18 +: 18] = {1'b1, A_I5, B_RES1, 1'b1, 1'b0, 1'b0, RND20};  // rho5 I5*RES1
+            write[W_THRUST] = 1'b1;  // thrust out
+            write[W_R2] = 1'b1;  // rho2 out
+            busy = 5'b11111;
+          end
+          7'd16: begin
+            control[1*18 +: 18] = {1'b1, A_LANE4, B_C20, 1'b0, 1'b0, 1'b0, RND20};  // y3 R3*C20
+            control[3*18 +: 18] = {1'b1, A_D5, B_DL3, 1'b1, 1'b0, 1'b0, RND20};  // rho4 D5*DL3
+            control[4*18 +: 18] = {1'b1, A_U, B_K5, 1'b1, 1'b0, 1'b0, RND20};  // rho5 U*K5
+            write[W_R3] = 1'b1;  // rho3 out
+            busy = 5'b11111;
+          end
+          7'd17: begin
+            control[3*18 +: 18] = {1'b1, A_U, B_GAMMA4, 1'b1, 1'b0, 1'b0, RND20};  // rho4 U*GAMMA4
+            control[4*18 +: 18] = {1'b1, A_D3, B_DL5, 1'b1, 1'b0, 1'b0, RND20};  // rho5 D3*DL5
+            busy = 5'b11111;
+          end
+          7'd18: begin
+            control[0*18 +: 18] = {1'b1, A_LANE2, B_L8, 1'b1, 1'b0, 1'b0, RND20};  // y4 Y2*L8
+            control[1*18 +: 18] = {1'b1, A_LANE2, B_L5, 1'b1, 1'b0, 1'b0, RND20};  // y3 Y2*L5
+            control[2*18 +: 18] = {1'b1, A_R0, B_L10, 1'b1, 1'b0, 1'b1, RND20};  // y5 R0*L10
+            control[4*18 +: 18] = {1'b1, A_D4, B_DL3, 1'b1, 1'b0, 1'b0, RND20};  // rho5 D4*DL3
+            write[W_Y2] = 1'b1;  // y2 out
+            busy = 5'b11111;
+          end
+          7'd19: begin
+            control[2*18 +: 18] = {1'b1, A_Y1, B_L11, 1'b1, 1'b0, 1'b0, RND20};  // y5 Y1*L11
+            control[4*18 +: 18] = {1'b1, A_D5, B_DL4, 1'b1, 1'b0, 1'b0, RND20};  // rho5 D5*DL4
+            busy = 5'b11111;
+          end
+          7'd20: begin
+            control[0*18 +: 18] = {1'b1, A_LANE3, B_C20, 1'b0, 1'b0, 1'b0, RND20};  // y4 R4*C20
+            control[2*18 +: 18] = {1'b1, A_Y2, B_L12, 1'b1, 1'b0, 1'b0, RND20};  // y5 Y2*L12
+            control[4*18 +: 18] = {1'b1, A_U, B_GAMMA5, 1'b1, 1'b0, 1'b0, RND20};  // rho5 U*GAMMA5
+            write[W_R4] = 1'b1;  // rho4 out
+            busy = 5'b11111;
+          end
+          7'd21: begin
+            control[0*18 +: 18] = {1'b1, A_LANE1, B_L9, 1'b1, 1'b0, 1'b0, RND20};  // y4 Y3*L9
+            control[2*18 +: 18] = {1'b1, A_LANE1, B_L13, 1'b1, 1'b0, 1'b0, RND20};  // y5 Y3*L13
+            write[W_Y3] = 1'b1;  // y3 out
+            busy = 5'b10111;
+          end
+          7'd22: begin
+            control[0*18 +: 18] = {1'b1, A_Y3, B_M3, 1'b0, 1'b0, 1'b1, SCL23};  // z3 Y3*M3
+            busy = 5'b10101;
+          end
+          7'd23: begin
+            control[0*18 +: 18] = {1'b1, A_Y2, B_M2, 1'b0, 1'b0, 1'b1, SCL23};  // z2 Y2*M2
+            control[2*18 +: 18] = {1'b1, A_LANE4, B_C20, 1'b0, 1'b0, 1'b0, RND20};  // y5 R5*C20
+            write[W_R5] = 1'b1;  // rho5 out
+            busy = 5'b10101;
+          end
+          7'd24: begin
+            control[0*18 +: 18] = {1'b1, A_LANE0, B_M4, 1'b0, 1'b0, 1'b1, SCL23};  // z4 Y4*M4
+            control[2*18 +: 18] = {1'b1, A_LANE0, B_L14, 1'b1, 1'b0, 1'b0, RND20};  // y5 Y4*L14
+            write[W_Y4] = 1'b1;  // y4 out
+            busy = 5'b00101;
+          end
+          7'd25: begin
+            control[0*18 +: 18] = {1'b1, A_Y1, B_M1, 1'b0, 1'b0, 1'b1, SCL23};  // z1 Y1*M1
+            busy = 5'b00101;
+          end
+          7'd26: begin
+            control[0*18 +: 18] = {1'b1, A_R0, B_M0, 1'b0, 1'b0, 1'b1, SCL23};  // z0 R0*M0
+            write[W_Z3] = 1'b1;  // z3 out
+            busy = 5'b00101;
+          end
+          7'd27: begin
+            control[0*18 +: 18] = {1'b1, A_LANE2, B_M5, 1'b0, 1'b0, 1'b1, SCL23};  // dn5 Y5*M5
+            control[3*18 +: 18] = {1'b1, A_I5, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in5 I5*CM23
+            write[W_Z2] = 1'b1;  // z2 out
+            write[W_Y5] = 1'b1;  // y5 out
+            busy = 5'b01101;
+          end
+          7'd28: begin
+            control[0*18 +: 18] = {1'b1, A_I3, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in3 I3*CM23
+            control[1*18 +: 18] = {1'b1, A_LANE0, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // dn4 R4*C20
+            control[2*18 +: 18] = {1'b1, A_R3, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // dn3 R3*C20
+            control[4*18 +: 18] = {1'b1, A_R2, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // dn2 R2*C20
+            write[W_Z4] = 1'b1;  // z4 out
+            busy = 5'b11111;
+          end
+          7'd29: begin
+            write[W_Z1] = 1'b1;  // z1 out
+            busy = 5'b11111;
+          end
+          7'd30: begin
+            write[W_Z0] = 1'b1;  // z0 out
+            busy = 5'b11111;
+          end
+          7'd31: begin
+            control[1*18 +: 18] = {1'b1, A_LANE0, B_L14, 1'b1, 1'b0, 1'b0, RND20};  // dn4 D5*L14
+            control[2*18 +: 18] = {1'b1, A_LANE0, B_L13, 1'b1, 1'b0, 1'b0, RND20};  // dn3 D5*L13
+            control[3*18 +: 18] = {1'b1, A_LANE0, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in5 D5*DT
+            control[4*18 +: 18] = {1'b1, A_LANE0, B_L12, 1'b1, 1'b0, 1'b0, RND20};  // dn2 D5*L12
+            write[W_D5] = 1'b1;  // dn5 out
+            busy = 5'b11111;
+          end
+          7'd32: begin
+            control[1*18 +: 18] = {1'b1, A_R1, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // dn1 R1*C20
+            control[3*18 +: 18] = {1'b1, A_I1, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in1 I1*CM23
+            busy = 5'b11110;
+          end
+          7'd33: begin
+            control[1*18 +: 18] = {1'b1, A_D5, B_L11, 1'b1, 1'b0, 1'b0, RND20};  // dn1 D5*L11
+            busy = 5'b11110;
+          end
+          7'd34: begin
+            control[1*18 +: 18] = {1'b1, A_LANE1, B_L7, 1'b1, 1'b0, 1'b0, RND20};  // dn1 D4*L7
+            control[2*18 +: 18] = {1'b1, A_LANE1, B_L9, 1'b1, 1'b0, 1'b0, RND20};  // dn3 D4*L9
+            control[4*18 +: 18] = {1'b1, A_LANE1, B_L8, 1'b1, 1'b0, 1'b0, RND20};  // dn2 D4*L8
+            write[W_D4] = 1'b1;  // dn4 out
+            write[W_I5] = 1'b1;  // in5 out
+            busy = 5'b11110;
+          end
+          7'd35: begin
+            control[2*18 +: 18] = {1'b1, A_R0, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // dn0 R0*C20
+            busy = 5'b11110;
+          end
+          7'd36: begin
+            control[2*18 +: 18] = {1'b1, A_D5, B_L10, 1'b1, 1'b0, 1'b0, RND20};  // dn0 D5*L10
+            busy = 5'b10110;
+          end
+          7'd37: begin
+            control[0*18 +: 18] = {1'b1, A_LANE2, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in3 D3*DT
+            control[1*18 +: 18] = {1'b1, A_LANE2, B_L4, 1'b1, 1'b0, 1'b0, RND20};  // dn1 D3*L4
+            control[2*18 +: 18] = {1'b1, A_D4, B_L6, 1'b1, 1'b0, 1'b0, RND20};  // dn0 D4*L6
+            control[4*18 +: 18] = {1'b1, A_LANE2, B_L5, 1'b1, 1'b0, 1'b0, RND20};  // dn2 D3*L5
+            write[W_D3] = 1'b1;  // dn3 out
+            busy = 5'b10111;
+          end
+          7'd38: begin
+            control[0*18 +: 18] = {1'b1, A_I4, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in4 I4*CM23
+            control[2*18 +: 18] = {1'b1, A_D3, B_L3, 1'b1, 1'b0, 1'b0, RND20};  // dn0 D3*L3
+            control[4*18 +: 18] = {1'b1, A_I0, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in0 I0*CM23
+            busy = 5'b10111;
+          end
+          7'd39: begin
+            control[0*18 +: 18] = {1'b1, A_D4, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in4 D4*DT
+            busy = 5'b10111;
+          end
+          7'd40: begin
+            control[0*18 +: 18] = {1'b1, A_I2, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in2 I2*CM23
+            control[1*18 +: 18] = {1'b1, A_LANE4, B_L2, 1'b1, 1'b0, 1'b0, RND20};  // dn1 D2*L2
+            control[2*18 +: 18] = {1'b1, A_LANE4, B_L1, 1'b1, 1'b0, 1'b0, RND20};  // dn0 D2*L1
+            write[W_I3] = 1'b1;  // in3 out
+            write[W_D2] = 1'b1;  // dn2 out
+            busy = 5'b10111;
+          end
+          7'd41: begin
+            control[0*18 +: 18] = {1'b1, A_D2, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in2 D2*DT
+            busy = 5'b10111;
+          end
+          7'd42: begin
+            write[W_I4] = 1'b1;  // in4 out
+            busy = 5'b00111;
+          end
+          7'd43: begin
+            control[2*18 +: 18] = {1'b1, A_LANE1, B_L0, 1'b1, 1'b0, 1'b0, RND20};  // dn0 D1*L0
+            control[3*18 +: 18] = {1'b1, A_LANE1, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in1 D1*DT
+            write[W_D1] = 1'b1;  // dn1 out
+            busy = 5'b01111;
+          end
+          7'd44: begin
+            write[W_I2] = 1'b1;  // in2 out
+            busy = 5'b01101;
+          end
+          7'd45: begin
+            busy = 5'b01100;
+          end
+          7'd46: begin
+            control[4*18 +: 18] = {1'b1, A_LANE2, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in0 D0*DT
+            write[W_D0] = 1'b1;  // dn0 out
+            write[W_I1] = 1'b1;  // in1 out
+            busy = 5'b11100;
+          end
+          7'd47: begin
+            busy = 5'b10000;
+          end
+          7'd48: begin
+            busy = 5'b10000;
+          end
+          7'd49: begin
+            write[W_I0] = 1'b1;  // in0 out
+            busy = 5'b10000;
+          end
+          7'd50: begin
+            step_end = 1'b1;
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+    else if (LANES == 6) begin : table_6
+      localparam [5:0] A_I0 = 6'd1;
+      localparam [5:0] A_I1 = 6'd2;
+      localparam [5:0] A_I2 = 6'd3;
+      localparam [5:0] A_I3 = 6'd4;
+      localparam [5:0] A_I4 = 6'd5;
+      localparam [5:0] A_I5 = 6'd6;
+      localparam [5:0] A_D0 = 6'd7;
+      localparam [5:0] A_D1 = 6'd8;
+      localparam [5:0] A_D2 = 6'd9;
+      localparam [5:0] A_D3 = 6'd10;
+      localparam [5:0] A_D4 = 6'd11;
+      localparam [5:0] A_D5 = 6'd12;
+      localparam [5:0] A_R0 = 6'd13;
+      localparam [5:0] A_R1 = 6'd14;
+      localparam [5:0] A_R2 = 6'd15;
+      localparam [5:0] A_R3 = 6'd16;
+      localparam [5:0] A_R5 = 6'd18;
+      localparam [5:0] A_Y1 = 6'd19;
+      localparam [5:0] A_Y2 = 6'd20;
+      localparam [5:0] A_Y3 = 6'd21;
+      localparam [5:0] A_V0 = 6'd24;
+      localparam [5:0] A_V1 = 6'd25;
+      localparam [5:0] A_V2 = 6'd26;
+      localparam [5:0] A_V3 = 6'd27;
+      localparam [5:0] A_V4 = 6'd28;
+      localparam [5:0] A_V5 = 6'd29;
+      localparam [5:0] A_U = 6'd30;
+      localparam [5:0] A_LANE0 = 6'd31;
+      localparam [5:0] A_LANE2 = 6'd33;
+      localparam [5:0] A_LANE3 = 6'd34;
+      localparam [5:0] A_LANE4 = 6'd35;
+      localparam [5:0] A_LANE5 = 6'd36;
       localparam [5:0] B_G0 = 6'd1;
       localparam [5:0] B_G1 = 6'd2;
       localparam [5:0] B_G2 = 6'd3;
@@ -1521,790 +2106,378 @@ module lmm_lane_schedule #(
       localparam [5:0] B_C20 = 6'd49;
       localparam [5:0] B_CM23 = 6'd50;
       localparam [5:0] B_LANE3 = 6'd54;
-      localparam [5:0] B_LANE4 = 6'd55;
-      localparam [5:0] W_NONE = 6'd0;
-      localparam [5:0] W_I0 = 6'd1;
-      localparam [5:0] W_I1 = 6'd2;
-      localparam [5:0] W_I2 = 6'd3;
-      localparam [5:0] W_I3 = 6'd4;
-      localparam [5:0] W_I4 = 6'd5;
-      localparam [5:0] W_I5 = 6'd6;
-      localparam [5:0] W_D0 = 6'd7;
-      localparam [5:0] W_D1 = 6'd8;
-      localparam [5:0] W_D2 = 6'd9;
-      localparam [5:0] W_D3 = 6'd10;
-      localparam [5:0] W_D4 = 6'd11;
-      localparam [5:0] W_D5 = 6'd12;
-      localparam [5:0] W_R0 = 6'd13;
-      localparam [5:0] W_R1 = 6'd14;
-      localparam [5:0] W_R2 = 6'd15;
-      localparam [5:0] W_R3 = 6'd16;
-      localparam [5:0] W_R4 = 6'd17;
-      localparam [5:0] W_R5 = 6'd18;
-      localparam [5:0] W_Y1 = 6'd19;
-      localparam [5:0] W_Y2 = 6'd20;
-      localparam [5:0] W_Y3 = 6'd21;
-      localparam [5:0] W_Y4 = 6'd22;
-      localparam [5:0] W_Y5 = 6'd23;
-      localparam [5:0] W_Z0 = 6'd24;
-      localparam [5:0] W_Z1 = 6'd25;
-      localparam [5:0] W_Z2 = 6'd26;
-      localparam [5:0] W_Z3 = 6'd27;
-      localparam [5:0] W_Z4 = 6'd28;
-      localparam [5:0] W_GAMMA0 = 6'd29;
-      localparam [5:0] W_GAMMA1 = 6'd30;
-      localparam [5:0] W_GAMMA2 = 6'd31;
-      localparam [5:0] W_GAMMA3 = 6'd32;
-      localparam [5:0] W_GAMMA4 = 6'd33;
-      localparam [5:0] W_GAMMA5 = 6'd34;
-      localparam [5:0] W_THRUST = 6'd35;
       localparam [1:0] RND20 = 2'd0;
       localparam [1:0] RND21 = 2'd1;
       localparam [1:0] RND23 = 2'd2;
       localparam [1:0] SCL23 = 2'd3;
 
+      // lane that writes each destination
+      assign writer[3*W_I0 +: 3] = 3'd0;
+      assign writer[3*W_I1 +: 3] = 3'd2;
+      assign writer[3*W_I2 +: 3] = 3'd1;
+      assign writer[3*W_I3 +: 3] = 3'd0;
+      assign writer[3*W_I4 +: 3] = 3'd4;
+      assign writer[3*W_I5 +: 3] = 3'd3;
+      assign writer[3*W_D0 +: 3] = 3'd4;
+      assign writer[3*W_D1 +: 3] = 3'd3;
+      assign writer[3*W_D2 +: 3] = 3'd5;
+      assign writer[3*W_D3 +: 3] = 3'd0;
+      assign writer[3*W_D4 +: 3] = 3'd2;
+      assign writer[3*W_D5 +: 3] = 3'd0;
+      assign writer[3*W_R0 +: 3] = 3'd1;
+      assign writer[3*W_R1 +: 3] = 3'd4;
+      assign writer[3*W_R2 +: 3] = 3'd2;
+      assign writer[3*W_R3 +: 3] = 3'd5;
+      assign writer[3*W_R4 +: 3] = 3'd4;
+      assign writer[3*W_R5 +: 3] = 3'd1;
+      assign writer[3*W_Y1 +: 3] = 3'd3;
+      assign writer[3*W_Y2 +: 3] = 3'd2;
+      assign writer[3*W_Y3 +: 3] = 3'd3;
+      assign writer[3*W_Y4 +: 3] = 3'd5;
+      assign writer[3*W_Y5 +: 3] = 3'd4;
+      assign writer[3*W_Z0 +: 3] = 3'd0;
+      assign writer[3*W_Z1 +: 3] = 3'd0;
+      assign writer[3*W_Z2 +: 3] = 3'd0;
+      assign writer[3*W_Z3 +: 3] = 3'd0;
+      assign writer[3*W_Z4 +: 3] = 3'd0;
+      assign writer[3*W_GAMMA0 +: 3] = 3'd2;
+      assign writer[3*W_GAMMA1 +: 3] = 3'd5;
+      assign writer[3*W_GAMMA2 +: 3] = 3'd3;
+      assign writer[3*W_GAMMA3 +: 3] = 3'd5;
+      assign writer[3*W_GAMMA4 +: 3] = 3'd3;
+      assign writer[3*W_GAMMA5 +: 3] = 3'd3;
+      assign writer[3*W_THRUST +: 3] = 3'd0;
+
+      // operand sources that each lane reads
+      assign a_used[0*37 +: 37] = 37'b1111010000000000000010010000001111110;
+      assign b_used[0*57 +: 57] = 57'b001000111111111010001000000000000111111111110000000000000;
+      assign a_used[1*37 +: 37] = 37'b1000001100001000000000001111111001010;
+      assign b_used[1*57 +: 57] = 57'b000000111000000000000000000000111000011000011111110000000;
+      assign a_used[2*37 +: 37] = 37'b0011011000100000000000010001110001110;
+      assign b_used[2*57 +: 57] = 57'b000000111000000100000000000110010001000001000001110001110;
+      assign a_used[3*37 +: 37] = 37'b1111010000000000000000111000001111110;
+      assign b_used[3*57 +: 57] = 57'b000000111000000000100010111101000000000000000000001111110;
+      assign a_used[4*37 +: 37] = 37'b1011001010010001111000011111110100100;
+      assign b_used[4*57 +: 57] = 57'b000000111000000111110001001011110100100100101111110000000;
+      assign a_used[5*37 +: 37] = 37'b0111011001000000110001011110001111110;
+      assign b_used[5*57 +: 57] = 57'b000000010000000001001111100000100010000010001110001111110;
+
       always @(*) begin
-        control = {LANES*24{1'b0}};
+        control = {LANES*18{1'b0}};
+        write = 35'd0;
         busy = {LANES{1'b0}};
-        thrust_write = 1'b0;
         volt_release = 1'b0;
         step_end = 1'b0;
         case (cycle)
           7'd0: begin
-            control[0*24 +: 24] = {1'b1, A_I0, B_K0, 1'b0, 1'b1, 1'b1, RND21, W_NONE};  // thrust I0*K0
-            control[1*24 +: 24] = {1'b1, A_V1, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho1 V1*C20
-            control[2*24 +: 24] = {1'b1, A_I0, B_G1, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma1 I0*G1
-            control[3*24 +: 24] = {1'b1, A_I0, B_G0, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma0 I0*G0
-            control[4*24 +: 24] = {1'b1, A_V0, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho0 V0*C20
-            busy = 5'b11111;
+            control[0*18 +: 18] = {1'b1, A_I0, B_K0, 1'b0, 1'b1, 1'b1, RND21};  // thrust I0*K0
+            control[1*18 +: 18] = {1'b1, A_V0, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho0 V0*C20
+            control[2*18 +: 18] = {1'b1, A_I0, B_G0, 1'b0, 1'b0, 1'b1, RND20};  // gamma0 I0*G0
+            control[3*18 +: 18] = {1'b1, A_I0, B_G2, 1'b0, 1'b0, 1'b1, RND20};  // gamma2 I0*G2
+            control[4*18 +: 18] = {1'b1, A_V1, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho1 V1*C20
+            control[5*18 +: 18] = {1'b1, A_I0, B_G1, 1'b0, 1'b0, 1'b1, RND20};  // gamma1 I0*G1
+            busy = 6'b111111;
           end
           7'd1: begin
-            control[0*24 +: 24] = {1'b1, A_I1, B_K1, 1'b0, 1'b1, 1'b0, RND21, W_NONE};  // thrust I1*K1
-            control[1*24 +: 24] = {1'b1, A_I1, B_RES0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 I1*RES0
-            control[2*24 +: 24] = {1'b1, A_I1, B_G2, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma1 I1*G2
-            control[3*24 +: 24] = {1'b1, A_I1, B_G1, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma0 I1*G1
-            control[4*24 +: 24] = {1'b1, A_I0, B_RES0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 I0*RES0
-            busy = 5'b11111;
+            control[0*18 +: 18] = {1'b1, A_I1, B_K1, 1'b0, 1'b1, 1'b0, RND21};  // thrust I1*K1
+            control[1*18 +: 18] = {1'b1, A_I0, B_RES0, 1'b1, 1'b0, 1'b0, RND20};  // rho0 I0*RES0
+            control[2*18 +: 18] = {1'b1, A_I1, B_G1, 1'b0, 1'b0, 1'b0, RND20};  // gamma0 I1*G1
+            control[3*18 +: 18] = {1'b1, A_I1, B_G0, 1'b0, 1'b0, 1'b0, RND20};  // gamma2 I1*G0
+            control[4*18 +: 18] = {1'b1, A_I1, B_RES0, 1'b1, 1'b0, 1'b0, RND20};  // rho1 I1*RES0
+            control[5*18 +: 18] = {1'b1, A_I1, B_G2, 1'b0, 1'b0, 1'b0, RND20};  // gamma1 I1*G2
+            busy = 6'b111111;
           end
           7'd2: begin
-            control[0*24 +: 24] = {1'b1, A_I2, B_K2, 1'b0, 1'b1, 1'b0, RND21, W_NONE};  // thrust I2*K2
-            control[1*24 +: 24] = {1'b1, A_U, B_K1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 U*K1
-            control[2*24 +: 24] = {1'b1, A_I2, B_G0, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma1 I2*G0
-            control[3*24 +: 24] = {1'b1, A_I2, B_G2, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma0 I2*G2
-            control[4*24 +: 24] = {1'b1, A_U, B_K0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 U*K0
-            busy = 5'b11111;
+            control[0*18 +: 18] = {1'b1, A_I2, B_K2, 1'b0, 1'b1, 1'b0, RND21};  // thrust I2*K2
+            control[1*18 +: 18] = {1'b1, A_U, B_K0, 1'b1, 1'b0, 1'b0, RND20};  // rho0 U*K0
+            control[2*18 +: 18] = {1'b1, A_I2, B_G2, 1'b0, 1'b0, 1'b0, RND20};  // gamma0 I2*G2
+            control[3*18 +: 18] = {1'b1, A_I2, B_G1, 1'b0, 1'b0, 1'b0, RND20};  // gamma2 I2*G1
+            control[4*18 +: 18] = {1'b1, A_U, B_K1, 1'b1, 1'b0, 1'b0, RND20};  // rho1 U*K1
+            control[5*18 +: 18] = {1'b1, A_I2, B_G0, 1'b0, 1'b0, 1'b0, RND20};  // gamma1 I2*G0
+            busy = 6'b111111;
           end
           7'd3: begin
-            control[0*24 +: 24] = {1'b1, A_I3, B_K3, 1'b0, 1'b1, 1'b0, RND21, W_NONE};  // thrust I3*K3
-            control[1*24 +: 24] = {1'b1, A_D0, B_DL1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 D0*DL1
-            control[2*24 +: 24] = {1'b1, A_I3, B_G3, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma3 I3*G3
-            control[3*24 +: 24] = {1'b1, A_I0, B_G2, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma2 I0*G2
-            control[4*24 +: 24] = {1'b1, A_D0, B_DL0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 D0*DL0
-            busy = 5'b11111;
+            control[0*18 +: 18] = {1'b1, A_I3, B_K3, 1'b0, 1'b1, 1'b0, RND21};  // thrust I3*K3
+            control[1*18 +: 18] = {1'b1, A_D0, B_DL0, 1'b1, 1'b0, 1'b0, RND20};  // rho0 D0*DL0
+            control[2*18 +: 18] = {1'b1, A_V2, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho2 V2*C20
+            control[3*18 +: 18] = {1'b1, A_I3, B_G4, 1'b0, 1'b0, 1'b1, RND20};  // gamma4 I3*G4
+            control[4*18 +: 18] = {1'b1, A_D0, B_DL1, 1'b1, 1'b0, 1'b0, RND20};  // rho1 D0*DL1
+            control[5*18 +: 18] = {1'b1, A_I3, B_G3, 1'b0, 1'b0, 1'b1, RND20};  // gamma3 I3*G3
+            busy = 6'b111111;
           end
           7'd4: begin
-            control[0*24 +: 24] = {1'b1, A_I4, B_K4, 1'b0, 1'b1, 1'b0, RND21, W_NONE};  // thrust I4*K4
-            control[1*24 +: 24] = {1'b1, A_D1, B_DL2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 D1*DL2
-            control[2*24 +: 24] = {1'b1, A_I4, B_G4, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma3 I4*G4
-            control[3*24 +: 24] = {1'b1, A_I1, B_G0, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma2 I1*G0
-            control[4*24 +: 24] = {1'b1, A_D1, B_DL1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 D1*DL1
-            busy = 5'b11111;
+            control[0*18 +: 18] = {1'b1, A_I4, B_K4, 1'b0, 1'b1, 1'b0, RND21};  // thrust I4*K4
+            control[1*18 +: 18] = {1'b1, A_D1, B_DL1, 1'b1, 1'b0, 1'b0, RND20};  // rho0 D1*DL1
+            control[2*18 +: 18] = {1'b1, A_I2, B_RES0, 1'b1, 1'b0, 1'b0, RND20};  // rho2 I2*RES0
+            control[3*18 +: 18] = {1'b1, A_I4, B_G5, 1'b0, 1'b0, 1'b0, RND20};  // gamma4 I4*G5
+            control[4*18 +: 18] = {1'b1, A_D1, B_DL2, 1'b1, 1'b0, 1'b0, RND20};  // rho1 D1*DL2
+            control[5*18 +: 18] = {1'b1, A_I4, B_G4, 1'b0, 1'b0, 1'b0, RND20};  // gamma3 I4*G4
+            busy = 6'b111111;
           end
           7'd5: begin
-            control[0*24 +: 24] = {1'b1, A_I5, B_K5, 1'b0, 1'b1, 1'b0, RND21, W_NONE};  // thrust I5*K5
-            control[1*24 +: 24] = {1'b1, A_D2, B_DL0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 D2*DL0
-            control[2*24 +: 24] = {1'b1, A_I5, B_G5, 1'b0, 1'b0, 1'b0, RND20, W_GAMMA1};  // gamma3 I5*G5, gamma1 out
-            control[3*24 +: 24] = {1'b1, A_I2, B_G1, 1'b0, 1'b0, 1'b0, RND20, W_GAMMA0};  // gamma2 I2*G1, gamma0 out
-            control[4*24 +: 24] = {1'b1, A_D2, B_DL2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 D2*DL2
-            busy = 5'b11111;
+            control[0*18 +: 18] = {1'b1, A_I5, B_K5, 1'b0, 1'b1, 1'b0, RND21};  // thrust I5*K5
+            control[1*18 +: 18] = {1'b1, A_D2, B_DL2, 1'b1, 1'b0, 1'b0, RND20};  // rho0 D2*DL2
+            control[2*18 +: 18] = {1'b1, A_U, B_K2, 1'b1, 1'b0, 1'b0, RND20};  // rho2 U*K2
+            control[3*18 +: 18] = {1'b1, A_I5, B_G3, 1'b0, 1'b0, 1'b0, RND20};  // gamma4 I5*G3
+            control[4*18 +: 18] = {1'b1, A_D2, B_DL0, 1'b1, 1'b0, 1'b0, RND20};  // rho1 D2*DL0
+            control[5*18 +: 18] = {1'b1, A_I5, B_G5, 1'b0, 1'b0, 1'b0, RND20};  // gamma3 I5*G5
+            write[W_GAMMA0] = 1'b1;  // gamma0 out
+            write[W_GAMMA2] = 1'b1;  // gamma2 out
+            write[W_GAMMA1] = 1'b1;  // gamma1 out
+            busy = 6'b111111;
           end
           7'd6: begin
-            control[0*24 +: 24] = {1'b1, A_I0, B_GAMMA0, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I0*GAMMA0
-            control[1*24 +: 24] = {1'b1, A_U, B_GAMMA1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 U*GAMMA1
-            control[2*24 +: 24] = {1'b1, A_V3, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho3 V3*C20
-            control[3*24 +: 24] = {1'b1, A_V2, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho2 V2*C20
-            control[4*24 +: 24] = {1'b1, A_U, B_GAMMA0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 U*GAMMA0
-            busy = 5'b11111;
+            control[0*18 +: 18] = {1'b1, A_I0, B_GAMMA0, 1'b0, 1'b0, 1'b0, RND21};  // thrust I0*GAMMA0
+            control[1*18 +: 18] = {1'b1, A_U, B_GAMMA0, 1'b1, 1'b0, 1'b0, RND20};  // rho0 U*GAMMA0
+            control[2*18 +: 18] = {1'b1, A_D0, B_DL2, 1'b1, 1'b0, 1'b0, RND20};  // rho2 D0*DL2
+            control[3*18 +: 18] = {1'b1, A_I3, B_G5, 1'b0, 1'b0, 1'b1, RND20};  // gamma5 I3*G5
+            control[4*18 +: 18] = {1'b1, A_U, B_GAMMA1, 1'b1, 1'b0, 1'b0, RND20};  // rho1 U*GAMMA1
+            control[5*18 +: 18] = {1'b1, A_V3, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho3 V3*C20
+            busy = 6'b111111;
           end
           7'd7: begin
-            control[0*24 +: 24] = {1'b1, A_I1, B_GAMMA1, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I1*GAMMA1
-            control[1*24 +: 24] = {1'b1, A_I3, B_G5, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma5 I3*G5
-            control[2*24 +: 24] = {1'b1, A_I3, B_RES1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho3 I3*RES1
-            control[3*24 +: 24] = {1'b1, A_I2, B_RES0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho2 I2*RES0
-            control[4*24 +: 24] = {1'b1, A_I3, B_G4, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma4 I3*G4
-            busy = 5'b11111;
-          end
-          7'd8: begin
-            control[0*24 +: 24] = {1'b1, A_I2, B_LANE3, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I2*GAMMA2
-            control[1*24 +: 24] = {1'b1, A_I4, B_G3, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma5 I4*G3
-            control[2*24 +: 24] = {1'b1, A_U, B_K3, 1'b1, 1'b0, 1'b0, RND20, W_GAMMA3};  // rho3 U*K3, gamma3 out
-            control[3*24 +: 24] = {1'b1, A_U, B_K2, 1'b1, 1'b0, 1'b0, RND20, W_GAMMA2};  // rho2 U*K2, gamma2 out
-            control[4*24 +: 24] = {1'b1, A_I4, B_G5, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma4 I4*G5
-            busy = 5'b11111;
-          end
-          7'd9: begin
-            control[0*24 +: 24] = {1'b1, A_I3, B_GAMMA3, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I3*GAMMA3
-            control[1*24 +: 24] = {1'b1, A_I5, B_G4, 1'b0, 1'b0, 1'b0, RND20, W_R1};  // gamma5 I5*G4, rho1 out
-            control[2*24 +: 24] = {1'b1, A_D3, B_DL3, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho3 D3*DL3
-            control[3*24 +: 24] = {1'b1, A_D0, B_DL2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho2 D0*DL2
-            control[4*24 +: 24] = {1'b1, A_I5, B_G3, 1'b0, 1'b0, 1'b0, RND20, W_R0};  // gamma4 I5*G3, rho0 out
-            busy = 5'b11111;
-          end
-          7'd10: begin
-            control[1*24 +: 24] = {1'b1, A_R1, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // y1 R1*C20
-            control[2*24 +: 24] = {1'b1, A_D4, B_DL4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho3 D4*DL4
-            control[3*24 +: 24] = {1'b1, A_D1, B_DL0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho2 D1*DL0
-            control[4*24 +: 24] = {1'b1, A_R0, B_L1, 1'b1, 1'b0, 1'b1, RND20, W_NONE};  // y2 R0*L1
-            busy = 5'b11111;
-          end
-          7'd11: begin
-            control[1*24 +: 24] = {1'b1, A_R0, B_L0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y1 R0*L0
-            control[2*24 +: 24] = {1'b1, A_D5, B_DL5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho3 D5*DL5
-            control[3*24 +: 24] = {1'b1, A_D2, B_DL1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho2 D2*DL1
-            busy = 5'b11111;
-          end
-          7'd12: begin
-            control[0*24 +: 24] = {1'b1, A_I4, B_LANE4, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I4*GAMMA4
-            control[1*24 +: 24] = {1'b1, A_R0, B_L3, 1'b1, 1'b0, 1'b1, RND20, W_GAMMA5};  // y3 R0*L3, gamma5 out
-            control[2*24 +: 24] = {1'b1, A_U, B_GAMMA3, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho3 U*GAMMA3
-            control[3*24 +: 24] = {1'b1, A_U, B_GAMMA2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho2 U*GAMMA2
-            control[4*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_GAMMA4};  // gamma4 out
-            busy = 5'b11111;
-          end
-          7'd13: begin
-            control[0*24 +: 24] = {1'b1, A_I5, B_GAMMA5, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I5*GAMMA5
-            control[2*24 +: 24] = {1'b1, A_V5, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho5 V5*C20
-            control[3*24 +: 24] = {1'b1, A_V4, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho4 V4*C20
-            busy = 5'b11111;
+            control[0*18 +: 18] = {1'b1, A_I1, B_GAMMA1, 1'b0, 1'b0, 1'b0, RND21};  // thrust I1*GAMMA1
+            control[1*18 +: 18] = {1'b1, A_V5, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho5 V5*C20
+            control[2*18 +: 18] = {1'b1, A_D1, B_DL0, 1'b1, 1'b0, 1'b0, RND20};  // rho2 D1*DL0
+            control[3*18 +: 18] = {1'b1, A_I4, B_G3, 1'b0, 1'b0, 1'b0, RND20};  // gamma5 I4*G3
+            control[4*18 +: 18] = {1'b1, A_V4, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // rho4 V4*C20
+            control[5*18 +: 18] = {1'b1, A_I3, B_RES1, 1'b1, 1'b0, 1'b0, RND20};  // rho3 I3*RES1
+            busy = 6'b111111;
             volt_release = 1'b1;
           end
+          7'd8: begin
+            control[0*18 +: 18] = {1'b1, A_I2, B_GAMMA2, 1'b0, 1'b0, 1'b0, RND21};  // thrust I2*GAMMA2
+            control[1*18 +: 18] = {1'b1, A_I5, B_RES1, 1'b1, 1'b0, 1'b0, RND20};  // rho5 I5*RES1
+            control[2*18 +: 18] = {1'b1, A_D2, B_DL1, 1'b1, 1'b0, 1'b0, RND20};  // rho2 D2*DL1
+            control[3*18 +: 18] = {1'b1, A_I5, B_G4, 1'b0, 1'b0, 1'b0, RND20};  // gamma5 I5*G4
+            control[4*18 +: 18] = {1'b1, A_I4, B_RES1, 1'b1, 1'b0, 1'b0, RND20};  // rho4 I4*RES1
+            control[5*18 +: 18] = {1'b1, A_U, B_K3, 1'b1, 1'b0, 1'b0, RND20};  // rho3 U*K3
+            write[W_GAMMA4] = 1'b1;  // gamma4 out
+            write[W_GAMMA3] = 1'b1;  // gamma3 out
+            busy = 6'b111111;
+          end
+          7'd9: begin
+            control[0*18 +: 18] = {1'b1, A_I3, B_GAMMA3, 1'b0, 1'b0, 1'b0, RND21};  // thrust I3*GAMMA3
+            control[1*18 +: 18] = {1'b1, A_U, B_K5, 1'b1, 1'b0, 1'b0, RND20};  // rho5 U*K5
+            control[2*18 +: 18] = {1'b1, A_U, B_GAMMA2, 1'b1, 1'b0, 1'b0, RND20};  // rho2 U*GAMMA2
+            control[3*18 +: 18] = {1'b1, A_LANE4, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // y1 R1*C20
+            control[4*18 +: 18] = {1'b1, A_U, B_K4, 1'b1, 1'b0, 1'b0, RND20};  // rho4 U*K4
+            control[5*18 +: 18] = {1'b1, A_D3, B_DL3, 1'b1, 1'b0, 1'b0, RND20};  // rho3 D3*DL3
+            write[W_R0] = 1'b1;  // rho0 out
+            write[W_R1] = 1'b1;  // rho1 out
+            busy = 6'b111111;
+          end
+          7'd10: begin
+            control[0*18 +: 18] = {1'b1, A_I4, B_GAMMA4, 1'b0, 1'b0, 1'b0, RND21};  // thrust I4*GAMMA4
+            control[1*18 +: 18] = {1'b1, A_D3, B_DL5, 1'b1, 1'b0, 1'b0, RND20};  // rho5 D3*DL5
+            control[2*18 +: 18] = {1'b1, A_R0, B_L1, 1'b1, 1'b0, 1'b1, RND20};  // y2 R0*L1
+            control[3*18 +: 18] = {1'b1, A_R0, B_L0, 1'b1, 1'b0, 1'b0, RND20};  // y1 R0*L0
+            control[4*18 +: 18] = {1'b1, A_D3, B_DL4, 1'b1, 1'b0, 1'b0, RND20};  // rho4 D3*DL4
+            control[5*18 +: 18] = {1'b1, A_D4, B_DL4, 1'b1, 1'b0, 1'b0, RND20};  // rho3 D4*DL4
+            busy = 6'b111111;
+          end
+          7'd11: begin
+            control[0*18 +: 18] = {1'b1, A_I5, B_LANE3, 1'b0, 1'b0, 1'b0, RND21};  // thrust I5*GAMMA5
+            control[1*18 +: 18] = {1'b1, A_D4, B_DL3, 1'b1, 1'b0, 1'b0, RND20};  // rho5 D4*DL3
+            control[3*18 +: 18] = {1'b1, A_R0, B_L3, 1'b1, 1'b0, 1'b1, RND20};  // y3 R0*L3
+            control[4*18 +: 18] = {1'b1, A_D4, B_DL5, 1'b1, 1'b0, 1'b0, RND20};  // rho4 D4*DL5
+            control[5*18 +: 18] = {1'b1, A_D5, B_DL5, 1'b1, 1'b0, 1'b0, RND20};  // rho3 D5*DL5
+            write[W_GAMMA5] = 1'b1;  // gamma5 out
+            busy = 6'b111111;
+          end
+          7'd12: begin
+            control[1*18 +: 18] = {1'b1, A_D5, B_DL4, 1'b1, 1'b0, 1'b0, RND20};  // rho5 D5*DL4
+            control[2*18 +: 18] = {1'b1, A_LANE2, B_C20, 1'b0, 1'b0, 1'b0, RND20};  // y2 R2*C20
+            control[4*18 +: 18] = {1'b1, A_D5, B_DL3, 1'b1, 1'b0, 1'b0, RND20};  // rho4 D5*DL3
+            control[5*18 +: 18] = {1'b1, A_U, B_GAMMA3, 1'b1, 1'b0, 1'b0, RND20};  // rho3 U*GAMMA3
+            write[W_R2] = 1'b1;  // rho2 out
+            busy = 6'b111111;
+          end
+          7'd13: begin
+            control[0*18 +: 18] = {1'b1, A_LANE3, B_M1, 1'b0, 1'b0, 1'b1, SCL23};  // z1 Y1*M1
+            control[1*18 +: 18] = {1'b1, A_U, B_GAMMA5, 1'b1, 1'b0, 1'b0, RND20};  // rho5 U*GAMMA5
+            control[2*18 +: 18] = {1'b1, A_LANE3, B_L2, 1'b1, 1'b0, 1'b0, RND20};  // y2 Y1*L2
+            control[3*18 +: 18] = {1'b1, A_LANE3, B_L4, 1'b1, 1'b0, 1'b0, RND20};  // y3 Y1*L4
+            control[4*18 +: 18] = {1'b1, A_U, B_GAMMA4, 1'b1, 1'b0, 1'b0, RND20};  // rho4 U*GAMMA4
+            control[5*18 +: 18] = {1'b1, A_R0, B_L6, 1'b1, 1'b0, 1'b1, RND20};  // y4 R0*L6
+            write[W_Y1] = 1'b1;  // y1 out
+            busy = 6'b111111;
+          end
           7'd14: begin
-            control[0*24 +: 24] = {1'b1, A_R0, B_L6, 1'b1, 1'b0, 1'b1, RND20, W_NONE};  // y4 R0*L6
-            control[1*24 +: 24] = {1'b1, A_LANE1, B_L4, 1'b1, 1'b0, 1'b0, RND20, W_Y1};  // y3 Y1*L4, y1 out
-            control[2*24 +: 24] = {1'b1, A_I5, B_RES1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho5 I5*RES1
-            control[3*24 +: 24] = {1'b1, A_I4, B_RES1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho4 I4*RES1
-            control[4*24 +: 24] = {1'b1, A_LANE1, B_L2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y2 Y1*L2
-            busy = 5'b11111;
+            control[5*18 +: 18] = {1'b1, A_Y1, B_L7, 1'b1, 1'b0, 1'b0, RND20};  // y4 Y1*L7
+            write[W_THRUST] = 1'b1;  // thrust out
+            busy = 6'b111111;
           end
           7'd15: begin
-            control[0*24 +: 24] = {1'b1, A_Y1, B_L7, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y4 Y1*L7
-            control[1*24 +: 24] = {1'b1, A_LANE2, B_C20, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // y3 R3*C20
-            control[2*24 +: 24] = {1'b1, A_U, B_K5, 1'b1, 1'b0, 1'b0, RND20, W_R3};  // rho5 U*K5, rho3 out
-            control[3*24 +: 24] = {1'b1, A_U, B_K4, 1'b1, 1'b0, 1'b0, RND20, W_R2};  // rho4 U*K4, rho2 out
-            control[4*24 +: 24] = {1'b1, A_LANE3, B_C20, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // y2 R2*C20
-            busy = 5'b11111;
+            control[3*18 +: 18] = {1'b1, A_LANE5, B_C20, 1'b0, 1'b0, 1'b0, RND20};  // y3 R3*C20
+            write[W_R3] = 1'b1;  // rho3 out
+            busy = 6'b111111;
           end
           7'd16: begin
-            control[0*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_THRUST};  // thrust out
-            control[2*24 +: 24] = {1'b1, A_D3, B_DL5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho5 D3*DL5
-            control[3*24 +: 24] = {1'b1, A_D3, B_DL4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho4 D3*DL4
-            control[4*24 +: 24] = {1'b1, A_Y1, B_M1, 1'b0, 1'b0, 1'b1, SCL23, W_NONE};  // z1 Y1*M1
-            busy = 5'b11111;
-            thrust_write = 1'b1;
+            control[0*18 +: 18] = {1'b1, A_LANE2, B_M2, 1'b0, 1'b0, 1'b1, SCL23};  // z2 Y2*M2
+            control[3*18 +: 18] = {1'b1, A_LANE2, B_L5, 1'b1, 1'b0, 1'b0, RND20};  // y3 Y2*L5
+            control[4*18 +: 18] = {1'b1, A_R0, B_L10, 1'b1, 1'b0, 1'b1, RND20};  // y5 R0*L10
+            control[5*18 +: 18] = {1'b1, A_LANE4, B_C20, 1'b0, 1'b0, 1'b0, RND20};  // y4 R4*C20
+            write[W_R5] = 1'b1;  // rho5 out
+            write[W_Y2] = 1'b1;  // y2 out
+            write[W_R4] = 1'b1;  // rho4 out
+            busy = 6'b111111;
           end
           7'd17: begin
-            control[2*24 +: 24] = {1'b1, A_D4, B_DL3, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho5 D4*DL3
-            control[3*24 +: 24] = {1'b1, A_D4, B_DL5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho4 D4*DL5
-            control[4*24 +: 24] = {1'b1, A_R0, B_M0, 1'b0, 1'b0, 1'b1, SCL23, W_NONE};  // z0 R0*M0
-            busy = 5'b11111;
+            control[0*18 +: 18] = {1'b1, A_R0, B_M0, 1'b0, 1'b0, 1'b1, SCL23};  // z0 R0*M0
+            control[4*18 +: 18] = {1'b1, A_Y1, B_L11, 1'b1, 1'b0, 1'b0, RND20};  // y5 Y1*L11
+            control[5*18 +: 18] = {1'b1, A_Y2, B_L8, 1'b1, 1'b0, 1'b0, RND20};  // y4 Y2*L8
+            write[W_Z1] = 1'b1;  // z1 out
+            busy = 6'b111001;
           end
           7'd18: begin
-            control[0*24 +: 24] = {1'b1, A_LANE4, B_L8, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y4 Y2*L8
-            control[1*24 +: 24] = {1'b1, A_LANE4, B_L5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y3 Y2*L5
-            control[2*24 +: 24] = {1'b1, A_D5, B_DL4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho5 D5*DL4
-            control[3*24 +: 24] = {1'b1, A_D5, B_DL3, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho4 D5*DL3
-            control[4*24 +: 24] = {1'b1, A_R0, B_L10, 1'b1, 1'b0, 1'b1, RND20, W_Y2};  // y5 R0*L10, y2 out
-            busy = 5'b11111;
+            control[4*18 +: 18] = {1'b1, A_R5, B_C20, 1'b0, 1'b0, 1'b0, RND20};  // y5 R5*C20
+            busy = 6'b111001;
           end
           7'd19: begin
-            control[1*24 +: 24] = {1'b1, A_Y2, B_M2, 1'b0, 1'b0, 1'b1, SCL23, W_NONE};  // z2 Y2*M2
-            control[2*24 +: 24] = {1'b1, A_U, B_GAMMA5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho5 U*GAMMA5
-            control[3*24 +: 24] = {1'b1, A_U, B_GAMMA4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho4 U*GAMMA4
-            control[4*24 +: 24] = {1'b1, A_Y1, B_L11, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y5 Y1*L11
-            busy = 5'b11111;
+            control[0*18 +: 18] = {1'b1, A_LANE3, B_M3, 1'b0, 1'b0, 1'b1, SCL23};  // z3 Y3*M3
+            control[4*18 +: 18] = {1'b1, A_Y2, B_L12, 1'b1, 1'b0, 1'b0, RND20};  // y5 Y2*L12
+            control[5*18 +: 18] = {1'b1, A_LANE3, B_L9, 1'b1, 1'b0, 1'b0, RND20};  // y4 Y3*L9
+            write[W_Y3] = 1'b1;  // y3 out
+            busy = 6'b111001;
           end
           7'd20: begin
-            control[4*24 +: 24] = {1'b1, A_Y2, B_L12, 1'b1, 1'b0, 1'b0, RND20, W_Z1};  // y5 Y2*L12, z1 out
-            busy = 5'b11111;
+            control[4*18 +: 18] = {1'b1, A_Y3, B_L13, 1'b1, 1'b0, 1'b0, RND20};  // y5 Y3*L13
+            write[W_Z2] = 1'b1;  // z2 out
+            busy = 6'b110001;
           end
           7'd21: begin
-            control[0*24 +: 24] = {1'b1, A_LANE1, B_L9, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y4 Y3*L9
-            control[1*24 +: 24] = {1'b1, A_LANE1, B_M3, 1'b0, 1'b0, 1'b1, SCL23, W_Y3};  // z3 Y3*M3, y3 out
-            control[4*24 +: 24] = {1'b1, A_LANE1, B_L13, 1'b1, 1'b0, 1'b0, RND20, W_Z0};  // y5 Y3*L13, z0 out
-            busy = 5'b11111;
+            write[W_Z0] = 1'b1;  // z0 out
+            busy = 6'b110001;
           end
           7'd22: begin
-            control[0*24 +: 24] = {1'b1, A_LANE3, B_C20, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // y4 R4*C20
-            control[2*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_R5};  // rho5 out
-            control[3*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_R4};  // rho4 out
-            control[4*24 +: 24] = {1'b1, A_LANE2, B_C20, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // y5 R5*C20
-            busy = 5'b11111;
+            control[0*18 +: 18] = {1'b1, A_LANE5, B_M4, 1'b0, 1'b0, 1'b1, SCL23};  // z4 Y4*M4
+            control[4*18 +: 18] = {1'b1, A_LANE5, B_L14, 1'b1, 1'b0, 1'b0, RND20};  // y5 Y4*L14
+            write[W_Y4] = 1'b1;  // y4 out
+            busy = 6'b110001;
           end
           7'd23: begin
-            control[1*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_Z2};  // z2 out
-            busy = 5'b10011;
+            write[W_Z3] = 1'b1;  // z3 out
+            busy = 6'b010001;
           end
           7'd24: begin
-            busy = 5'b10011;
+            busy = 6'b010001;
           end
           7'd25: begin
-            control[0*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_Y4};  // y4 out
-            control[1*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_Z3};  // z3 out
-            control[3*24 +: 24] = {1'b1, A_LANE0, B_M4, 1'b0, 1'b0, 1'b1, SCL23, W_NONE};  // z4 Y4*M4
-            control[4*24 +: 24] = {1'b1, A_LANE0, B_L14, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y5 Y4*L14
-            busy = 5'b11001;
+            control[0*18 +: 18] = {1'b1, A_LANE4, B_M5, 1'b0, 1'b0, 1'b1, SCL23};  // dn5 Y5*M5
+            control[3*18 +: 18] = {1'b1, A_I5, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in5 I5*CM23
+            write[W_Y5] = 1'b1;  // y5 out
+            busy = 6'b011001;
           end
           7'd26: begin
-            busy = 5'b11000;
+            control[0*18 +: 18] = {1'b1, A_R3, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // dn3 R3*C20
+            control[1*18 +: 18] = {1'b1, A_I2, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in2 I2*CM23
+            control[2*18 +: 18] = {1'b1, A_LANE0, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // dn4 R4*C20
+            control[4*18 +: 18] = {1'b1, A_I4, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in4 I4*CM23
+            control[5*18 +: 18] = {1'b1, A_R2, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // dn2 R2*C20
+            write[W_Z4] = 1'b1;  // z4 out
+            busy = 6'b111111;
           end
           7'd27: begin
-            busy = 5'b11000;
+            busy = 6'b111111;
           end
           7'd28: begin
-            control[0*24 +: 24] = {1'b1, A_I5, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_NONE};  // in5 I5*CM23
-            control[4*24 +: 24] = {1'b1, A_LANE4, B_M5, 1'b0, 1'b0, 1'b1, SCL23, W_Y5};  // dn5 Y5*M5, y5 out
-            busy = 5'b11001;
+            busy = 6'b111111;
           end
           7'd29: begin
-            control[1*24 +: 24] = {1'b1, A_Z2, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // dn2 Z2*C20
-            control[2*24 +: 24] = {1'b1, A_I3, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_NONE};  // in3 I3*CM23
-            control[3*24 +: 24] = {1'b1, A_LANE3, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_Z4};  // dn4 Z4*C20, z4 out
-            control[4*24 +: 24] = {1'b1, A_Z3, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // dn3 Z3*C20
-            busy = 5'b11111;
+            control[0*18 +: 18] = {1'b1, A_LANE0, B_L13, 1'b1, 1'b0, 1'b0, RND20};  // dn3 D5*L13
+            control[2*18 +: 18] = {1'b1, A_LANE0, B_L14, 1'b1, 1'b0, 1'b0, RND20};  // dn4 D5*L14
+            control[3*18 +: 18] = {1'b1, A_LANE0, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in5 D5*DT
+            control[5*18 +: 18] = {1'b1, A_LANE0, B_L12, 1'b1, 1'b0, 1'b0, RND20};  // dn2 D5*L12
+            write[W_D5] = 1'b1;  // dn5 out
+            busy = 6'b111111;
           end
           7'd30: begin
-            busy = 5'b11111;
-          end
-          7'd31: begin
-            busy = 5'b11111;
-          end
-          7'd32: begin
-            control[0*24 +: 24] = {1'b1, A_LANE4, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in5 D5*DT
-            control[1*24 +: 24] = {1'b1, A_LANE4, B_L12, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn2 D5*L12
-            control[3*24 +: 24] = {1'b1, A_LANE4, B_L14, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn4 D5*L14
-            control[4*24 +: 24] = {1'b1, A_LANE4, B_L13, 1'b1, 1'b0, 1'b0, RND20, W_D5};  // dn3 D5*L13, dn5 out
-            busy = 5'b11111;
-          end
-          7'd33: begin
-            control[0*24 +: 24] = {1'b1, A_Z1, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // dn1 Z1*C20
-            control[3*24 +: 24] = {1'b1, A_I1, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_NONE};  // in1 I1*CM23
-            busy = 5'b11011;
-          end
-          7'd34: begin
-            control[0*24 +: 24] = {1'b1, A_D5, B_L11, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn1 D5*L11
-            busy = 5'b11011;
-          end
-          7'd35: begin
-            control[0*24 +: 24] = {1'b1, A_LANE3, B_L7, 1'b1, 1'b0, 1'b0, RND20, W_I5};  // dn1 D4*L7, in5 out
-            control[1*24 +: 24] = {1'b1, A_LANE3, B_L8, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn2 D4*L8
-            control[3*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_D4};  // dn4 out
-            control[4*24 +: 24] = {1'b1, A_LANE3, B_L9, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn3 D4*L9
-            busy = 5'b11011;
-          end
-          7'd36: begin
-            control[4*24 +: 24] = {1'b1, A_Z0, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // dn0 Z0*C20
-            busy = 5'b11011;
-          end
-          7'd37: begin
-            control[4*24 +: 24] = {1'b1, A_D5, B_L10, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn0 D5*L10
-            busy = 5'b10011;
-          end
-          7'd38: begin
-            control[0*24 +: 24] = {1'b1, A_LANE4, B_L4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn1 D3*L4
-            control[1*24 +: 24] = {1'b1, A_LANE4, B_L5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn2 D3*L5
-            control[2*24 +: 24] = {1'b1, A_LANE4, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in3 D3*DT
-            control[4*24 +: 24] = {1'b1, A_D4, B_L6, 1'b1, 1'b0, 1'b0, RND20, W_D3};  // dn0 D4*L6, dn3 out
-            busy = 5'b10111;
-          end
-          7'd39: begin
-            control[1*24 +: 24] = {1'b1, A_I0, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_NONE};  // in0 I0*CM23
-            control[2*24 +: 24] = {1'b1, A_I4, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_NONE};  // in4 I4*CM23
-            control[4*24 +: 24] = {1'b1, A_D3, B_L3, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn0 D3*L3
-            busy = 5'b10111;
-          end
-          7'd40: begin
-            control[2*24 +: 24] = {1'b1, A_D4, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in4 D4*DT
-            busy = 5'b10111;
-          end
-          7'd41: begin
-            control[0*24 +: 24] = {1'b1, A_LANE1, B_L2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn1 D2*L2
-            control[1*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_D2};  // dn2 out
-            control[2*24 +: 24] = {1'b1, A_I2, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_I3};  // in2 I2*CM23, in3 out
-            control[4*24 +: 24] = {1'b1, A_LANE1, B_L1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn0 D2*L1
-            busy = 5'b10111;
-          end
-          7'd42: begin
-            control[2*24 +: 24] = {1'b1, A_D2, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in2 D2*DT
-            busy = 5'b10111;
-          end
-          7'd43: begin
-            control[2*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_I4};  // in4 out
-            busy = 5'b10101;
-          end
-          7'd44: begin
-            control[0*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_D1};  // dn1 out
-            control[3*24 +: 24] = {1'b1, A_LANE0, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in1 D1*DT
-            control[4*24 +: 24] = {1'b1, A_LANE0, B_L0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn0 D1*L0
-            busy = 5'b11101;
-          end
-          7'd45: begin
-            control[2*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_I2};  // in2 out
-            busy = 5'b11100;
-          end
-          7'd46: begin
-            busy = 5'b11000;
-          end
-          7'd47: begin
-            control[1*24 +: 24] = {1'b1, A_LANE4, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in0 D0*DT
-            control[3*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_I1};  // in1 out
-            control[4*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_D0};  // dn0 out
-            busy = 5'b11010;
-          end
-          7'd48: begin
-            busy = 5'b00010;
-          end
-          7'd49: begin
-            busy = 5'b00010;
-          end
-          7'd50: begin
-            control[1*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_I0};  // in0 out
-            busy = 5'b00010;
-          end
-          7'd51: begin
-            step_end = 1'b1;
-          end
-          default: begin
-          end
-        endcase
-      end
-    end
-    else if (LANES == 6) begin : table_6
-      localparam [5:0] A_ZERO = 6'd0;
-      localparam [5:0] A_I0 = 6'd1;
-      localparam [5:0] A_I1 = 6'd2;
-      localparam [5:0] A_I2 = 6'd3;
-      localparam [5:0] A_I3 = 6'd4;
-      localparam [5:0] A_I4 = 6'd5;
-      localparam [5:0] A_I5 = 6'd6;
-      localparam [5:0] A_D0 = 6'd7;
-      localparam [5:0] A_D1 = 6'd8;
-      localparam [5:0] A_D2 = 6'd9;
-      localparam [5:0] A_D3 = 6'd10;
-      localparam [5:0] A_D4 = 6'd11;
-      localparam [5:0] A_D5 = 6'd12;
-      localparam [5:0] A_R0 = 6'd13;
-      localparam [5:0] A_R5 = 6'd18;
-      localparam [5:0] A_Y1 = 6'd19;
-      localparam [5:0] A_Y2 = 6'd20;
-      localparam [5:0] A_Y3 = 6'd21;
-      localparam [5:0] A_Z0 = 6'd24;
-      localparam [5:0] A_Z1 = 6'd25;
-      localparam [5:0] A_Z2 = 6'd26;
-      localparam [5:0] A_Z3 = 6'd27;
-      localparam [5:0] A_V0 = 6'd29;
-      localparam [5:0] A_V1 = 6'd30;
-      localparam [5:0] A_V2 = 6'd31;
-      localparam [5:0] A_V3 = 6'd32;
-      localparam [5:0] A_V4 = 6'd33;
-      localparam [5:0] A_V5 = 6'd34;
-      localparam [5:0] A_U = 6'd35;
-      localparam [5:0] A_LANE0 = 6'd36;
-      localparam [5:0] A_LANE1 = 6'd37;
-      localparam [5:0] A_LANE2 = 6'd38;
-      localparam [5:0] A_LANE3 = 6'd39;
-      localparam [5:0] A_LANE4 = 6'd40;
-      localparam [5:0] A_LANE5 = 6'd41;
-      localparam [5:0] B_ZERO = 6'd0;
-      localparam [5:0] B_G0 = 6'd1;
-      localparam [5:0] B_G1 = 6'd2;
-      localparam [5:0] B_G2 = 6'd3;
-      localparam [5:0] B_G3 = 6'd4;
-      localparam [5:0] B_G4 = 6'd5;
-      localparam [5:0] B_G5 = 6'd6;
-      localparam [5:0] B_DL0 = 6'd7;
-      localparam [5:0] B_DL1 = 6'd8;
-      localparam [5:0] B_DL2 = 6'd9;
-      localparam [5:0] B_DL3 = 6'd10;
-      localparam [5:0] B_DL4 = 6'd11;
-      localparam [5:0] B_DL5 = 6'd12;
-      localparam [5:0] B_K0 = 6'd13;
-      localparam [5:0] B_K1 = 6'd14;
-      localparam [5:0] B_K2 = 6'd15;
-      localparam [5:0] B_K3 = 6'd16;
-      localparam [5:0] B_K4 = 6'd17;
-      localparam [5:0] B_K5 = 6'd18;
-      localparam [5:0] B_GAMMA0 = 6'd19;
-      localparam [5:0] B_GAMMA1 = 6'd20;
-      localparam [5:0] B_GAMMA2 = 6'd21;
-      localparam [5:0] B_GAMMA3 = 6'd22;
-      localparam [5:0] B_GAMMA4 = 6'd23;
-      localparam [5:0] B_GAMMA5 = 6'd24;
-      localparam [5:0] B_RES0 = 6'd25;
-      localparam [5:0] B_RES1 = 6'd26;
-      localparam [5:0] B_L0 = 6'd27;
-      localparam [5:0] B_L1 = 6'd28;
-      localparam [5:0] B_L2 = 6'd29;
-      localparam [5:0] B_L3 = 6'd30;
-      localparam [5:0] B_L4 = 6'd31;
-      localparam [5:0] B_L5 = 6'd32;
-      localparam [5:0] B_L6 = 6'd33;
-      localparam [5:0] B_L7 = 6'd34;
-      localparam [5:0] B_L8 = 6'd35;
-      localparam [5:0] B_L9 = 6'd36;
-      localparam [5:0] B_L10 = 6'd37;
-      localparam [5:0] B_L11 = 6'd38;
-      localparam [5:0] B_L12 = 6'd39;
-      localparam [5:0] B_L13 = 6'd40;
-      localparam [5:0] B_L14 = 6'd41;
-      localparam [5:0] B_M0 = 6'd42;
-      localparam [5:0] B_M1 = 6'd43;
-      localparam [5:0] B_M2 = 6'd44;
-      localparam [5:0] B_M3 = 6'd45;
-      localparam [5:0] B_M4 = 6'd46;
-      localparam [5:0] B_M5 = 6'd47;
-      localparam [5:0] B_DT = 6'd48;
-      localparam [5:0] B_C20 = 6'd49;
-      localparam [5:0] B_CM23 = 6'd50;
-      localparam [5:0] B_LANE4 = 6'd55;
-      localparam [5:0] W_NONE = 6'd0;
-      localparam [5:0] W_I0 = 6'd1;
-      localparam [5:0] W_I1 = 6'd2;
-      localparam [5:0] W_I2 = 6'd3;
-      localparam [5:0] W_I3 = 6'd4;
-      localparam [5:0] W_I4 = 6'd5;
-      localparam [5:0] W_I5 = 6'd6;
-      localparam [5:0] W_D0 = 6'd7;
-      localparam [5:0] W_D1 = 6'd8;
-      localparam [5:0] W_D2 = 6'd9;
-      localparam [5:0] W_D3 = 6'd10;
-      localparam [5:0] W_D4 = 6'd11;
-      localparam [5:0] W_D5 = 6'd12;
-      localparam [5:0] W_R0 = 6'd13;
-      localparam [5:0] W_R1 = 6'd14;
-      localparam [5:0] W_R2 = 6'd15;
-      localparam [5:0] W_R3 = 6'd16;
-      localparam [5:0] W_R4 = 6'd17;
-      localparam [5:0] W_R5 = 6'd18;
-      localparam [5:0] W_Y1 = 6'd19;
-      localparam [5:0] W_Y2 = 6'd20;
-      localparam [5:0] W_Y3 = 6'd21;
-      localparam [5:0] W_Y4 = 6'd22;
-      localparam [5:0] W_Y5 = 6'd23;
-      localparam [5:0] W_Z0 = 6'd24;
-      localparam [5:0] W_Z1 = 6'd25;
-      localparam [5:0] W_Z2 = 6'd26;
-      localparam [5:0] W_Z3 = 6'd27;
-      localparam [5:0] W_Z4 = 6'd28;
-      localparam [5:0] W_GAMMA0 = 6'd29;
-      localparam [5:0] W_GAMMA1 = 6'd30;
-      localparam [5:0] W_GAMMA2 = 6'd31;
-      localparam [5:0] W_GAMMA3 = 6'd32;
-      localparam [5:0] W_GAMMA4 = 6'd33;
-      localparam [5:0] W_GAMMA5 = 6'd34;
-      localparam [5:0] W_THRUST = 6'd35;
-      localparam [1:0] RND20 = 2'd0;
-      localparam [1:0] RND21 = 2'd1;
-      localparam [1:0] RND23 = 2'd2;
-      localparam [1:0] SCL23 = 2'd3;
-
-      always @(*) begin
-        control = {LANES*24{1'b0}};
-        busy = {LANES{1'b0}};
-        thrust_write = 1'b0;
-        volt_release = 1'b0;
-        step_end = 1'b0;
-        case (cycle)
-          7'd0: begin
-            control[0*24 +: 24] = {1'b1, A_I0, B_K0, 1'b0, 1'b1, 1'b1, RND21, W_NONE};  // thrust I0*K0
-            control[1*24 +: 24] = {1'b1, A_V1, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho1 V1*C20
-            control[2*24 +: 24] = {1'b1, A_I0, B_G2, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma2 I0*G2
-            control[3*24 +: 24] = {1'b1, A_V0, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho0 V0*C20
-            control[4*24 +: 24] = {1'b1, A_I0, B_G1, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma1 I0*G1
-            control[5*24 +: 24] = {1'b1, A_I0, B_G0, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma0 I0*G0
-            busy = 6'b111111;
-          end
-          7'd1: begin
-            control[0*24 +: 24] = {1'b1, A_I1, B_K1, 1'b0, 1'b1, 1'b0, RND21, W_NONE};  // thrust I1*K1
-            control[1*24 +: 24] = {1'b1, A_I1, B_RES0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 I1*RES0
-            control[2*24 +: 24] = {1'b1, A_I1, B_G0, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma2 I1*G0
-            control[3*24 +: 24] = {1'b1, A_I0, B_RES0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 I0*RES0
-            control[4*24 +: 24] = {1'b1, A_I1, B_G2, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma1 I1*G2
-            control[5*24 +: 24] = {1'b1, A_I1, B_G1, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma0 I1*G1
-            busy = 6'b111111;
-          end
-          7'd2: begin
-            control[0*24 +: 24] = {1'b1, A_I2, B_K2, 1'b0, 1'b1, 1'b0, RND21, W_NONE};  // thrust I2*K2
-            control[1*24 +: 24] = {1'b1, A_U, B_K1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 U*K1
-            control[2*24 +: 24] = {1'b1, A_I2, B_G1, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma2 I2*G1
-            control[3*24 +: 24] = {1'b1, A_U, B_K0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 U*K0
-            control[4*24 +: 24] = {1'b1, A_I2, B_G0, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma1 I2*G0
-            control[5*24 +: 24] = {1'b1, A_I2, B_G2, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma0 I2*G2
-            busy = 6'b111111;
-          end
-          7'd3: begin
-            control[0*24 +: 24] = {1'b1, A_I3, B_K3, 1'b0, 1'b1, 1'b0, RND21, W_NONE};  // thrust I3*K3
-            control[1*24 +: 24] = {1'b1, A_D0, B_DL1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 D0*DL1
-            control[2*24 +: 24] = {1'b1, A_V2, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho2 V2*C20
-            control[3*24 +: 24] = {1'b1, A_D0, B_DL0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 D0*DL0
-            control[4*24 +: 24] = {1'b1, A_I3, B_G4, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma4 I3*G4
-            control[5*24 +: 24] = {1'b1, A_I3, B_G3, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma3 I3*G3
-            busy = 6'b111111;
-          end
-          7'd4: begin
-            control[0*24 +: 24] = {1'b1, A_I4, B_K4, 1'b0, 1'b1, 1'b0, RND21, W_NONE};  // thrust I4*K4
-            control[1*24 +: 24] = {1'b1, A_D1, B_DL2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 D1*DL2
-            control[2*24 +: 24] = {1'b1, A_I2, B_RES0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho2 I2*RES0
-            control[3*24 +: 24] = {1'b1, A_D1, B_DL1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 D1*DL1
-            control[4*24 +: 24] = {1'b1, A_I4, B_G5, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma4 I4*G5
-            control[5*24 +: 24] = {1'b1, A_I4, B_G4, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma3 I4*G4
-            busy = 6'b111111;
-          end
-          7'd5: begin
-            control[0*24 +: 24] = {1'b1, A_I5, B_K5, 1'b0, 1'b1, 1'b0, RND21, W_NONE};  // thrust I5*K5
-            control[1*24 +: 24] = {1'b1, A_D2, B_DL0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 D2*DL0
-            control[2*24 +: 24] = {1'b1, A_U, B_K2, 1'b1, 1'b0, 1'b0, RND20, W_GAMMA2};  // rho2 U*K2, gamma2 out
-            control[3*24 +: 24] = {1'b1, A_D2, B_DL2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 D2*DL2
-            control[4*24 +: 24] = {1'b1, A_I5, B_G3, 1'b0, 1'b0, 1'b0, RND20, W_GAMMA1};  // gamma4 I5*G3, gamma1 out
-            control[5*24 +: 24] = {1'b1, A_I5, B_G5, 1'b0, 1'b0, 1'b0, RND20, W_GAMMA0};  // gamma3 I5*G5, gamma0 out
-            busy = 6'b111111;
-          end
-          7'd6: begin
-            control[0*24 +: 24] = {1'b1, A_I0, B_GAMMA0, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I0*GAMMA0
-            control[1*24 +: 24] = {1'b1, A_U, B_GAMMA1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho1 U*GAMMA1
-            control[2*24 +: 24] = {1'b1, A_D0, B_DL2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho2 D0*DL2
-            control[3*24 +: 24] = {1'b1, A_U, B_GAMMA0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho0 U*GAMMA0
-            control[4*24 +: 24] = {1'b1, A_I3, B_G5, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // gamma5 I3*G5
-            control[5*24 +: 24] = {1'b1, A_V3, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho3 V3*C20
-            busy = 6'b111111;
-          end
-          7'd7: begin
-            control[0*24 +: 24] = {1'b1, A_I1, B_GAMMA1, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I1*GAMMA1
-            control[1*24 +: 24] = {1'b1, A_V5, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho5 V5*C20
-            control[2*24 +: 24] = {1'b1, A_D1, B_DL0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho2 D1*DL0
-            control[3*24 +: 24] = {1'b1, A_V4, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // rho4 V4*C20
-            control[4*24 +: 24] = {1'b1, A_I4, B_G3, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // gamma5 I4*G3
-            control[5*24 +: 24] = {1'b1, A_I3, B_RES1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho3 I3*RES1
-            busy = 6'b111111;
-            volt_release = 1'b1;
-          end
-          7'd8: begin
-            control[0*24 +: 24] = {1'b1, A_I2, B_GAMMA2, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I2*GAMMA2
-            control[1*24 +: 24] = {1'b1, A_I5, B_RES1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho5 I5*RES1
-            control[2*24 +: 24] = {1'b1, A_D2, B_DL1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho2 D2*DL1
-            control[3*24 +: 24] = {1'b1, A_I4, B_RES1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho4 I4*RES1
-            control[4*24 +: 24] = {1'b1, A_I5, B_G4, 1'b0, 1'b0, 1'b0, RND20, W_GAMMA4};  // gamma5 I5*G4, gamma4 out
-            control[5*24 +: 24] = {1'b1, A_U, B_K3, 1'b1, 1'b0, 1'b0, RND20, W_GAMMA3};  // rho3 U*K3, gamma3 out
-            busy = 6'b111111;
-          end
-          7'd9: begin
-            control[0*24 +: 24] = {1'b1, A_I3, B_GAMMA3, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I3*GAMMA3
-            control[1*24 +: 24] = {1'b1, A_U, B_K5, 1'b1, 1'b0, 1'b0, RND20, W_R1};  // rho5 U*K5, rho1 out
-            control[2*24 +: 24] = {1'b1, A_U, B_GAMMA2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho2 U*GAMMA2
-            control[3*24 +: 24] = {1'b1, A_U, B_K4, 1'b1, 1'b0, 1'b0, RND20, W_R0};  // rho4 U*K4, rho0 out
-            control[4*24 +: 24] = {1'b1, A_LANE1, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // y1 R1*C20
-            control[5*24 +: 24] = {1'b1, A_D3, B_DL3, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho3 D3*DL3
-            busy = 6'b111111;
-          end
-          7'd10: begin
-            control[0*24 +: 24] = {1'b1, A_I4, B_GAMMA4, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I4*GAMMA4
-            control[1*24 +: 24] = {1'b1, A_D3, B_DL5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho5 D3*DL5
-            control[2*24 +: 24] = {1'b1, A_R0, B_L1, 1'b1, 1'b0, 1'b1, RND20, W_NONE};  // y2 R0*L1
-            control[3*24 +: 24] = {1'b1, A_D3, B_DL4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho4 D3*DL4
-            control[4*24 +: 24] = {1'b1, A_R0, B_L0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y1 R0*L0
-            control[5*24 +: 24] = {1'b1, A_D4, B_DL4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho3 D4*DL4
-            busy = 6'b111111;
-          end
-          7'd11: begin
-            control[0*24 +: 24] = {1'b1, A_I5, B_LANE4, 1'b0, 1'b0, 1'b0, RND21, W_NONE};  // thrust I5*GAMMA5
-            control[1*24 +: 24] = {1'b1, A_D4, B_DL3, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho5 D4*DL3
-            control[3*24 +: 24] = {1'b1, A_D4, B_DL5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho4 D4*DL5
-            control[4*24 +: 24] = {1'b1, A_R0, B_L3, 1'b1, 1'b0, 1'b1, RND20, W_GAMMA5};  // y3 R0*L3, gamma5 out
-            control[5*24 +: 24] = {1'b1, A_D5, B_DL5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho3 D5*DL5
-            busy = 6'b111111;
-          end
-          7'd12: begin
-            control[0*24 +: 24] = {1'b1, A_R0, B_M0, 1'b0, 1'b0, 1'b1, SCL23, W_NONE};  // z0 R0*M0
-            control[1*24 +: 24] = {1'b1, A_D5, B_DL4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho5 D5*DL4
-            control[2*24 +: 24] = {1'b1, A_LANE2, B_C20, 1'b0, 1'b0, 1'b0, RND20, W_R2};  // y2 R2*C20, rho2 out
-            control[3*24 +: 24] = {1'b1, A_D5, B_DL3, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho4 D5*DL3
-            control[5*24 +: 24] = {1'b1, A_U, B_GAMMA3, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho3 U*GAMMA3
-            busy = 6'b111111;
-          end
-          7'd13: begin
-            control[0*24 +: 24] = {1'b1, A_R0, B_L6, 1'b1, 1'b0, 1'b1, RND20, W_NONE};  // y4 R0*L6
-            control[1*24 +: 24] = {1'b1, A_U, B_GAMMA5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho5 U*GAMMA5
-            control[2*24 +: 24] = {1'b1, A_LANE4, B_L2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y2 Y1*L2
-            control[3*24 +: 24] = {1'b1, A_U, B_GAMMA4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // rho4 U*GAMMA4
-            control[4*24 +: 24] = {1'b1, A_LANE4, B_L4, 1'b1, 1'b0, 1'b0, RND20, W_Y1};  // y3 Y1*L4, y1 out
-            control[5*24 +: 24] = {1'b1, A_LANE4, B_M1, 1'b0, 1'b0, 1'b1, SCL23, W_NONE};  // z1 Y1*M1
-            busy = 6'b111111;
-          end
-          7'd14: begin
-            control[0*24 +: 24] = {1'b1, A_Y1, B_L7, 1'b1, 1'b0, 1'b0, RND20, W_THRUST};  // y4 Y1*L7, thrust out
-            busy = 6'b111111;
-            thrust_write = 1'b1;
-          end
-          7'd15: begin
-            control[4*24 +: 24] = {1'b1, A_LANE5, B_C20, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // y3 R3*C20
-            control[5*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_R3};  // rho3 out
-            busy = 6'b111111;
-          end
-          7'd16: begin
-            control[0*24 +: 24] = {1'b1, A_LANE3, B_C20, 1'b0, 1'b0, 1'b0, RND20, W_Z0};  // y4 R4*C20, z0 out
-            control[1*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_R5};  // rho5 out
-            control[2*24 +: 24] = {1'b1, A_R0, B_L10, 1'b1, 1'b0, 1'b1, RND20, W_Y2};  // y5 R0*L10, y2 out
-            control[3*24 +: 24] = {1'b1, A_LANE2, B_M2, 1'b0, 1'b0, 1'b1, SCL23, W_R4};  // z2 Y2*M2, rho4 out
-            control[4*24 +: 24] = {1'b1, A_LANE2, B_L5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y3 Y2*L5
-            busy = 6'b111111;
-          end
-          7'd17: begin
-            control[0*24 +: 24] = {1'b1, A_Y2, B_L8, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y4 Y2*L8
-            control[2*24 +: 24] = {1'b1, A_Y1, B_L11, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y5 Y1*L11
-            control[5*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_Z1};  // z1 out
-            busy = 6'b011101;
-          end
-          7'd18: begin
-            control[2*24 +: 24] = {1'b1, A_R5, B_C20, 1'b0, 1'b0, 1'b0, RND20, W_NONE};  // y5 R5*C20
-            busy = 6'b011101;
-          end
-          7'd19: begin
-            control[0*24 +: 24] = {1'b1, A_LANE4, B_L9, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y4 Y3*L9
-            control[2*24 +: 24] = {1'b1, A_Y2, B_L12, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y5 Y2*L12
-            control[4*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_Y3};  // y3 out
-            control[5*24 +: 24] = {1'b1, A_LANE4, B_M3, 1'b0, 1'b0, 1'b1, SCL23, W_NONE};  // z3 Y3*M3
-            busy = 6'b111101;
-          end
-          7'd20: begin
-            control[2*24 +: 24] = {1'b1, A_Y3, B_L13, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y5 Y3*L13
-            control[3*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_Z2};  // z2 out
-            busy = 6'b100101;
-          end
-          7'd21: begin
-            busy = 6'b100101;
-          end
-          7'd22: begin
-            control[0*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_Y4};  // y4 out
-            control[2*24 +: 24] = {1'b1, A_LANE0, B_L14, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // y5 Y4*L14
-            control[3*24 +: 24] = {1'b1, A_LANE0, B_M4, 1'b0, 1'b0, 1'b1, SCL23, W_NONE};  // z4 Y4*M4
+            control[2*18 +: 18] = {1'b1, A_I1, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in1 I1*CM23
+            control[3*18 +: 18] = {1'b1, A_R1, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // dn1 R1*C20
             busy = 6'b101101;
           end
-          7'd23: begin
-            control[5*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_Z3};  // z3 out
-            busy = 6'b001100;
-          end
-          7'd24: begin
-            busy = 6'b001100;
-          end
-          7'd25: begin
-            control[2*24 +: 24] = {1'b1, A_I5, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_Y5};  // in5 I5*CM23, y5 out
-            control[4*24 +: 24] = {1'b1, A_LANE2, B_M5, 1'b0, 1'b0, 1'b1, SCL23, W_NONE};  // dn5 Y5*M5
-            busy = 6'b011100;
-          end
-          7'd26: begin
-            control[0*24 +: 24] = {1'b1, A_Z3, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // dn3 Z3*C20
-            control[1*24 +: 24] = {1'b1, A_Z2, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // dn2 Z2*C20
-            control[3*24 +: 24] = {1'b1, A_I4, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_Z4};  // in4 I4*CM23, z4 out
-            control[4*24 +: 24] = {1'b1, A_I3, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_NONE};  // in3 I3*CM23
-            control[5*24 +: 24] = {1'b1, A_LANE3, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // dn4 Z4*C20
-            busy = 6'b111111;
-          end
-          7'd27: begin
-            busy = 6'b111111;
-          end
-          7'd28: begin
-            busy = 6'b111111;
-          end
-          7'd29: begin
-            control[0*24 +: 24] = {1'b1, A_LANE4, B_L13, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn3 D5*L13
-            control[1*24 +: 24] = {1'b1, A_LANE4, B_L12, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn2 D5*L12
-            control[2*24 +: 24] = {1'b1, A_LANE4, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in5 D5*DT
-            control[4*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_D5};  // dn5 out
-            control[5*24 +: 24] = {1'b1, A_LANE4, B_L14, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn4 D5*L14
-            busy = 6'b111111;
-          end
-          7'd30: begin
-            control[2*24 +: 24] = {1'b1, A_I1, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_NONE};  // in1 I1*CM23
-            control[5*24 +: 24] = {1'b1, A_Z1, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // dn1 Z1*C20
-            busy = 6'b100111;
-          end
           7'd31: begin
-            control[5*24 +: 24] = {1'b1, A_D5, B_L11, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn1 D5*L11
-            busy = 6'b100111;
+            control[3*18 +: 18] = {1'b1, A_D5, B_L11, 1'b1, 1'b0, 1'b0, RND20};  // dn1 D5*L11
+            busy = 6'b101101;
           end
           7'd32: begin
-            control[0*24 +: 24] = {1'b1, A_LANE5, B_L9, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn3 D4*L9
-            control[1*24 +: 24] = {1'b1, A_LANE5, B_L8, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn2 D4*L8
-            control[2*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_I5};  // in5 out
-            control[3*24 +: 24] = {1'b1, A_LANE5, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in4 D4*DT
-            control[5*24 +: 24] = {1'b1, A_LANE5, B_L7, 1'b1, 1'b0, 1'b0, RND20, W_D4};  // dn1 D4*L7, dn4 out
-            busy = 6'b101111;
+            control[0*18 +: 18] = {1'b1, A_LANE2, B_L9, 1'b1, 1'b0, 1'b0, RND20};  // dn3 D4*L9
+            control[3*18 +: 18] = {1'b1, A_LANE2, B_L7, 1'b1, 1'b0, 1'b0, RND20};  // dn1 D4*L7
+            control[4*18 +: 18] = {1'b1, A_LANE2, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in4 D4*DT
+            control[5*18 +: 18] = {1'b1, A_LANE2, B_L8, 1'b1, 1'b0, 1'b0, RND20};  // dn2 D4*L8
+            write[W_D4] = 1'b1;  // dn4 out
+            write[W_I5] = 1'b1;  // in5 out
+            busy = 6'b111101;
           end
           7'd33: begin
-            control[0*24 +: 24] = {1'b1, A_Z0, B_C20, 1'b0, 1'b0, 1'b1, RND20, W_NONE};  // dn0 Z0*C20
-            control[3*24 +: 24] = {1'b1, A_I0, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_NONE};  // in0 I0*CM23
-            busy = 6'b101111;
+            control[0*18 +: 18] = {1'b1, A_I3, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in3 I3*CM23
+            control[4*18 +: 18] = {1'b1, A_R0, B_C20, 1'b0, 1'b0, 1'b1, RND20};  // dn0 R0*C20
+            busy = 6'b111101;
           end
           7'd34: begin
-            control[0*24 +: 24] = {1'b1, A_D5, B_L10, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn0 D5*L10
-            busy = 6'b101011;
+            control[4*18 +: 18] = {1'b1, A_D5, B_L10, 1'b1, 1'b0, 1'b0, RND20};  // dn0 D5*L10
+            busy = 6'b111001;
           end
           7'd35: begin
-            control[0*24 +: 24] = {1'b1, A_D4, B_L6, 1'b1, 1'b0, 1'b0, RND20, W_D3};  // dn0 D4*L6, dn3 out
-            control[1*24 +: 24] = {1'b1, A_LANE0, B_L5, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn2 D3*L5
-            control[3*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_I4};  // in4 out
-            control[4*24 +: 24] = {1'b1, A_LANE0, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in3 D3*DT
-            control[5*24 +: 24] = {1'b1, A_LANE0, B_L4, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn1 D3*L4
-            busy = 6'b111011;
+            control[0*18 +: 18] = {1'b1, A_LANE0, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in3 D3*DT
+            control[3*18 +: 18] = {1'b1, A_LANE0, B_L4, 1'b1, 1'b0, 1'b0, RND20};  // dn1 D3*L4
+            control[4*18 +: 18] = {1'b1, A_D4, B_L6, 1'b1, 1'b0, 1'b0, RND20};  // dn0 D4*L6
+            control[5*18 +: 18] = {1'b1, A_LANE0, B_L5, 1'b1, 1'b0, 1'b0, RND20};  // dn2 D3*L5
+            write[W_D3] = 1'b1;  // dn3 out
+            write[W_I4] = 1'b1;  // in4 out
+            busy = 6'b111001;
           end
           7'd36: begin
-            control[0*24 +: 24] = {1'b1, A_D3, B_L3, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn0 D3*L3
-            control[1*24 +: 24] = {1'b1, A_I2, B_CM23, 1'b1, 1'b0, 1'b1, RND23, W_NONE};  // in2 I2*CM23
-            busy = 6'b111011;
+            control[0*18 +: 18] = {1'b1, A_I0, B_CM23, 1'b1, 1'b0, 1'b1, RND23};  // in0 I0*CM23
+            control[4*18 +: 18] = {1'b1, A_D3, B_L3, 1'b1, 1'b0, 1'b0, RND20};  // dn0 D3*L3
+            busy = 6'b111001;
           end
           7'd37: begin
-            busy = 6'b110011;
+            busy = 6'b111001;
           end
           7'd38: begin
-            control[0*24 +: 24] = {1'b1, A_LANE1, B_L1, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn0 D2*L1
-            control[1*24 +: 24] = {1'b1, A_LANE1, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_D2};  // in2 D2*DT, dn2 out
-            control[4*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_I3};  // in3 out
-            control[5*24 +: 24] = {1'b1, A_LANE1, B_L2, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn1 D2*L2
-            busy = 6'b110011;
+            control[1*18 +: 18] = {1'b1, A_LANE5, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in2 D2*DT
+            control[3*18 +: 18] = {1'b1, A_LANE5, B_L2, 1'b1, 1'b0, 1'b0, RND20};  // dn1 D2*L2
+            control[4*18 +: 18] = {1'b1, A_LANE5, B_L1, 1'b1, 1'b0, 1'b0, RND20};  // dn0 D2*L1
+            write[W_I3] = 1'b1;  // in3 out
+            write[W_D2] = 1'b1;  // dn2 out
+            busy = 6'b111011;
           end
           7'd39: begin
-            busy = 6'b100011;
+            busy = 6'b011011;
           end
           7'd40: begin
-            busy = 6'b100011;
+            busy = 6'b011010;
           end
           7'd41: begin
-            control[0*24 +: 24] = {1'b1, A_LANE5, B_L0, 1'b1, 1'b0, 1'b0, RND20, W_NONE};  // dn0 D1*L0
-            control[1*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_I2};  // in2 out
-            control[2*24 +: 24] = {1'b1, A_LANE5, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in1 D1*DT
-            control[5*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_D1};  // dn1 out
-            busy = 6'b100111;
+            control[2*18 +: 18] = {1'b1, A_LANE3, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in1 D1*DT
+            control[4*18 +: 18] = {1'b1, A_LANE3, B_L0, 1'b1, 1'b0, 1'b0, RND20};  // dn0 D1*L0
+            write[W_I2] = 1'b1;  // in2 out
+            write[W_D1] = 1'b1;  // dn1 out
+            busy = 6'b011110;
           end
           7'd42: begin
-            busy = 6'b000101;
+            busy = 6'b010100;
           end
           7'd43: begin
-            busy = 6'b000101;
+            busy = 6'b010100;
           end
           7'd44: begin
-            control[0*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_D0};  // dn0 out
-            control[2*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_I1};  // in1 out
-            control[3*24 +: 24] = {1'b1, A_LANE0, B_DT, 1'b0, 1'b0, 1'b0, RND23, W_NONE};  // in0 D0*DT
-            busy = 6'b001101;
+            control[0*18 +: 18] = {1'b1, A_LANE4, B_DT, 1'b0, 1'b0, 1'b0, RND23};  // in0 D0*DT
+            write[W_I1] = 1'b1;  // in1 out
+            write[W_D0] = 1'b1;  // dn0 out
+            busy = 6'b010101;
           end
           7'd45: begin
-            busy = 6'b001000;
+            busy = 6'b000001;
           end
           7'd46: begin
-            busy = 6'b001000;
+            busy = 6'b000001;
           end
           7'd47: begin
-            control[3*24 +: 24] = {1'b0, A_ZERO, B_ZERO, 1'b0, 1'b0, 1'b0, RND20, W_I0};  // in0 out
-            busy = 6'b001000;
+            write[W_I0] = 1'b1;  // in0 out
+            busy = 6'b000001;
           end
           7'd48: begin
             step_end = 1'b1;

@@ -35,16 +35,16 @@ module lmm_lanes #(
   output reg          step_done
 );
 
-  // destinations of lane results, as numbered by the schedule table
-  localparam DEST_I = 1;
-  localparam DEST_D = 7;
-  localparam DEST_R = 13;
-  localparam DEST_Y = 18;
-  localparam DEST_Z = 24;
-  localparam DEST_GAMMA = 29;
-  localparam DEST_THRUST = 35;
+  // write strobes of the schedule table
+  localparam WRITE_I = 0;
+  localparam WRITE_D = 6;
+  localparam WRITE_R = 12;
+  localparam WRITE_Y = 17;
+  localparam WRITE_Z = 23;
+  localparam WRITE_GAMMA = 28;
+  localparam WRITE_THRUST = 34;
 
-  integer lane_index;
+  integer source_index;
   integer phase;
 
   // sequencer
@@ -52,8 +52,12 @@ module lmm_lanes #(
   wire                 delivered;
   wire                 start;
   wire                 advance;
-  wire [LANES*24-1:0]  control;
+  wire [LANES*18-1:0]  control;
+  wire [34:0]          write;
   wire [LANES-1:0]     busy;
+  wire [104:0]         writer;
+  wire [LANES*37-1:0]  a_used;
+  wire [LANES*57-1:0]  b_used;
   wire                 thrust_load;
   wire                 curr_load;
   wire                 volt_release;
@@ -74,7 +78,11 @@ module lmm_lanes #(
     .start        (start),
     .advance      (advance),
     .control      (control),
+    .write        (write),
     .busy         (busy),
+    .writer       (writer),
+    .a_used       (a_used),
+    .b_used       (b_used),
     .thrust_load  (thrust_load),
     .curr_load    (curr_load),
     .volt_release (volt_release)
@@ -153,39 +161,23 @@ module lmm_lanes #(
   wire [LANES*24-1:0] result;
 
   // state and intermediate vectors
+  // The scaled vector z shares the registers of rho, whose last read comes first.
   reg [23:0] current [0:5];
   reg [23:0] derivative [0:5];
   reg [23:0] rho [0:5];
   reg [23:0] forward [1:5];
-  reg [23:0] scaled [0:4];
   reg [23:0] gamma [0:5];
 
   // result writes
-  // Each destination is written by at most one lane in a cycle, so the lane
-  // results are merged with an and-or tree.
-  wire [35:1]       write_enable;
-  wire [36*24-1:24] write_data;
+  // The table places each result on a fixed lane, so every destination takes
+  // one lane's result without a merge.
+  wire [35*24-1:0] write_data;
+  wire [34:0]      write_enable = advance ? write : 35'd0;
 
   genvar r;
   generate
-    for (r = 1; r < 36; r = r + 1) begin : destination
-      localparam [5:0] CODE = r;
-      reg        hit;
-      reg [23:0] merged;
-
-      always @(*) begin
-        hit = 1'b0;
-        merged = 24'd0;
-        for (lane_index = 0; lane_index < LANES; lane_index = lane_index + 1) begin
-          if (control[24*lane_index +: 6] == CODE) begin
-            hit = 1'b1;
-            merged = merged | result[24*lane_index +: 24];
-          end
-        end
-      end
-
-      assign write_enable[r] = advance & hit;
-      assign write_data[24*r +: 24] = merged;
+    for (r = 0; r < 35; r = r + 1) begin : destination
+      assign write_data[24*r +: 24] = result[24*writer[3*r +: 3] +: 24];
     end
   endgenerate
 
@@ -201,42 +193,47 @@ module lmm_lanes #(
           current[p] <= 24'd0;
           derivative[p] <= 24'd0;
         end else begin
-          if (write_enable[DEST_I + p]) begin
-            current[p] <= write_data[24*(DEST_I + p) +: 24];
+          if (write_enable[WRITE_I + p]) begin
+            current[p] <= write_data[24*(WRITE_I + p) +: 24];
           end
-          if (write_enable[DEST_D + p]) begin
-            derivative[p] <= write_data[24*(DEST_D + p) +: 24];
+          if (write_enable[WRITE_D + p]) begin
+            derivative[p] <= write_data[24*(WRITE_D + p) +: 24];
           end
         end
       end
 
       always @(posedge clk) begin
-        if (write_enable[DEST_R + p]) begin
-          rho[p] <= write_data[24*(DEST_R + p) +: 24];
+        if (write_enable[WRITE_GAMMA + p]) begin
+          gamma[p] <= write_data[24*(WRITE_GAMMA + p) +: 24];
         end
-        if (write_enable[DEST_GAMMA + p]) begin
-          gamma[p] <= write_data[24*(DEST_GAMMA + p) +: 24];
+      end
+    end
+    for (p = 0; p < 5; p = p + 1) begin : rho_state
+      always @(posedge clk) begin
+        if (write_enable[WRITE_R + p]) begin
+          rho[p] <= write_data[24*(WRITE_R + p) +: 24];
+        end else if (write_enable[WRITE_Z + p]) begin
+          rho[p] <= write_data[24*(WRITE_Z + p) +: 24];
         end
       end
     end
     for (p = 1; p < 6; p = p + 1) begin : forward_state
       always @(posedge clk) begin
-        if (write_enable[DEST_Y + p]) begin
-          forward[p] <= write_data[24*(DEST_Y + p) +: 24];
-        end
-      end
-    end
-    for (p = 0; p < 5; p = p + 1) begin : scaled_state
-      always @(posedge clk) begin
-        if (write_enable[DEST_Z + p]) begin
-          scaled[p] <= write_data[24*(DEST_Z + p) +: 24];
+        if (write_enable[WRITE_Y + p]) begin
+          forward[p] <= write_data[24*(WRITE_Y + p) +: 24];
         end
       end
     end
   endgenerate
 
+  always @(posedge clk) begin
+    if (write_enable[WRITE_R + 5]) begin
+      rho[5] <= write_data[24*(WRITE_R + 5) +: 24];
+    end
+  end
+
   // operand a sources, in the order of the schedule table
-  wire [23:0] a_source [0:41];
+  wire [23:0] a_source [0:36];
   // operand b sources
   wire [23:0] b_source [0:56];
 
@@ -249,7 +246,7 @@ module lmm_lanes #(
       assign a_source[1 + p] = current[p];
       assign a_source[7 + p] = derivative[p];
       assign a_source[13 + p] = rho[p];
-      assign a_source[29 + p] = {{3{volt[16*p + 15]}}, volt[16*p +: 16], 5'd0};
+      assign a_source[24 + p] = {{3{volt[16*p + 15]}}, volt[16*p +: 16], 5'd0};
       assign b_source[1 + p] = record_g[24*p +: 24];
       assign b_source[7 + p] = record_dl[24*p +: 24];
       assign b_source[13 + p] = record_k[24*p +: 24];
@@ -259,24 +256,21 @@ module lmm_lanes #(
     for (p = 1; p < 6; p = p + 1) begin : forward_vector
       assign a_source[18 + p] = forward[p];
     end
-    for (p = 0; p < 5; p = p + 1) begin : scaled_vector
-      assign a_source[24 + p] = scaled[p];
-    end
     for (p = 0; p < 15; p = p + 1) begin : factor_entry
       assign b_source[27 + p] = factor[24*p +: 24];
     end
     for (k = 0; k < 6; k = k + 1) begin : bypass
       if (k < LANES) begin : used
-        assign a_source[36 + k] = result[24*k +: 24];
+        assign a_source[31 + k] = result[24*k +: 24];
         assign b_source[51 + k] = result[24*k +: 24];
       end else begin : unused
-        assign a_source[36 + k] = 24'd0;
+        assign a_source[31 + k] = 24'd0;
         assign b_source[51 + k] = 24'd0;
       end
     end
   endgenerate
 
-  assign a_source[35] = record_vel;
+  assign a_source[30] = record_vel;
   assign b_source[25] = {{3{record_res[15]}}, record_res[15:0], 5'd0};
   assign b_source[26] = {{3{record_res[31]}}, record_res[31:16], 5'd0};
   assign b_source[48] = step_scale;
@@ -286,14 +280,36 @@ module lmm_lanes #(
   // lanes
   generate
     for (k = 0; k < LANES; k = k + 1) begin : lane
-      wire [17:0] word = control[24*k + 6 +: 18];
+      wire [17:0] word = control[18*k +: 18];
       wire [5:0]  a_select = word[16:11];
       wire [5:0]  b_select = word[10:5];
+      reg  [23:0] operand_a;
+      reg  [23:0] operand_b;
       reg  [4:0]  shift;
+
+      // Only the sources that this lane reads in the table are wired, which
+      // keeps each operand multiplexer near half of the full set.
+      always @(*) begin
+        operand_a = 24'd0;
+        for (source_index = 0; source_index < 37; source_index = source_index + 1) begin
+          if (a_used[37*k + source_index] && a_select == source_index[5:0]) begin
+            operand_a = operand_a | a_source[source_index];
+          end
+        end
+      end
+
+      always @(*) begin
+        operand_b = 24'd0;
+        for (source_index = 0; source_index < 57; source_index = source_index + 1) begin
+          if (b_used[57*k + source_index] && b_select == source_index[5:0]) begin
+            operand_b = operand_b | b_source[source_index];
+          end
+        end
+      end
 
       // left shift of the reciprocal that goes with a mantissa operand
       always @(*) begin
-        case (b_select)
+        case (k == 0 ? b_select : 6'd0)
           6'd42: shift = exponent[4:0];
           6'd43: shift = exponent[9:5];
           6'd44: shift = exponent[14:10];
@@ -304,14 +320,16 @@ module lmm_lanes #(
         endcase
       end
 
-      lmm_lane u_lane (
+      lmm_lane #(
+        .SCALE (k == 0)
+      ) u_lane (
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
         .enable    (busy[k] & advance),
         .issue     (word[17]),
-        .operand_a (a_source[a_select]),
-        .operand_b (b_source[b_select]),
+        .operand_a (operand_a),
+        .operand_b (operand_b),
         .subtract  (word[4]),
         .double    (word[3]),
         .first     (word[2]),
@@ -335,7 +353,7 @@ module lmm_lanes #(
 
   always @(posedge clk) begin
     if (thrust_load) begin
-      mech_thrust_data <= write_data[24*DEST_THRUST +: 24];
+      mech_thrust_data <= write_data[24*WRITE_THRUST +: 24];
     end
   end
 

@@ -13,8 +13,12 @@ module lmm_step_sequencer #(
   input  wire                curr_full,
   output wire                start,
   output wire                advance,
-  output reg [LANES*24-1:0]  control,
+  output reg [LANES*18-1:0]  control,
+  output reg [34:0]          write,
   output reg [LANES-1:0]     busy,
+  output wire [104:0]        writer,
+  output wire [LANES*37-1:0] a_used,
+  output wire [LANES*57-1:0] b_used,
   output wire                thrust_load,
   output wire                curr_load,
   output wire                volt_release
@@ -22,18 +26,21 @@ module lmm_step_sequencer #(
 
   reg       running;
   reg [6:0] cycle;
-  reg       thrust_write;
   reg       volt_last;
   reg       step_end;
 
+  // thrust is the last destination of the table
+  wire thrust_write = write[34];
+
   // backpressure
-  // A full output register holds the whole step at the cycle that would fill it
-  // again. The stall comes from registers only, so the ready inputs reach no
-  // clock gate.
-  wire stall = (thrust_write & thrust_full) | (step_end & curr_full);
+  // A full current register holds the whole step at its last cycle. The stall
+  // comes from registers only, so the ready inputs reach no clock gate. The thrust
+  // register needs no stall, because a step starts only once the previous thrust
+  // has been taken.
+  wire stall = step_end & curr_full;
 
   assign advance = running & ~stall;
-  assign thrust_load = running & thrust_write & ~thrust_full;
+  assign thrust_load = advance & thrust_write;
   assign curr_load = running & step_end & ~curr_full;
   assign volt_release = advance & volt_last;
 
@@ -41,7 +48,7 @@ module lmm_step_sequencer #(
   wire factors_there = ~rec_handoff | delivered;
   wire free = ~running | curr_load;
 
-  assign rec_ready = run & volt_full & factors_there & free;
+  assign rec_ready = run & volt_full & factors_there & ~thrust_full & free;
   assign start = rec_valid & rec_ready;
 
   // cycle count
@@ -63,9 +70,9 @@ module lmm_step_sequencer #(
   end
 
   // schedule table, looked up one cycle ahead
-  wire [LANES*24-1:0] table_control;
+  wire [LANES*18-1:0] table_control;
+  wire [34:0]         table_write;
   wire [LANES-1:0]    table_busy;
-  wire                table_thrust;
   wire                table_volt;
   wire                table_end;
 
@@ -74,27 +81,30 @@ module lmm_step_sequencer #(
   ) u_schedule (
     .cycle        (cycle_next),
     .control      (table_control),
+    .write        (table_write),
     .busy         (table_busy),
-    .thrust_write (table_thrust),
     .volt_release (table_volt),
-    .step_end     (table_end)
+    .step_end     (table_end),
+    .writer       (writer),
+    .a_used       (a_used),
+    .b_used       (b_used)
   );
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       cycle <= 7'd0;
-      control <= {LANES*24{1'b0}};
+      control <= {LANES*18{1'b0}};
+      write <= 35'd0;
       busy <= {LANES{1'b0}};
-      thrust_write <= 1'b0;
       volt_last <= 1'b0;
       step_end <= 1'b0;
     end else begin
       running <= running_next;
       cycle <= cycle_next;
-      control <= running_next ? table_control : {LANES*24{1'b0}};
+      control <= running_next ? table_control : {LANES*18{1'b0}};
+      write <= running_next ? table_write : 35'd0;
       busy <= running_next ? table_busy : {LANES{1'b0}};
-      thrust_write <= running_next & table_thrust;
       volt_last <= running_next & table_volt;
       step_end <= running_next & table_end;
     end
