@@ -55,11 +55,10 @@ module lmm_recip (
     seeded_zero <= normal_zero;
   end
 
-  // newton-raphson error term, whose floor drops the low product bits
+  // e = 2^24 - floor(n * seed / 2^11) is the top of 2047 - n * seed, whose low bits drop
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [34:0] estimate = seeded * seed;
+  wire [34:0] difference = 35'd2047 - seeded * seed;
   /* verilator lint_on UNUSEDSIGNAL */
-  wire [23:0] error_term = 24'd0 - estimate[34:11];
 
   reg  [23:0] error;
   reg  [10:0] error_seed;
@@ -68,14 +67,14 @@ module lmm_recip (
   reg         error_zero;
 
   always @(posedge clk) begin
-    error <= error_term;
+    error <= difference[34:11];
     error_seed <= seed;
     error_shift <= seeded_shift;
     error_negative <= seeded_negative;
     error_zero <= seeded_zero;
   end
 
-  // refined reciprocal
+  // refined reciprocal floor(seed * e / 2^11)
   /* verilator lint_off UNUSEDSIGNAL */
   wire [34:0] refined_full = error * error_seed;
   /* verilator lint_on UNUSEDSIGNAL */

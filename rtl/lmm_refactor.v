@@ -24,6 +24,43 @@ module lmm_refactor (
   localparam SQUARE = 2'd2;
   localparam PIVOT = 2'd3;
 
+  // one-hot selects, to keep the read ports flat
+  function [23:0] select_value;
+    input [887:0] all;
+    input [5:0]   index;
+    integer n;
+    begin
+      select_value = 24'd0;
+      for (n = 0; n < 37; n = n + 1) begin
+        select_value = select_value | (all[24 * n +: 24] & {24{index == n[5:0]}});
+      end
+    end
+  endfunction
+
+  function [23:0] select_column;
+    input [503:0] all;
+    input [5:0]   index;
+    integer n;
+    begin
+      select_column = 24'd0;
+      for (n = 0; n < 21; n = n + 1) begin
+        select_column = select_column | (all[24 * n +: 24] & {24{index == n[5:0]}});
+      end
+    end
+  endfunction
+
+  function [15:0] select_initial;
+    input [335:0] all;
+    input [5:0]   index;
+    integer n;
+    begin
+      select_initial = 16'd0;
+      for (n = 0; n < 21; n = n + 1) begin
+        select_initial = select_initial | (all[16 * n +: 16] & {16{index == n[5:0]}});
+      end
+    end
+  endfunction
+
   // coupling buffers
   reg  [1:0]  allocated;
   reg  [10:0] filled0;
@@ -34,7 +71,11 @@ module lmm_refactor (
   reg         running;
   reg  [6:0]  step;
 
-  wire head_complete = head ? (allocated[1] & (&filled1)) : (allocated[0] & (&filled0));
+  // the last word completes its set in the cycle it arrives, so the start takes it from the bus
+  wire [10:0] head_filled = head ? filled1 : filled0;
+  wire        head_incoming = l0_we & (writing == head);
+  wire [10:0] incoming_word = head_incoming ? (11'd1 << l0_index) : 11'd0;
+  wire        head_complete = allocated[head] & (&(head_filled | incoming_word));
   wire start = ~running & ~fs_done & head_complete & fs_ready;
   wire finish;
 
@@ -212,8 +253,62 @@ module lmm_refactor (
 
   assign finish = done_valid;
 
+  // coupling entries of the head buffer
+  wire [31:0] word0 = head ? words1[0] : words0[0];
+  wire [31:0] word1 = head ? words1[1] : words0[1];
+  wire [15:0] first_pivot = (head_incoming && l0_index == 4'd0) ? l0_data[15:0] : word0[15:0];
+  wire [15:0] first_base = (head_incoming && l0_index == 4'd1) ? l0_data[15:0] : word1[15:0];
+  wire [31:0] word2 = head ? words1[2] : words0[2];
+  wire [31:0] word3 = head ? words1[3] : words0[3];
+  wire [31:0] word4 = head ? words1[4] : words0[4];
+  wire [31:0] word5 = head ? words1[5] : words0[5];
+  wire [31:0] word6 = head ? words1[6] : words0[6];
+  wire [31:0] word7 = head ? words1[7] : words0[7];
+  wire [31:0] word8 = head ? words1[8] : words0[8];
+  wire [31:0] word9 = head ? words1[9] : words0[9];
+  wire [15:0] word10 = head ? words1[10][15:0] : words0[10][15:0];
+  wire        swapped = head ? transpose[1] : transpose[0];
+
+  wire [15:0] m00 = word6[15:0];
+  wire [15:0] m01 = word6[31:16];
+  wire [15:0] m02 = word7[15:0];
+  wire [15:0] m10 = word7[31:16];
+  wire [15:0] m11 = word8[15:0];
+  wire [15:0] m12 = word8[31:16];
+  wire [15:0] m20 = word9[15:0];
+  wire [15:0] m21 = word9[31:16];
+  wire [15:0] m22 = word10[15:0];
+
+  // lower triangle of A, the coupling block as M or its transpose
+  wire [15:0] a00 = word0[15:0];
+  wire [15:0] a10 = word0[31:16];
+  wire [15:0] a11 = word1[15:0];
+  wire [15:0] a20 = word1[31:16];
+  wire [15:0] a21 = word2[15:0];
+  wire [15:0] a22 = word2[31:16];
+  wire [15:0] a30 = m00;
+  wire [15:0] a31 = swapped ? m01 : m10;
+  wire [15:0] a32 = swapped ? m02 : m20;
+  wire [15:0] a33 = word3[15:0];
+  wire [15:0] a40 = swapped ? m10 : m01;
+  wire [15:0] a41 = m11;
+  wire [15:0] a42 = swapped ? m12 : m21;
+  wire [15:0] a43 = word3[31:16];
+  wire [15:0] a44 = word4[15:0];
+  wire [15:0] a50 = swapped ? m20 : m02;
+  wire [15:0] a51 = swapped ? m21 : m12;
+  wire [15:0] a52 = m22;
+  wire [15:0] a53 = word4[31:16];
+  wire [15:0] a54 = word5[15:0];
+  wire [15:0] a55 = word5[31:16];
+
+  wire [335:0] initial_entries = {a55, a54, a53, a52, a51, a50, a44, a43, a42, a41, a40, a33, a32, a31, a30, a22, a21, a20, a11, a10, a00};
+
   // working values: v(i,j) at i(i+1)/2+j, l(i,j) at 21+i(i-1)/2+j, the square at 36
-  reg  [23:0] value [0:36];
+  // the first column and the diagonal are read from the buffer, the rest is computed here
+  localparam [36:0] COMPUTED = 37'h1fffef3990;
+
+  wire [887:0] entries;
   reg  [23:0] recip_mantissa [0:5];
   reg  [4:0]  recip_shift [0:5];
   reg  [23:0] pivot;
@@ -235,9 +330,9 @@ module lmm_refactor (
   wire [4:0]  stored_shift = recip_shift[issue_column];
   wire [23:0] factor_mantissa = issue_direct ? next_mantissa : stored_mantissa;
   wire [4:0]  factor_shift = issue_direct ? next_shift : stored_shift;
-  wire [23:0] value_a = value[issue_a];
-  wire [23:0] value_b = value[issue_b];
-  wire [15:0] dest_entry = value[issue_dest][23:8];
+  wire [23:0] value_a = select_value(entries, issue_a);
+  wire [23:0] value_b = select_column(entries[503:0], issue_b);
+  wire [15:0] dest_entry = select_initial(initial_entries, issue_dest);
 
   reg  [23:0] operand_a;
   reg  [23:0] operand_b;
@@ -251,7 +346,7 @@ module lmm_refactor (
     operand_init <= dest_entry;
   end
 
-  // partial products
+  // partial products on the two halves of the multiplier
   wire signed [23:0] multiplicand = operand_a;
   wire signed [12:0] multiplier_low = {1'b0, operand_b[11:0]};
   wire signed [11:0] multiplier_high = operand_b[23:12];
@@ -283,13 +378,21 @@ module lmm_refactor (
     product_init <= partial_init;
   end
 
-  // scale by 2^(h-26) with round half up, as a right shift of 64 times the product
+  // scale by 2^(h-26) with round half up: y is floor(p * 2^(h-26)) and the bit below it rounds
+  // only the low bits of the shift are kept, the range check sits beside it
   wire signed [53:0] widened = {product, 6'd0};
+  /* verilator lint_off UNUSEDSIGNAL */
   wire signed [53:0] shifted = widened >>> (~product_shift);
-  wire signed [53:0] halved = {shifted[53], shifted[53:1]} + {53'd0, shifted[0]};
-  wire               scaled_high = ~halved[53] & (|halved[52:23]);
-  wire               scaled_low = halved[53] & ~(&halved[52:23]);
-  wire [23:0]        scaled = scaled_high ? 24'h7fffff : (scaled_low ? 24'h800000 : halved[23:0]);
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [23:0]        scaled_floor = shifted[24:1];
+  wire               scaled_round = shifted[0] & ~(scaled_floor == 24'h7fffff);
+  wire [23:0]        scaled_sum = scaled_floor + {23'd0, scaled_round};
+
+  // y fits in 24 bits when p[47:49-h] all equal the sign, found beside the shifter
+  wire [29:0]        sign_match = ~(product[47:18] ^ {30{product[47]}});
+  wire [29:0]        below = ~(30'h3fffffff << (~product_shift));
+  wire               in_range = &(sign_match | below);
+  wire [23:0]        scaled = in_range ? scaled_sum : (product[47] ? 24'h800000 : 24'h7fffff);
 
   // multiply-subtract, with A * 2^28 + 2^19 as the first term
   reg  signed [51:0] accumulator0;
@@ -389,81 +492,30 @@ module lmm_refactor (
   wire               pivot_low = pivot_sum[32] & ~(&pivot_sum[31:23]);
   wire [23:0]        next_pivot = pivot_high ? 24'h7fffff : (pivot_low ? 24'h800000 : pivot_sum[23:0]);
 
-  // coupling entries of the head buffer
-  wire [31:0] word0 = head ? words1[0] : words0[0];
-  wire [31:0] word1 = head ? words1[1] : words0[1];
-  wire [31:0] word2 = head ? words1[2] : words0[2];
-  wire [31:0] word3 = head ? words1[3] : words0[3];
-  wire [31:0] word4 = head ? words1[4] : words0[4];
-  wire [31:0] word5 = head ? words1[5] : words0[5];
-  wire [31:0] word6 = head ? words1[6] : words0[6];
-  wire [31:0] word7 = head ? words1[7] : words0[7];
-  wire [31:0] word8 = head ? words1[8] : words0[8];
-  wire [31:0] word9 = head ? words1[9] : words0[9];
-  wire [15:0] word10 = head ? words1[10][15:0] : words0[10][15:0];
-  wire        swapped = head ? transpose[1] : transpose[0];
+  // computed values
+  genvar row;
 
-  wire [15:0] m00 = word6[15:0];
-  wire [15:0] m01 = word6[31:16];
-  wire [15:0] m02 = word7[15:0];
-  wire [15:0] m10 = word7[31:16];
-  wire [15:0] m11 = word8[15:0];
-  wire [15:0] m12 = word8[31:16];
-  wire [15:0] m20 = word9[15:0];
-  wire [15:0] m21 = word9[31:16];
-  wire [15:0] m22 = word10[15:0];
+  generate
+    for (row = 0; row < 37; row = row + 1) begin : g_value
+      if (COMPUTED[row]) begin : g_stored
+        localparam [5:0] INDEX = row;
+        reg [23:0] stored;
 
-  // lower triangle of A, the coupling block as M or its transpose
-  wire [15:0] a00 = word0[15:0];
-  wire [15:0] a10 = word0[31:16];
-  wire [15:0] a11 = word1[15:0];
-  wire [15:0] a20 = word1[31:16];
-  wire [15:0] a21 = word2[15:0];
-  wire [15:0] a22 = word2[31:16];
-  wire [15:0] a30 = m00;
-  wire [15:0] a31 = swapped ? m01 : m10;
-  wire [15:0] a32 = swapped ? m02 : m20;
-  wire [15:0] a33 = word3[15:0];
-  wire [15:0] a40 = swapped ? m10 : m01;
-  wire [15:0] a41 = m11;
-  wire [15:0] a42 = swapped ? m12 : m21;
-  wire [15:0] a43 = word3[31:16];
-  wire [15:0] a44 = word4[15:0];
-  wire [15:0] a50 = swapped ? m20 : m02;
-  wire [15:0] a51 = swapped ? m21 : m12;
-  wire [15:0] a52 = m22;
-  wire [15:0] a53 = word4[31:16];
-  wire [15:0] a54 = word5[15:0];
-  wire [15:0] a55 = word5[31:16];
+        always @(posedge gclk) begin
+          if (value_write && product_dest == INDEX) begin
+            stored <= value_data;
+          end
+        end
+
+        assign entries[24 * row +: 24] = stored;
+      end else begin : g_initial
+        assign entries[24 * row +: 24] = {initial_entries[16 * row +: 16], 8'd0};
+      end
+    end
+  endgenerate
 
   // datapath registers
   always @(posedge gclk) begin
-    if (start) begin
-      value[0] <= {a00, 8'd0};
-      value[1] <= {a10, 8'd0};
-      value[2] <= {a11, 8'd0};
-      value[3] <= {a20, 8'd0};
-      value[4] <= {a21, 8'd0};
-      value[5] <= {a22, 8'd0};
-      value[6] <= {a30, 8'd0};
-      value[7] <= {a31, 8'd0};
-      value[8] <= {a32, 8'd0};
-      value[9] <= {a33, 8'd0};
-      value[10] <= {a40, 8'd0};
-      value[11] <= {a41, 8'd0};
-      value[12] <= {a42, 8'd0};
-      value[13] <= {a43, 8'd0};
-      value[14] <= {a44, 8'd0};
-      value[15] <= {a50, 8'd0};
-      value[16] <= {a51, 8'd0};
-      value[17] <= {a52, 8'd0};
-      value[18] <= {a53, 8'd0};
-      value[19] <= {a54, 8'd0};
-      value[20] <= {a55, 8'd0};
-    end else if (value_write) begin
-      value[product_dest] <= value_data;
-    end
-
     if (take_valid) begin
       recip_mantissa[take_column] <= next_mantissa;
       recip_shift[take_column] <= next_shift;
@@ -478,7 +530,7 @@ module lmm_refactor (
     end
 
     if (start) begin
-      pivot_base <= {{8{a11[15]}}, a11, 8'd0};
+      pivot_base <= {{8{first_base[15]}}, first_base, 8'd0};
     end else if (product_mac && product_last && product_base) begin
       pivot_base <= running_sum[51:20];
     end
@@ -488,7 +540,7 @@ module lmm_refactor (
     end
 
     if (start) begin
-      pivot <= {a00, 8'd0};
+      pivot <= {first_pivot, 8'd0};
     end else if (term_valid) begin
       pivot <= next_pivot;
     end
