@@ -76,8 +76,9 @@ module lmm_refactor (
   wire        head_incoming = l0_we & (writing == head);
   wire [10:0] incoming_word = head_incoming ? (11'd1 << l0_index) : 11'd0;
   wire        head_complete = allocated[head] & (&(head_filled | incoming_word));
-  wire start = ~running & ~fs_done & head_complete & fs_ready;
-  wire finish;
+  // no start in the delivery cycle, because fs_ready falls only in the cycle after it
+  wire        start = ~running & ~fs_done & head_complete & fs_ready;
+  wire        finish;
 
   assign l0_ready = ~&allocated;
   assign busy = running | head_complete;
@@ -201,7 +202,7 @@ module lmm_refactor (
     .done         (rom_done)
   );
 
-  // issue stage
+  // schedule word
   reg       issue_valid;
   reg [1:0] issue_kind;
   reg [5:0] issue_a;
@@ -256,8 +257,6 @@ module lmm_refactor (
   // coupling entries of the head buffer
   wire [31:0] word0 = head ? words1[0] : words0[0];
   wire [31:0] word1 = head ? words1[1] : words0[1];
-  wire [15:0] first_pivot = (head_incoming && l0_index == 4'd0) ? l0_data[15:0] : word0[15:0];
-  wire [15:0] first_base = (head_incoming && l0_index == 4'd1) ? l0_data[15:0] : word1[15:0];
   wire [31:0] word2 = head ? words1[2] : words0[2];
   wire [31:0] word3 = head ? words1[3] : words0[3];
   wire [31:0] word4 = head ? words1[4] : words0[4];
@@ -268,6 +267,8 @@ module lmm_refactor (
   wire [31:0] word9 = head ? words1[9] : words0[9];
   wire [15:0] word10 = head ? words1[10][15:0] : words0[10][15:0];
   wire        swapped = head ? transpose[1] : transpose[0];
+  wire [15:0] first_pivot = (head_incoming && l0_index == 4'd0) ? l0_data[15:0] : word0[15:0];
+  wire [15:0] first_base = (head_incoming && l0_index == 4'd1) ? l0_data[15:0] : word1[15:0];
 
   wire [15:0] m00 = word6[15:0];
   wire [15:0] m01 = word6[31:16];
@@ -346,6 +347,80 @@ module lmm_refactor (
     operand_init <= dest_entry;
   end
 
+  // pipeline tags
+  reg        operand_valid;
+  reg [1:0]  operand_kind;
+  reg [5:0]  operand_dest;
+  reg        operand_acc;
+  reg        operand_first;
+  reg        operand_last;
+  reg        operand_base;
+  reg        partial_valid;
+  reg [1:0]  partial_kind;
+  reg [5:0]  partial_dest;
+  reg        partial_acc;
+  reg        partial_first;
+  reg        partial_last;
+  reg        partial_base;
+  reg        product_valid;
+  reg [1:0]  product_kind;
+  reg [5:0]  product_dest;
+  reg        product_acc;
+  reg        product_first;
+  reg        product_last;
+  reg        product_base;
+  reg        term_valid;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      operand_kind <= MAC;
+      operand_dest <= 6'd0;
+      operand_acc <= 1'b0;
+      operand_first <= 1'b0;
+      operand_last <= 1'b0;
+      operand_base <= 1'b0;
+      partial_valid <= 1'b0;
+      partial_kind <= MAC;
+      partial_dest <= 6'd0;
+      partial_acc <= 1'b0;
+      partial_first <= 1'b0;
+      partial_last <= 1'b0;
+      partial_base <= 1'b0;
+      product_valid <= 1'b0;
+      product_kind <= MAC;
+      product_dest <= 6'd0;
+      product_acc <= 1'b0;
+      product_first <= 1'b0;
+      product_last <= 1'b0;
+      product_base <= 1'b0;
+      term_valid <= 1'b0;
+    end else begin
+      operand_valid <= issue_valid;
+      operand_kind <= issue_kind;
+      operand_dest <= issue_dest;
+      operand_acc <= issue_acc;
+      operand_first <= issue_first;
+      operand_last <= issue_last;
+      operand_base <= issue_base;
+      partial_valid <= operand_valid;
+      partial_kind <= operand_kind;
+      partial_dest <= operand_dest;
+      partial_acc <= operand_acc;
+      partial_first <= operand_first;
+      partial_last <= operand_last;
+      partial_base <= operand_base;
+      product_valid <= partial_valid;
+      product_kind <= partial_kind;
+      product_dest <= partial_dest;
+      product_acc <= partial_acc;
+      product_first <= partial_first;
+      product_last <= partial_last;
+      product_base <= partial_base;
+      term_valid <= product_valid & (product_kind == PIVOT);
+    end
+  end
+
   // partial products on the two halves of the multiplier
   wire signed [23:0] multiplicand = operand_a;
   wire signed [12:0] multiplier_low = {1'b0, operand_b[11:0]};
@@ -398,30 +473,6 @@ module lmm_refactor (
   reg  signed [51:0] accumulator0;
   reg  signed [51:0] accumulator1;
 
-  // pipeline tags
-  reg        operand_valid;
-  reg [1:0]  operand_kind;
-  reg [5:0]  operand_dest;
-  reg        operand_acc;
-  reg        operand_first;
-  reg        operand_last;
-  reg        operand_base;
-  reg        partial_valid;
-  reg [1:0]  partial_kind;
-  reg [5:0]  partial_dest;
-  reg        partial_acc;
-  reg        partial_first;
-  reg        partial_last;
-  reg        partial_base;
-  reg        product_valid;
-  reg [1:0]  product_kind;
-  reg [5:0]  product_dest;
-  reg        product_acc;
-  reg        product_first;
-  reg        product_last;
-  reg        product_base;
-  reg        term_valid;
-
   wire signed [51:0] initial_sum = {{8{product_init[15]}}, product_init, 28'h0080000};
   wire signed [51:0] previous_sum = product_acc ? accumulator1 : accumulator0;
   wire signed [51:0] running_sum = (product_first ? initial_sum : previous_sum) - {{4{product[47]}}, product};
@@ -429,60 +480,10 @@ module lmm_refactor (
   wire               sum_low = running_sum[51] & ~(&running_sum[50:43]);
   wire [23:0]        sum_value = sum_high ? 24'h7fffff : (sum_low ? 24'h800000 : running_sum[43:20]);
 
-  wire product_mac = product_valid & (product_kind == MAC);
-  wire product_scaled = product_valid & (product_kind != MAC);
-  wire value_write = product_scaled | (product_mac & product_last & ~product_base);
+  wire        product_mac = product_valid & (product_kind == MAC);
+  wire        product_scaled = product_valid & (product_kind != MAC);
+  wire        value_write = product_scaled | (product_mac & product_last & ~product_base);
   wire [23:0] value_data = product_scaled ? scaled : sum_value;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      operand_valid <= 1'b0;
-      operand_kind <= MAC;
-      operand_dest <= 6'd0;
-      operand_acc <= 1'b0;
-      operand_first <= 1'b0;
-      operand_last <= 1'b0;
-      operand_base <= 1'b0;
-      partial_valid <= 1'b0;
-      partial_kind <= MAC;
-      partial_dest <= 6'd0;
-      partial_acc <= 1'b0;
-      partial_first <= 1'b0;
-      partial_last <= 1'b0;
-      partial_base <= 1'b0;
-      product_valid <= 1'b0;
-      product_kind <= MAC;
-      product_dest <= 6'd0;
-      product_acc <= 1'b0;
-      product_first <= 1'b0;
-      product_last <= 1'b0;
-      product_base <= 1'b0;
-      term_valid <= 1'b0;
-    end else begin
-      operand_valid <= issue_valid;
-      operand_kind <= issue_kind;
-      operand_dest <= issue_dest;
-      operand_acc <= issue_acc;
-      operand_first <= issue_first;
-      operand_last <= issue_last;
-      operand_base <= issue_base;
-      partial_valid <= operand_valid;
-      partial_kind <= operand_kind;
-      partial_dest <= operand_dest;
-      partial_acc <= operand_acc;
-      partial_first <= operand_first;
-      partial_last <= operand_last;
-      partial_base <= operand_base;
-      product_valid <= partial_valid;
-      product_kind <= partial_kind;
-      product_dest <= partial_dest;
-      product_acc <= partial_acc;
-      product_first <= partial_first;
-      product_last <= partial_last;
-      product_base <= partial_base;
-      term_valid <= product_valid & (product_kind == PIVOT);
-    end
-  end
 
   // pivot term T and the next pivot
   reg  [23:0] term;
@@ -539,6 +540,7 @@ module lmm_refactor (
       term <= scaled;
     end
 
+    // the pivot register alone feeds the reciprocal, so a pivot clamp can go at its output
     if (start) begin
       pivot <= {first_pivot, 8'd0};
     end else if (term_valid) begin
@@ -554,6 +556,7 @@ module lmm_refactor (
       fs_data <= 29'd0;
       fs_done <= 1'b0;
     end else begin
+      // the schedule never puts a reciprocal and a factor on the same edge
       fs_we <= take_valid | (product_valid & (product_kind == SCALE));
       if (take_valid) begin
         fs_addr <= {2'b10, take_column};
