@@ -120,8 +120,10 @@ module lmm_lane #(
   wire [55:0] accumulator_base = partial_first ? round_constant : accumulator;
   wire [55:0] base_addend = accumulator_base ^ {56{partial_subtract}};
   wire [55:0] save_sum = base_addend ^ high_scaled ^ low_scaled;
-  wire [55:0] save_carry = (base_addend & high_scaled) | (base_addend & low_scaled) | (high_scaled & low_scaled);
-  wire [55:0] total = save_sum + {save_carry[54:0], 1'b0};
+  wire [54:0] save_carry = (base_addend[54:0] & high_scaled[54:0])
+                         | (base_addend[54:0] & low_scaled[54:0])
+                         | (high_scaled[54:0] & low_scaled[54:0]);
+  wire [55:0] total = save_sum + {save_carry, 1'b0};
   wire [55:0] accumulator_next = total ^ {56{partial_subtract}};
 
   always @(posedge gclk) begin

@@ -4,13 +4,10 @@ module lmm_lane_schedule #(
 ) (
   input  wire [6:0]          cycle,
   output reg  [LANES*18-1:0] control,
-  output reg  [34:0]             write,
+  output reg  [34:0]           write,
   output reg  [LANES-1:0]    busy,
   output reg                 volt_release,
-  output reg                 step_end,
-  output wire [104:0]            writer,
-  output wire [LANES*37-1:0] a_used,
-  output wire [LANES*57-1:0] b_used
+  output reg                 step_end
 );
 
   // lane control word: issue, a source, b source, subtract, double, first, kind
@@ -137,49 +134,6 @@ module lmm_lane_schedule #(
       localparam [1:0] RND21 = 2'd1;
       localparam [1:0] RND23 = 2'd2;
       localparam [1:0] SCL23 = 2'd3;
-
-      // lane that writes each destination
-      assign writer[3*W_I0 +: 3] = 3'd0;
-      assign writer[3*W_I1 +: 3] = 3'd1;
-      assign writer[3*W_I2 +: 3] = 3'd1;
-      assign writer[3*W_I3 +: 3] = 3'd0;
-      assign writer[3*W_I4 +: 3] = 3'd1;
-      assign writer[3*W_I5 +: 3] = 3'd0;
-      assign writer[3*W_D0 +: 3] = 3'd0;
-      assign writer[3*W_D1 +: 3] = 3'd1;
-      assign writer[3*W_D2 +: 3] = 3'd0;
-      assign writer[3*W_D3 +: 3] = 3'd1;
-      assign writer[3*W_D4 +: 3] = 3'd1;
-      assign writer[3*W_D5 +: 3] = 3'd0;
-      assign writer[3*W_R0 +: 3] = 3'd1;
-      assign writer[3*W_R1 +: 3] = 3'd0;
-      assign writer[3*W_R2 +: 3] = 3'd0;
-      assign writer[3*W_R3 +: 3] = 3'd1;
-      assign writer[3*W_R4 +: 3] = 3'd1;
-      assign writer[3*W_R5 +: 3] = 3'd1;
-      assign writer[3*W_Y1 +: 3] = 3'd1;
-      assign writer[3*W_Y2 +: 3] = 3'd1;
-      assign writer[3*W_Y3 +: 3] = 3'd0;
-      assign writer[3*W_Y4 +: 3] = 3'd0;
-      assign writer[3*W_Y5 +: 3] = 3'd1;
-      assign writer[3*W_Z0 +: 3] = 3'd0;
-      assign writer[3*W_Z1 +: 3] = 3'd0;
-      assign writer[3*W_Z2 +: 3] = 3'd0;
-      assign writer[3*W_Z3 +: 3] = 3'd0;
-      assign writer[3*W_Z4 +: 3] = 3'd0;
-      assign writer[3*W_GAMMA0 +: 3] = 3'd0;
-      assign writer[3*W_GAMMA1 +: 3] = 3'd1;
-      assign writer[3*W_GAMMA2 +: 3] = 3'd0;
-      assign writer[3*W_GAMMA3 +: 3] = 3'd1;
-      assign writer[3*W_GAMMA4 +: 3] = 3'd1;
-      assign writer[3*W_GAMMA5 +: 3] = 3'd0;
-      assign writer[3*W_THRUST +: 3] = 3'd0;
-
-      // operand sources that each lane reads
-      assign a_used[0*37 +: 37] = 37'b0000111000110001110111011111111111110;
-      assign b_used[0*57 +: 57] = 57'b000000111111111001011111111011011111111111110001111111110;
-      assign a_used[1*37 +: 37] = 37'b0000111111001011111011111111111111110;
-      assign b_used[1*57 +: 57] = 57'b000000111000000111111010010111111110011110011111111111110;
 
       always @(*) begin
         control = {LANES*18{1'b0}};
@@ -670,51 +624,6 @@ module lmm_lane_schedule #(
       localparam [1:0] RND23 = 2'd2;
       localparam [1:0] SCL23 = 2'd3;
 
-      // lane that writes each destination
-      assign writer[3*W_I0 +: 3] = 3'd2;
-      assign writer[3*W_I1 +: 3] = 3'd0;
-      assign writer[3*W_I2 +: 3] = 3'd0;
-      assign writer[3*W_I3 +: 3] = 3'd1;
-      assign writer[3*W_I4 +: 3] = 3'd2;
-      assign writer[3*W_I5 +: 3] = 3'd1;
-      assign writer[3*W_D0 +: 3] = 3'd1;
-      assign writer[3*W_D1 +: 3] = 3'd2;
-      assign writer[3*W_D2 +: 3] = 3'd0;
-      assign writer[3*W_D3 +: 3] = 3'd1;
-      assign writer[3*W_D4 +: 3] = 3'd0;
-      assign writer[3*W_D5 +: 3] = 3'd0;
-      assign writer[3*W_R0 +: 3] = 3'd0;
-      assign writer[3*W_R1 +: 3] = 3'd1;
-      assign writer[3*W_R2 +: 3] = 3'd1;
-      assign writer[3*W_R3 +: 3] = 3'd2;
-      assign writer[3*W_R4 +: 3] = 3'd2;
-      assign writer[3*W_R5 +: 3] = 3'd0;
-      assign writer[3*W_Y1 +: 3] = 3'd0;
-      assign writer[3*W_Y2 +: 3] = 3'd0;
-      assign writer[3*W_Y3 +: 3] = 3'd0;
-      assign writer[3*W_Y4 +: 3] = 3'd2;
-      assign writer[3*W_Y5 +: 3] = 3'd1;
-      assign writer[3*W_Z0 +: 3] = 3'd0;
-      assign writer[3*W_Z1 +: 3] = 3'd0;
-      assign writer[3*W_Z2 +: 3] = 3'd0;
-      assign writer[3*W_Z3 +: 3] = 3'd0;
-      assign writer[3*W_Z4 +: 3] = 3'd0;
-      assign writer[3*W_GAMMA0 +: 3] = 3'd2;
-      assign writer[3*W_GAMMA1 +: 3] = 3'd0;
-      assign writer[3*W_GAMMA2 +: 3] = 3'd2;
-      assign writer[3*W_GAMMA3 +: 3] = 3'd2;
-      assign writer[3*W_GAMMA4 +: 3] = 3'd2;
-      assign writer[3*W_GAMMA5 +: 3] = 3'd0;
-      assign writer[3*W_THRUST +: 3] = 3'd1;
-
-      // operand sources that each lane reads
-      assign a_used[0*37 +: 37] = 37'b0001111100001001110001111111111111110;
-      assign b_used[0*57 +: 57] = 57'b000000111111111101000100111111111000011000011111111111110;
-      assign a_used[1*37 +: 37] = 37'b0001011000110001110010011111111111110;
-      assign b_used[1*57 +: 57] = 57'b000000111000000111111001001011011111111111110001110000000;
-      assign a_used[2*37 +: 37] = 37'b0000111011000001110100111110001111110;
-      assign b_used[2*57 +: 57] = 57'b000000111000000000101111010100100110000110001110001111110;
-
       always @(*) begin
         control = {LANES*18{1'b0}};
         write = 35'd0;
@@ -1162,53 +1071,6 @@ module lmm_lane_schedule #(
       localparam [1:0] RND23 = 2'd2;
       localparam [1:0] SCL23 = 2'd3;
 
-      // lane that writes each destination
-      assign writer[3*W_I0 +: 3] = 3'd0;
-      assign writer[3*W_I1 +: 3] = 3'd1;
-      assign writer[3*W_I2 +: 3] = 3'd1;
-      assign writer[3*W_I3 +: 3] = 3'd2;
-      assign writer[3*W_I4 +: 3] = 3'd2;
-      assign writer[3*W_I5 +: 3] = 3'd1;
-      assign writer[3*W_D0 +: 3] = 3'd3;
-      assign writer[3*W_D1 +: 3] = 3'd2;
-      assign writer[3*W_D2 +: 3] = 3'd0;
-      assign writer[3*W_D3 +: 3] = 3'd3;
-      assign writer[3*W_D4 +: 3] = 3'd0;
-      assign writer[3*W_D5 +: 3] = 3'd0;
-      assign writer[3*W_R0 +: 3] = 3'd1;
-      assign writer[3*W_R1 +: 3] = 3'd3;
-      assign writer[3*W_R2 +: 3] = 3'd2;
-      assign writer[3*W_R3 +: 3] = 3'd3;
-      assign writer[3*W_R4 +: 3] = 3'd2;
-      assign writer[3*W_R5 +: 3] = 3'd1;
-      assign writer[3*W_Y1 +: 3] = 3'd1;
-      assign writer[3*W_Y2 +: 3] = 3'd1;
-      assign writer[3*W_Y3 +: 3] = 3'd3;
-      assign writer[3*W_Y4 +: 3] = 3'd0;
-      assign writer[3*W_Y5 +: 3] = 3'd3;
-      assign writer[3*W_Z0 +: 3] = 3'd0;
-      assign writer[3*W_Z1 +: 3] = 3'd0;
-      assign writer[3*W_Z2 +: 3] = 3'd0;
-      assign writer[3*W_Z3 +: 3] = 3'd0;
-      assign writer[3*W_Z4 +: 3] = 3'd0;
-      assign writer[3*W_GAMMA0 +: 3] = 3'd2;
-      assign writer[3*W_GAMMA1 +: 3] = 3'd1;
-      assign writer[3*W_GAMMA2 +: 3] = 3'd2;
-      assign writer[3*W_GAMMA3 +: 3] = 3'd3;
-      assign writer[3*W_GAMMA4 +: 3] = 3'd1;
-      assign writer[3*W_GAMMA5 +: 3] = 3'd2;
-      assign writer[3*W_THRUST +: 3] = 3'd0;
-
-      // operand sources that each lane reads
-      assign a_used[0*37 +: 37] = 37'b0011010000000001110001011000001111110;
-      assign b_used[0*57 +: 57] = 57'b001110111111111101001111100000000000111111110000000000000;
-      assign a_used[1*37 +: 37] = 37'b0001111100001000000001111111111111110;
-      assign b_used[1*57 +: 57] = 57'b000000111000000000000000000111111000011000011111111111110;
-      assign a_used[2*37 +: 37] = 37'b0000011010100000000000101111111111110;
-      assign b_used[2*57 +: 57] = 57'b000000111000000000100010010100110101000101001111111111110;
-      assign a_used[3*37 +: 37] = 37'b0011111001010001110010011111111110100;
-      assign b_used[3*57 +: 57] = 57'b000000010000000111111001111011110010100010101111111110000;
-
       always @(*) begin
         control = {LANES*18{1'b0}};
         write = 35'd0;
@@ -1642,55 +1504,6 @@ module lmm_lane_schedule #(
       localparam [1:0] RND23 = 2'd2;
       localparam [1:0] SCL23 = 2'd3;
 
-      // lane that writes each destination
-      assign writer[3*W_I0 +: 3] = 3'd4;
-      assign writer[3*W_I1 +: 3] = 3'd3;
-      assign writer[3*W_I2 +: 3] = 3'd0;
-      assign writer[3*W_I3 +: 3] = 3'd0;
-      assign writer[3*W_I4 +: 3] = 3'd0;
-      assign writer[3*W_I5 +: 3] = 3'd3;
-      assign writer[3*W_D0 +: 3] = 3'd2;
-      assign writer[3*W_D1 +: 3] = 3'd1;
-      assign writer[3*W_D2 +: 3] = 3'd4;
-      assign writer[3*W_D3 +: 3] = 3'd2;
-      assign writer[3*W_D4 +: 3] = 3'd1;
-      assign writer[3*W_D5 +: 3] = 3'd0;
-      assign writer[3*W_R0 +: 3] = 3'd2;
-      assign writer[3*W_R1 +: 3] = 3'd4;
-      assign writer[3*W_R2 +: 3] = 3'd1;
-      assign writer[3*W_R3 +: 3] = 3'd4;
-      assign writer[3*W_R4 +: 3] = 3'd3;
-      assign writer[3*W_R5 +: 3] = 3'd4;
-      assign writer[3*W_Y1 +: 3] = 3'd3;
-      assign writer[3*W_Y2 +: 3] = 3'd2;
-      assign writer[3*W_Y3 +: 3] = 3'd1;
-      assign writer[3*W_Y4 +: 3] = 3'd0;
-      assign writer[3*W_Y5 +: 3] = 3'd2;
-      assign writer[3*W_Z0 +: 3] = 3'd0;
-      assign writer[3*W_Z1 +: 3] = 3'd0;
-      assign writer[3*W_Z2 +: 3] = 3'd0;
-      assign writer[3*W_Z3 +: 3] = 3'd0;
-      assign writer[3*W_Z4 +: 3] = 3'd0;
-      assign writer[3*W_GAMMA0 +: 3] = 3'd3;
-      assign writer[3*W_GAMMA1 +: 3] = 3'd1;
-      assign writer[3*W_GAMMA2 +: 3] = 3'd1;
-      assign writer[3*W_GAMMA3 +: 3] = 3'd3;
-      assign writer[3*W_GAMMA4 +: 3] = 3'd3;
-      assign writer[3*W_GAMMA5 +: 3] = 3'd2;
-      assign writer[3*W_THRUST +: 3] = 3'd0;
-
-      // operand sources that each lane reads
-      assign a_used[0*37 +: 37] = 37'b0011110000000001110000010101001111110;
-      assign b_used[0*57 +: 57] = 57'b001110111111111000001111000000000010111111110000000000000;
-      assign a_used[1*37 +: 37] = 37'b0101111000100000010000111001110001110;
-      assign b_used[1*57 +: 57] = 57'b000000010000000100100010111100010001000001000001110001110;
-      assign a_used[2*37 +: 37] = 37'b0110111000001000110010011111111110010;
-      assign b_used[2*57 +: 57] = 57'b000000010000000111111001001111010000010000010001111110000;
-      assign a_used[3*37 +: 37] = 37'b0100111010000000000000011110001111110;
-      assign b_used[3*57 +: 57] = 57'b000000111000000000000000000001100100000100001110001111110;
-      assign a_used[4*37 +: 37] = 37'b0001111101010000000001001111111010110;
-      assign b_used[4*57 +: 57] = 57'b000000111000000001000100100000111010101010101111110000000;
-
       always @(*) begin
         control = {LANES*18{1'b0}};
         write = 35'd0;
@@ -2110,57 +1923,6 @@ module lmm_lane_schedule #(
       localparam [1:0] RND21 = 2'd1;
       localparam [1:0] RND23 = 2'd2;
       localparam [1:0] SCL23 = 2'd3;
-
-      // lane that writes each destination
-      assign writer[3*W_I0 +: 3] = 3'd0;
-      assign writer[3*W_I1 +: 3] = 3'd2;
-      assign writer[3*W_I2 +: 3] = 3'd1;
-      assign writer[3*W_I3 +: 3] = 3'd0;
-      assign writer[3*W_I4 +: 3] = 3'd4;
-      assign writer[3*W_I5 +: 3] = 3'd3;
-      assign writer[3*W_D0 +: 3] = 3'd4;
-      assign writer[3*W_D1 +: 3] = 3'd3;
-      assign writer[3*W_D2 +: 3] = 3'd5;
-      assign writer[3*W_D3 +: 3] = 3'd0;
-      assign writer[3*W_D4 +: 3] = 3'd2;
-      assign writer[3*W_D5 +: 3] = 3'd0;
-      assign writer[3*W_R0 +: 3] = 3'd1;
-      assign writer[3*W_R1 +: 3] = 3'd4;
-      assign writer[3*W_R2 +: 3] = 3'd2;
-      assign writer[3*W_R3 +: 3] = 3'd5;
-      assign writer[3*W_R4 +: 3] = 3'd4;
-      assign writer[3*W_R5 +: 3] = 3'd1;
-      assign writer[3*W_Y1 +: 3] = 3'd3;
-      assign writer[3*W_Y2 +: 3] = 3'd2;
-      assign writer[3*W_Y3 +: 3] = 3'd3;
-      assign writer[3*W_Y4 +: 3] = 3'd5;
-      assign writer[3*W_Y5 +: 3] = 3'd4;
-      assign writer[3*W_Z0 +: 3] = 3'd0;
-      assign writer[3*W_Z1 +: 3] = 3'd0;
-      assign writer[3*W_Z2 +: 3] = 3'd0;
-      assign writer[3*W_Z3 +: 3] = 3'd0;
-      assign writer[3*W_Z4 +: 3] = 3'd0;
-      assign writer[3*W_GAMMA0 +: 3] = 3'd2;
-      assign writer[3*W_GAMMA1 +: 3] = 3'd5;
-      assign writer[3*W_GAMMA2 +: 3] = 3'd3;
-      assign writer[3*W_GAMMA3 +: 3] = 3'd5;
-      assign writer[3*W_GAMMA4 +: 3] = 3'd3;
-      assign writer[3*W_GAMMA5 +: 3] = 3'd3;
-      assign writer[3*W_THRUST +: 3] = 3'd0;
-
-      // operand sources that each lane reads
-      assign a_used[0*37 +: 37] = 37'b1111010000000000000010010000001111110;
-      assign b_used[0*57 +: 57] = 57'b001000111111111010001000000000000111111111110000000000000;
-      assign a_used[1*37 +: 37] = 37'b1000001100001000000000001111111001010;
-      assign b_used[1*57 +: 57] = 57'b000000111000000000000000000000111000011000011111110000000;
-      assign a_used[2*37 +: 37] = 37'b0011011000100000000000010001110001110;
-      assign b_used[2*57 +: 57] = 57'b000000111000000100000000000110010001000001000001110001110;
-      assign a_used[3*37 +: 37] = 37'b1111010000000000000000111000001111110;
-      assign b_used[3*57 +: 57] = 57'b000000111000000000100010111101000000000000000000001111110;
-      assign a_used[4*37 +: 37] = 37'b1011001010010001111000011111110100100;
-      assign b_used[4*57 +: 57] = 57'b000000111000000111110001001011110100100100101111110000000;
-      assign a_used[5*37 +: 37] = 37'b0111011001000000110001011110001111110;
-      assign b_used[5*57 +: 57] = 57'b000000010000000001001111100000100010000010001110001111110;
 
       always @(*) begin
         control = {LANES*18{1'b0}};

@@ -44,7 +44,6 @@ module lmm_lanes #(
   localparam WRITE_GAMMA = 28;
   localparam WRITE_THRUST = 34;
 
-  integer source_index;
   integer phase;
 
   // sequencer
@@ -55,9 +54,6 @@ module lmm_lanes #(
   wire [LANES*18-1:0]  control;
   wire [34:0]          write;
   wire [LANES-1:0]     busy;
-  wire [104:0]         writer;
-  wire [LANES*37-1:0]  a_used;
-  wire [LANES*57-1:0]  b_used;
   wire                 thrust_load;
   wire                 curr_load;
   wire                 volt_release;
@@ -80,9 +76,6 @@ module lmm_lanes #(
     .control      (control),
     .write        (write),
     .busy         (busy),
-    .writer       (writer),
-    .a_used       (a_used),
-    .b_used       (b_used),
     .thrust_load  (thrust_load),
     .curr_load    (curr_load),
     .volt_release (volt_release)
@@ -169,17 +162,8 @@ module lmm_lanes #(
   reg [23:0] gamma [0:5];
 
   // result writes
-  // The table places each result on a fixed lane, so every destination takes
-  // one lane's result without a merge.
   wire [35*24-1:0] write_data;
   wire [34:0]      write_enable = advance ? write : 35'd0;
-
-  genvar r;
-  generate
-    for (r = 0; r < 35; r = r + 1) begin : destination
-      assign write_data[24*r +: 24] = result[24*writer[3*r +: 3] +: 24];
-    end
-  endgenerate
 
   // currents and derivatives, cleared for an incoming slot at the start
   genvar p;
@@ -232,84 +216,73 @@ module lmm_lanes #(
     end
   end
 
-  // operand a sources, in the order of the schedule table
-  wire [23:0] a_source [0:36];
-  // operand b sources
-  wire [23:0] b_source [0:56];
+  // operand sources, in the order of the schedule table
+  wire [31*24-1:24] a_source;
+  wire [51*24-1:24] b_source;
 
-  assign a_source[0] = 24'd0;
-  assign b_source[0] = 24'd0;
-
-  genvar k;
   generate
     for (p = 0; p < 6; p = p + 1) begin : vectors
-      assign a_source[1 + p] = current[p];
-      assign a_source[7 + p] = derivative[p];
-      assign a_source[13 + p] = rho[p];
-      assign a_source[24 + p] = {{3{volt[16*p + 15]}}, volt[16*p +: 16], 5'd0};
-      assign b_source[1 + p] = record_g[24*p +: 24];
-      assign b_source[7 + p] = record_dl[24*p +: 24];
-      assign b_source[13 + p] = record_k[24*p +: 24];
-      assign b_source[19 + p] = gamma[p];
-      assign b_source[42 + p] = mantissa[24*p +: 24];
+      assign a_source[24*(1 + p) +: 24] = current[p];
+      assign a_source[24*(7 + p) +: 24] = derivative[p];
+      assign a_source[24*(13 + p) +: 24] = rho[p];
+      assign a_source[24*(24 + p) +: 24] = {{3{volt[16*p + 15]}}, volt[16*p +: 16], 5'd0};
+      assign b_source[24*(1 + p) +: 24] = record_g[24*p +: 24];
+      assign b_source[24*(7 + p) +: 24] = record_dl[24*p +: 24];
+      assign b_source[24*(13 + p) +: 24] = record_k[24*p +: 24];
+      assign b_source[24*(19 + p) +: 24] = gamma[p];
+      assign b_source[24*(42 + p) +: 24] = mantissa[24*p +: 24];
     end
     for (p = 1; p < 6; p = p + 1) begin : forward_vector
-      assign a_source[18 + p] = forward[p];
+      assign a_source[24*(18 + p) +: 24] = forward[p];
     end
     for (p = 0; p < 15; p = p + 1) begin : factor_entry
-      assign b_source[27 + p] = factor[24*p +: 24];
-    end
-    for (k = 0; k < 6; k = k + 1) begin : bypass
-      if (k < LANES) begin : used
-        assign a_source[31 + k] = result[24*k +: 24];
-        assign b_source[51 + k] = result[24*k +: 24];
-      end else begin : unused
-        assign a_source[31 + k] = 24'd0;
-        assign b_source[51 + k] = 24'd0;
-      end
+      assign b_source[24*(27 + p) +: 24] = factor[24*p +: 24];
     end
   endgenerate
 
-  assign a_source[30] = record_vel;
-  assign b_source[25] = {{3{record_res[15]}}, record_res[15:0], 5'd0};
-  assign b_source[26] = {{3{record_res[31]}}, record_res[31:16], 5'd0};
-  assign b_source[48] = step_scale;
-  assign b_source[49] = 24'h100000;
-  assign b_source[50] = 24'h800000;
+  assign a_source[24*30 +: 24] = record_vel;
+  assign b_source[24*25 +: 24] = {{3{record_res[15]}}, record_res[15:0], 5'd0};
+  assign b_source[24*26 +: 24] = {{3{record_res[31]}}, record_res[31:16], 5'd0};
+  assign b_source[24*48 +: 24] = step_scale;
+  assign b_source[24*49 +: 24] = 24'h100000;
+  assign b_source[24*50 +: 24] = 24'h800000;
+
+  // operand selection and result routing of the table
+  wire [LANES*24-1:0] operand_a;
+  wire [LANES*24-1:0] operand_b;
+  wire [LANES*6-1:0]  a_select;
+  wire [LANES*6-1:0]  b_select;
+
+  genvar k;
+  generate
+    for (k = 0; k < LANES; k = k + 1) begin : select
+      assign a_select[6*k +: 6] = control[18*k + 11 +: 6];
+      assign b_select[6*k +: 6] = control[18*k + 5 +: 6];
+    end
+  endgenerate
+
+  lmm_lane_routing #(
+    .LANES (LANES)
+  ) u_routing (
+    .a_select   (a_select),
+    .b_select   (b_select),
+    .a_source   (a_source),
+    .b_source   (b_source),
+    .result     (result),
+    .operand_a  (operand_a),
+    .operand_b  (operand_b),
+    .write_data (write_data)
+  );
 
   // lanes
   generate
     for (k = 0; k < LANES; k = k + 1) begin : lane
-      wire [17:0] word = control[18*k +: 18];
-      wire [5:0]  a_select = word[16:11];
-      wire [5:0]  b_select = word[10:5];
-      reg  [23:0] operand_a;
-      reg  [23:0] operand_b;
-      reg  [4:0]  shift;
-
-      // Only the sources that this lane reads in the table are wired, which
-      // keeps each operand multiplexer near half of the full set.
-      always @(*) begin
-        operand_a = 24'd0;
-        for (source_index = 0; source_index < 37; source_index = source_index + 1) begin
-          if (a_used[37*k + source_index] && a_select == source_index[5:0]) begin
-            operand_a = operand_a | a_source[source_index];
-          end
-        end
-      end
-
-      always @(*) begin
-        operand_b = 24'd0;
-        for (source_index = 0; source_index < 57; source_index = source_index + 1) begin
-          if (b_used[57*k + source_index] && b_select == source_index[5:0]) begin
-            operand_b = operand_b | b_source[source_index];
-          end
-        end
-      end
+      wire [4:0] word = control[18*k +: 5];
+      reg  [4:0] shift;
 
       // left shift of the reciprocal that goes with a mantissa operand
       always @(*) begin
-        case (k == 0 ? b_select : 6'd0)
+        case (k == 0 ? b_select[6*k +: 6] : 6'd0)
           6'd42: shift = exponent[4:0];
           6'd43: shift = exponent[9:5];
           6'd44: shift = exponent[14:10];
@@ -327,9 +300,9 @@ module lmm_lanes #(
         .rst_n     (rst_n),
         .scan_en   (scan_en),
         .enable    (busy[k] & advance),
-        .issue     (word[17]),
-        .operand_a (operand_a),
-        .operand_b (operand_b),
+        .issue     (control[18*k + 17]),
+        .operand_a (operand_a[24*k +: 24]),
+        .operand_b (operand_b[24*k +: 24]),
         .subtract  (word[4]),
         .double    (word[3]),
         .first     (word[2]),

@@ -16,9 +16,6 @@ module lmm_step_sequencer #(
   output reg [LANES*18-1:0]  control,
   output reg [34:0]          write,
   output reg [LANES-1:0]     busy,
-  output wire [104:0]        writer,
-  output wire [LANES*37-1:0] a_used,
-  output wire [LANES*57-1:0] b_used,
   output wire                thrust_load,
   output wire                curr_load,
   output wire                volt_release
@@ -84,10 +81,7 @@ module lmm_step_sequencer #(
     .write        (table_write),
     .busy         (table_busy),
     .volt_release (table_volt),
-    .step_end     (table_end),
-    .writer       (writer),
-    .a_used       (a_used),
-    .b_used       (b_used)
+    .step_end     (table_end)
   );
 
   always @(posedge clk or negedge rst_n) begin
