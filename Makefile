@@ -1,7 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 OPENROAD ?= openroad
-YOSYS ?= yosys
 
 # pinned so that runs repeat exactly
 NUM_CORES := 8
@@ -62,13 +61,14 @@ floorplan: views
 place: views
 	$(ORFS) place
 
-$(RESULTS_DIR)/1_2_yosys.v: views
+$(RESULTS_DIR)/1_synth.odb: views
 	$(ORFS) $@
 
-count-cells: $(RESULTS_DIR)/1_2_yosys.v
+# logic cells of the synthesized netlist, before scan
+count-cells: $(RESULTS_DIR)/1_synth.odb
 	@mkdir -p $(REPORTS_DIR)
-	LMM_NETLIST=$< LMM_COUNT_FILE=$(REPORTS_DIR)/cell_count.txt LMM_VIEWS_DIR=$(VIEWS_DIR) PDK_ROOT=$(PDK_ROOT) \
-	$(YOSYS) -q -c $(ROOT)/scripts/count_cells.tcl
+	LMM_SYNTH_ODB=$< LMM_COUNT_FILE=$(REPORTS_DIR)/cell_count.txt \
+	$(OPENROAD) -exit -no_init $(ROOT)/scripts/count_cells.tcl
 
 PLACED_ODB ?= $(firstword $(wildcard $(RESULTS_DIR)/3_place.odb) $(RESULTS_DIR)/3_3_place_gp.odb)
 

@@ -66,9 +66,10 @@ export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export LMM_SPARE_RADIUS = 60
-# spares follow the repair buffers too, so they go in once placement is resized
-export POST_RESIZE_TCL = $(FLOW_DIR)/spares.tcl
+# spares follow the repair buffers too, so they and the chains go in once placement is resized
+export POST_RESIZE_TCL = $(FLOW_DIR)/resized.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/legalize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spare_map.tcl
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl

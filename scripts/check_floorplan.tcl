@@ -359,21 +359,132 @@ judge [expr { $notch_straps == 0 }] notch_grid "$notch_straps grid shapes in the
 # scan
 judge [expr { [llength $plain_flops] == 0 && $scan_flops > 0 }] scan_flops "$scan_flops scan flops, [llength $plain_flops] plain [lrange $plain_flops 0 2]"
 judge [expr { $clock_gates > 0 }] clock_gates "$clock_gates sdlclkp clock gates"
-set stitched 0
-foreach port [$block getBTerms] {
-  if { [string match scan_out* [$port getName]] } {
-    set net [$port getNet]
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] && [regexp {__s(e)?df} [[[$iterm getInst] getMaster] getName]] } {
-        incr stitched
+
+# chains: traced from each scan_in port over SCD pins and buffers to its scan_out port
+proc net_driver { net } {
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] == "INPUT" } {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_root { net } {
+  if { [info exists ::clock_roots([$net getName])] } {
+    return $::clock_roots([$net getName])
+  }
+  set root ""
+  set driver [net_driver $net]
+  if { [string match *dbBTerm $driver] } {
+    set root [$driver getName]
+  } elseif { $driver != "" } {
+    foreach pin {CLK A} {
+      set input [[$driver getInst] findITerm $pin]
+      if { $input != "NULL" && [$input getNet] != "NULL" } {
+        set root [clock_root [$input getNet]]
+        break
       }
     }
   }
+  set ::clock_roots([$net getName]) $root
+  return $root
 }
-if { $stitched == 0 } {
-  report SKIP scan_chains "no chain is stitched in this database, so chain length and clock domains are not judged"
+
+proc is_buffer { inst } {
+  return [regexp {__(clk)?buf_|__dlygate|__clkdlybuf} [[$inst getMaster] getName]]
+}
+
+# scan inputs and the port reached from a net, through buffers only
+proc chain_loads { net port_name depth } {
+  set loads {}
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getName] == $port_name } {
+      lappend loads port
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [[$iterm getMTerm] getName] == "SCD" } {
+      lappend loads $inst
+    } elseif { [$iterm isInputSignal] && [is_buffer $inst] && $depth < 8 } {
+      set output [$inst findITerm X]
+      if { [$output getNet] != "NULL" } {
+        lappend loads {*}[chain_loads [$output getNet] $port_name [expr { $depth + 1 }]]
+      }
+    }
+  }
+  return $loads
+}
+
+set chained 0
+set chain_misses {}
+set chain_lines {}
+set domain_count [dict create]
+for { set chain 0 } { $chain < 16 } { incr chain } {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set out_name "scan_out\[$chain\]"
+  if { $port == "NULL" || [$port getNet] == "NULL" } {
+    lappend chain_misses "scan_in\[$chain\] has no net"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set domains {}
+  set last ""
+  set ended 0
+  while { $length <= 20000 } {
+    set loads [chain_loads $net $out_name 0]
+    if { [lsearch $loads port] >= 0 } {
+      set ended 1
+      break
+    }
+    if { [llength $loads] != 1 } {
+      lappend chain_misses "chain $chain forks or stops after $length flops ([llength $loads] scan loads)"
+      break
+    }
+    set last [lindex $loads 0]
+    incr length
+    set clock_net [[$last findITerm CLK] getNet]
+    lappend domains [expr { $clock_net == "NULL" ? "none" : [clock_root $clock_net] }]
+    set output [$last findITerm Q]
+    if { $output == "NULL" } {
+      set output [$last findITerm Q_N]
+    }
+    set net [$output getNet]
+    if { $net == "NULL" } {
+      lappend chain_misses "chain $chain stops at [$last getName]"
+      break
+    }
+  }
+  set domains [lsort -unique $domains]
+  incr chained $length
+  dict incr domain_count [join $domains +]
+  lappend chain_lines "$chain:$length:[join $domains +]"
+  if { !$ended } {
+    continue
+  }
+  if { $length > 600 } {
+    lappend chain_misses "chain $chain has $length flops"
+  }
+  if { [llength $domains] != 1 } {
+    lappend chain_misses "chain $chain mixes [join $domains { and }]"
+  }
+  if { $last != "" && [string match *stage1* [$last getName]] } {
+    lappend chain_misses "chain $chain ends on [$last getName]"
+  }
+}
+if { $chained == 0 } {
+  report MISS scan_chains "no chain is stitched in this database"
 } else {
-  report SKIP scan_chains "$stitched chains end on a scan_out pin, their length and clock domains are not traced by this script"
+  set planned_domains [expr { [dict exists $domain_count clk] && [dict get $domain_count clk] == 15 && [dict exists $domain_count ring_clk] && [dict get $domain_count ring_clk] == 1 }]
+  judge [expr { [llength $chain_misses] == 0 && $chained == $scan_flops + 2 * [llength [array names spare_members]] && $planned_domains }] scan_chains \
+    "$chained of [expr { $scan_flops + 2 * [llength [array names spare_members]] }] scan flops on chains ([join $chain_lines { }]) [lrange $chain_misses 0 3]"
 }
 
 # spare groups: makeup, coverage and share

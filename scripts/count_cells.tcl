@@ -1,44 +1,39 @@
-yosys -import
-
-set netlist $::env(LMM_NETLIST)
+set database $::env(LMM_SYNTH_ODB)
 set count_file $::env(LMM_COUNT_FILE)
-if { ![file exists $netlist] } {
-  error "count_cells: $netlist does not exist"
+if { ![file exists $database] } {
+  puts "count_cells: $database does not exist"
+  exit 1
+}
+read_db $database
+
+set counts [dict create all 0 buffers 0 ties 0 macros 0 clock_gates 0 flops 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  dict incr counts all
+  if { [[$inst getMaster] getType] == "BLOCK" } {
+    dict incr counts macros
+  } elseif { [regexp {__(clk)?buf_|__dlygate|__clkdlybuf} $master] } {
+    dict incr counts buffers
+  } elseif { [string match *__conb_* $master] } {
+    dict incr counts ties
+  } elseif { [string match *dlclkp* $master] } {
+    dict incr counts clock_gates
+  } elseif { [regexp {__s?e?df[a-z]*_[0-9]+$} $master] } {
+    dict incr counts flops
+  }
+}
+if { [dict get $counts all] == 0 } {
+  puts "count_cells: no cells in $database"
+  exit 1
 }
 
-read_liberty -lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-foreach lib [lsort [glob $::env(LMM_VIEWS_DIR)/*.lib]] {
-  read_liberty -lib $lib
-}
-read_verilog $netlist
-hierarchy -check -top lmm
-setattr -mod -unset keep_hierarchy
-flatten
-hierarchy -top lmm
-
-proc count { selection } {
-  set listed [tee -q -s result.string select -list {*}$selection]
-  return [llength [regexp -all -inline -line {^\S+$} $listed]]
-}
-
-set all [count {t:sky130_*}]
-set buffers [count {t:sky130_fd_sc_hd__buf_* t:sky130_fd_sc_hd__clkbuf_* t:sky130_fd_sc_hd__dlygate* t:sky130_fd_sc_hd__clkdlybuf*}]
-set ties [count {t:sky130_fd_sc_hd__conb_*}]
-set macros [count {t:sky130_sram_*}]
-set clock_gates [count {t:sky130_fd_sc_hd__*dlclkp*}]
-set flops [count {t:sky130_fd_sc_hd__*df*}]
-if { $all == 0 } {
-  error "count_cells: no cells in $netlist"
-}
-set logic [expr { $all - $buffers - $ties - $macros }]
-
+# logic cells: everything but buffers, ties and macros
+set logic [expr { [dict get $counts all] - [dict get $counts buffers] - [dict get $counts ties] - [dict get $counts macros] }]
 set out [open $count_file w]
-puts $out "netlist $netlist"
+puts $out "database $database"
 puts $out "logic_cells $logic"
-puts $out "flops $flops"
-puts $out "clock_gates $clock_gates"
-puts $out "buffers $buffers"
-puts $out "ties $ties"
-puts $out "macros $macros"
+dict for { name value } $counts {
+  puts $out "$name $value"
+}
 close $out
-puts "count_cells: $logic logic cells ($flops flops, $clock_gates clock gates), without $buffers buffers, $ties ties and $macros macros"
+puts "count_cells: $logic logic cells ([dict get $counts flops] flops, [dict get $counts clock_gates] clock gates), without [dict get $counts buffers] buffers, [dict get $counts ties] ties and [dict get $counts macros] macros"
