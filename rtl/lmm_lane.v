@@ -32,8 +32,8 @@ module lmm_lane #(
 
   // operand registers
   reg               operand_valid;
-  reg signed [23:0] a_q;
-  reg signed [23:0] b_q;
+  reg        [23:0] a_q;
+  reg        [23:0] b_q;
   reg               subtract_q;
   reg               double_q;
   reg               first_q;
@@ -60,15 +60,61 @@ module lmm_lane #(
     end
   end
 
-  // two 24 x 12 partial products
-  wire signed [12:0] b_low = {1'b0, b_q[11:0]};
-  wire signed [11:0] b_high = b_q[23:12];
-  wire signed [36:0] low_product = a_q * b_low;
-  wire signed [35:0] high_product = a_q * b_high;
+  // radix-4 Booth partial products, reduced to carry-save form
+  // The product leaves this stage as two vectors, so its carry-propagate add is
+  // shared with the accumulate adder. Every vector is taken modulo 2^56, which is
+  // exact because each accumulated sum fits in 56 bits.
+  wire [55:0] a_extended = {{32{a_q[23]}}, a_q};
+  wire [24:0] b_padded = {b_q, 1'b0};
+
+  reg [13*56-1:0] rows;
+  reg [2:0]       triple;
+  reg [55:0]      magnitude;
+  reg             negative;
+  integer         digit;
+
+  always @(*) begin
+    rows = {13*56{1'b0}};
+    for (digit = 0; digit < 12; digit = digit + 1) begin
+      triple = b_padded[2*digit +: 3];
+      case (triple)
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = a_extended;
+        3'b011, 3'b100: magnitude = {a_extended[54:0], 1'b0};
+        default: magnitude = 56'd0;
+      endcase
+      negative = triple[2] & ~(triple[1] & triple[0]);
+      rows[56*digit +: 56] = (negative ? ~magnitude : magnitude) << (2*digit);
+      rows[56*12 + 2*digit] = negative;
+    end
+  end
+
+  function [111:0] compress;
+    input [55:0] x;
+    input [55:0] y;
+    input [55:0] z;
+    reg   [54:0] carry;
+    begin
+      carry = (x[54:0] & y[54:0]) | (x[54:0] & z[54:0]) | (y[54:0] & z[54:0]);
+      compress = {carry, 1'b0, x ^ y ^ z};
+    end
+  endfunction
+
+  // five carry-save levels, 13 rows to 2
+  wire [111:0] level1_a = compress(rows[56*0 +: 56], rows[56*1 +: 56], rows[56*2 +: 56]);
+  wire [111:0] level1_b = compress(rows[56*3 +: 56], rows[56*4 +: 56], rows[56*5 +: 56]);
+  wire [111:0] level1_c = compress(rows[56*6 +: 56], rows[56*7 +: 56], rows[56*8 +: 56]);
+  wire [111:0] level1_d = compress(rows[56*9 +: 56], rows[56*10 +: 56], rows[56*11 +: 56]);
+  wire [111:0] level2_a = compress(level1_a[55:0], level1_a[111:56], level1_b[55:0]);
+  wire [111:0] level2_b = compress(level1_b[111:56], level1_c[55:0], level1_c[111:56]);
+  wire [111:0] level2_c = compress(level1_d[55:0], level1_d[111:56], rows[56*12 +: 56]);
+  wire [111:0] level3_a = compress(level2_a[55:0], level2_a[111:56], level2_b[55:0]);
+  wire [111:0] level3_b = compress(level2_b[111:56], level2_c[55:0], level2_c[111:56]);
+  wire [111:0] level4 = compress(level3_a[55:0], level3_a[111:56], level3_b[55:0]);
+  wire [111:0] level5 = compress(level4[55:0], level4[111:56], level3_b[111:56]);
 
   reg               partial_valid;
-  reg signed [36:0] low_q;
-  reg signed [35:0] high_q;
+  reg        [55:0] sum_q;
+  reg        [55:0] carry_q;
   reg               partial_subtract;
   reg               partial_double;
   reg               partial_first;
@@ -85,8 +131,8 @@ module lmm_lane #(
 
   always @(posedge gclk) begin
     if (operand_valid) begin
-      low_q <= low_product;
-      high_q <= high_product;
+      sum_q <= level5[55:0];
+      carry_q <= level5[111:56];
       partial_subtract <= subtract_q;
       partial_double <= double_q;
       partial_first <= first_q;
@@ -96,12 +142,10 @@ module lmm_lane #(
   end
 
   // accumulate
-  // A subtraction is done as acc - h - l = ~(~acc + h + l), so no carry-in is needed,
+  // A subtraction is done as acc - s - c = ~(~acc + s + c), so no carry-in is needed,
   // and the three addends go through one carry-save row into a single adder.
-  wire signed [55:0] high_term = {{8{high_q[35]}}, high_q, 12'd0};
-  wire signed [55:0] low_term = {{19{low_q[36]}}, low_q};
-  wire        [55:0] high_scaled = partial_double ? {high_term[54:0], 1'b0} : high_term;
-  wire        [55:0] low_scaled = partial_double ? {low_term[54:0], 1'b0} : low_term;
+  wire [55:0] sum_scaled = partial_double ? {sum_q[54:0], 1'b0} : sum_q;
+  wire [55:0] carry_scaled = partial_double ? {carry_q[54:0], 1'b0} : carry_q;
 
   reg [55:0] round_constant;
 
@@ -119,10 +163,10 @@ module lmm_lane #(
 
   wire [55:0] accumulator_base = partial_first ? round_constant : accumulator;
   wire [55:0] base_addend = accumulator_base ^ {56{partial_subtract}};
-  wire [55:0] save_sum = base_addend ^ high_scaled ^ low_scaled;
-  wire [54:0] save_carry = (base_addend[54:0] & high_scaled[54:0])
-                         | (base_addend[54:0] & low_scaled[54:0])
-                         | (high_scaled[54:0] & low_scaled[54:0]);
+  wire [55:0] save_sum = base_addend ^ sum_scaled ^ carry_scaled;
+  wire [54:0] save_carry = (base_addend[54:0] & sum_scaled[54:0])
+                         | (base_addend[54:0] & carry_scaled[54:0])
+                         | (sum_scaled[54:0] & carry_scaled[54:0]);
   wire [55:0] total = save_sum + {save_carry, 1'b0};
   wire [55:0] accumulator_next = total ^ {56{partial_subtract}};
 
