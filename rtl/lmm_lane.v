@@ -63,7 +63,8 @@ module lmm_lane #(
   // radix-4 Booth partial products, reduced to carry-save form
   // The product leaves this stage as two vectors, so its carry-propagate add is
   // shared with the accumulate adder. Every vector is taken modulo 2^56, which is
-  // exact because each accumulated sum fits in 56 bits.
+  // exact because each accumulated sum fits in 56 bits. A subtracted product flips
+  // the sign of every Booth digit, which is exact for zero digits too.
   wire [55:0] a_extended = {{32{a_q[23]}}, a_q};
   wire [24:0] b_padded = {b_q, 1'b0};
 
@@ -82,7 +83,7 @@ module lmm_lane #(
         3'b011, 3'b100: magnitude = {a_extended[54:0], 1'b0};
         default: magnitude = 56'd0;
       endcase
-      negative = triple[2] & ~(triple[1] & triple[0]);
+      negative = (triple[2] & ~(triple[1] & triple[0])) ^ subtract_q;
       rows[56*digit +: 56] = (negative ? ~magnitude : magnitude) << (2*digit);
       rows[56*12 + 2*digit] = negative;
     end
@@ -115,8 +116,6 @@ module lmm_lane #(
   reg               partial_valid;
   reg        [55:0] sum_q;
   reg        [55:0] carry_q;
-  reg               partial_subtract;
-  reg               partial_double;
   reg               partial_first;
   reg        [1:0]  partial_kind;
   reg        [4:0]  partial_shift;
@@ -131,10 +130,8 @@ module lmm_lane #(
 
   always @(posedge gclk) begin
     if (operand_valid) begin
-      sum_q <= level5[55:0];
-      carry_q <= level5[111:56];
-      partial_subtract <= subtract_q;
-      partial_double <= double_q;
+      sum_q <= double_q ? {level5[54:0], 1'b0} : level5[55:0];
+      carry_q <= double_q ? {level5[110:56], 1'b0} : level5[111:56];
       partial_first <= first_q;
       partial_kind <= kind_q;
       partial_shift <= shift_q;
@@ -142,11 +139,6 @@ module lmm_lane #(
   end
 
   // accumulate
-  // A subtraction is done as acc - s - c = ~(~acc + s + c), so no carry-in is needed,
-  // and the three addends go through one carry-save row into a single adder.
-  wire [55:0] sum_scaled = partial_double ? {sum_q[54:0], 1'b0} : sum_q;
-  wire [55:0] carry_scaled = partial_double ? {carry_q[54:0], 1'b0} : carry_q;
-
   reg [55:0] round_constant;
 
   always @(*) begin
@@ -162,13 +154,11 @@ module lmm_lane #(
   reg        [1:0]  accumulator_kind;
 
   wire [55:0] accumulator_base = partial_first ? round_constant : accumulator;
-  wire [55:0] base_addend = accumulator_base ^ {56{partial_subtract}};
-  wire [55:0] save_sum = base_addend ^ sum_scaled ^ carry_scaled;
-  wire [54:0] save_carry = (base_addend[54:0] & sum_scaled[54:0])
-                         | (base_addend[54:0] & carry_scaled[54:0])
-                         | (sum_scaled[54:0] & carry_scaled[54:0]);
-  wire [55:0] total = save_sum + {save_carry, 1'b0};
-  wire [55:0] accumulator_next = total ^ {56{partial_subtract}};
+  wire [55:0] save_sum = accumulator_base ^ sum_q ^ carry_q;
+  wire [54:0] save_carry = (accumulator_base[54:0] & sum_q[54:0])
+                         | (accumulator_base[54:0] & carry_q[54:0])
+                         | (sum_q[54:0] & carry_q[54:0]);
+  wire [55:0] accumulator_next = save_sum + {save_carry, 1'b0};
 
   always @(posedge gclk) begin
     if (partial_valid) begin
