@@ -84,7 +84,7 @@ module lmm_interp (
 
   // step registers
   reg  [5:0]  sample_index;
-  reg  [15:0] sample_frac;
+  reg  [9:0]  sample_frac;
   reg  [17:0] entry_dist [0:1];
   reg  [17:0] exit_dist  [0:1];
   reg  [23:0] held_vel;
@@ -96,7 +96,7 @@ module lmm_interp (
   always @(posedge gclk) begin
     if (take_step) begin
       sample_index    <= step_pos[15:10];
-      sample_frac     <= {step_pos[9:0], 6'd0};
+      sample_frac     <= step_pos[9:0];
       entry_dist[0]   <= entry_dist_0;
       entry_dist[1]   <= entry_dist_1;
       exit_dist[0]    <= exit_dist_0;
@@ -237,19 +237,19 @@ module lmm_interp (
   assign l0_index     = header_tag_index[2];
   assign l0_data      = header_tag_bank[2] ? bank_rd_data[63:32] : bank_rd_data[31:0];
 
-  // fractions, chosen a cycle ahead of the data
-  reg [15:0] frac_a;
-  reg [15:0] frac_b;
+  // fractions, chosen a cycle ahead of the data; their six low bits are always zero
+  reg [9:0] frac_a;
+  reg [9:0] frac_b;
 
   wire [2:0] frac_phase = sample_tag_phase[1];
 
   always @(posedge gclk) begin
     if (frac_phase == 3'd6) begin
-      frac_a <= {entry_dist[0][9:0], 6'd0};
-      frac_b <= {exit_dist[0][9:0], 6'd0};
+      frac_a <= entry_dist[0][9:0];
+      frac_b <= exit_dist[0][9:0];
     end else if (frac_phase == 3'd7) begin
-      frac_a <= {entry_dist[1][9:0], 6'd0};
-      frac_b <= {exit_dist[1][9:0], 6'd0};
+      frac_a <= entry_dist[1][9:0];
+      frac_b <= exit_dist[1][9:0];
     end else begin
       frac_a <= sample_frac;
       frac_b <= sample_frac;
@@ -264,8 +264,8 @@ module lmm_interp (
   // difference times fraction
   // the bits below the rounding point are dropped
   /* verilator lint_off UNUSEDSIGNAL */
-  wire signed [31:0] product_a = $signed(word_a[31:16]) * $signed({1'b0, frac_a});
-  wire signed [31:0] product_b = $signed(word_b[31:16]) * $signed({1'b0, frac_b});
+  wire signed [25:0] product_a = $signed(word_a[31:16]) * $signed({1'b0, frac_a});
+  wire signed [25:0] product_b = $signed(word_b[31:16]) * $signed({1'b0, frac_b});
   /* verilator lint_on UNUSEDSIGNAL */
 
   reg [16:0] held_product_a;
@@ -274,8 +274,8 @@ module lmm_interp (
   reg [15:0] held_sample_b;
 
   always @(posedge gclk) begin
-    held_product_a <= product_a[31:15];
-    held_product_b <= product_b[31:15];
+    held_product_a <= product_a[25:9];
+    held_product_b <= product_b[25:9];
     held_sample_a  <= word_a[15:0];
     held_sample_b  <= word_b[15:0];
   end
