@@ -1,0 +1,1993 @@
+`timescale 1ns/1ps
+
+module lmm_tb;
+
+  import lmm_model_pkg::*;
+
+  localparam logic [7:0] NODE = 8'h11;
+  localparam logic [7:0] HOST = 8'h01;
+  localparam logic [7:0] FOREIGN_SOURCE = 8'h42;
+
+  localparam logic [2:0] OP_READ  = 3'b000;
+  localparam logic [2:0] OP_WRITE = 3'b001;
+  localparam logic [2:0] OP_RDATA = 3'b100;
+  localparam logic [2:0] OP_WACK  = 3'b101;
+  localparam logic [2:0] OP_ERROR = 3'b110;
+
+  localparam logic [12:0] REG_ID              = 13'h000;
+  localparam logic [12:0] REG_CONTROL         = 13'h001;
+  localparam logic [12:0] REG_STEP_SCALE      = 13'h002;
+  localparam logic [12:0] REG_STATUS          = 13'h003;
+  localparam logic [12:0] REG_SLOT0_PAGE      = 13'h004;
+  localparam logic [12:0] REG_SLOT1_PAGE      = 13'h005;
+  localparam logic [12:0] REG_STEP_COUNT      = 13'h006;
+  localparam logic [12:0] REG_HANDOFF_COUNT   = 13'h007;
+  localparam logic [12:0] REG_REFACTOR_CYCLES = 13'h008;
+  localparam logic [12:0] ENTRY_BASE          = 13'h1000;
+  localparam logic [12:0] EXIT_BASE           = 13'h1100;
+  localparam logic [12:0] SEG_BASE            = 13'h1200;
+
+  localparam int EXPECT_OK       = 0;
+  localparam int EXPECT_ERROR    = 1;
+  localparam int EXPECT_ANY      = 2;
+  localparam int EXPECT_OPTIONAL = 3;
+
+  localparam int KIND_REQUEST = 0;
+  localparam int KIND_RESET   = 1;
+  localparam int KIND_POKE    = 2;
+
+  localparam int ROLE_HEADER      = 0;
+  localparam int ROLE_DATA        = 1;
+  localparam int ROLE_FWD_HEADER  = 2;
+  localparam int ROLE_FWD_DATA    = 3;
+  localparam int ROLE_DROP_HEADER = 4;
+  localparam int ROLE_DROP_DATA   = 5;
+
+  localparam int MAX_ENTRIES = 65536;
+
+  localparam int STYLE_NORMAL   = 0;
+  localparam int STYLE_EXTREME  = 1;
+  localparam int STYLE_ZERO     = 2;
+  localparam int STYLE_TINY     = 3;
+  localparam int STYLE_NEGATIVE = 4;
+  localparam int STYLE_LIMITS   = 5;
+
+  // clocks and resets
+
+  real period_ns;
+  real ring_period_ns;
+  real reset_min_ns;
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+  longint cycle;
+
+  initial begin
+    clk = 1'b0;
+    period_ns = 12.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // ring_clk starts at a fraction of a clk period so the two edges keep drifting
+  initial begin
+    ring_clk = 1'b0;
+    ring_period_ns = 50.0;
+    #(3.7);
+    forever begin
+      #(ring_period_ns / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // design under test
+
+  logic         mech_state_valid;
+  wire          mech_state_ready;
+  logic [31:0]  mech_state_pos;
+  logic [23:0]  mech_state_vel;
+  wire          mech_thrust_valid;
+  logic         mech_thrust_ready;
+  wire  [23:0]  mech_thrust_data;
+  logic         cnv_volt_valid;
+  wire          cnv_volt_ready;
+  logic [95:0]  cnv_volt_data;
+  wire          cnv_curr_valid;
+  logic         cnv_curr_ready;
+  wire  [143:0] cnv_curr_data;
+  logic         ring_in_valid;
+  wire          ring_in_ready;
+  logic [31:0]  ring_in_data;
+  wire          ring_out_valid;
+  logic         ring_out_ready;
+  wire  [31:0]  ring_out_data;
+  wire  [15:0]  scan_out;
+
+  lmm dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .ring_clk          (ring_clk),
+    .ring_rst_n        (ring_rst_n),
+    .mech_state_valid  (mech_state_valid),
+    .mech_state_ready  (mech_state_ready),
+    .mech_state_pos    (mech_state_pos),
+    .mech_state_vel    (mech_state_vel),
+    .mech_thrust_valid (mech_thrust_valid),
+    .mech_thrust_ready (mech_thrust_ready),
+    .mech_thrust_data  (mech_thrust_data),
+    .cnv_volt_valid    (cnv_volt_valid),
+    .cnv_volt_ready    (cnv_volt_ready),
+    .cnv_volt_data     (cnv_volt_data),
+    .cnv_curr_valid    (cnv_curr_valid),
+    .cnv_curr_ready    (cnv_curr_ready),
+    .cnv_curr_data     (cnv_curr_data),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_ready     (ring_in_ready),
+    .ring_in_data      (ring_in_data),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_ready    (ring_out_ready),
+    .ring_out_data     (ring_out_data),
+    .scan_en           (1'b0),
+    .test_mode         (1'b0),
+    .scan_in           (16'd0),
+    .scan_out          (scan_out)
+  );
+
+  // failures
+
+  int error_count;
+  string test_name;
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("BENCH FAIL %0t ns %s: %s", $realtime, test_name, message);
+    if (error_count >= 40) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  endtask
+
+  // ring requests and their responses
+
+  typedef struct {
+    int          kind;
+    logic [2:0]  op;
+    logic [12:0] addr;
+    logic [31:0] wdata;
+    int          expect_kind;
+    bit          sent;
+    bit          done;
+    bit          lost;
+    bit          uncertain;
+    realtime     t_send;
+    realtime     t_resp;
+    logic [2:0]  resp_op;
+    logic [31:0] rdata;
+  } entry_t;
+
+  entry_t entries [0:MAX_ENTRIES-1];
+  int entry_count;
+  int stream [$];
+
+  typedef struct {
+    logic [31:0] data;
+    int          role;
+    int          tag;
+    int          gap;
+  } flit_t;
+
+  flit_t ring_tx [$];
+  int resp_expect [$];
+  logic [31:0] fwd_expect [$];
+  int ring_in_gap_pct;
+  int ring_out_ready_pct;
+  bit ring_out_hold;
+  int out_state;
+  int out_tag;
+  int responses_seen;
+  int forwarded_seen;
+  event response_header_out;
+  realtime engine_reset_until;
+
+  function automatic int new_entry(int kind);
+    int tag;
+    tag = entry_count;
+    entry_count++;
+    if (entry_count >= MAX_ENTRIES) begin
+      fail("request table full");
+      $finish;
+    end
+    entries[tag] = '{kind: kind, op: 3'b000, addr: 13'd0, wdata: 32'd0, expect_kind: EXPECT_ANY,
+                     sent: 1'b0, done: 1'b0, lost: 1'b0, uncertain: 1'b0, t_send: 0.0, t_resp: 0.0,
+                     resp_op: 3'b000, rdata: 32'd0};
+    return tag;
+  endfunction
+
+  // a request to this node, queued behind every earlier flit
+  function automatic int ring_request(logic [2:0] op, logic [12:0] addr, logic [31:0] data, int expect_kind, int gap);
+    int tag;
+    tag = new_entry(KIND_REQUEST);
+    entries[tag].op = op;
+    entries[tag].addr = addr;
+    entries[tag].wdata = data;
+    entries[tag].expect_kind = expect_kind;
+    ring_tx.push_back('{data: {NODE, HOST, op, addr}, role: ROLE_HEADER, tag: tag, gap: 0});
+    if (op == OP_WRITE)
+      ring_tx.push_back('{data: data, role: ROLE_DATA, tag: tag, gap: gap});
+    return tag;
+  endfunction
+
+  // a message that must pass this node unchanged, or be discarded when it is a response to this node
+  function automatic void ring_other(logic [7:0] destination, logic [7:0] source, logic [2:0] op, logic [12:0] addr,
+                                     logic [31:0] data, int gap);
+    bit two_flits;
+    bit dropped;
+    two_flits = (op == OP_WRITE) || (op == OP_RDATA);
+    dropped = (destination == NODE);
+    ring_tx.push_back('{data: {destination, source, op, addr}, role: dropped ? ROLE_DROP_HEADER : ROLE_FWD_HEADER,
+                        tag: -1, gap: 0});
+    if (two_flits)
+      ring_tx.push_back('{data: data, role: dropped ? ROLE_DROP_DATA : ROLE_FWD_DATA, tag: -1, gap: gap});
+  endfunction
+
+  function automatic void flit_sent(flit_t flit);
+    case (flit.role)
+      ROLE_HEADER: begin
+        entries[flit.tag].sent = 1'b1;
+        entries[flit.tag].t_send = $realtime;
+        if (!rst_n || $realtime < engine_reset_until)
+          entries[flit.tag].uncertain = 1'b1;
+        stream.push_back(flit.tag);
+        resp_expect.push_back(flit.tag);
+      end
+      ROLE_FWD_HEADER, ROLE_FWD_DATA:
+        fwd_expect.push_back(flit.data);
+      default: ;
+    endcase
+  endfunction
+
+  // ring_in driver
+  always @(posedge ring_clk) begin
+    if (ring_in_valid && ring_in_ready) begin
+      if (!ring_rst_n)
+        fail("ring_in transfer while ring_rst_n is asserted");
+      if (ring_tx.size() > 0) begin
+        flit_sent(ring_tx[0]);
+        void'(ring_tx.pop_front());
+      end
+    end
+    if (!ring_rst_n) begin
+      ring_in_valid <= 1'b0;
+    end else if (!ring_in_valid || ring_in_ready) begin
+      if (ring_tx.size() > 0) begin
+        if (ring_tx[0].gap > 0) begin
+          ring_tx[0].gap--;
+          ring_in_valid <= 1'b0;
+        end else if ($urandom_range(99) < ring_in_gap_pct) begin
+          ring_in_valid <= 1'b0;
+        end else begin
+          ring_in_valid <= 1'b1;
+          ring_in_data <= ring_tx[0].data;
+        end
+      end else begin
+        ring_in_valid <= 1'b0;
+      end
+    end
+  end
+
+  // shadow of every memory word written here
+  logic [31:0] shadow [0:8191];
+  logic [31:0] shadow_alt [0:8191];
+  bit shadow_known [0:8191];
+  bit shadow_ambiguous [0:8191];
+
+  function automatic bit is_memory(logic [12:0] addr);
+    return addr >= 13'h0800 && addr < 13'h1300;
+  endfunction
+
+  function automatic void model_poke(lmm_model target, logic [12:0] addr, logic [31:0] data);
+    if (addr >= 13'h0800 && addr < 13'h1000)
+      target.bank[addr[10:9]][addr[8:0]] = data;
+    else if (addr >= ENTRY_BASE && addr < EXIT_BASE)
+      target.entry_table[addr[7:0]] = data;
+    else if (addr >= EXIT_BASE && addr < SEG_BASE)
+      target.exit_table[addr[7:0]] = data;
+    else if (addr >= SEG_BASE && addr < 13'h1300)
+      target.seg_table[addr[7:0]] = data;
+  endfunction
+
+  function automatic void response_done(int tag);
+    int poke;
+    entries[tag].done = 1'b1;
+    if (!is_memory(entries[tag].addr))
+      return;
+    if (entries[tag].op == OP_WRITE) begin
+      if (entries[tag].resp_op == OP_WACK) begin
+        shadow[entries[tag].addr] = entries[tag].wdata;
+        shadow_known[entries[tag].addr] = 1'b1;
+        shadow_ambiguous[entries[tag].addr] = 1'b0;
+      end else if (entries[tag].uncertain) begin
+        if (!shadow_known[entries[tag].addr]) begin
+          shadow[entries[tag].addr] = entries[tag].wdata;
+          shadow_alt[entries[tag].addr] = entries[tag].wdata;
+          shadow_known[entries[tag].addr] = 1'b1;
+          shadow_ambiguous[entries[tag].addr] = 1'b0;
+        end else if (shadow[entries[tag].addr] !== entries[tag].wdata) begin
+          shadow_alt[entries[tag].addr] = entries[tag].wdata;
+          shadow_ambiguous[entries[tag].addr] = 1'b1;
+        end
+      end
+    end else if (entries[tag].op == OP_READ && entries[tag].resp_op == OP_RDATA && shadow_known[entries[tag].addr]) begin
+      if (shadow_ambiguous[entries[tag].addr]) begin
+        if (entries[tag].rdata !== shadow[entries[tag].addr] && entries[tag].rdata !== shadow_alt[entries[tag].addr])
+          fail($sformatf("read of %h after an uncertain write gave %h, neither the old %h nor the new %h",
+                         entries[tag].addr, entries[tag].rdata, shadow[entries[tag].addr], shadow_alt[entries[tag].addr]));
+        shadow[entries[tag].addr] = entries[tag].rdata;
+        shadow_ambiguous[entries[tag].addr] = 1'b0;
+        poke = new_entry(KIND_POKE);
+        entries[poke].addr = entries[tag].addr;
+        entries[poke].wdata = entries[tag].rdata;
+        entries[poke].done = 1'b1;
+        entries[poke].t_send = $realtime;
+        entries[poke].t_resp = $realtime;
+        stream.push_back(poke);
+      end else if (entries[tag].rdata !== shadow[entries[tag].addr]) begin
+        fail($sformatf("read of %h gave %h, expected %h", entries[tag].addr, entries[tag].rdata, shadow[entries[tag].addr]));
+      end
+    end
+  endfunction
+
+  function automatic void check_response_header(int tag, logic [31:0] flit);
+    logic [2:0] op;
+    bit allowed;
+    op = flit[15:13];
+    if (flit[31:24] !== HOST)
+      fail($sformatf("response %h has destination %h, expected %h", flit, flit[31:24], HOST));
+    if (flit[12:0] !== entries[tag].addr)
+      fail($sformatf("response %h carries address %h, the request had %h", flit, flit[12:0], entries[tag].addr));
+    case (entries[tag].expect_kind)
+      EXPECT_OK:
+        allowed = (entries[tag].op == OP_READ) ? (op == OP_RDATA) : (op == OP_WACK);
+      EXPECT_ERROR, EXPECT_OPTIONAL:
+        allowed = (op == OP_ERROR);
+      default:
+        allowed = (op == OP_ERROR) || ((entries[tag].op == OP_READ) ? (op == OP_RDATA) : (op == OP_WACK));
+    endcase
+    if (entries[tag].uncertain && op == OP_ERROR)
+      allowed = 1'b1;
+    if (!allowed)
+      fail($sformatf("request op %b address %h (expect %0d) answered with opcode %b",
+                     entries[tag].op, entries[tag].addr, entries[tag].expect_kind, op));
+  endfunction
+
+  function automatic void flit_received(logic [31:0] flit);
+    int tag;
+    logic [31:0] expected;
+    if (out_state == 0) begin
+      if (flit[23:16] == NODE) begin
+        while (resp_expect.size() > 0 && entries[resp_expect[0]].expect_kind == EXPECT_OPTIONAL &&
+               !(flit[15:13] == OP_ERROR && flit[12:0] == entries[resp_expect[0]].addr)) begin
+          entries[resp_expect[0]].done = 1'b1;
+          entries[resp_expect[0]].lost = 1'b1;
+          void'(resp_expect.pop_front());
+        end
+        if (resp_expect.size() == 0) begin
+          fail($sformatf("response %h with no request outstanding", flit));
+          if (flit[15:13] == OP_RDATA)
+            out_state = 3;
+        end else begin
+          tag = resp_expect.pop_front();
+          check_response_header(tag, flit);
+          entries[tag].resp_op = flit[15:13];
+          entries[tag].t_resp = $realtime;
+          responses_seen++;
+          -> response_header_out;
+          if (flit[15:13] == OP_RDATA) begin
+            out_state = 1;
+            out_tag = tag;
+          end else begin
+            response_done(tag);
+          end
+        end
+      end else begin
+        forwarded_seen++;
+        if (fwd_expect.size() == 0) begin
+          fail($sformatf("flit %h left ring_out with no forwarded message expected", flit));
+        end else begin
+          expected = fwd_expect.pop_front();
+          if (flit !== expected)
+            fail($sformatf("forwarded header %h, expected %h", flit, expected));
+        end
+        if (flit[15:13] == OP_WRITE || flit[15:13] == OP_RDATA)
+          out_state = 2;
+      end
+    end else if (out_state == 1) begin
+      entries[out_tag].rdata = flit;
+      response_done(out_tag);
+      out_state = 0;
+    end else if (out_state == 2) begin
+      if (fwd_expect.size() == 0) begin
+        fail($sformatf("forwarded data flit %h with nothing expected", flit));
+      end else begin
+        expected = fwd_expect.pop_front();
+        if (flit !== expected)
+          fail($sformatf("flit %h follows a forwarded header, expected its data flit %h", flit, expected));
+      end
+      out_state = 0;
+    end else begin
+      out_state = 0;
+    end
+  endfunction
+
+  // ring_out monitor
+  bit ring_out_was_waiting;
+  logic [31:0] ring_out_held;
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n && ring_out_was_waiting && (!ring_out_valid || ring_out_data !== ring_out_held))
+      fail("ring_out dropped or changed a flit before it was taken");
+    ring_out_was_waiting <= ring_rst_n && ring_out_valid && !ring_out_ready;
+    ring_out_held <= ring_out_data;
+    if (ring_out_valid && ring_out_ready) begin
+      if (!ring_rst_n)
+        fail("ring_out transfer while ring_rst_n is asserted");
+      else
+        flit_received(ring_out_data);
+    end
+    ring_out_ready <= !ring_out_hold && ($urandom_range(99) < ring_out_ready_pct);
+  end
+
+  task automatic ring_wait(int tag);
+    realtime limit;
+    limit = $realtime + 400000.0;
+    while (!entries[tag].done) begin
+      @(posedge ring_clk);
+      if ($realtime > limit) begin
+        fail($sformatf("no response to request op %b address %h", entries[tag].op, entries[tag].addr));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic ring_idle();
+    realtime limit;
+    limit = $realtime + 400000.0;
+    while (ring_tx.size() > 0 || resp_expect.size() > 0 || ring_in_valid || out_state != 0) begin
+      @(posedge ring_clk);
+      if ($realtime > limit) begin
+        fail($sformatf("ring does not drain: %0d flits queued, %0d responses due, %0d forwarded flits due",
+                       ring_tx.size(), resp_expect.size(), fwd_expect.size()));
+        finish_run();
+      end
+    end
+    repeat (4) @(posedge ring_clk);
+    if (fwd_expect.size() > 0)
+      fail($sformatf("%0d forwarded flits never left ring_out", fwd_expect.size()));
+  endtask
+
+  task automatic ring_write(logic [12:0] addr, logic [31:0] data, int expect_kind = EXPECT_OK);
+    int tag;
+    tag = ring_request(OP_WRITE, addr, data, expect_kind, 0);
+    ring_wait(tag);
+  endtask
+
+  task automatic ring_read(logic [12:0] addr, output logic [31:0] data, input int expect_kind = EXPECT_OK);
+    int tag;
+    tag = ring_request(OP_READ, addr, 32'd0, expect_kind, 0);
+    ring_wait(tag);
+    data = entries[tag].rdata;
+  endtask
+
+  task automatic expect_register(logic [12:0] addr, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    ring_read(addr, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, addr, data, value, mask));
+  endtask
+
+  // step inputs and outputs
+
+  logic [31:0]  st_pos [$];
+  logic [23:0]  st_vel [$];
+  realtime      st_time [$];
+  logic [95:0]  vt_data [$];
+  realtime      vt_time [$];
+  logic [23:0]  th_data [$];
+  realtime      th_time [$];
+  logic [143:0] cu_data [$];
+  realtime      cu_time [$];
+  longint       cu_cycle [$];
+
+  logic [31:0]  pend_pos [$];
+  logic [23:0]  pend_vel [$];
+  logic [95:0]  pend_volt [$];
+
+  int state_gap_pct;
+  int volt_gap_pct;
+  int thrust_ready_pct;
+  int curr_ready_pct;
+  bit run_allowed;
+  longint states_accepted;
+  longint thrusts_taken;
+  longint currents_taken;
+
+  // mech_state driver
+  always @(posedge clk) begin
+    if (mech_state_valid && mech_state_ready) begin
+      if (!rst_n)
+        fail("mech_state transfer while rst_n is asserted");
+      if (!run_allowed)
+        fail("mech_state transfer while CONTROL.run is 0");
+      st_pos.push_back(mech_state_pos);
+      st_vel.push_back(mech_state_vel);
+      st_time.push_back($realtime);
+      states_accepted++;
+      if (pend_pos.size() > 0) begin
+        void'(pend_pos.pop_front());
+        void'(pend_vel.pop_front());
+      end
+    end
+    if (!rst_n) begin
+      mech_state_valid <= 1'b0;
+    end else if (!mech_state_valid || mech_state_ready) begin
+      if (pend_pos.size() > 0 && $urandom_range(99) >= state_gap_pct) begin
+        mech_state_valid <= 1'b1;
+        mech_state_pos <= pend_pos[0];
+        mech_state_vel <= pend_vel[0];
+      end else begin
+        mech_state_valid <= 1'b0;
+      end
+    end
+  end
+
+  // cnv_volt driver
+  always @(posedge clk) begin
+    if (cnv_volt_valid && cnv_volt_ready) begin
+      if (!rst_n)
+        fail("cnv_volt transfer while rst_n is asserted");
+      if (!run_allowed)
+        fail("cnv_volt transfer while CONTROL.run is 0");
+      vt_data.push_back(cnv_volt_data);
+      vt_time.push_back($realtime);
+      if (pend_volt.size() > 0)
+        void'(pend_volt.pop_front());
+    end
+    if (!rst_n) begin
+      cnv_volt_valid <= 1'b0;
+    end else if (!cnv_volt_valid || cnv_volt_ready) begin
+      if (pend_volt.size() > 0 && $urandom_range(99) >= volt_gap_pct) begin
+        cnv_volt_valid <= 1'b1;
+        cnv_volt_data <= pend_volt[0];
+      end else begin
+        cnv_volt_valid <= 1'b0;
+      end
+    end
+  end
+
+  // output monitors
+  bit thrust_was_waiting;
+  logic [23:0] thrust_held;
+  bit curr_was_waiting;
+  logic [143:0] curr_held;
+
+  always @(posedge clk) begin
+    if (rst_n && thrust_was_waiting && (!mech_thrust_valid || mech_thrust_data !== thrust_held))
+      fail("mech_thrust dropped or changed before it was taken");
+    thrust_was_waiting <= rst_n && mech_thrust_valid && !mech_thrust_ready;
+    thrust_held <= mech_thrust_data;
+    if (mech_thrust_valid && mech_thrust_ready) begin
+      if (!rst_n)
+        fail("mech_thrust transfer while rst_n is asserted");
+      th_data.push_back(mech_thrust_data);
+      th_time.push_back($realtime);
+      thrusts_taken++;
+      closed_loop_answer(mech_thrust_data);
+    end
+    mech_thrust_ready <= ($urandom_range(99) < thrust_ready_pct);
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && curr_was_waiting && (!cnv_curr_valid || cnv_curr_data !== curr_held))
+      fail("cnv_curr dropped or changed before it was taken");
+    curr_was_waiting <= rst_n && cnv_curr_valid && !cnv_curr_ready;
+    curr_held <= cnv_curr_data;
+    if (cnv_curr_valid && cnv_curr_ready) begin
+      if (!rst_n)
+        fail("cnv_curr transfer while rst_n is asserted");
+      cu_data.push_back(cnv_curr_data);
+      cu_time.push_back($realtime);
+      cu_cycle.push_back(cycle);
+      currents_taken++;
+    end
+    cnv_curr_ready <= ($urandom_range(99) < curr_ready_pct);
+  end
+
+  // table contents
+
+  int seed;
+  int seg_style [0:255];
+  int table_style;
+  int mover_span;
+
+  function automatic logic [31:0] hash(int a, int b, int c);
+    logic [31:0] h;
+    h = 32'h9E3779B9 ^ seed;
+    h = (h ^ a) * 32'h85EBCA6B;
+    h = (h ^ (h >> 13) ^ b) * 32'hC2B2AE35;
+    h = (h ^ (h >> 16) ^ c) * 32'h27D4EB2F;
+    return h ^ (h >> 15);
+  endfunction
+
+  function automatic logic [15:0] narrow(logic [31:0] h, int bits);
+    logic signed [15:0] v;
+    v = 16'(h & ((32'd1 << bits) - 1)) - 16'(32'd1 << (bits - 1));
+    return v;
+  endfunction
+
+  function automatic logic [15:0] l0_entry(int seg, int row, int column, bit coupling);
+    logic [31:0] h;
+    int style;
+    h = hash(seg, 100 + row * 8 + column, coupling);
+    style = seg_style[seg];
+    if (style == STYLE_EXTREME)
+      return h[15:0];
+    if (style == STYLE_ZERO)
+      return 16'h0000;
+    if (!coupling && row == column) begin
+      case (style)
+        STYLE_TINY:     return 16'(h[1:0]) - 16'd1;
+        STYLE_NEGATIVE: return 16'hC000 - 16'(h[10:0]);
+        STYLE_LIMITS:   return (row == 1) ? 16'h8000 : 16'h7FFF;
+        default:        return 16'h3000 + 16'(h[10:0]);
+      endcase
+    end
+    case (style)
+      STYLE_TINY:   return narrow(h, 15);
+      STYLE_LIMITS: return h[0] ? 16'h7FFF : 16'h8000;
+      default:      return narrow(h, 10);
+    endcase
+  endfunction
+
+  function automatic logic [31:0] ind_word(int seg, int word);
+    logic [31:0] h;
+    h = hash(seg, word, 1);
+    case (word)
+      0: return {l0_entry(seg, 1, 0, 0), l0_entry(seg, 0, 0, 0)};
+      1: return {l0_entry(seg, 2, 0, 0), l0_entry(seg, 1, 1, 0)};
+      2: return {l0_entry(seg, 2, 2, 0), l0_entry(seg, 2, 1, 0)};
+      3: return {l0_entry(seg, 0, 1, 1), l0_entry(seg, 0, 0, 1)};
+      4: return {l0_entry(seg, 1, 0, 1), l0_entry(seg, 0, 2, 1)};
+      5: return {l0_entry(seg, 1, 2, 1), l0_entry(seg, 1, 1, 1)};
+      6: return {l0_entry(seg, 2, 1, 1), l0_entry(seg, 2, 0, 1)};
+      7: return {16'h0000, l0_entry(seg, 2, 2, 1)};
+      default: ;
+    endcase
+    if (seg_style[seg] == STYLE_NORMAL)
+      return {narrow(h >> 16, 7), narrow(h, 11)};
+    if (seg_style[seg] == STYLE_LIMITS)
+      return {h[31] ? 16'h7FFF : 16'h8000, h[0] ? 16'h7FFF : 16'h8000};
+    return h;
+  endfunction
+
+  function automatic logic [31:0] thr_word(int seg, int word);
+    logic [31:0] h;
+    h = hash(seg, word, 2);
+    if (seg_style[seg] == STYLE_NORMAL)
+      return {narrow(h >> 16, 9), narrow(h, 14)};
+    if (seg_style[seg] == STYLE_LIMITS)
+      return {h[31] ? 16'h7FFF : 16'h8000, h[0] ? 16'h7FFF : 16'h8000};
+    return h;
+  endfunction
+
+  function automatic logic [15:0] segment_start(int seg);
+    return 16'h0100 + 16'(2 * seg);
+  endfunction
+
+  function automatic logic [31:0] seg_word(int seg);
+    logic [31:0] h;
+    h = hash(seg, 0, 3);
+    if (seg_style[seg] == STYLE_NORMAL || table_style == STYLE_NORMAL)
+      return {segment_start(seg), 16'h0800 + 16'(h[10:0])};
+    return {segment_start(seg), h[15:0]};
+  endfunction
+
+  function automatic logic [31:0] end_word(int index, int table_id);
+    logic [31:0] h;
+    h = hash(index, table_id, 4);
+    if (table_style == STYLE_NORMAL)
+      return {16'd63 + 16'(h[2:0]), 16'h4000 + 16'(63 * index)};
+    if (table_style == STYLE_LIMITS)
+      return (index < 64) ? {16'h7FFF, 16'h7FFF} : (index < 128) ? {16'h8000, 16'h8000} : h;
+    return h;
+  endfunction
+
+  // lazy model and step checker
+
+  lmm_model model;
+  int model_ptr;
+  longint steps_checked;
+  longint handoffs_checked;
+  longint step_mismatches;
+  bit measure_steps;
+  bit have_previous_step;
+  bit previous_handoff;
+  longint previous_curr_cycle;
+  longint max_step_interval;
+  longint handoff_steps [$];
+
+  function automatic bit entry_applies(lmm_model target, int tag, bit report, bit executed = 1'b0);
+    int result;
+    if (entries[tag].kind == KIND_RESET) begin
+      target.reset_engine();
+      return 1'b1;
+    end
+    if (entries[tag].kind == KIND_POKE) begin
+      model_poke(target, entries[tag].addr, entries[tag].wdata);
+      return 1'b1;
+    end
+    if (entries[tag].op != OP_WRITE)
+      return 1'b1;
+    // a request cut by a reset may or may not have run: a trial order may take it as run
+    if (entries[tag].lost || (entries[tag].uncertain && entries[tag].resp_op != OP_WACK)) begin
+      if (executed)
+        void'(target.write(entries[tag].addr, entries[tag].wdata));
+      return 1'b1;
+    end
+    result = target.write(entries[tag].addr, entries[tag].wdata);
+    if ((result == 0) != (entries[tag].resp_op == OP_WACK)) begin
+      if (report)
+        fail($sformatf("write of %h to %h was answered %b, the model gives %s",
+                       entries[tag].wdata, entries[tag].addr, entries[tag].resp_op, result == 0 ? "acknowledge" : "error"));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // writes answered before the step's state arrived are settled; later ones before its currents may go either way
+  function automatic bit step_checkable();
+    int index;
+    if (st_pos.size() == 0 || vt_data.size() == 0 || th_data.size() == 0 || cu_data.size() == 0)
+      return 1'b0;
+    for (index = model_ptr; index < stream.size(); index++) begin
+      if (entries[stream[index]].t_send >= cu_time[0])
+        break;
+      if (!entries[stream[index]].done)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string phase_diff(logic [143:0] got, logic [143:0] expected);
+    string text;
+    text = "";
+    for (int p = 0; p < 6; p++)
+      if (got[24*p +: 24] !== expected[24*p +: 24])
+        text = {text, $sformatf(" i%0d %h/%h", p, got[24*p +: 24], expected[24*p +: 24])};
+    return text;
+  endfunction
+
+  function automatic void check_step();
+    lmm_model trial;
+    lmm_model fallback;
+    int fallback_count;
+    int count;
+    int result;
+    bit valid;
+    bit matched;
+    bit handoff;
+    logic [23:0] thrust;
+    logic [143:0] curr;
+    logic [23:0] fallback_thrust;
+    logic [143:0] fallback_curr;
+
+    while (model_ptr < stream.size() && entries[stream[model_ptr]].done &&
+           entries[stream[model_ptr]].t_resp < st_time[0]) begin
+      void'(entry_applies(model, stream[model_ptr], 1'b1));
+      model_ptr++;
+    end
+
+    count = 0;
+    while (model_ptr + count < stream.size() && entries[stream[model_ptr + count]].t_send < cu_time[0])
+      count++;
+
+    matched = 1'b0;
+    fallback = null;
+    fallback_count = 0;
+    for (int taken = count; taken >= 0; taken--) begin
+      trial = model.copy();
+      valid = 1'b1;
+      for (int index = 0; index < taken; index++)
+        if (!entry_applies(trial, stream[model_ptr + index], 1'b0, 1'b1))
+          valid = 1'b0;
+      if (!valid)
+        continue;
+      result = trial.step(st_pos[0], st_vel[0], vt_data[0], thrust, curr);
+      if (result != 0)
+        continue;
+      if (fallback == null) begin
+        fallback = trial;
+        fallback_count = taken;
+        fallback_thrust = thrust;
+        fallback_curr = curr;
+      end
+      if (thrust === th_data[0] && curr === cu_data[0]) begin
+        model = trial;
+        model_ptr += taken;
+        matched = 1'b1;
+        break;
+      end
+    end
+
+    if (!matched) begin
+      step_mismatches++;
+      if (fallback == null) begin
+        fail($sformatf("step %0d at x %h completed, the model waits for a table in every order of %0d pending writes",
+                       steps_checked, st_pos[0], count));
+        fallback = model.copy();
+        void'(fallback.step(st_pos[0], st_vel[0], vt_data[0], thrust, curr));
+      end else begin
+        fail($sformatf("step %0d x %h u %h: thrust %h, model %h;%s", steps_checked, st_pos[0], st_vel[0],
+                       th_data[0], fallback_thrust, phase_diff(cu_data[0], fallback_curr)));
+        model_ptr += fallback_count;
+      end
+      model = fallback;
+    end
+
+    handoff = model.last_handoff;
+    if (handoff) begin
+      handoffs_checked++;
+      handoff_steps.push_back(steps_checked);
+    end
+    if (measure_steps && have_previous_step && !handoff && !previous_handoff)
+      if (cu_cycle[0] - previous_curr_cycle > max_step_interval)
+        max_step_interval = cu_cycle[0] - previous_curr_cycle;
+    previous_curr_cycle = cu_cycle[0];
+    previous_handoff = handoff;
+    have_previous_step = 1'b1;
+    steps_checked++;
+
+    void'(st_pos.pop_front());
+    void'(st_vel.pop_front());
+    void'(st_time.pop_front());
+    void'(vt_data.pop_front());
+    void'(vt_time.pop_front());
+    void'(th_data.pop_front());
+    void'(th_time.pop_front());
+    void'(cu_data.pop_front());
+    void'(cu_time.pop_front());
+    void'(cu_cycle.pop_front());
+  endfunction
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      while (model != null && step_checkable())
+        check_step();
+    end
+  end
+
+  // bring the model level with every answered request once stepping has drained
+  task automatic settle();
+    realtime limit;
+    limit = $realtime + 400000.0;
+    ring_idle();
+    while (st_pos.size() > 0 || th_data.size() > 0 || cu_data.size() > 0 || pend_pos.size() > 0 ||
+           mech_state_valid || cnv_volt_valid) begin
+      @(negedge clk);
+      if ($realtime > limit) begin
+        fail($sformatf("stepping does not drain: %0d states and %0d voltages unanswered, %0d thrusts and %0d currents unchecked",
+                       st_pos.size() + pend_pos.size(), vt_data.size() + pend_volt.size(), th_data.size(), cu_data.size()));
+        finish_run();
+      end
+    end
+    @(negedge clk);
+    while (model_ptr < stream.size()) begin
+      void'(entry_applies(model, stream[model_ptr], 1'b1));
+      model_ptr++;
+    end
+  endtask
+
+  // mover and voltage sources
+
+  bit feed_on;
+  bit closed_loop;
+  longint mover_x;
+  longint mover_dx;
+  longint mover_lo;
+  longint mover_hi;
+  longint mover_vel;
+  int volt_amplitude;
+  int velocity_mode;
+
+  function automatic logic [95:0] make_volt();
+    logic [95:0] volt;
+    for (int p = 0; p < 6; p++) begin
+      if (volt_amplitude >= 32768)
+        volt[16*p +: 16] = $urandom();
+      else
+        volt[16*p +: 16] = 16'($signed($urandom_range(2 * volt_amplitude)) - volt_amplitude);
+    end
+    return volt;
+  endfunction
+
+  function automatic logic [23:0] make_vel();
+    if (velocity_mode == 1)
+      return $urandom();
+    if (velocity_mode == 2)
+      return $urandom_range(1) ? 24'h7FFFFF : 24'h800000;
+    return 24'(mover_dx * 16);
+  endfunction
+
+  function automatic void push_input(logic [31:0] pos, logic [23:0] vel);
+    pend_pos.push_back(pos);
+    pend_vel.push_back(vel);
+    pend_volt.push_back(make_volt());
+  endfunction
+
+  function automatic void mover_step();
+    if (mover_x < mover_lo || mover_x > mover_hi) begin
+      mover_x = (mover_x < mover_lo) ? mover_lo + $urandom_range(4095) : mover_hi - $urandom_range(4095);
+    end else begin
+      if (mover_x + mover_dx > mover_hi || mover_x + mover_dx < mover_lo)
+        mover_dx = -mover_dx;
+      mover_x = mover_x + mover_dx;
+    end
+    if (mover_x < mover_lo)
+      mover_x = mover_lo;
+    if (mover_x > mover_hi)
+      mover_x = mover_hi;
+    push_input(32'(mover_x), make_vel());
+  endfunction
+
+  // the window of positions that keeps the pair (k, k+1)
+  function automatic void mover_window(int k);
+    mover_lo = longint'(segment_start(k)) * 65536;
+    mover_hi = longint'(segment_start(k + 1)) * 65536 - 1;
+  endfunction
+
+  always @(posedge clk)
+    if (feed_on && !closed_loop && pend_pos.size() < 2)
+      mover_step();
+
+  // bench mechanical model: the next state answers this thrust
+  function automatic void closed_loop_answer(logic [23:0] thrust);
+    if (!closed_loop)
+      return;
+    mover_vel = mover_vel + ($signed(thrust) >>> 3);
+    if (mover_vel > 24'sh0FFFFF)
+      mover_vel = 24'sh0FFFFF;
+    if (mover_vel < -24'sh0FFFFF)
+      mover_vel = -24'sh0FFFFF;
+    mover_x = mover_x + (mover_vel >>> 5);
+    if (mover_x > mover_hi) begin
+      mover_x = mover_hi;
+      mover_vel = -mover_vel;
+    end
+    if (mover_x < mover_lo) begin
+      mover_x = mover_lo;
+      mover_vel = -mover_vel;
+    end
+    push_input(32'(mover_x), 24'(mover_vel));
+  endfunction
+
+  task automatic wait_steps(longint count);
+    longint target;
+    realtime limit;
+    target = steps_checked + count;
+    limit = $realtime + 2000.0 * period_ns * count + 200000.0;
+    while (steps_checked < target) begin
+      @(negedge clk);
+      if ($realtime > limit) begin
+        fail($sformatf("stepping stalls: %0d of %0d steps checked (%0d states, %0d thrusts, %0d currents taken)",
+                       steps_checked, target, states_accepted, thrusts_taken, currents_taken));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic stop_feed();
+    feed_on = 1'b0;
+    closed_loop = 1'b0;
+    settle();
+    have_previous_step = 1'b0;
+  endtask
+
+  // software: loading, commits and start
+
+  int page_content [0:1][0:1];
+
+  task automatic read_slot(int slot, output logic [31:0] data);
+    ring_read(slot == 0 ? REG_SLOT0_PAGE : REG_SLOT1_PAGE, data);
+  endtask
+
+  task automatic load_tables();
+    int tag;
+    for (int index = 0; index < 256; index++) begin
+      tag = ring_request(OP_WRITE, ENTRY_BASE + 13'(index), end_word(index, 0), EXPECT_OK, 0);
+      tag = ring_request(OP_WRITE, EXIT_BASE + 13'(index), end_word(index, 1), EXPECT_OK, 0);
+    end
+    ring_wait(tag);
+  endtask
+
+  task automatic load_seg_table(int first, int last);
+    int tag;
+    for (int seg = first; seg <= last && seg < 256; seg++)
+      tag = ring_request(OP_WRITE, SEG_BASE + 13'(seg), seg_word(seg), EXPECT_OK, 0);
+    ring_wait(tag);
+  endtask
+
+  task automatic load_page(int seg, int page);
+    int slot;
+    int tag;
+    logic [12:0] ind_base;
+    logic [12:0] thr_base;
+    slot = seg % 2;
+    ind_base = 13'h0800 | 13'(slot << 9) | 13'(page << 8);
+    thr_base = 13'h0800 | 13'((2 + slot) << 9) | 13'(page << 8);
+    page_content[slot][page] = -1;
+    for (int word = 0; word < 8; word++)
+      tag = ring_request(OP_WRITE, ind_base + 13'(word), ind_word(seg, word), EXPECT_OK, 0);
+    for (int word = 64; word < 256; word++) begin
+      tag = ring_request(OP_WRITE, ind_base + 13'(word), ind_word(seg, word), EXPECT_OK, 0);
+      tag = ring_request(OP_WRITE, thr_base + 13'(word), thr_word(seg, word), EXPECT_OK, 0);
+    end
+    ring_wait(tag);
+    page_content[slot][page] = seg;
+  endtask
+
+  // load a segment into its slot's standby page unless a page already holds it, then commit
+  task automatic prepare_segment(int seg, bit commit = 1'b1);
+    logic [31:0] slot_reg;
+    int slot;
+    int standby;
+    slot = seg % 2;
+    read_slot(slot, slot_reg);
+    standby = !slot_reg[0];
+    if (slot_reg[2] && slot_reg[23:16] == seg)
+      return;
+    if (slot_reg[1] && slot_reg[15:8] == seg)
+      return;
+    if (page_content[slot][standby] != seg)
+      load_page(seg, standby);
+    if (commit)
+      ring_write(slot == 0 ? REG_SLOT0_PAGE : REG_SLOT1_PAGE, 32'(seg));
+  endtask
+
+  task automatic set_control(int start_segment, bit run);
+    int tag;
+    if (run)
+      run_allowed = 1'b1;
+    tag = ring_request(OP_WRITE, REG_CONTROL, {16'd0, 8'(start_segment), 7'd0, run}, EXPECT_OK, 0);
+    ring_wait(tag);
+    if (!run)
+      run_allowed = 1'b0;
+  endtask
+
+  task automatic start_engine(int k0, logic [23:0] dt);
+    prepare_segment(k0);
+    prepare_segment(k0 + 1);
+    ring_write(REG_STEP_SCALE, {8'd0, dt});
+    mover_window(k0);
+    mover_x = mover_lo + (mover_hi - mover_lo) / 2;
+    set_control(k0, 1'b1);
+  endtask
+
+  // move the mover to pair (k, k+1), loading what the handoff needs first
+  task automatic go_to_pair(int from, int k, int dwell);
+    if (k == from + 1)
+      prepare_segment(k + 1);
+    else if (k == from - 1)
+      prepare_segment(k);
+    mover_window(k);
+    wait_steps(dwell);
+  endtask
+
+  // resets
+
+  function automatic void on_engine_reset();
+    int tag;
+    int complete;
+    foreach (resp_expect[index])
+      entries[resp_expect[index]].uncertain = 1'b1;
+    tag = new_entry(KIND_RESET);
+    entries[tag].done = 1'b1;
+    entries[tag].t_send = $realtime;
+    entries[tag].t_resp = $realtime;
+    stream.push_back(tag);
+    complete = (th_data.size() < cu_data.size()) ? th_data.size() : cu_data.size();
+    while (th_data.size() > complete) begin
+      void'(th_data.pop_back());
+      void'(th_time.pop_back());
+    end
+    while (cu_data.size() > complete) begin
+      void'(cu_data.pop_back());
+      void'(cu_time.pop_back());
+      void'(cu_cycle.pop_back());
+    end
+    while (st_pos.size() > complete) begin
+      void'(st_pos.pop_back());
+      void'(st_vel.pop_back());
+      void'(st_time.pop_back());
+    end
+    while (vt_data.size() > complete) begin
+      void'(vt_data.pop_back());
+      void'(vt_time.pop_back());
+    end
+    feed_on = 1'b0;
+    closed_loop = 1'b0;
+    pend_pos.delete();
+    pend_vel.delete();
+    pend_volt.delete();
+    run_allowed = 1'b0;
+    have_previous_step = 1'b0;
+  endfunction
+
+  function automatic void on_ring_reset();
+    foreach (resp_expect[index]) begin
+      entries[resp_expect[index]].uncertain = 1'b1;
+      entries[resp_expect[index]].lost = 1'b1;
+      entries[resp_expect[index]].done = 1'b1;
+      entries[resp_expect[index]].t_resp = $realtime;
+    end
+    resp_expect.delete();
+    fwd_expect.delete();
+    out_state = 0;
+    if (ring_tx.size() > 0 &&
+        (ring_tx[0].role == ROLE_DATA || ring_tx[0].role == ROLE_FWD_DATA || ring_tx[0].role == ROLE_DROP_DATA))
+      void'(ring_tx.pop_front());
+  endfunction
+
+  task automatic engine_reset(real length_ns);
+    #(1.3);
+    rst_n = 1'b0;
+    on_engine_reset();
+    #(length_ns);
+    rst_n = 1'b1;
+    engine_reset_until = $realtime + 4.0 * ring_period_ns + 4.0 * period_ns;
+  endtask
+
+  task automatic ring_reset(real length_ns);
+    #(1.3);
+    ring_rst_n = 1'b0;
+    on_ring_reset();
+    #(length_ns);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic both_reset(real length_ns);
+    #(1.3);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    on_engine_reset();
+    on_ring_reset();
+    #(length_ns);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    engine_reset_until = $realtime + 4.0 * ring_period_ns + 4.0 * period_ns;
+  endtask
+
+  // registers after a reset of the clk domain
+  task automatic expect_restart(string what);
+    expect_register(REG_STATUS, 32'h00FF_007F, 32'h0000_0001, {what, ": STATUS after reset"});
+    expect_register(REG_CONTROL, 32'h0000_FF01, 32'h0, {what, ": CONTROL after reset"});
+    expect_register(REG_STEP_SCALE, 32'h00FF_FFFF, 32'h0, {what, ": STEP_SCALE after reset"});
+    expect_register(REG_SLOT0_PAGE, 32'h0000_0007, 32'h0, {what, ": SLOT0_PAGE after reset"});
+    expect_register(REG_SLOT1_PAGE, 32'h0000_0007, 32'h0, {what, ": SLOT1_PAGE after reset"});
+    expect_register(REG_STEP_COUNT, 32'hFFFF_FFFF, 32'h0, {what, ": STEP_COUNT after reset"});
+    expect_register(REG_HANDOFF_COUNT, 32'hFFFF_FFFF, 32'h0, {what, ": HANDOFF_COUNT after reset"});
+    ring_write(REG_STATUS, 32'h1);
+    expect_register(REG_STATUS, 32'h1, 32'h0, {what, ": STATUS.reset_seen after clearing"});
+  endtask
+
+  // every memory word written here reads back as written
+  task automatic check_memories();
+    int tag;
+    int count;
+    count = 0;
+    for (int addr = 13'h0800; addr < 13'h1300; addr++)
+      if (shadow_known[addr]) begin
+        tag = ring_request(OP_READ, 13'(addr), 32'd0, EXPECT_OK, 0);
+        count++;
+      end
+    if (count > 0)
+      ring_wait(tag);
+    $display("memory check: %0d words read back", count);
+  endtask
+
+  // counters against the model, with stepping drained
+  task automatic check_counters(string what);
+    expect_register(REG_STEP_COUNT, 32'hFFFF_FFFF, model.step_count, {what, ": STEP_COUNT"});
+    expect_register(REG_HANDOFF_COUNT, 32'hFFFF_FFFF, model.handoff_count, {what, ": HANDOFF_COUNT"});
+    expect_register(REG_STATUS, 32'h00FF_0040, {8'd0, model.lower_segment, 9'd0, model.pair_valid, 6'd0},
+                    {what, ": STATUS pair"});
+  endtask
+
+  // tests
+
+  task automatic setup(int k0, logic [23:0] dt, int first_seg = 0, int last_seg = 40);
+    load_tables();
+    load_seg_table(first_seg, last_seg);
+    start_engine(k0, dt);
+  endtask
+
+  task automatic report_refactor(output int largest);
+    logic [31:0] data;
+    ring_read(REG_REFACTOR_CYCLES, data);
+    largest = data[15:8];
+    if (data[15:8] < data[7:0])
+      fail($sformatf("REFACTOR_CYCLES largest %0d is below the last %0d", data[15:8], data[7:0]));
+  endtask
+
+  task automatic test_workload();
+    int largest;
+    logic [31:0] data;
+    measure_steps = 1'b1;
+    setup(10, 24'h028F5C, 0, 20);
+    feed_on = 1'b1;
+    wait_steps(12);
+    go_to_pair(10, 11, 10);
+    go_to_pair(11, 12, 10);
+    go_to_pair(12, 13, 10);
+    go_to_pair(13, 12, 10);
+    go_to_pair(12, 11, 10);
+    go_to_pair(11, 12, 10);
+    stop_feed();
+    check_counters("workload");
+    report_refactor(largest);
+    $display("FIGURE step_cycles %0d", max_step_interval);
+    $display("FIGURE refactor_cycles %0d", largest);
+    $display("workload: %0d steps, %0d handoffs checked", steps_checked, handoffs_checked);
+    if (max_step_interval == 0)
+      fail("no step interval away from handoffs was measured");
+    if (max_step_interval > 64)
+      fail($sformatf("steps start %0d cycles apart between handoffs, the interface gives 64", max_step_interval));
+    if (largest > 96)
+      fail($sformatf("factor delivery took %0d cycles, the limit is 96", largest));
+  endtask
+
+  task automatic test_closed_loop();
+    measure_steps = 1'b1;
+    setup(20, 24'h028F5C, 10, 30);
+    mover_vel = 0;
+    closed_loop = 1'b1;
+    push_input(32'(mover_x), 24'd0);
+    wait_steps(40);
+    mover_window(21);
+    prepare_segment(22);
+    mover_window(21);
+    wait_steps(30);
+    stop_feed();
+    check_counters("closed loop");
+    $display("closed loop: %0d steps, largest step interval away from handoffs %0d cycles", steps_checked, max_step_interval);
+    if (max_step_interval == 0)
+      fail("no step interval away from handoffs was measured");
+    if (max_step_interval > 64)
+      fail($sformatf("closed-loop steps start %0d cycles apart, the interface gives 64", max_step_interval));
+  endtask
+
+  task automatic isolated_delivery(string what);
+    logic [31:0] data;
+    ring_read(REG_REFACTOR_CYCLES, data);
+    $display("%s: REFACTOR_CYCLES last %0d largest %0d", what, data[7:0], data[15:8]);
+    if (data[7:0] > 96)
+      fail($sformatf("%s: factor delivery took %0d cycles, the limit is 96", what, data[7:0]));
+    if (data[7:0] == 0)
+      fail($sformatf("%s: REFACTOR_CYCLES shows no delivery", what));
+  endtask
+
+  function automatic void push_in_pair(int k);
+    mover_window(k);
+    mover_x = mover_lo + $urandom_range(32'(mover_hi - mover_lo));
+    push_input(32'(mover_x), make_vel());
+  endfunction
+
+  task automatic test_handoff();
+    int route [14] = '{31, 32, 31, 30, 31, 30, 31, 32, 31, 32, 31, 30, 31, 30};
+    int isolated [4] = '{31, 32, 31, 30};
+    logic [31:0] data;
+    setup(30, 24'h028F5C, 20, 40);
+    repeat (6)
+      push_in_pair(30);
+    settle();
+    isolated_delivery("start pair");
+    // slot 0 then holds 30 and 32, slot 1 holds 31 and 33
+    prepare_segment(32);
+    prepare_segment(33);
+
+    // one handoff every step, reversing
+    foreach (route[index])
+      push_in_pair(route[index]);
+    settle();
+    ring_read(REG_REFACTOR_CYCLES, data);
+    $display("handoff: back-to-back handoffs, REFACTOR_CYCLES last %0d largest %0d", data[7:0], data[15:8]);
+
+    // single handoffs, each followed by steps in the same pair
+    foreach (isolated[index]) begin
+      repeat (5)
+        push_in_pair(isolated[index]);
+      settle();
+      isolated_delivery($sformatf("single handoff to pair %0d", isolated[index]));
+    end
+    check_counters("handoff");
+    $display("handoff: %0d handoffs in %0d steps", handoffs_checked, steps_checked);
+  endtask
+
+  task automatic test_table_miss();
+    logic [31:0] data;
+    load_tables();
+    load_seg_table(30, 50);
+    // run set before slot 1 is committed
+    prepare_segment(40);
+    prepare_segment(41, 1'b0);
+    ring_write(REG_STEP_SCALE, 24'h028F5C);
+    mover_window(40);
+    mover_x = mover_lo + 1000;
+    set_control(40, 1'b1);
+    feed_on = 1'b1;
+    repeat (300) @(posedge clk);
+    if (currents_taken != 0)
+      fail("a step completed before its pages were committed");
+    ring_read(REG_STATUS, data);
+    if (!data[4] || !data[1] || data[15:8] != 41)
+      fail($sformatf("STATUS %h while the start waits for segment 41: waiting, table_miss and miss_segment 41 expected", data));
+    ring_write(REG_SLOT1_PAGE, 32'd41);
+    wait_steps(4);
+    ring_read(REG_STATUS, data);
+    if (data[4] || !data[1] || !data[6] || data[23:16] != 40)
+      fail($sformatf("STATUS %h after recovery: table_miss kept, waiting 0, pair 40 expected", data));
+    ring_write(REG_STATUS, 32'h2);
+    expect_register(REG_STATUS, 32'h2, 32'h0, "table_miss after clearing");
+
+    // a handoff into a page committed with another segment, then into an uncommitted one
+    prepare_segment(42, 1'b0);
+    ring_write(REG_SLOT0_PAGE, 32'd44);
+    mover_window(41);
+    repeat (400) @(posedge clk);
+    ring_read(REG_STATUS, data);
+    if (!data[4] || !data[1] || data[15:8] != 42)
+      fail($sformatf("STATUS %h at a handoff into a page committed with 44: waiting for 42 expected", data));
+    ring_write(REG_SLOT0_PAGE, 32'd42);
+    wait_steps(4);
+    expect_register(REG_STATUS, 32'h0000_0010, 32'h0, "waiting after the commit");
+    ring_write(REG_STATUS, 32'h2);
+    prepare_segment(43, 1'b0);
+    mover_window(42);
+    repeat (400) @(posedge clk);
+    ring_read(REG_STATUS, data);
+    if (!data[4] || !data[1] || data[15:8] != 43)
+      fail($sformatf("STATUS %h at a handoff into an uncommitted page: waiting for 43 expected", data));
+    ring_write(REG_SLOT1_PAGE, 32'd43);
+    wait_steps(6);
+    stop_feed();
+    check_counters("table miss");
+  endtask
+
+  task automatic test_backpressure();
+    state_gap_pct = 40;
+    volt_gap_pct = 40;
+    thrust_ready_pct = 50;
+    curr_ready_pct = 50;
+    ring_in_gap_pct = 40;
+    ring_out_ready_pct = 50;
+    setup(50, 24'h0A3D71, 40, 60);
+    feed_on = 1'b1;
+    wait_steps(20);
+    go_to_pair(50, 51, 15);
+    for (int index = 0; index < 30; index++) begin
+      void'(ring_request(OP_READ, REG_STATUS, 32'd0, EXPECT_OK, 0));
+      void'(ring_request(OP_READ, ENTRY_BASE + 13'($urandom_range(255)), 32'd0, EXPECT_OK, 0));
+      ring_other(8'h22, FOREIGN_SOURCE, OP_WRITE, 13'($urandom()), $urandom(), $urandom_range(3));
+      void'(ring_request(OP_WRITE, EXIT_BASE + 13'(200 + index), end_word(200 + index, 1), EXPECT_OK, $urandom_range(3)));
+    end
+    go_to_pair(51, 50, 15);
+    stop_feed();
+    check_counters("backpressure");
+  endtask
+
+  task automatic test_forward();
+    int tag;
+    logic [7:0] destination;
+    logic [31:0] data;
+    ring_out_ready_pct = 70;
+    load_seg_table(0, 4);
+    // plain mix
+    for (int index = 0; index < 40; index++) begin
+      case ($urandom_range(5))
+        0: begin
+          destination = 8'($urandom_range(255));
+          if (destination == NODE)
+            destination = 8'h12;
+          ring_other(destination, FOREIGN_SOURCE, 3'($urandom()), 13'($urandom()), $urandom(), $urandom_range(4));
+        end
+        1: void'(ring_request(OP_READ, SEG_BASE + 13'($urandom_range(4)), 32'd0, EXPECT_OK, 0));
+        2: void'(ring_request(OP_WRITE, ENTRY_BASE + 13'(index), $urandom(), EXPECT_OK, $urandom_range(3)));
+        3: ring_other(8'h23, FOREIGN_SOURCE, OP_RDATA, 13'($urandom()), $urandom(), $urandom_range(6));
+        4: void'(ring_request(OP_READ, REG_ID, 32'd0, EXPECT_OK, 0));
+        default: ring_other(8'h24, FOREIGN_SOURCE, OP_WRITE, 13'($urandom()), $urandom(), 0);
+      endcase
+    end
+    ring_idle();
+
+    // a forwarded header meets a local response that is half sent
+    for (int round = 0; round < 6; round++) begin
+      ring_out_ready_pct = 100;
+      tag = ring_request(OP_READ, REG_ID, 32'd0, EXPECT_OK, 0);
+      @(response_header_out);
+      ring_out_hold = 1'b1;
+      ring_other(8'h25, FOREIGN_SOURCE, OP_WRITE, 13'(round), 32'hA5A50000 + round, 0);
+      ring_other(8'h26, FOREIGN_SOURCE, OP_READ, 13'(round), 32'd0, 0);
+      repeat (round + 2) @(posedge ring_clk);
+      ring_out_hold = 1'b0;
+      ring_wait(tag);
+      if (entries[tag].rdata !== 32'h4C4D4D01)
+        fail($sformatf("ID reads %h", entries[tag].rdata));
+      ring_idle();
+    end
+
+    // a forwarded write whose data flit comes late, with local responses waiting behind it
+    for (int round = 0; round < 6; round++) begin
+      ring_other(8'h27, FOREIGN_SOURCE, OP_WRITE, 13'(round), 32'h5A5A0000 + round, 4 + 3 * round);
+      for (int index = 0; index < 3; index++)
+        void'(ring_request(OP_READ, REG_ID, 32'd0, EXPECT_OK, 0));
+      ring_idle();
+    end
+    // local requests first, then a late forwarded data flit
+    for (int round = 0; round < 4; round++) begin
+      for (int index = 0; index < 4; index++)
+        void'(ring_request(OP_WRITE, ENTRY_BASE + 13'(64 + index), $urandom(), EXPECT_OK, 0));
+      ring_other(8'h28, FOREIGN_SOURCE, OP_WRITE, 13'(round), 32'h3C3C0000 + round, 10);
+      ring_idle();
+    end
+
+    // messages to this node that must be discarded, with data flits that would parse as requests
+    ring_other(NODE, FOREIGN_SOURCE, OP_RDATA, 13'h001, {NODE, HOST, OP_WRITE, REG_STEP_SCALE}, 2);
+    ring_other(NODE, FOREIGN_SOURCE, OP_WACK, 13'h002, 32'd0, 0);
+    ring_other(NODE, FOREIGN_SOURCE, OP_ERROR, 13'h003, 32'd0, 0);
+    void'(ring_request(3'b010, 13'h0015, 32'd0, EXPECT_OPTIONAL, 0));
+    void'(ring_request(3'b111, 13'h0016, 32'd0, EXPECT_OPTIONAL, 0));
+    expect_register(REG_STEP_SCALE, 32'h00FF_FFFF, 32'h0, "STEP_SCALE after discarded messages");
+    ring_idle();
+    $display("forward: %0d forwarded flits, %0d local responses", forwarded_seen, responses_seen);
+  endtask
+
+  task automatic test_pivots();
+    seg_style[60] = STYLE_ZERO;
+    seg_style[61] = STYLE_TINY;
+    seg_style[62] = STYLE_NEGATIVE;
+    seg_style[63] = STYLE_EXTREME;
+    seg_style[64] = STYLE_LIMITS;
+    seg_style[65] = STYLE_TINY;
+    table_style = STYLE_EXTREME;
+    volt_amplitude = 32768;
+    velocity_mode = 1;
+    setup(60, 24'h7FFFFF, 58, 68);
+    feed_on = 1'b1;
+    wait_steps(8);
+    go_to_pair(60, 61, 8);
+    go_to_pair(61, 62, 8);
+    go_to_pair(62, 63, 8);
+    go_to_pair(63, 64, 8);
+    velocity_mode = 2;
+    go_to_pair(64, 63, 8);
+    stop_feed();
+    check_counters("pivots");
+  endtask
+
+  // the crossing state goes out a signed number of clk cycles after the request is queued
+  task automatic cross_with_request(int k, int delay, logic [2:0] op, logic [12:0] addr, logic [31:0] data,
+                                    output int tag);
+    if (delay >= 0) begin
+      tag = ring_request(op, addr, data, EXPECT_ANY, 0);
+      repeat (delay) @(posedge clk);
+      push_in_pair(k);
+    end else begin
+      push_in_pair(k);
+      repeat (-delay) @(posedge clk);
+      tag = ring_request(op, addr, data, EXPECT_ANY, 0);
+    end
+    ring_wait(tag);
+  endtask
+
+  task automatic test_ring_collide();
+    logic [31:0] data;
+    logic [31:0] word;
+    logic [12:0] addr;
+    logic [12:0] bad_addr [6] = '{13'h009, 13'h0FF, 13'h7FF, 13'h1300, 13'h1ABC, 13'h1FFF};
+    int tag;
+    int target;
+    int refused;
+    int taken;
+    setup(70, 24'h028F5C, 60, 80);
+    feed_on = 1'b1;
+    wait_steps(6);
+
+    // register map errors while stepping
+    ring_write(REG_ID, 32'h0, EXPECT_ERROR);
+    ring_write(REG_STEP_COUNT, 32'h0, EXPECT_ERROR);
+    ring_write(REG_HANDOFF_COUNT, 32'h0, EXPECT_ERROR);
+    ring_write(REG_REFACTOR_CYCLES, 32'h0, EXPECT_ERROR);
+    foreach (bad_addr[index]) begin
+      ring_write(bad_addr[index], 32'hFFFF_FFFF, EXPECT_ERROR);
+      ring_read(bad_addr[index], data, EXPECT_ERROR);
+    end
+    expect_register(REG_ID, 32'hFFFF_FFFF, 32'h4C4D4D01, "ID");
+
+    // writes to active pages
+    ring_read(REG_SLOT0_PAGE, data);
+    ring_write(13'h0800 | 13'(data[0] << 8) | 13'd70, 32'h1234_5678, EXPECT_ERROR);
+    ring_read(REG_SLOT1_PAGE, data);
+    ring_write(13'h0800 | 13'(3 << 9) | 13'(data[0] << 8) | 13'd100, 32'h1234_5678, EXPECT_ERROR);
+    expect_register(REG_STATUS, 32'h4, 32'h4, "write_refused after writes to active pages");
+    ring_write(REG_STATUS, 32'h4);
+    expect_register(REG_STATUS, 32'h4, 32'h0, "write_refused after clearing");
+
+    // port-0 reads while stepping
+    for (int index = 0; index < 40; index++)
+      void'(ring_request(OP_READ, 13'h0800 + 13'($urandom_range(13'h7FF)), 32'd0, EXPECT_OK, 0));
+    for (int index = 0; index < 20; index++)
+      void'(ring_request(OP_READ, ENTRY_BASE + 13'($urandom_range(13'h2FF)), 32'd0, EXPECT_OK, 0));
+    ring_idle();
+
+    // table words that the running steps read, rewritten one at a time
+    for (int index = 0; index < 12; index++) begin
+      case (index % 3)
+        0: addr = ENTRY_BASE + 13'(1 + ((mover_x - mover_lo) >> 10) % 127);
+        1: addr = EXIT_BASE + 13'(((mover_hi - mover_x) >> 10) % 128);
+        default: addr = SEG_BASE + 13'd70;
+      endcase
+      if (index % 3 == 2)
+        word = {segment_start(70), 16'h0800 + 16'($urandom_range(2047))};
+      else
+        word = $urandom();
+      ring_write(addr, word);
+      repeat (250) @(posedge clk);
+    end
+    ring_write(SEG_BASE + 13'd70, seg_word(70));
+
+    // STEP_SCALE and CONTROL while stepping
+    ring_write(REG_STEP_SCALE, 24'h03D70A);
+    wait_steps(2);
+    ring_write(REG_STEP_SCALE, 24'h028F5C);
+    feed_on = 1'b0;
+    set_control(70, 1'b0);
+    repeat (300) @(posedge clk);
+    if (mech_state_ready || cnv_volt_ready)
+      fail("input ready with CONTROL.run 0");
+    set_control(70, 1'b1);
+    settle();
+
+    // a write to the standby page that a handoff swaps in, swept across the swap
+    prepare_segment(72);
+    refused = 0;
+    taken = 0;
+    for (int round = 0; round < 16; round++) begin
+      target = (round % 2 == 0) ? 71 : 70;
+      ring_read(REG_SLOT0_PAGE, data);
+      addr = 13'h0800 | 13'(!data[0] << 8) | 13'd20;
+      cross_with_request(target, 24 - 4 * round, OP_WRITE, addr, 32'h0, tag);
+      if (entries[tag].resp_op == OP_WACK) begin
+        // the write came first and took the commit away, so the handoff waits for a new commit
+        taken++;
+        repeat (200) @(posedge clk);
+        ring_read(REG_STATUS, data);
+        if (!data[4])
+          fail($sformatf("STATUS %h: the handoff did not wait for the page whose commit was cleared", data));
+        ring_write(REG_SLOT0_PAGE, 32'((target == 71) ? 72 : 70));
+      end else begin
+        refused++;
+      end
+      repeat (3)
+        push_in_pair(target);
+      settle();
+      ring_write(REG_STATUS, 32'h6);
+    end
+    $display("ring_collide: page writes around a swap: %0d written first, %0d refused after the swap", taken, refused);
+    if (taken == 0 || refused == 0)
+      fail("the sweep did not reach both sides of the swap");
+
+    // a commit swept across the swap that waits for it
+    for (int round = 0; round < 12; round++) begin
+      target = (round % 2 == 0) ? 71 : 70;
+      ring_read(REG_SLOT0_PAGE, data);
+      ring_write(13'h0800 | 13'(!data[0] << 8) | 13'd21, 32'h0);
+      cross_with_request(target, 20 - 4 * round, OP_WRITE, REG_SLOT0_PAGE, 32'((target == 71) ? 72 : 70), tag);
+      if (entries[tag].resp_op != OP_WACK)
+        fail("commit refused");
+      repeat (3)
+        push_in_pair(target);
+      settle();
+    end
+    check_counters("ring collide");
+    check_memories();
+  endtask
+
+  // latency of one write, header to response, in clk cycles
+  task automatic measure_request(logic [12:0] addr, output int cycles);
+    int tag;
+    tag = ring_request(OP_WRITE, addr, 32'h0, EXPECT_OK, 0);
+    ring_wait(tag);
+    cycles = int'((entries[tag].t_resp - entries[tag].t_send) / period_ns) + 1;
+  endtask
+
+  task automatic restart_pair(int k0);
+    prepare_segment(k0);
+    prepare_segment(k0 + 1);
+    ring_write(REG_STEP_SCALE, 24'h028F5C);
+    mover_window(k0);
+    set_control(k0, 1'b1);
+    feed_on = 1'b1;
+  endtask
+
+  task automatic test_reset_engine();
+    int latency;
+    int tag;
+    int first;
+    logic [12:0] addr;
+    logic [31:0] data;
+    setup(80, 24'h028F5C, 70, 90);
+    feed_on = 1'b1;
+    wait_steps(6);
+    measure_request(EXIT_BASE + 13'd250, latency);
+    $display("reset_engine: a write takes %0d clk cycles from header to response", latency);
+
+    // during stepping, with a table write swept over every cycle of its transfer
+    for (int offset = 0; offset <= latency + 2; offset++) begin
+      addr = EXIT_BASE + 13'(240 + offset % 10);
+      tag = ring_request(OP_WRITE, addr, $urandom(), EXPECT_ANY, 0);
+      while (!entries[tag].sent)
+        @(posedge clk);
+      repeat (offset) @(posedge clk);
+      engine_reset(reset_min_ns);
+      // an access in the first ring cycle after the reset ends
+      first = ring_request(OP_READ, addr, 32'd0, EXPECT_ANY, 0);
+      ring_wait(tag);
+      ring_wait(first);
+      settle();
+      expect_restart($sformatf("reset at offset %0d", offset));
+      for (int near = -1; near <= 1; near++)
+        void'(ring_request(OP_READ, addr + 13'(near), 32'd0, EXPECT_OK, 0));
+      restart_pair(80);
+      wait_steps(3);
+    end
+
+    // during a burst of page and table writes
+    stop_feed();
+    restart_pair(80);
+    for (int round = 0; round < 4; round++) begin
+      for (int index = 0; index < 12; index++)
+        void'(ring_request(OP_WRITE, ENTRY_BASE + 13'(200 + index), end_word(200 + index, 0), EXPECT_ANY, 0));
+      repeat (20 + round * 13) @(posedge clk);
+      engine_reset(reset_min_ns);
+      settle();
+      expect_restart($sformatf("reset in a write burst %0d", round));
+      restart_pair(80);
+      wait_steps(3);
+    end
+    stop_feed();
+    check_counters("reset_engine");
+    check_memories();
+  endtask
+
+  task automatic test_reset_ring();
+    int latency;
+    int tag;
+    int first;
+    logic [12:0] addr;
+    logic [31:0] word_before;
+    logic [31:0] word_after;
+    setup(90, 24'h028F5C, 80, 100);
+    feed_on = 1'b1;
+    wait_steps(6);
+    measure_request(13'h0800 | 13'(1 << 9) | 13'd30, latency);
+    $display("reset_ring: a write takes %0d clk cycles from header to response", latency);
+    // words of the uncommitted standby page of slot 1, so that no step reads them
+    for (int offset = 0; offset <= latency + 2; offset++) begin
+      ring_read(REG_SLOT1_PAGE, word_before);
+      addr = 13'h0800 | 13'(1 << 9) | 13'(!word_before[0] << 8) | 13'(8 + offset % 40);
+      tag = ring_request(OP_WRITE, addr, $urandom(), EXPECT_ANY, 0);
+      void'(ring_request(OP_READ, REG_ID, 32'd0, EXPECT_ANY, 0));
+      ring_other(8'h29, FOREIGN_SOURCE, OP_WRITE, 13'(offset), 32'h7E7E0000 + offset, 0);
+      while (!entries[tag].sent)
+        @(posedge ring_clk);
+      repeat (offset) @(posedge clk);
+      ring_reset(reset_min_ns);
+      first = ring_request(OP_READ, addr, 32'd0, EXPECT_OK, 0);
+      ring_wait(first);
+      word_before = entries[first].rdata;
+      repeat (100) @(posedge clk);
+      ring_read(addr, word_after);
+      if (word_after !== word_before)
+        fail($sformatf("word %h changed from %h to %h after the ring reset: a stale request executed", addr, word_before, word_after));
+      ring_write(addr, 32'hC0DE0000 + offset);
+      repeat (100) @(posedge clk);
+      ring_read(addr, word_after);
+      ring_idle();
+    end
+    stop_feed();
+    check_counters("reset_ring");
+    check_memories();
+  endtask
+
+  task automatic test_reset_both();
+    setup(100, 24'h028F5C, 90, 110);
+    feed_on = 1'b1;
+    wait_steps(8);
+    for (int round = 0; round < 6; round++) begin
+      void'(ring_request(OP_WRITE, ENTRY_BASE + 13'(round), end_word(round, 0), EXPECT_ANY, 0));
+      ring_other(8'h2A, FOREIGN_SOURCE, OP_WRITE, 13'(round), 32'h1111 * round, 0);
+      repeat ($urandom_range(30) + round) @(posedge clk);
+      both_reset(reset_min_ns);
+      settle();
+      expect_restart($sformatf("both resets %0d", round));
+      restart_pair(100);
+      wait_steps(4);
+    end
+    stop_feed();
+    check_counters("reset_both");
+    check_memories();
+  endtask
+
+  // jumps over several segments, the ends of the track and the parity of each slot
+  task automatic test_track_ends();
+    load_tables();
+    load_seg_table(0, 255);
+    prepare_segment(2);
+    prepare_segment(3);
+    ring_write(REG_STEP_SCALE, 24'h028F5C);
+    mover_window(2);
+    set_control(2, 1'b1);
+    repeat (3)
+      push_in_pair(2);
+    settle();
+    prepare_segment(0);
+    prepare_segment(1);
+
+    // two segments back in one jump, then below the start of segment 0
+    repeat (4)
+      push_in_pair(0);
+    for (int index = 0; index < 4; index++)
+      push_input(32'($urandom_range(32'h00FF_FFFF)), make_vel());
+    settle();
+    expect_register(REG_STATUS, 32'h00FF_0040, 32'h0000_0040, "pair after the jump back");
+
+    // two segments forward in one jump
+    repeat (4)
+      push_in_pair(2);
+    settle();
+    expect_register(REG_STATUS, 32'h00FF_0040, 32'h0002_0040, "pair after the jump forward");
+    check_counters("track start");
+
+    // the last pair, restarted after a reset of the clk domain
+    engine_reset(reset_min_ns);
+    settle();
+    expect_restart("track end");
+    prepare_segment(254);
+    prepare_segment(255);
+    ring_write(REG_STEP_SCALE, 24'h028F5C);
+    set_control(254, 1'b1);
+    repeat (3)
+      push_in_pair(254);
+    settle();
+    prepare_segment(253);
+    repeat (3)
+      push_in_pair(253);
+    for (int index = 0; index < 6; index++)
+      push_input(32'hFFFF_FFFF - $urandom_range(32'h0003_FFFF), make_vel());
+    settle();
+    expect_register(REG_STATUS, 32'h00FF_0040, 32'h00FE_0040, "pair at the end of the track");
+    check_counters("track end");
+  endtask
+
+  // watchdog
+  initial begin
+    #(5_000_000.0);
+    fail("watchdog expired");
+    finish_run();
+  end
+
+  // start
+  bit started;
+
+  initial begin
+    started = 1'b0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = 32'd0;
+    ring_out_ready = 1'b0;
+    mech_state_valid = 1'b0;
+    mech_state_pos = 32'd0;
+    mech_state_vel = 24'd0;
+    cnv_volt_valid = 1'b0;
+    cnv_volt_data = 96'd0;
+    mech_thrust_ready = 1'b0;
+    cnv_curr_ready = 1'b0;
+    cycle = 0;
+    error_count = 0;
+    entry_count = 0;
+    model_ptr = 0;
+    out_state = 0;
+    ring_out_hold = 1'b0;
+    ring_out_was_waiting = 1'b0;
+    thrust_was_waiting = 1'b0;
+    curr_was_waiting = 1'b0;
+    ring_in_gap_pct = 0;
+    ring_out_ready_pct = 100;
+    state_gap_pct = 0;
+    volt_gap_pct = 0;
+    thrust_ready_pct = 100;
+    curr_ready_pct = 100;
+    run_allowed = 1'b0;
+    feed_on = 1'b0;
+    closed_loop = 1'b0;
+    measure_steps = 1'b0;
+    have_previous_step = 1'b0;
+    max_step_interval = 0;
+    steps_checked = 0;
+    handoffs_checked = 0;
+    step_mismatches = 0;
+    states_accepted = 0;
+    thrusts_taken = 0;
+    currents_taken = 0;
+    responses_seen = 0;
+    forwarded_seen = 0;
+    engine_reset_until = 0.0;
+    mover_x = 0;
+    mover_dx = 32'h0000_0800;
+    mover_lo = 0;
+    mover_hi = 0;
+    mover_vel = 0;
+    volt_amplitude = 16384;
+    velocity_mode = 0;
+    table_style = STYLE_NORMAL;
+    for (int index = 0; index < 8192; index++) begin
+      shadow_known[index] = 1'b0;
+      shadow_ambiguous[index] = 1'b0;
+    end
+    for (int seg = 0; seg < 256; seg++)
+      seg_style[seg] = STYLE_NORMAL;
+    for (int slot = 0; slot < 2; slot++)
+      for (int page = 0; page < 2; page++)
+        page_content[slot][page] = -1;
+    reset_min_ns = 10.0 * 50.0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    model = new();
+    $display("test %s seed %0d clk %0.2f ns", test_name, seed, period_ns);
+
+    #(reset_min_ns);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+
+    started = 1'b1;
+    if (test_name != "workload" && test_name != "closed_loop" && test_name != "handoff" && test_name != "table_miss" && test_name != "ring_collide" && test_name != "pivots" && test_name != "backpressure" && test_name != "forward" && test_name != "reset_engine" && test_name != "reset_ring" && test_name != "reset_both" && test_name != "track_ends")
+      fail($sformatf("unknown test %s", test_name));
+  end
+
+  // one process a test keeps each test's inlined tasks apart
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "closed_loop") begin
+      test_closed_loop();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "handoff") begin
+      test_handoff();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "table_miss") begin
+      test_table_miss();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "ring_collide") begin
+      test_ring_collide();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "pivots") begin
+      test_pivots();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "forward") begin
+      test_forward();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_engine") begin
+      test_reset_engine();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_ring") begin
+      test_reset_ring();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_both") begin
+      test_reset_both();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "track_ends") begin
+      test_track_ends();
+      end_test();
+    end
+  end
+
+  task automatic end_test();
+    ring_idle();
+    for (int tag = 0; tag < entry_count; tag++)
+        if (entries[tag].kind == KIND_REQUEST && entries[tag].sent && !entries[tag].done)
+          fail($sformatf("request %0d to %h never answered", tag, entries[tag].addr));
+    $display("%s: %0d steps checked, %0d mismatches, %0d requests, %0.1f us", test_name, steps_checked,
+             step_mismatches, entry_count, $realtime / 1000.0);
+    finish_run();
+  endtask
+
+endmodule
