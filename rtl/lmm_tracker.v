@@ -236,11 +236,15 @@ module lmm_tracker (
         swap_pending <= swap_remain;
       end
 
-      if (load_step) begin
-        busy          <= 1'b0;
-        base          <= pair_base;
+      // status follows the handoff flag, not the later step load
+      if (handoff_flag) begin
         pair_valid    <= 1'b1;
         lower_segment <= pair_base;
+      end
+
+      if (load_step) begin
+        busy <= 1'b0;
+        base <= pair_base;
       end
     end
   end
