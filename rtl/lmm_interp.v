@@ -256,33 +256,45 @@ module lmm_interp (
     end
   end
 
-  // lookup words from the capture registers
+  // lookup words from the capture registers, selects decoded a cycle ahead
+  reg select_ind_a;
+  reg select_thr_a;
+  reg select_ind_b;
+  reg select_thr_b;
+
+  always @(posedge gclk) begin
+    select_ind_a <= (frac_phase < 3'd3);
+    select_thr_a <= (frac_phase >= 3'd3) && (frac_phase < 3'd6);
+    select_ind_b <= (frac_phase < 3'd3);
+    select_thr_b <= (frac_phase >= 3'd3) && (frac_phase < 3'd6);
+  end
+
   wire [2:0]  data_phase = sample_tag_phase[2];
-  wire [31:0] word_a = (data_phase < 3'd3) ? bank_rd_data[31:0] : ((data_phase < 3'd6) ? bank_rd_data[95:64] : table_rd_data[31:0]);
-  wire [31:0] word_b = (data_phase < 3'd3) ? bank_rd_data[63:32] : ((data_phase < 3'd6) ? bank_rd_data[127:96] : table_rd_data[63:32]);
+  wire [31:0] word_a = select_ind_a ? bank_rd_data[31:0] : (select_thr_a ? bank_rd_data[95:64] : table_rd_data[31:0]);
+  wire [31:0] word_b = select_ind_b ? bank_rd_data[63:32] : (select_thr_b ? bank_rd_data[127:96] : table_rd_data[63:32]);
 
   // difference times fraction
   // the bits below the rounding point are dropped
   /* verilator lint_off UNUSEDSIGNAL */
-  wire signed [25:0] product_a = $signed(word_a[31:16]) * $signed({1'b0, frac_a});
-  wire signed [25:0] product_b = $signed(word_b[31:16]) * $signed({1'b0, frac_b});
+  wire signed [25:0] product_a = $signed(word_a[31:16]) * $signed({1'b0, frac_a}) + 26'sd512;
+  wire signed [25:0] product_b = $signed(word_b[31:16]) * $signed({1'b0, frac_b}) + 26'sd512;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  reg [16:0] held_product_a;
-  reg [16:0] held_product_b;
+  reg [15:0] held_product_a;
+  reg [15:0] held_product_b;
   reg [15:0] held_sample_a;
   reg [15:0] held_sample_b;
 
   always @(posedge gclk) begin
-    held_product_a <= product_a[25:9];
-    held_product_b <= product_b[25:9];
+    held_product_a <= product_a[25:10];
+    held_product_b <= product_b[25:10];
     held_sample_a  <= word_a[15:0];
     held_sample_b  <= word_b[15:0];
   end
 
   // sample plus rounded product, saturated to 16 bits
-  wire [16:0] round_a = {held_product_a[16], held_product_a[16:1]} + {held_sample_a[15], held_sample_a} + {16'd0, held_product_a[0]};
-  wire [16:0] round_b = {held_product_b[16], held_product_b[16:1]} + {held_sample_b[15], held_sample_b} + {16'd0, held_product_b[0]};
+  wire [16:0] round_a = {held_product_a[15], held_product_a} + {held_sample_a[15], held_sample_a};
+  wire [16:0] round_b = {held_product_b[15], held_product_b} + {held_sample_b[15], held_sample_b};
 
   wire [15:0] lookup_a = (round_a[16] != round_a[15]) ? {round_a[16], {15{!round_a[16]}}} : round_a[15:0];
   wire [15:0] lookup_b = (round_b[16] != round_b[15]) ? {round_b[16], {15{!round_b[16]}}} : round_b[15:0];
