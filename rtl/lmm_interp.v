@@ -237,7 +237,7 @@ module lmm_interp (
   assign l0_index     = header_tag_index[2];
   assign l0_data      = header_tag_bank[2] ? bank_rd_data[63:32] : bank_rd_data[31:0];
 
-  // fractions, chosen a cycle ahead of the data; their six low bits are always zero
+  // fractions, chosen a cycle ahead of the data, kept without their six zero low bits
   reg [9:0] frac_a;
   reg [9:0] frac_b;
 
@@ -273,7 +273,7 @@ module lmm_interp (
   wire [31:0] word_a = select_ind_a ? bank_rd_data[31:0] : (select_thr_a ? bank_rd_data[95:64] : table_rd_data[31:0]);
   wire [31:0] word_b = select_ind_b ? bank_rd_data[63:32] : (select_thr_b ? bank_rd_data[127:96] : table_rd_data[63:32]);
 
-  // difference times fraction
+  // difference times fraction, with the rounding constant
   // the bits below the rounding point are dropped
   /* verilator lint_off UNUSEDSIGNAL */
   wire signed [25:0] product_a = $signed(word_a[31:16]) * $signed({1'b0, frac_a}) + 26'sd512;
