@@ -35,6 +35,8 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
+# the lane schedule's operation table is a constant table that maps to logic
+export SYNTH_MEMORY_MAX_BITS = 16384
 
 # the lane and refactorization schedules are constant tables of up to 6,336 bits, mapped to gates
 export SYNTH_MEMORY_MAX_BITS = 8192

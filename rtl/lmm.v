@@ -1,5 +1,5 @@
 module lmm #(
-  parameter       LANES = 4,
+  parameter       LANES = 2,
   parameter [7:0] NODE  = 8'h11
 ) (
   input  wire         clk,
