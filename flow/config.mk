@@ -35,11 +35,8 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
-# the lane schedule's operation table is a constant table that maps to logic
+# the lane and refactorization schedules are constant tables (9,344 bits at two lanes), mapped to gates
 export SYNTH_MEMORY_MAX_BITS = 16384
-
-# the lane and refactorization schedules are constant tables of up to 6,336 bits, mapped to gates
-export SYNTH_MEMORY_MAX_BITS = 8192
 
 # floorplan: planned areas after scan, in um2
 export LMM_CELL_AREA = 450000
