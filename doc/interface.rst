@@ -139,7 +139,8 @@ the currents of step :math:`n-1`.
 
 ``mech_state_ready`` and ``cnv_volt_ready`` are 0 while ``CONTROL.run`` is 0 and
 while ``clk``'s domain is in reset. With every input valid and every output ready,
-a step starts every 64 cycles between handoffs at four lanes.
+a step starts every 75 cycles between handoffs with the two lanes of this block (55
+at four lanes; the lane schedule in the specification gives every lane count).
 
 Register ring
 -------------
@@ -200,6 +201,9 @@ has priority over a local response.
 
 The ring side accepts a local request only when the response path has room for its
 response, so at most four requests are outstanding. Responses leave in request order.
+A local request that cannot be accepted yet holds the flits behind it, forwarded ones
+included. A response is copied out of the response FIFO before its header is sent,
+so a response that has started always finishes.
 
 An error response means that the request may or may not have been executed. It is
 sent for an unmapped address, a write to a read-only register, a write to an active
@@ -252,7 +256,7 @@ are ignored on writes.
    * - 0x007
      - ``HANDOFF_COUNT``
      - read only
-     - 31:0 handoffs flagged since reset
+     - 31:0 handoffs flagged since reset, the first step after ``run`` included
    * - 0x008
      - ``REFACTOR_CYCLES``
      - read only
@@ -279,6 +283,15 @@ are ignored on writes.
 Any other address is unmapped. A write to ``ID``, ``STEP_COUNT``, ``HANDOFF_COUNT``
 or ``REFACTOR_CYCLES`` gets an error response and changes nothing.
 
+``STEP_COUNT`` and ``HANDOFF_COUNT`` wrap at :math:`2^{32}`. ``REFACTOR_CYCLES`` times
+up to two handoffs at once: a flag in cycle :math:`t` delivered in cycle :math:`t+n`
+counts :math:`n`. A third flag while two are in flight is not timed, and a delivery
+with none in flight is ignored. A read of ``STATUS`` or ``SLOTn_PAGE`` returns the
+state after the tracker's swap of the same cycle. When both slots' swaps are refused
+in one cycle, ``miss_segment`` takes slot 0's segment. A write of one to a sticky
+``STATUS`` bit in the cycle in which it is set clears it, and a swap that is still
+refused sets ``table_miss`` again in the next cycle.
+
 Starting
 ~~~~~~~~
 
@@ -292,7 +305,8 @@ Pages
 ~~~~~
 
 Each slot has an active and a standby page, and each page a commit flag and a segment
-number; after reset page 0 is active and neither page is committed. A write to
+number; after reset page 0 is active, neither page is committed and both segment
+numbers are 0. A write to
 ``SLOTn_PAGE`` commits the standby page with the written segment. A write to a
 standby page of either bank of the slot clears that page's commit. A write to the
 active page is refused: it gets an error response, sets ``STATUS.write_refused``
@@ -352,17 +366,79 @@ lanes with their currents and derivatives, register file with the page state), t
 ring side keeps forwarding traffic, and every request that it had passed to the
 ``clk`` domain and not yet answered gets an error response. Requests that arrive
 while the ``clk`` domain is in reset get an error response at once. Memory contents
-are kept. The reset takes effect in the ``clk`` domain at once and is released two
-``clk`` edges after ``rst_n`` rises.
+are kept. The engine and the register file are reset at once and released two
+``clk`` edges after ``rst_n`` rises, and every memory is deselected from the next
+``clk`` edge.
 
 ``ring_rst_n`` clears the ring side (parser, response generator, forwarding stage,
 outstanding-request list) and both FIFOs. The engine keeps stepping. A message that
-the ring side had half received or half sent is lost.
+the ring side had half received or half sent is lost, and so is every request that
+was outstanding: it gets no response.
 
 No port accepts a transfer while the logic behind it is in reset. Memory writes that
 were already accepted complete whole; a reset never makes a memory write a partial
 or wrong word.
 
-The minimum length of each reset, alone or both together, is given in the clocking
-section of the specification, and is long enough for the synchronizers of both
-domains, the slower clock, and one ``clk`` edge for the memory deselect.
+Ring client reset sequence
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Apart from the register file, which is engine state and follows the engine's reset,
+the ring client takes no reset between clock edges. Each reset pin is brought into
+its own domain by a two-flop synchronizer, and the half of the ring client in that
+domain is reset from it at clock edges, so it enters reset at the second or third edge of its
+clock after the pin falls and leaves it at the second or third edge after the pin
+rises. In test mode the pins drive these resets directly.
+
+Both FIFOs are stopped, cleared and restarted together by a handshake between the
+halves. Each half sends the other one flag, which is 0 while that half is stopped and
+1 while it is ready or running. A half stops at a clock edge (no push, no pop) when
+its own reset arrives or when it sees the other flag fall. A half clears its FIFO
+pointers only while it sees the other flag at 0, so a Gray pointer never changes
+while the other half reads it. A half that stopped for its own reset raises its flag
+two cycles after its pointers are cleared, once its reset is released. A half that
+stopped because the other one did keeps its flag at 0 until it sees the other flag
+rise, so the stop is always seen by both halves. A half runs once both flags are 1.
+
+When the ring side stops because the ``clk`` half did, every outstanding request that
+had been passed to the ``clk`` domain is turned into an error response, which is built
+from the ring side's own copy of the header. While the ``clk`` half is in its own reset,
+a new local request is answered with an error at once. While only the ring side
+restarts, a new local request waits until the FIFOs run. The ``clk`` half drops the
+request that it was executing when it stops, and pushes a memory response no earlier
+than the fourth ``clk`` edge after the edge at which the memory took the request, so a
+request whose memory access was deselected by ``rst_n`` is never acknowledged.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset pin must stay low for two periods of its own clock. That is one full period
+in which the first synchronizer stage samples a stable 0, plus a period of margin for
+its setup and hold window. The memory deselect needs no more, because the engine's
+reset stays low until the second ``clk`` edge after ``rst_n`` rises. The other domain
+needs no minimum, because each half holds its flag at 0 until the other half has
+seen it. Two resets that overlap, in either order, need only their own minimum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum, functional mode
+     - minimum, scan shift
+   * - ``rst_n`` alone
+     - 24 ns (2 ``clk`` cycles)
+     - 80 ns (2 ``clk`` cycles)
+   * - ``ring_rst_n`` alone
+     - 100 ns (2 ``ring_clk`` cycles)
+     - 80 ns (2 ``ring_clk`` cycles)
+   * - both together
+     - each its own minimum, 100 ns for both at once
+     - 80 ns
+
+After the later release both FIFOs run within 600 ns (12 ``ring_clk`` cycles) in
+functional mode. The worst case is a short ``rst_n`` pulse, which crosses five
+synchronizers in turn: the ``clk`` reset, the ring side seeing the stop, the ``clk``
+half seeing the ring side stopped, the ring side seeing the ``clk`` flag rise and the
+``clk`` half seeing the ring side's flag rise. Each takes at most 4 cycles of its
+clock with the state change that follows it, and the ``clk`` half waits 2 cycles
+after clearing. That is :math:`3 \times 4 \times 12 + 2 \times 4 \times 50 + 2
+\times 12 = 568` ns.
