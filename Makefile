@@ -61,13 +61,10 @@ floorplan: views
 place: views
 	$(ORFS) place
 
-$(RESULTS_DIR)/1_synth.odb: views
-	$(ORFS) $@
-
-# logic cells of the synthesized netlist, before scan
-count-cells: $(RESULTS_DIR)/1_synth.odb
+# logic cells of the synthesized netlist, before scan; never resynthesizes, so the count matches the placed run
+count-cells:
 	@mkdir -p $(REPORTS_DIR)
-	LMM_SYNTH_ODB=$< LMM_COUNT_FILE=$(REPORTS_DIR)/cell_count.txt \
+	LMM_SYNTH_ODB=$(RESULTS_DIR)/1_synth.odb LMM_COUNT_FILE=$(REPORTS_DIR)/cell_count.txt \
 	$(OPENROAD) -exit -no_init $(ROOT)/scripts/count_cells.tcl
 
 PLACED_ODB ?= $(firstword $(wildcard $(RESULTS_DIR)/3_place.odb) $(RESULTS_DIR)/3_3_place_gp.odb)
@@ -82,14 +79,17 @@ place-image:
 
 # ci: synthesis through detailed placement
 ci-flow: views
-	$(ORFS) place
+	$(ORFS) SKIP_REPORT_METRICS=1 place
 	$(MAKE) --no-print-directory count-cells
 	$(MAKE) --no-print-directory ci-flow-checks PLACED_ODB=$(RESULTS_DIR)/3_place.odb
 
+# both checks run, and either fails the target
 ci-flow-checks:
+	status=0; \
 	LMM_ROOT=$(ROOT) LMM_VIEWS_DIR=$(VIEWS_DIR) LMM_PLACED_ODB=$(PLACED_ODB) SDC_FILE=$(SDC_FILE) \
-	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/ci_checks.tcl
-	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(PLACED_ODB)
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/ci_checks.tcl || status=1; \
+	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(PLACED_ODB) || status=1; \
+	exit $$status
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results/sky130hd/lmm/$(FLOW_VARIANT) $(FLOW_WORK)/logs/sky130hd/lmm/$(FLOW_VARIANT) \
