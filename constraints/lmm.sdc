@@ -35,6 +35,10 @@ if {$mode eq "func"} {
   # scan shift: every flip-flop shifts and the reset synchronizers are bypassed
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
+} else {
+  # the flow leaves scan_en free so that shift paths get hold repair; test_mode only
+  # bypasses the reset synchronizers, which no repair needs
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # drivers and loads
@@ -77,37 +81,41 @@ set_input_delay {*}$ring_outside -min 0.0 $ring_inputs
 set_output_delay {*}$ring_outside -max 22.5 $ring_outputs
 set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 
-# scan ports: chains 0 to 14 shift on clk, chain 15 on ring_clk
-set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+# scan ports: chains 0 to 17 shift on clk, chains 18 and 19 on ring_clk
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 18} {incr chain} {
+  lappend clk_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set ring_scan_in [get_ports {scan_in[18] scan_in[19]}]
+set ring_scan_out [get_ports {scan_out[18] scan_out[19]}]
 set_input_delay {*}$clk_outside -max 4.0 $clk_scan_in
 set_input_delay {*}$clk_outside -min 0.0 $clk_scan_in
 set_output_delay {*}$clk_outside -max 4.0 $clk_scan_out
 set_output_delay {*}$clk_outside -min 0.0 $clk_scan_out
-set_input_delay {*}$ring_outside -max 4.0 [get_ports {scan_in[15]}]
-set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[15]}]
-set_output_delay {*}$ring_outside -max 4.0 [get_ports {scan_out[15]}]
-set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[15]}]
+set_input_delay {*}$ring_outside -max 4.0 $ring_scan_in
+set_input_delay {*}$ring_outside -min 0.0 $ring_scan_in
+set_output_delay {*}$ring_outside -max 4.0 $ring_scan_out
+set_output_delay {*}$ring_outside -min 0.0 $ring_scan_out
 
-# the scan enable reaches both domains' flip-flops
+# the flow times scan_en at the functional period for hold repair of the shift paths;
+# in both modes it is a constant, so it carries no budget of its own
 if {$mode ne "func" && $mode ne "shift"} {
-  set_input_delay {*}$clk_outside -max 4.0 [get_ports scan_en]
+  set_input_delay {*}$clk_outside -max 0.0 [get_ports scan_en]
   set_input_delay {*}$clk_outside -min 0.0 [get_ports scan_en]
-  set_input_delay {*}$ring_outside -max 4.0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$ring_outside -max 0.0 -add_delay [get_ports scan_en]
   set_input_delay {*}$ring_outside -min 0.0 -add_delay [get_ports scan_en]
 }
 
 # asynchronous resets: asserted at any time and released through synchronizers, so
-# only a bound on their spread is kept and hold does not apply
+# only a bound on their spread is kept and hold does not apply; the arrival at the
+# clock edge gives the bound a start point
+set_input_delay {*}$clk_outside 0.0 [get_ports rst_n]
+set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
 set reset_ports [get_ports {rst_n ring_rst_n}]
 set_max_delay 12.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
-
-if {$mode ne "func" && $mode ne "shift"} {
-  # test_mode is static in every mode; in the flow it is bounded like a reset
-  set_max_delay 12.0 -ignore_clock_latency -from [get_ports test_mode]
-  set_false_path -hold -from [get_ports test_mode]
-}
 
 # clock-domain crossings: Gray pointers and flags go through two-flop synchronizers and
 # FIFO words are read only after their pointer is synchronized, so each path is bounded

@@ -113,9 +113,9 @@ Ports
      - test mode, 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 16, 16
+     - 20, 20
      - both
-     - scan chains: chain 15 is clocked by ``ring_clk``, chains 0 to 14 by ``clk``
+     - scan chains: chains 18 and 19 are clocked by ``ring_clk``, chains 0 to 17 by ``clk``
 
 Phases 0 to 2 always belong to slot 0 (the even segment of the active pair) and
 phases 3 to 5 to slot 1 (the odd segment).

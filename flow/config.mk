@@ -38,8 +38,9 @@ export ADDER_MAP_FILE =
 # the lane and refactorization schedules are constant tables (9,344 bits at two lanes), mapped to gates
 export SYNTH_MEMORY_MAX_BITS = 16384
 
-# floorplan: planned areas after scan, in um2
-export LMM_CELL_AREA = 450000
+# floorplan: cell area after scan, in um2, from the first synthesis at two lanes
+# (584,000 um2 of standard cells) with 18% for scan flip-flops and repair buffers
+export LMM_CELL_AREA = 690000
 export LMM_TAP_AREA = 50000
 export LMM_SPARE_SHARE = 0.03
 export LMM_UTILIZATION = 0.45

@@ -1,6 +1,6 @@
 set block [ord::get_db_block]
 set max_length 600
-set chain_plan {clk 15 ring_clk 1}
+set chain_plan {clk 18 ring_clk 2}
 
 proc is_scan_flop { inst } {
   return [regexp {__s(e)?df[a-z]*_[0-9]+$} [[$inst getMaster] getName]]

@@ -31,12 +31,12 @@ module lmm #(
 
   input  wire         scan_en,
   input  wire         test_mode,
-  input  wire [15:0]  scan_in,
-  output wire [15:0]  scan_out
+  input  wire [19:0]  scan_in,
+  output wire [19:0]  scan_out
 );
 
   // chains are stitched after synthesis
-  assign scan_out = 16'd0;
+  assign scan_out = 20'd0;
 
   // clk domain reset
   wire rst_sync_n;

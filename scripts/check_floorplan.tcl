@@ -426,7 +426,7 @@ set chained 0
 set chain_misses {}
 set chain_lines {}
 set domain_count [dict create]
-for { set chain 0 } { $chain < 16 } { incr chain } {
+for { set chain 0 } { $chain < 20 } { incr chain } {
   set port [$block findBTerm "scan_in\[$chain\]"]
   set out_name "scan_out\[$chain\]"
   if { $port == "NULL" || [$port getNet] == "NULL" } {
@@ -482,7 +482,7 @@ for { set chain 0 } { $chain < 16 } { incr chain } {
 if { $chained == 0 } {
   report MISS scan_chains "no chain is stitched in this database"
 } else {
-  set planned_domains [expr { [dict exists $domain_count clk] && [dict get $domain_count clk] == 15 && [dict exists $domain_count ring_clk] && [dict get $domain_count ring_clk] == 1 }]
+  set planned_domains [expr { [dict exists $domain_count clk] && [dict get $domain_count clk] == 18 && [dict exists $domain_count ring_clk] && [dict get $domain_count ring_clk] == 2 }]
   judge [expr { [llength $chain_misses] == 0 && $chained == $scan_flops + 2 * [llength [array names spare_members]] && $planned_domains }] scan_chains \
     "$chained of [expr { $scan_flops + 2 * [llength [array names spare_members]] }] scan flops on chains ([join $chain_lines { }]) [lrange $chain_misses 0 3]"
 }
