@@ -57,6 +57,8 @@ module lmm_tb;
   real period_ns;
   real ring_period_ns;
   real reset_min_ns;
+  real engine_reset_min_ns;
+  real ring_reset_min_ns;
   logic clk;
   logic ring_clk;
   logic rst_n;
@@ -1652,7 +1654,7 @@ module lmm_tb;
       while (!entries[tag].sent)
         @(posedge clk);
       repeat (offset) @(posedge clk);
-      engine_reset(reset_min_ns);
+      engine_reset(engine_reset_min_ns);
       // an access in the first ring cycle after the reset ends
       first = ring_request(OP_READ, addr, 32'd0, EXPECT_ANY, 0);
       ring_wait(tag);
@@ -1672,7 +1674,7 @@ module lmm_tb;
       for (int index = 0; index < 12; index++)
         void'(ring_request(OP_WRITE, ENTRY_BASE + 13'(200 + index), end_word(200 + index, 0), EXPECT_ANY, 0));
       repeat (20 + round * 13) @(posedge clk);
-      engine_reset(reset_min_ns);
+      engine_reset(engine_reset_min_ns);
       settle();
       expect_restart($sformatf("reset in a write burst %0d", round));
       restart_pair(80);
@@ -1705,7 +1707,7 @@ module lmm_tb;
       while (!entries[tag].sent)
         @(posedge ring_clk);
       repeat (offset) @(posedge clk);
-      ring_reset(reset_min_ns);
+      ring_reset(ring_reset_min_ns);
       first = ring_request(OP_READ, addr, 32'd0, EXPECT_OK, 0);
       ring_wait(first);
       word_before = entries[first].rdata;
@@ -1773,7 +1775,7 @@ module lmm_tb;
     check_counters("track start");
 
     // the last pair, restarted after a reset of the clk domain
-    engine_reset(reset_min_ns);
+    engine_reset(engine_reset_min_ns);
     settle();
     expect_restart("track end");
     prepare_segment(254);
@@ -1864,7 +1866,10 @@ module lmm_tb;
     for (int slot = 0; slot < 2; slot++)
       for (int page = 0; page < 2; page++)
         page_content[slot][page] = -1;
-    reset_min_ns = 10.0 * 50.0;
+    // minimum lengths from the interface description, Resets
+    engine_reset_min_ns = 2.0 * period_ns;
+    ring_reset_min_ns = 2.0 * 50.0;
+    reset_min_ns = ring_reset_min_ns;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     seed = 1;
