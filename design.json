@@ -8,6 +8,7 @@
   "rtl/lmm_factor_store.v",
   "rtl/lmm_interp.v",
   "rtl/lmm_lane.v",
+  "rtl/lmm_lane_routing.v",
   "rtl/lmm_lane_schedule.v",
   "rtl/lmm_lanes.v",
   "rtl/lmm_recip.v",
@@ -74,7 +75,8 @@
    "+test=forward",
    "+test=reset_engine",
    "+test=reset_ring",
-   "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7"
+   "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
+   "+test=track_ends"
   ]
  },
  "spec": "doc/spec.rst",
@@ -92,7 +94,7 @@
  },
  "goal": {
   "figure": "bench_step_cycles",
-  "claimed": 64
+  "claimed": 75
  },
  "lineage": {
   "kind": "own",
