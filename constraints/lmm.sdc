@@ -58,35 +58,29 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-if {$mode ne "shift"} {
-  # mechanical-model interface, across the die
-  set mech_inputs [get_ports {mech_state_valid mech_state_pos[*] mech_state_vel[*] mech_thrust_ready}]
-  set mech_outputs [get_ports {mech_state_ready mech_thrust_valid mech_thrust_data[*]}]
-  set_input_delay {*}$clk_outside -max 6.0 $mech_inputs
-  set_input_delay {*}$clk_outside -min 0.0 $mech_inputs
-  set_output_delay {*}$clk_outside -max 6.0 $mech_outputs
-  set_output_delay {*}$clk_outside -min 0.0 $mech_outputs
+# mechanical-model interface, across the die
+set mech_inputs [get_ports {mech_state_valid mech_state_pos[*] mech_state_vel[*] mech_thrust_ready}]
+set mech_outputs [get_ports {mech_state_ready mech_thrust_valid mech_thrust_data[*]}]
+set_input_delay {*}$clk_outside -max 6.0 $mech_inputs
+set_input_delay {*}$clk_outside -min 0.0 $mech_inputs
+set_output_delay {*}$clk_outside -max 6.0 $mech_outputs
+set_output_delay {*}$clk_outside -min 0.0 $mech_outputs
 
-  # converter-model interface, adjacent
-  set cnv_inputs [get_ports {cnv_volt_valid cnv_volt_data[*] cnv_curr_ready}]
-  set cnv_outputs [get_ports {cnv_volt_ready cnv_curr_valid cnv_curr_data[*]}]
-  set_input_delay {*}$clk_outside -max 4.2 $cnv_inputs
-  set_input_delay {*}$clk_outside -min 0.0 $cnv_inputs
-  set_output_delay {*}$clk_outside -max 4.2 $cnv_outputs
-  set_output_delay {*}$clk_outside -min 0.0 $cnv_outputs
+# converter-model interface, adjacent
+set cnv_inputs [get_ports {cnv_volt_valid cnv_volt_data[*] cnv_curr_ready}]
+set cnv_outputs [get_ports {cnv_volt_ready cnv_curr_valid cnv_curr_data[*]}]
+set_input_delay {*}$clk_outside -max 4.2 $cnv_inputs
+set_input_delay {*}$clk_outside -min 0.0 $cnv_inputs
+set_output_delay {*}$clk_outside -max 4.2 $cnv_outputs
+set_output_delay {*}$clk_outside -min 0.0 $cnv_outputs
 
-  # register ring
-  set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_out_ready}]
-  set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
-  set_input_delay {*}$ring_outside -max 22.5 $ring_inputs
-  set_input_delay {*}$ring_outside -min 0.0 $ring_inputs
-  set_output_delay {*}$ring_outside -max 22.5 $ring_outputs
-  set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
-} else {
-  # in scan shift the functional outputs carry shift data that nothing samples, and the
-  # functional inputs reach only data pins that the scan enable deselects
-  set_false_path -to [get_ports {mech_state_ready mech_thrust_valid mech_thrust_data[*] cnv_volt_ready cnv_curr_valid cnv_curr_data[*] ring_in_ready ring_out_valid ring_out_data[*]}]
-}
+# register ring
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_out_ready}]
+set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring_outside -max 22.5 $ring_inputs
+set_input_delay {*}$ring_outside -min 0.0 $ring_inputs
+set_output_delay {*}$ring_outside -max 22.5 $ring_outputs
+set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 
 # scan ports: chains 0 to 17 shift on clk, chains 18 and 19 on ring_clk
 set clk_scan_in {}
@@ -121,8 +115,13 @@ if {$mode ne "func" && $mode ne "shift"} {
 set_input_delay {*}$clk_outside 0.0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
 set reset_ports [get_ports {rst_n ring_rst_n}]
-set_max_delay 12.0 -ignore_clock_latency -from $reset_ports
+set_max_delay 12.0 -ignore_clock_latency -from $reset_ports -to [all_registers]
 set_false_path -hold -from $reset_ports
+
+# ring_rst_n also holds ring_in_ready and ring_out_valid at 0 through one gate each, so
+# that no flit moves at an edge at which the pin is low. Those two paths are left out of
+# the 12.0 ns bound above and keep the ring outputs' own budget from the pin's arrival at
+# the clock edge, because 12.0 ns less the 22.5 ns output delay would leave no time
 
 # clock-domain crossings: Gray pointers and flags go through two-flop synchronizers and
 # FIFO words are read only after their pointer is synchronized, so each path is bounded

@@ -32,3 +32,28 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# scan shift keeps the functional interfaces' budgets against the 40 ns clocks
+[[timing.port]]
+name = "cnv_*"
+modes = ["shift"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "mech_*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 22.5]
+output_ns = [0.0, 22.5]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+input_ns = [0.0, 22.5]
+output_ns = [0.0, 22.5]
