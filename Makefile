@@ -94,3 +94,29 @@ ci-flow-checks:
 flow-clean:
 	rm -rf $(FLOW_WORK)/results/sky130hd/lmm/$(FLOW_VARIANT) $(FLOW_WORK)/logs/sky130hd/lmm/$(FLOW_VARIANT) \
 		$(FLOW_WORK)/reports/sky130hd/lmm/$(FLOW_VARIANT) $(FLOW_WORK)/objects/sky130hd/lmm/$(FLOW_VARIANT)
+
+# sign-off
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/lmm.toml
+
+.PHONY: bench early signoff ci
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+early: $(PLACED_ODB)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
+
+signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+# continuous integration: sources and bench, the flow through detailed placement with
+# its checks, and the early sign-off of the placed block; every part runs, any fails it
+ci:
+	@passed=0; failed=0; \
+	for part in "$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench" "$(MAKE) --no-print-directory ci-flow" "$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.odb"; do \
+	  echo "== $$part"; \
+	  if $$part; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$part"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

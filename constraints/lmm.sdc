@@ -110,10 +110,7 @@ if {$mode ne "func" && $mode ne "shift"} {
 }
 
 # asynchronous resets: asserted at any time and released through synchronizers, so
-# only a bound on their spread is kept and hold does not apply; the arrival at the
-# clock edge gives the bound a start point
-set_input_delay {*}$clk_outside 0.0 [get_ports rst_n]
-set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
+# only a bound on their spread is kept and hold does not apply
 set reset_ports [get_ports {rst_n ring_rst_n}]
 set_max_delay 12.0 -ignore_clock_latency -from $reset_ports -to [all_registers]
 set_false_path -hold -from $reset_ports

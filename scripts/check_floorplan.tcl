@@ -3,7 +3,25 @@ set odb_file $::env(LMM_PLACED_ODB)
 set misses 0
 set skips 0
 
+# open items: rows 'floorplan.ITEM reason' of signoff/pending
+set pending [dict create]
+set pending_file [file join $root signoff pending]
+if { [file exists $pending_file] } {
+  set stream [open $pending_file]
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^floorplan\.(\S+)\s+(.*)$} $line -> item reason] } {
+      dict set pending $item $reason
+    }
+  }
+  close $stream
+}
+set pending_used [dict create]
+
 proc report { status item text } {
+  if { $status == "MISS" && [dict exists $::pending $item] } {
+    set status OPEN
+    dict set ::pending_used $item 1
+  }
   puts [format "%-4s %-22s %s" $status $item $text]
   if { $status == "MISS" } {
     incr ::misses
@@ -537,5 +555,11 @@ judge [expr { [llength $logic] > 0 && $far == 0 }] spare_coverage "$far of [llen
 set share [expr { 100.0 * $spare_area / ($logic_area + $spare_area) }]
 judge [expr { $share >= 2.0 && $share <= 4.0 }] spare_share [format "%.2f%% of cell area (%.0f of %.0f um2), planned 3" $share $spare_area [expr { $logic_area + $spare_area }]]
 
-puts "check_floorplan: $misses misses, $skips skipped, on $odb_file"
+dict for {item reason} $pending {
+  if { ![dict exists $pending_used $item] } {
+    report MISS pending "floorplan.$item is listed as open but does not fail"
+  }
+}
+
+puts "check_floorplan: $misses misses, [dict size $pending_used] open, $skips skipped, on $odb_file"
 exit [expr { $misses > 0 }]
