@@ -117,13 +117,18 @@ Ports
      - both
      - scan chains: chains 18 and 19 are clocked by ``ring_clk``, chains 0 to 17 by ``clk``
 
+The scan ports have an input and output budget of 4.0 ns against the clock of their
+chain in both modes. ``scan_en`` and ``test_mode`` are held at 1 in scan shift and
+at 0 in functional mode.
+
 Phases 0 to 2 always belong to slot 0 (the even segment of the active pair) and
 phases 3 to 5 to slot 1 (the odd segment).
 
 Every data port has a register next to its pin. A transfer takes place at a rising
 edge of its clock at which both valid and ready are 1. A sender holds valid and the
-data stable until the transfer. Outputs come from registers. ``lmm`` never makes its
-ready depend combinationally on the same interface's valid.
+data stable until the transfer. Outputs come from registers, and ``ring_in_ready`` and
+``ring_out_valid`` are also held at 0 by the ``ring_rst_n`` pin itself (see Resets).
+``lmm`` never makes its ready depend combinationally on the same interface's valid.
 
 Step protocol
 -------------
@@ -370,20 +375,42 @@ are kept. The engine and the register file are reset at once and released two
 ``clk`` edges after ``rst_n`` rises, and every memory is deselected from the next
 ``clk`` edge.
 
-``ring_rst_n`` clears the ring side (parser, response generator, forwarding stage,
-outstanding-request list) and both FIFOs. The engine keeps stepping. A message that
-the ring side had half received or half sent is lost, and so is every request that
-was outstanding: it gets no response.
+``ring_rst_n`` is the reset of the whole register ring, and every node on the ring is
+reset by it at the same time. It clears the ring side (parser, response generator,
+forwarding stage, outstanding-request list) and both FIFOs. The engine keeps stepping.
+A message that the ring side had half received or half sent is lost, and so is every
+request that was outstanding: it gets no response and may or may not have been
+executed. A request whose last flit had not been taken when ``ring_rst_n`` fell is
+never executed. Because the neighbours are reset together with this node, the first
+flit that ``ring_in`` takes after the reset is a header, and so is the first flit that
+``ring_out`` gives. A sender must not continue a message across a ring reset, because
+the ring side cannot tell a data flit from a header.
+
+A reset of ``rst_n`` alone leaves the parser and the response generator running, so
+the ring side keeps its framing: a message that is half received or half sent
+continues.
 
 No port accepts a transfer while the logic behind it is in reset. Memory writes that
 were already accepted complete whole; a reset never makes a memory write a partial
 or wrong word.
 
+On the ring this holds from the pin. ``ring_in_ready`` and ``ring_out_valid`` are
+ANDed with ``ring_rst_n``, so at no ``ring_clk`` edge at which ``ring_rst_n`` is low
+does ``ring_in`` take a flit or ``ring_out`` give one, the two or three edges before
+the synchronized reset reaches the ring side included. The path from the pin to these
+two outputs is held to a ring output's own budget, so a fall of ``ring_rst_n`` at
+least one ``ring_clk`` period before an edge stops the transfer at that edge. At an
+edge closer to the fall a flit may or may not be taken, and its message is lost
+either way. In the parser a single flip-flop decides whether that flit was taken,
+and the flit is captured in both cases, so the fall never leaves the parser with a
+flit that is counted but not held.
+
 Ring client reset sequence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Apart from the register file, which is engine state and follows the engine's reset,
-the ring client takes no reset between clock edges. Each reset pin is brought into
+the ring client takes no reset between clock edges. The two ring handshake outputs
+above fall with the pin, but no flip-flop is cleared by it. Each reset pin is brought into
 its own domain by a two-flop synchronizer, and the half of the ring client in that
 domain is reset from it at clock edges, so it enters reset at the second or third edge of its
 clock after the pin falls and leaves it at the second or third edge after the pin
@@ -414,7 +441,12 @@ Minimum reset lengths
 A reset pin must stay low for two periods of its own clock. That is one full period
 in which the first synchronizer stage samples a stable 0, plus a period of margin for
 its setup and hold window. The memory deselect needs no more, because the engine's
-reset stays low until the second ``clk`` edge after ``rst_n`` rises. The other domain
+reset stays low until the second ``clk`` edge after ``rst_n`` rises. ``ring_rst_n``
+needs a third ``ring_clk`` period, because the pin alone holds ``ring_in_ready`` and
+``ring_out_valid`` at 0 until the synchronized reset takes over. When the pin falls
+inside the first stage's setup window, the ring side is cleared only at the fourth edge
+after the fall, so the pin must still be low at the third. With two periods a flit
+could move at that edge from the ring side's state before the reset. The other domain
 needs no minimum, because each half holds its flag at 0 until the other half has
 seen it. Two resets that overlap, in either order, need only their own minimum.
 
@@ -428,10 +460,10 @@ seen it. Two resets that overlap, in either order, need only their own minimum.
      - 24 ns (2 ``clk`` cycles)
      - 80 ns (2 ``clk`` cycles)
    * - ``ring_rst_n`` alone
-     - 100 ns (2 ``ring_clk`` cycles)
+     - 150 ns (3 ``ring_clk`` cycles)
      - 80 ns (2 ``ring_clk`` cycles)
    * - both together
-     - each its own minimum, 100 ns for both at once
+     - each its own minimum, 150 ns for both at once
      - 80 ns
 
 After the later release both FIFOs run within 600 ns (12 ``ring_clk`` cycles) in

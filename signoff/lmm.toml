@@ -57,3 +57,12 @@ name = "ring_out_*"
 modes = ["shift"]
 input_ns = [0.0, 22.5]
 output_ns = [0.0, 22.5]
+
+# scan ports: chains 0 to 17 against clk, 18 and 19 against ring_clk, in both modes
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 4.0]
