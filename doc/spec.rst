@@ -134,7 +134,13 @@ bits 31:16. A lookup with a 16-bit unsigned fraction :math:`f` gives
    \mathrm{ip}(w, f) = \mathrm{sat}_{16}(w_{15:0} + \mathrm{rnd}_{16}(w_{31:16} \cdot f))
 
 Each lookup is one word read, so a table rewritten while stepping runs gives each
-lookup either its old or its new word, never a mix.
+lookup either its old or its new word, never a mix. The table words of a step are read
+in the front stage, first the segment-table words by the tracker after it takes the
+step's ``mech_state``, then the end-effect words by the interpolator, and the lanes take
+:math:`\Delta t` only when they start the step. Each of the three sees the ring writes
+made up to its own read. A step can therefore use an old table word together with the
+value of a later ``STEP_SCALE`` write, or an old segment-table word together with the
+new word of a later end-effect table write.
 
 Tracker
 -------

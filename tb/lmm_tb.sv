@@ -725,6 +725,12 @@ module lmm_tb;
 
   lmm_model model;
   int model_ptr;
+
+  // tables as the front stage last read them
+  lmm_model seg_view;
+  lmm_model end_view;
+  int seg_ptr;
+  int end_ptr;
   longint steps_checked;
   longint handoffs_checked;
   longint step_mismatches;
@@ -763,6 +769,34 @@ module lmm_tb;
     return 1'b1;
   endfunction
 
+  function automatic bit is_seg_write(int tag);
+    if (entries[tag].kind == KIND_RESET || (entries[tag].kind == KIND_REQUEST && entries[tag].op != OP_WRITE))
+      return 1'b0;
+    return entries[tag].addr >= SEG_BASE && entries[tag].addr < 13'h1300;
+  endfunction
+
+  function automatic bit is_end_write(int tag);
+    if (entries[tag].kind == KIND_RESET || (entries[tag].kind == KIND_REQUEST && entries[tag].op != OP_WRITE))
+      return 1'b0;
+    return entries[tag].addr >= ENTRY_BASE && entries[tag].addr < SEG_BASE;
+  endfunction
+
+  // the tables of stream entries first to last - 1 applied to a copy of a view
+  function automatic lmm_model table_view(lmm_model base, int first, int last);
+    lmm_model view;
+    view = base.copy();
+    for (int index = first; index < last; index++)
+      void'(entry_applies(view, stream[index], 1'b0, 1'b1));
+    return view;
+  endfunction
+
+  function automatic void sync_views();
+    seg_view = model.copy();
+    end_view = model.copy();
+    seg_ptr = model_ptr;
+    end_ptr = model_ptr;
+  endfunction
+
   // writes answered before the step's state arrived are settled; later ones before its currents may go either way
   function automatic bit step_checkable();
     int index;
@@ -787,11 +821,16 @@ module lmm_tb;
   endfunction
 
   function automatic void check_step();
+    lmm_model lane;
     lmm_model trial;
+    lmm_model seg_trial;
+    lmm_model end_trial;
     lmm_model fallback;
     int fallback_count;
     int count;
+    int lane_stop;
     int result;
+    int settled;
     bit valid;
     bit matched;
     bit handoff;
@@ -805,36 +844,70 @@ module lmm_tb;
       void'(entry_applies(model, stream[model_ptr], 1'b1));
       model_ptr++;
     end
+    settled = end_ptr;
+    while (settled < model_ptr && entries[stream[settled]].t_resp < st_time[0])
+      settled++;
+    end_view = table_view(end_view, end_ptr, settled);
+    end_ptr = settled;
+    settled = seg_ptr;
+    while (settled < end_ptr && entries[stream[settled]].t_resp < st_time[0])
+      settled++;
+    seg_view = table_view(seg_view, seg_ptr, settled);
+    seg_ptr = settled;
 
     count = 0;
     while (model_ptr + count < stream.size() && entries[stream[model_ptr + count]].t_send < cu_time[0])
       count++;
 
+    // the front stage reads the segment table, then the end-effect tables, before the lanes start the
+    // step and take STEP_SCALE, so a table write can miss a step that sees a later register write.
+    // each table therefore takes its own prefix of the pending writes, never longer than the next one
     matched = 1'b0;
     fallback = null;
     fallback_count = 0;
-    for (int taken = count; taken >= 0; taken--) begin
-      trial = model.copy();
+    for (int taken = count; taken >= 0 && !matched; taken--) begin
+      lane = model.copy();
       valid = 1'b1;
       for (int index = 0; index < taken; index++)
-        if (!entry_applies(trial, stream[model_ptr + index], 1'b0, 1'b1))
+        if (!entry_applies(lane, stream[model_ptr + index], 1'b0, 1'b1))
           valid = 1'b0;
       if (!valid)
         continue;
-      result = trial.step(st_pos[0], st_vel[0], vt_data[0], thrust, curr);
-      if (result != 0)
-        continue;
-      if (fallback == null) begin
-        fallback = trial;
-        fallback_count = taken;
-        fallback_thrust = thrust;
-        fallback_curr = curr;
-      end
-      if (thrust === th_data[0] && curr === cu_data[0]) begin
-        model = trial;
-        model_ptr += taken;
-        matched = 1'b1;
-        break;
+      lane_stop = model_ptr + taken;
+      for (int end_stop = lane_stop; end_stop >= end_ptr && !matched; end_stop--) begin
+        if (end_stop < lane_stop && !is_end_write(stream[end_stop]))
+          continue;
+        end_trial = (end_stop < lane_stop) ? table_view(end_view, end_ptr, end_stop) : lane;
+        for (int seg_stop = end_stop; seg_stop >= seg_ptr && !matched; seg_stop--) begin
+          if (seg_stop < end_stop && !is_seg_write(stream[seg_stop]))
+            continue;
+          seg_trial = (seg_stop < lane_stop) ? table_view(seg_view, seg_ptr, seg_stop) : lane;
+          trial = lane.copy();
+          trial.entry_table = end_trial.entry_table;
+          trial.exit_table = end_trial.exit_table;
+          trial.seg_table = seg_trial.seg_table;
+          result = trial.step(st_pos[0], st_vel[0], vt_data[0], thrust, curr);
+          if (result != 0)
+            continue;
+          trial.entry_table = lane.entry_table;
+          trial.exit_table = lane.exit_table;
+          trial.seg_table = lane.seg_table;
+          if (fallback == null) begin
+            fallback = trial;
+            fallback_count = taken;
+            fallback_thrust = thrust;
+            fallback_curr = curr;
+          end
+          if (thrust === th_data[0] && curr === cu_data[0]) begin
+            model = trial;
+            model_ptr = lane_stop;
+            end_view = end_trial.copy();
+            end_ptr = end_stop;
+            seg_view = seg_trial.copy();
+            seg_ptr = seg_stop;
+            matched = 1'b1;
+          end
+        end
       end
     end
 
@@ -851,6 +924,7 @@ module lmm_tb;
         model_ptr += fallback_count;
       end
       model = fallback;
+      sync_views();
     end
 
     handoff = model.last_handoff;
@@ -905,6 +979,7 @@ module lmm_tb;
       void'(entry_applies(model, stream[model_ptr], 1'b1));
       model_ptr++;
     end
+    sync_views();
   endtask
 
   // mover and voltage sources
@@ -1142,19 +1217,28 @@ module lmm_tb;
     have_previous_step = 1'b0;
   endfunction
 
+  // the whole ring is reset: no message continues across it
   function automatic void on_ring_reset();
+    int half_sent;
+    half_sent = -1;
+    if (ring_tx.size() > 0 && ring_tx[0].role == ROLE_DATA)
+      half_sent = ring_tx[0].tag;
+    if (ring_tx.size() > 0 &&
+        (ring_tx[0].role == ROLE_DATA || ring_tx[0].role == ROLE_FWD_DATA || ring_tx[0].role == ROLE_DROP_DATA))
+      void'(ring_tx.pop_front());
+    // a whole request may have run; one whose data flit was never taken must not have
     foreach (resp_expect[index]) begin
       entries[resp_expect[index]].uncertain = 1'b1;
       entries[resp_expect[index]].lost = 1'b1;
-      entries[resp_expect[index]].done = 1'b1;
       entries[resp_expect[index]].t_resp = $realtime;
+      if (resp_expect[index] == half_sent)
+        entries[resp_expect[index]].done = 1'b1;
+      else
+        response_done(resp_expect[index]);
     end
     resp_expect.delete();
     fwd_expect.delete();
     out_state = 0;
-    if (ring_tx.size() > 0 &&
-        (ring_tx[0].role == ROLE_DATA || ring_tx[0].role == ROLE_FWD_DATA || ring_tx[0].role == ROLE_DROP_DATA))
-      void'(ring_tx.pop_front());
   endfunction
 
   task automatic engine_reset(real length_ns);
@@ -1879,6 +1963,7 @@ module lmm_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     model = new();
+    sync_views();
     $display("test %s seed %0d clk %0.2f ns", test_name, seed, period_ns);
 
     #(reset_min_ns);
