@@ -116,9 +116,9 @@ set_max_delay 12.0 -ignore_clock_latency -from $reset_ports -to [all_registers]
 set_false_path -hold -from $reset_ports
 
 # ring_rst_n also holds ring_in_ready and ring_out_valid at 0 through one gate each, so
-# that no flit moves at an edge at which the pin is low. Those two paths are left out of
-# the 12.0 ns bound above and keep the ring outputs' own budget from the pin's arrival at
-# the clock edge, because 12.0 ns less the 22.5 ns output delay would leave no time
+# that no flit moves at an edge at which the pin is low. The bound above ends at the
+# registers, because 12.0 ns less the 22.5 ns output delay of those ports leaves a
+# negative required time. The two pin-to-port paths are then timed by no check
 
 # clock-domain crossings: Gray pointers and flags go through two-flop synchronizers and
 # FIFO words are read only after their pointer is synchronized, so each path is bounded

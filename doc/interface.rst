@@ -397,13 +397,13 @@ or wrong word.
 On the ring this holds from the pin. ``ring_in_ready`` and ``ring_out_valid`` are
 ANDed with ``ring_rst_n``, so at no ``ring_clk`` edge at which ``ring_rst_n`` is low
 does ``ring_in`` take a flit or ``ring_out`` give one, the two or three edges before
-the synchronized reset reaches the ring side included. The path from the pin to these
-two outputs is held to a ring output's own budget, so a fall of ``ring_rst_n`` at
-least one ``ring_clk`` period before an edge stops the transfer at that edge. At an
-edge closer to the fall a flit may or may not be taken, and its message is lost
-either way. In the parser a single flip-flop decides whether that flit was taken,
-and the flit is captured in both cases, so the fall never leaves the parser with a
-flit that is counted but not held.
+the synchronized reset reaches the ring side included. The path from the pin to each
+of these outputs is one gate. At an edge that the fall of ``ring_rst_n`` meets, a
+flit may or may not be taken, and its message is lost either way. In the parser a
+single flip-flop decides whether that flit was taken, and the flit is captured in
+both cases, so the fall never leaves the parser with a flit that is counted but not
+held. ``ring_out_valid`` is also ANDed with the synchronized reset, so that nothing
+leaves between the rise of the pin and the edge that clears the response generator.
 
 Ring client reset sequence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -125,6 +125,7 @@ module lmm_ring #(
   ) u_parser (
     .clk              (ring_clk),
     .rst_n            (ring_side_rst_n),
+    .ring_rst_n       (ring_rst_n),
     .ring_in_valid    (ring_in_valid),
     .ring_in_ready    (ring_in_ready),
     .ring_in_data     (ring_in_data),
@@ -171,6 +172,12 @@ module lmm_ring #(
   wire        response_empty;
   wire [63:0] response_read;
   wire        response_pop;
+  wire        send_valid;
+
+  // ring_out offers nothing from the first edge at which the pin is low until
+  // the synchronized reset has cleared the responder. The responder never sees
+  // the pin, so a flit that it counts as taken in those edges is cleared with it
+  assign ring_out_valid = send_valid && ring_side_rst_n && ring_rst_n;
 
   lmm_ring_responder #(
     .NODE (NODE)
@@ -190,7 +197,7 @@ module lmm_ring #(
     .forward_data     (forward_data),
     .forward_two_flit (forward_two_flit),
     .forward_take     (forward_take),
-    .ring_out_valid   (ring_out_valid),
+    .ring_out_valid   (send_valid),
     .ring_out_ready   (ring_out_ready),
     .ring_out_data    (ring_out_data)
   );

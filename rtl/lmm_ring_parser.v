@@ -3,6 +3,7 @@ module lmm_ring_parser #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        ring_rst_n,
 
   input  wire        ring_in_valid,
   output wire        ring_in_ready,
@@ -30,24 +31,38 @@ module lmm_ring_parser #(
   reg  [1:0]  input_count;
   reg         input_room;
 
-  // ready drops in the cycle in which the reset reaches this side, so no flit
-  // is taken at the edge that clears it
-  assign ring_in_ready = input_room && rst_n;
+  // ready falls with the reset pin itself, because the synchronized reset
+  // reaches this side only two or three edges later and no flit may be taken
+  // at an edge at which ring_rst_n is low
+  assign ring_in_ready = input_room && rst_n && ring_rst_n;
 
-  wire        input_accept = ring_in_valid && ring_in_ready;
-  wire        head_valid   = (input_count != 2'd0);
+  // the pin changes at any time, so only the count sees it: the flit is
+  // captured whether or not it is taken, and the count is a thermometer code
+  // (00, 01, 11) in which a take changes one bit, so an edge that meets the
+  // falling pin either takes the flit or does not
+  wire        input_offer  = ring_in_valid && input_room && rst_n;
+  wire        input_accept = input_offer && ring_rst_n;
+  wire        head_valid   = input_count[0];
   wire        head_take;
-  wire [1:0]  input_count_next = input_count + {1'b0, input_accept} - {1'b0, head_take};
+  reg  [1:0]  input_count_next;
+
+  always @(*) begin
+    input_count_next = input_count;
+    if (input_accept && !head_take)
+      input_count_next = {input_count[0], 1'b1};
+    else if (head_take && !input_accept)
+      input_count_next = {1'b0, input_count[1]};
+  end
 
   always @(posedge clk) begin
     if (head_take) begin
-      if (input_count == 2'd2)
+      if (input_count[1])
         input_head <= input_next;
       else
         input_head <= ring_in_data;
       input_next <= ring_in_data;
-    end else if (input_accept) begin
-      if (input_count == 2'd0)
+    end else if (input_offer) begin
+      if (!input_count[0])
         input_head <= ring_in_data;
       input_next <= ring_in_data;
     end
@@ -55,11 +70,11 @@ module lmm_ring_parser #(
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      input_count <= 2'd0;
+      input_count <= 2'b00;
       input_room  <= 1'b0;
     end else begin
       input_count <= input_count_next;
-      input_room  <= (input_count_next != 2'd2);
+      input_room  <= !input_count_next[1];
     end
   end
 

@@ -1955,7 +1955,7 @@ module lmm_tb;
         page_content[slot][page] = -1;
     // minimum lengths from the interface description, Resets
     engine_reset_min_ns = 2.0 * period_ns;
-    ring_reset_min_ns = 2.0 * 50.0;
+    ring_reset_min_ns = 3.0 * 50.0;
     reset_min_ns = ring_reset_min_ns;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
