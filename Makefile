@@ -95,6 +95,40 @@ flow-clean:
 	rm -rf $(FLOW_WORK)/results/sky130hd/lmm/$(FLOW_VARIANT) $(FLOW_WORK)/logs/sky130hd/lmm/$(FLOW_VARIANT) \
 		$(FLOW_WORK)/reports/sky130hd/lmm/$(FLOW_VARIANT) $(FLOW_WORK)/objects/sky130hd/lmm/$(FLOW_VARIANT)
 
+# physical stages from the tree on, in their own variant: make cts grt route finish FLOW_VARIANT=full
+# The do- targets leave placement as it stands, because the stock ones would remake it from newer sources.
+.PHONY: cts grt route finish gds extract clock-report
+
+cts: views
+	$(ORFS) do-cts
+
+grt: views
+	$(ORFS) do-grt
+
+route: views
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+finish: views
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+gds: views
+	$(ORFS) do-gds
+
+# routed parasitics with the kit's extraction rules, max for the slow corner and min for the fast one
+ROUTED_ODB ?= $(RESULTS_DIR)/6_final.odb
+extract:
+	LMM_ODB=$(ROUTED_ODB) LMM_SPEF_DIR=$(RESULTS_DIR) \
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/extract.tcl
+
+CLOCK_ODB ?= $(RESULTS_DIR)/4_cts.odb
+clock-report:
+	@mkdir -p $(REPORTS_DIR)
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  LMM_ROOT=$(ROOT) LMM_VIEWS_DIR=$(VIEWS_DIR) LMM_ODB=$(CLOCK_ODB) LMM_CORNER=$$corner \
+	  $(OPENROAD) -exit -no_init $(ROOT)/scripts/clock_report.tcl > $(REPORTS_DIR)/clock_$$corner.rpt || exit 1; \
+	done
+
 # sign-off
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/lmm.toml

@@ -75,3 +75,14 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spare_map.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 
 export SKIP_REPORT_METRICS ?= 0
+
+# clock tree: both corners are repaired in the post-tree hook, after the SDC is read again
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# non-default rules on the tree break repair after it (ODB-0445) and global routing (GRT-0183)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none
+
+# antennas: the global-route hook repairs with a ratio margin, so the stock pass without one is off
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
