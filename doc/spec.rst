@@ -396,9 +396,11 @@ The currents of a step enter their port register at the edge that ends its last
 cycle, which is also the edge that can start the next step, and ``step_done`` is 1
 in the following cycle. The voltage register is freed
 after the last product that reads it, so the next voltage can be taken during the
-step. A step starts only once the previous thrust has been taken, so the thrust
-register is always free when the thrust is ready. If the current register is still
-full at the last cycle of a step, the step holds there: the table counter, the lanes
+step. At two lanes that product issues in cycle 35, as the report of
+``scripts/lane_schedule.py`` gives, so ``cnv_volt_ready`` rises again in cycle 36, two
+cycles before ``mech_thrust_valid``. A step starts only once the previous thrust has
+been taken, so the thrust register is always free when the thrust is ready. If the
+current register is still full at the last cycle of a step, the step holds there: the table counter, the lanes
 (through their clock gates) and the result registers keep their state until the
 register is free. A lane's clock gate is open in a cycle in which the lane issues a
 product or issued one in any of the three cycles before, and is closed during a hold.

@@ -622,6 +622,22 @@ module lmm_tb;
     cnv_curr_ready <= ($urandom_range(99) < curr_ready_pct);
   end
 
+  // voltage register release, seen back from the rise of mech_thrust_valid in cycle 38
+  bit volt_release_check;
+  longint volt_releases_checked;
+  logic [2:0] volt_ready_history;
+  bit thrust_valid_before;
+
+  always @(posedge clk) begin
+    if (volt_release_check && rst_n && mech_thrust_valid && !thrust_valid_before) begin
+      volt_releases_checked++;
+      if (volt_ready_history[2] || !volt_ready_history[1])
+        fail($sformatf("cnv_volt_ready in cycles 35 to 37 of a step was %b, expected 0, 1 and either", volt_ready_history));
+    end
+    volt_ready_history <= {volt_ready_history[1:0], cnv_volt_ready};
+    thrust_valid_before <= mech_thrust_valid;
+  end
+
   // table contents
 
   int seed;
@@ -855,8 +871,11 @@ module lmm_tb;
     seg_view = table_view(seg_view, seg_ptr, settled);
     seg_ptr = settled;
 
+    // a request whose header came in after the step's thrust was taken runs after the step started, so
+    // the step never sees it
     count = 0;
-    while (model_ptr + count < stream.size() && entries[stream[model_ptr + count]].t_send < cu_time[0])
+    while (model_ptr + count < stream.size() && entries[stream[model_ptr + count]].t_send < cu_time[0] &&
+           !(entries[stream[model_ptr + count]].kind == KIND_REQUEST && entries[stream[model_ptr + count]].t_send >= th_time[0]))
       count++;
 
     // the front stage reads the segment table, then the end-effect tables, before the lanes start the
@@ -1322,10 +1341,17 @@ module lmm_tb;
       fail($sformatf("REFACTOR_CYCLES largest %0d is below the last %0d", data[15:8], data[7:0]));
   endtask
 
+  task automatic report_volt_release(string what);
+    $display("%s: voltage release checked in %0d steps", what, volt_releases_checked);
+    if (volt_releases_checked == 0)
+      fail("no release of the voltage register was checked");
+  endtask
+
   task automatic test_workload();
     int largest;
     logic [31:0] data;
     measure_steps = 1'b1;
+    volt_release_check = 1'b1;
     setup(10, 24'h028F5C, 0, 20);
     feed_on = 1'b1;
     wait_steps(12);
@@ -1341,6 +1367,7 @@ module lmm_tb;
     $display("FIGURE step_cycles %0d", max_step_interval);
     $display("FIGURE refactor_cycles %0d", largest);
     $display("workload: %0d steps, %0d handoffs checked", steps_checked, handoffs_checked);
+    report_volt_release("workload");
     if (max_step_interval == 0)
       fail("no step interval away from handoffs was measured");
     if (max_step_interval > STEP_INTERVAL)
@@ -1351,6 +1378,7 @@ module lmm_tb;
 
   task automatic test_closed_loop();
     measure_steps = 1'b1;
+    volt_release_check = 1'b1;
     setup(20, 24'h028F5C, 10, 30);
     mover_vel = 0;
     closed_loop = 1'b1;
@@ -1362,6 +1390,7 @@ module lmm_tb;
     wait_steps(30);
     stop_feed();
     check_counters("closed loop");
+    report_volt_release("closed loop");
     $display("closed loop: %0d steps, largest step interval away from handoffs %0d cycles", steps_checked, max_step_interval);
     if (max_step_interval == 0)
       fail("no step interval away from handoffs was measured");
@@ -1473,6 +1502,7 @@ module lmm_tb;
     curr_ready_pct = 50;
     ring_in_gap_pct = 40;
     ring_out_ready_pct = 50;
+    volt_release_check = 1'b1;
     setup(50, 24'h0A3D71, 40, 60);
     feed_on = 1'b1;
     wait_steps(20);
@@ -1486,6 +1516,7 @@ module lmm_tb;
     go_to_pair(51, 50, 15);
     stop_feed();
     check_counters("backpressure");
+    report_volt_release("backpressure");
   endtask
 
   task automatic test_forward();
@@ -1601,6 +1632,7 @@ module lmm_tb;
     int target;
     int refused;
     int taken;
+    longint thrust_mark;
     setup(70, 24'h028F5C, 60, 80);
     feed_on = 1'b1;
     wait_steps(6);
@@ -1652,6 +1684,17 @@ module lmm_tb;
     ring_write(REG_STEP_SCALE, 24'h03D70A);
     wait_steps(2);
     ring_write(REG_STEP_SCALE, 24'h028F5C);
+
+    // STEP_SCALE written after a step's thrust has left, so before its integration
+    for (int round = 0; round < 8; round++) begin
+      thrust_mark = thrusts_taken;
+      while (thrusts_taken == thrust_mark)
+        @(negedge clk);
+      repeat (2 * round) @(posedge clk);
+      ring_write(REG_STEP_SCALE, (round % 2 == 0) ? 24'h03D70A : 24'h028F5C);
+    end
+    wait_steps(2);
+
     feed_on = 1'b0;
     set_control(70, 1'b0);
     repeat (300) @(posedge clk);
@@ -1833,6 +1876,7 @@ module lmm_tb;
 
   // jumps over several segments, the ends of the track and the parity of each slot
   task automatic test_track_ends();
+    int route_down [6] = '{253, 252, 252, 253, 252, 252};
     load_tables();
     load_seg_table(0, 255);
     prepare_segment(2);
@@ -1880,6 +1924,30 @@ module lmm_tb;
     settle();
     expect_register(REG_STATUS, 32'h00FF_0040, 32'h00FE_0040, "pair at the end of the track");
     check_counters("track end");
+
+    // back from the end, each new pair moving down again at its first step. each state comes with the
+    // front stage idle, so the handoff is not held up by a step that is still being read
+    prepare_segment(252);
+    foreach (route_down[index]) begin
+      push_in_pair(route_down[index]);
+      settle();
+    end
+    expect_register(REG_STATUS, 32'h00FF_0040, 32'h00FC_0040, "pair after moving back from the end");
+    check_counters("back from the end");
+
+    // a start_segment of 255 starts the last pair
+    engine_reset(engine_reset_min_ns);
+    settle();
+    expect_restart("start at 255");
+    prepare_segment(254);
+    prepare_segment(255);
+    ring_write(REG_STEP_SCALE, 24'h028F5C);
+    set_control(255, 1'b1);
+    repeat (3)
+      push_in_pair(254);
+    settle();
+    expect_register(REG_STATUS, 32'h00FF_0040, 32'h00FE_0040, "pair after a start at segment 255");
+    check_counters("start at 255");
   endtask
 
   // watchdog
@@ -1913,6 +1981,10 @@ module lmm_tb;
     out_state = 0;
     ring_out_hold = 1'b0;
     ring_out_was_waiting = 1'b0;
+    volt_release_check = 1'b0;
+    volt_releases_checked = 0;
+    volt_ready_history = 3'b000;
+    thrust_valid_before = 1'b0;
     thrust_was_waiting = 1'b0;
     curr_was_waiting = 1'b0;
     ring_in_gap_pct = 0;
