@@ -525,3 +525,175 @@ The lanes start a step when a step record, a voltage transfer and, for a record 
 taken, and ``run`` is 1. At that start they swap factor sets if ``rec_handoff`` is
 set, clear the currents and derivatives of the slots in ``rec_clear``, and take
 :math:`\Delta t`.
+
+Handoff timing
+--------------
+
+At a handoff the tracker raises ``handoff_flag`` in the cycle in which the page swaps
+are granted. The interpolator then reads the eleven header words on port 1 of the
+inductance banks ahead of the step's samples, one word a cycle, and passes them to
+the refactorization unit straight from the capture registers (three cycles of read
+latency). The unit starts in the cycle in which the last word arrives and runs a fixed
+schedule of 55 operations on one multiply-subtract unit and six reciprocals. The
+reciprocal has four pipeline stages, so one column's chain (reciprocal, pivot term,
+next pivot) repeats every 10 to 13 cycles, and the issue of the 55 operations sets
+the time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interval
+     - cycles
+   * - ``handoff_flag`` to the last coupling word
+     - about 16 (flag, three cycles of latency, eleven words, one cycle of hand-over)
+   * - last coupling word to ``fs_done`` (factor delivery)
+     - 66
+   * - ``handoff_flag`` to factor delivery, an isolated handoff
+     - 82 to 85 (``REFACTOR_CYCLES`` in the testbench runs ``workload`` and ``handoff``)
+   * - goal
+     - at most 96
+
+A second handoff that arrives while a factorization runs is read into the second
+coupling buffer at once and factored when the first ends and the lanes have taken
+the first set, so its delivery can exceed 96 cycles (124 was seen in the ``handoff``
+run). The lanes take a delivered set at the start of the first step of the new pair.
+
+Memories
+--------
+
+Both ports of every macro are clocked by ``clk`` from ungated leaves. Port 0
+(read-write) belongs to the ring client and port 1 (read) to stepping. Every macro
+input is driven by a register in its wrapper that has no asynchronous reset and
+deselects the macro from the synchronized reset at a clock edge, so a reset asserted
+between edges cannot write a wrong word. The read data appear after the falling edge
+of ``clk`` and are captured at the next rising edge by registers beside the macro's
+read pins, which leaves half a cycle for that path. A read issued in cycle :math:`t`
+returns its word in cycle :math:`t+3`. Each page swap, ring write and port-1 read is
+decided in the ``clk`` domain in the order that the interface description gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - content
+     - port-1 reader
+   * - ``u_bank_ind0``, ``u_bank_ind1``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - inductance bank of slot 0 and slot 1, two pages of 256 words
+     - interpolator (samples and header)
+   * - ``u_bank_thr0``, ``u_bank_thr1``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - thrust-harmonic bank of slot 0 and slot 1, two pages of 256 words
+     - interpolator
+   * - ``u_table_entry``, ``u_table_exit``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - entry and exit end-effect tables
+     - interpolator
+   * - ``u_table_seg``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - start offset and resistance of each segment
+     - tracker
+
+Clocking, reset and test
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+     - domain
+   * - ``clk``
+     - 12.0 ns
+     - 40.0 ns
+     - every unit, both ports of every macro, the ring client's register file, request execution and write arbiter
+   * - ``ring_clk``
+     - 50.0 ns
+     - 40.0 ns
+     - the ring client's parser, forwarding stage, response generator and outstanding-request list
+
+The clocks are asynchronous and meet only in the ring client, at a request FIFO and a
+response FIFO of four whole-message entries each, with Gray-coded pointers,
+two-flop synchronizers and flip-flop storage. Every crossing path is bounded by
+``set_max_delay`` of 12.0 ns with ``set_false_path -hold``. The resets, their effects
+and their minimum lengths are given in the interface description.
+
+The engine's clock gates are ``sky130_fd_sc_hd__sdlclkp_4`` cells behind
+``lmm_clock_gate``: one for each lane, the refactorization unit, the interpolator, the
+assembler and the register file, with the test enable on ``scan_en``. Scan is full.
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1, both clock ports carry 25 MHz,
+and ``test_mode`` bypasses the reset synchronizers so that the reset pins drive the
+flip-flops directly. The chains are stitched by location after placement: eighteen
+chains on ``clk`` and two on ``ring_clk``, none longer than 600 flip-flops, none mixing
+the clocks and none ending on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is an L: the converter-model engine fills a notch of a quarter of the
+bounding box at the northeast corner, so the core is the south half of the bounding
+box and its northwest quarter. The die is a six-vertex polygon.
+
+The size follows from the first synthesis at two lanes. The standard cells came to
+584,000 um2; with 18% for scan flip-flops and repair buffers, 3% for spare cells and
+about 50,000 um2 of taps, the cells take about 0.76 mm2, and the seven macros
+1.71 mm2. At a starting utilization of 45% the L-shaped core must be about
+5.5 mm2, which is three quarters of a bounding box of 2,740 um square (a notch of
+1,370 um). The placed core is 5,511,756 um2 and its utilization 45.9%.
+
+Every macro has pins on all four edges, so each keeps a channel on every side: at
+least 100 um at its read edge (north, or south when flipped) for the capture
+registers, 60 um at its write edge, 40 um to a core edge and 60 um to another macro,
+with halos of 10 um and soft blockages at the mouths of the channels between macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - lower left (um)
+     - place
+   * - ``u_table_seg``
+     - R0
+     - 129.72, 72.50
+     - south row, west end, by the tracker and the mechanical-model pins
+   * - ``u_table_entry``
+     - R0
+     - 729.10, 72.50
+     - south row
+   * - ``u_table_exit``
+     - R0
+     - 1328.48, 72.50
+     - south row
+   * - ``u_bank_ind1``
+     - R0
+     - 1927.86, 74.16
+     - south row, east end
+   * - ``u_bank_thr1``
+     - MX
+     - 1927.86, 591.66
+     - above ``u_bank_ind1``, sharing its 101 um read channel
+   * - ``u_bank_ind0``
+     - R0
+     - 69.92, 1730.16
+     - northwest quarter, 60 um from the west edge
+   * - ``u_bank_thr0``
+     - MX
+     - 69.92, 2247.66
+     - above ``u_bank_ind0``, sharing its 101 um read channel
+
+The south row spreads its spare width evenly over its five gaps (120 um), and every
+macro's top edge lies 0.8 um above a multiple of 6.9 um. The converter-model buses
+enter on the notch's inner edges (``cnv_volt_*`` south, ``cnv_curr_*`` west),
+``clk`` and ``rst_n`` by the inner corner, the mechanical-model bus on the west edge
+and the ring and test ports on the south edge below the middle. The lanes,
+refactorization unit and assembler sit at the inner corner between the converter
+edges, the interpolator along the read channels and the ring client above the south
+row near the middle.
+
+Standard cells have met1 rails. The grid has met4 straps (vertical) and met5 straps
+(horizontal), none in the notch, and over each macro met5 straps reach the macro's
+met4 ring. Signals use met1 to met4 only. The chip's grid joins the block at the ends
+of the met5 straps on the L's outer edges.
