@@ -73,8 +73,10 @@ module lmm_regs (
 
   wire bank_accepted = bank_check && !bank_refused;
 
-  // configuration registers on a gated clock
-  wire config_enable = write_request || bank_check || (|swap_grant);
+  // configuration registers on a gated clock, also open during reset. Flip-flop
+  // models clear only when the reset falls or at a clock edge, and a synchronized
+  // reset that starts low never falls
+  wire config_enable = write_request || bank_check || (|swap_grant) || !rst_n;
   wire config_clk;
 
   lmm_clock_gate u_config_gate (
