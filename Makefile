@@ -97,36 +97,62 @@ flow-clean:
 
 # physical stages from the tree on, in their own variant: make cts grt route finish FLOW_VARIANT=full
 # The do- targets leave placement as it stands, because the stock ones would remake it from newer sources.
-.PHONY: cts grt route finish gds extract clock-report
+# Stage metrics are skipped, because own reports follow each stage and the stock report after the tree
+# had not ended after two minutes.
+PHYSICAL := $(ORFS) SKIP_REPORT_METRICS=1
+.PHONY: cts grt route finish gds extract routed-timing clock-report
 
 cts: views
-	$(ORFS) do-cts
+	$(PHYSICAL) do-cts
 
 grt: views
-	$(ORFS) do-grt
+	$(PHYSICAL) do-grt
 
 route: views
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(PHYSICAL) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish: views
-	$(ORFS) do-finish
-	$(ORFS) do-gds
+	$(PHYSICAL) do-finish
+	$(PHYSICAL) do-gds
 
 gds: views
-	$(ORFS) do-gds
+	$(PHYSICAL) do-gds
 
 # routed parasitics with the kit's extraction rules, max for the slow corner and min for the fast one
 ROUTED_ODB ?= $(RESULTS_DIR)/6_final.odb
 extract:
-	LMM_ODB=$(ROUTED_ODB) LMM_SPEF_DIR=$(RESULTS_DIR) \
-	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/extract.tcl
+	for rc in max min; do \
+	  LMM_ODB=$(ROUTED_ODB) LMM_RC=$$rc LMM_SPEF=$(RESULTS_DIR)/6_final_$$rc.spef \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/extract.tcl || exit 1; \
+	done
+
+# slow corner with max RC, fast corner with min RC, in both sign-off modes, one session each;
+# PARASITICS=placement takes placement estimates in place of the extracted SPEF
+TIMING_ODB ?= $(RESULTS_DIR)/6_final.odb
+TIMING_TAG ?= final
+PARASITICS ?= spef
+routed-timing:
+	@mkdir -p $(REPORTS_DIR)
+	status=0; jobs=; \
+	for mode in func shift; do \
+	  for corner in ss_100C_1v60:max ff_n40C_1v95:min; do \
+	    if [ "$(PARASITICS)" = spef ]; then export LMM_SPEF=$(RESULTS_DIR)/6_final_$${corner#*:}.spef; fi; \
+	    LMM_ROOT=$(ROOT) LMM_VIEWS_DIR=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) LMM_ODB=$(TIMING_ODB) SIGNOFF_MODE=$$mode \
+	    LMM_CORNER=$${corner%:*} $(OPENROAD) -exit -no_init -threads 1 $(ROOT)/flow/routed_timing.tcl \
+	      > $(REPORTS_DIR)/timing_$(TIMING_TAG)_$${mode}_$${corner%:*}.rpt 2>&1 & \
+	    jobs="$$jobs $$!"; \
+	  done; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	exit $$status
 
 CLOCK_ODB ?= $(RESULTS_DIR)/4_cts.odb
+CLOCK_TAG ?= cts
 clock-report:
 	@mkdir -p $(REPORTS_DIR)
 	for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	  LMM_ROOT=$(ROOT) LMM_VIEWS_DIR=$(VIEWS_DIR) LMM_ODB=$(CLOCK_ODB) LMM_CORNER=$$corner \
-	  $(OPENROAD) -exit -no_init $(ROOT)/scripts/clock_report.tcl > $(REPORTS_DIR)/clock_$$corner.rpt || exit 1; \
+	  $(OPENROAD) -exit -no_init $(ROOT)/scripts/clock_report.tcl > $(REPORTS_DIR)/clock_$(CLOCK_TAG)_$$corner.rpt || exit 1; \
 	done
 
 # sign-off

@@ -2,3 +2,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cell_area_um2,
 place-4lanes,5604a95,detailed placement,-12.61,-10451.06,,not routed,not routed,4961704,1060805,flow mode at ss_100C_1v60 from the stage report; worst path ring_rst_n to ring_in_ready through the test_mode bypass; utilization 55.8%
 place-2lanes,7127b11,detailed placement,-0.06,-1.37,0.27,not routed,not routed,5511756,818835,func mode at ss_100C_1v60 with placement parasitics and ideal clocks (scripts/report_timing.tcl); utilization 45.9%
 place-ci,116576e,detailed placement,0.00,0.00,0.34,not routed,not routed,5511756,820511,CI's own flow from a clean checkout; func and shift at ss_100C_1v60 with placement parasitics and ideal clocks; utilization 45.9%; 647 spare groups (7.89%)
+full-cts-1,285a449,cts (stopped),not reached,not reached,not reached,not routed,not routed,not taken,not taken,stopped after two minutes in the stock metrics report after the tree; no database; SKIP_REPORT_METRICS=1 from then on
+full-cts-2,285a449,cts,-0.04,-0.30,0.05,not routed,not routed,not taken,not taken,flow mode with placement parasitics and both corners loaded; SKIP_REPORT_METRICS=1 on the command line; worst endpoint a spare flop's SCE; clk arrival spread 1.605 ns at ss_100C_1v60
+full-grt,285a449,grt,-0.157,-2.0,0.050,0,not detail routed,7389697,856147,flow mode with global-route parasitics before 13920 antenna diodes; 18 nets still over the antenna rule; areas after the diodes with the core box as core area
+full-route,285a449,route (stopped),0.29,0.00,0.02,0,52755,7389697,856147,stopped in the second detailed-route iteration for time; DRC is the first pass's count; timing of 5_1_grt.odb in func mode (worst of ss_100C_1v60 and ff_n40C_1v95) with placement parasitics; core area is the core box
