@@ -3,7 +3,8 @@ Clock tree of the full variant
 
 The placed database of the base variant (``3_place.odb`` of 19:26, made from the
 flow and constraints of commit f8f7a8e) was copied to ``FLOW_VARIANT=full`` and
-taken through ``make cts FLOW_VARIANT=full`` on commit 285a449. The stages up to
+taken through ``make cts FLOW_VARIANT=full`` on commit 285a449 (the second run with
+``SKIP_REPORT_METRICS=1``, committed in d3ce979). The stages up to
 placement were not run again.
 
 The tree hooks hold the fourteen SRAM clock pins out of the tree builder and then

@@ -1,7 +1,8 @@
 Global route of the full variant
 ================================
 
-``make grt FLOW_VARIANT=full`` ran on commit 285a449 from the clock tree of the
+``make grt FLOW_VARIANT=full`` ran on commit 285a449, with the stage metrics skipped
+(``SKIP_REPORT_METRICS=1``, committed in d3ce979), from the clock tree of the
 full variant, with signals on met1 to met4 and the layer adjustments of the global
 route hook (0.45, 0.35, 0.1 and 0.1). It took 22 min 27 s, of which pin access
 took 7 min 20 s and the first global route 4 min 10 s.

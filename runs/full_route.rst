@@ -1,7 +1,8 @@
 Detailed route of the full variant, stopped
 ===========================================
 
-``make route FLOW_VARIANT=full`` started at 20:32 on commit 285a449 from the
+``make route FLOW_VARIANT=full`` started at 20:32 on commit 285a449 (stage metrics
+skipped as for global route) from the
 globally routed database and was stopped 28 minutes later, early in the second
 optimization pass of the detailed router. It wrote no routed database, so fill,
 GDS, extraction, routed timing and the routed layout picture were not made.
