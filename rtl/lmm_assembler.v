@@ -34,9 +34,11 @@ module lmm_assembler (
 
   wire take_samples = samp_valid && !in_full;
 
-  // clock gate, open from the sample transfer until the last product is written
+  // clock gate, open from the sample transfer until the last product is written,
+  // and also open during reset, so that registers with a reset clear
+  // in simulation when the reset starts low and never falls
   wire gclk;
-  wire gate_enable = samp_valid || in_full || op_valid || part_valid;
+  wire gate_enable = samp_valid || in_full || op_valid || part_valid || !rst_n;
 
   lmm_clock_gate u_gate (
     .clk         (clk),

@@ -57,9 +57,11 @@ module lmm_interp (
 
   wire take_step = step_valid && !busy;
 
-  // clock gate, open from the step transfer until the samples are taken
+  // clock gate, open from the step transfer until the samples are taken, and
+  // also open during reset, so that registers with a reset clear
+  // in simulation when the reset starts low and never falls
   wire gclk;
-  wire gate_enable = step_valid || busy || samp_valid;
+  wire gate_enable = step_valid || busy || samp_valid || !rst_n;
 
   lmm_clock_gate u_gate (
     .clk         (clk),

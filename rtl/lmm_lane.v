@@ -21,11 +21,13 @@ module lmm_lane #(
   localparam [1:0] RND23 = 2'd2;
   localparam [1:0] SCL23 = 2'd3;
 
+  // clock gate, also open during reset, so that registers with a reset clear
+  // in simulation when the reset starts low and never falls
   wire gclk;
 
   lmm_clock_gate u_gate (
     .clk         (clk),
-    .enable      (enable),
+    .enable      (enable || !rst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );

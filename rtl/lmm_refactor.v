@@ -83,12 +83,13 @@ module lmm_refactor (
   assign l0_ready = ~&allocated;
   assign busy = running | head_complete;
 
-  // clock gate
+  // clock gate, also open during reset, so that registers with a reset clear
+  // in simulation when the reset starts low and never falls
   wire gclk;
 
   lmm_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (busy | l0_we | l0_start),
+    .enable      (busy | l0_we | l0_start | !rst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
