@@ -180,3 +180,6 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# own checks of the final database and netlist
+include checks.mk

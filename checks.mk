@@ -1,0 +1,1 @@
+# own checks of the final database and netlist
