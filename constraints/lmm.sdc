@@ -117,8 +117,11 @@ set_false_path -hold -from $reset_ports
 
 # ring_rst_n also holds ring_in_ready and ring_out_valid at 0 through one gate each, so
 # that no flit moves at an edge at which the pin is low. The bound above ends at the
-# registers, because 12.0 ns less the 22.5 ns output delay of those ports leaves a
-# negative required time. The two pin-to-port paths are then timed by no check
+# registers. These two paths end at ports, where the timer takes the 22.5 ns output
+# delay off the bound, so they are given 34.5 ns to keep the same 12.0 ns inside the
+# block. The fall then reaches the neighbour within one ring_clk period in either mode
+set ring_gated_outputs [get_ports {ring_in_ready ring_out_valid}]
+set_max_delay 34.5 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_gated_outputs
 
 # clock-domain crossings: Gray pointers and flags go through two-flop synchronizers and
 # FIFO words are read only after their pointer is synchronized, so each path is bounded
