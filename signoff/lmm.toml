@@ -1,4 +1,4 @@
-include = "signoff/lmm.limits.toml"
+include = ["signoff/lmm.limits.toml", "signoff/lmm.sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -33,6 +33,59 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
+# crossings and asynchronous inputs
+# The reset entries name func alone. Shift is not searched once the chains are
+# stitched, and there test_mode hands the pins straight to the flip-flops.
+[[crossing]]
+scheme = "other"
+from = ["ring_rst_n"]
+to = ["u_ring.u_parser.input_count*", "u_ring.u_parser.input_room"]
+modes = ["func"]
+reason = "the parser counts a flit as taken only while the ring reset pin is high, so that no flit moves at an edge at which the pin is low. The flit is captured either way, a take changes one bit of the thermometer count (and the room flag beside it), and no later take can follow while the pin is low, so a metastable capture only decides whether that flit was taken. Its message is lost in both cases, and the synchronized reset clears the parser two or three edges later"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage*"]
+modes = ["func"]
+reason = "engine reset, asserted at once and released through two flip-flops on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_ring.u_clk_reset_sync.stage1"]
+modes = ["func"]
+reason = "the ring client's clk half samples rst_n in a two-flop synchronizer and is reset from it at clock edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring.u_ring_reset_sync.stage1"]
+modes = ["func"]
+reason = "the ring side samples ring_rst_n in a two-flop synchronizer and is reset from it at clock edges"
+
+[[crossing]]
+scheme = "synchronizer"
+from = ["u_ring.u_clk_link.up", "u_ring.u_ring_link.up", "u_ring.u_clk_link.initiator"]
+reason = "FIFO handshake flags, each held until the other half has seen it"
+
+[[crossing]]
+scheme = "synchronizer"
+from = ["u_ring.u_request_fifo.write_gray", "u_ring.u_request_fifo.read_gray", "u_ring.u_request_fifo.read_binary[2]", "u_ring.u_response_fifo.write_gray", "u_ring.u_response_fifo.read_gray", "u_ring.u_response_fifo.read_binary[2]"]
+reason = "Gray-coded FIFO pointers. Synthesis merges the top bit of each read pointer with the equal bit of its binary count"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_request_fifo.entry*"]
+to = ["u_ring.u_exec.header", "u_ring.u_exec.data"]
+reason = "a request word is read only below the synchronized write pointer and is not written again before the synchronized read pointer has passed it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_response_fifo.entry*"]
+to = ["u_ring.u_responder.send_*"]
+reason = "a response word is read only below the synchronized write pointer and is not written again before the synchronized read pointer has passed it"
+
 # scan shift keeps the functional interfaces' budgets against the 40 ns clocks
 [[timing.port]]
 name = "cnv_*"
@@ -66,3 +119,8 @@ input_ns = [0.0, 4.0]
 [[timing.port]]
 name = "scan_out*"
 output_ns = [0.0, 4.0]
+
+# power and static drop, fed at the sources in signoff/lmm.sources.toml
+[power]
+workload = "test=workload"
+mode = "func"
