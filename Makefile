@@ -167,8 +167,32 @@ bench:
 early: $(PLACED_ODB)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 
-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+# the whole flow from a clean checkout, each part kept while its inputs' content is unchanged
+PLACE_INPUTS := $(VERILOG_FILES) $(SDC_FILE) $(ROOT)/flow/config.mk $(SRAM_VIEWS) \
+	$(addprefix $(ROOT)/flow/,floorplan.tcl pins.tcl scan.tcl macros.tcl taps.tcl pdn.tcl \
+	resized.tcl spares.tcl scan_chains.tcl legalize.tcl spare_map.tcl)
+PHYSICAL_INPUTS := $(RESULTS_DIR)/place.inputs \
+	$(addprefix $(ROOT)/flow/,cts.tcl post_cts.tcl clock_macros.tcl reset_tree.tcl clock_gates.tcl route.tcl antennas.tcl)
+STAGE := $(ROOT)/scripts/stage.sh
+
+.PHONY: flow-place flow-physical
+
+flow-place: views
+	$(STAGE) place $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR) $(PLACE_INPUTS) -- \
+	  sh -c '$(MAKE) --no-print-directory flow-clean && $(ORFS) SKIP_REPORT_METRICS=1 place'
+
+flow-physical: flow-place
+	$(STAGE) physical $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR) $(PHYSICAL_INPUTS) -- \
+	  $(MAKE) --no-print-directory cts grt route finish
+
+# the whole sign-off run with the own checks; every part runs, and any miss fails it
+signoff: flow-physical
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	for check in scan-shift xcheck spare-check utilization; do \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
+	done; \
+	exit $$status
 
 # continuous integration: sources and bench, the flow through detailed placement with
 # its checks, and the early sign-off of the placed block; every part runs, any fails it

@@ -75,9 +75,14 @@ foreach entry $::lmm_macro_clock_pins {
   puts "macro clock $inst_name/$pin_name on $leaf ($best capture registers)"
 }
 
+source $::env(LMM_ROOT)/flow/clock_macros.tcl
+source $::env(LMM_ROOT)/flow/reset_tree.tcl
+
 # port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
 source $::env(LMM_ROOT)/constraints/lmm.sdc
+estimate_parasitics -placement
+source $::env(LMM_ROOT)/flow/clock_gates.tcl
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
