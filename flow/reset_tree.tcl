@@ -13,7 +13,6 @@ proc lmm_is_buffer { inst } {
 
 # pins of the whole buffered net, and its buffers
 proc lmm_net_loads { net } {
-  global lmm_tree_buffers
   set loads {}
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -21,7 +20,7 @@ proc lmm_net_loads { net } {
     }
     set inst [$iterm getInst]
     if { [lmm_is_buffer $inst] } {
-      lappend lmm_tree_buffers $inst
+      lappend ::lmm_tree_buffers $inst
       lappend loads {*}[lmm_net_loads [[$inst findITerm X] getNet]]
     } else {
       lappend loads $iterm
@@ -46,7 +45,6 @@ proc lmm_split { items size } {
 
 # one buffer for each group, at the group's centre; returns the buffers' inputs
 proc lmm_drive_groups { groups master_name level } {
-  global lmm_tree_count
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set inputs {}
@@ -59,7 +57,7 @@ proc lmm_drive_groups { groups master_name level } {
     }
     set x [expr { $x / [llength $group] }]
     set y [expr { $y / [llength $group] }]
-    set name "rsttree_${level}_[incr lmm_tree_count]"
+    set name "rsttree_${level}_[incr ::lmm_tree_count]"
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -73,10 +71,10 @@ proc lmm_drive_groups { groups master_name level } {
   return $inputs
 }
 
-set lmm_tree_buffers {}
-set lmm_tree_count 0
+set ::lmm_tree_buffers {}
+set ::lmm_tree_count 0
 set loads [lmm_net_loads $reset_root]
-puts "reset tree: [llength $loads] pins, [llength $lmm_tree_buffers] buffers before"
+puts "reset tree: [llength $loads] pins, [llength $::lmm_tree_buffers] buffers before"
 
 # take out the old buffers
 set items {}
@@ -88,7 +86,7 @@ foreach iterm $loads {
   $iterm disconnect
   lappend items [list $x $y $iterm]
 }
-foreach buffer $lmm_tree_buffers {
+foreach buffer $::lmm_tree_buffers {
   set net [[$buffer findITerm X] getNet]
   odb::dbInst_destroy $buffer
   if { $net ne "NULL" && [llength [$net getITerms]] == 0 } {
@@ -106,5 +104,5 @@ while { [llength $items] > 8 } {
 foreach item $items {
   [lindex $item 2] connect $reset_root
 }
-puts "reset tree: $lmm_tree_count buffers in $level levels"
+puts "reset tree: $::lmm_tree_count buffers in $level levels"
 global_connect
