@@ -1948,6 +1948,20 @@ module lmm_tb;
     settle();
     expect_register(REG_STATUS, 32'h00FF_0040, 32'h00FE_0040, "pair after a start at segment 255");
     check_counters("start at 255");
+
+    // an odd start_segment, with segment k in slot 1
+    engine_reset(engine_reset_min_ns);
+    settle();
+    expect_restart("start at 253");
+    prepare_segment(253);
+    prepare_segment(254);
+    ring_write(REG_STEP_SCALE, 24'h028F5C);
+    set_control(253, 1'b1);
+    repeat (3)
+      push_in_pair(253);
+    settle();
+    expect_register(REG_STATUS, 32'h00FF_0040, 32'h00FD_0040, "pair after a start at segment 253");
+    check_counters("start at 253");
   endtask
 
   // watchdog
