@@ -33,15 +33,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
-# response_opcode[2] of the request executor has no reset and only ever loads 1, so
-# synthesis ties it high. The RTL names it by the response bus bit that it drives
+# response_opcode[2] of the request executor goes by the response bus bit that it drives
 [[retimed]]
 registers = ["u_ring.response_write[15]"]
 reason = "the top bit of the response opcode has no reset and loads 1 for every opcode, so synthesis replaces the register with a constant"
 
-# crossings and asynchronous inputs
-# The reset entries name func alone. Shift is not searched once the chains are
-# stitched, and there test_mode hands the pins straight to the flip-flops.
+# crossings
+# test_mode bypasses the reset synchronizers in shift, which is not searched once the
+# chains are stitched, so the reset entries name func alone
 [[crossing]]
 scheme = "other"
 from = ["ring_rst_n"]
