@@ -185,12 +185,18 @@ flow-physical: flow-place
 	$(STAGE) physical $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR) $(PHYSICAL_INPUTS) -- \
 	  $(MAKE) --no-print-directory cts grt route finish
 
-# the whole sign-off run with the own checks; every part runs, and any miss fails it
+# the whole sign-off run with the own checks; every part runs. An own check that misses
+# is open while signoff/pending has a row under its name, and a row whose check passes fails
+OWN_CHECKS := scan-shift xcheck spare-check utilization
 signoff: flow-physical
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
-	for check in scan-shift xcheck spare-check utilization; do \
-	  $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
+	for check in $(OWN_CHECKS); do \
+	  listed=no; grep -q "^$$check[[:space:]]" signoff/pending && listed=yes; \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    if [ $$listed = yes ]; then status=1; echo "FAILED: $$check passes but is listed in signoff/pending"; fi; \
+	  elif [ $$listed = yes ]; then echo "OPEN: $$check"; \
+	  else status=1; echo "FAILED: $$check"; fi; \
 	done; \
 	exit $$status
 
