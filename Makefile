@@ -204,7 +204,7 @@ signoff: flow-physical
 # its checks, and the early sign-off of the placed block; every part runs, any fails it
 ci:
 	@passed=0; failed=0; \
-	for part in "$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants" "$(MAKE) --no-print-directory ci-flow" "$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.odb"; do \
+	for part in "$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage" "$(MAKE) --no-print-directory ci-flow" "$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.odb"; do \
 	  echo "== $$part"; \
 	  if $$part; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$part"; fi; \
 	done; \

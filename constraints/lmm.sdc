@@ -110,18 +110,17 @@ if {$mode ne "func" && $mode ne "shift"} {
 }
 
 # asynchronous resets: asserted at any time and released through synchronizers, so
-# only a bound on their spread is kept and hold does not apply
+# only a bound on their spread to the registers is kept, and hold does not apply there
 set reset_ports [get_ports {rst_n ring_rst_n}]
 set_max_delay 12.0 -ignore_clock_latency -from $reset_ports -to [all_registers]
-set_false_path -hold -from $reset_ports
+set_false_path -hold -from $reset_ports -to [all_registers]
 
 # ring_rst_n also holds ring_in_ready and ring_out_valid at 0 through one gate each, so
-# that no flit moves at an edge at which the pin is low. The bound above ends at the
-# registers. These two paths end at ports, where the timer takes the 22.5 ns output
-# delay off the bound, so they are given 34.5 ns to keep the same 12.0 ns inside the
-# block. The fall then reaches the neighbour within one ring_clk period in either mode
-set ring_gated_outputs [get_ports {ring_in_ready ring_out_valid}]
-set_max_delay 34.5 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_gated_outputs
+# that no flit moves at an edge at which the pin is low. Those two paths end at ports
+# with the ring's output budget, so the pin is taken to change within 1.0 ns of the
+# ring_clk edge and they are timed as ring paths, with 26.5 ns for the gate and its wires
+set_input_delay {*}$ring_outside -max 1.0 [get_ports ring_rst_n]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports ring_rst_n]
 
 # clock-domain crossings: Gray pointers and flags go through two-flop synchronizers and
 # FIFO words are read only after their pointer is synchronized, so each path is bounded

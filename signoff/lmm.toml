@@ -129,3 +129,9 @@ output_ns = [0.0, 4.0]
 [power]
 workload = "test=workload"
 mode = "func"
+
+# ring_rst_n gates ring_in_ready and ring_out_valid, which are timed as ring paths: the
+# pin changes within 1.0 ns of a ring_clk edge
+[[timing.port]]
+name = "ring_rst_n"
+input_ns = [0.0, 1.0]
