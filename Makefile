@@ -34,7 +34,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	LMM_ROOT=$(ROOT) \
 	LMM_VIEWS_DIR=$(VIEWS_DIR)
 
-.PHONY: views synth floorplan place count-cells check-floorplan place-image ci-flow ci-flow-checks flow-clean
+.PHONY: views synth floorplan place count-cells check-floorplan place-image route-image ci-flow ci-flow-checks flow-clean
 
 # views
 views: $(SRAM_VIEWS)
@@ -75,6 +75,10 @@ check-floorplan:
 
 place-image:
 	LMM_PLACED_ODB=$(PLACED_ODB) LMM_IMAGE=$(REPORTS_DIR)/placement.png QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/image.tcl
+
+route-image:
+	LMM_PLACED_ODB=$(RESULTS_DIR)/6_final.odb LMM_IMAGE=$(REPORTS_DIR)/routed.png LMM_IMAGE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -exit -no_init -no_splash $(ROOT)/flow/image.tcl
 
 # ci: synthesis through detailed placement

@@ -80,7 +80,7 @@ foreach clock {clk ring_clk} {
   }
 }
 
-# each SRAM clock pin against the registers on its leaf net
+# each SRAM clock pin against the registers on its leaf net, where it shares one
 foreach pin $macro_pins {
   set net [get_nets -of_objects $pin]
   set neighbours {}
@@ -90,6 +90,11 @@ foreach pin $macro_pins {
     }
   }
   set neighbours [lsort -real $neighbours]
+  if { [llength $neighbours] == 0 } {
+    puts [format "%-32s net %-24s late %.3f  on a buffer of its own" [get_full_name $pin] [get_full_name $net] \
+      [get_property $pin arrival_max_rise]]
+    continue
+  }
   puts [format "%-32s net %-24s late %.3f  leaf registers %3d from %.3f to %.3f" [get_full_name $pin] [get_full_name $net] \
     [get_property $pin arrival_max_rise] [llength $neighbours] [lindex $neighbours 0] [lindex $neighbours end]]
 }

@@ -1,0 +1,127 @@
+First full pass
+===============
+
+The base variant was built from synthesis at commit c083c07 (``make place``, eight
+threads) and taken through the tree, global routing, detailed routing and GDS with
+``make cts grt``, ``make grt``, ``make route`` and ``make finish``. The stages after
+placement were run again as the hooks changed; each row of ``runs/runs.csv`` names
+the commit of its hooks.
+
+Placement
+---------
+
+Placement took 22 min 34 s. The floorplan check passes with two items open, the same
+as in CI::
+
+  OK   scan_chains            10780 of 10780 scan flops on chains (0:564:clk ... 19:310:ring_clk)
+  OPEN spare_coverage         3 of 78674 logic cells beyond 60 um of a group, farthest within reach 85.7 um
+  OPEN spare_share            7.61% of cell area (57700 of 757720 um2), planned 3
+
+A placement density of 0.62 in place of 0.50 (variant ``dense``, same netlist) was
+tried to see whether denser logic needs fewer spare groups. It needed 574 groups
+against 623, which does not bring the share near 3%, so the density stays at 0.50
+for routability. The logic spreads between the seven macros over most of the free
+core, and coverage of it within 60 um takes about 600 groups of 92.6 um2.
+
+Clock and reset trees
+---------------------
+
+The first tree run (``cts-base-1``) balanced the gated branches but left the flow's
+repair at -0.53 ns. Two nets with chains of buffers were found in its paths:
+
+::
+
+  26    0.282    0.726    0.567    5.905 ^ u_rst_sync/_7_/Y (sky130_fd_sc_hd__nand2_8)
+  29    0.309    0.479    0.693    6.599 ^ load_slew14910/X (sky130_fd_sc_hd__buf_16)
+  ...                                     (fifteen buf_16 in series)
+  33    0.362    0.557    0.701   16.141 ^ max_cap14892/X (sky130_fd_sc_hd__buf_16)
+                   0.566    0.058   16.199 ^ spare_g166_flop0/RESET_B (sky130_fd_sc_hd__sdfrtp_1)
+                                    -0.443   slack (VIOLATED)
+
+The engine reset reaches 2,074 pins, 1,246 of them on the spare flip-flops spread
+over the core, and ``scan_en`` reaches 10,786. Repair during placement had buffered
+both as chains up to fifteen deep. ``flow/reset_tree.tcl`` now takes each chain out
+after the tree and rebuilds the net as a tree of three buffer levels below its driver
+(groups of 24 pins, then eights), placed at the groups' centres and legalized with
+the repair. The recovery slack of the reset went from -0.44 ns to +6.46 ns at
+ss_100C_1v60, and ``scan_en`` reaches its pins in 4.5 ns.
+
+The hook also gives each SRAM clock pin a buffer of its own beside the macro, fed
+from the input of the leaf buffer that clocks its capture registers, and delays each
+clock gate's branch with ``clkbuf_2`` cells until the mean arrival of its registers
+is within 0.15 ns of the free registers'. Before, the refactorization unit's branch
+was 0.34 ns early and the two lanes' up to 0.63 ns.
+
+Clock arrivals on ``4_cts.odb`` from ``make clock-report`` (placement parasitics),
+late arrival at the clock pins in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - registers
+     - ss_100C_1v60 mean
+     - ss_100C_1v60 min to max
+   * - free (``clk_regs``)
+     - 5,809
+     - 4.358
+     - 3.860 to 5.265
+   * - ``u_refactor/gclk``
+     - 2,034
+     - 4.464
+     - 4.298 to 4.602
+   * - ``u_assembler/gclk``
+     - 1,048
+     - 4.275
+     - 3.856 to 4.413
+   * - ``u_interp/gclk``
+     - 682
+     - 4.311
+     - 4.174 to 4.398
+   * - ``u_lanes/lane[0].u_lane/gclk``
+     - 289
+     - 4.460
+     - 4.389 to 4.502
+   * - ``u_lanes/lane[1].u_lane/gclk``
+     - 227
+     - 4.453
+     - 4.432 to 4.476
+   * - ``u_ring/u_regs/config_clk``
+     - 71
+     - 4.413
+     - 4.399 to 4.423
+
+Over all ``clk`` registers the late arrival spreads from 3.856 to 5.339 ns at
+ss_100C_1v60 (1.48 ns, the fourteen SRAM pins included) and from 1.506 to 2.157 ns at
+ff_n40C_1v95. ``ring_clk`` spreads 0.43 ns and 0.16 ns. The late end of ``clk`` is one
+level net of the free tree near the thrust-harmonic bank ``u_bank_thr0``, which drives 22 buffers over
+0.83 pF with a 0.82 ns slew, so its leaves come 0.9 ns after the mean::
+
+  22    0.831    0.821    0.916    9.950 v clkbuf_6_38_0_clk_regs/X (sky130_fd_sc_hd__clkbuf_16)
+   1    0.017    0.073    0.740   10.689 v clkbuf_sram_u_bank_thr0_u_macro_clk0/X (sky130_fd_sc_hd__clkbuf_8)
+
+That net is left as the tree builder made it, and is the next change to the tree.
+
+After the tree, the SDC is read again and both corners are repaired: 598 hold
+buffers, and the flow mode (``scan_en`` free) ends at +0.25 ns setup and +0.05 ns hold
+with placement parasitics.
+
+Global routing
+--------------
+
+A met1 layer adjustment of 0.6 in place of 0.45 was tried to move wire off met1,
+which had carried 22,259 of the 52,755 violations of the earlier first detailed-route
+pass. It overflowed 94 edges after 30 rounds, in the channel between the table SRAMs
+and the south core edge (x 700 to 1,300 um, y 0 to 100 um), and the adjustment went
+back to 0.45. With 0.45, global routing ended without overflow::
+
+  met1            590726        177074           29.98%             0 /  0 /  0
+  met2            647425        229966           35.52%             0 /  0 /  0
+  met3            688133        162172           23.57%             0 /  0 /  0
+  met4            439895         95020           21.60%             0 /  0 /  0
+  Total          2366179        664232           28.07%             0 /  0 /  0
+
+Repair with global-route parasitics ended at +0.021 ns setup and +0.041 ns hold in
+the flow mode (both corners loaded), short of the 0.05 ns hold margin on a few
+endpoints (RSZ-0064). Antenna repair inserted diodes and jumpers in five rounds and
+left 84 violations at global route.
