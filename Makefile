@@ -176,7 +176,7 @@ PLACE_INPUTS := $(VERILOG_FILES) $(SDC_FILE) $(ROOT)/flow/config.mk $(SRAM_VIEWS
 	$(addprefix $(ROOT)/flow/,floorplan.tcl pins.tcl scan.tcl macros.tcl taps.tcl pdn.tcl \
 	resized.tcl spares.tcl scan_chains.tcl legalize.tcl spare_map.tcl)
 PHYSICAL_INPUTS := $(RESULTS_DIR)/place.inputs \
-	$(addprefix $(ROOT)/flow/,cts.tcl post_cts.tcl clock_macros.tcl reset_tree.tcl clock_gates.tcl route.tcl antennas.tcl)
+	$(addprefix $(ROOT)/flow/,cts.tcl post_cts.tcl clock_macros.tcl reset_tree.tcl clock_gates.tcl route.tcl antennas.tcl final.tcl)
 STAGE := $(ROOT)/scripts/stage.sh
 
 .PHONY: flow-place flow-physical

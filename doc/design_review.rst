@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it and who
-were given only the statement of work and the plan. Each finding below was shown
-with a concrete failing case, the plan was changed as the fix says, and each serious
+The faults below were found in the plan before design work. Each is shown with a
+concrete failing case, the plan was changed as the fix says, and each serious
 finding (R1 to R12) is covered by a testbench run or a flow run. A second reading of
 the plan against the requirements gave the cases S1 to S4, each settled in the
 specification and covered the same way.

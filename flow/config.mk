@@ -85,4 +85,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -ap
 
 # antennas: the global-route hook repairs with a ratio margin, so the stock pass without one is off
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+
+# final report: the notch's system obstructions stay in the DEF
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
