@@ -130,6 +130,21 @@ extract:
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/extract.tcl || exit 1; \
 	done
 
+# repair round on the routed database with its extracted parasitics, written as the
+# variant 'eco', whose final report and GDS the stock flow then makes
+ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/lmm/eco
+.PHONY: eco
+eco:
+	@mkdir -p $(ECO_RESULTS)
+	LMM_ROOT=$(ROOT) LMM_VIEWS_DIR=$(VIEWS_DIR) LMM_ECO_IN=$(RESULTS_DIR)/6_final.odb \
+	LMM_ECO_SPEF_MAX=$(RESULTS_DIR)/6_final_max.spef LMM_ECO_SPEF_MIN=$(RESULTS_DIR)/6_final_min.spef \
+	LMM_ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/eco.tcl
+	$(MAKE) --no-print-directory FLOW_VARIANT=eco eco-finish
+
+eco-finish: views
+	$(PHYSICAL) do-6_report do-gds
+
 # slow corner with max RC, fast corner with min RC, in both sign-off modes, one session each;
 # PARASITICS=placement takes placement estimates in place of the extracted SPEF
 TIMING_ODB ?= $(RESULTS_DIR)/6_final.odb
@@ -179,7 +194,7 @@ PHYSICAL_INPUTS := $(RESULTS_DIR)/place.inputs \
 	$(addprefix $(ROOT)/flow/,cts.tcl post_cts.tcl clock_macros.tcl reset_tree.tcl clock_gates.tcl route.tcl antennas.tcl final.tcl)
 STAGE := $(ROOT)/scripts/stage.sh
 
-.PHONY: flow-place flow-physical
+.PHONY: flow-place flow-physical flow-eco
 
 flow-place: views
 	$(STAGE) place $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR) $(PLACE_INPUTS) -- \
@@ -189,10 +204,15 @@ flow-physical: flow-place
 	$(STAGE) physical $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR) $(PHYSICAL_INPUTS) -- \
 	  $(MAKE) --no-print-directory cts grt route finish
 
+flow-eco: flow-physical
+	$(STAGE) eco $(FLOW_WORK)/results/sky130hd/lmm/eco/6_final.gds $(FLOW_WORK)/results/sky130hd/lmm/eco \
+	  $(RESULTS_DIR)/physical.inputs $(ROOT)/flow/eco.tcl $(ROOT)/flow/route.tcl -- \
+	  sh -c '$(MAKE) --no-print-directory extract && $(MAKE) --no-print-directory eco'
+
 # the whole sign-off run with the own checks; every part runs. An own check that misses
 # is open while signoff/pending has a row under its name, and a row whose check passes fails
 OWN_CHECKS := scan-shift xcheck spare-check utilization
-signoff: flow-physical
+signoff: flow-eco
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
 	for check in $(OWN_CHECKS); do \

@@ -125,3 +125,33 @@ Repair with global-route parasitics ended at +0.021 ns setup and +0.041 ns hold 
 the flow mode (both corners loaded), short of the 0.05 ns hold margin on a few
 endpoints (RSZ-0064). Antenna repair inserted diodes and jumpers in five rounds and
 left 84 violations at global route.
+
+Detailed routing and GDS
+------------------------
+
+Detailed routing took 130 min 43 s at eight threads. The first pass left 50,945
+violations, 21,479 of them met1 shorts. Their places were not read. The densest 50 um
+bins of the global-route database hold 70 to 81% cell area, diodes and repair buffers
+included (x 750 to 1,000 um, y 500 to 700 um and 1,150 to 1,550 um). The count fell to 24,657 and 21,781 in the next two passes, and to 0 after
+eleven. Two rounds of antenna repair and rerouting after that left no antenna
+violation::
+
+  [INFO DRT-0199]   Number of violations = 50945.
+  [INFO DRT-0199]   Number of violations = 24657.
+  [INFO DRT-0199]   Number of violations = 21781.
+  ...
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO ANT-0002] Found 0 net violations.
+
+The stock final report then stopped before the DEF::
+
+  [ERROR ODB-1111] You cannot delete a system created obstruction (isSystemReserved).
+
+The six-vertex die leaves system obstructions over the notch, and the report deletes
+every obstruction before writing the DEF. ``flow/final.tcl`` keeps the system ones,
+after which the report, the extraction and the GDS went through (8 min 23 s).
+
+A ``make signoff`` from a clean clone of 049424d, started beside this run, repeated
+its figures stage by stage (the same 50,945 violations after the first detailed-route
+pass) and stopped at the same ODB-1111, before the fix. It was not run again, because
+its physical stages take about three hours.

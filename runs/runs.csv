@@ -6,3 +6,11 @@ full-cts-1,285a449,cts (stopped),not reached,not reached,not reached,not routed,
 full-cts-2,285a449,cts,-0.04,-0.30,0.05,not routed,not routed,not taken,not taken,flow mode with placement parasitics and both corners loaded; SKIP_REPORT_METRICS=1 on the command line; worst endpoint a spare flop's SCE; clk arrival spread 1.605 ns at ss_100C_1v60
 full-grt,285a449,grt,-0.157,-2.0,0.050,0,not detail routed,7389697,856147,flow mode with global-route parasitics before 13920 antenna diodes; 18 nets still over the antenna rule; areas after the diodes with the core box as core area
 full-route,285a449,route (stopped),0.29,0.00,0.02,0,52755,7389697,856147,stopped in the second detailed-route iteration for time; DRC is the first pass's count; timing of 5_1_grt.odb in func mode (worst of ss_100C_1v60 and ff_n40C_1v95) with placement parasitics; core area is the core box
+place-base,c083c07,detailed placement,0.25,0.00,0.05,not routed,not routed,5511756,757720,flow mode after the tree hook (cts-base-4) with placement parasitics; placement itself 22 min 34 s; 623 spare groups (7.61%); utilization 45.9%
+place-dense,c083c07,detailed placement,not taken,not taken,not taken,not routed,not routed,5511756,not taken,PLACE_DENSITY 0.62 to judge the spare share: 574 groups against 623 at 0.50; not taken further
+cts-base-1,9909086,cts,-0.53,-65.52,0.05,not routed,not routed,5511756,not taken,gated branches balanced; reset and scan_en chains found; the reset tree hook's lists were procedure-local and left the old chain (fixed in 448617c)
+cts-base-3,448617c,cts,-0.52,-62.5,0.05,not routed,not routed,5511756,not taken,reset tree built (recovery +6.46 ns at ss); flow repair held on SCE pins behind the scan_en chain
+cts-base-4,255cc2b,cts,0.25,0.00,0.05,not routed,not routed,5511756,not taken,scan_en tree built; flow mode with placement parasitics and both corners loaded; 598 hold buffers
+grt-base-4,255cc2b,grt (failed),not taken,not taken,not taken,94,not routed,5511756,not taken,met1 adjustment 0.6: 94 edges overflowed in the channel south of the table SRAMs
+grt-base-5,049424d,grt,0.021,0.00,0.041,0,not routed,5511756,not taken,met1 adjustment 0.45; flow mode with global-route parasitics; antenna repair left 84 violations
+route-base,f3644b0,route and finish,-0.443,-8.421,-0.017,0,0,5511756,827803,detailed route 0 violations after 11 passes and two antenna rounds (130 min at 8 threads); timing from signoff-full1 (func at ss_100C_1v60; hold at ff_n40C_1v95); cell area from make spare-check

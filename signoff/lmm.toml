@@ -2,10 +2,14 @@ include = ["signoff/lmm.limits.toml", "signoff/lmm.sources.toml"]
 design = "design.json"
 patience = 4
 
+# the routed database after the repair round of 'make eco'; -D variant=base judges the one before it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/sky130hd/lmm/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/lmm/base/6_final.odb"
-gds = "build/flow/results/sky130hd/lmm/base/6_final.gds"
+odb = "build/flow/results/sky130hd/lmm/$variant/6_final.odb"
+gds = "build/flow/results/sky130hd/lmm/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
