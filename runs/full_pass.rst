@@ -155,3 +155,62 @@ A ``make signoff`` from a clean clone of 049424d, started beside this run, repea
 its figures stage by stage (the same 50,945 violations after the first detailed-route
 pass) and stopped at the same ODB-1111, before the fix. It was not run again, because
 its physical stages take about three hours.
+
+Sign-off
+--------
+
+``signoff run signoff/lmm.toml`` ran on the routed database of the base variant
+(``signoff-full1``, 65 min 34 s, excerpt in ``runs/signoff_full1.txt``). It ended in
+SIGNOFF FAIL with 24 checks passed, ``mutants`` and ``goals`` open, and ``slack``,
+``clocks``, ``electrical`` and ``record`` failed. DRC, LVS, routing, antennas, the
+grid, equivalence, the RTL match, the gate-level runs from random starts, crossings,
+structure and the constraint checks pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - ``slack`` setup, func, ss_100C_1v60
+     - -0.443 ns, 42 endpoints, -8.42 ns in all
+     - the enable of the lanes' record registers, from ``mech_thrust_valid``, runs through five placement repair buffers in series
+   * - ``slack`` setup, shift, ss_100C_1v60
+     - -2.270 ns, 175 endpoints
+     - ``ring_rst_n`` through the test bypass to the request FIFO's enables, against the 12.0 ns reset bound
+   * - ``slack`` hold
+     - -0.017 ns at ff_n40C_1v95 (4 endpoints), -0.001 ns at tt_025C_1v80 (1, an SRAM data pin)
+     - small misses left below the flow's 0.05 ns margin (RSZ-0064)
+   * - ``electrical``
+     - 1,660 pins over the 1.5 ns slew limit (worst 3.11 ns) and 108 over capacitance at ss_100C_1v60; SRAM read-data pins over their 27.56 fF limit at ff_n40C_1v95; five scan ports without a buffer
+     - the flow repaired on global-route estimates, and the misses appear with the extracted parasitics, diodes counted as load; the stitched scan ports have no port buffer
+   * - ``clocks``
+     - two port registers 0.507 ns before the mean (limit 0.5); 241 ps slew at two spare flip-flops at tt_025C_1v80 (limit 150)
+     - one leaf of the tree; a leaf that reaches two spare flip-flops far from the rest
+   * - ``record``
+     - no row for ``lmm`` in ``runs/signoff.csv``
+     - the figures are recorded with ``--record`` once the repair round is judged
+
+Static drop at the workload's power (130.4 mW at tt_025C_1v80, 56.1 mW of it the
+SRAMs' 4 mW each, an estimate), fed at the 298 met5 strap ends on the L's outer
+edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - at
+   * - VDD
+     - 5.63 mV (0.31%)
+     - ``u_table_exit``
+   * - VSS
+     - 5.53 mV (0.31%)
+     - ``u_table_exit``
+
+The project's own checks on the same database: ``make scan-shift`` (all 20 chains
+traced and shifted at their lengths of 564, 565 and 310), ``make xcheck`` (0 unknown
+control outputs at 3,120 edges) and ``make utilization`` (47.8%) pass.
+``make spare-check`` misses, with 49 of 82,928 logic cells beyond 60 um of a group
+(farthest 145.8 um, clock-tree and reset-tree buffers and dummy loads) and a share of
+6.97%.
