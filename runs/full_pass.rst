@@ -7,6 +7,18 @@ threads) and taken through the tree, global routing, detailed routing and GDS wi
 placement were run again as the hooks changed; each row of ``runs/runs.csv`` names
 the commit of its hooks.
 
+RTL change
+----------
+
+One RTL change came before this pass (c083c07). Of thirty Verilator random starts of
+the ``workload`` run, seed 20 failed: the clock gates of the interpolator, the lanes,
+the assembler and the refactorization unit were closed while the reset was low, so a
+reset that starts low and never falls left their reset registers at their start
+values in simulation. Each gate now also opens while ``rst_n`` is low. The
+``workload``, ``handoff``, ``closed_loop`` and ``reset_engine`` runs then passed from
+seeds 1 to 30, and the sign-off command's gate-level runs from three random starts
+and all ones pass on both netlists. The RTL is frozen at that commit.
+
 Placement
 ---------
 
@@ -214,3 +226,47 @@ control outputs at 3,120 edges) and ``make utilization`` (47.8%) pass.
 ``make spare-check`` misses, with 49 of 82,928 logic cells beyond 60 um of a group
 (farthest 145.8 um, clock-tree and reset-tree buffers and dummy loads) and a share of
 6.97%.
+
+Repair round on the routed database
+-----------------------------------
+
+``make eco`` (``flow/eco.tcl``, 48 min 38 s at eight threads) read the routed base
+database with its own extraction (``make extract``, the kit's OpenRCX rules, max for
+ss_100C_1v60 and min for ff_n40C_1v95), which gave the same worst slacks as sign-off
+(-0.44 ns setup, -0.02 ns hold). It put a buffer on the six ports that the chain
+stitching had joined straight to a flip-flop, repaired slew and capacitance (117 slew,
+39 capacitance and 3 fanout misses, 79 cells resized, 28 buffers), setup and hold in
+the flow mode (6 cells resized, 95 hold buffers) and setup in shift mode (24 cells
+resized), legalized, rebuilt the wires of the 736 nets on new, moved or resized cells,
+and routed them again to 0 violations with two rounds of antenna repair. The stock
+final report and GDS followed as the variant ``eco``. A first attempt took every port
+whose net reached a cell other than a plain buffer as unbuffered, so it also buffered
+ports behind the delay cells that hold repair had put there (367 ports); it was stopped
+and the test now counts the delay and diode cells as well.
+
+Sign-off of the repaired database (``signoff-eco1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before (``signoff-full1``)
+     - after (``signoff-eco1``)
+   * - setup, func, ss_100C_1v60
+     - -0.443 ns, 42 endpoints
+     - met
+   * - setup, shift, ss_100C_1v60
+     - -2.270 ns, 175 endpoints
+     - -0.867 ns, 48 endpoints (``ring_rst_n`` to the request FIFO's enables)
+   * - hold, every corner
+     - -0.017 ns, 4 endpoints
+     - met
+   * - slew over 1.5 ns at ss_100C_1v60
+     - 1,660 pins
+     - 191 pins, worst 4.52 ns
+   * - capacitance at ss_100C_1v60
+     - 108 pins
+     - 32 pins
+   * - port buffers
+     - five scan ports without one
+     - met
