@@ -75,7 +75,7 @@ recorded under ``runs/``.
        south, 40 um to a core edge), none is flush with the core edge, and the south
        row was refitted.
      - the floorplan check in CI, and global routing without overflow in the first
-       full pass
+       full pass (run ``grt-base-5``)
    * - R6
      - The mechanical model needs the thrust of step :math:`n` to compute the state
        of step :math:`n+1`. With the thrust at the end of a step, step :math:`n+1`
@@ -131,7 +131,9 @@ recorded under ``runs/``.
        keeps the logic compact, and groups are placed by coverage of the placed
        logic. Spare flip-flops count in the chain limit.
      - the spare-cell check of the first full pass (distance from every logic cell
-       to its nearest group, and the groups' share of cell area)
+       to its nearest group, and the groups' share of cell area): open on the
+       routed block at 6.96% in 623 groups, with 49 cells beyond 60 um (``make
+       spare-check`` on variant ``eco``)
    * - R12
      - The core was sized from netlist and macro area only. Taps (about 0.05 mm2)
        and spares bring the placed utilization to about 46.3%.
@@ -145,7 +147,8 @@ recorded under ``runs/``.
        48 mV.
      - low
      - The limit is 3% of the supply of the analysis corner.
-     - the sign-off ``ir`` check of the first full pass
+     - the sign-off ``ir`` check of the first full pass, 0.31% on each rail (run
+       ``signoff-full1``)
    * - S1
      - Slot 0 holds segment 4 and slot 1 segment 5, and the mover enters segment 6.
        If the incoming slot keeps segment 4's currents and stored derivatives, the
