@@ -270,3 +270,10 @@ Sign-off of the repaired database (``signoff-eco1``):
    * - port buffers
      - five scan ports without one
      - met
+
+``signoff-eco1`` (68 min 11 s, excerpt in ``runs/signoff_eco1.txt``) ended in SIGNOFF
+FAIL with 24 checks passed, DRC and LVS among them, hold at +0.050 ns, and
+``slack``, ``clocks`` and ``electrical`` failed on the misses in the table above. It
+wrote the main figures to ``runs/signoff.csv`` (``--record``). Those three misses
+were then entered in ``signoff/pending`` with their figures, and a run of the three
+checks alone (``signoff-eco1b``) gave each of them OPEN.

@@ -14,4 +14,4 @@ cts-base-4,255cc2b,cts,0.25,0.00,0.05,not routed,not routed,5511756,not taken,sc
 grt-base-4,255cc2b,grt (failed),not taken,not taken,not taken,94,not routed,5511756,not taken,met1 adjustment 0.6: 94 edges overflowed in the channel south of the table SRAMs
 grt-base-5,049424d,grt,0.021,0.00,0.041,0,not routed,5511756,not taken,met1 adjustment 0.45; flow mode with global-route parasitics; antenna repair left 84 violations
 route-base,f3644b0,route and finish,-0.443,-8.421,-0.017,0,0,5511756,827803,detailed route 0 violations after 11 passes and two antenna rounds (130 min at 8 threads); timing from signoff-full1 (func at ss_100C_1v60; hold at ff_n40C_1v95); cell area from make spare-check
-eco-1,5f01183,repair round and finish,-0.867,-27.69,0.000,0,0,5511756,829375,worst setup is shift mode (ring_rst_n bypass paths; func met); hold met at every corner; 191 slew and 32 capacitance pins over at ss; timing from signoff-eco1; cell area from make spare-check
+eco-1,5f01183,repair round and finish,-0.867,-27.69,0.050,0,0,5511756,829375,worst setup is shift mode (ring_rst_n bypass paths; func met); hold met at every corner; 191 slew and 32 capacitance pins over at ss; timing from signoff-eco1; cell area from make spare-check
