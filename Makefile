@@ -130,15 +130,18 @@ extract:
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/extract.tcl || exit 1; \
 	done
 
-# repair round on the routed database with its extracted parasitics, written as the
-# variant 'eco', whose final report and GDS the stock flow then makes
+# repair round on the routed database, after 'make extract', written as the variant 'eco',
+# whose final report and GDS the stock flow then makes: the port clock scan with the
+# extracted parasitics, then the round itself
 ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/lmm/eco
+ECO_ENV := LMM_ROOT=$(ROOT) LMM_VIEWS_DIR=$(VIEWS_DIR) LMM_ECO_IN=$(RESULTS_DIR)/6_final.odb \
+	LMM_ECO_SPEF_MAX=$(RESULTS_DIR)/6_final_max.spef LMM_ECO_SPEF_MIN=$(RESULTS_DIR)/6_final_min.spef \
+	LMM_PORT_CLOCKS=$(ECO_RESULTS)/port_clocks.txt
 .PHONY: eco
 eco:
 	@mkdir -p $(ECO_RESULTS)
-	LMM_ROOT=$(ROOT) LMM_VIEWS_DIR=$(VIEWS_DIR) LMM_ECO_IN=$(RESULTS_DIR)/6_final.odb \
-	LMM_ECO_SPEF_MAX=$(RESULTS_DIR)/6_final_max.spef LMM_ECO_SPEF_MIN=$(RESULTS_DIR)/6_final_min.spef \
-	LMM_ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	$(ECO_ENV) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/port_clocks.tcl
+	$(ECO_ENV) LMM_ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/eco.tcl
 	$(MAKE) --no-print-directory FLOW_VARIANT=eco eco-finish
 
@@ -206,7 +209,7 @@ flow-physical: flow-place
 
 flow-eco: flow-physical
 	$(STAGE) eco $(FLOW_WORK)/results/sky130hd/lmm/eco/6_final.gds $(FLOW_WORK)/results/sky130hd/lmm/eco \
-	  $(RESULTS_DIR)/physical.inputs $(ROOT)/flow/eco.tcl $(ROOT)/flow/route.tcl -- \
+	  $(RESULTS_DIR)/physical.inputs $(addprefix $(ROOT)/flow/,eco.tcl eco_setup.tcl port_clocks.tcl route.tcl extract.tcl) -- \
 	  sh -c '$(MAKE) --no-print-directory extract && $(MAKE) --no-print-directory eco'
 
 # the whole sign-off run with the own checks; every part runs. An own check that misses
