@@ -277,3 +277,80 @@ FAIL with 24 checks passed, DRC and LVS among them, hold at +0.050 ns, and
 wrote the main figures to ``runs/signoff.csv`` (``--record``). Those three misses
 were then entered in ``signoff/pending`` with their figures, and a run of the three
 checks alone (``signoff-eco1b``) gave each of them OPEN.
+
+Repair round, second form
+-------------------------
+
+The first round left misses that came from the round itself: after each repair it read
+the extracted parasitics again, so that every net that the repair had made or changed was
+timed with no wire at all, and the shift-mode repair ran on those figures. The round was
+rewritten (``flow/eco.tcl``, with ``flow/eco_setup.tcl`` and ``flow/port_clocks.tcl``):
+
+- Parasitics: the extracted ones for every net that no repair touches, and placement
+  estimates for the nets that the repairs make or change. The SDC of each mode is read on
+  top of the last one, so that no net loses its extracted parasitics between the modes.
+  Two other sources were tried first and dropped: global-route estimates on the routed
+  database read the port registers' clock arrivals 0.24 ns from the mean where the
+  extracted parasitics read 0.53 ns (probe ``eco-probe`` on the database of ``eco-1``),
+  and reading the SPEF after ``estimate_parasitics`` stopped the first repair with
+  EST-0104 while cells were still being added after the estimate.
+- Clock edits ahead of the repairs: a clkbuf_16 beside the ``ring_clk`` pin, whose net ran
+  563 um to the root buffer behind a buf_2 driver; registers that the tree builder hung
+  on a level net more than 100 um from its buffer, and spare flip-flops more than 150 um
+  from their leaf, moved to the nearest leaf of the same tree; and a delay buffer for
+  each group of port registers that a scan with the extracted parasitics
+  (``flow/port_clocks.tcl``) finds more than 0.45 ns before their clock's mean arrival.
+- Repairs: two slew and capacitance passes, setup and hold in the flow mode, setup in
+  shift mode, then setup and hold again in the flow mode. Timing repair removes no
+  buffer, since the incremental global router stopped at a removed buffer's net
+  (GRT-0703) on a database without global routes.
+- A buf_8 beside the driver of each net that the repairs leave over the slew or
+  capacitance limit, which takes all of the net's loads: drivers already at their
+  largest size (a nor2_8 on 319 fF) and SRAM read-data pins.
+- Legalization moves only new and changed cells and the tie cells, whose padding a new
+  neighbour could take (the first attempt, with the tie cells held, failed
+  ``check_placement`` on one tie cell).
+
+A run of this form before its last three changes (``eco-2``: without the second slew
+pass, the drive buffers and the level-net moves, and with a flow-mode setup margin of
+0.05 ns) repaired from the base database's extracted figures (-0.44 ns func, -2.37 ns
+shift, -0.02 ns hold) to +0.06, +0.20 and +0.05 ns by its own estimates, rebuilt the
+wires of 528 nets, and routed them to 0 violations with two antenna rounds (48 min 27 s
+with the final report and GDS). The sign-off checks ``slack``, ``electrical`` and
+``clocks`` on it (``signoff-eco2a``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``signoff-eco1``
+     - ``signoff-eco2a``
+   * - setup, shift, ss_100C_1v60
+     - -0.867 ns, 48 endpoints
+     - met
+   * - setup, func, ss_100C_1v60
+     - met
+     - -0.108 ns, 8 endpoints (``mech_thrust_valid`` to the record enables): the
+       placement estimates of the repaired nets read 0.17 ns better than sign-off
+   * - hold
+     - +0.050 ns
+     - +0.041 ns
+   * - port skew
+     - 0.505 ns
+     - met
+   * - clock-pin slew at tt_025C_1v80
+     - 241 ps at two spare flip-flops
+     - 168 ps at 8 pins: ``ring_out_data[2]`` on a level net of the ``ring_clk`` tree,
+       and seven port registers behind one clkbuf_2 delay buffer
+   * - slew over 1.5 ns, ss_100C_1v60
+     - 191 pins
+     - 191 pins, 147 of them antenna diodes, worst 1.88 ns; a second slew pass on the
+       same database (probe) left 104
+   * - capacitance, ss_100C_1v60
+     - 32 pins
+     - 25 pins, among them SRAM read-data pins (80.7 fF against 27.56 fF)
+
+The flow-mode setup margin went to 0.25 ns, the delay buffers to clkbuf_4, and the
+second slew pass, the drive buffers and the level-net moves were added (e6b59f8). On
+the database of ``eco-2`` with sign-off's parasitics, the drive buffers took 34 nets,
+after which placement estimates showed one pin over a limit (probe).

@@ -15,3 +15,5 @@ grt-base-4,255cc2b,grt (failed),not taken,not taken,not taken,94,not routed,5511
 grt-base-5,049424d,grt,0.021,0.00,0.041,0,not routed,5511756,not taken,met1 adjustment 0.45; flow mode with global-route parasitics; antenna repair left 84 violations
 route-base,f3644b0,route and finish,-0.443,-8.421,-0.017,0,0,5511756,827803,detailed route 0 violations after 11 passes and two antenna rounds (130 min at 8 threads); timing from signoff-full1 (func at ss_100C_1v60; hold at ff_n40C_1v95); cell area from make spare-check
 eco-1,5f01183,repair round and finish,-0.867,-27.69,0.050,0,0,5511756,829375,worst setup is shift mode (ring_rst_n bypass paths; func met); hold met at every corner; 191 slew and 32 capacitance pins over at ss; timing from signoff-eco1; cell area from make spare-check
+eco-probe,e6b59f8 (before),timing probe,-0.231,not taken,not taken,0,0,5511756,not taken,"global-route estimates on the database of eco-1 in func mode, against +0.093 ns from sign-off's extraction; shift -0.513 against -0.867; port register u_lanes/volt[43] 0.24 ns before the mean clock arrival, against 0.53 with the extracted parasitics (openroad, both corners loaded)"
+eco-2,e6b59f8 (earlier form),repair round and finish,-0.108,-0.797,0.041,0,0,5511756,not taken,"second form of the round, without the second slew pass, the drive buffers and the level-net moves; shift setup and port skew met; 191 slew and 25 capacitance pins over at ss; clock slew 168 ps at 8 pins; figures from signoff-eco2a (slack, electrical and clocks only)"
