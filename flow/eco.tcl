@@ -70,6 +70,13 @@ foreach net [$block getNets] {
   }
 }
 
+# the incremental global router sees every edit from here on, so that each new or changed
+# net gets a global route at the end; a net made before this point got none and stayed
+# unrouted (run eco-3)
+remove_fillers
+source $::env(LMM_ROOT)/flow/route.tcl
+global_route -start_incremental
+
 # clock ports: the port's driver (buf_2 by the SDC) cannot drive a net that runs far to the
 # root buffer, so a buffer beside the pin takes the root buffer and what else was there
 set core [$block getCoreArea]
@@ -221,12 +228,9 @@ global_connect
 # parasitics: the extracted ones of the routed database, and placement estimates for the
 # nets that the edits above made and for every net that a repair changes from here on.
 # No cell or net may change between the estimate and the first repair (EST-0104).
-remove_fillers
-source $::env(LMM_ROOT)/flow/route.tcl
 estimate_parasitics -placement
 read_spef -corner slow $::env(LMM_ECO_SPEF_MAX)
 read_spef -corner fast $::env(LMM_ECO_SPEF_MIN)
-global_route -start_incremental
 puts "before repair, func mode:"
 report_worst_slack -max
 report_worst_slack -min
@@ -360,6 +364,15 @@ dict for {name net} $touched {
   }
 }
 puts "nets rerouted: [dict size $touched]"
+set unguided {}
+dict for {name net} $touched {
+  if { [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    lappend unguided $name
+  }
+}
+if { [llength $unguided] > 0 } {
+  error "[llength $unguided] nets to reroute have no global route: [lrange $unguided 0 9]"
+}
 
 detailed_route -droute_end_iter 64 -verbose 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
