@@ -145,6 +145,17 @@ eco:
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/eco.tcl
 	$(MAKE) --no-print-directory FLOW_VARIANT=eco eco-finish
 
+# routing completion on the repair round's database, written as the variant 'final',
+# whose final report and GDS the stock flow then makes
+FINAL_RESULTS := $(FLOW_WORK)/results/sky130hd/lmm/final
+.PHONY: routes
+routes:
+	@mkdir -p $(FINAL_RESULTS)
+	LMM_ROOT=$(ROOT) LMM_VIEWS_DIR=$(VIEWS_DIR) LMM_ECO_IN=$(ECO_RESULTS)/6_1_fill.odb \
+	LMM_ECO_OUT=$(FINAL_RESULTS)/6_1_fill.odb \
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/eco_routes.tcl
+	$(MAKE) --no-print-directory FLOW_VARIANT=final eco-finish
+
 eco-finish: views
 	$(PHYSICAL) do-6_report do-gds
 
@@ -197,7 +208,7 @@ PHYSICAL_INPUTS := $(RESULTS_DIR)/place.inputs \
 	$(addprefix $(ROOT)/flow/,cts.tcl post_cts.tcl clock_macros.tcl reset_tree.tcl clock_gates.tcl route.tcl antennas.tcl final.tcl)
 STAGE := $(ROOT)/scripts/stage.sh
 
-.PHONY: flow-place flow-physical flow-eco
+.PHONY: flow-place flow-physical flow-eco flow-routes
 
 flow-place: views
 	$(STAGE) place $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR) $(PLACE_INPUTS) -- \
@@ -212,10 +223,15 @@ flow-eco: flow-physical
 	  $(RESULTS_DIR)/physical.inputs $(addprefix $(ROOT)/flow/,eco.tcl eco_setup.tcl port_clocks.tcl route.tcl extract.tcl) -- \
 	  sh -c '$(MAKE) --no-print-directory extract && $(MAKE) --no-print-directory eco'
 
+flow-routes: flow-eco
+	$(STAGE) routes $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS) \
+	  $(ECO_RESULTS)/eco.inputs $(addprefix $(ROOT)/flow/,eco_routes.tcl eco_setup.tcl route.tcl) -- \
+	  $(MAKE) --no-print-directory routes
+
 # the whole sign-off run with the own checks; every part runs. An own check that misses
 # is open while signoff/pending has a row under its name, and a row whose check passes fails
 OWN_CHECKS := scan-shift xcheck spare-check utilization
-signoff: flow-eco
+signoff: flow-routes
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
 	for check in $(OWN_CHECKS); do \

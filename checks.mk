@@ -2,7 +2,7 @@
 CHECKS_DIR := $(BUILD_DIR)/checks
 CHECK_OPENROAD := $(OPENROAD) -exit -no_init -threads 2
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-FINAL_VARIANT ?= eco
+FINAL_VARIANT ?= final
 FINAL_ODB := $(FLOW_WORK)/results/sky130hd/lmm/$(FINAL_VARIANT)/6_final.odb
 SRAM_MODELS := $(foreach macro,$(SRAMS),$(CHECKS_DIR)/models/$(macro).v)
 

@@ -2,9 +2,10 @@ include = ["signoff/lmm.limits.toml", "signoff/lmm.sources.toml"]
 design = "design.json"
 patience = 4
 
-# the routed database after the repair round of 'make eco'; -D variant=base judges the one before it
+# the routed database after the repair round ('make eco') and the routing completion
+# ('make routes'); -D variant=eco judges the repair round's own, -D variant=base the one before it
 [vars]
-variant = "eco"
+variant = "final"
 
 [files]
 synth = "build/flow/results/sky130hd/lmm/base/1_2_yosys.v"
