@@ -354,3 +354,39 @@ The flow-mode setup margin went to 0.25 ns, the delay buffers to clkbuf_4, and t
 second slew pass, the drive buffers and the level-net moves were added (e6b59f8). On
 the database of ``eco-2`` with sign-off's parasitics, the drive buffers took 34 nets,
 after which placement estimates showed one pin over a limit (probe).
+
+Whole run from a clean checkout
+-------------------------------
+
+A clone of e95aaa8 in an empty folder, with an empty ``HOME``, ran ``make signoff``.
+Synthesis took 2 min, placement 12 min, the tree 4 min, global routing 17 min,
+detailed routing with antenna repair 116 min and the final report and GDS 6 min. Its
+routed database equals the working build's one of ``route-base``: the DEF files differ
+only in the names of three nets that carry the path of the checkout (Yosys names them
+after a function's source line). That run was stopped at the start of its repair round
+to take the reworked round.
+
+The same folder then ran ``make signoff`` again at each later commit, and the content
+stamps kept the stages whose inputs had not changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - stages run
+     - result
+   * - e6b59f8
+     - repair round (``eco-3``), then sign-off
+     - stopped after 19 checks (``runs/signoff_eco3.txt``): ``slack`` passed in every
+       mode and corner and ``electrical`` was open at 102 slew and 3 capacitance pins at
+       ss_100C_1v60, but ``parasitics`` failed on six clock nets of the round's clock
+       edits that had no wire (the ``ring_clk`` root buffer's and five delay-buffer
+       nets), so the slack pass did not stand
+   * - 0c8291d
+     - repair round (``eco-4``), with the incremental global router started before the
+       clock edits
+     - stopped after the round, to add the routing completion stage
+   * - ece3a34
+     - routing completion (``make routes``, variant ``final``), then the whole sign-off
+       and the own checks (``signoff-clean``)
+     - see below
