@@ -387,6 +387,46 @@ stamps kept the stages whose inputs had not changed:
        clock edits
      - stopped after the round, to add the routing completion stage
    * - ece3a34
-     - routing completion (``make routes``, variant ``final``), then the whole sign-off
-       and the own checks (``signoff-clean``)
-     - see below
+     - routing completion (``make routes``, variant ``final``), which found no net
+       without a wire, then the whole sign-off and the own checks (``signoff-clean``)
+     - below
+
+``signoff-clean`` (``runs/signoff_clean.txt``; 69 min for the sign-off command, in
+which DRC ran 68 min alongside the other checks) ended in SIGNOFF FAIL with 26 checks passed,
+``electrical``, ``mutants`` and ``goals`` open through their pending rows, and
+``record`` failed: its setup figure had moved from the recorded -0.867 ns to +0.109 ns.
+The own checks followed: ``scan-shift`` (20 chains traced and shifted), ``xcheck`` and
+``utilization`` (47.8%) pass, and ``spare-check`` is open through its row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``signoff-eco1`` (first round)
+     - ``signoff-clean``
+   * - setup, func / shift, ss_100C_1v60
+     - +0.093 / -0.867 ns
+     - +0.109 / +1.218 ns
+   * - hold, ff_n40C_1v95
+     - +0.050 ns
+     - +0.050 ns
+   * - port skew, clock-pin slew at tt_025C_1v80
+     - 0.505 ns, 241 ps
+     - 0.421 ns, 108.7 ps
+   * - slew over 1.5 ns at ss_100C_1v60
+     - 191 pins, worst 4.52 ns
+     - 205 pins, worst 1.63 ns; 189 are antenna-diode pins on 11 nets that carry up
+       to 55 diodes each, mostly repair-buffer nets beside ``u_bank_thr0`` and
+       ``u_bank_thr1``
+   * - capacitance
+     - 32 pins at ss_100C_1v60
+     - 4 pins at ss_100C_1v60 and one SRAM read-data pin at tt_025C_1v80 (28.0 fF
+       against 27.56)
+   * - DRC, LVS, routing, antenna, parasitics, IR
+     - pass
+     - pass; IR 5.63 mV (0.31%) on VDD and 5.53 mV on VSS at 130.5 mW (estimate)
+
+What remains is left to the next round: the antenna repair puts dozens of diodes on a
+few long repair-buffer nets beside the bank SRAMs, and their load breaks the slew limit
+at the diodes; buffering those nets before antenna repair, rather than after, is the
+next step. Mutants and the step goal are unchanged.

@@ -17,3 +17,5 @@ route-base,f3644b0,route and finish,-0.443,-8.421,-0.017,0,0,5511756,827803,deta
 eco-1,5f01183,repair round and finish,-0.867,-27.69,0.050,0,0,5511756,829375,worst setup is shift mode (ring_rst_n bypass paths; func met); hold met at every corner; 191 slew and 32 capacitance pins over at ss; timing from signoff-eco1; cell area from make spare-check
 eco-probe,e6b59f8 (before),timing probe,-0.231,not taken,not taken,0,0,5511756,not taken,"global-route estimates on the database of eco-1 in func mode, against +0.093 ns from sign-off's extraction; shift -0.513 against -0.867; port register u_lanes/volt[43] 0.24 ns before the mean clock arrival, against 0.53 with the extracted parasitics (openroad, both corners loaded)"
 eco-2,e6b59f8 (earlier form),repair round and finish,-0.108,-0.797,0.041,0,0,5511756,not taken,"second form of the round, without the second slew pass, the drive buffers and the level-net moves; shift setup and port skew met; 191 slew and 25 capacitance pins over at ss; clock slew 168 ps at 8 pins; figures from signoff-eco2a (slack, electrical and clocks only)"
+eco-3,e6b59f8,repair round and finish,not taken,not taken,not taken,0,not taken,5511756,not taken,"clean checkout; sign-off stopped after 19 checks: slack passed but parasitics failed on six unrouted clock nets of the clock edits, so the slack figures do not stand; 102 slew and 3 capacitance pins over at ss (runs/signoff_eco3.txt)"
+eco-4,0c8291d,"repair round, routing completion and finish",0.109,0.00,0.050,0,0,5511756,864820,"clean checkout; routing completion at ece3a34 found no net without a wire; figures from signoff-clean: setup +0.109 ns func and +1.218 ns shift at ss, hold +0.050 ns at ff; 205 slew pins (189 on antenna diodes of 11 nets) and 5 capacitance pins over; DRC and LVS pass"
