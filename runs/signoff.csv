@@ -6,11 +6,11 @@ lmm,core_area_um2,7.3897e+06
 lmm,die_area_um2,7.5076e+06
 lmm,excepted_endpoints,6448
 lmm,exceptions,10
-lmm,hold_slack_ns,0.049873
+lmm,hold_slack_ns,0.049545
 lmm,max_delays_ns,12
 lmm,period_ns,12
 lmm,power_mw,130.429
-lmm,setup_slack_ns,-0.866969
+lmm,setup_slack_ns,0.109276
 lmm,synth_cells,75736
 lmm,timed_endpoints,61346
 lmm,wire_length_um,4.7357e+06
