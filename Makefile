@@ -145,13 +145,15 @@ eco:
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/eco.tcl
 	$(MAKE) --no-print-directory FLOW_VARIANT=eco eco-finish
 
-# routing completion on the repair round's database, written as the variant 'final',
-# whose final report and GDS the stock flow then makes
+# electrical pass and routing completion on the repair round's database, with its extracted
+# parasitics, written as the variant 'final', whose final report and GDS the stock flow then makes
 FINAL_RESULTS := $(FLOW_WORK)/results/sky130hd/lmm/final
 .PHONY: routes
 routes:
 	@mkdir -p $(FINAL_RESULTS)
+	$(MAKE) --no-print-directory FLOW_VARIANT=eco ROUTED_ODB=$(ECO_RESULTS)/6_1_fill.odb extract
 	LMM_ROOT=$(ROOT) LMM_VIEWS_DIR=$(VIEWS_DIR) LMM_ECO_IN=$(ECO_RESULTS)/6_1_fill.odb \
+	LMM_ECO_SPEF_MAX=$(ECO_RESULTS)/6_final_max.spef LMM_ECO_SPEF_MIN=$(ECO_RESULTS)/6_final_min.spef \
 	LMM_ECO_OUT=$(FINAL_RESULTS)/6_1_fill.odb \
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/eco_routes.tcl
 	$(MAKE) --no-print-directory FLOW_VARIANT=final eco-finish
@@ -220,12 +222,12 @@ flow-physical: flow-place
 
 flow-eco: flow-physical
 	$(STAGE) eco $(FLOW_WORK)/results/sky130hd/lmm/eco/6_final.gds $(FLOW_WORK)/results/sky130hd/lmm/eco \
-	  $(RESULTS_DIR)/physical.inputs $(addprefix $(ROOT)/flow/,eco.tcl eco_setup.tcl port_clocks.tcl route.tcl extract.tcl) -- \
+	  $(RESULTS_DIR)/physical.inputs $(addprefix $(ROOT)/flow/,eco.tcl eco_lib.tcl eco_setup.tcl port_clocks.tcl route.tcl extract.tcl) -- \
 	  sh -c '$(MAKE) --no-print-directory extract && $(MAKE) --no-print-directory eco'
 
 flow-routes: flow-eco
 	$(STAGE) routes $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS) \
-	  $(ECO_RESULTS)/eco.inputs $(addprefix $(ROOT)/flow/,eco_routes.tcl eco_setup.tcl route.tcl) -- \
+	  $(ECO_RESULTS)/eco.inputs $(addprefix $(ROOT)/flow/,eco_routes.tcl eco_lib.tcl eco_setup.tcl route.tcl extract.tcl) -- \
 	  $(MAKE) --no-print-directory routes
 
 # the whole sign-off run with the own checks; every part runs. An own check that misses

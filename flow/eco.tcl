@@ -13,32 +13,13 @@
 # Cells that no repair changed stay where they are, and only the nets whose pins changed
 # or moved lose their wires.
 source $::env(LMM_ROOT)/flow/eco_setup.tcl
+source $::env(LMM_ROOT)/flow/eco_lib.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-proc lmm_net_pins { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
 
 proc lmm_distance { inst x y } {
   lassign [$inst getLocation] ix iy
   expr { abs($ix - $x) + abs($iy - $y) }
-}
-
-# NAME, or NAME_2, NAME_3 and so on where a cell of that name exists
-proc lmm_free_name { name } {
-  set free $name
-  for {set n 2} {[$::block findInst $free] ne "NULL"} {incr n} {
-    set free "${name}_$n"
-  }
-  return $free
 }
 
 # a clock buffer of MASTER at X Y, fed from FROM, that drives LOADS on a net of its own
@@ -59,16 +40,7 @@ proc lmm_clock_buffer { name master x y from loads } {
 
 lmm_read_mode func
 
-set before_cells {}
-foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set before_nets {}
-foreach net [$block getNets] {
-  if { [$net getSigType] in {SIGNAL CLOCK} } {
-    dict set before_nets [$net getName] [lmm_net_pins $net]
-  }
-}
+lmm_snapshot
 
 # the incremental global router sees every edit from here on, so that each new or changed
 # net gets a global route at the end; a net made before this point got none and stayed
@@ -244,9 +216,13 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators -format end
 
 # the setup margin in the flow mode covers the placement estimates of the repaired nets,
-# which read 0.17 ns better than sign-off on the record enables (run eco-2)
-repair_design -verbose
-repair_design -verbose
+# which read 0.17 ns better than sign-off on the record enables (run eco-2). The slew and
+# capacitance margins cover the same estimates and the antenna diodes that the round adds
+# after the repair: without them, sign-off read 205 pins over the slew limit, 189 of them
+# diodes on nets that the round had estimated under it (signoff-clean); with them, 29 pins
+# on three nets (run eco-5)
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -hold -setup_margin 0.25 -hold_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 lmm_read_mode shift
 report_worst_slack -max
@@ -264,122 +240,13 @@ lmm_read_mode flow
 # repair_design leaves some nets over the slew or capacitance limit, among them drivers
 # at their largest size and SRAM read-data pins (run eco-2): each such net gets a buf_8
 # beside its driver that takes all of its loads. No repair follows these edits.
-set violators [file rootname $::env(LMM_ECO_OUT)]_violators.rpt
-report_check_types -max_slew -max_capacitance -violators -format end > $violators
-set driven {}
-set file [open $violators]
-foreach line [split [read $file] "\n"] {
-  if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line all pin_name] } {
-    continue
-  }
-  set pin [get_pins -quiet $pin_name]
-  if { $pin eq "" } {
-    continue
-  }
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 } {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      dict set driven [$net getName] $iterm
-    }
-  }
-}
-close $file
-set split_nets 0
-dict for {net_name driver} $driven {
-  set net [$block findNet $net_name]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isOutputSignal] } {
-      lappend loads $iterm
-    }
-  }
-  lassign [$driver getAvgXY] found x y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] \
-    [lmm_free_name "eco_drive_[incr split_nets]"]]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set far [odb::dbNet_create $block "[$buffer getName]_net"]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $far
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $far
-  puts "drive buffer on $net_name ([llength $loads] loads) from [[$driver getInst] getName]/[[$driver getMTerm] getName]"
-}
-global_connect
+set split_nets [lmm_drive_buffers [file rootname $::env(LMM_ECO_OUT)]_violators.rpt eco_drive]
 puts "nets over the slew or capacitance limit split by a buffer: $split_nets"
 
-# only new and changed cells are legalized, and the tie cells, which need a free site
-# on each side (the padding below) that a new neighbour could take
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name]
-       && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"
-       && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+lmm_legalize
 global_route -end_incremental
-
-# wires of every net whose pins changed, or that has a new, moved or resized cell, are rebuilt
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if { [dict exists $before_cells $name] && [dict get $before_cells $name] eq $now } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if { [$net getSigType] ni {SIGNAL CLOCK} } {
-    continue
-  }
-  set name [$net getName]
-  if { ![dict exists $before_nets $name] || [dict get $before_nets $name] ne [lmm_net_pins $net] } {
-    dict set touched $name $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "nets rerouted: [dict size $touched]"
-set unguided {}
-dict for {name net} $touched {
-  if { [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
-    lappend unguided $name
-  }
-}
-if { [llength $unguided] > 0 } {
-  error "[llength $unguided] nets to reroute have no global route: [lrange $unguided 0 9]"
-}
-
-detailed_route -droute_end_iter 64 -verbose 1
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route -droute_end_iter 64 -verbose 1
-}
-filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
-global_connect
+lmm_reroute_touched
+lmm_detail_route
+lmm_fill
 write_db $::env(LMM_ECO_OUT)
 write_sdc -no_timestamp [file rootname $::env(LMM_ECO_OUT)].sdc

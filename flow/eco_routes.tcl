@@ -1,12 +1,52 @@
-# Routing completion after the repair round ('make eco'): the round's database LMM_ECO_IN,
-# written as LMM_ECO_OUT. Six clock nets that the round made (the ring_clk root buffer's
-# net and five delay-buffer nets) ended with pins and no wire in runs eco-2 and eco-3,
-# although each had a global route before detailed routing. Each net with two or more
-# pins and no wire is made anew as a signal net under the incremental global router, which
-# routes such nets, then routed in detail with antenna repair; the stage fails while any
-# such net is left.
+# Electrical pass and routing completion after the repair round ('make eco'): the round's
+# database LMM_ECO_IN, with its extracted parasitics LMM_ECO_SPEF_MAX and _MIN, written as
+# LMM_ECO_OUT.
+#
+# Electrical pass: the round judges the nets that it makes by placement estimates, and adds
+# antenna diodes after its repairs. With its slew and capacitance margins, sign-off still
+# read 29 pins over the slew limit on three nets (a 1.5 mm write-data net with 36 diodes,
+# among them) and two over the capacitance limit (run eco-5). Here the routed and extracted
+# database is repaired for slew and capacitance with a margin of 10%, each net still within
+# 5% of a limit (SRAM read-data pins among them, which repair_design leaves) gets a buf_8
+# beside its driver, and only the new and changed cells and nets are placed and routed.
+#
+# Routing completion: six clock nets that the round made (the ring_clk root buffer's net and
+# five delay-buffer nets) ended with pins and no wire in runs eco-2 and eco-3, although each
+# had a global route before detailed routing. Each net with two or more pins and no wire is
+# made anew as a signal net under the incremental global router, which routes such nets,
+# then routed in detail with antenna repair; the stage fails while any such net is left.
 source $::env(LMM_ROOT)/flow/eco_setup.tcl
+source $::env(LMM_ROOT)/flow/eco_lib.tcl
 set block [ord::get_db_block]
+
+lmm_read_mode flow
+lmm_snapshot
+remove_fillers
+source $::env(LMM_ROOT)/flow/route.tcl
+global_route -start_incremental
+# no cell or net may change between the estimate and the repair (EST-0104)
+estimate_parasitics -placement
+read_spef -corner slow $::env(LMM_ECO_SPEF_MAX)
+read_spef -corner fast $::env(LMM_ECO_SPEF_MIN)
+puts "before the electrical pass:"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators -format end -no_line_splits
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+set drive_buffers [lmm_drive_buffers [file rootname $::env(LMM_ECO_OUT)]_near.rpt routes_drive 0.05]
+puts "nets within 5% of the slew or capacitance limit given a buffer: $drive_buffers"
+puts "after the electrical pass:"
+report_worst_slack -max
+report_worst_slack -min
+lmm_read_mode shift
+report_worst_slack -max
+report_worst_slack -min
+lmm_read_mode flow
+lmm_legalize
+global_route -end_incremental
+lmm_reroute_touched
+lmm_detail_route
+lmm_fill
 
 proc lmm_open_nets { } {
   set open {}
@@ -61,26 +101,20 @@ set open [lmm_open_nets]
 puts "nets with pins and no wire: [llength $open] [lmm_net_names $open]"
 if { [llength $open] > 0 } {
   remove_fillers
-  source $::env(LMM_ROOT)/flow/route.tcl
   for {set round 1} {$round <= 2 && [llength $open] > 0} {incr round} {
     set open [lmm_global_routes $open]
     set unguided [lmm_unguided $open]
     if { [llength $unguided] > 0 } {
       error "no global route for [lmm_net_names $unguided]"
     }
-    detailed_route -droute_end_iter 64 -verbose 1
-    for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
-      repair_antennas
-      detailed_route -droute_end_iter 64 -verbose 1
-    }
+    lmm_detail_route
     set open [lmm_open_nets]
     puts "round $round: nets with pins and no wire: [llength $open] [lmm_net_names $open]"
   }
   if { [llength $open] > 0 } {
     error "[llength $open] nets left without a wire: [lmm_net_names $open]"
   }
-  filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
-  global_connect
+  lmm_fill
 }
 write_db $::env(LMM_ECO_OUT)
 write_sdc -no_timestamp [file rootname $::env(LMM_ECO_OUT)].sdc
