@@ -17,6 +17,12 @@ if [ "$1" != "--" ] || [ $# -lt 2 ]; then
   exit 2
 fi
 shift
+# 'make -n' runs a stage line too, since it names $(MAKE), and its commands then only print:
+# such a run must not stamp an old output as made from the new inputs
+case "${MAKEFLAGS%% *}" in
+  -*) ;;
+  *n*) echo "stage.sh: dry run, $name neither run nor stamped"; exit 0 ;;
+esac
 for input in $inputs; do
   test -f "$input" || { echo "stage.sh: missing input $input" >&2; exit 2; }
 done
