@@ -132,8 +132,9 @@ recorded under ``runs/``.
        logic. Spare flip-flops count in the chain limit.
      - the spare-cell check of the first full pass (distance from every logic cell
        to its nearest group, and the groups' share of cell area): open on the
-       routed block at 6.96% in 623 groups, with 49 cells beyond 60 um (``make
-       spare-check`` on variant ``eco``)
+       routed block at 6.95% in 623 groups, with 49 cells beyond 60 um (``make
+       spare-check`` in the clean-checkout run ``signoff-clean2``), and 6.94% with
+       52 cells after the electrical pass (``signoff-eco6``)
    * - R12
      - The core was sized from netlist and macro area only. Taps (about 0.05 mm2)
        and spares bring the placed utilization to about 46.3%.
@@ -147,8 +148,8 @@ recorded under ``runs/``.
        48 mV.
      - low
      - The limit is 3% of the supply of the analysis corner.
-     - the sign-off ``ir`` check of the first full pass, 0.31% on each rail (run
-       ``signoff-full1``)
+     - the sign-off ``ir`` check of the first full pass, 0.31% on each rail (runs
+       ``signoff-full1`` and ``signoff-clean2``)
    * - S1
      - Slot 0 holds segment 4 and slot 1 segment 5, and the mover enters segment 6.
        If the incoming slot keeps segment 4's currents and stored derivatives, the

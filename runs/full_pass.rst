@@ -426,7 +426,116 @@ The own checks followed: ``scan-shift`` (20 chains traced and shifted), ``xcheck
      - pass
      - pass; IR 5.63 mV (0.31%) on VDD and 5.53 mV on VSS at 130.5 mW (estimate)
 
-What remains is left to the next round: the antenna repair puts dozens of diodes on a
-few long repair-buffer nets beside the bank SRAMs, and their load breaks the slew limit
-at the diodes; buffering those nets before antenna repair, rather than after, is the
-next step. Mutants and the step goal are unchanged.
+What remained after this run: the antenna repair puts dozens of diodes on a few long
+repair-buffer nets beside the bank SRAMs, and their load breaks the slew limit at the
+diodes. Mutants and the step goal are unchanged.
+
+One uninterrupted run from a clean checkout
+-------------------------------------------
+
+Since ``signoff-clean`` was put together from one folder's runs at three commits, the
+whole of ``make signoff`` ran once more, uninterrupted, in an empty clone of 4125cb5
+with an empty ``HOME`` (run ``clean-2``, sign-off ``signoff-clean2``,
+``runs/signoff_clean2.txt``). It took 269 min 27 s at eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - minutes
+   * - synthesis, placement
+     - 3, 15
+   * - tree, global route, detailed route with antenna repair, finish
+     - 4, 20, 103, 6
+   * - extraction, repair round, its final report and GDS
+     - 2, 45, 6
+   * - routing completion with its final report and GDS
+     - 5
+   * - sign-off command (DRC 56 min alongside the other checks), own checks
+     - 56, 4
+
+The command's verdict was SIGNOFF OPEN with 27 checks passed, ``record`` among them;
+``mutants``, ``electrical`` and ``goals`` are open through their pending rows. Every
+figure equals the one of ``signoff-clean`` (setup +0.109 ns func and +1.218 ns shift at
+ss_100C_1v60, hold +0.050 ns, 205 slew and 4 + 1 capacitance pins, IR 0.31% at
+130.5 mW, an estimate), so the stages that the content stamps kept there gave the same
+block as this run. The own checks: ``scan-shift`` (20 chains), ``xcheck`` and
+``utilization`` (47.8%) pass, and ``spare-check`` is open through its row (6.95% of
+cell area, 49 cells beyond 60 um). The log shows no error from make; its exit status
+was not captured.
+
+Slew and capacitance after the round
+------------------------------------
+
+The round repairs slew and capacitance on the extracted parasitics, but judges each net
+that a repair makes by placement estimates, and its antenna repair adds diodes after
+the repairs. Two changes followed (f3c1dc7):
+
+- The round's ``repair_design`` runs with slew and capacitance margins of 20%. A run of
+  the round in this form at six threads (``eco-5``, working build) and the sign-off
+  checks ``parasitics``, ``electrical`` and ``slack`` on it (``signoff-eco5``) read
+  29 slew pins over the limit on three nets, against 205 on 11 nets, and capacitance at
+  one pin at ss_100C_1v60 and one SRAM read-data pin at tt_025C_1v80. Setup was
+  +0.140 ns and hold +0.041 ns.
+- The routes stage (``make routes``, ``flow/eco_routes.tcl``) starts with an electrical
+  pass: the round's database is extracted again, repaired by ``repair_design`` at a
+  margin of 10%, and each net still within 5% of a limit gets a buf_8 beside its driver;
+  only the new and changed cells are legalized and their nets rerouted. The round's
+  shared procedures moved to ``flow/eco_lib.tcl``.
+
+On the database of ``eco-5`` the pass's own extraction (OpenRCX with the kit's rules)
+read 1.73 ns at the same diode pins as sign-off, so the misses come from the round's
+estimates and not from a difference of extraction. That probe (``routes-probe``) was
+stopped by hand during its antenna rounds.
+
+A first run in the working build at aa3e3be found the repair round's output of e6b59f8
+kept: a dry run (``make -n``) had executed the stage lines, which name ``$(MAKE)``, and
+stamped that old output as made from the new inputs. It was stopped, the stamp removed,
+and ``scripts/stage.sh`` now neither runs nor stamps a stage under ``make -n``.
+
+``make signoff`` at aa3e3be in the working build (``eco-6``, ``signoff-eco6``,
+``runs/signoff_eco6.txt``, 152 min) kept placement and routing by their stamps, and ran
+the round (52 min: 120 buffers in 246 nets by the first slew pass, 1,463 nets rerouted,
+119 diodes in two antenna rounds), the electrical pass (27 min: 4 buffers in 20 nets by
+``repair_design``, 14 drive buffers, 40 nets rerouted, 11 diodes), the sign-off (53
+min) and the own checks. The verdict was SIGNOFF OPEN with 27 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``signoff-clean2`` (4125cb5)
+     - ``signoff-eco6`` (aa3e3be)
+   * - setup, func, ss_100C_1v60
+     - +0.109 ns
+     - +0.103 ns
+   * - hold, ff_n40C_1v95
+     - +0.050 ns
+     - +0.045 ns
+   * - slew over 1.5 ns at ss_100C_1v60
+     - 205 pins on 11 nets, worst 1.629 ns
+     - 20 pins on one net, worst 1.637 ns: the 1.55 mm write-data net from
+       ``wire16096`` to ``u_bank_thr0`` and ``u_bank_ind0``, with 36 diodes; the buf_8
+       beside its driver took it from 1.73 ns only to 1.64 ns
+   * - capacitance
+     - 4 pins at ss_100C_1v60, one SRAM read-data pin at tt_025C_1v80
+     - one pin at ss_100C_1v60: ``u_refactor/_23908_/Y``, 11.35 fF against 10.08; the
+       pass gave this small driver a buf_8 as within 5% of its limit, and the buffer's
+       input broke the limit. This miss comes from the pass itself
+   * - port skew, clock-pin slew at tt_025C_1v80
+     - 0.421 ns, 108.7 ps
+     - 0.422 ns, 109.4 ps
+   * - IR at 130.5 mW (estimate)
+     - 5.63 / 5.53 mV (0.31%)
+     - 5.64 / 5.54 mV (0.31%)
+   * - cell area, utilization
+     - 864,820 um2, 47.8%
+     - 867,150 um2, 47.9%
+   * - spare-check
+     - 6.95%, 49 cells beyond 60 um
+     - 6.94%, 52 cells beyond 60 um
+
+DRC, LVS, routing, antenna, parasitics, clocks, the timing checks and the rest pass in
+both runs. Next steps for ``electrical``: a repeater at the far end of a long net in
+place of a buffer beside its driver, and the near-limit buffers kept to the SRAM
+read-data pins, whose drivers cannot be resized.

@@ -19,3 +19,7 @@ eco-probe,e6b59f8 (before),timing probe,-0.231,not taken,not taken,0,0,5511756,n
 eco-2,e6b59f8 (earlier form),repair round and finish,-0.108,-0.797,0.041,0,0,5511756,not taken,"second form of the round, without the second slew pass, the drive buffers and the level-net moves; shift setup and port skew met; 191 slew and 25 capacitance pins over at ss; clock slew 168 ps at 8 pins; figures from signoff-eco2a (slack, electrical and clocks only)"
 eco-3,e6b59f8,repair round and finish,not taken,not taken,not taken,0,not taken,5511756,not taken,"clean checkout; sign-off stopped after 19 checks: slack passed but parasitics failed on six unrouted clock nets of the clock edits, so the slack figures do not stand; 102 slew and 3 capacitance pins over at ss (runs/signoff_eco3.txt)"
 eco-4,0c8291d,"repair round, routing completion and finish",0.109,0.00,0.050,0,0,5511756,864820,"clean checkout; routing completion at ece3a34 found no net without a wire; figures from signoff-clean: setup +0.109 ns func and +1.218 ns shift at ss, hold +0.050 ns at ff; 205 slew pins (189 on antenna diodes of 11 nets) and 5 capacitance pins over; DRC and LVS pass"
+clean-2,4125cb5,"whole flow, sign-off and own checks",0.109,0.00,0.050,0,0,5511756,864820,"one uninterrupted make signoff in an empty clone with an empty HOME, 269 min 27 s (synthesis 3, placement 15, tree 4, global route 20, detailed route with antennas 103, finish 6, extraction 2, repair round 45 and its report and GDS 6, routing completion 5, sign-off 56, own checks 4); figures from signoff-clean2, equal to those of signoff-clean; SIGNOFF OPEN with 27 checks passed, record among them (runs/signoff_clean2.txt)"
+eco-5,f3c1dc7 (before),repair round and routing completion,0.140,0.00,0.041,0,0,5511756,not taken,"working build at six threads: the round with slew and capacitance margins of 20%, before its procedures moved to flow/eco_lib.tcl; figures from signoff-eco5 (parasitics, electrical and slack only): 29 slew pins on three nets (worst 1.73 ns, a 1.55 mm write-data net with 36 diodes) and capacitance at one pin at ss and one SRAM read-data pin at tt"
+routes-probe,f3c1dc7 (before),electrical pass,not taken,not taken,not taken,0,not taken,5511756,not taken,"the electrical pass on the database of eco-5, stopped by hand during its antenna rounds; OpenRCX with the kit's rules read the same slew as sign-off at the same pins before the pass (1.73 ns at the diodes of the 1.55 mm net)"
+eco-6,aa3e3be,"repair round, electrical pass, routing completion and finish",0.103,0.00,0.045,0,0,5511756,867150,"working build, placement and routing kept by content stamps; the round rerouted 1,463 nets, the electrical pass 40; figures from signoff-eco6: SIGNOFF OPEN with 27 checks passed; 20 slew pins on the 1.55 mm net (1.637 ns) and one capacitance pin at ss (u_refactor/_23908_/Y, 11.35 fF against 10.08, a driver that the pass gave a buf_8 as within 5% of its limit); runs/signoff_eco6.txt"
