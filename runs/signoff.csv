@@ -1,16 +1,16 @@
 name,figure,value
 lmm,bench_refactor_cycles,85
 lmm,bench_step_cycles,75
-lmm,cell_area_um2,863989
+lmm,cell_area_um2,867145
 lmm,core_area_um2,7.3897e+06
 lmm,die_area_um2,7.5076e+06
 lmm,excepted_endpoints,6448
 lmm,exceptions,10
-lmm,hold_slack_ns,0.049545
+lmm,hold_slack_ns,0.04483
 lmm,max_delays_ns,12
 lmm,period_ns,12
-lmm,power_mw,130.429
-lmm,setup_slack_ns,0.109276
+lmm,power_mw,130.533
+lmm,setup_slack_ns,0.103239
 lmm,synth_cells,75736
 lmm,timed_endpoints,61346
-lmm,wire_length_um,4.7357e+06
+lmm,wire_length_um,4.72552e+06
