@@ -539,6 +539,8 @@ DRC, LVS, routing, antenna, parasitics, clocks, the timing checks and the rest p
 both runs, ``record`` among them. ``signoff run --only placement,routing,power,slack
 --record`` on the database of ``eco-6`` (``signoff-record6``) then renewed the cell
 area, wire length, power and timing figures of ``runs/signoff.csv``, which had stood
-since the record of 7474f87 (cell area 863,989 um2, wire length 4.736 m). Next steps for ``electrical``: a repeater at the far end of a long net in
-place of a buffer beside its driver, and the near-limit buffers kept to the SRAM
-read-data pins, whose drivers cannot be resized.
+since the record of 7474f87 (cell area 863,989 um2, wire length 4.736 m).
+
+Next steps for ``electrical``: a repeater at the far end of a long net in place of a
+buffer beside its driver, and the near-limit buffers kept to the SRAM read-data pins,
+whose drivers cannot be resized.
