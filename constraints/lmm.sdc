@@ -129,3 +129,10 @@ set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# The flow keeps 2.5 ns of setup slack from the pivot register into the reciprocal's
+# first stage, because the pivot clamp of the next stepping goes in there by spare cells
+# alone (about four gate levels). Sign-off times the path at the full period.
+if {$mode ne "func" && $mode ne "shift"} {
+  set_max_delay 9.5 -from [get_cells {u_refactor/pivot[*}] -to [get_cells {u_refactor/u_recip/normal*}]
+}

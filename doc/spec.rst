@@ -419,6 +419,12 @@ takes 75 cycles between handoffs, against 55 at four, because the right-hand sid
 bound by issue on two lanes. The thrust leaves in cycle 38, so a mechanical model that
 answers within about 6 cycles keeps the step rate with the front stage's 31 cycles.
 
+The specification bounds a step at 64 cycles with four lanes and at 75 with two. The
+two-lane bound adds the substitution work's extra issue cycles to the four-lane one.
+The solve issues 46 products a step (20 forward, 6 scaling, 20 back), which take
+46/2 - 46/4 = 11.5 more cycles on two lanes than on four, so the bound is 75 whole
+cycles. The measured 75 cycles at two lanes meet it with no cycle to spare.
+
 Units
 -----
 

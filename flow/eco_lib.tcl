@@ -43,13 +43,9 @@ proc lmm_free_name { name } {
 }
 
 # REPORT is written by report_check_types; a net is taken where a pin's slew or load is over
-# the limit less MARGIN (a fraction); PREFIX names the buffers; returns their count
-proc lmm_drive_buffers { report prefix { margin 0 } } {
-  if { $margin == 0 } {
-    report_check_types -max_slew -max_capacitance -violators -format end -no_line_splits > $report
-  } else {
-    report_check_types -max_slew -max_capacitance -max_count 2000 -format end -no_line_splits > $report
-  }
+# the limit; PREFIX names the buffers; returns their count
+proc lmm_drive_buffers { report prefix } {
+  report_check_types -max_slew -max_capacitance -violators -format end -no_line_splits > $report
   set driven {}
   set file [open $report]
   foreach line [split [read $file] "\n"] {
@@ -61,7 +57,7 @@ proc lmm_drive_buffers { report prefix { margin 0 } } {
       close $file
       error "unparsed line in $report: $line"
     }
-    if { $value <= $limit * (1 - $margin) } {
+    if { $value <= $limit } {
       continue
     }
     set pin [get_pins -quiet $pin_name]

@@ -3,12 +3,10 @@
 # LMM_ECO_OUT.
 #
 # Electrical pass: the round judges the nets that it makes by placement estimates, and adds
-# antenna diodes after its repairs. With its slew and capacitance margins, sign-off still
-# read 29 pins over the slew limit on three nets (a 1.5 mm write-data net with 36 diodes,
-# among them) and two over the capacitance limit (run eco-5). Here the routed and extracted
-# database is repaired for slew and capacitance with a margin of 10%, each net still within
-# 5% of a limit (SRAM read-data pins among them, which repair_design leaves) gets a buf_8
-# beside its driver, and only the new and changed cells and nets are placed and routed.
+# antenna diodes after its repairs. Here the routed and extracted database is repaired for
+# slew and capacitance with a margin of 10%, and only the new and changed cells and nets are
+# placed and routed. A buffer beside the driver of each net within 5% of a limit served here
+# once, and broke the capacitance limit of a small driver (run eco-6), so it was dropped.
 #
 # Routing completion: six clock nets that the round made (the ring_clk root buffer's net and
 # five delay-buffer nets) ended with pins and no wire in runs eco-2 and eco-3, although each
@@ -33,8 +31,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators -format end -no_line_splits
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-set drive_buffers [lmm_drive_buffers [file rootname $::env(LMM_ECO_OUT)]_near.rpt routes_drive 0.05]
-puts "nets within 5% of the slew or capacitance limit given a buffer: $drive_buffers"
 puts "after the electrical pass:"
 report_worst_slack -max
 report_worst_slack -min

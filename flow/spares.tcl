@@ -1,29 +1,18 @@
+source $::env(LMM_ROOT)/flow/spare_lib.tcl
+
+# The flow sources this file inside a proc, so the state that the cover procs share is
+# linked to global variables.
+upvar #0 spare_reach reach spare_pitch_x pitch_x spare_pitch_y pitch_y spare_origin_x origin_x spare_origin_y origin_y
+upvar #0 spare_cell_x cell_x spare_cell_y cell_y spare_cell_bins cell_bins spare_cell_done cell_done
+upvar #0 spare_remaining remaining spare_sites sites
+global spare_gain
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set radius [ord::microns_to_dbu $::env(LMM_SPARE_RADIUS)]
 
 # groups are placed for a radius 6 um short of the limit, since legalization moves them
 set reach [expr { $radius - [ord::microns_to_dbu 6.0] }]
-set side [expr { int(floor($reach * sqrt(2.0))) }]
-
-set group_cells {
-  nand2 sky130_fd_sc_hd__nand2_1
-  nor2 sky130_fd_sc_hd__nor2_1
-  inv0 sky130_fd_sc_hd__inv_1
-  inv1 sky130_fd_sc_hd__inv_1
-  mux2 sky130_fd_sc_hd__mux2_1
-  flop0 sky130_fd_sc_hd__sdfrtp_1
-  flop1 sky130_fd_sc_hd__sdfrtp_1
-  tie sky130_fd_sc_hd__conb_1
-}
-
-proc is_logic { inst } {
-  set master [$inst getMaster]
-  if { [$master getType] != "CORE" } {
-    return 0
-  }
-  return [expr { ![regexp {tapvpwrvgnd|decap|fill} [$master getName]] }]
-}
 
 # clock and synchronized reset for the spare flops
 set clock_net [[$block findBTerm clk] getNet]
@@ -48,117 +37,205 @@ if { $reset_net == "" } {
 }
 puts "spares: clock [$clock_net getName], reset [$reset_net getName]"
 
-# logic cells, binned in squares that a group at the centre covers
-set logic {}
-set core [$block getCoreArea]
+spare_rows_init $block
+set layout [spare_layout $db $::spare_roles]
+
+# Logic cells, binned by the reach. Repair buffers over a macro or its halo are not
+# legalized yet, so each is counted at the nearest point on a row, where legalization
+# will move it.
+set cell_x {}
+set cell_y {}
+set cell_names {}
+set off_rows 0
+array unset cell_bins
 foreach inst [$block getInsts] {
-  if { [is_logic $inst] } {
-    set box [$inst getBBox]
-    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    lappend logic [list $x $y]
-    set key "[expr { ($x - [$core xMin]) / $side }],[expr { ($y - [$core yMin]) / $side }]"
-    lappend bins($key) [list $x $y]
+  if { [spare_is_logic $inst] } {
+    lassign [spare_centre $inst] x y
+    set point [spare_on_rows $x $y]
+    if { $point != [list $x $y] } {
+      lassign $point x y
+      incr off_rows
+    }
+    lappend cell_bins([expr { $x / $reach }],[expr { $y / $reach }]) [llength $cell_x]
+    lappend cell_x $x
+    lappend cell_y $y
+    lappend cell_names [$inst getName]
   }
 }
 
-# one group per occupied square, at the logic cell nearest its centre
-set sites {}
-foreach key [lsort -dictionary [array names bins]] {
-  lassign [split $key ,] column row
-  set centre_x [expr { [$core xMin] + $column * $side + $side / 2 }]
-  set centre_y [expr { [$core yMin] + $row * $side + $side / 2 }]
-  set best ""
-  set best_distance 0
-  foreach point $bins($key) {
-    lassign $point x y
-    set distance [expr { hypot($x - $centre_x, $y - $centre_y) }]
-    if { $best == "" || $distance < $best_distance } {
-      set best $point
-      set best_distance $distance
+# Candidate sites lie on a grid of 22 sites by 4 rows (10.12 by 10.88 um), at the centre
+# of a row. The gain of a site is the number of uncovered cells within reach of it.
+set pitch_x [expr { 22 * $::spare_site_width }]
+set pitch_y [expr { 4 * $::spare_row_height }]
+set origin_x [[$block getCoreArea] xMin]
+set origin_y [expr { $::spare_row_base + $::spare_row_height / 2 }]
+
+proc spare_scatter { x y delta } {
+  upvar #0 spare_gain gain spare_reach reach spare_pitch_x pitch_x spare_pitch_y pitch_y spare_origin_x origin_x spare_origin_y origin_y
+  set limit [expr { $reach * $reach }]
+  set first [expr { int(ceil(double($x - $reach - $origin_x) / $pitch_x)) }]
+  set last [expr { int(floor(double($x + $reach - $origin_x) / $pitch_x)) }]
+  for { set i $first } { $i <= $last } { incr i } {
+    set dx [expr { $origin_x + $i * $pitch_x - $x }]
+    set span [expr { sqrt(max(0, $limit - $dx * $dx)) + 1 }]
+    set low [expr { int(ceil(($y - $span - $origin_y) / $pitch_y)) }]
+    set high [expr { int(floor(($y + $span - $origin_y) / $pitch_y)) }]
+    for { set j $low } { $j <= $high } { incr j } {
+      set dy [expr { $origin_y + $j * $pitch_y - $y }]
+      if { $dx * $dx + $dy * $dy <= $limit } {
+        incr gain($i,$j) $delta
+      }
     }
   }
-  lappend sites $best
 }
 
-# then a group on each cell still out of reach
-proc add_site { site radius } {
-  lassign $site x y
-  lappend ::spare_lookup([expr { $x / $radius }],[expr { $y / $radius }]) $site
+set start [clock milliseconds]
+array unset spare_gain
+foreach x $cell_x y $cell_y {
+  spare_scatter $x $y 1
+}
+array unset buckets
+set top 0
+foreach key [lsort -dictionary [array names spare_gain]] {
+  lappend buckets($spare_gain($key)) $key
+  set top [expr { max($top, $spare_gain($key)) }]
 }
 
-proc covered { x y radius } {
-  set column [expr { $x / $radius }]
-  set row [expr { $y / $radius }]
-  for { set i -1 } { $i <= 1 } { incr i } {
-    for { set j -1 } { $j <= 1 } { incr j } {
+# mark the cells within reach of a taken site and take them off every other site's gain
+proc spare_take { x y } {
+  upvar #0 spare_cell_x cell_x spare_cell_y cell_y spare_cell_bins cell_bins spare_cell_done cell_done spare_reach reach spare_remaining remaining
+  set limit [expr { $reach * $reach }]
+  set column [expr { $x / $reach }]
+  set row [expr { $y / $reach }]
+  foreach i {-1 0 1} {
+    foreach j {-1 0 1} {
       set key "[expr { $column + $i }],[expr { $row + $j }]"
-      if { [info exists ::spare_lookup($key)] } {
-        foreach site $::spare_lookup($key) {
-          lassign $site sx sy
-          if { hypot($x - $sx, $y - $sy) <= $radius } {
-            return 1
-          }
+      if { ![info exists cell_bins($key)] } {
+        continue
+      }
+      foreach index $cell_bins($key) {
+        if { [info exists cell_done($index)] } {
+          continue
+        }
+        set cx [lindex $cell_x $index]
+        set cy [lindex $cell_y $index]
+        if { ($cx - $x) * ($cx - $x) + ($cy - $y) * ($cy - $y) <= $limit } {
+          set cell_done($index) 1
+          incr remaining -1
+          spare_scatter $cx $cy -1
         }
       }
     }
   }
-  return 0
 }
 
-array unset ::spare_lookup
-foreach site $sites {
-  add_site $site $reach
-}
-set squares [llength $sites]
-foreach point $logic {
-  lassign $point x y
-  if { ![covered $x $y $reach] } {
-    lappend sites $point
-    add_site $point $reach
+# greedy cover: the site with the largest gain first; gains only fall, so a site whose
+# bucket is out of date moves down to its present gain before it is compared again
+array unset cell_done
+set remaining [llength $cell_x]
+set sites {}
+while { $remaining > 0 && $top > 0 } {
+  if { ![info exists buckets($top)] || [llength $buckets($top)] == 0 } {
+    incr top -1
+    continue
   }
+  set key [lindex $buckets($top) end]
+  set buckets($top) [lreplace $buckets($top)[set buckets($top) {}] end end]
+  set gain $spare_gain($key)
+  if { $gain < $top } {
+    if { $gain > 0 } {
+      lappend buckets($gain) $key
+    }
+    continue
+  }
+  lassign [split $key ,] i j
+  set x [expr { $origin_x + $i * $pitch_x }]
+  set y [expr { $origin_y + $j * $pitch_y }]
+  if { ![spare_fits $layout $x $y] } {
+    continue
+  }
+  lappend sites [list $x $y]
+  spare_take $x $y
 }
-puts "spares: [llength $sites] groups, [expr { [llength $sites] - $squares }] of them for cells out of reach"
+set greedy [llength $sites]
+
+# cells that no fitting grid site reaches get a group of their own close by
+for { set index 0 } { $index < [llength $cell_x] } { incr index } {
+  if { [info exists cell_done($index)] } {
+    continue
+  }
+  set x [lindex $cell_x $index]
+  set y [lindex $cell_y $index]
+  set site [spare_fit_near $layout $x $y $reach]
+  if { $site == "" } {
+    utl::error FLW 922 [format "no room for a spare group within reach of %s at (%.1f, %.1f)" [lindex $cell_names $index] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  lappend sites $site
+  spare_take {*}$site
+}
+puts [format "spares: %d groups, %d of them for cells off the grid cover, %d cells counted at the nearest row, in %.1f s" \
+  [llength $sites] [expr { [llength $sites] - $greedy }] $off_rows [expr { ([clock milliseconds] - $start) / 1000.0 }]]
 
 # make the groups, inputs tied low, flops on the ungated clock
 set group 0
 set spare_cells {}
 foreach site $sites {
-  lassign $site x y
   set prefix [format "spare_g%03d" $group]
-  set tie_net [odb::dbNet_create $block "${prefix}_lo"]
-  set offset 0
-  foreach { role master_name } $group_cells {
-    set master [$db findMaster $master_name]
-    set inst [odb::dbInst_create $block $master "${prefix}_$role"]
-    $inst setLocation [expr { $x + $offset }] $y
-    $inst setPlacementStatus PLACED
-    set offset [expr { $offset + [$master getWidth] }]
-    foreach iterm [$inst getITerms] {
-      set mterm [$iterm getMTerm]
-      if { [$mterm getSigType] == "POWER" || [$mterm getSigType] == "GROUND" } {
-        continue
-      }
-      set pin [$mterm getName]
-      if { $role == "tie" && $pin == "LO" } {
-        $iterm connect $tie_net
-      } elseif { [string match flop* $role] && $pin == "CLK" } {
-        $iterm connect $clock_net
-      } elseif { [string match flop* $role] && $pin == "RESET_B" } {
-        $iterm connect $reset_net
-      } elseif { [$iterm isInputSignal] } {
-        $iterm connect $tie_net
-      }
-    }
-    if { ![string match flop* $role] } {
-      lappend spare_cells "${prefix}_$role"
-    }
-  }
+  lappend spare_cells {*}[spare_group_add $block $layout $prefix {*}$site $clock_net $reset_net]
   incr group
 }
+
+# The pivot clamp of the next stepping needs about 25 gates (two four-input NORs on each
+# polarity of pivot bits 22:15, and masks on bits 15:0), more than the groups within reach
+# hold, and the path into the reciprocal has little slack to spare for long wires. Three
+# clusters of the gates it needs go beside the pivot register.
+set pivot_x 0
+set pivot_y 0
+set pivot_flops 0
+foreach inst [$block getInsts] {
+  if { [regexp {^u_refactor/pivot\\?\[[0-9]+\\?\]} [$inst getName]] } {
+    lassign [spare_centre $inst] x y
+    incr pivot_x $x
+    incr pivot_y $y
+    incr pivot_flops
+  }
+}
+if { $pivot_flops != 24 } {
+  utl::error FLW 924 "expected 24 pivot flip-flops for the clamp spares, found $pivot_flops"
+}
+set pivot_x [expr { $pivot_x / $pivot_flops }]
+set pivot_y [expr { $pivot_y / $pivot_flops }]
+set clusters {
+  {nor4a sky130_fd_sc_hd__nor4_1 nor4b sky130_fd_sc_hd__nor4_1 nor4c sky130_fd_sc_hd__nor4_1
+   nor4d sky130_fd_sc_hd__nor4_1 and2a sky130_fd_sc_hd__and2_1 and2b sky130_fd_sc_hd__and2_1
+   mux2 sky130_fd_sc_hd__mux2_1 buf0 sky130_fd_sc_hd__buf_4 buf1 sky130_fd_sc_hd__buf_4
+   inv0 sky130_fd_sc_hd__inv_1 tie sky130_fd_sc_hd__conb_1}
+  {nor2a sky130_fd_sc_hd__nor2_1 nor2b sky130_fd_sc_hd__nor2_1 nor2c sky130_fd_sc_hd__nor2_1
+   nor2d sky130_fd_sc_hd__nor2_1 nor2e sky130_fd_sc_hd__nor2_1 nor2f sky130_fd_sc_hd__nor2_1
+   nor2g sky130_fd_sc_hd__nor2_1 nor2h sky130_fd_sc_hd__nor2_1 or2a sky130_fd_sc_hd__or2_1
+   or2b sky130_fd_sc_hd__or2_1 tie sky130_fd_sc_hd__conb_1}
+  {and2a sky130_fd_sc_hd__and2_1 and2b sky130_fd_sc_hd__and2_1 and2c sky130_fd_sc_hd__and2_1
+   and2d sky130_fd_sc_hd__and2_1 and2e sky130_fd_sc_hd__and2_1 and2f sky130_fd_sc_hd__and2_1
+   and2g sky130_fd_sc_hd__and2_1 and2h sky130_fd_sc_hd__and2_1 inv0 sky130_fd_sc_hd__inv_1
+   tie sky130_fd_sc_hd__conb_1}
+}
+set cluster 0
+foreach roles $clusters {
+  set cluster_layout [spare_layout $db $roles]
+  set offset [expr { ($cluster - 1) * 2 * $::spare_row_height }]
+  set site [spare_fit_near $cluster_layout $pivot_x [expr { $pivot_y + $offset }] [ord::microns_to_dbu 40.0]]
+  if { $site == "" } {
+    utl::error FLW 925 "no room for pivot clamp spares within 40 um of the pivot register"
+  }
+  lappend spare_cells {*}[spare_group_add $block $cluster_layout "spare_r$cluster" {*}$site "" ""]
+  incr cluster
+}
+puts [format "spares: %d clamp clusters beside the pivot register at (%.1f, %.1f)" $cluster \
+  [ord::dbu_to_microns $pivot_x] [ord::dbu_to_microns $pivot_y]]
 global_connect
 
 # the tree builder needs the flops free, the rest stays as built
 set_dont_touch [get_cells $spare_cells]
 
-puts [format "spares: %d groups for %d logic cells within %.0f um" $group [llength $logic] [ord::dbu_to_microns $radius]]
+puts [format "spares: %d groups for %d logic cells within %.0f um" $group [llength $cell_x] [ord::dbu_to_microns $radius]]

@@ -155,6 +155,10 @@ foreach inst [$block getInsts] {
   if { [regexp {decap|__fill} $name] } {
     continue
   }
+  if { [string match spare_r* [$inst getName]] } {
+    set spare_area [expr { $spare_area + $area }]
+    continue
+  }
   if { [string match spare_g* [$inst getName]] } {
     set spare_area [expr { $spare_area + $area }]
     set group [lindex [split [$inst getName] _] 1]

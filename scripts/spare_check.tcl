@@ -38,6 +38,8 @@ foreach inst [$block getInsts] {
   if { [regexp {^spare_(g[0-9]+)_} [$inst getName] -> group] } {
     set spare_area [expr { $spare_area + $area }]
     lappend members($group) $point
+  } elseif { [regexp {^spare_r[0-9]+_} [$inst getName]] } {
+    set spare_area [expr { $spare_area + $area }]
   } else {
     set logic_area [expr { $logic_area + $area }]
     lappend logic $point
@@ -104,7 +106,7 @@ foreach item [lsort -real -decreasing -index 1 $far] {
 }
 
 set share [expr { 100.0 * $spare_area / ($logic_area + $spare_area) }]
-set status [expr { [llength $far] == 0 && $share <= 5.0 ? "ok" : "MISS" }]
-puts [format "spare-check: %s, %d of %d logic cells beyond %.0f um of a group centre (farthest %.1f um, %s), %d groups, share %.2f%% of cell area (%.0f of %.0f um2, planned 3, limit 5), on %s" \
+set status [expr { [llength $far] == 0 && $share <= 3.5 ? "ok" : "MISS" }]
+puts [format "spare-check: %s, %d of %d logic cells beyond %.0f um of a group centre (farthest %.1f um, %s), %d groups, share %.2f%% of cell area (%.0f of %.0f um2, planned 3, limit 3.5), on %s" \
   $status [llength $far] [llength $logic] $radius $worst $worst_cell [llength $groups] $share $spare_area [expr { $logic_area + $spare_area }] $odb_file]
 exit [expr { $status != "ok" }]

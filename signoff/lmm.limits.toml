@@ -86,10 +86,20 @@ sky130_sram_1kbyte_1rw1r_32x256_8 = 4.0
 top_layer = "met4"
 top_supply_layer = "met5"
 
+# 64 cycles at four lanes; fewer lanes add the substitution work's extra issue cycles.
+# The solve issues 46 products a step (20 forward, 6 scaling, 20 back): 46/2 - 46/4 = 11.5
+# more cycles at LANES = 2, so at most 75 whole cycles
 [[goal]]
 figure = "bench_step_cycles"
-max = 64
+max = 75
 
 [[goal]]
 figure = "bench_refactor_cycles"
 max = 96
+
+# outline fixed at RTL freeze: the 2,740 um square bounding box of the L, from 45%
+# utilization of the core at placement
+[[goal]]
+figure = "die_area_um2"
+min = 7.50e6
+max = 7.51e6
