@@ -1765,6 +1765,83 @@ module lmm_tb;
     feed_on = 1'b1;
   endtask
 
+  // a clk edge at which clk and ring_clk stand in the same phase as at every other such edge (the two
+  // clocks repeat every 300 ns), so that a request started there meets each later clk edge identically
+  task automatic align_clocks(output bit aligned);
+    real phase;
+    aligned = 1'b0;
+    for (int index = 0; index < 200 && !aligned; index++) begin
+      @(posedge clk);
+      phase = $realtime - 6.0 - 300.0 * $floor(($realtime - 6.0) / 300.0);
+      aligned = (phase < 0.01) || (phase > 299.99);
+    end
+  endtask
+
+  // A write cut by a reset of rst_n, with the reset moved one clk edge at a time across the write.
+  // Interface, Resets: the engine is reset at once and released two clk edges after rst_n rises, every
+  // memory is deselected from the next clk edge while the engine's reset is low, and the clk half of the
+  // ring client stops at the second or third edge after the fall and drops the request it was executing.
+  // A memory write therefore lands only at an edge before rst_n falls: with the same requests, a reset
+  // that falls earlier may cut a write that a later one let through, never the reverse. The sweep checks
+  // that the writes that landed are exactly those whose reset fell after some edge.
+  task automatic reset_cut_sweep(int latency);
+    localparam logic [12:0] WORD = 13'h0800 | 13'(1 << 8) | 13'd200;
+    int tag;
+    int last;
+    int first_landed;
+    int landed_count;
+    bit aligned;
+    bit landed [0:127];
+    logic [31:0] data;
+    last = latency + 12;
+    if (last > 127)
+      last = 127;
+    // from a reset onwards, so that page 1 of slot 0 is standby and the engine stands still
+    engine_reset(engine_reset_min_ns);
+    settle();
+    repeat (16) @(posedge ring_clk);
+    ring_write(WORD, 32'h5EED_0000);
+    ring_idle();
+    for (int offset = 0; offset <= last; offset++) begin
+      align_clocks(aligned);
+      if (!aligned) begin
+        fail($sformatf("reset_cut_sweep: clk period %0.2f ns never meets ring_clk in phase, so the sweep cannot run", period_ns));
+        return;
+      end
+      tag = ring_request(OP_WRITE, WORD, 32'hC0DE_0000 + offset, EXPECT_ANY, 0);
+      repeat (offset) @(posedge clk);
+      engine_reset(engine_reset_min_ns);
+      ring_wait(tag);
+      settle();
+      // both FIFOs run within 600 ns of the release
+      repeat (16) @(posedge ring_clk);
+      ring_read(WORD, data);
+      landed[offset] = (data === 32'hC0DE_0000 + offset);
+      if (!landed[offset] && data !== 32'hC0DE_0000 + offset - 1 && !(offset == 0 && data === 32'h5EED_0000))
+        fail($sformatf("reset_cut_sweep: word %h reads %h after the write of %h was cut", WORD, data, 32'hC0DE_0000 + offset));
+      if (!landed[offset]) begin
+        // the next write starts from a word that it changes
+        ring_write(WORD, 32'hC0DE_0000 + offset);
+        ring_idle();
+      end
+    end
+    first_landed = -1;
+    landed_count = 0;
+    for (int offset = 0; offset <= last; offset++) begin
+      if (landed[offset]) begin
+        landed_count++;
+        if (first_landed < 0)
+          first_landed = offset;
+      end else if (first_landed >= 0) begin
+        fail($sformatf("reset_cut_sweep: the write landed with rst_n falling %0d clk edges after its start and was cut with the fall %0d edges after it",
+                       first_landed, offset));
+      end
+    end
+    $display("reset_cut_sweep: %0d offsets, the write lands from offset %0d", last + 1, first_landed);
+    if (landed_count == 0 || landed_count == last + 1)
+      fail($sformatf("reset_cut_sweep: the write landed at %0d of %0d offsets, the sweep misses the cut", landed_count, last + 1));
+  endtask
+
   task automatic test_reset_engine();
     int latency;
     int tag;
@@ -1811,6 +1888,7 @@ module lmm_tb;
       wait_steps(3);
     end
     stop_feed();
+    reset_cut_sweep(latency);
     check_counters("reset_engine");
     check_memories();
   endtask
