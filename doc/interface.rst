@@ -373,7 +373,9 @@ ring side keeps forwarding traffic, and every request that it had passed to the
 while the ``clk`` domain is in reset get an error response at once. Memory contents
 are kept. The engine and the register file are reset at once and released two
 ``clk`` edges after ``rst_n`` rises, and every memory is deselected from the next
-``clk`` edge.
+``clk`` edge until that release. A memory write therefore lands only at a ``clk`` edge
+before ``rst_n`` falls, and no memory access is served before the second ``clk`` edge
+after ``rst_n`` rises.
 
 ``ring_rst_n`` is the reset of the whole register ring, and every node on the ring is
 reset by it at the same time. It clears the ring side (parser, response generator,
