@@ -297,6 +297,13 @@ in one cycle, ``miss_segment`` takes slot 0's segment. A write of one to a stick
 ``STATUS`` bit in the cycle in which it is set clears it, and a swap that is still
 refused sets ``table_miss`` again in the next cycle.
 
+In the next stepping, ``STATUS`` bit 3 is ``handoff_overrun``. This revision reads it
+as 0. The flag is set at a ``clk`` edge at which the tracker flags a handoff while
+the refactorization unit is busy (``refactor_busy`` is 1), and a write of one to bit 3
+clears it. Its reset value is 0. A handoff and a clear in the same cycle leave it set,
+because a handoff is never repeated. A read returns the flag as it stood before the
+edge, without the handoff of the same cycle.
+
 Starting
 ~~~~~~~~
 

@@ -293,6 +293,19 @@ Reciprocal
 The relative error of :math:`r_j` is at most :math:`2^{-14}`, which a pivot of
 a power of two reaches (:math:`m = 2^{23} - 2^9`).
 
+Pivot clamp of the next stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The next stepping clamps small pivots. This revision is built without the clamp, and
+the clamp goes in by a metal-only change once the motor customer has approved its
+effect on model accuracy. With the clamp, a pivot :math:`D_j` whose magnitude is below
+:math:`2^{-8}` of full scale (:math:`|D_j| < 2^{15}` as a 24-bit number) is replaced
+by :math:`2^{15}` with the sign of :math:`D_j`, and a zero pivot counts as positive.
+A pivot of exactly :math:`\pm 2^{15}` is kept. The clamped value is the :math:`D_j`
+of every later use, so step 1 above takes :math:`r_j = \mathrm{recip}(D_j)` of it,
+and the factor set carries that reciprocal. The pivot register keeps the value before
+the clamp, which only scan can read.
+
 Step
 ----
 
