@@ -66,10 +66,6 @@ export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export LMM_SPARE_RADIUS = 60
-# repair at every stage keeps 20% from the slew and capacitance limits, for routed detours
-# and the antenna diodes that follow global routing
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
 export LMM_MAX_WIRE_LENGTH = 800
 # spares follow the repair buffers too, so they and the chains go in once placement is resized
 export POST_RESIZE_TCL = $(FLOW_DIR)/resized.tcl
