@@ -258,3 +258,7 @@ ci:
 
 # own checks of the final database and netlist
 include checks.mk
+
+# hand-off views and the layer XOR of a respin
+include handoff.mk
+include xor.mk
