@@ -1,0 +1,317 @@
+Matlock-LMM integration
+=======================
+
+``lmm`` is a hard block of 2,740 um by 2,740 um with the northeast quarter cut away
+for the converter-model engine. It has one supply pair (VDD and VSS) on met5, 442
+signal pins on met2 and met3 along four edges of the L, two clocks and two
+asynchronous resets. The block is not signed off. Its last sign-off, ``signoff-eco6``
+at aa3e3be, gave SIGNOFF OPEN with slew and capacitance, the mutant bar and the step
+goal open, and the spare check missed. Unless a figure names another run, it was read
+from the routed database of variant ``final`` made by run ``eco-6`` at aa3e3be, which
+is also the database of the hand-off views below. SRAM timing and power rest on the macros' typical-only models, so every figure
+that involves them is an estimate.
+
+Outline
+-------
+
+The die is a six-vertex polygon with the vertices (0, 0), (0, 2740), (1370, 2740),
+(1370, 1370), (2740, 1370) and (2740, 0) in um. The notch is the square from
+(1370, 1370) to (2740, 2740). The core is the same L inset by 10.12 um in x and
+10.88 um in y, with the vertices (10.12, 10.88), (10.12, 2728.16), (1359.76, 2728.16),
+(1359.76, 1357.28), (2729.64, 1357.28) and (2729.64, 10.88). Its area is
+5,511,756 um2, and its bounding box (10.12, 10.88) to (2729.64, 2728.16) is the
+7.3897e6 um2 that ``signoff-eco6`` reports as core area.
+
+Inside the block, signal wires use met1 to met4 and met5 carries only the grid. In
+the routed DEF, met5 occurs in no signal net, and li1 only at the L1M1 vias on cell
+pins. The database holds system obstructions over the notch on every layer from the
+wells to met5, so no block shape lies there. The seven SRAM macros sit on the south
+row and in the northwest quarter, as the specification's Floorplan section gives.
+
+The abstract LEF obstructs li1 and met1 to met5 over the core of the L. The notch is
+free of obstructions on every layer, and on met5 the strips between the core and the
+die edges are free too, so the chip's grid can reach the strap ends. The hand-off
+check measured 98.1 to 98.5% of the L area obstructed on met1 to met5, so no
+top-level wire can cross the block outside the notch.
+
+Pins
+----
+
+Pins on the south edge and on the notch's south edge are met2 rectangles of 0.28 by
+1.2 um. Pins on the west edge and on the notch's west edge are met3 rectangles of
+1.2 by 0.3 um. The figures below are pin centres read from the database. Each bus
+starts with bit 0 at the low coordinate.
+
+=========================================================  =====  ===========  =====  ==========================
+ports                                                      pins   edge         layer  span (um)
+=========================================================  =====  ===========  =====  ==========================
+``clk``, ``rst_n``                                         2      notch south  met2   x = 1389.89, 1394.49
+``cnv_volt_valid``, ``cnv_volt_ready``, ``cnv_volt_data``  98     notch south  met2   x = 1410.13 to 2720.21
+``cnv_curr_valid``, ``cnv_curr_ready``, ``cnv_curr_data``  146    notch west   met3   y = 1390.26 to 2720.34
+``mech_state_valid``, ``_ready``, ``_pos``, ``_vel``       58     west         met3   y = 60.18 to 959.82
+``mech_thrust_valid``, ``_ready``, ``_data``               26     west         met3   y = 975.46 to 1369.86
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``      42     south        met2   x = 1153.45 to 1266.61
+``ring_in_valid``, ``_ready``, ``_data``                   34     south        met2   x = 1277.65 to 1368.73
+``ring_out_valid``, ``_ready``, ``_data``                  34     south        met2   x = 1371.49 to 1462.57
+``ring_clk``, ``ring_rst_n``                               2      south        met2   x = 1473.61, 1476.37
+=========================================================  =====  ===========  =====  ==========================
+
+The south edge is y = 0, the west edge x = 0, the notch's south edge y = 1370 and
+its west edge x = 1370. Within a row the pins follow the order of the ports named,
+so ``cnv_volt_data`` starts at x = 1436.81, ``cnv_curr_data`` at y = 1408.62,
+``scan_in`` at x = 1158.97 and ``scan_out`` at x = 1214.17.
+
+``clk`` and ``rst_n`` enter at the inner corner of the L, 19.9 and 24.5 um east of
+it, beside the converter buses. ``ring_clk`` and ``ring_rst_n`` sit just east of the
+ring ports on the south edge. The ring and test pins are 2.76 um apart. In the LEF,
+``clk`` and ``ring_clk`` carry USE SIGNAL, as in the database.
+
+Power
+-----
+
+The grid has met1 rails, met4 straps (100 a net, 1.6 um wide, 27.14 um apart) and
+horizontal met5 straps, none in the notch. The met5 straps are the block's VDD and
+VSS pins. Each net has a strap every 27.2 um, 1.6 um wide, and VSS lies 13.6 um
+below VDD. VDD has 99 straps (centres y = 38.08 to 2703.68) and VSS 100 (y = 24.48
+to 2717.28). In the lower arm (y up to 1357.28) 49 VDD and 50 VSS straps run the full
+width from x = 10.12 to 2729.64. In the upper arm 50 of each run from x = 10.12 to
+1368.4.
+
+The chip's grid joins the block at the strap ends on the L's outer edges, with met5
+in the free strip between core and die edge. That gives 298 ends, 148 on VDD and 150
+on VSS. Of these, 199 are on the west edge (x = 10.12) and 99 on the east edge below
+the notch (x = 2729.64). The 100 upper-arm ends at x = 1368.4 face the converter-model
+engine and are not feed points.
+
+The block's own static drop, fed at these 298 ends, was 5.64 mV (0.31%)
+on VDD and 5.54 mV (0.31%) on VSS at 130.5 mW in ``signoff-eco6`` (5.63 and 5.53 mV
+in ``signoff-clean2``). It is an estimate, because the SRAM power rests on typical-only
+models. The top-level drop to the strap ends adds to it, and the target is 3% of the
+supply on each rail.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - clocks
+     - insertion delay at ss, tt, ff (ns)
+   * - ``clk``
+     - 12.0 ns
+     - 40.0 ns
+     - every unit, both ports of every SRAM, the ring client's ``clk`` half
+     - 3.12 to 4.39, 1.77 to 2.47, 1.19 to 1.62
+   * - ``ring_clk``
+     - 50.0 ns
+     - 40.0 ns
+     - the ring client's parser, forwarding stage, responder and outstanding list
+     - 1.67 to 1.77, 0.95 to 1.01, 0.64 to 0.67
+
+The insertion delays are the rising-edge minimum and maximum clock-tree paths of the
+hand-off models, which take an ideal edge at the pin. The clocks are asynchronous to
+each other. Sign-off assumes a ``sky130_fd_sc_hd__buf_2`` driving every input, clocks
+included, and 10 fF on every output. With that driver and max RC parasitics at
+ss_100C_1v60, ``clk`` (0.063 pF) sees a rising transition of 0.485 ns at the pin and
+``ring_clk`` (0.011 pF) 0.102 ns, in a session on the ``eco-6`` database with
+``lmm_max.spef`` and the ``func`` constraints. The top's clock should reach ``clk``
+with a transition no slower than that (see the limits of the views below).
+
+Every port budget is taken from the block's mean clock arrival at its registers, so
+the top's clock tree must be balanced to that arrival. Inputs must arrive within the
+budget after the edge, and the top has the output budget for its path from the pin to
+its capturing register. The minimum delay is 0.0 ns on every port, so an input must
+stay stable until the edge.
+
+=============================================  ============  ============  =============
+ports                                          clock         input (ns)    output (ns)
+=============================================  ============  ============  =============
+mechanical model (``mech_*``)                  ``clk``       6.0           6.0
+converter model (``cnv_*``)                    ``clk``       4.2           4.2
+register ring (``ring_in_*``, ``ring_out_*``)  ``ring_clk``  22.5          22.5
+``scan_in``, ``scan_out`` 0 to 17              ``clk``       4.0           4.0
+``scan_in``, ``scan_out`` 18 and 19            ``ring_clk``  4.0           4.0
+``ring_rst_n``                                 ``ring_clk``  1.0
+``rst_n``, ``scan_en``, ``test_mode``          none
+=============================================  ============  ============  =============
+
+``ring_rst_n`` holds ``ring_in_ready`` and ``ring_out_valid`` at 0 through one gate
+each, so the constraints take the pin to change within 1.0 ns of the ``ring_clk``
+edge and time those two arcs as ring paths. A top that drives ``ring_rst_n`` later
+must time the two arcs itself (they are in the models). ``rst_n`` has no budget. Its
+spread to the registers is bounded at 12.0 ns inside the block.
+
+Each reset pin enters its domains through two-flop synchronizers. ``u_rst_sync``
+takes ``rst_n`` into ``clk`` and resets the engine and the register file at once,
+releasing them at the second ``clk`` edge after the pin rises, with the SRAMs
+deselected until then. In the ring client, ``u_ring/u_clk_reset_sync`` (``rst_n`` on
+``clk``) and ``u_ring/u_ring_reset_sync`` (``ring_rst_n`` on ``ring_clk``) reset the
+two halves at the second or third edge of their clock after each change of the pin.
+A reset is counted in edges of its own clock, so that clock must run while the pin
+is low. The minimum lengths are those of the interface description (Resets):
+
+=====================  ==============================  ===========
+reset                  functional mode                 scan shift
+=====================  ==============================  ===========
+``rst_n`` alone        24 ns (2 ``clk`` cycles)        80 ns
+``ring_rst_n`` alone   150 ns (3 ``ring_clk`` cycles)  80 ns
+both at once           150 ns                          80 ns
+=====================  ==============================  ===========
+
+The two resets may be applied and released in either order, and overlapping pulses
+need only their own minimum. Each domain's reset leaves the other domain running.
+``ring_rst_n`` is the reset of the whole ring and must reach every node on the ring
+at the same time, and no sender may continue a message across it. After the later
+release both FIFOs run within 600 ns (12 ``ring_clk`` cycles), so the first ring
+request should follow after that. A request that meets the ``clk`` domain in reset
+gets an error response.
+
+Scan and test
+-------------
+
+Scan is full. In scan shift ``scan_en`` and ``test_mode`` are held at 1 and both
+clocks run at 25 MHz (40.0 ns). In functional mode both are held at 0. ``scan_en`` is
+the scan enable of every flip-flop and the test enable of the six
+``sky130_fd_sc_hd__sdlclkp_4`` clock gates (each lane, the refactorization unit, the
+interpolator, the assembler and the register file), so every gate is open while it
+shifts. ``test_mode`` does not act on the gates. It bypasses the three reset
+synchronizers above, so that ``rst_n`` and ``ring_rst_n`` drive their resets
+directly. The reset pins must be held high while shifting, as in the scan shift
+check. Sign-off times two modes, ``func`` and ``shift``. No capture mode is
+constrained.
+
+The chains are stitched by location after placement. Chain :math:`n` runs from
+``scan_in[n]`` to ``scan_out[n]``, and each chain is clocked by one clock only, so
+the chains hold no lockup latches. ``make scan-shift`` on the routed netlist
+(``signoff-eco6``) traced every chain and shifted it at these lengths:
+
+==========  ============  ==========================
+chains      clock         flip-flops a chain
+==========  ============  ==========================
+0 to 17     ``clk``       564 or 565 (10,160 in all)
+18, 19      ``ring_clk``  310
+==========  ============  ==========================
+
+The 10,780 scan flip-flops include the 1,246 spare flip-flops. A full load takes 565
+shift cycles, 22.6 us at 40.0 ns.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of variant ``final`` into ``build/handoff/final/``,
+and those of a respin with ``HANDOFF_VARIANT``. The present views were built from the database of ``eco-6`` with the hand-off scripts of
+e3085de.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``lmm.gds``
+     - byte copy of the routed GDS
+   * - ``lmm.lef``
+     - abstract, CLASS BLOCK, SIZE 2740 BY 2740, 442 signal pins, VDD and VSS on met5,
+       OBS on li1 and met1 to met5
+   * - ``lmm_ss_100C_1v60.lib``, ``lmm_ff_n40C_1v95.lib``, ``lmm_tt_025C_1v80.lib``
+     - timing models of ``func`` mode with max, min and nominal RC parasitics (tt is not
+       a sign-off corner, but the only one at which the SRAM views match the cells)
+   * - ``lmm.v``
+     - netlist of the logic cells, without fill, tap and diode cells (88,176 instances)
+   * - ``lmm_lvs.v``
+     - every placed cell with VDD and VSS ports (533,890 instances)
+   * - ``lmm_max.spef``, ``lmm_min.spef``, ``lmm_nom.spef``
+     - parasitics from the kit's extraction rules, 84,511 nets, 914.0, 743.5 and 834.3 pF
+   * - ``lmm_func.sdc``
+     - the block constraints of ``func`` (``clk`` 12.0 ns, ``ring_clk`` 50.0 ns,
+       ``scan_en`` and ``test_mode`` at 0), with the routed clock tree propagated
+   * - ``lmm_shift.sdc``
+     - the block constraints of ``shift`` (both clocks 40.0 ns, ``scan_en`` and
+       ``test_mode`` at 1), with the routed clock tree propagated
+   * - ``model/lmm_func.sdc``
+     - the constraints that the models were characterized from, with no driving cell on
+       the clock ports
+   * - ``check/``
+     - port reference, port figures and the check report
+
+Each Liberty model is written in a session with its own corner only. With the slow
+and fast corners loaded together, the fast model took clock-to-output delays 1.92 to
+6.05 ns above the one-corner ff model and the slow corner's header. The three
+finished models read together without error or warning (check ``lib-read``). The check of the hand-off views passed 31
+checks and failed one, ``lib-ss_100C_1v60-routed``. The written SDCs name pins inside
+the block (the port delays use register clock pins as reference) and the SRAM
+library names, so they need the block netlist.
+
+The views have these known limits:
+
+* The models' hold figures exceed sign-off's at 174 inputs at ss_100C_1v60 by more
+  than 0.6 ns (worst ``cnv_volt_data[8]``, 0.887 ns). The gap is always positive and
+  about 20% of the clock insertion delay at each corner (0.297 ns at ff), which fits
+  the derates and the clock driver that the models leave out.
+* Each output has one clock-to-output delay, the latest. A top-level hold check
+  against an output is therefore optimistic. The largest gap is ``cnv_volt_ready``,
+  earliest 6.843 ns against 9.288 ns in the model at ss and 2.357 against 3.072 ns at
+  ff. For hold, the top should rely on the 0.0 ns minimum budget.
+* The LEF is a 2,740 um square with the notch free of obstructions, because the tech
+  LEF has no OVERLAP layer. A placer sees the converter-model engine in the notch as
+  an overlap. The outline is the polygon given above.
+* The models cover ``func`` only. ``scan_en`` and ``test_mode`` have no arcs, and
+  ``rst_n`` and ``ring_rst_n`` have no setup or hold arcs. No shift-mode model exists,
+  so shift is timed with the netlist, the SPEF and ``lmm_shift.sdc``.
+* The models take an ideal edge at ``clk`` and ``ring_clk``. With that edge the
+  half-cycle path from ``u_bank_thr0``'s read data to its capture register misses
+  setup by 0.026 ns at ss_100C_1v60 with derates, against +0.10 ns worst with the
+  sign-off constraints. The path is inside the block and not in the model. If the
+  top's transition at ``clk`` is slower than the buf_2 figure above, the block must
+  be timed again with its netlist. The path's SRAM arc is an estimate.
+
+Not checked: ``lmm_lvs.v`` through LVS, the LEF in a top-level placer or router, and
+the written SDCs read back.
+
+SRAM estimates
+--------------
+
+The SRAM macros have a typical Liberty view only. Sign-off uses it at every corner
+with a cell derate of 0.90 and 1.10 on the SRAM arcs in place of 0.95 and 1.05. Every
+figure that contains an SRAM arc (the half-cycle read paths, the SRAM clock pins in
+the insertion delay and the port figures behind them) is an estimate at ss and ff,
+as are the power and the IR drop above.
+
+Spare cells
+-----------
+
+A spare group holds eight cells: two ``sdfrtp_1`` scan flip-flops, two ``inv_1``, a
+``nand2_1``, a ``nor2_1``, a ``mux2_1`` and a ``conb_1`` tie. Every logic input is
+tied low to the group's tie cell (net ``spare_gNNN_lo``). The flip-flops have their D
+input tied low, take the ungated ``clk`` from a leaf of the tree and the engine's
+synchronized reset, and sit in the scan chains. A flip-flop taken into a change
+keeps its place in its chain, so the chain keeps its length and the patterns change.
+
+The flow's detailed-placement hook (``flow/spare_map.tcl``) writes the map to
+``build/flow/reports/sky130hd/lmm/<variant>/spare_map.txt``, one line a cell, with the
+instance, group, master and the lower left corner in um after legalization. The
+present map is that of variant ``base`` (run ``place-base`` at c083c07), with 623
+groups and 4,984 cells. Later stages move and resize some spares. Against the routed
+database of ``eco-6``, 867 cells lie up to 42.2 um from their map position and 19
+flip-flops are ``sdfrtp_2`` or ``sdfrtp_4``, so the map is used to find the groups
+near a change and the routed database gives each cell's place and master. In
+``signoff-eco6`` the groups took 6.94% of cell area, and 52 logic cells lay beyond
+60 um of a group (open).
+
+The pivot clamp of the next stepping needs about 25 gates beside the pivot register.
+The flow places three clusters there for it (``spare_r0`` to ``spare_r2``, within
+40 um of the register), which hold four ``nor4_1``, ten ``and2_1``, eight ``nor2_1``,
+two ``or2_1``, two ``inv_1``, one ``mux2_1`` and two ``buf_4`` between them, with a
+tie cell in each. The present routed block predates them and holds none, so they
+come with the next base run. The map lists the ``spare_g`` groups only, and the clusters are found by name in
+the database. In ``eco-6`` the 24 pivot flip-flops lie between (887.3, 1074.4) and
+(966.5, 1126.1) um. The flow keeps 2.5 ns of setup slack from the pivot register into
+the reciprocal for the clamp's gates, and sign-off times that path at the full period.
+
+The respin is metal-only and takes free spare cells only. Its layer XOR against the
+base (``make layer-xor``) lets mcon, met1 to met4 and via to via3 differ and holds
+every other layer, met5 and the grid included. The outline, the supply pins and the
+cell placement therefore stay, and the respin's views come from ``make handoff
+HANDOFF_VARIANT=<name>``. No view has been built for a respin yet.

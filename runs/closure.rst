@@ -1,0 +1,167 @@
+Closure of the base
+===================
+
+The limits at RTL freeze bound a step at 75 cycles with two lanes (the four-lane 64
+cycles plus the substitution work's extra issue cycles on two lanes) and fix the die
+at the L's 2,740 um bounding box (7.5076e6 um2, within the 7.50e6 to 7.51e6 of the
+limits). The step takes exactly 75 cycles and the die is unchanged.
+
+Slew on long nets
+-----------------
+
+In ``signoff-eco6`` all 20 pins over the slew limit were on one net, from a buf_8
+that the electrical pass had put beside the repair round's ``wire16096`` to the
+write-data registers of ``u_bank_thr0`` and ``u_bank_ind0`` (``din0[24]``, at
+(316, 2695) and (317, 1710)). Each bank has its own write-data register at its write
+edge already, but the mirrored ``u_bank_thr0`` faces its write edge to the north die
+edge and ``u_bank_ind0`` faces south, so the shared source net ran up the west
+channel round both macros, 1.55 mm routed, and the antenna repair hung 36 diodes on
+its long single-layer runs. At placement the same net (``net12444``, driven by the
+buf_12 ``place12445``) had 1,595 um of half-perimeter, and the placement repair had
+passed it on estimates.
+
+The placed base of the first full pass had 496 signal nets over 700 um of
+half-perimeter. Of the nets to macro pins, routed in ``eco-6``, one was over 1 mm
+(``u_bank_ind1/net13176`` to ``addr1[2]``, 1,028 um) and nine more over 600 um, most
+of them address and select nets of the bank SRAMs with 11 to 77 diodes each.
+Placement now splits every net longer than 800 um with repeaters
+(``repair_design -max_wire_length 800`` ahead of the spare groups, 281 buffers on
+272 nets in ``clean-4``), so that repeaters rather than diodes keep the segments
+short, and the repair after global routing keeps 20% from the slew and capacitance
+limits for the diodes that follow it.
+
+Capacitance
+-----------
+
+The one capacitance miss of ``signoff-eco6`` (``u_refactor/_23908_/Y``, 11.35 fF
+against 10.08) came from the electrical pass, which gave every net within 5% of a
+limit a buf_8 beside its driver. That fallback is gone. The pass repairs the
+extracted database at a 10% margin only, and the round keeps its buffer beside the
+driver for nets that are still over a limit after its own repair.
+
+Spare groups
+------------
+
+Three ways of placing the groups were judged at placement with ``make spare-check``'s
+script (``scripts/spare_check.tcl``) on the placed database. Group contents and the
+60 um radius stay as specified, and a group is placed for a reach 6 um short of it,
+since legalization moves it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - groups placed by
+     - run
+     - groups
+     - share of cell area
+     - logic cells beyond 60 um
+   * - one group in each occupied 76 um square, then one on each cell still out of reach
+     - base of the first full pass, c083c07
+     - 623
+     - 7.61%
+     - 3 (85.7 um)
+   * - greedy cover: the candidate site (a 10.1 by 10.9 um grid) that covers most
+       uncovered cells first
+     - ``clean-4``, e6f4f40
+     - 508
+     - 6.27%
+     - 8 (63.6 um)
+   * - the same cover at a placement density of 0.62 in place of 0.50
+     - ``dens62``, working build at 17634d0
+     - 468
+     - 5.79%
+     - 10 (75.0 um)
+
+On the placement of the first full pass the cover took 497 groups, within 7% of an
+ideal hexagonal cover of the same cells at 54 um (466 groups, group fit ignored). Of
+those, 195 groups cover 20 cells or fewer, 1,233 cells in all: port buffers along
+the die and notch edges, SRAM interface registers and repair buffers along the macro
+halos, and stray logic between the cluster and the outer macros. The other 302
+alone would be 3.8% of cell area. The plan's figure of 150 to 190 groups assumed
+0.45 mm2 of standard cells kept compact, and this block has 0.75 mm2 spread between
+seven macros on the L's outer edges, so no placement of whole groups reaches 3.5%
+with every cell covered. The density of 0.62 was not taken, since it saves less than
+half a point and the base was routed at 0.50.
+
+The cells beyond reach at placement are repair buffers on scan-chain nets, which are
+stitched after the groups, and cells that legalization moved past the allowance.
+Clock-tree, reset-tree and scan_en buffers and the repair round's buffers come later
+still, and in ``eco-6`` 52 of them lay beyond 60 um.
+
+Respin reach
+------------
+
+Two changes of the next stepping go in after base sign-off by spare cells alone: the
+pivot clamp (a pivot below 2^-8 of full scale taken as 2^-8 with its sign) and the
+sticky ``handoff_overrun`` flag in STATUS bit 3. Their RTL patches (``eco/``) were
+synthesized alone with the flow's mapping and also mapped by hand onto spare cell
+types, and the logic they touch was found in the routed database of ``eco-6``. Setup
+slack was read with ``scripts/report_timing.tcl`` on that database with its own
+extraction (OpenRCX, max RC) at ss_100C_1v60, func mode, 5% OCV. The design's worst
+slack came out at +0.104 ns against +0.103 ns in ``signoff-eco6``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - flow mapping alone
+     - spare cells, by hand
+     - logic touched (um)
+     - setup slack there
+   * - pivot clamp
+     - 50 cells (18 inverters)
+     - 31 on group cells (17 nor2, 4 nand2, 10 mux2, in 17 groups); 25 with four-input NORs
+     - pivot register (892, 1076) to (984, 1160)
+     - +1.799 ns from the pivot register into the reciprocal's first stage
+   * - ``handoff_overrun``
+     - 8 cells
+     - 7 (one sdfrtp, 3 nand2, 3 mux2), in 3 groups
+     - ``handoff_flag``, ``st_refactor_busy`` and STATUS, (814, 548) to (936, 624)
+     - +5.120 ns through STATUS bit 3; +1.098 ns through ``handoff_flag``
+
+The flag fits: four groups lie within 45 um of its logic, the set path has about
+2.5 ns to spare after a gate and its wire, and the read path about 4 ns. The spare
+flop's clock and reset are those of the register file.
+
+The clamp did not fit. Its test (bits 22:15 equal to the sign) and its masks on bits
+15:0 take 31 group cells, over the limit of 30 for a change, only 4 groups lay within
+100 um of the pivot register, and its four gate levels with wires to groups 100 to
+150 um away were estimated at 2.5 to 3.5 ns against the 1.8 ns of slack. Two
+provisions went into the base for it (dfb5621):
+
+* three clusters of the gates that it needs beside the pivot register (``spare_r0``
+  to ``spare_r2``: four nor4_1, ten and2_1, eight nor2_1, two or2_1, two inv_1, one
+  mux2_1, two buf_4 and a tie cell each), which bring it to 25 cells: four nor4 and
+  two and2 find each polarity of bits 22:15, a mux2 on the sign picks one, a buf_4
+  drives the result, an or2 sets bit 15, seven nor2 on the flops' Q_N outputs clear
+  bits 14:8, and an inverter with eight and2 clears bits 7:0;
+* the flow keeps 2.5 ns of setup slack from the pivot register into the reciprocal's
+  first stage (a ``set_max_delay`` of 9.5 ns in the flow mode only); sign-off times
+  that path at the full period.
+
+Repair margins at placement (run ``clean-3``)
+---------------------------------------------
+
+The first closure run (``clean-3``, an empty clone of 0a83052 at twelve threads) gave
+every repair a 20% slew and capacitance margin through ``SLEW_MARGIN`` and
+``CAP_MARGIN``, and split nets longer than 800 um at placement. Global routing had no
+overflow, but the repair after it ended at -0.381 ns in the flow mode, against
+-0.176 ns in the base run of the first full pass::
+
+       0* |  ...  |   -0.871 |      -13.2 |     -234.3 |    657 | u_refactor/u_recip/normal\[4\]$_DFF_P_/D
+      23* |  ...  |   -0.381 |       -1.0 |     -104.0 |    657 | u_refactor/g_value\[24\].g_stored.stored\[17\]$_DFFE_PP_/D
+
+With placement estimates in the func mode the routed-to-be block read -0.018 ns
+against +0.65 ns before. The worst paths ran from ``u_bank_thr0``'s read data to its
+read-data register, 1.6 mm away at the logic cluster, through twelve buf_6 repeaters
+of about 0.23 ns each that the placement repair had strung at its margin::
+
+     1    0.077    0.335    0.465   11.906 v u_bank_thr0/wire14267/X (sky130_fd_sc_hd__buf_2)
+     1    0.066    0.120    0.443   12.350 v u_bank_thr0/wire14265/X (sky130_fd_sc_hd__buf_6)
+     ...
+    14    0.102    0.108    0.345   15.148 v u_bank_thr0/wire15601/X (sky130_fd_sc_hd__buf_16)
+                                    -0.018   slack (VIOLATED)
+
+The run was stopped at detailed routing. The margins now apply only to the repair
+after global routing (set in the global-route hook), where they cover the antenna
+diodes that come next, and placement keeps only the 800 um split (e6f4f40).
