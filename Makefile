@@ -262,3 +262,4 @@ include checks.mk
 # hand-off views and the layer XOR of a respin
 include handoff.mk
 include xor.mk
+include respin_sources.mk

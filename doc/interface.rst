@@ -293,9 +293,9 @@ up to two handoffs at once: a flag in cycle :math:`t` delivered in cycle :math:`
 counts :math:`n`. A third flag while two are in flight is not timed, and a delivery
 with none in flight is ignored. A read of ``STATUS`` or ``SLOTn_PAGE`` returns the
 state after the tracker's swap of the same cycle. When both slots' swaps are refused
-in one cycle, ``miss_segment`` takes slot 0's segment. A write of one to a sticky
-``STATUS`` bit in the cycle in which it is set clears it, and a swap that is still
-refused sets ``table_miss`` again in the next cycle.
+in one cycle, ``miss_segment`` takes slot 0's segment. A write of one to
+``table_miss`` or ``write_refused`` in the cycle in which it is set clears it, and a
+swap that is still refused sets ``table_miss`` again in the next cycle.
 
 In the next stepping, ``STATUS`` bit 3 is ``handoff_overrun``. This revision reads it
 as 0. The flag is set at a ``clk`` edge at which the tracker flags a handoff while
