@@ -263,3 +263,4 @@ include checks.mk
 include handoff.mk
 include xor.mk
 include respin_sources.mk
+include respin.mk

@@ -1,0 +1,115 @@
+# Pivot clamp on the spare clusters beside the pivot register: LMM_RESPIN_IN to LMM_RESPIN_OUT.
+# small = pivot[22:15] == {8{pivot[23]}}; the reciprocal then takes pivot[23:16], bit 15 set
+# and bits 14:0 cleared. The pivot register keeps the value before the clamp.
+source $::env(LMM_ROOT)/flow/respin_lib.tcl
+respin_read
+
+# pivot register: Q of each bit, and Q_N where the flop has one
+set pivot {}
+foreach inst [$::block getInsts] {
+  if { [regexp {^u_refactor/pivot\\?\[([0-9]+)\\?\]} [$inst getName] all bit] } {
+    dict set pivot $bit $inst
+  }
+}
+if { [dict size $pivot] != 24 } {
+  error "expected 24 pivot flip-flops, found [dict size $pivot]"
+}
+set q {}
+set q_n {}
+foreach bit [lsort -integer [dict keys $pivot]] {
+  set inst [dict get $pivot $bit]
+  dict set q $bit [[$inst findITerm Q] getNet]
+  set pin [$inst findITerm Q_N]
+  if { $pin ne "NULL" } {
+    dict set q_n $bit $pin
+  }
+}
+puts "pivot bits with Q_N: [lsort -integer [dict keys $q_n]]"
+
+# the reciprocal's loads of bits 15:0, scan inputs aside
+set loads {}
+for {set bit 0} {$bit < 16} {incr bit} {
+  dict set loads $bit {}
+  foreach iterm [[dict get $q $bit] getITerms] {
+    if { [string match u_refactor/u_recip/* [[$iterm getInst] getName]]
+         && [[$iterm getMTerm] getName] ni {SCD SCE} } {
+      dict lappend loads $bit $iterm
+    }
+  }
+  if { [llength [dict get $loads $bit]] == 0 } {
+    error "pivot bit $bit has no load in the reciprocal"
+  }
+}
+
+proc clamp_gate { role master anchors pins output { pattern spare_r* } } {
+  respin_gate $role $master $anchors $pins $output $pattern
+  return [respin_net $output]
+}
+
+# inverted pivot bit: the flop's Q_N on a net of its own, or a group inverter where the flop
+# has none
+proc clamp_inverted { bit } {
+  global q q_n pivot
+  set name "u_refactor/pivot_n\\\[$bit\\\]"
+  if { [dict exists $q_n $bit] } {
+    set pin [dict get $q_n $bit]
+    if { [$pin getNet] eq "NULL" } {
+      respin_connect $pin [respin_new_net $name]
+    }
+    return [$pin getNet]
+  }
+  clamp_gate invert_$bit inv_1 [list [dict get $pivot $bit]] [list A [dict get $q $bit]] $name spare_g*
+}
+
+# small: bits 22:15 all zero on a positive pivot, all one on a negative one
+set flops_high [lmap bit {22 21 20 19} { dict get $pivot $bit }]
+set flops_low [lmap bit {18 17 16 15} { dict get $pivot $bit }]
+set zero_high [clamp_gate zero_high nor4_1 $flops_high \
+  [list A [dict get $q 22] B [dict get $q 21] C [dict get $q 20] D [dict get $q 19]] u_refactor/pivot_zero_high]
+set zero_low [clamp_gate zero_low nor4_1 $flops_low \
+  [list A [dict get $q 18] B [dict get $q 17] C [dict get $q 16] D [dict get $q 15]] u_refactor/pivot_zero_low]
+set one_high [clamp_gate one_high nor4_1 $flops_high \
+  [list A [clamp_inverted 22] B [clamp_inverted 21] C [clamp_inverted 20] D [clamp_inverted 19]] u_refactor/pivot_one_high]
+set one_low [clamp_gate one_low nor4_1 $flops_low \
+  [list A [clamp_inverted 18] B [clamp_inverted 17] C [clamp_inverted 16] D [clamp_inverted 15]] u_refactor/pivot_one_low]
+set zero [clamp_gate zero and2_1 [list [respin_driver $zero_high] [respin_driver $zero_low]] \
+  [list A $zero_high B $zero_low] u_refactor/pivot_zero]
+set one [clamp_gate one and2_1 [list [respin_driver $one_high] [respin_driver $one_low]] \
+  [list A $one_high B $one_low] u_refactor/pivot_one]
+set select [clamp_gate select mux2_1 [list [respin_driver $zero] [respin_driver $one] [dict get $pivot 23]] \
+  [list A0 $zero A1 $one S [dict get $q 23]] u_refactor/pivot_small_select]
+set small [clamp_gate small buf_4 [list [respin_driver $select]] [list A $select] u_refactor/pivot_small]
+
+# clamped bits: 15 set, 14:8 cleared on Q_N, 7:0 cleared on Q
+proc clamp_bit { bit net } {
+  foreach iterm [dict get $::loads $bit] {
+    respin_connect $iterm $net
+  }
+}
+set name {u_refactor/pivot_clamped\[15\]}
+clamp_bit 15 [clamp_gate clamp_15 or2_1 [list [dict get $pivot 15] [respin_driver $small]] \
+  [list A [dict get $q 15] B $small] $name]
+for {set bit 14} {$bit >= 8} {incr bit -1} {
+  set name "u_refactor/pivot_clamped\\\[$bit\\\]"
+  set anchors [list [dict get $pivot $bit] [respin_driver $small]]
+  if { [dict exists $q_n $bit] } {
+    clamp_bit $bit [clamp_gate clamp_$bit nor2_1 $anchors [list A [clamp_inverted $bit] B $small] $name]
+  } else {
+    # no Q_N and no and2 left in the clusters: a group mux keeps Q unless small, on its tie net
+    clamp_bit $bit [clamp_gate clamp_$bit mux2_1 $anchors [list A0 [dict get $q $bit] S $small] $name spare_g*]
+  }
+}
+set small_n [clamp_gate small_n inv_1 [list [respin_driver $small]] [list A $small] u_refactor/pivot_small_n]
+for {set bit 7} {$bit >= 0} {incr bit -1} {
+  set name "u_refactor/pivot_clamped\\\[$bit\\\]"
+  clamp_bit $bit [clamp_gate clamp_$bit and2_1 [list [dict get $pivot $bit] [respin_driver $small_n]] \
+    [list A [dict get $q $bit] B $small_n] $name]
+}
+
+set misses [respin_check_clamp]
+puts "clamp: logic misses over 2048 pivot values: $misses"
+if { $misses > 0 } {
+  error "the clamp's gates do not give the clamped pivot"
+}
+
+respin_finish clamp

@@ -1,0 +1,96 @@
+# STATUS bit 3, handoff_overrun, on spare cells: LMM_RESPIN_IN to LMM_RESPIN_OUT.
+# The flag is set at a clk edge with a handoff while the refactorization unit is busy, cleared
+# by a STATUS write of one to bit 3 (set wins), and read in place of the constant 0 of bit 3:
+#   D = handoff_flag & refactor_busy | Q & ~(write_request & index == 3 & write_data[3])
+source $::env(LMM_ROOT)/flow/respin_lib.tcl
+respin_read
+
+# the net that a buffer chain ends at
+proc respin_source { net } {
+  set driver [respin_driver $net]
+  while { [regexp {__(buf|clkbuf)_[0-9]+$} [[$driver getMaster] getName]] } {
+    set net [[$driver findITerm A] getNet]
+    set driver [respin_driver $net]
+  }
+  return $net
+}
+
+# NAME must be driven by a cell of type MASTER from the nets SOURCES, buffers aside
+proc respin_expect { name master sources } {
+  set net [respin_net $name]
+  set driver [respin_driver $net]
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend inputs [[respin_source [$iterm getNet]] getName]
+    }
+  }
+  if { ![string match "sky130_fd_sc_hd__${master}_*" [[$driver getMaster] getName]]
+       || [lsort $inputs] ne [lsort $sources] } {
+    error "$name is not $master of $sources: [$driver getName] [[$driver getMaster] getName] of $inputs"
+  }
+  return $net
+}
+
+# existing nets of the register file
+set handoff [respin_net handoff_flag]
+set busy [respin_net refactor_busy]
+set read_bit [respin_net {u_ring/reg_read_data\[3\]}]
+set write_n [respin_expect u_ring/u_regs/_1005_ nand2 [list u_ring/reg_access u_ring/reg_write]]
+set data_n [respin_expect u_ring/u_regs/_1014_ inv [list {u_ring/mem_data\[3\]}]]
+respin_expect u_ring/u_regs/_0724_ nand2 [list {u_ring/mem_address\[0\]} {u_ring/mem_address\[1\]}]
+respin_expect u_ring/u_regs/_0731_ nor2 [list {u_ring/mem_address\[2\]} {u_ring/mem_address\[3\]}]
+respin_expect u_ring/u_regs/_0732_ inv u_ring/u_regs/_0731_
+set status [respin_expect u_ring/u_regs/_0766_ nor2 [list u_ring/u_regs/_0724_ u_ring/u_regs/_0732_]]
+set status_n [respin_expect u_ring/u_regs/_0980_ inv u_ring/u_regs/_0766_]
+set read_loads {}
+foreach iterm [$read_bit getITerms] {
+  if { ![$iterm isOutputSignal] } {
+    lappend read_loads $iterm
+  }
+}
+set logic [list [respin_driver $handoff] [respin_driver $busy] [respin_driver $write_n] [respin_driver $status] \
+  [respin_driver $read_bit]]
+
+# the flag: a spare flop keeps its clock, reset and scan pins, and its Q goes on in the chain
+set ::respin_role flag
+set flop [respin_take sdfrtp_1 $logic spare_g*]
+set flag [[$flop findITerm Q] getNet]
+dict set ::respin_touched [$flag getName] 1
+$flag rename u_ring/u_regs/handoff_overrun
+dict set ::respin_touched [$flag getName] 1
+puts "flag: [$flop getName] on [[[$flop findITerm CLK] getNet] getName], reset [[[$flop findITerm RESET_B] getNet] getName]"
+
+# clear: a STATUS write with bit 3 set
+proc flag_gate { role master anchors pins } {
+  set inst [respin_gate $role $master $anchors $pins u_ring/u_regs/handoff_overrun_$role spare_g*]
+  return [list $inst [respin_net u_ring/u_regs/handoff_overrun_$role]]
+}
+lassign [flag_gate write nor2_1 [list [respin_driver $write_n] [respin_driver $data_n] $flop] \
+  [list A $write_n B $data_n]] write_gate write
+lassign [flag_gate write_n inv_1 [list $write_gate] [list A $write]] write_n_gate write_n
+lassign [flag_gate clear nor2_1 [list $write_n_gate [respin_driver $status_n] $flop] \
+  [list A $write_n B $status_n]] clear_gate clear
+
+# hold unless cleared, and set wins; the mux's A1 stays on its tie net
+lassign [flag_gate hold mux2_1 [list $flop $clear_gate] [list A0 $flag S $clear]] hold_gate hold
+lassign [flag_gate hold_n inv_1 [list $hold_gate] [list A $hold]] hold_n_gate hold_n
+lassign [flag_gate set_n nand2_1 [list [respin_driver $handoff] [respin_driver $busy]] \
+  [list A $handoff B $busy]] set_gate set_n
+lassign [flag_gate next nand2_1 [list $set_gate $hold_n_gate $flop] [list A $set_n B $hold_n]] next_gate next
+respin_connect [$flop findITerm D] $next
+
+# read: STATUS bit 3 reads the flag where the read mux gave 0
+lassign [flag_gate read mux2_1 [list [respin_driver $read_bit] [[lindex $read_loads 0] getInst] $flop] \
+  [list A0 $read_bit A1 $flag S $status]] read_gate read
+foreach iterm $read_loads {
+  respin_connect $iterm $read
+}
+
+set misses [respin_check_flag]
+puts "flag: logic misses over 128 input values: $misses"
+if { $misses > 0 } {
+  error "the flag's gates do not give its next state and read data"
+}
+
+respin_finish flag

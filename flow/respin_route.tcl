@@ -1,0 +1,147 @@
+# Routing of a respin change: LMM_RESPIN_IN, with the nets that the change touched listed in
+# LMM_RESPIN_NETS, written as LMM_RESPIN_OUT. Only those nets lose their wires and are routed
+# again, in met1 to met4. Cells, fill and the clock tree stay as they are, and no antenna diode
+# is inserted. The detailed router can still move the wires of other nets near a change, so
+# every other net's wiring is compared with the input and the nets that moved are listed.
+source $::env(LMM_ROOT)/flow/respin_lib.tcl
+respin_read
+set start [clock seconds]
+
+set touched {}
+set list [open $::env(LMM_RESPIN_NETS)]
+foreach name [split [string trim [read $list]] "\n"] {
+  set net [$::block findNet $name]
+  if { $net ne "NULL" } {
+    dict set touched $name $net
+  }
+}
+close $list
+puts "nets to route: [dict size $touched]"
+
+# wiring of every net as it stands
+proc respin_wiring { net } {
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    set print {}
+  } else {
+    set print [list [$wire length]]
+    for {set i 0} {$i < [$wire length]} {incr i} {
+      lappend print [$wire getOpcode $i] [$wire getData $i]
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [expr { [$box isVia] ? [$box getViaXY] : [[$box getTechLayer] getName] }]
+      lappend print $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  return $print
+}
+set before {}
+foreach net [$::block getNets] {
+  if { ![dict exists $touched [$net getName]] } {
+    dict set before [$net getName] [respin_wiring $net]
+  }
+}
+
+source $::env(LMM_ROOT)/flow/route.tcl
+global_route -start_incremental
+
+# The incremental router routes only the nets that are made in its own session: a new net
+# of the change, made in an earlier session, kept no global route, and a net whose pins were
+# taken off and put back kept its old one. Each touched net is therefore made anew with its
+# name, type and pins.
+dict for {name net} $touched {
+  set type [$net getSigType]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  $net rename "${name}_respin_old"
+  set new [odb::dbNet_create $::block $name]
+  $new setSigType $type
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $new
+    $inst setDoNotTouch $kept
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+    $bterm connect $new
+  }
+  odb::dbNet_destroy $net
+  dict set touched $name $new
+}
+global_route -end_incremental
+
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+set unguided {}
+dict for {name net} $touched {
+  if { [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    lappend unguided $name
+  }
+}
+if { [llength $unguided] > 0 } {
+  error "[llength $unguided] nets to route have no global route: $unguided"
+}
+
+set drc [file rootname $::env(LMM_RESPIN_OUT)]_drc.rpt
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc
+# the router writes the report only with violations; one it writes must name each of them
+set violations 0
+if { [file exists $drc] } {
+  set report [open $drc]
+  set text [read $report]
+  close $report
+  set violations [regexp -all -line {^\s*violation type:} $text]
+  if { $violations == 0 && [string trim $text] ne "" } {
+    error "no violation read from $drc, which is not empty"
+  }
+}
+puts "detailed route violations: $violations"
+set antennas [check_antennas -report_file [file rootname $::env(LMM_RESPIN_OUT)]_antenna.rpt]
+puts "antenna violations: $antennas"
+puts [format "routed in %d s" [expr { [clock seconds] - $start }]]
+
+# cells and other nets against the input
+set moved {}
+set clock_moved {}
+foreach net [$::block getNets] {
+  set name [$net getName]
+  if { [dict exists $touched $name] } {
+    continue
+  }
+  if { ![dict exists $before $name] || [dict get $before $name] ne [respin_wiring $net] } {
+    lappend moved $name
+    if { [$net getSigType] eq "CLOCK" } {
+      lappend clock_moved $name
+    }
+  }
+}
+set list [open [file rootname $::env(LMM_RESPIN_OUT)]_moved.txt w]
+foreach name $moved {
+  puts $list $name
+}
+close $list
+puts "other nets whose wiring changed: [llength $moved], clock nets among them: [llength $clock_moved] $clock_moved"
+set cells 0
+foreach inst [$::block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $::respin_cells $name] || [dict get $::respin_cells $name] ne [respin_cell_state $inst] } {
+    incr cells
+  }
+}
+if { $cells > 0 || [llength [$::block getInsts]] != [dict size $::respin_cells] } {
+  error "$cells cells changed in routing"
+}
+if { $violations > 0 || $antennas > 0 } {
+  write_db [file rootname $::env(LMM_RESPIN_OUT)]_failed.odb
+  error "routing left $violations violations and $antennas antenna violations"
+}
+write_db $::env(LMM_RESPIN_OUT)

@@ -1,0 +1,52 @@
+# Metal-only respin on the signed-off base (variant final): variant respin_flag carries the
+# handoff_overrun flag alone, and respin_both adds the pivot clamp to it, so the flag's wiring is
+# the same in both. Each variant then gets the stock final report and GDS.
+RESPIN_BASE ?= $(FLOW_WORK)/results/sky130hd/lmm/final
+RESPIN_FLAG ?= respin_flag
+RESPIN_BOTH ?= respin_both
+RESPIN_REACH ?= 60
+RESPIN_FLAG_DIR = $(FLOW_WORK)/results/sky130hd/lmm/$(RESPIN_FLAG)
+RESPIN_BOTH_DIR = $(FLOW_WORK)/results/sky130hd/lmm/$(RESPIN_BOTH)
+RESPIN_REPORTS = $(FLOW_WORK)/reports/sky130hd/lmm
+RESPIN_ENV = LMM_ROOT=$(ROOT) LMM_RESPIN_REACH=$(RESPIN_REACH)
+RESPIN_SCRIPTS = $(addprefix $(ROOT)/flow/,respin_lib.tcl respin_route.tcl route.tcl)
+
+.PHONY: respin respin-flag respin-both
+
+respin: respin-flag respin-both
+
+# edit, then route the touched nets; the routed database is written only without violations
+$(RESPIN_FLAG_DIR)/6_1_fill.odb: $(RESPIN_BASE)/6_final.odb $(ROOT)/flow/respin_flag.tcl $(RESPIN_SCRIPTS)
+	@mkdir -p $(@D)
+	$(RESPIN_ENV) LMM_RESPIN_IN=$< LMM_RESPIN_OUT=$(@D)/respin_flag.odb \
+	$(OPENROAD) -exit -no_init $(ROOT)/flow/respin_flag.tcl
+	$(RESPIN_ENV) LMM_RESPIN_IN=$(@D)/respin_flag.odb LMM_RESPIN_NETS=$(@D)/respin_flag.nets LMM_RESPIN_OUT=$@ \
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/respin_route.tcl
+	cp $(RESPIN_BASE)/6_1_fill.sdc $(@D)/6_1_fill.sdc
+
+$(RESPIN_BOTH_DIR)/6_1_fill.odb: $(RESPIN_FLAG_DIR)/6_1_fill.odb $(ROOT)/flow/respin_clamp.tcl $(RESPIN_SCRIPTS)
+	@mkdir -p $(@D)
+	$(RESPIN_ENV) LMM_RESPIN_IN=$< LMM_RESPIN_OUT=$(@D)/respin_clamp.odb \
+	$(OPENROAD) -exit -no_init $(ROOT)/flow/respin_clamp.tcl
+	$(RESPIN_ENV) LMM_RESPIN_IN=$(@D)/respin_clamp.odb LMM_RESPIN_NETS=$(@D)/respin_clamp.nets LMM_RESPIN_OUT=$@ \
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/respin_route.tcl
+	cp $(RESPIN_BASE)/6_1_fill.sdc $(@D)/6_1_fill.sdc
+
+# spare-cell maps: the base, and each variant with the change that uses each cell
+respin-flag: $(RESPIN_FLAG_DIR)/6_1_fill.odb
+	@mkdir -p $(RESPIN_REPORTS)/$(RESPIN_FLAG)
+	LMM_ROOT=$(ROOT) LMM_ODB=$(RESPIN_BASE)/6_final.odb LMM_RESPIN_SPARES= \
+	LMM_SPARE_MAP=$(RESPIN_REPORTS)/$(RESPIN_FLAG)/spare_map_base.txt \
+	$(OPENROAD) -exit -no_init $(ROOT)/flow/respin_map.tcl
+	LMM_ROOT=$(ROOT) LMM_ODB=$< LMM_RESPIN_SPARES=$(RESPIN_FLAG_DIR)/respin_flag.spares \
+	LMM_SPARE_MAP=$(RESPIN_REPORTS)/$(RESPIN_FLAG)/spare_map.txt \
+	$(OPENROAD) -exit -no_init $(ROOT)/flow/respin_map.tcl
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(RESPIN_FLAG) eco-finish
+
+respin-both: $(RESPIN_BOTH_DIR)/6_1_fill.odb
+	@mkdir -p $(RESPIN_REPORTS)/$(RESPIN_BOTH)
+	LMM_ROOT=$(ROOT) LMM_ODB=$< \
+	LMM_RESPIN_SPARES="$(RESPIN_FLAG_DIR)/respin_flag.spares $(RESPIN_BOTH_DIR)/respin_clamp.spares" \
+	LMM_SPARE_MAP=$(RESPIN_REPORTS)/$(RESPIN_BOTH)/spare_map.txt \
+	$(OPENROAD) -exit -no_init $(ROOT)/flow/respin_map.tcl
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(RESPIN_BOTH) eco-finish
