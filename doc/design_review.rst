@@ -194,3 +194,237 @@ recorded under ``runs/``.
        boundaries.
      - ``forward``: a forwarded header arriving while a local response is half sent,
        and a forwarded write whose data flit arrives late
+
+Respin plan
+-----------
+
+The metal-only respin of the next stepping was read against the statement of work
+(Targets, Metal-only respin, Verification and sign-off). The material was the
+specification (Reciprocal, Refactorization, Pivot clamp of the next stepping), the
+interface description (Register map and its paragraph on ``handoff_overrun``), the
+run record (Respin reach), the patches in ``eco/``, the respin scripts and make
+files, the respin's sign-off configuration, and the reports of the flag trial and the
+reach study on the routed database of ``eco-6``. No flow, bench or sign-off run was
+made for these cases. The cell delays in E1 were read from the kit's
+ss_100C_1v60 Liberty at 0.4 ns input slew and 5 to 50 fF of load. They leave out
+wires, so they are estimates.
+
+Four points of the plan were judged as follows. The router's moves of untouched
+nets are E3. The clamp's trial on a scratch database is E2. A second handoff cannot
+arrive in the 16 cycles after a handoff flag in which ``refactor_busy`` is 0, because
+a swap waits for an idle interpolator, but this is neither specified nor asserted
+(E8). The netlist of the patched RTL is E4. A pivot register that keeps the value
+from before the clamp is no fault. Only the reciprocal and the scan chain read it,
+and the patched RTL and the reference model do the same, so equivalence and the bench
+agree with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The flow keeps 2.5 ns from the pivot register into ``u_recip/normal*``
+       (``set_max_delay`` 9.5 ns in the flow mode) for "about four gate levels". The
+       25-cell map has six levels on bits 7:0 (Q, ``nor4_1``, ``and2_1``, ``mux2_1``,
+       ``buf_4``, ``inv_1``, ``and2_1``) and five on bits 15:8. At ss the cells alone
+       take 0.69 + 0.36 + 0.38 + 0.47 + 0.33 + 0.50 = 2.73 ns on one edge and
+       0.24 + 0.45 + 0.80 + 0.49 + 0.37 + 0.42 = 2.77 ns on the other. The reach study
+       adds 0.3 to 0.5 ns for the extra load on the pivot flops, and wires come on
+       top. A clamped bit whose path sits at the reserve then misses setup at sign-off
+       by about 0.3 to 0.8 ns. The slack of bits 15:0 alone was never measured,
+       because the per-bit report did not complete in the reach study.
+     - high
+     - Derive the reserve in the run record from the mapped chain, with its levels and
+       loads, and give the paths from pivot bits 15:0 at least 3.5 ns
+       (``set_max_delay`` 8.5 ns from those bits in the flow mode, 9.5 ns kept for
+       the rest, which only gain load). Report the slack from each pivot bit on the
+       present closure run before the base is frozen. Correct the comment in the
+       constraints to the real depth.
+     - Nothing yet. The slack check of the respin's sign-off on ``respin_both``
+       covers it, and a per-bit timing report on the closure run shows the reserve
+       beforehand.
+   * - E2
+     - The clamp has only been built on a scratch database whose clusters were laid
+       over existing cells. It was never legal, routed or timed, and ``respin_both``
+       was never built. Its 25 cells also depend on the Q_N pins of pivot bits 22:15,
+       which were ``sedfxbp`` in ``eco-6``. Nothing in the flow fixes that master.
+       For each of those bits without Q_N, ``respin_clamp.tcl`` takes one more
+       inverter from a general group. Five such bits give 30 cells, so the script
+       stops and the respin cannot be built.
+     - high
+     - Make the clamp independent of Q_N at the same size. Two ``nor4_1`` and two
+       ``and4_1`` find all zeros and all ones in each half of bits 22:15, two
+       ``nand2_1`` join the halves, and a ``mux2_1`` on bit 23 gives ``small_n``. A
+       ``buf_4`` drives it to fifteen ``and2_1`` on bits 14:0 and to a ``mux2_1``
+       (A0 on the tie's high output) on bit 15. That is 24 cells with five levels and
+       about the same delay, 2.72 ns at ss. Change the clusters to hold these cells.
+       Then run ``make respin`` on the closure run's final database, with its maps,
+       final report, extraction and timing, and keep a run record of it.
+     - Nothing yet. That run, with the clamp's logic check and the respin's
+       sign-off on ``respin_both``, covers it.
+   * - E3
+     - In the flag trial the detailed router changed the wiring of 19 nets outside
+       the change. Among them were the clock leaves ``clknet_leaf_652_clk_regs``
+       (265 to 300 wire entries) and ``clknet_leaf_658_clk_regs``, a reset-tree net
+       and two scan-enable nets. The statement of work freezes the clock tree.
+       ``respin_route.tcl`` lists these nets and passes. The sign-off ``[frozen]``
+       table keeps the tree's cells, places and sinks only, and its layers let any
+       net's wiring change on met1 to met4. So a rewired clock leaf passes every
+       check, and its latency and hold are changed without a record.
+     - high
+     - Make the routing step fail when a clock net's wiring changes, and list the
+       other nets. Route the touched nets with every other net held. One way is a
+       DEF session in which the other nets are special nets, with the routed nets
+       then spliced back into the base database. Compare the clock arrival at every
+       sink before and after, at ss and ff. Show the new check failing once on a
+       copy with one clock segment moved.
+     - Nothing yet. It needs the changed routing step on the closure run, for the
+       flag and for the clamp.
+   * - E4
+     - The respin's sign-off names ``respin_$variant/1_2_yosys.v`` as ``files.synth``,
+       and no make target writes it. Equivalence, size and gate-level simulation
+       therefore fail for both variants, because a missing file fails. The statement
+       of work asks for each change to be proved equivalent to the changed RTL. Today
+       the only logic evidence is the scripts' own evaluation of their gates against
+       a formula typed into the script, not against the RTL.
+     - high
+     - Add a make target that synthesizes the patched copy of each variant with the
+       base's synthesis script and settings into that path, keeping register names,
+       and make it a prerequisite of the respin's sign-off. Keep the instance names
+       of the used spares, since the frozen placement check would count a renamed
+       cell as removed.
+     - Nothing yet. It is covered by ``equiv``, ``rtl`` and ``gatesim`` of the
+       respin's sign-off for ``both`` and ``flag``.
+   * - E5
+     - ``make signoff`` runs the base configuration and its own checks only. It does
+       not make the patched sources, the respin databases, the layer XOR, the
+       respin's hand-off views or its sign-off. The flag-only variant needs a second
+       run with ``-D variant=flag``. The pending list has no rows for the respin,
+       and the sign-off record table has no rows for it. The statement of work asks
+       ``make signoff`` to rebuild every level with its ECOs, and asks for the
+       netlists, constraints, GDS, spare-cell map and per-layer XOR of the respin.
+       Coverage was not run on the respin, and its mutant draw held none in the new
+       logic.
+     - medium
+     - Add a respin part to ``make signoff`` that runs, for ``flag`` and ``both``, the
+       patched sources and their synthesis (E4), ``make respin``, ``layer-xor``
+       against ``final``, ``make handoff`` with the variant, and the respin's sign-off
+       with scan-shift and the four-state check on each respin database. Any failure
+       fails the part. Keep both variants signed off, because which one ships
+       depends on the customer's approval of the clamp. Record the figures once they
+       pass.
+     - Nothing yet. A whole ``make signoff`` run covers it.
+   * - E6
+     - ``respin_clamp.tcl`` moves only the loads of pivot Q whose instances are named
+       ``u_refactor/u_recip/*``, and ``respin_check_clamp`` only counts such loads
+       left on Q. A reciprocal load behind a repair buffer with another name (the
+       flow's repair writes names such as ``place9560``) stays on the unclamped
+       pivot. So does a reciprocal load on an existing Q_N net, which
+       ``clamp_inverted`` reuses as it stands. In both cases the check passes,
+       because it evaluates only the ``pivot_clamped`` nets.
+     - medium
+     - Trace every load of Q and Q_N of bits 15:0 through buffers and inverters, move
+       those that reach the reciprocal, and fail on any load that is not a clamp
+       gate, the flop's own hold logic or a scan input. Show the check failing once
+       on a copy with one reciprocal load left behind a buffer.
+     - Nothing yet. It is covered by the clamp's logic check once extended, and by
+       ``equiv`` of the respin (E4).
+   * - E7
+     - The clusters ``spare_r0`` to ``spare_r2`` hold ``nor4_1``, ``and2_1``,
+       ``or2_1`` and ``buf_4``. The statement of work (Targets) lists spare groups of
+       NAND2, NOR2, inverters, MUX2, two scan flops and tie cells. With those types
+       the clamp takes 31 cells (reach study, Respin reach), which is over the limit
+       of 30. The plan meets the gate limit by leaving the stated spare types, and
+       neither the specification nor the integration notes say so.
+     - medium
+     - State the clusters in the specification's floorplan as an addition to the
+       stated spare groups, with the reason (31 cells otherwise) and the area they
+       add. Keep their contents to the cells that the clamp uses (E2). Keep the
+       deviation visible until it is accepted.
+     - The spare-cell map of the respin shows each cluster cell and the change that
+       uses it. No test is needed.
+   * - E8
+     - The flag's set rule rests on ``refactor_busy``, which the documents define
+       only as "a factorization runs or waits". In the RTL it is
+       ``running | head_complete``. It is 0 from the handoff flag to the last
+       coupling word, about 16 cycles, and 0 in the delivery cycle unless the next
+       set's words are complete. The statement of
+       work sets the flag for a handoff that arrives before the previous
+       refactorization finishes, so a second flag in that window would be missed.
+       The window is closed only because the tracker swaps with an idle interpolator
+       (``swap_open``), which is not specified and not asserted. The flag's outcome
+       at both ends of the busy window cannot be derived from the interface
+       description.
+     - medium
+     - In the interface description, give the cycle in which ``refactor_busy``
+       rises (the last coupling word) and falls (the delivery cycle, not set), and
+       state that a handoff is never flagged while the previous one's coupling
+       words are in flight. Add a testbench assertion that ``handoff_flag`` never
+       meets an open coupling transfer. Add an expected flag in the bench that
+       counts flagged handoffs not yet delivered.
+     - Nothing yet. It is covered by ``handoff`` once the assertion and the
+       expected flag are in.
+   * - E9
+     - No flag test moves the second handoff across the delivery cycle of the first
+       set, and "a read returns the flag as it stood before the edge" is not tested.
+       A mutant that delays ``refactor_busy`` by one cycle, or that ORs the handoff of
+       the same cycle into the read as ``table_miss`` does, would pass ``handoff``,
+       because no case puts a flag or a read in those cycles.
+     - low
+     - With the alignment that the same-cycle clear already uses, place the second
+       handoff one cycle before, in and after the delivery cycle that
+       ``REFACTOR_CYCLES`` gives, and expect 1, 0 and 0. Decide a STATUS read in the
+       handoff's own cycle, and expect 0, then 1 on the next read.
+     - ``handoff`` once these cases are in.
+   * - E10
+     - The directed clamp cases place only D1 of slot 0. With the chosen block, D1 is
+       2^8 A11 - 2^3 T0, always a multiple of 8, so the masks of bits 2:0 never
+       clear a one in the RTL. The limits 2^15 - 1 and -(2^15 - 1) are directed only
+       in the model's own test. A mutant that masks bits 14:3 alone is caught, if at
+       all, only by the undirected later pivots of the older ``pivots`` cases, and
+       that was not shown.
+     - low
+     - Add a case whose pivot has ones in bits 2:0 at 32767 and -32767, for example
+       D2 of a 3 x 3 block, where the rounded sums reach odd values. Add one case
+       on a later pivot (D5).
+     - ``pivots`` once the cases are in. Gate-level simulation of the respin
+       netlists also covers it (E4).
+   * - E11
+     - ``ID`` stays 0x4C4D4D01 in every stepping. STATUS bit 3 reads 0 on the base and
+       on a respin without an overrun, and the clamp changes the step results for
+       small pivots. Software and the host's model check cannot tell the base, the
+       flag stepping and the stepping with the clamp apart.
+     - low
+     - Change the low byte of ``ID`` with each change, for example 0x02 with the flag
+       and 0x03 with the clamp. Each takes one to three spare cells on the read data
+       of bits 1:0 and the index decode, within each change's budget. Give the
+       values in the register map.
+     - The bench's ``ID`` read, once it expects each variant's value, and
+       ``equiv`` of the respin.
+   * - E12
+     - The violation, antenna and moved-net checks of ``respin_route.tcl`` were never
+       seen to fail on a bad input, as the trial report says. A missing DRC report
+       is read as zero violations, so a router that ends without writing its report
+       passes.
+     - low
+     - Read the router's own final violation count as well as the report, and fail
+       where it cannot be read. Run the step once on a copy with a planted short, and
+       once with a moved clock segment (E3).
+     - Nothing yet. It needs those planted-fault runs of the routing step.
+   * - E13
+     - ``respin.mk`` copies the base's flow-mode constraints into both respin
+       variants. Once the base carries the reserve of E1, the copy keeps the 9.5 ns
+       ``set_max_delay`` from the pivot register, so
+       the stock final report of ``respin_both`` times the clamp chain against a
+       limit that sign-off does not use. It will show a violation that is not a
+       sign-off miss.
+     - low
+     - Time the respin variants in the sign-off modes only (``routed-timing``), or
+       drop the reserve from the respin's copy of the constraints with a written
+       reason. Record the figures from those modes.
+     - The final report and ``routed-timing`` of ``respin_both``.
