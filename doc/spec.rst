@@ -712,6 +712,17 @@ refactorization unit and assembler sit at the inner corner between the converter
 edges, the interpolator along the read channels and the ring client above the south
 row near the middle.
 
+Spare groups are placed after the first repair at placement, by a greedy cover of the
+placed logic cells with a reach of 54 um, so that legalization leaves every group
+within 60 um of the cells it serves. A group holds a nand2_1, a nor2_1, two inv_1, a
+mux2_1, two sdfrtp_1 on ``clk`` and the synchronized engine reset, stitched into the
+chains, and a conb_1 that ties every spare input low. Three further clusters beside
+the pivot register (``spare_r0`` to ``spare_r2``) hold the 25 gates of the pivot clamp
+of the next stepping: four nor4_1, ten and2_1, eight nor2_1, two or2_1, two inv_1, a
+mux2_1 and two buf_4. These cell types lie outside the groups' list because, with the
+listed types alone, the clamp takes 31 gates and more logic levels than its path can
+spare.
+
 Standard cells have met1 rails. The grid has met4 straps (vertical) and met5 straps
 (horizontal), none in the notch, and over each macro met5 straps reach the macro's
 met4 ring. Signals use met1 to met4 only. The chip's grid joins the block at the ends
