@@ -165,3 +165,86 @@ of about 0.23 ns each that the placement repair had strung at its margin::
 The run was stopped at detailed routing. The margins now apply only to the repair
 after global routing (set in the global-route hook), where they cover the antenna
 diodes that come next, and placement keeps only the 800 um split (e6f4f40).
+
+Run ``clean-4``
+---------------
+
+``make signoff`` ran uninterrupted in an empty clone of e6f4f40 with an empty ``HOME``
+at twelve threads (run ``clean-4``), from 19:39:36. Its parts took:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - minutes
+   * - synthesis, placement, tree
+     - 2, 13, 3
+   * - global route with its repair and antenna repair
+     - 18
+   * - detailed route with antenna repair, finish
+     - 96, 6
+   * - extraction, repair round, its final report and GDS
+     - 2, 44, 6
+   * - extraction, electrical pass and routing completion with its report and GDS
+     - 22
+   * - sign-off command and own checks
+     - see below
+
+Global routing had no overflow. After the repair at global routing the flow mode
+read -0.078 ns (-0.176 ns in the first full pass), and detailed routing converged to
+0 violations with 0 antenna violations after its repairs. Every pivot bit had 3.11 to
+4.08 ns of setup slack into the reciprocal's first stage on the routed base at
+ss_100C_1v60 with max RC (1.80 ns in ``eco-6``), against about 3.3 ns that the
+clamp's cells and their load need by a Liberty estimate without wires.
+
+The routed base read -0.65 ns in func mode at ss_100C_1v60 before the round, at the
+read-data registers of ``u_bank_thr0``. The round's repair reached +0.21 ns on its own
+estimates, but after its rerouting the routes stage read -0.71 ns, and sign-off gave
+the same (``signoff-record4``, ``--only parasitics,electrical,placement,routing,power,slack
+--record`` on the run's final database)::
+
+  FAIL  slack        44 of 45 items passed
+        fail setup/func/ss_100C_1v60: -0.71176 ns (at least 0), u_bank_thr0/u_macro/dout0[11] to u_bank_thr0/p0_rdata[11]$_DFFE_PP_/D; 19 of 28139 endpoints miss, by 4.923 ns in all
+  FAIL  electrical   15 of 19 items passed
+        fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_table_entry/u_macro/dout1[22] 29.08 fF (at most 27.56)
+
+Of the 19 endpoints, 18 are read-data registers of ``u_bank_thr0`` (-0.71 to
+-0.01 ns) and one is ``u_table_entry``'s ``p1_rdata[12]`` (-0.12 ns). The worst path
+takes the SRAM's read, launched on the falling edge with 5.1 ns of clock
+latency, over thirteen buf_6 and buf_12 repeaters to the read-data register 1.6 mm
+away at the logic cluster, and has half a cycle for it. The floorplan keeps a 100 um
+read channel for these capture registers, but nothing holds them there, and the round
+repairs with ``-skip_buffer_removal``, so it can only size the chain. The next base run
+must place each bank's read-data registers in its read channel.
+
+Slew meets the limit at every pin and corner, against 20 pins in ``signoff-eco6``. The
+one capacitance miss is an SRAM read-data pin of ``u_table_entry``, which no repair can
+size and whose net ``repair_design`` leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-eco6`` (aa3e3be)
+     - ``clean-4`` (e6f4f40)
+   * - setup, func at ss_100C_1v60
+     - +0.103 ns
+     - -0.712 ns (19 endpoints)
+   * - setup, shift at ss_100C_1v60
+     - not taken (+1.218 ns in ``signoff-clean2``)
+     - +1.240 ns
+   * - hold, ff_n40C_1v95
+     - +0.045 ns
+     - +0.048 ns
+   * - pins over slew, over capacitance
+     - 20, 1
+     - 0, 1 (an SRAM pin)
+   * - cell area, wire length, power
+     - 867,145 um2, 4.73 m, 130.5 mW
+     - 856,102 um2, 4.67 m, 128.1 mW (power an estimate)
+   * - spare groups at placement
+     - 623 (7.61%)
+     - 508 (6.27%)
+
+``runs/signoff.csv`` was renewed from ``signoff-record4``, so the ``record`` check
+follows this flow, and its pending row went.

@@ -23,3 +23,6 @@ clean-2,4125cb5,"whole flow, sign-off and own checks",0.109,0.00,0.050,0,0,55117
 eco-5,f3c1dc7 (before),repair round and routing completion,0.140,0.00,0.041,0,0,5511756,not taken,"working build at six threads: the round with slew and capacitance margins of 20%, before its procedures moved to flow/eco_lib.tcl; figures from signoff-eco5 (parasitics, electrical and slack only): 29 slew pins on three nets (worst 1.73 ns, a 1.55 mm write-data net with 36 diodes) and capacitance at one pin at ss and one SRAM read-data pin at tt"
 routes-probe,f3c1dc7 (before),electrical pass,not taken,not taken,not taken,0,not taken,5511756,not taken,"the electrical pass on the database of eco-5, stopped by hand during its antenna rounds; OpenRCX with the kit's rules read the same slew as sign-off at the same pins before the pass (1.73 ns at the diodes of the 1.55 mm net)"
 eco-6,aa3e3be,"repair round, electrical pass, routing completion and finish",0.103,0.00,0.045,0,0,5511756,867150,"working build, placement and routing kept by content stamps; the round rerouted 1,463 nets, the electrical pass 40; figures from signoff-eco6: SIGNOFF OPEN with 27 checks passed; 20 slew pins on the 1.55 mm net (1.637 ns) and one capacitance pin at ss (u_refactor/_23908_/Y, 11.35 fF against 10.08, a driver that the pass gave a buf_8 as within 5% of its limit); runs/signoff_eco6.txt"
+clean-3,0a83052,"placement, tree, global route (stopped in detailed route)",-0.381,-104.0,not taken,0,not routed,5511756,not taken,"empty clone, twelve threads; 20% slew and capacitance margins at every repair strung up to twelve buf_6 on SRAM read-data nets; flow-mode WNS and end-point TNS after the repair at global routing (runs/closure.rst); stopped by hand"
+dens62,17634d0,detailed placement,not taken,not taken,not taken,not routed,not routed,5511756,751494,"working build, three threads, placement density 0.62: spare cover 468 groups, 5.79% of cell area, 10 logic cells beyond 60 um; not taken further"
+clean-4,e6f4f40,"whole flow, sign-off and own checks",-0.712,-4.923,0.048,0,0,5511756,856102,"one uninterrupted make signoff in an empty clone with an empty HOME at twelve threads; global route without overflow (flow-mode WNS -0.078 after its repair); detailed route 96 min to 0 violations and 0 antenna violations; figures from signoff-record4 and signoff-clean4: setup misses at 19 SRAM read-data registers (18 in u_bank_thr0), slew met everywhere, one SRAM pin over capacitance, one clock pin over the clock slew limit at tt (runs/closure.rst, runs/signoff_clean4.txt)"
