@@ -75,7 +75,7 @@ recorded under ``runs/``.
        south, 40 um to a core edge), none is flush with the core edge, and the south
        row was refitted.
      - the floorplan check in CI, and global routing without overflow in the first
-       full pass (run ``grt-base-5``)
+       full pass (run ``grt-base-5``) and in the clean-checkout run ``clean-4``
    * - R6
      - The mechanical model needs the thrust of step :math:`n` to compute the state
        of step :math:`n+1`. With the thrust at the end of a step, step :math:`n+1`
@@ -134,7 +134,9 @@ recorded under ``runs/``.
        to its nearest group, and the groups' share of cell area): open on the
        routed block at 6.95% in 623 groups, with 49 cells beyond 60 um (``make
        spare-check`` in the clean-checkout run ``signoff-clean2``), and 6.94% with
-       52 cells after the electrical pass (``signoff-eco6``)
+       52 cells after the electrical pass (``signoff-eco6``); with groups placed by a
+       cover of the logic, 5.70% in 508 groups with 81 cells beyond 60 um in the
+       clean-checkout run ``clean-4`` (``signoff-clean4``), still open
    * - R12
      - The core was sized from netlist and macro area only. Taps (about 0.05 mm2)
        and spares bring the placed utilization to about 46.3%.
@@ -148,8 +150,8 @@ recorded under ``runs/``.
        48 mV.
      - low
      - The limit is 3% of the supply of the analysis corner.
-     - the sign-off ``ir`` check of the first full pass, 0.31% on each rail (runs
-       ``signoff-full1`` and ``signoff-clean2``)
+     - the sign-off ``ir`` check, 0.31% on each rail (runs ``signoff-full1``,
+       ``signoff-clean2`` and ``signoff-clean4``)
    * - S1
      - Slot 0 holds segment 4 and slot 1 segment 5, and the mover enters segment 6.
        If the incoming slot keeps segment 4's currents and stored derivatives, the

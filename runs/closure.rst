@@ -246,5 +246,22 @@ size and whose net ``repair_design`` leaves.
      - 623 (7.61%)
      - 508 (6.27%)
 
+The command's verdict inside the run (``signoff-clean4``, ``runs/signoff_clean4.txt``)
+was SIGNOFF FAIL with 25 checks passed, DRC, LVS, IR (0.31%), routing, antenna,
+mutants (26 of 30) and goals among them; ``slack``, ``electrical`` and ``clocks``
+failed as above, and ``record`` was open through its row. The clock check found one
+pin at 575 ps at tt_025C_1v80 against 150, ``u_tracker/step_pos[17]``, a flop that
+hangs on the trunk net ``clknet_6_9__leaf_clk_regs``, which also drives 25 leaf
+buffers and the clock buffer of ``u_bank_thr0``'s SRAM 3.4 mm away. Of the own
+checks, ``scan-shift`` (20 chains, 852 shift cycles), ``xcheck`` and ``utilization``
+(47.7%) pass, and ``spare-check`` reads 5.70% in 508 groups with 81 cells beyond 60 um
+(farthest 145.8 um), open through its row. make exited with status 2 after 270 min
+11 s, from the failed checks.
+
+The flow-only ``set_max_delay`` into the reciprocal is written by ``write_sdc`` with an
+empty ``-from`` list, so the stages from floorplan to the tree, which read the written
+SDC, drop it with STA-0101 and STA-0471. It is in force from the tree on, where the
+post-tree hook reads the SDC again.
+
 ``runs/signoff.csv`` was renewed from ``signoff-record4``, so the ``record`` check
 follows this flow, and its pending row went.
