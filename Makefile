@@ -204,7 +204,7 @@ early: $(PLACED_ODB)
 
 # the whole flow from a clean checkout, each part kept while its inputs' content is unchanged
 PLACE_INPUTS := $(VERILOG_FILES) $(SDC_FILE) $(ROOT)/flow/config.mk $(SRAM_VIEWS) \
-	$(addprefix $(ROOT)/flow/,floorplan.tcl pins.tcl scan.tcl macros.tcl taps.tcl pdn.tcl read_registers.tcl \
+	$(addprefix $(ROOT)/flow/,floorplan.tcl pins.tcl scan.tcl macros.tcl taps.tcl pdn.tcl read_registers.tcl read_registers_free.tcl \
 	resized.tcl spares.tcl spare_lib.tcl scan_chains.tcl legalize.tcl spare_map.tcl)
 PHYSICAL_INPUTS := $(RESULTS_DIR)/place.inputs \
 	$(addprefix $(ROOT)/flow/,cts.tcl post_cts.tcl clock_macros.tcl reset_tree.tcl clock_gates.tcl route.tcl antennas.tcl final.tcl)

@@ -667,6 +667,16 @@ least 100 um at its read edge (north, or south when flipped) for the capture
 registers, 60 um at its write edge, 40 um to a core edge and 60 um to another macro,
 with halos of 10 um and soft blockages at the mouths of the channels between macros.
 
+Read data leaves a macro at the falling edge and is captured at the next rising edge,
+so the wire from a read pin to its capture register has half a cycle. The capture
+registers of every macro's port 0, whose read pins lie on the write edge, and of the
+table SRAMs' port 1 are therefore placed in rows 12 um beyond the macro edge, each
+within about 80 um of its pin, and fixed before global placement. The run to their
+consumers (the ring client, and the interpolator across the south channel) then falls
+in the full cycle after the register. The port-1 capture registers of the four banks
+are left to the placer beside the interpolator, because the paths that leave them have
+less slack than the half cycle into them.
+
 .. list-table::
    :header-rows: 1
 

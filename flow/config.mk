@@ -67,8 +67,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export LMM_SPARE_RADIUS = 60
 export LMM_MAX_WIRE_LENGTH = 800
-# capture registers of the ring's and the tables' read ports stand fixed beside their pins
+# capture registers of the ring's and the tables' read ports stand beside their pins
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/read_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/read_registers_free.tcl
 # spares follow the repair buffers too, so they and the chains go in once placement is resized
 export POST_RESIZE_TCL = $(FLOW_DIR)/resized.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/legalize.tcl

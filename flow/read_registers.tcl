@@ -82,6 +82,7 @@ proc lmm_free_x { y x w } {
   return $best
 }
 
+set ::lmm_read_registers {}
 set fixed 0
 set farthest 0.0
 foreach { bank port } $read_register_ports {
@@ -133,6 +134,7 @@ foreach { bank port } $read_register_ports {
       $reg setOrient [$row getOrient]
       $reg setLocation $x $y
       $reg setPlacementStatus FIRM
+      lappend ::lmm_read_registers $reg
       dict lappend ::occupied $y [list $x [expr { $x + $width }]]
       set distance [expr { (abs($x + $width / 2 - $px) + abs($y - $pin_y)) / double($dbu) }]
       set farthest [expr { max($farthest, $distance) }]
