@@ -8,7 +8,7 @@ RESPIN_PATCHES_flag := $(sort $(wildcard $(ROOT)/eco/handoff_overrun*.patch))
 RESPIN_PATCHES_both := $(RESPIN_PATCHES_flag) $(sort $(wildcard $(ROOT)/eco/pivot_clamp*.patch))
 RESPIN_PATCHES := $(RESPIN_PATCHES_$(RESPIN))
 
-.PHONY: respin-sources
+.PHONY: respin-sources respin-synth
 
 # --fuzz=0 and --batch make a hunk that does not match fail the target, and a
 # leftover .rej fails it too
@@ -24,3 +24,14 @@ respin-sources:
 	test -z "$$(find $(ROOT)/$(RESPIN_DIR) -name '*.rej' -o -name '*.orig')"
 	sed -e 's#"\(rtl\|tb\|model\)/#"$(RESPIN_DIR)/\1/#' $(ROOT)/design.json > $(ROOT)/$(RESPIN_DIR)/design.json
 	test $$(grep -c '"$(RESPIN_DIR)/' $(ROOT)/$(RESPIN_DIR)/design.json) -eq $$(grep -c '"\(rtl\|tb\|model\)/' $(ROOT)/design.json)
+
+# netlist of the patched RTL for the sign-off's equivalence, by the base's synthesis into
+# variant respin_$(RESPIN): make respin-synth RESPIN=both|flag. Stock synthesis writes only
+# the 1_* files, mem.json and clock_period.txt, so the routed files of 'make respin' stay.
+RESPIN_NETLIST = $(FLOW_WORK)/results/sky130hd/lmm/respin_$(RESPIN)/1_2_yosys.v
+
+respin-synth: respin-sources
+	$(MAKE) --no-print-directory synth FLOW_VARIANT=respin_$(RESPIN) \
+	  VERILOG_FILES="$(patsubst $(ROOT)/rtl/%,$(ROOT)/$(RESPIN_DIR)/rtl/%,$(VERILOG_FILES))"
+	test -s $(RESPIN_NETLIST) && test $(RESPIN_NETLIST) -nt $(ROOT)/$(RESPIN_DIR)/design.json \
+	  || { echo "respin-synth: no netlist newer than the patched sources at $(RESPIN_NETLIST)"; exit 1; }

@@ -9,7 +9,7 @@ patience = 4
 variant = "both"
 
 # the respin's routed databases come from 'make respin' (variants respin_both and
-# respin_flag); the netlist of the patched RTL is not built by make yet
+# respin_flag), and the netlist of the patched RTL from 'make respin-synth' beside them
 [files]
 synth = "build/flow/results/sky130hd/lmm/respin_$variant/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/lmm/respin_$variant/6_final.odb"
