@@ -165,11 +165,50 @@ proc lmm_reroute_touched { } {
   }
 }
 
+# The router can stop with DRT-1231 on a pin beside a changed cell whose net kept its old
+# wiring (spare_g394_flop0/RESET_B in run clean-5). The pin access step has then left that
+# pin without an access point, so every such pin's net loses its wiring and is routed again.
+proc lmm_route_with_access { } {
+  for {set attempt 0} {1} {incr attempt} {
+    if { ![catch { detailed_route -droute_end_iter 64 -verbose 1 } message] } {
+      return
+    }
+    if { $attempt >= 2 } {
+      error "detailed route failed after $attempt reroutes of pins without access: $message"
+    }
+    set nets {}
+    foreach inst [$::block getInsts] {
+      if { [[$inst getMaster] isBlock] } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK RESET} } {
+          continue
+        }
+        if { [llength [$iterm getPrefAccessPoints]] == 0 } {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    if { [dict size $nets] == 0 } {
+      error "detailed route failed, and no pin lacks an access point: $message"
+    }
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "nets rerouted for pins without access: [dict keys $nets]"
+  }
+}
+
 proc lmm_detail_route { } {
-  detailed_route -droute_end_iter 64 -verbose 1
+  lmm_route_with_access
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
-    detailed_route -droute_end_iter 64 -verbose 1
+    lmm_route_with_access
   }
 }
 
