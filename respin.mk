@@ -9,7 +9,17 @@ RESPIN_FLAG_DIR = $(FLOW_WORK)/results/sky130hd/lmm/$(RESPIN_FLAG)
 RESPIN_BOTH_DIR = $(FLOW_WORK)/results/sky130hd/lmm/$(RESPIN_BOTH)
 RESPIN_REPORTS = $(FLOW_WORK)/reports/sky130hd/lmm
 RESPIN_ENV = LMM_ROOT=$(ROOT) LMM_RESPIN_REACH=$(RESPIN_REACH)
-RESPIN_SCRIPTS = $(addprefix $(ROOT)/flow/,respin_lib.tcl respin_route.tcl route.tcl)
+RESPIN_SCRIPTS = $(addprefix $(ROOT)/flow/,respin_lib.tcl respin_hold.py respin_route.tcl route.tcl)
+
+# every net but the change's is held as FIXED wiring while the change is routed
+define respin_route
+	$(RESPIN_ENV) LMM_RESPIN_HOLD=FIXED LMM_RESPIN_IN=$(1).odb LMM_RESPIN_NETS=$(1).nets LMM_RESPIN_OUT=$(1)_held.odb \
+	$(OPENROAD) -python -exit $(ROOT)/flow/respin_hold.py
+	$(RESPIN_ENV) LMM_RESPIN_IN=$(1)_held.odb LMM_RESPIN_NETS=$(1).nets LMM_RESPIN_OUT=$(1)_routed.odb \
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/respin_route.tcl
+	$(RESPIN_ENV) LMM_RESPIN_HOLD=ROUTED LMM_RESPIN_IN=$(1)_routed.odb LMM_RESPIN_NETS=$(1).nets LMM_RESPIN_OUT=$(2) \
+	$(OPENROAD) -python -exit $(ROOT)/flow/respin_hold.py
+endef
 
 .PHONY: respin respin-flag respin-both
 
@@ -20,16 +30,14 @@ $(RESPIN_FLAG_DIR)/6_1_fill.odb: $(RESPIN_BASE)/6_final.odb $(ROOT)/flow/respin_
 	@mkdir -p $(@D)
 	$(RESPIN_ENV) LMM_RESPIN_IN=$< LMM_RESPIN_OUT=$(@D)/respin_flag.odb \
 	$(OPENROAD) -exit -no_init $(ROOT)/flow/respin_flag.tcl
-	$(RESPIN_ENV) LMM_RESPIN_IN=$(@D)/respin_flag.odb LMM_RESPIN_NETS=$(@D)/respin_flag.nets LMM_RESPIN_OUT=$@ \
-	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/respin_route.tcl
+	$(call respin_route,$(@D)/respin_flag,$@)
 	cp $(RESPIN_BASE)/6_1_fill.sdc $(@D)/6_1_fill.sdc
 
 $(RESPIN_BOTH_DIR)/6_1_fill.odb: $(RESPIN_FLAG_DIR)/6_1_fill.odb $(ROOT)/flow/respin_clamp.tcl $(RESPIN_SCRIPTS)
 	@mkdir -p $(@D)
 	$(RESPIN_ENV) LMM_RESPIN_IN=$< LMM_RESPIN_OUT=$(@D)/respin_clamp.odb \
 	$(OPENROAD) -exit -no_init $(ROOT)/flow/respin_clamp.tcl
-	$(RESPIN_ENV) LMM_RESPIN_IN=$(@D)/respin_clamp.odb LMM_RESPIN_NETS=$(@D)/respin_clamp.nets LMM_RESPIN_OUT=$@ \
-	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/respin_route.tcl
+	$(call respin_route,$(@D)/respin_clamp,$@)
 	cp $(RESPIN_BASE)/6_1_fill.sdc $(@D)/6_1_fill.sdc
 
 # spare-cell maps: the base, and each variant with the change that uses each cell

@@ -285,8 +285,15 @@ agree with it.
        then spliced back into the base database. Compare the clock arrival at every
        sink before and after, at ss and ff. Show the new check failing once on a
        copy with one clock segment moved.
-     - Nothing yet. It needs the changed routing step on the closure run, for the
-       flag and for the clamp.
+     - Every net outside the change now enters the router as FIXED wiring, which
+       the detailed router does not rip up (``flow/respin_hold.py``), and is
+       released to ROUTED afterwards; the routing step fails when any held net's
+       wiring changed. In run ``respin-try4`` on the routed base of ``clean-4`` the
+       flag (19 nets) and the clamp (67 nets) routed with 0 violations and
+       0 antenna violations, and no other net's wiring changed. Each hold and
+       release re-encoded 84,627 to 84,635 nets, and every re-encoded wire equals
+       the original in all but its type. The planted fault and the clock arrival
+       comparison are not yet run.
    * - E4
      - The respin's sign-off names ``respin_$variant/1_2_yosys.v`` as ``files.synth``,
        and no make target writes it. Equivalence, size and gate-level simulation
@@ -300,8 +307,12 @@ agree with it.
        and make it a prerequisite of the respin's sign-off. Keep the instance names
        of the used spares, since the frozen placement check would count a renamed
        cell as removed.
-     - Nothing yet. It is covered by ``equiv``, ``rtl`` and ``gatesim`` of the
-       respin's sign-off for ``both`` and ``flag``.
+     - ``make respin-synth RESPIN=both|flag`` writes the netlist with the base's
+       synthesis; both variants were built in a scratch folder (75,821 and
+       75,793 cells against the base's 75,743), and ``design``, ``size``, ``bench``,
+       ``coverage`` and ``mutants`` of the respin's sign-off pass on each.
+       ``equiv``, ``rtl`` and ``gatesim`` wait for the routed respin's final
+       database, and ``make signoff`` does not yet call the target (E5).
    * - E5
      - ``make signoff`` runs the base configuration and its own checks only. It does
        not make the patched sources, the respin databases, the layer XOR, the

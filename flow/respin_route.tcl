@@ -1,8 +1,9 @@
 # Routing of a respin change: LMM_RESPIN_IN, with the nets that the change touched listed in
 # LMM_RESPIN_NETS, written as LMM_RESPIN_OUT. Only those nets lose their wires and are routed
 # again, in met1 to met4. Cells, fill and the clock tree stay as they are, and no antenna diode
-# is inserted. The detailed router can still move the wires of other nets near a change, so
-# every other net's wiring is compared with the input and the nets that moved are listed.
+# is inserted. Every other net comes in held as FIXED wiring (respin_hold.py), which the
+# detailed router does not rip up; its wiring is still compared with the input, and a net
+# that moved fails the step.
 source $::env(LMM_ROOT)/flow/respin_lib.tcl
 respin_read
 set start [clock seconds]
@@ -73,7 +74,10 @@ dict for {name net} $touched {
   odb::dbNet_destroy $net
   dict set touched $name $new
 }
-global_route -end_incremental
+# The clamp's nets run through the refactorization unit's cluster, where the base's global
+# routes already fill the adjusted capacity (GRT-0232 without this). The detailed router has
+# the real tracks there and decides.
+global_route -end_incremental -allow_congestion
 
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -140,8 +144,8 @@ foreach inst [$::block getInsts] {
 if { $cells > 0 || [llength [$::block getInsts]] != [dict size $::respin_cells] } {
   error "$cells cells changed in routing"
 }
-if { $violations > 0 || $antennas > 0 } {
+if { $violations > 0 || $antennas > 0 || [llength $moved] > 0 } {
   write_db [file rootname $::env(LMM_RESPIN_OUT)]_failed.odb
-  error "routing left $violations violations and $antennas antenna violations"
+  error "routing left $violations violations and $antennas antenna violations, and moved [llength $moved] held nets"
 }
 write_db $::env(LMM_RESPIN_OUT)
