@@ -165,9 +165,61 @@ proc lmm_reroute_touched { } {
   }
 }
 
+# nets of the cells within 3 um of a cell that the round added, resized or moved
+proc lmm_neighbour_nets { } {
+  set bin 20000
+  set reach 3000
+  set grid {}
+  foreach inst [$::block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set x [expr { [$box xMin] / $bin }]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr { [$box yMin] / $bin }]} {$y <= [$box yMax] / $bin} {incr y} {
+        dict lappend grid $x,$y $inst
+      }
+    }
+  }
+  set nets {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if { [dict exists $::before_cells $name] && [dict get $::before_cells $name] eq $now } {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr { [$box xMin] - $reach }]
+    set y0 [expr { [$box yMin] - $reach }]
+    set x1 [expr { [$box xMax] + $reach }]
+    set y1 [expr { [$box yMax] + $reach }]
+    for {set x [expr { $x0 / $bin }]} {$x <= $x1 / $bin} {incr x} {
+      for {set y [expr { $y0 / $bin }]} {$y <= $y1 / $bin} {incr y} {
+        if { ![dict exists $grid $x,$y] } {
+          continue
+        }
+        foreach other [dict get $grid $x,$y] {
+          set near [$other getBBox]
+          if { [$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1 } {
+            continue
+          }
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK RESET} } {
+              dict set nets [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 # The router can stop with DRT-1231 on a pin beside a changed cell whose net kept its old
-# wiring (spare_g394_flop0/RESET_B in run clean-5). The pin access step has then left that
-# pin without an access point, so every such pin's net loses its wiring and is routed again.
+# wiring (spare_g394_flop0/RESET_B in run clean-5). Every net with a pin beside a changed
+# cell, and every net with a pin that has no access point, then loses its wiring and is
+# routed again.
 proc lmm_route_with_access { } {
   for {set attempt 0} {1} {incr attempt} {
     if { ![catch { detailed_route -droute_end_iter 64 -verbose 1 } message] } {
@@ -191,8 +243,9 @@ proc lmm_route_with_access { } {
         }
       }
     }
+    set nets [dict merge $nets [lmm_neighbour_nets]]
     if { [dict size $nets] == 0 } {
-      error "detailed route failed, and no pin lacks an access point: $message"
+      error "detailed route failed, and no net lies beside a changed cell: $message"
     }
     dict for {name net} $nets {
       set wire [$net getWire]
@@ -200,7 +253,7 @@ proc lmm_route_with_access { } {
         odb::dbWire_destroy $wire
       }
     }
-    puts "nets rerouted for pins without access: [dict keys $nets]"
+    puts "nets rerouted beside changed cells or for pins without access: [dict size $nets]"
   }
 }
 
