@@ -210,6 +210,10 @@ lmm_read_mode shift
 puts "before repair, shift mode:"
 report_worst_slack -max
 
+# spare cells stay as the base placed them, for the respin: repairs had sized spare flops
+# up (sdfrtp_4 in clean-4), and the router stopped on a spare flop's reset pin (DRT-1231,
+# clean-5)
+set_dont_touch [get_cells spare_*]
 lmm_read_mode flow
 report_worst_slack -max
 report_worst_slack -min

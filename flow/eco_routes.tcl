@@ -30,6 +30,10 @@ puts "before the electrical pass:"
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators -format end -no_line_splits
+# spare cells stay as the base placed them, for the respin: repairs had sized spare flops
+# up (sdfrtp_4 in clean-4), and the router stopped on a spare flop's reset pin (DRT-1231,
+# clean-5)
+set_dont_touch [get_cells spare_*]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 puts "after the electrical pass:"
 report_worst_slack -max
