@@ -247,9 +247,14 @@ agree with it.
        the rest, which only gain load). Report the slack from each pivot bit on the
        present closure run before the base is frozen. Correct the comment in the
        constraints to the real depth.
-     - Nothing yet. The slack check of the respin's sign-off on ``respin_both``
-       covers it, and a per-bit timing report on the closure run shows the reserve
-       beforehand.
+     - Measured on the clamp routed on the base of ``clean-4`` (run
+       ``respin-try4``, OpenRCX max parasitics, ``func`` at ss_100C_1v60): -3.061 ns
+       from ``pivot[18]`` to ``u_recip/normal[23]``. The reserve is not the cause.
+       The per-bit output gate (``spare_r1_nor2h``, a nor2_1) drives the bit's
+       whole load in the reciprocal, 125 fF with a 3.5 ns slew (2.76 ns), and the
+       pivot flop's ``Q`` drives 128 fF (2.03 ns) once the cluster's inputs hang on
+       it. The clusters need output gates of drive 4 beside the reciprocal's loads.
+       That is a base change, so the clamp is open until the next base run.
    * - E2
      - The clamp has only been built on a scratch database whose clusters were laid
        over existing cells. It was never legal, routed or timed, and ``respin_both``

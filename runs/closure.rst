@@ -265,3 +265,100 @@ post-tree hook reads the SDC again.
 
 ``runs/signoff.csv`` was renewed from ``signoff-record4``, so the ``record`` check
 follows this flow, and its pending row went.
+
+Capture registers at the read pins (run ``clean-5``)
+-----------------------------------------------------
+
+The setup miss of ``clean-4`` sat on the half-cycle paths from the SRAMs' read pins to
+their capture registers. Read data leaves at the falling edge and must be captured at
+the next rising edge, but the placer had put the registers of ``u_bank_thr0``'s
+port 0 beside the ring client, 2.1 mm from their pins on the far side of the macro,
+and the repair strung 13 repeaters on each net. The capture register of
+``u_table_entry``'s ``dout1[12]`` sat 190 um from its pin, yet its net wandered
+through twelve buf_2 and clkbuf_2 over 800 um, and its neighbour ``dout1[22]`` broke
+the pin's capacitance limit.
+
+The slack into and out of every port's capture registers on the routed database of
+``clean-4`` (OpenSTA, ``func`` at ss_100C_1v60, the sign-off SPEF) decided which
+registers could move to their pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - into the registers (half cycle)
+     - out of the registers (full cycle)
+   * - port 0 of every macro (ring reads)
+     - -0.71 to +4.55 ns
+     - +4.97 to +6.31 ns
+   * - port 1 of the table SRAMs (interpolator)
+     - -0.12 to +3.10 ns
+     - +1.76 to +5.64 ns
+   * - port 1 of the banks (interpolator)
+     - +0.54 to +3.20 ns
+     - +0.22 to +1.55 ns
+
+So the ten ports of the first two rows are placed in rows 12 um beyond the macro
+edge, within 80.6 um of their pins, and fixed during global placement. The banks'
+port 1 stays with the placer. The first try (e3264e5) kept the registers fixed to the
+end: the repair at placement sized six of them up to sedfxbp_2, which then overlapped
+the taps beside them, and detailed placement stopped (DPL-0033). From ac2948d they are
+freed after global placement and legalized with the rest.
+
+On the tree database of ``clean-5`` (placement parasitics, propagated clock) every
+half-cycle path has +1.10 ns or more, ``u_bank_thr0``'s port 0 +4.07 ns, and every
+path out of a moved register +4.62 ns or more. The SRAM clock buffers now hang
+135 to 453 um from their capture leaf, except the banks' port 1 (786 to 1,706 um,
+unchanged since their registers stay by the interpolator). Global routing ended
+without overflow at a flow-mode slack of +0.015 ns after its repair, and detailed
+routing reached 0 violations in 58 minutes.
+
+The repair round then stopped in its detailed route with DRT-1231 (pin
+``spare_g394_flop0/RESET_B`` has no access point). Two retries within the round did
+not clear it: rerouting the nets of every pin without a stored access point
+(d3ada05), and then also the nets of all 5,094 pins within 3 um of a cell that the
+round changed (4898567). The repairs size spare flops up (sdfrtp_4 was seen in
+``clean-4``), which also spends the respin's inventory, so from b6560b5 the spare
+cells are dont_touch in the round and in the electrical pass. The run was resumed in
+the same clone at each of these commits, with the placement and physical stages kept
+because their inputs were unchanged, so ``clean-5`` is not one uninterrupted run.
+
+Respin routing on a real base (run ``respin-try4``)
+----------------------------------------------------
+
+Both changes were applied to the final database of ``clean-4`` in a scratch folder,
+at three threads. Every net outside the change enters the detailed router as FIXED
+wiring, which it does not rip up, and goes back to ROUTED afterwards; each re-encoded
+wire equals the original but for its type.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - gates, groups
+     - nets routed
+     - violations, antenna violations
+     - other nets changed
+     - time
+   * - ``handoff_overrun``
+     - 9, ``spare_g389``, ``spare_g047``, ``spare_g078``
+     - 19
+     - 0, 0
+     - 0
+     - 39 min
+   * - pivot clamp
+     - 25, ``spare_r0`` to ``spare_r2``
+     - 67
+     - 0, 0
+     - 0
+     - 44 min
+
+The clamp's incremental global route stopped with GRT-0232 in the refactorization
+cluster, and now runs with congestion allowed, leaving the real tracks to the detailed
+router. The clamp then misses setup by 3.061 ns (OpenRCX max parasitics, ``func`` at
+ss_100C_1v60), from ``pivot[18]`` to ``u_recip/normal[23]``. Its per-bit output gates
+are nor2_1 and and2_1 that drive each pivot bit's whole load in the reciprocal
+(``spare_r1_nor2h``: 125 fF, 3.5 ns slew, 2.76 ns), and the pivot flop's ``Q`` drives
+128 fF (2.03 ns) with the clusters' inputs on it. The reserve of 2.5 ns is not what
+limits it. Output gates of drive 4 beside the loads need a new base, so the clamp
+stays open.
