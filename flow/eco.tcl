@@ -210,10 +210,6 @@ lmm_read_mode shift
 puts "before repair, shift mode:"
 report_worst_slack -max
 
-# spare cells stay as the base placed them, for the respin: repairs had sized spare flops
-# up (sdfrtp_4 in clean-4), and the router stopped on a spare flop's reset pin (DRT-1231,
-# clean-5)
-set_dont_touch [get_cells spare_*]
 lmm_read_mode flow
 report_worst_slack -max
 report_worst_slack -min
@@ -247,6 +243,7 @@ lmm_read_mode flow
 set split_nets [lmm_drive_buffers [file rootname $::env(LMM_ECO_OUT)]_violators.rpt eco_drive]
 puts "nets over the slew or capacitance limit split by a buffer: $split_nets"
 
+lmm_restore_spares
 lmm_legalize
 global_route -end_incremental
 lmm_reroute_touched

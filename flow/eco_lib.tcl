@@ -123,6 +123,26 @@ proc lmm_legalize { } {
   check_placement -verbose
 }
 
+# Spare cells keep the base's masters, for the respin. Repairs size spare flops up
+# (sdfrtp_4 in clean-4), and the router then stopped on a spare flop's reset pin
+# (DRT-1231, clean-5). A dont_touch stops hold repair on the scan paths from their Q
+# (RSZ-3009), so any sized spare goes back to its master after the repairs.
+proc lmm_restore_spares { } {
+  set restored 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if { ![string match spare_* $name] || ![dict exists $::before_cells $name] } {
+      continue
+    }
+    set master [lindex [dict get $::before_cells $name] 0]
+    if { [[$inst getMaster] getName] ne $master } {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr restored
+    }
+  }
+  puts "spare cells back on their base masters: $restored"
+}
+
 proc lmm_reroute_touched { } {
   set touched {}
   foreach inst [$::block getInsts] {

@@ -30,10 +30,6 @@ puts "before the electrical pass:"
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators -format end -no_line_splits
-# spare cells stay as the base placed them, for the respin: repairs had sized spare flops
-# up (sdfrtp_4 in clean-4), and the router stopped on a spare flop's reset pin (DRT-1231,
-# clean-5)
-set_dont_touch [get_cells spare_*]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 puts "after the electrical pass:"
 report_worst_slack -max
@@ -42,6 +38,7 @@ lmm_read_mode shift
 report_worst_slack -max
 report_worst_slack -min
 lmm_read_mode flow
+lmm_restore_spares
 lmm_legalize
 global_route -end_incremental
 lmm_reroute_touched
