@@ -185,95 +185,38 @@ proc lmm_reroute_touched { } {
   }
 }
 
-# nets of the cells within 3 um of a cell that the round added, resized or moved
-proc lmm_neighbour_nets { } {
-  set bin 20000
-  set reach 3000
-  set grid {}
-  foreach inst [$::block getInsts] {
-    if { [[$inst getMaster] isBlock] } {
-      continue
-    }
-    set box [$inst getBBox]
-    for {set x [expr { [$box xMin] / $bin }]} {$x <= [$box xMax] / $bin} {incr x} {
-      for {set y [expr { [$box yMin] / $bin }]} {$y <= [$box yMax] / $bin} {incr y} {
-        dict lappend grid $x,$y $inst
-      }
-    }
-  }
-  set nets {}
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if { [dict exists $::before_cells $name] && [dict get $::before_cells $name] eq $now } {
-      continue
-    }
-    set box [$inst getBBox]
-    set x0 [expr { [$box xMin] - $reach }]
-    set y0 [expr { [$box yMin] - $reach }]
-    set x1 [expr { [$box xMax] + $reach }]
-    set y1 [expr { [$box yMax] + $reach }]
-    for {set x [expr { $x0 / $bin }]} {$x <= $x1 / $bin} {incr x} {
-      for {set y [expr { $y0 / $bin }]} {$y <= $y1 / $bin} {incr y} {
-        if { ![dict exists $grid $x,$y] } {
-          continue
-        }
-        foreach other [dict get $grid $x,$y] {
-          set near [$other getBBox]
-          if { [$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1 } {
-            continue
-          }
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK RESET} } {
-              dict set nets [$net getName] $net
-            }
-          }
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-# The router can stop with DRT-1231 on a pin beside a changed cell whose net kept its old
-# wiring (spare_g394_flop0/RESET_B in run clean-5). Every net with a pin beside a changed
-# cell, and every net with a pin that has no access point, then loses its wiring and is
-# routed again.
+# The router can stop with DRT-1231 on a pin whose net the round left alone
+# (spare_g394_flop0/RESET_B in run clean-5). Rerouting the nets of pins without a stored
+# access point, and then those of every pin within 3 um of a changed cell, did not clear
+# it, so the router's output is read and the nets of the pins that it names lose their
+# wiring and are routed again.
 proc lmm_route_with_access { } {
   for {set attempt 0} {1} {incr attempt} {
-    if { ![catch { detailed_route -droute_end_iter 64 -verbose 1 } message] } {
+    utl::redirectStringBegin
+    set failed [catch { detailed_route -droute_end_iter 64 -verbose 1 } message]
+    set output [utl::redirectStringEnd]
+    puts $output
+    if { !$failed } {
       return
     }
-    if { $attempt >= 2 } {
+    set pins [lsort -unique [lmap {match pin} [regexp -all -inline \
+      {DRT-1231\] Pin (\S+) does not have access point} $output] { set pin }]]
+    if { $attempt >= 2 || [llength $pins] == 0 } {
       error "detailed route failed after $attempt reroutes of pins without access: $message"
     }
-    set nets {}
-    foreach inst [$::block getInsts] {
-      if { [[$inst getMaster] isBlock] } {
-        continue
+    foreach pin $pins {
+      set slash [string last / $pin]
+      set inst [$::block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+      if { $inst eq "NULL" } {
+        error "detailed route names pin $pin, whose cell is not in the database"
       }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK RESET} } {
-          continue
-        }
-        if { [llength [$iterm getPrefAccessPoints]] == 0 } {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-    set nets [dict merge $nets [lmm_neighbour_nets]]
-    if { [dict size $nets] == 0 } {
-      error "detailed route failed, and no net lies beside a changed cell: $message"
-    }
-    dict for {name net} $nets {
+      set net [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
       set wire [$net getWire]
       if { $wire ne "NULL" } {
         odb::dbWire_destroy $wire
       }
+      puts "net [$net getName] rerouted for pin $pin without access"
     }
-    puts "nets rerouted beside changed cells or for pins without access: [dict size $nets]"
   }
 }
 
