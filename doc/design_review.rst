@@ -297,8 +297,9 @@ agree with it.
        flag (19 nets) and the clamp (67 nets) routed with 0 violations and
        0 antenna violations, and no other net's wiring changed. Each hold and
        release re-encoded 84,627 to 84,635 nets, and every re-encoded wire equals
-       the original in all but its type. The planted fault and the clock arrival
-       comparison are not yet run.
+       the original in all but its type. Routed from the same flag edit without the
+       hold, as a planted fault, the step moved 26 other nets, three clock nets
+       among them, and failed. The clock arrival comparison is not yet run.
    * - E4
      - The respin's sign-off names ``respin_$variant/1_2_yosys.v`` as ``files.synth``,
        and no make target writes it. Equivalence, size and gate-level simulation
@@ -433,7 +434,9 @@ agree with it.
      - Read the router's own final violation count as well as the report, and fail
        where it cannot be read. Run the step once on a copy with a planted short, and
        once with a moved clock segment (E3).
-     - Nothing yet. It needs those planted-fault runs of the routing step.
+     - The moved-net check failed on the unheld flag edit of ``respin-try4``
+       (26 nets, three of them clock nets; see E3). The planted short is not yet
+       run.
    * - E13
      - ``respin.mk`` copies the base's flow-mode constraints into both respin
        variants. Once the base carries the reserve of E1, the copy keeps the 9.5 ns

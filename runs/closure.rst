@@ -317,11 +317,14 @@ The repair round then stopped in its detailed route with DRT-1231 (pin
 ``spare_g394_flop0/RESET_B`` has no access point). Two retries within the round did
 not clear it: rerouting the nets of every pin without a stored access point
 (d3ada05), and then also the nets of all 5,094 pins within 3 um of a cell that the
-round changed (4898567). The repairs size spare flops up (sdfrtp_4 was seen in
-``clean-4``), which also spends the respin's inventory, so from b6560b5 the spare
-cells are dont_touch in the round and in the electrical pass. The run was resumed in
-the same clone at each of these commits, with the placement and physical stages kept
-because their inputs were unchanged, so ``clean-5`` is not one uninterrupted run.
+round changed (4898567). Making the spare cells dont_touch, so that repairs could not
+size a spare flop up (sdfrtp_4 was seen in ``clean-4``), stopped hold repair on a
+scan path from a spare flop's ``Q`` (RSZ-3009, b6560b5). Spares now go back to their
+base masters after the repairs (none had changed in this round), and a route that
+stops with DRT-1231 reroutes the nets of the pins named in the router's own output
+(80fc195). The run was resumed in the same clone at each of these commits, with the
+placement and physical stages kept because their inputs were unchanged, so
+``clean-5`` is not one uninterrupted run.
 
 Respin routing on a real base (run ``respin-try4``)
 ----------------------------------------------------
