@@ -326,6 +326,49 @@ stops with DRT-1231 reroutes the nets of the pins named in the router's own outp
 placement and physical stages kept because their inputs were unchanged, so
 ``clean-5`` is not one uninterrupted run.
 
+Sign-off of ``clean-5`` (``signoff-clean5``, the command inside the run, and
+``signoff-record5`` on the same final database) against ``clean-4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``clean-4``
+     - ``clean-5``
+   * - setup, func at ss_100C_1v60
+     - -0.712 ns (19 endpoints)
+     - +0.173 ns
+   * - setup, shift at ss_100C_1v60
+     - +1.240 ns
+     - +0.397 ns
+   * - hold, ff_n40C_1v95
+     - +0.048 ns
+     - +0.052 ns
+   * - SRAM pins over capacitance
+     - 1 (``dout1[22]``, 29.08 fF)
+     - 1 (``dout1[21]``, 31.39 fF)
+   * - clock pins over slew at tt
+     - 1 (575 ps)
+     - 5 (298.63 ps at most)
+   * - port registers over 0.5 ns from the mean
+     - 0 (0.421 ns)
+     - 1 (0.590 ns)
+   * - cell area, wire length, power
+     - 856,102 um2, 4.67 m, 128.1 mW
+     - 842,558 um2, 4.62 m, 128.2 mW (power an estimate)
+
+The capacitance miss is again on a read pin of ``u_table_entry``'s port 1, although
+its capture register now stands 54 um from the pin with one antenna diode on the net,
+so the excess lies in the routed wire, which is not yet analysed. The five clock pins
+and the port register are port registers that the repair round's port-clock pass
+moves between tree nets. ``u_tracker/step_pos[9]`` hangs on the level-6 trunk net
+``clknet_6_12__leaf_clk_regs``, which drives 13 leaf buffers and the clock buffer of
+``u_table_seg``'s SRAM over 530 um, so the flop sees the trunk's slew. The same cause
+gave the clock pin of ``clean-4``, which was read then as an effect of the SRAM clock
+buffer alone. ``slack``, ``corners``, ``routing``, ``antenna``, ``parasitics``,
+``ir``, ``power``, ``equiv``, ``rtl``, ``gatesim`` and the source and bench checks
+pass.
+
 Respin routing on a real base (run ``respin-try4``)
 ----------------------------------------------------
 
