@@ -366,8 +366,14 @@ moves between tree nets. ``u_tracker/step_pos[9]`` hangs on the level-6 trunk ne
 ``u_table_seg``'s SRAM over 530 um, so the flop sees the trunk's slew. The same cause
 gave the clock pin of ``clean-4``, which was read then as an effect of the SRAM clock
 buffer alone. ``slack``, ``corners``, ``routing``, ``antenna``, ``parasitics``,
-``ir``, ``power``, ``equiv``, ``rtl``, ``gatesim`` and the source and bench checks
-pass.
+``ir``, ``power``, ``equiv``, ``rtl``, ``gatesim``, DRC, LVS and the source and
+bench checks pass, 26 checks in all. The command's verdict was SIGNOFF FAIL, because
+the pending list that it read (9edd960) had no rows yet for the capacitance, clock
+slew and port skew misses, and ``record`` read 5,976 excepted endpoints against 6,448
+recorded. Of the own checks, ``scan-shift`` (20 chains, 852 shift cycles), ``xcheck``
+and ``utilization`` (47.4%) pass, and ``spare-check`` reads 5.74% in 505 groups with
+65 cells beyond 60 um (farthest 209.2 um, ``rsttree_0_88``). make exited with status 2
+after the last resumption's 129 min 26 s (``runs/signoff_clean5.txt``).
 
 Respin routing on a real base (run ``respin-try4``)
 ----------------------------------------------------
