@@ -374,6 +374,9 @@ recorded. Of the own checks, ``scan-shift`` (20 chains, 852 shift cycles), ``xch
 and ``utilization`` (47.4%) pass, and ``spare-check`` reads 5.74% in 505 groups with
 65 cells beyond 60 um (farthest 209.2 um, ``rsttree_0_88``). make exited with status 2
 after the last resumption's 129 min 26 s (``runs/signoff_clean5.txt``).
+``runs/signoff.csv`` was renewed from ``signoff-record5`` and from
+``signoff-record5b`` (``--only exceptions --record``), so the ``record`` check follows
+this flow.
 
 Respin routing on a real base (run ``respin-try4``)
 ----------------------------------------------------

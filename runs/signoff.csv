@@ -4,7 +4,7 @@ lmm,bench_step_cycles,75
 lmm,cell_area_um2,842558
 lmm,core_area_um2,7.3897e+06
 lmm,die_area_um2,7.5076e+06
-lmm,excepted_endpoints,6448
+lmm,excepted_endpoints,5976
 lmm,exceptions,10
 lmm,hold_slack_ns,0.051794
 lmm,max_delays_ns,12
