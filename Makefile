@@ -130,20 +130,20 @@ extract:
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/extract.tcl || exit 1; \
 	done
 
-# repair round on the routed database, after 'make extract', written as the variant 'eco',
+# repair round on the routed database, after 'make extract', written as the variant 'repair',
 # whose final report and GDS the stock flow then makes: the port clock scan with the
 # extracted parasitics, then the round itself
-ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/lmm/eco
-ECO_ENV := LMM_ROOT=$(ROOT) LMM_VIEWS_DIR=$(VIEWS_DIR) LMM_ECO_IN=$(RESULTS_DIR)/6_final.odb \
-	LMM_ECO_SPEF_MAX=$(RESULTS_DIR)/6_final_max.spef LMM_ECO_SPEF_MIN=$(RESULTS_DIR)/6_final_min.spef \
-	LMM_PORT_CLOCKS=$(ECO_RESULTS)/port_clocks.txt
-.PHONY: eco
-eco:
-	@mkdir -p $(ECO_RESULTS)
-	$(ECO_ENV) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/port_clocks.tcl
-	$(ECO_ENV) LMM_ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
-	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/eco.tcl
-	$(MAKE) --no-print-directory FLOW_VARIANT=eco eco-finish
+REPAIR_RESULTS := $(FLOW_WORK)/results/sky130hd/lmm/repair
+REPAIR_ENV := LMM_ROOT=$(ROOT) LMM_VIEWS_DIR=$(VIEWS_DIR) LMM_STA_IN=$(RESULTS_DIR)/6_final.odb \
+	LMM_STA_SPEF_MAX=$(RESULTS_DIR)/6_final_max.spef LMM_STA_SPEF_MIN=$(RESULTS_DIR)/6_final_min.spef \
+	LMM_PORT_CLOCKS=$(REPAIR_RESULTS)/port_clocks.txt
+.PHONY: repair
+repair:
+	@mkdir -p $(REPAIR_RESULTS)
+	$(REPAIR_ENV) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/port_clocks.tcl
+	$(REPAIR_ENV) LMM_REPAIR_OUT=$(REPAIR_RESULTS)/6_1_fill.odb \
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/repair.tcl
+	$(MAKE) --no-print-directory FLOW_VARIANT=repair variant-finish
 
 # electrical pass and routing completion on the repair round's database, with its extracted
 # parasitics, written as the variant 'final', whose final report and GDS the stock flow then makes
@@ -151,14 +151,14 @@ FINAL_RESULTS := $(FLOW_WORK)/results/sky130hd/lmm/final
 .PHONY: routes
 routes:
 	@mkdir -p $(FINAL_RESULTS)
-	$(MAKE) --no-print-directory FLOW_VARIANT=eco ROUTED_ODB=$(ECO_RESULTS)/6_1_fill.odb extract
-	LMM_ROOT=$(ROOT) LMM_VIEWS_DIR=$(VIEWS_DIR) LMM_ECO_IN=$(ECO_RESULTS)/6_1_fill.odb \
-	LMM_ECO_SPEF_MAX=$(ECO_RESULTS)/6_final_max.spef LMM_ECO_SPEF_MIN=$(ECO_RESULTS)/6_final_min.spef \
-	LMM_ECO_OUT=$(FINAL_RESULTS)/6_1_fill.odb \
-	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/eco_routes.tcl
-	$(MAKE) --no-print-directory FLOW_VARIANT=final eco-finish
+	$(MAKE) --no-print-directory FLOW_VARIANT=repair ROUTED_ODB=$(REPAIR_RESULTS)/6_1_fill.odb extract
+	LMM_ROOT=$(ROOT) LMM_VIEWS_DIR=$(VIEWS_DIR) LMM_STA_IN=$(REPAIR_RESULTS)/6_1_fill.odb \
+	LMM_STA_SPEF_MAX=$(REPAIR_RESULTS)/6_final_max.spef LMM_STA_SPEF_MIN=$(REPAIR_RESULTS)/6_final_min.spef \
+	LMM_REPAIR_OUT=$(FINAL_RESULTS)/6_1_fill.odb \
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/repair_routes.tcl
+	$(MAKE) --no-print-directory FLOW_VARIANT=final variant-finish
 
-eco-finish: views
+variant-finish: views
 	$(PHYSICAL) do-6_report do-gds
 
 # slow corner with max RC, fast corner with min RC, in both sign-off modes, one session each;
@@ -207,10 +207,10 @@ PLACE_INPUTS := $(VERILOG_FILES) $(SDC_FILE) $(ROOT)/flow/config.mk $(SRAM_VIEWS
 	$(addprefix $(ROOT)/flow/,floorplan.tcl pins.tcl scan.tcl macros.tcl taps.tcl pdn.tcl read_registers.tcl read_registers_free.tcl \
 	resized.tcl spares.tcl spare_lib.tcl scan_chains.tcl legalize.tcl spare_map.tcl)
 PHYSICAL_INPUTS := $(RESULTS_DIR)/place.inputs \
-	$(addprefix $(ROOT)/flow/,cts.tcl post_cts.tcl clock_macros.tcl reset_tree.tcl clock_gates.tcl route.tcl antennas.tcl final.tcl)
+	$(addprefix $(ROOT)/flow/,cts.tcl post_cts.tcl clock_macros.tcl trunk_registers.tcl reset_tree.tcl clock_gates.tcl route.tcl antennas.tcl final.tcl)
 STAGE := $(ROOT)/scripts/stage.sh
 
-.PHONY: flow-place flow-physical flow-eco flow-routes
+.PHONY: flow-place flow-physical flow-repair flow-routes
 
 flow-place: views
 	$(STAGE) place $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR) $(PLACE_INPUTS) -- \
@@ -220,14 +220,14 @@ flow-physical: flow-place
 	$(STAGE) physical $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR) $(PHYSICAL_INPUTS) -- \
 	  $(MAKE) --no-print-directory cts grt route finish
 
-flow-eco: flow-physical
-	$(STAGE) eco $(FLOW_WORK)/results/sky130hd/lmm/eco/6_final.gds $(FLOW_WORK)/results/sky130hd/lmm/eco \
-	  $(RESULTS_DIR)/physical.inputs $(addprefix $(ROOT)/flow/,eco.tcl eco_lib.tcl eco_setup.tcl port_clocks.tcl route.tcl extract.tcl) -- \
-	  sh -c '$(MAKE) --no-print-directory extract && $(MAKE) --no-print-directory eco'
+flow-repair: flow-physical
+	$(STAGE) repair $(REPAIR_RESULTS)/6_final.gds $(REPAIR_RESULTS) \
+	  $(RESULTS_DIR)/physical.inputs $(addprefix $(ROOT)/flow/,repair.tcl repair_lib.tcl sta_setup.tcl port_clocks.tcl trunk_registers.tcl route.tcl extract.tcl) -- \
+	  sh -c '$(MAKE) --no-print-directory extract && $(MAKE) --no-print-directory repair'
 
-flow-routes: flow-eco
+flow-routes: flow-repair
 	$(STAGE) routes $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS) \
-	  $(ECO_RESULTS)/eco.inputs $(addprefix $(ROOT)/flow/,eco_routes.tcl eco_lib.tcl eco_setup.tcl route.tcl extract.tcl) -- \
+	  $(REPAIR_RESULTS)/repair.inputs $(addprefix $(ROOT)/flow/,repair_routes.tcl repair_lib.tcl sta_setup.tcl route.tcl extract.tcl) -- \
 	  $(MAKE) --no-print-directory routes
 
 # the whole sign-off run with the own checks; every part runs. An own check that misses

@@ -49,7 +49,7 @@ respin-flag: $(RESPIN_FLAG_DIR)/6_1_fill.odb
 	LMM_ROOT=$(ROOT) LMM_ODB=$< LMM_RESPIN_SPARES=$(RESPIN_FLAG_DIR)/respin_flag.spares \
 	LMM_SPARE_MAP=$(RESPIN_REPORTS)/$(RESPIN_FLAG)/spare_map.txt \
 	$(OPENROAD) -exit -no_init $(ROOT)/flow/respin_map.tcl
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(RESPIN_FLAG) eco-finish
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(RESPIN_FLAG) variant-finish
 
 respin-both: $(RESPIN_BOTH_DIR)/6_1_fill.odb
 	@mkdir -p $(RESPIN_REPORTS)/$(RESPIN_BOTH)
@@ -57,4 +57,4 @@ respin-both: $(RESPIN_BOTH_DIR)/6_1_fill.odb
 	LMM_RESPIN_SPARES="$(RESPIN_FLAG_DIR)/respin_flag.spares $(RESPIN_BOTH_DIR)/respin_clamp.spares" \
 	LMM_SPARE_MAP=$(RESPIN_REPORTS)/$(RESPIN_BOTH)/spare_map.txt \
 	$(OPENROAD) -exit -no_init $(ROOT)/flow/respin_map.tcl
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(RESPIN_BOTH) eco-finish
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(RESPIN_BOTH) variant-finish

@@ -1,13 +1,13 @@
-# Port clock scan ahead of the repair round: with the extracted parasitics of LMM_ECO_IN
-# (LMM_ECO_SPEF_MAX, LMM_ECO_SPEF_MIN) in func mode, lists in LMM_PORT_CLOCKS each register
+# Port clock scan ahead of the repair round: with the extracted parasitics of LMM_STA_IN
+# (LMM_STA_SPEF_MAX, LMM_STA_SPEF_MIN) in func mode, lists in LMM_PORT_CLOCKS each register
 # on a port path whose clock arrives more than 0.45 ns before the mean arrival of its
 # clock's registers at the slow corner. Signoff holds these registers within 0.5 ns of the
 # mean; this scan read 0.024 ns more than signoff for the earliest one (probe eco-probe on the repaired database of eco-1). The
 # repair round gives each listed group on a leaf net a delay buffer. Estimated parasitics
 # read these arrivals about 0.3 ns closer to the mean, so the scan needs the extracted ones.
-source $::env(LMM_ROOT)/flow/eco_setup.tcl
-read_spef -corner slow $::env(LMM_ECO_SPEF_MAX)
-read_spef -corner fast $::env(LMM_ECO_SPEF_MIN)
+source $::env(LMM_ROOT)/flow/sta_setup.tcl
+read_spef -corner slow $::env(LMM_STA_SPEF_MAX)
+read_spef -corner fast $::env(LMM_STA_SPEF_MIN)
 lmm_read_mode func
 
 proc lmm_path_cell { pin } {

@@ -76,6 +76,8 @@ foreach entry $::lmm_macro_clock_pins {
 }
 
 source $::env(LMM_ROOT)/flow/clock_macros.tcl
+source $::env(LMM_ROOT)/flow/trunk_registers.tcl
+lmm_trunk_registers_to_leaves
 source $::env(LMM_ROOT)/flow/reset_tree.tcl
 
 # port budgets follow the built tree, so the constraints are read again

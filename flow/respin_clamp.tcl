@@ -61,13 +61,14 @@ proc clamp_inverted { bit } {
   clamp_gate invert_$bit inv_1 [list [dict get $pivot $bit]] [list A [dict get $q $bit]] $name spare_g*
 }
 
-# small: bits 22:15 all zero on a positive pivot, all one on a negative one
+# small: bits 22:15 all zero on a positive pivot, all one on a negative one, read on the
+# flops' Q_N, which carry no other load (Q drives the reciprocal: 2 ns at ss_100C_1v60)
 set flops_high [lmap bit {22 21 20 19} { dict get $pivot $bit }]
 set flops_low [lmap bit {18 17 16 15} { dict get $pivot $bit }]
-set zero_high [clamp_gate zero_high nor4_1 $flops_high \
-  [list A [dict get $q 22] B [dict get $q 21] C [dict get $q 20] D [dict get $q 19]] u_refactor/pivot_zero_high]
-set zero_low [clamp_gate zero_low nor4_1 $flops_low \
-  [list A [dict get $q 18] B [dict get $q 17] C [dict get $q 16] D [dict get $q 15]] u_refactor/pivot_zero_low]
+set zero_high [clamp_gate zero_high and4_1 $flops_high \
+  [list A [clamp_inverted 22] B [clamp_inverted 21] C [clamp_inverted 20] D [clamp_inverted 19]] u_refactor/pivot_zero_high]
+set zero_low [clamp_gate zero_low and4_1 $flops_low \
+  [list A [clamp_inverted 18] B [clamp_inverted 17] C [clamp_inverted 16] D [clamp_inverted 15]] u_refactor/pivot_zero_low]
 set one_high [clamp_gate one_high nor4_1 $flops_high \
   [list A [clamp_inverted 22] B [clamp_inverted 21] C [clamp_inverted 20] D [clamp_inverted 19]] u_refactor/pivot_one_high]
 set one_low [clamp_gate one_low nor4_1 $flops_low \
@@ -78,31 +79,32 @@ set one [clamp_gate one and2_1 [list [respin_driver $one_high] [respin_driver $o
   [list A $one_high B $one_low] u_refactor/pivot_one]
 set select [clamp_gate select mux2_1 [list [respin_driver $zero] [respin_driver $one] [dict get $pivot 23]] \
   [list A0 $zero A1 $one S [dict get $q 23]] u_refactor/pivot_small_select]
-set small [clamp_gate small buf_4 [list [respin_driver $select]] [list A $select] u_refactor/pivot_small]
+set small [clamp_gate small buf_8 [list [respin_driver $select]] [list A $select] u_refactor/pivot_small]
 
-# clamped bits: 15 set, 14:8 cleared on Q_N, 7:0 cleared on Q
+# clamped bits, each by a drive-4 gate that takes the bit's load in the reciprocal: 15 set,
+# 14:8 cleared on Q_N, 7:0 cleared on Q
 proc clamp_bit { bit net } {
   foreach iterm [dict get $::loads $bit] {
     respin_connect $iterm $net
   }
 }
 set name {u_refactor/pivot_clamped\[15\]}
-clamp_bit 15 [clamp_gate clamp_15 or2_1 [list [dict get $pivot 15] [respin_driver $small]] \
+clamp_bit 15 [clamp_gate clamp_15 or2_4 [list [dict get $pivot 15] [respin_driver $small]] \
   [list A [dict get $q 15] B $small] $name]
 for {set bit 14} {$bit >= 8} {incr bit -1} {
   set name "u_refactor/pivot_clamped\\\[$bit\\\]"
   set anchors [list [dict get $pivot $bit] [respin_driver $small]]
   if { [dict exists $q_n $bit] } {
-    clamp_bit $bit [clamp_gate clamp_$bit nor2_1 $anchors [list A [clamp_inverted $bit] B $small] $name]
+    clamp_bit $bit [clamp_gate clamp_$bit nor2_4 $anchors [list A [clamp_inverted $bit] B $small] $name]
   } else {
     # no Q_N and no and2 left in the clusters: a group mux keeps Q unless small, on its tie net
     clamp_bit $bit [clamp_gate clamp_$bit mux2_1 $anchors [list A0 [dict get $q $bit] S $small] $name spare_g*]
   }
 }
-set small_n [clamp_gate small_n inv_1 [list [respin_driver $small]] [list A $small] u_refactor/pivot_small_n]
+set small_n [clamp_gate small_n inv_2 [list [respin_driver $small]] [list A $small] u_refactor/pivot_small_n]
 for {set bit 7} {$bit >= 0} {incr bit -1} {
   set name "u_refactor/pivot_clamped\\\[$bit\\\]"
-  clamp_bit $bit [clamp_gate clamp_$bit and2_1 [list [dict get $pivot $bit] [respin_driver $small_n]] \
+  clamp_bit $bit [clamp_gate clamp_$bit and2_4 [list [dict get $pivot $bit] [respin_driver $small_n]] \
     [list A [dict get $q $bit] B $small_n] $name]
 }
 

@@ -259,7 +259,7 @@ proc respin_eval { net } {
   }
   set inst [$driver getInst]
   set type [regsub {^sky130_fd_sc_hd__(.*)_[0-9]+$} [[$inst getMaster] getName] {\1}]
-  if { $type ni {inv buf nand2 nor2 and2 or2 nor4 mux2} } {
+  if { $type ni {inv buf nand2 nor2 and2 or2 and4 nor4 mux2} } {
     error "no value for $name: driven by [$inst getName] ([[$inst getMaster] getName])"
   }
   foreach pin {A B C D A0 A1 S} {
@@ -275,6 +275,7 @@ proc respin_eval { net } {
     nor2 { set value [expr { !($A || $B) }] }
     and2 { set value [expr { $A && $B }] }
     or2 { set value [expr { $A || $B }] }
+    and4 { set value [expr { $A && $B && $C && $D }] }
     nor4 { set value [expr { !($A || $B || $C || $D) }] }
     mux2 { set value [expr { $S ? $A1 : $A0 }] }
   }

@@ -186,10 +186,13 @@ foreach site $sites {
   incr group
 }
 
-# The pivot clamp of the next stepping needs about 25 gates (two four-input NORs on each
-# polarity of pivot bits 22:15, and masks on bits 15:0), more than the groups within reach
-# hold, and the path into the reciprocal has little slack to spare for long wires. Three
-# clusters of the gates it needs go beside the pivot register.
+# The pivot clamp of the next stepping needs about 25 gates (a four-input AND and NOR on
+# each polarity of pivot bits 22:15, and masks on bits 15:0), more than the groups within
+# reach hold, and the path into the reciprocal has little slack to spare for long wires.
+# Three clusters of the gates it needs go beside the pivot register. The test reads the
+# flops' lightly loaded Q_N, and the per-bit masks have drive 4, since each takes a pivot
+# bit's whole load in the reciprocal (about 125 fF): with drive-1 masks and the test on Q
+# the clamp missed setup by 3.061 ns on the base of run clean-4 (run respin-try4).
 set pivot_x 0
 set pivot_y 0
 set pivot_flops 0
@@ -207,18 +210,16 @@ if { $pivot_flops != 24 } {
 set pivot_x [expr { $pivot_x / $pivot_flops }]
 set pivot_y [expr { $pivot_y / $pivot_flops }]
 set clusters {
-  {nor4a sky130_fd_sc_hd__nor4_1 nor4b sky130_fd_sc_hd__nor4_1 nor4c sky130_fd_sc_hd__nor4_1
-   nor4d sky130_fd_sc_hd__nor4_1 and2a sky130_fd_sc_hd__and2_1 and2b sky130_fd_sc_hd__and2_1
-   mux2 sky130_fd_sc_hd__mux2_1 buf0 sky130_fd_sc_hd__buf_4 buf1 sky130_fd_sc_hd__buf_4
-   inv0 sky130_fd_sc_hd__inv_1 tie sky130_fd_sc_hd__conb_1}
-  {nor2a sky130_fd_sc_hd__nor2_1 nor2b sky130_fd_sc_hd__nor2_1 nor2c sky130_fd_sc_hd__nor2_1
-   nor2d sky130_fd_sc_hd__nor2_1 nor2e sky130_fd_sc_hd__nor2_1 nor2f sky130_fd_sc_hd__nor2_1
-   nor2g sky130_fd_sc_hd__nor2_1 nor2h sky130_fd_sc_hd__nor2_1 or2a sky130_fd_sc_hd__or2_1
-   or2b sky130_fd_sc_hd__or2_1 tie sky130_fd_sc_hd__conb_1}
-  {and2a sky130_fd_sc_hd__and2_1 and2b sky130_fd_sc_hd__and2_1 and2c sky130_fd_sc_hd__and2_1
-   and2d sky130_fd_sc_hd__and2_1 and2e sky130_fd_sc_hd__and2_1 and2f sky130_fd_sc_hd__and2_1
-   and2g sky130_fd_sc_hd__and2_1 and2h sky130_fd_sc_hd__and2_1 inv0 sky130_fd_sc_hd__inv_1
-   tie sky130_fd_sc_hd__conb_1}
+  {and4a sky130_fd_sc_hd__and4_1 and4b sky130_fd_sc_hd__and4_1 nor4a sky130_fd_sc_hd__nor4_1
+   nor4b sky130_fd_sc_hd__nor4_1 and2a sky130_fd_sc_hd__and2_1 and2b sky130_fd_sc_hd__and2_1
+   mux2 sky130_fd_sc_hd__mux2_1 buf0 sky130_fd_sc_hd__buf_8 inv0 sky130_fd_sc_hd__inv_2
+   or2a sky130_fd_sc_hd__or2_4 tie sky130_fd_sc_hd__conb_1}
+  {nor2a sky130_fd_sc_hd__nor2_4 nor2b sky130_fd_sc_hd__nor2_4 nor2c sky130_fd_sc_hd__nor2_4
+   nor2d sky130_fd_sc_hd__nor2_4 nor2e sky130_fd_sc_hd__nor2_4 nor2f sky130_fd_sc_hd__nor2_4
+   nor2g sky130_fd_sc_hd__nor2_4 nor2h sky130_fd_sc_hd__nor2_4 tie sky130_fd_sc_hd__conb_1}
+  {and2a sky130_fd_sc_hd__and2_4 and2b sky130_fd_sc_hd__and2_4 and2c sky130_fd_sc_hd__and2_4
+   and2d sky130_fd_sc_hd__and2_4 and2e sky130_fd_sc_hd__and2_4 and2f sky130_fd_sc_hd__and2_4
+   and2g sky130_fd_sc_hd__and2_4 and2h sky130_fd_sc_hd__and2_4 tie sky130_fd_sc_hd__conb_1}
 }
 set cluster 0
 foreach roles $clusters {

@@ -2,8 +2,8 @@ include = ["signoff/lmm.limits.toml", "signoff/lmm.sources.toml"]
 design = "design.json"
 patience = 4
 
-# the routed database after the repair round ('make eco') and the routing completion
-# ('make routes'); -D variant=eco judges the repair round's own, -D variant=base the one before it
+# the routed database after the repair round ('make repair') and the routing completion
+# ('make routes'); -D variant=repair judges the repair round's own, -D variant=base the one before it
 [vars]
 variant = "final"
 

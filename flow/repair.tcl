@@ -1,19 +1,19 @@
-# Repair round on the routed database ('make eco', variant eco):
+# Repair round on the routed database ('make repair', variant repair):
 #  - a buffer beside each clock port whose net runs far, each spare flip-flop clocked
 #    from its nearest leaf, and a delay buffer for the registers on port paths that the
 #    port clock scan (port_clocks.tcl, LMM_PORT_CLOCKS) lists as clocked too early;
 #  - a buffer on each port that the chain stitching joined straight to a flip-flop;
 #  - slew, capacitance, setup and hold at both corners in the flow mode, setup in shift
 #    mode, then setup and hold again in the flow mode.
-# Nets keep the parasitics extracted from the routed database (LMM_ECO_SPEF_MAX and _MIN)
+# Nets keep the parasitics extracted from the routed database (LMM_STA_SPEF_MAX and _MIN)
 # until a repair changes them; new and changed nets are then estimated from placement.
 # The SDC of each mode is read on top of the last one, so that no net loses its extracted
 # parasitics between the modes. Timing repair removes no buffer: on a database without
 # global routes, the incremental router stops at a removed buffer's net (GRT-0703).
 # Cells that no repair changed stay where they are, and only the nets whose pins changed
 # or moved lose their wires.
-source $::env(LMM_ROOT)/flow/eco_setup.tcl
-source $::env(LMM_ROOT)/flow/eco_lib.tcl
+source $::env(LMM_ROOT)/flow/sta_setup.tcl
+source $::env(LMM_ROOT)/flow/repair_lib.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -75,10 +75,17 @@ foreach clock [all_clocks] {
   }
 }
 
-# registers on a level net of a clock tree (the tree builder hangs a few there) that lie
-# more than 100 um from its buffer, and spare flip-flops more than 150 um from their leaf
-# buffer, move to the nearest leaf buffer of the same tree: a long level-net branch broke
-# the clock-pin slew limit (signoff-eco1, run eco-2)
+# registers on a trunk net (one that also feeds leaf buffers) move to the nearest leaf
+# buffer of their tree, whatever the distance: the earlier rule of 100 um missed the
+# trunk nets' names and left five clock pins over the slew limit and one port register
+# 0.59 ns early (run clean-5)
+source $::env(LMM_ROOT)/flow/trunk_registers.tcl
+set trunk_moved [lmm_trunk_registers_to_leaves]
+
+# registers on a level net of a clock tree that feeds no leaf buffer and lie more than
+# 100 um from its buffer, and spare flip-flops more than 150 um from their leaf buffer,
+# move to the nearest leaf buffer of the same tree: a long level-net branch broke the
+# clock-pin slew limit (signoff-eco1, run eco-2)
 set leaves {}
 foreach inst [$block getInsts] {
   if { [regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] all tree] } {
@@ -102,7 +109,7 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   set name [$driver getName]
-  if { [regexp {^clkbuf_[0-9]+_[0-9]+_0_(.+)$} $name all tree] } {
+  if { [regexp {^clkbuf_[0-9]+_[0-9]+_(?:[0-9]+|_f)_(.+)$} $name all tree] } {
     set limit 100
   } elseif { [string match "spare_g*_flop*" [$inst getName]]
              && [regexp {^clkbuf_leaf_[0-9]+_(.+)$} $name all tree] } {
@@ -130,7 +137,8 @@ foreach inst [$block getInsts] {
 puts "clock port buffers: $port_roots, registers moved to a nearer leaf: $registers_moved"
 
 # registers on port paths that the port clock scan listed: each group on one clock net
-# gets a delay buffer at its centre
+# gets a delay buffer at its centre; a register that left a trunk net above is clocked a
+# level later than the scan read, so it gets none
 set early {}
 set list [open $::env(LMM_PORT_CLOCKS)]
 foreach name [split [string trim [read $list]] "\n"] {
@@ -138,6 +146,10 @@ foreach name [split [string trim [read $list]] "\n"] {
     continue
   }
   set iterm [sta::sta_to_db_pin [get_pins "$name/CLK"]]
+  if { [[$iterm getInst] getName] in $trunk_moved } {
+    puts "port register $name left a trunk net: no delay buffer"
+    continue
+  }
   dict lappend early [[$iterm getNet] getName] $iterm
 }
 close $list
@@ -201,8 +213,8 @@ global_connect
 # nets that the edits above made and for every net that a repair changes from here on.
 # No cell or net may change between the estimate and the first repair (EST-0104).
 estimate_parasitics -placement
-read_spef -corner slow $::env(LMM_ECO_SPEF_MAX)
-read_spef -corner fast $::env(LMM_ECO_SPEF_MIN)
+read_spef -corner slow $::env(LMM_STA_SPEF_MAX)
+read_spef -corner fast $::env(LMM_STA_SPEF_MIN)
 puts "before repair, func mode:"
 report_worst_slack -max
 report_worst_slack -min
@@ -240,7 +252,7 @@ lmm_read_mode flow
 # repair_design leaves some nets over the slew or capacitance limit, among them drivers
 # at their largest size and SRAM read-data pins (run eco-2): each such net gets a buf_8
 # beside its driver that takes all of its loads. No repair follows these edits.
-set split_nets [lmm_drive_buffers [file rootname $::env(LMM_ECO_OUT)]_violators.rpt eco_drive]
+set split_nets [lmm_drive_buffers [file rootname $::env(LMM_REPAIR_OUT)]_violators.rpt repair_drive]
 puts "nets over the slew or capacitance limit split by a buffer: $split_nets"
 
 lmm_restore_spares
@@ -249,5 +261,5 @@ global_route -end_incremental
 lmm_reroute_touched
 lmm_detail_route
 lmm_fill
-write_db $::env(LMM_ECO_OUT)
-write_sdc -no_timestamp [file rootname $::env(LMM_ECO_OUT)].sdc
+write_db $::env(LMM_REPAIR_OUT)
+write_sdc -no_timestamp [file rootname $::env(LMM_REPAIR_OUT)].sdc

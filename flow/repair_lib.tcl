@@ -1,5 +1,5 @@
-# Procedures of the repair round (eco.tcl) and of the electrical pass and routing completion
-# after it (eco_routes.tcl), on the database ::block:
+# Procedures of the repair round (repair.tcl) and of the electrical pass and routing completion
+# after it (repair_routes.tcl), on the database ::block:
 #  - lmm_snapshot records each cell's master and place and each net's pins;
 #  - lmm_drive_buffers gives each net that a report of check types lists over the slew or
 #    capacitance limit a buf_8 beside its driver that takes all of its loads;
@@ -45,7 +45,7 @@ proc lmm_free_name { name } {
 # REPORT is written by report_check_types; a net is taken where a pin's slew or load is over
 # the limit; PREFIX names the buffers; returns their count
 proc lmm_drive_buffers { report prefix } {
-  report_check_types -max_slew -max_capacitance -violators -format end -no_line_splits > $report
+  report_check_types -max_slew -max_capacitance -violators -format end -no_line_splits -digits 5 > $report
   set driven {}
   set file [open $report]
   foreach line [split [read $file] "\n"] {
@@ -53,11 +53,14 @@ proc lmm_drive_buffers { report prefix } {
       continue
     }
     if { ![regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+[-0-9.e]+\s+\((VIOLATED|MET)\)$} [string trim $line] \
-           all pin_name limit value] } {
+           all pin_name limit value status] } {
       close $file
       error "unparsed line in $report: $line"
     }
-    if { $value <= $limit } {
+    # the status decides: at two digits u_table_entry/u_macro/dout1[21] read 0.03 against
+    # 0.03 though over its limit, and was left (run clean-5, 31.39 fF against 27.56 at
+    # sign-off)
+    if { $status ne "VIOLATED" } {
       continue
     }
     set pin [get_pins -quiet $pin_name]

@@ -1,4 +1,4 @@
-# Libraries of both corners, the database LMM_ECO_IN and the mode reader, for the repair
+# Libraries of both corners, the database LMM_STA_IN and the mode reader, for the repair
 # round and the port clock scan before it
 set libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 define_corners slow fast
@@ -8,7 +8,7 @@ foreach view [glob $::env(LMM_VIEWS_DIR)/*.lib] {
   read_liberty -corner slow $view
   read_liberty -corner fast $view
 }
-read_db $::env(LMM_ECO_IN)
+read_db $::env(LMM_STA_IN)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 

@@ -1,6 +1,6 @@
-# Electrical pass and routing completion after the repair round ('make eco'): the round's
-# database LMM_ECO_IN, with its extracted parasitics LMM_ECO_SPEF_MAX and _MIN, written as
-# LMM_ECO_OUT.
+# Electrical pass and routing completion after the repair round ('make repair'): the round's
+# database LMM_STA_IN, with its extracted parasitics LMM_STA_SPEF_MAX and _MIN, written as
+# LMM_REPAIR_OUT.
 #
 # Electrical pass: the round judges the nets that it makes by placement estimates, and adds
 # antenna diodes after its repairs. Here the routed and extracted database is repaired for
@@ -13,8 +13,8 @@
 # had a global route before detailed routing. Each net with two or more pins and no wire is
 # made anew as a signal net under the incremental global router, which routes such nets,
 # then routed in detail with antenna repair; the stage fails while any such net is left.
-source $::env(LMM_ROOT)/flow/eco_setup.tcl
-source $::env(LMM_ROOT)/flow/eco_lib.tcl
+source $::env(LMM_ROOT)/flow/sta_setup.tcl
+source $::env(LMM_ROOT)/flow/repair_lib.tcl
 set block [ord::get_db_block]
 
 lmm_read_mode flow
@@ -24,8 +24,8 @@ source $::env(LMM_ROOT)/flow/route.tcl
 global_route -start_incremental
 # no cell or net may change between the estimate and the repair (EST-0104)
 estimate_parasitics -placement
-read_spef -corner slow $::env(LMM_ECO_SPEF_MAX)
-read_spef -corner fast $::env(LMM_ECO_SPEF_MIN)
+read_spef -corner slow $::env(LMM_STA_SPEF_MAX)
+read_spef -corner fast $::env(LMM_STA_SPEF_MIN)
 puts "before the electrical pass:"
 report_worst_slack -max
 report_worst_slack -min
@@ -113,5 +113,5 @@ if { [llength $open] > 0 } {
   }
   lmm_fill
 }
-write_db $::env(LMM_ECO_OUT)
-write_sdc -no_timestamp [file rootname $::env(LMM_ECO_OUT)].sdc
+write_db $::env(LMM_REPAIR_OUT)
+write_sdc -no_timestamp [file rootname $::env(LMM_REPAIR_OUT)].sdc
