@@ -230,18 +230,49 @@ flow-routes: flow-repair
 	  $(REPAIR_RESULTS)/repair.inputs $(addprefix $(ROOT)/flow/,repair_routes.tcl repair_lib.tcl sta_setup.tcl route.tcl extract.tcl) -- \
 	  $(MAKE) --no-print-directory routes
 
-# the whole sign-off run with the own checks; every part runs. An own check that misses
-# is open while signoff/pending has a row under its name, and a row whose check passes fails
+# the whole sign-off run: the base and its metal-only respin side by side once the base is
+# routed; every part runs, and any miss that signoff/pending does not list fails the run
+OWN_CHECK := $(ROOT)/scripts/own_check.sh
 OWN_CHECKS := scan-shift xcheck spare-check utilization
 signoff: flow-routes
+	$(MAKE) --no-print-directory -k -j2 signoff-base signoff-respin
+
+.PHONY: signoff-base signoff-respin
+signoff-base:
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  listed=no; grep -q "^$$check[[:space:]]" signoff/pending && listed=yes; \
-	  if $(MAKE) --no-print-directory $$check; then \
-	    if [ $$listed = yes ]; then status=1; echo "FAILED: $$check passes but is listed in signoff/pending"; fi; \
-	  elif [ $$listed = yes ]; then echo "OPEN: $$check"; \
-	  else status=1; echo "FAILED: $$check"; fi; \
+	for check in $(OWN_CHECKS); do $(OWN_CHECK) $$check $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# both variants of the respin on the base's final database, each signed off in a session of
+# its own, with the layer XOR against the base, the scan shift and the four-state run
+RESPIN_SIGNOFF_CONFIG := signoff/lmm_eco.toml
+RESPIN_VARIANTS := flag both
+signoff-respin:
+	@status=0; \
+	for variant in $(RESPIN_VARIANTS); do \
+	  $(MAKE) --no-print-directory respin-synth RESPIN=$$variant || status=1; \
+	done; \
+	$(MAKE) --no-print-directory respin || status=1; \
+	for variant in $(RESPIN_VARIANTS); do \
+	  mkdir -p $(BUILD_DIR)/signoff; \
+	  { $(SIGNOFF) run $(RESPIN_SIGNOFF_CONFIG) -D variant=$$variant --out $(BUILD_DIR)/signoff/lmm_eco-$$variant \
+	      > $(BUILD_DIR)/signoff/lmm_eco-$$variant.log 2>&1; \
+	    echo $$? > $(BUILD_DIR)/signoff/lmm_eco-$$variant.status; } & \
+	done; \
+	for variant in $(RESPIN_VARIANTS); do \
+	  results=$(FLOW_WORK)/results/sky130hd/lmm/respin_$$variant; \
+	  $(OWN_CHECK) layer-xor-$$variant $(MAKE) --no-print-directory layer-xor XOR_DIR=$(CHECKS_DIR)/respin_$$variant \
+	    XOR_BASE=$(FINAL_RESULTS)/6_final.gds XOR_RESPIN=$$results/6_final.gds || status=1; \
+	  $(OWN_CHECK) scan-shift-$$variant $(MAKE) --no-print-directory scan-shift SCAN_ODB=$$results/6_final.odb \
+	    SCAN_DIR=$(CHECKS_DIR)/respin_$$variant/scan || status=1; \
+	  $(OWN_CHECK) xcheck-$$variant $(MAKE) --no-print-directory xcheck XCHECK_DIR=$(CHECKS_DIR)/respin_$$variant/xcheck \
+	    VERILOG_FILES="$(patsubst $(ROOT)/rtl/%,$(ROOT)/build/respin/$$variant/rtl/%,$(VERILOG_FILES))" || status=1; \
+	done; \
+	wait; \
+	for variant in $(RESPIN_VARIANTS); do \
+	  tail -1 $(BUILD_DIR)/signoff/lmm_eco-$$variant.log; \
+	  test "$$(cat $(BUILD_DIR)/signoff/lmm_eco-$$variant.status 2>/dev/null)" = 0 || status=1; \
 	done; \
 	exit $$status
 

@@ -20,7 +20,7 @@ $(CHECKS_DIR)/models/%.v: $(SRAM_DIR)/verilog/%.v
 
 # scan shift through every chain of the final netlist
 SCAN_ODB ?= $(FINAL_ODB)
-SCAN_DIR := $(CHECKS_DIR)/scan
+SCAN_DIR ?= $(CHECKS_DIR)/scan
 scan-shift: $(SRAM_MODELS)
 	@mkdir -p $(SCAN_DIR)
 	@rm -f $(SCAN_DIR)/lmm_final.v $(SCAN_DIR)/chains.hex $(SCAN_DIR)/chains.txt $(SCAN_DIR)/scan.vvp $(SCAN_DIR)/sim.log
@@ -35,7 +35,7 @@ scan-shift: $(SRAM_MODELS)
 	test $$trace -eq 0 && echo "$$summary" | grep -q '^scan-shift: 0 of 20 chains miss'
 
 # four-state run of the RTL from reset: no control output unknown
-XCHECK_DIR := $(CHECKS_DIR)/xcheck
+XCHECK_DIR ?= $(CHECKS_DIR)/xcheck
 xcheck: $(SRAM_MODELS)
 	@mkdir -p $(XCHECK_DIR)
 	@rm -f $(XCHECK_DIR)/xcheck.vvp $(XCHECK_DIR)/report.txt

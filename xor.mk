@@ -1,7 +1,7 @@
 # layer XOR of a metal-only respin against the base: make layer-xor XOR_BASE=... XOR_RESPIN=...
 PYTHON_EXE ?= python3
 XOR_TOP ?= lmm
-XOR_DIR := $(BUILD_DIR)/checks
+XOR_DIR ?= $(BUILD_DIR)/checks
 XOR_TIMEOUT ?= 3600
 XOR_THREADS ?= 3
 

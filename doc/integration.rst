@@ -302,9 +302,9 @@ near a change and the routed database gives each cell's place and master. In
 
 The pivot clamp of the next stepping needs about 25 gates beside the pivot register.
 The flow places three clusters there for it (``spare_r0`` to ``spare_r2``, within
-40 um of the register), which hold four ``nor4_1``, ten ``and2_1``, eight ``nor2_1``,
-two ``or2_1``, two ``inv_1``, one ``mux2_1`` and two ``buf_4`` between them, with a
-tie cell in each. The present routed block predates them and holds none, so they
+40 um of the register), which hold two ``and4_1``, two ``nor4_1``, two ``and2_1``,
+a ``mux2_1``, a ``buf_8``, an ``inv_2``, an ``or2_4``, eight ``nor2_4`` and eight
+``and2_4`` between them, with a tie cell in each. The present routed block predates them and holds none, so they
 come with the next base run. The map lists the ``spare_g`` groups only, and the clusters are found by name in
 the database. In ``eco-6`` the 24 pivot flip-flops lie between (887.3, 1074.4) and
 (966.5, 1126.1) um. The flow keeps 2.5 ns of setup slack from the pivot register into

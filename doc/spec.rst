@@ -728,10 +728,12 @@ within 60 um of the cells it serves. A group holds a nand2_1, a nor2_1, two inv_
 mux2_1, two sdfrtp_1 on ``clk`` and the synchronized engine reset, stitched into the
 chains, and a conb_1 that ties every spare input low. Three further clusters beside
 the pivot register (``spare_r0`` to ``spare_r2``) hold the 25 gates of the pivot clamp
-of the next stepping: four nor4_1, ten and2_1, eight nor2_1, two or2_1, two inv_1, a
-mux2_1 and two buf_4. These cell types lie outside the groups' list because, with the
-listed types alone, the clamp takes 31 gates and more logic levels than its path can
-spare.
+of the next stepping and one more: two and4_1 and two nor4_1 on the pivot flip-flops'
+Q_N outputs, two and2_1, a mux2_1, a buf_8, an inv_2, an or2_4, eight nor2_4 and eight
+and2_4. These cell types lie outside the groups' list because, with the listed types
+alone, the clamp takes 31 gates and more logic levels than its path can spare. The
+per-bit masks have drive 4 because each takes a pivot bit's whole load in the
+reciprocal (about 125 fF). Drive-1 masks and a test on Q missed setup by 3.061 ns.
 
 Standard cells have met1 rails. The grid has met4 straps (vertical) and met5 straps
 (horizontal), none in the notch, and over each macro met5 straps reach the macro's

@@ -26,18 +26,67 @@ foreach bit [lsort -integer [dict keys $pivot]] {
 }
 puts "pivot bits with Q_N: [lsort -integer [dict keys $q_n]]"
 
-# the reciprocal's loads of bits 15:0, scan inputs aside
+# a load whose logic cone comes back to the flop's own D within three levels, and reaches
+# nothing in the reciprocal, is its hold logic (nand3 and o21ai around sdfxtp_1 on bits 7:0)
+proc clamp_hold_logic { iterm flop } {
+  set d [$flop findITerm D]
+  set front [list [$iterm getInst]]
+  set own 0
+  for {set level 0} {$level < 3} {incr level} {
+    set next {}
+    foreach inst $front {
+      foreach pin [$inst getITerms] {
+        if { ![$pin isOutputSignal] || [$pin getNet] eq "NULL" } {
+          continue
+        }
+        foreach load [[$pin getNet] getITerms] {
+          if { [$load isOutputSignal] } {
+            continue
+          }
+          if { [string match u_refactor/u_recip/* [[$load getInst] getName]] } {
+            return 0
+          }
+          if { $load eq $d } {
+            set own 1
+          } elseif { [[$load getInst] findITerm CLK] eq "NULL" } {
+            lappend next [$load getInst]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $own
+}
+
+# the reciprocal's loads of bits 15:0, through repair buffers, scan inputs aside; a load
+# behind an inverter or of any other kind has no place in the clamp, and Q_N, which the
+# masks of bits 14:8 read, must not reach the reciprocal
 set loads {}
 for {set bit 0} {$bit < 16} {incr bit} {
   dict set loads $bit {}
-  foreach iterm [[dict get $q $bit] getITerms] {
-    if { [string match u_refactor/u_recip/* [[$iterm getInst] getName]]
-         && [[$iterm getMTerm] getName] ni {SCD SCE} } {
-      dict lappend loads $bit $iterm
+  foreach load [respin_pivot_loads [dict get $q $bit]] {
+    lassign $load kind iterm
+    switch $kind {
+      recip - recip_buffer { dict lappend loads $bit $iterm }
+      scan {}
+      default {
+        if { [clamp_hold_logic $iterm [dict get $pivot $bit]] } {
+          continue
+        }
+        error "pivot bit $bit: load [[$iterm getInst] getName]/[[$iterm getMTerm] getName] ($kind) is not in the clamp's map"
+      }
     }
   }
   if { [llength [dict get $loads $bit]] == 0 } {
     error "pivot bit $bit has no load in the reciprocal"
+  }
+  if { [dict exists $q_n $bit] && [[dict get $q_n $bit] getNet] ne "NULL" } {
+    foreach load [respin_pivot_loads [[dict get $q_n $bit] getNet]] {
+      if { [lindex $load 0] ne "scan" } {
+        error "pivot bit $bit: Q_N already drives [[[lindex $load 1] getInst] getName]"
+      }
+    }
   }
 }
 

@@ -329,6 +329,45 @@ proc respin_check_flag { } {
 
 # the reciprocal's pivot for every value of pivot bits 23:15 with four patterns of bits 14:0;
 # the reciprocal must take bits 15:0 from the clamp alone
+# Loads of a pivot bit's net, followed through buffers and inverters, as a list of
+# {kind iterm} with kind recip (a data pin in the reciprocal), scan (a scan input), or
+# other. A buffer or inverter outside the reciprocal is reported as recip_buffer or
+# recip_inverter where anything behind it reaches the reciprocal: the flow's repair names
+# its buffers place* or rebuffer*, and puts some of them outside the unit.
+proc respin_buffered { inst } {
+  regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+|inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]
+}
+
+proc respin_pivot_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if { $pin in {SCD SCE} } {
+      lappend loads [list scan $iterm]
+    } elseif { [string match u_refactor/u_recip/* [$inst getName]] } {
+      lappend loads [list recip $iterm]
+    } elseif { [respin_buffered $inst] } {
+      set output [expr { [$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y] }]
+      set kind other
+      if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+        foreach load [respin_pivot_loads [$output getNet]] {
+          if { [string match recip* [lindex $load 0]] } {
+            set kind [expr { [string match *inv* [[$inst getMaster] getName]] ? "recip_inverter" : "recip_buffer" }]
+          }
+        }
+      }
+      lappend loads [list $kind $iterm]
+    } else {
+      lappend loads [list other $iterm]
+    }
+  }
+  return $loads
+}
+
 proc respin_check_clamp { } {
   set q {}
   set q_n {}
@@ -346,10 +385,16 @@ proc respin_check_clamp { } {
   for {set bit 0} {$bit < 24} {incr bit} {
     if { $bit < 16 } {
       set net [respin_net "u_refactor/pivot_clamped\\\[$bit\\\]"]
-      foreach iterm [[dict get $q $bit] getITerms] {
-        if { [string match u_refactor/u_recip/* [[$iterm getInst] getName]]
-             && [[$iterm getMTerm] getName] ni {SCD SCE} } {
-          incr misses
+      set unclamped [list [dict get $q $bit]]
+      if { [dict exists $q_n $bit] } {
+        lappend unclamped [dict get $q_n $bit]
+      }
+      foreach pivot_net $unclamped {
+        foreach load [respin_pivot_loads $pivot_net] {
+          if { [string match recip* [lindex $load 0]] } {
+            puts "clamp: pivot bit $bit still reaches [[[lindex $load 1] getInst] getName] unclamped"
+            incr misses
+          }
         }
       }
     } else {
