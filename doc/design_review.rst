@@ -386,8 +386,23 @@ agree with it.
        words are in flight. Add a testbench assertion that ``handoff_flag`` never
        meets an open coupling transfer. Add an expected flag in the bench that
        counts flagged handoffs not yet delivered.
-     - Nothing yet. It is covered by ``handoff`` once the assertion and the
-       expected flag are in.
+     - The interface description gives the cycles (Register map). The testbench
+       does not reach inside the design, so both checks work from the ports. An
+       assertion fails when a handoff step is loaded (seen at the rise of
+       ``mech_state_ready``) less than 18 cycles after the previous handoff step,
+       which would put its flag among the previous coupling words. The expected
+       flag counts the handoffs that are certainly and possibly not yet delivered,
+       from the loads and the thrusts, and the counter check of every test compares
+       it with ``STATUS``. It is left undecided near a delivery or a clear, which
+       happened at no counter check. ``design`` and ``bench`` of the respin's
+       sign-off pass on ``flag`` and ``both``, and in ``handoff`` the nearest
+       handoff steps were loaded 26 cycles apart. Planted in a copy of the patched
+       RTL and not kept, a tracker that swaps pages with the interpolator busy
+       failed the assertion in ``handoff`` and ``track_ends`` (loads 9 and 10
+       cycles apart), a flag set by every handoff failed the counter checks of ten
+       runs, and a flag never set failed those of ``track_ends``. The assertion
+       takes the last coupling word as 15 cycles after the load, so a flag while
+       the words wait for a free coupling buffer would pass it.
    * - E9
      - No flag test moves the second handoff across the delivery cycle of the first
        set, and "a read returns the flag as it stood before the edge" is not tested.
@@ -399,7 +414,16 @@ agree with it.
        handoff one cycle before, in and after the delivery cycle that
        ``REFACTOR_CYCLES`` gives, and expect 1, 0 and 0. Decide a STATUS read in the
        handoff's own cycle, and expect 0, then 1 on the next read.
-     - ``handoff`` once these cases are in.
+     - ``handoff`` on ``flag`` and ``both`` (``bench`` of the respin's sign-off).
+       With ``REFACTOR_CYCLES`` at 82 for the first handoff alone, the second state
+       is taken 81, 82 and 83 cycles after the first, both handoffs moving up into an
+       idle front stage, and the flag reads 1, 0 and 0. The first delay at which a
+       ``SLOT1_PAGE`` read shows the second swap places a ``STATUS`` read in the
+       handoff's cycle, which returns 0 and the next read 1, and a read one cycle
+       later returns 1. Planted in a copy of the patched RTL and not kept,
+       ``refactor_busy`` delayed by one cycle failed only the case in the delivery
+       cycle, and the handoff ORed into the read failed only the read in the
+       handoff's cycle.
    * - E10
      - The directed clamp cases place only D1 of slot 0. With the chosen block, D1 is
        2^8 A11 - 2^3 T0, always a multiple of 8, so the masks of bits 2:0 never
@@ -411,8 +435,13 @@ agree with it.
      - Add a case whose pivot has ones in bits 2:0 at 32767 and -32767, for example
        D2 of a 3 x 3 block, where the rounded sums reach odd values. Add one case
        on a later pivot (D5).
-     - ``pivots`` once the cases are in. Gate-level simulation of the respin
-       netlists also covers it (E4).
+     - ``pivots`` on ``both`` (``bench`` of the respin's sign-off): D2 = 32767 and
+       D2 = -32767 of a 3 x 3 block, and D5 = -32761 from the upper segment's block,
+       each checked against the reference model's pivot and reciprocal and over 14
+       steps. The model's own test passes. A clamp that masks bits 14:3 alone,
+       planted in a copy of the patched RTL and not kept, failed all three cases (14
+       steps each) and none of the older ones. Gate-level simulation of the respin
+       netlists waits for the routed respin (E4) and was not run.
    * - E11
      - ``ID`` stays 0x4C4D4D01 in every stepping. STATUS bit 3 reads 0 on the base and
        on a respin without an overrun, and the clamp changes the step results for

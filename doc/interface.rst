@@ -304,6 +304,41 @@ clears it. Its reset value is 0. A handoff and a clear in the same cycle leave i
 because a handoff is never repeated. A read returns the flag as it stood before the
 edge, without the handoff of the same cycle.
 
+``refactor_busy`` (``STATUS`` bit 5) is 1 from the cycle in which the last coupling
+word of a handoff arrives until the cycle before that set's factor delivery. In the
+delivery cycle it is 0, unless the coupling words of the next set are all in by then.
+For a handoff flagged in cycle :math:`t` and delivered in cycle :math:`t+n`, where
+:math:`n` is the count of ``REFACTOR_CYCLES``, the cycles are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - handoff flag, page swaps granted
+     - :math:`t`
+   * - step record loaded by the tracker (``mech_state_ready`` rises in the next
+       cycle)
+     - :math:`t+1`, or :math:`t+2` for a downward handoff whose state found the front
+       stage idle, and :math:`t+4` for the first step after ``run``
+   * - last coupling word, ``refactor_busy`` rises
+     - 15 cycles after the load (:math:`t+16` or :math:`t+17`, :math:`t+19` for the
+       first step after ``run``), later while both coupling buffers are full
+   * - factor delivery, ``refactor_busy`` falls
+     - :math:`t+n`, at least 66 cycles after the last coupling word
+   * - ``mech_thrust_valid`` of the handoff step
+     - at least 40 cycles after delivery, exactly 40 when the step waits only for its
+       factor set
+
+The tracker swaps pages only while the interpolator is idle and its step register is
+empty. The interpolator stays busy from taking a handoff step until it has read the
+step's samples, at least 10 cycles after the last coupling word. A handoff is
+therefore never flagged while the previous handoff's coupling words are in flight. It
+sets ``handoff_overrun`` when it is flagged before the delivery cycle of the previous
+set, and it leaves the flag as it is when it is flagged in that cycle or later. The
+cycles above were read from the RTL. In the ``handoff`` run of the respin's testbench
+the nearest two handoff steps were loaded 26 cycles apart.
+
 Starting
 ~~~~~~~~
 

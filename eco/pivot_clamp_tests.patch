@@ -13,7 +13,7 @@
  
    int seed;
    int seg_style [0:255];
-+  logic [15:0] singular_block [0:255][0:2];
++  logic [15:0] singular_block [0:255][0:5];
    int table_style;
    int mover_span;
  
@@ -21,9 +21,9 @@
        return h[15:0];
      if (style == STYLE_ZERO)
        return 16'h0000;
-+    // entries (0,0), (1,0) and (1,1) of a near-singular own block, every other entry off the diagonal 0
-+    if (style == STYLE_SINGULAR && !coupling && row < 2 && column < 2)
-+      return singular_block[seg][row + column];
++    // own block of a near-singular segment, lower triangle row by row as ind_word asks for it
++    if (style == STYLE_SINGULAR && !coupling)
++      return singular_block[seg][row * (row + 1) / 2 + column];
 +    if (style == STYLE_DECOUPLED || style == STYLE_SINGULAR)
 +      return (!coupling && row == column) ? 16'h3000 + 16'(h[10:0]) : 16'h0000;
      if (!coupling && row == column) begin
@@ -47,7 +47,7 @@
        return {narrow(h >> 16, 9), narrow(h, 14)};
      if (seg_style[seg] == STYLE_LIMITS)
        return {h[31] ? 16'h7FFF : 16'h8000, h[0] ? 16'h7FFF : 16'h8000};
-@@ -1606,6 +1614,86 @@
+@@ -1606,6 +1614,122 @@
      go_to_pair(64, 63, 8);
      stop_feed();
      check_counters("pivots");
@@ -58,7 +58,7 @@
 +  // with its sign, zero counts as positive, and exactly 2^15 is kept. With A00 = 0.5, D1 of the block
 +  // [A00 A10; A10 A11] is 2^8 A11 - 2^3 T0 (Refactorization), so A10 is searched for a T0 that lets A11
 +  // place D1 exactly on the wanted value.
-+  function automatic bit singular_entries(int pivot, output logic [15:0] entries [0:2]);
++  function automatic bit singular_entries(int pivot, output logic [15:0] entries [0:5]);
 +    logic signed [23:0] mantissa;
 +    logic [4:0] shift;
 +    logic signed [23:0] column;
@@ -72,9 +72,29 @@
 +      term = scl(acc_t'(square), mantissa, shift, 26);
 +      rest = longint'(pivot) + 8 * longint'(term);
 +      if (rest % 256 == 0 && rest / 256 < 32768) begin
-+        entries[0] = 16'sd16384;
-+        entries[1] = 16'(a10);
-+        entries[2] = 16'(rest / 256);
++        entries = '{16'sd16384, 16'(a10), 16'(rest / 256), 16'd0, 16'd0, 16'h3000};
++        return 1'b1;
++      end
++    end
++    return 1'b0;
++  endfunction
++
++  // D1 and D2 multiples of 8 leave bits 2:0 of the clamp untried. With A00 = A11 = 0.5 and A10 = A21 = 0,
++  // D2 of the 3 x 3 block is 2^8 A22 - rnd_20(l20 c20), where the product of A20's factor and column
++  // reaches odd values, so A20 is searched for one that lets A22 place D2 exactly.
++  function automatic bit third_pivot_entries(int pivot, output logic [15:0] entries [0:5]);
++    logic signed [23:0] mantissa;
++    logic [4:0] shift;
++    logic signed [23:0] column;
++    s24_t factor;
++    longint rest;
++    recip(24'sd16384 <<< 8, mantissa, shift);
++    for (int a20 = 1; a20 < 16384; a20++) begin
++      column = 24'(a20 <<< 8);
++      factor = scl(acc_t'(column), mantissa, shift, 26);
++      rest = longint'(pivot) - longint'(rnd(-(acc_t'(factor) * acc_t'(column)), 20));
++      if (rest % 256 == 0 && rest / 256 >= -32768 && rest / 256 < 32768) begin
++        entries = '{16'sd16384, 16'd0, 16'sd16384, 16'(a20), 16'd0, 16'(rest / 256)};
 +        return 1'b1;
 +      end
 +    end
@@ -82,31 +102,45 @@
 +  endfunction
 +
 +  task automatic test_pivot_clamp();
-+    int pivots [6] = '{32760, -32760, 0, 32768, -32768, 32776};
-+    string names [6] = '{"just below 2^15", "just above -2^15", "zero", "exactly 2^15", "exactly -2^15", "just above 2^15"};
++    int pivots [9] = '{32760, -32760, 0, 32768, -32768, 32776, 32767, -32767, -32761};
++    int columns [9] = '{1, 1, 1, 1, 1, 1, 2, 2, 5};
++    string names [9] = '{"just below 2^15", "just above -2^15", "zero", "exactly 2^15", "exactly -2^15", "just above 2^15",
++                         "2^15 - 1", "-(2^15 - 1)", "-(2^15 - 7) on D5"};
 +    logic signed [23:0] expected_mantissa;
 +    logic [4:0] expected_shift;
 +    longint mismatches;
 +    int seg;
++    int singular;
++    int column;
 +    int clamped;
++    bit found;
 +
 +    // small inputs, so that the scaled results stay in range
 +    table_style = STYLE_NORMAL;
 +    volt_amplitude = 256;
 +    velocity_mode = 0;
 +    load_tables();
-+    for (int index = 0; index < 6; index++) begin
++    // D1 and D2 come from the lower segment's block and D5 from the upper one's, all couplings 0
++    for (int index = 0; index < 9; index++) begin
 +      seg = 120 + 2 * index;
-+      seg_style[seg] = STYLE_SINGULAR;
++      singular = (columns[index] == 5) ? seg + 1 : seg;
++      seg_style[seg] = STYLE_DECOUPLED;
 +      seg_style[seg + 1] = STYLE_DECOUPLED;
-+      if (!singular_entries(pivots[index], singular_block[seg]))
-+        fail($sformatf("pivot clamp: no block found for D1 = %0d", pivots[index]));
++      seg_style[singular] = STYLE_SINGULAR;
++      if (columns[index] == 1)
++        found = singular_entries(pivots[index], singular_block[singular]);
++      else
++        found = third_pivot_entries(pivots[index], singular_block[singular]);
++      if (!found)
++        fail($sformatf("pivot clamp: no block found for D%0d = %0d", columns[index], pivots[index]));
 +    end
-+    load_seg_table(120, 132);
++    load_seg_table(120, 138);
 +
 +    // each case starts its own pair from reset, so that no current carries over from another case
-+    for (int index = 0; index < 6; index++) begin
++    for (int index = 0; index < 9; index++) begin
 +      seg = 120 + 2 * index;
++      singular = (columns[index] == 5) ? seg + 1 : seg;
++      column = columns[index];
 +      engine_reset(engine_reset_min_ns);
 +      settle();
 +      expect_restart($sformatf("pivot clamp %s", names[index]));
@@ -118,17 +152,19 @@
 +      clamped = (pivots[index] >= 0 && pivots[index] < 32768) ? 32768 :
 +                (pivots[index] < 0 && pivots[index] > -32768) ? -32768 : pivots[index];
 +      recip(24'(clamped), expected_mantissa, expected_shift);
-+      if (model.lower_segment != seg || model.pivot[1] != 24'(pivots[index]))
-+        fail($sformatf("pivot clamp %s: the reference has pair %0d and D1 = %0d, expected pair %0d and D1 = %0d",
-+                       names[index], model.lower_segment, model.pivot[1], seg, pivots[index]));
-+      else if (model.recip_mantissa[1] != expected_mantissa || model.recip_shift[1] != expected_shift)
-+        fail($sformatf("pivot clamp %s: the reference takes r1 = (%0d, %0d), recip(%0d) is (%0d, %0d)", names[index],
-+                       model.recip_mantissa[1], model.recip_shift[1], clamped, expected_mantissa, expected_shift));
++      if (model.lower_segment != seg || model.pivot[column] != 24'(pivots[index]))
++        fail($sformatf("pivot clamp %s: the reference has pair %0d and D%0d = %0d, expected pair %0d and D%0d = %0d",
++                       names[index], model.lower_segment, column, model.pivot[column], seg, column, pivots[index]));
++      else if (model.recip_mantissa[column] != expected_mantissa || model.recip_shift[column] != expected_shift)
++        fail($sformatf("pivot clamp %s: the reference takes r%0d = (%0d, %0d), recip(%0d) is (%0d, %0d)", names[index], column,
++                       model.recip_mantissa[column], model.recip_shift[column], clamped, expected_mantissa, expected_shift));
 +      if (step_mismatches != mismatches)
-+        fail($sformatf("pivot clamp %s: %0d steps of pair %0d differ from the reference with D1 = %0d taken as %0d",
-+                       names[index], step_mismatches - mismatches, seg, pivots[index], clamped));
-+      $display("pivot clamp %s: D1 = %0d taken as %0d, A = (%0d, %0d, %0d)", names[index], pivots[index], clamped,
-+               $signed(singular_block[seg][0]), $signed(singular_block[seg][1]), $signed(singular_block[seg][2]));
++        fail($sformatf("pivot clamp %s: %0d steps of pair %0d differ from the reference with D%0d = %0d taken as %0d",
++                       names[index], step_mismatches - mismatches, seg, column, pivots[index], clamped));
++      $display("pivot clamp %s: D%0d = %0d taken as %0d, block of segment %0d (%0d, %0d, %0d, %0d, %0d, %0d)", names[index],
++               column, pivots[index], clamped, singular, $signed(singular_block[singular][0]), $signed(singular_block[singular][1]),
++               $signed(singular_block[singular][2]), $signed(singular_block[singular][3]), $signed(singular_block[singular][4]),
++               $signed(singular_block[singular][5]));
 +      check_counters($sformatf("pivot clamp %s", names[index]));
 +    end
    endtask
