@@ -58,3 +58,34 @@ respin-both: $(RESPIN_BOTH_DIR)/6_1_fill.odb
 	LMM_SPARE_MAP=$(RESPIN_REPORTS)/$(RESPIN_BOTH)/spare_map.txt \
 	$(OPENROAD) -exit -no_init $(ROOT)/flow/respin_map.tcl
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(RESPIN_BOTH) variant-finish
+
+# clock arrival at every register and SRAM clock pin of a respin against its base, at
+# ss_100C_1v60 with max RC and ff_n40C_1v95 with min RC, one session per corner; the SPEF
+# of each database is the pair that 'make extract' writes beside it
+ARRIVALS_BASE ?= $(RESPIN_BASE)/6_final.odb
+ARRIVALS_RESPIN ?= $(RESPIN_FLAG_DIR)/6_final.odb
+ARRIVALS_BASE_SPEF ?= $(basename $(ARRIVALS_BASE))
+ARRIVALS_RESPIN_SPEF ?= $(basename $(ARRIVALS_RESPIN))
+ARRIVALS_DIR ?= $(RESPIN_REPORTS)/clock_arrivals
+# largest difference allowed at a sink, in ps
+ARRIVALS_TOLERANCE ?= 1
+
+.PHONY: clock-arrivals
+clock-arrivals:
+	@mkdir -p $(ARRIVALS_DIR)
+	status=0; jobs=; \
+	for corner in ss_100C_1v60:max ff_n40C_1v95:min; do \
+	  LMM_ROOT=$(ROOT) LMM_VIEWS_DIR=$(VIEWS_DIR) LMM_CORNER=$${corner%:*} LMM_ARRIVALS_DIR=$(ARRIVALS_DIR) \
+	  LMM_ARRIVALS_TOLERANCE=$(ARRIVALS_TOLERANCE) \
+	  LMM_BASE_ODB=$(ARRIVALS_BASE) LMM_BASE_SPEF=$(ARRIVALS_BASE_SPEF)_$${corner#*:}.spef \
+	  LMM_RESPIN_ODB=$(ARRIVALS_RESPIN) LMM_RESPIN_SPEF=$(ARRIVALS_RESPIN_SPEF)_$${corner#*:}.spef \
+	  $(OPENROAD) -exit -no_init -threads 2 $(ROOT)/scripts/clock_arrivals.tcl \
+	    > $(ARRIVALS_DIR)/clock_arrivals_$${corner%:*}.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  grep -q '^clock-arrivals: ok' $(ARRIVALS_DIR)/clock_arrivals_$$corner.log || status=1; \
+	  grep '^clock-arrivals:' $(ARRIVALS_DIR)/clock_arrivals_$$corner.log || echo "clock-arrivals: FAIL $$corner: no result line"; \
+	done; \
+	exit $$status

@@ -95,20 +95,48 @@ if { [llength $unguided] > 0 } {
   error "[llength $unguided] nets to route have no global route: $unguided"
 }
 
+# a report left by an earlier run is removed, so that the one read below is this run's
 set drc [file rootname $::env(LMM_RESPIN_OUT)]_drc.rpt
-detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc
-# the router writes the report only with violations; one it writes must name each of them
-set violations 0
-if { [file exists $drc] } {
-  set report [open $drc]
-  set text [read $report]
-  close $report
-  set violations [regexp -all -line {^\s*violation type:} $text]
-  if { $violations == 0 && [string trim $text] ne "" } {
-    error "no violation read from $drc, which is not empty"
-  }
+file delete -force $drc
+utl::redirectStringBegin
+set failed [catch { detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc } message]
+set output [utl::redirectStringEnd]
+puts $output
+if { $failed } {
+  error "detailed route failed: $message"
 }
-puts "detailed route violations: $violations"
+
+# The router's own count after its last iteration. Lines of the redirected output can come
+# interleaved from two threads (seen as "Number of violatio of violations = 1."), so the
+# count is taken only where it follows the start of the last iteration.
+set starts [regexp -all -inline -indices -line {^\[INFO DRT-0195\] Start } $output]
+set counts [regexp -all -inline -indices -line {^\[INFO DRT-0199\]\s+Number of violations = ([0-9]+)\.\s*$} $output]
+set complete [regexp -all -inline -indices -line {^\[INFO DRT-0198\] Complete detail routing\.} $output]
+if { [llength $starts] == 0 || [llength $counts] == 0 || [llength $complete] == 0 } {
+  error "detailed route output has no iteration start, violation count or completion line"
+}
+set last_start [lindex $starts end 0]
+set last_count [lindex $counts end-1 0]
+if { $last_count < $last_start || [lindex $complete end 0] < $last_count } {
+  error "detailed route output has no readable violation count for its last iteration"
+}
+set router_violations [string range $output {*}[lindex $counts end]]
+
+# the report, empty on a clean run, must name each violation that the router counted
+if { ![file exists $drc] } {
+  error "detailed route wrote no report $drc"
+}
+set report [open $drc]
+set text [read $report]
+close $report
+set violations [regexp -all -line {^\s*violation type:} $text]
+if { $violations == 0 && [string trim $text] ne "" } {
+  error "no violation read from $drc, which is not empty"
+}
+puts "detailed route violations: $router_violations counted by the router, $violations in $drc"
+if { $router_violations != $violations } {
+  error "the router counted $router_violations violations and its report holds $violations"
+}
 set antennas [check_antennas -report_file [file rootname $::env(LMM_RESPIN_OUT)]_antenna.rpt]
 puts "antenna violations: $antennas"
 puts [format "routed in %d s" [expr { [clock seconds] - $start }]]
