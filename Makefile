@@ -227,20 +227,28 @@ flow-repair: flow-physical
 
 flow-routes: flow-repair
 	$(STAGE) routes $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS) \
-	  $(REPAIR_RESULTS)/repair.inputs $(addprefix $(ROOT)/flow/,repair_routes.tcl repair_lib.tcl sta_setup.tcl route.tcl extract.tcl) -- \
+	  $(REPAIR_RESULTS)/repair.inputs $(addprefix $(ROOT)/flow/,repair_routes.tcl repair_lib.tcl sta_setup.tcl port_skew.tcl route.tcl extract.tcl) -- \
 	  $(MAKE) --no-print-directory routes
 
-# the whole sign-off run: the base and its metal-only respin side by side once the base is
-# routed; every part runs, and any miss that signoff/pending does not list fails the run
+# the whole sign-off run: the respin of both variants is built once the base is routed,
+# then the base and the respin are signed off side by side; every part runs, and any miss
+# that signoff/pending does not list fails the run. A respin routed beside a sign-off ran
+# out of memory (12 GB for the router), so the two do not overlap, and the sign-off
+# sessions share the cores.
 OWN_CHECK := $(ROOT)/scripts/own_check.sh
 OWN_CHECKS := scan-shift xcheck spare-check utilization
+SIGNOFF_JOBS ?= 8
+RESPIN_SIGNOFF_JOBS ?= 6
 signoff: flow-routes
-	$(MAKE) --no-print-directory -k -j2 signoff-base signoff-respin
+	@status=0; \
+	$(MAKE) --no-print-directory -k respin-build || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-base signoff-respin || status=1; \
+	exit $$status
 
-.PHONY: signoff-base signoff-respin
+.PHONY: respin-build signoff-base signoff-respin
 signoff-base:
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(OWN_CHECKS); do $(OWN_CHECK) $$check $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
@@ -248,19 +256,21 @@ signoff-base:
 # its own, with the layer XOR against the base, the scan shift and the four-state run
 RESPIN_SIGNOFF_CONFIG := signoff/lmm_eco.toml
 RESPIN_VARIANTS := flag both
-signoff-respin:
+respin-build:
 	@status=0; \
 	for variant in $(RESPIN_VARIANTS); do \
 	  $(MAKE) --no-print-directory respin-synth RESPIN=$$variant || status=1; \
 	done; \
 	$(MAKE) --no-print-directory respin || status=1; \
+	exit $$status
+
+signoff-respin:
+	@status=0; \
+	mkdir -p $(BUILD_DIR)/signoff; \
 	for variant in $(RESPIN_VARIANTS); do \
-	  mkdir -p $(BUILD_DIR)/signoff; \
-	  { $(SIGNOFF) run $(RESPIN_SIGNOFF_CONFIG) -D variant=$$variant --out $(BUILD_DIR)/signoff/lmm_eco-$$variant \
-	      > $(BUILD_DIR)/signoff/lmm_eco-$$variant.log 2>&1; \
-	    echo $$? > $(BUILD_DIR)/signoff/lmm_eco-$$variant.status; } & \
-	done; \
-	for variant in $(RESPIN_VARIANTS); do \
+	  $(SIGNOFF) run $(RESPIN_SIGNOFF_CONFIG) -D variant=$$variant -j $(RESPIN_SIGNOFF_JOBS) \
+	    --out $(BUILD_DIR)/signoff/lmm_eco-$$variant > $(BUILD_DIR)/signoff/lmm_eco-$$variant.log 2>&1 || status=1; \
+	  tail -1 $(BUILD_DIR)/signoff/lmm_eco-$$variant.log; \
 	  results=$(FLOW_WORK)/results/sky130hd/lmm/respin_$$variant; \
 	  $(OWN_CHECK) layer-xor-$$variant $(MAKE) --no-print-directory layer-xor XOR_DIR=$(CHECKS_DIR)/respin_$$variant \
 	    XOR_BASE=$(FINAL_RESULTS)/6_final.gds XOR_RESPIN=$$results/6_final.gds || status=1; \
@@ -268,11 +278,6 @@ signoff-respin:
 	    SCAN_DIR=$(CHECKS_DIR)/respin_$$variant/scan || status=1; \
 	  $(OWN_CHECK) xcheck-$$variant $(MAKE) --no-print-directory xcheck XCHECK_DIR=$(CHECKS_DIR)/respin_$$variant/xcheck \
 	    VERILOG_FILES="$(patsubst $(ROOT)/rtl/%,$(ROOT)/build/respin/$$variant/rtl/%,$(VERILOG_FILES))" || status=1; \
-	done; \
-	wait; \
-	for variant in $(RESPIN_VARIANTS); do \
-	  tail -1 $(BUILD_DIR)/signoff/lmm_eco-$$variant.log; \
-	  test "$$(cat $(BUILD_DIR)/signoff/lmm_eco-$$variant.status 2>/dev/null)" = 0 || status=1; \
 	done; \
 	exit $$status
 

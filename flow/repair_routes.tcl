@@ -22,6 +22,40 @@ lmm_snapshot
 remove_fillers
 source $::env(LMM_ROOT)/flow/route.tcl
 global_route -start_incremental
+
+# Antenna diodes on an input port's net stay there when the repair round puts a buffer
+# beside the pin, so that the port's driver still sees the whole run and its diodes
+# (test_mode in run clean-6: 21 diodes, 1.661 ns against 1.5 at ss_100C_1v60). They go to
+# the buffer's output, which now carries the run.
+set diodes_moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set port_buffer "NULL"
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if { [string match port_buffer_* $name] } {
+      set port_buffer [$iterm getInst]
+    } elseif { [string match *__diode_* [[[$iterm getInst] getMaster] getName]] } {
+      lappend diodes $iterm
+    }
+  }
+  if { $port_buffer eq "NULL" || [llength $diodes] == 0 } {
+    continue
+  }
+  set inner [[$port_buffer findITerm X] getNet]
+  foreach iterm $diodes {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  puts "port [$bterm getName]: [llength $diodes] antenna diodes moved to [$inner getName]"
+  incr diodes_moved [llength $diodes]
+}
+puts "antenna diodes moved off port nets: $diodes_moved"
+
 # no cell or net may change between the estimate and the repair (EST-0104)
 estimate_parasitics -placement
 read_spef -corner slow $::env(LMM_STA_SPEF_MAX)
@@ -37,6 +71,8 @@ report_worst_slack -min
 lmm_read_mode shift
 report_worst_slack -max
 report_worst_slack -min
+lmm_read_mode func
+source $::env(LMM_ROOT)/flow/port_skew.tcl
 lmm_read_mode flow
 lmm_restore_spares
 lmm_legalize

@@ -1,0 +1,134 @@
+# Port registers whose clock still arrives more than 0.4 ns from their clock's mean after the
+# repair round move to the nearest leaf buffer of their tree whose arrival brings them within
+# 0.2 ns of it. The round's port clock scan lists only early registers, and in run clean-6
+# two bank read-data registers on one late leaf (u_bank_ind0/p1_rdata[22], 0.604 ns after
+# the mean) broke the port skew limit of 0.5 ns.
+set skew_limit 0.4
+set skew_target 0.2
+set leaf_reach [expr { 300 * [$block getDbUnitsPerMicron] }]
+
+proc lmm_rise_arrival { pin } {
+  set arrival [get_property $pin arrival_max_rise]
+  if { ![string is double -strict $arrival] } {
+    return ""
+  }
+  return $arrival
+}
+
+# registers on port paths, the resets, scan_en and test_mode aside
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if { [get_full_name $port] ni {rst_n ring_rst_n scan_en test_mode} } {
+    lappend data_inputs $port
+  }
+}
+set port_registers {}
+foreach end [sta::find_timing_paths -from $data_inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+  set pin [get_property $end endpoint]
+  if { ![$pin is_top_level_port] } {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+foreach end [sta::find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+  set pin [get_property $end startpoint]
+  if { ![$pin is_top_level_port] } {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+if { [dict size $port_registers] == 0 } {
+  error "no register on a port path: the port skew scan found no paths"
+}
+
+# leaf buffers by tree
+set leaves {}
+foreach inst [$block getInsts] {
+  if { [regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] all tree] } {
+    dict lappend leaves $tree $inst
+  }
+}
+
+# a leaf's arrival is the mean over the register clock pins on its net
+proc lmm_leaf_arrival { inst } {
+  set net [[$inst findITerm X] getNet]
+  if { $net eq "NULL" || ![dict exists $::sink_arrivals [$net getName]] } {
+    return ""
+  }
+  set arrivals [dict get $::sink_arrivals [$net getName]]
+  expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }
+}
+
+set skew_moved 0
+set sink_arrivals {}
+foreach clock [all_clocks] {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical -quiet */CLK] {
+    set clocks [get_property $pin clocks]
+    if { [llength $clocks] != 1 || [get_full_name $clocks] ne [get_full_name $clock] } {
+      continue
+    }
+    set arrival [lmm_rise_arrival $pin]
+    if { $arrival ne "" } {
+      set sum [expr { $sum + $arrival }]
+      incr count
+      dict lappend sink_arrivals [[[sta::sta_to_db_pin $pin] getNet] getName] $arrival
+    }
+  }
+  if { $count == 0 } {
+    error "no register clock pin of [get_full_name $clock] has an arrival"
+  }
+  set mean [expr { $sum / $count }]
+  puts [format "%s: mean arrival %.3f ns over %d registers" [get_full_name $clock] $mean $count]
+
+  dict for {name flag} $port_registers {
+    set pin [get_pins -quiet "$name/CLK"]
+    if { $pin eq "" } {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if { [llength $clocks] != 1 || [get_full_name $clocks] ne [get_full_name $clock] } {
+      continue
+    }
+    set arrival [lmm_rise_arrival $pin]
+    if { $arrival eq "" || abs($arrival - $mean) <= $skew_limit } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver "NULL"
+    foreach load [[$iterm getNet] getITerms] {
+      if { [$load isOutputSignal] } {
+        set driver [$load getInst]
+      }
+    }
+    if { $driver eq "NULL" || ![regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$driver getName] all tree] } {
+      puts [format "port register %s at %.3f ns against a mean of %.3f: not on a leaf, left" $name $arrival $mean]
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set best "NULL"
+    set best_distance 0
+    foreach inst [dict get $leaves $tree] {
+      set leaf_arrival [lmm_leaf_arrival $inst]
+      if { $leaf_arrival eq "" } {
+        continue
+      }
+      lassign [$inst getLocation] lx ly
+      set distance [expr { abs($lx - $x) + abs($ly - $y) }]
+      if { abs($leaf_arrival - $mean) < $skew_target && $distance <= $leaf_reach
+           && ($best eq "NULL" || $distance < $best_distance) } {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if { $best eq "NULL" } {
+      puts [format "port register %s at %.3f ns against a mean of %.3f: no leaf within reach, left" $name $arrival $mean]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm X] getNet]
+    puts [format "port register %s at %.3f ns against a mean of %.3f: from %s to %s, %.1f um away" $name \
+      $arrival $mean [$driver getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    incr skew_moved
+  }
+}
+puts "port registers moved for skew: $skew_moved"
