@@ -75,7 +75,8 @@ recorded under ``runs/``.
        south, 40 um to a core edge), none is flush with the core edge, and the south
        row was refitted.
      - the floorplan check in CI, and global routing without overflow in the first
-       full pass (run ``grt-base-5``) and in the clean-checkout run ``clean-4``
+       full pass (run ``grt-base-5``) and in the clean-checkout runs ``clean-4`` and
+       ``clean-6``
    * - R6
      - The mechanical model needs the thrust of step :math:`n` to compute the state
        of step :math:`n+1`. With the thrust at the end of a step, step :math:`n+1`
@@ -136,7 +137,9 @@ recorded under ``runs/``.
        spare-check`` in the clean-checkout run ``signoff-clean2``), and 6.94% with
        52 cells after the electrical pass (``signoff-eco6``); with groups placed by a
        cover of the logic, 5.70% in 508 groups with 81 cells beyond 60 um in the
-       clean-checkout run ``clean-4`` (``signoff-clean4``), still open
+       clean-checkout run ``clean-4`` (``signoff-clean4``), and 5.75% in 505 groups
+       with 61 cells beyond 60 um in the uninterrupted clean-checkout run
+       ``clean-6`` (``make spare-check`` in that run), still open
    * - R12
      - The core was sized from netlist and macro area only. Taps (about 0.05 mm2)
        and spares bring the placed utilization to about 46.3%.
@@ -151,7 +154,7 @@ recorded under ``runs/``.
      - low
      - The limit is 3% of the supply of the analysis corner.
      - the sign-off ``ir`` check, 0.31% on each rail (runs ``signoff-full1``,
-       ``signoff-clean2`` and ``signoff-clean4``)
+       ``signoff-clean2``, ``signoff-clean4`` and ``signoff-clean6``)
    * - S1
      - Slot 0 holds segment 4 and slot 1 segment 5, and the mover enters segment 6.
        If the incoming slot keeps segment 4's currents and stored derivatives, the
@@ -254,7 +257,10 @@ agree with it.
        whole load in the reciprocal, 125 fF with a 3.5 ns slew (2.76 ns), and the
        pivot flop's ``Q`` drives 128 fF (2.03 ns) once the cluster's inputs hang on
        it. The clusters need output gates of drive 4 beside the reciprocal's loads.
-       That is a base change, so the clamp is open until the next base run.
+       The clusters of the base now hold drive-4 masks and read the test on the
+       pivot flip-flops' ``Q_N`` (run ``clean-6``). The clamp on that base was not
+       routed, because its router ran out of memory beside the base's sign-off, so
+       its slack is not yet measured.
    * - E2
      - The clamp has only been built on a scratch database whose clusters were laid
        over existing cells. It was never legal, routed or timed, and ``respin_both``
@@ -337,7 +343,12 @@ agree with it.
        fails the part. Keep both variants signed off, because which one ships
        depends on the customer's approval of the clamp. Record the figures once they
        pass.
-     - Nothing yet. A whole ``make signoff`` run covers it.
+     - ``make signoff`` now builds both respin variants once the base is routed, then
+       signs off the base and each variant with their own checks (layer XOR, scan
+       shift and four-state run on each respin). A first try ran the respin's router
+       beside the base's sign-off, and the kernel stopped the router at 12 GB, so the
+       respin is now built before the sign-offs. No complete run with the respin part
+       has been made.
    * - E6
      - ``respin_clamp.tcl`` moves only the loads of pivot Q whose instances are named
        ``u_refactor/u_recip/*``, and ``respin_check_clamp`` only counts such loads
@@ -351,8 +362,16 @@ agree with it.
        those that reach the reciprocal, and fail on any load that is not a clamp
        gate, the flop's own hold logic or a scan input. Show the check failing once
        on a copy with one reciprocal load left behind a buffer.
-     - Nothing yet. It is covered by the clamp's logic check once extended, and by
-       ``equiv`` of the respin (E4).
+     - ``respin_clamp.tcl`` follows each load of bits 15:0 through buffers and
+       inverters outside the reciprocal, moves the reciprocal's loads and the buffers
+       that lead to them, accepts the hold logic of bits 7:0 (a cone that comes back
+       to the flop's own D within three levels) and scan inputs, and fails on any
+       other load and on a loaded ``Q_N``. ``respin_check_clamp`` counts every
+       reciprocal load still reached from ``Q`` or ``Q_N`` of those bits. On the
+       final database of ``clean-5`` the trace found, for each bit, the reciprocal's
+       loads, a scan input and, on bits 7:0, the hold logic, with no other load. The
+       check has not yet been seen to fail on a planted load, because no clamp has
+       been built on a base with the new clusters.
    * - E7
      - The clusters ``spare_r0`` to ``spare_r2`` hold ``nor4_1``, ``and2_1``,
        ``or2_1`` and ``buf_4``. The statement of work (Targets) lists spare groups of

@@ -417,3 +417,112 @@ are nor2_1 and and2_1 that drive each pivot bit's whole load in the reciprocal
 128 fF (2.03 ns) with the clusters' inputs on it. The reserve of 2.5 ns is not what
 limits it. Output gates of drive 4 beside the loads need a new base, so the clamp
 stays open.
+
+Clock trunks, rounded reports and the clamp's drive (run ``clean-6``)
+---------------------------------------------------------------------
+
+Three causes from ``clean-5`` and ``respin-try4`` were fixed before this run:
+
+* The tree builder hangs a few registers on trunk nets, whose other loads are leaf
+  buffers. The repair round's rule for registers on level nets matched only the names
+  ``clkbuf_N_M_0_*`` and so missed the ``clkbuf_N_M__f_*`` trunks.
+  ``u_tracker/step_pos[9]`` therefore took the trunk's slew (298.63 ps), and
+  ``u_lanes/volt[41]`` was clocked a level early (0.590 ns). Every register on a net
+  that also feeds a leaf buffer now moves to the nearest leaf of its tree, once right
+  after the tree is built and again in the repair round. A register that moved is
+  left out of the round's delay buffers (``flow/trunk_registers.tcl``).
+* The drive-buffer pass read ``report_check_types`` at two digits and compared the
+  rounded figures. ``u_table_entry/u_macro/dout1[21]`` read 0.03 against 0.03, was
+  over by 3.5 fF in fact, and was left. The pass now reads five digits and takes every
+  line marked VIOLATED.
+* The clamp clusters now hold drive-4 masks (eight ``nor2_4``, eight ``and2_4``, an
+  ``or2_4``), a ``buf_8`` and an ``inv_2``. The test of bits 22:15 reads the pivot
+  flip-flops' ``Q_N``, which carry no other load, with two ``and4_1`` and two
+  ``nor4_1`` (``flow/spares.tcl``, ``flow/respin_clamp.tcl``).
+
+The repair round is now named ``repair`` (``make repair``, variant ``repair``) and
+its scripts ``flow/repair*.tcl``.
+
+``make signoff`` then ran uninterrupted in an empty clone of d6ec8f2 with an empty
+``HOME`` at twelve threads, from 07:18 to 12:01 (283 min). Two helper jobs shared the
+machine during detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - minutes
+   * - synthesis, placement, tree
+     - 2, 20, 5
+   * - global route with its repair and antenna repair
+     - 15
+   * - detailed route to 0 violations, antenna repair and its reroutes, finish
+     - 58, 32
+   * - extraction, repair round, its final report and GDS
+     - 63
+   * - extraction, electrical pass and routing completion with its report and GDS
+     - 19
+   * - sign-off command, then the own checks
+     - 60, 6
+
+The tree moved five registers off trunk nets (``rec_res[14]``, ``addr1[7]``,
+``volt[41]`` and two spare flip-flops) and the repair round found none left. Global
+routing had no overflow. After the tree the flow mode read +0.03 ns, and after the
+repair at global routing +0.019 ns. The repair round gave four nets a drive buffer,
+three of them SRAM read-data nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``clean-5``
+     - ``clean-6``
+   * - setup, ``func`` / ``shift`` at ss_100C_1v60 (ns)
+     - +0.173 / +0.397
+     - +0.369 / +0.112
+   * - hold at ff_n40C_1v95 (ns)
+     - +0.052
+     - +0.049
+   * - SRAM pin over capacitance
+     - 1 (31.39 fF)
+     - 0
+   * - clock pins over the slew limit
+     - 5 (298.63 ps)
+     - 0
+   * - port registers over the skew limit
+     - 1 (0.590 ns early)
+     - 2 (0.604 ns late)
+   * - pins over the slew limit
+     - 0
+     - 23 on ``test_mode`` (1.661 ns)
+   * - cell area (um2), wire (m), power (mW)
+     - 842,558, 4.62, 128.2
+     - 842,323, 4.62, 127.4
+   * - spare share, cells beyond 60 um
+     - 5.74%, 65
+     - 5.75%, 61
+
+The verdict was SIGNOFF FAIL with 27 checks passed, DRC, LVS, ``record``, ``slack``,
+``antenna``, ``ir`` (0.31%) and ``mutants`` among them, and make's exit status was 2
+(``runs/signoff_clean6.txt``). Two misses are left, each from a new cause:
+
+* ``electrical``: 23 pins on the input port net ``test_mode`` read 1.661 ns against
+  1.5 at ss_100C_1v60. The repair round gives ``test_mode`` a buffer beside its pin,
+  but the 21 antenna diodes that the base's antenna repair hung on the port's long net
+  stay on the port's side. The port's driving cell then still sees the whole run and
+  its diodes. The routes stage now moves such diodes to the buffer's output.
+* ``clocks``: two port registers on one late leaf, ``u_bank_ind0/p1_rdata[22]`` and a
+  spare flip-flop, are clocked 0.604 ns after the mean, against 0.5. The repair
+  round's port-clock scan lists only early registers. The routes stage now moves a
+  port register more than 0.4 ns from its clock's mean to the nearest leaf within
+  0.2 ns of it. The path into ``p1_rdata[22]`` had 1.45 ns of setup slack, and the one
+  from it 1.60 ns, so a leaf 0.6 ns earlier leaves both positive.
+
+Of the own checks, ``scan-shift`` (20 chains, 852 shift cycles), ``xcheck`` and
+``utilization`` (47.4%) pass. ``spare-check`` reads 5.75% in 505 groups with 61 cells
+beyond 60 um (farthest 208.2 um, ``rsttree_0_88``).
+
+The respin of this base was started in a second clone beside the sign-off. The
+flag's router ran out of memory (12 GB) and was stopped by the kernel, so no respin
+of ``clean-6`` was routed. ``make signoff`` now builds the respin before the
+sign-offs and runs the respin's two sign-offs one after the other.

@@ -28,3 +28,4 @@ dens62,17634d0,detailed placement,not taken,not taken,not taken,not routed,not r
 clean-4,e6f4f40,"whole flow, sign-off and own checks",-0.712,-4.923,0.048,0,0,5511756,856102,"one uninterrupted make signoff in an empty clone with an empty HOME at twelve threads; global route without overflow (flow-mode WNS -0.078 after its repair); detailed route 96 min to 0 violations and 0 antenna violations; figures from signoff-record4 and signoff-clean4: setup misses at 19 SRAM read-data registers (18 in u_bank_thr0), slew met everywhere, one SRAM pin over capacitance, one clock pin over the clock slew limit at tt (runs/closure.rst, runs/signoff_clean4.txt)"
 respin-try4,02d0c1e,respin routing on the final database of clean-4,-3.061,not taken,not taken,not taken,0,5511756,not taken,"scratch folder, three threads; flag (9 gates, 19 nets) and clamp (25 gates, 67 nets) routed with every other net held: 0 violations, 0 antenna violations, 0 other nets changed; WNS is the clamp path pivot[18] to u_recip/normal[23] with OpenRCX max parasitics in func at ss_100C_1v60 (runs/closure.rst); unheld planted fault moved 26 nets and failed"
 clean-5,80fc195,"whole flow, sign-off and own checks",0.173,0,0.052,0,0,5511756,842558,"empty clone of e3264e5 with an empty HOME at twelve threads, restarted at ac2948d and resumed in the same clone after each repair-round fix up to 80fc195 (placement to detailed routing from ac2948d kept), sign-off with the pending list of 9edd960; capture registers at their read pins; detailed route 58 min to 0 violations; figures from signoff-record5 and signoff-clean5: setup met, one SRAM pin over capacitance, five clock pins over the clock slew limit and one port register over the port skew limit (runs/closure.rst)"
+clean-6,d6ec8f2,"whole flow, sign-off and own checks",0.112,0,0.049,0,0,5511756,842323,"one uninterrupted make signoff in an empty clone with an empty HOME at twelve threads, 283 min, exit status 2; registers off clock trunks, drive-4 clamp clusters; detailed route 58 min to 0 violations; figures from signoff-clean6 (WNS is shift mode, func +0.369): SIGNOFF FAIL with 27 passed, test_mode port net over slew (1.661 ns) and two port registers over port skew (0.604 ns late) (runs/closure.rst, runs/signoff_clean6.txt)"
