@@ -124,8 +124,23 @@ foreach clock [all_clocks] {
       puts [format "port register %s at %.3f ns against a mean of %.3f: no leaf within reach, left" $name $arrival $mean]
       continue
     }
-    $iterm disconnect
-    $iterm connect [[$best findITerm X] getNet]
+    # a spare group's two flip-flops are chained, so they move together to keep that
+    # path's hold (+0.004 ns at ff_n40C_1v95 in run clean-7 with one of them moved)
+    set cells [list [$iterm getInst]]
+    if { [regexp {^(spare_g[0-9]+)_flop[01]$} [[$iterm getInst] getName] all group] } {
+      foreach role {flop0 flop1} {
+        set sibling [$block findInst "${group}_$role"]
+        if { $sibling ne "NULL" && $sibling ne [$iterm getInst]
+             && [[$sibling findITerm CLK] getNet] eq [$iterm getNet] } {
+          lappend cells $sibling
+        }
+      }
+    }
+    foreach cell $cells {
+      set clock_pin [$cell findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect [[$best findITerm X] getNet]
+    }
     puts [format "port register %s at %.3f ns against a mean of %.3f: from %s to %s, %.1f um away" $name \
       $arrival $mean [$driver getName] [$best getName] [ord::dbu_to_microns $best_distance]]
     incr skew_moved

@@ -51,7 +51,10 @@ foreach bterm [$block getBTerms] {
     $iterm disconnect
     $iterm connect $inner
   }
-  puts "port [$bterm getName]: [llength $diodes] antenna diodes moved to [$inner getName]"
+  # the buf_2 then drives the run and its diodes (1.711 ns in run clean-7), and the
+  # electrical pass below reads that net with its old, shorter parasitics
+  $port_buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+  puts "port [$bterm getName]: [llength $diodes] antenna diodes moved to [$inner getName], its buffer now buf_8"
   incr diodes_moved [llength $diodes]
 }
 puts "antenna diodes moved off port nets: $diodes_moved"

@@ -526,3 +526,40 @@ The respin of this base was started in a second clone beside the sign-off. The
 flag's router ran out of memory (12 GB) and was stopped by the kernel, so no respin
 of ``clean-6`` was routed. ``make signoff`` now builds the respin before the
 sign-offs and runs the respin's two sign-offs one after the other.
+
+Port net diodes and late port registers (run ``clean-7``)
+---------------------------------------------------------
+
+The two misses of ``clean-6`` were mended in the routes stage, the last stage on the
+routed database (fd7a6c3):
+
+* antenna diodes on an input port's net that also feeds one of the repair round's port
+  buffers move to the buffer's output, which now carries the long run;
+* a port register more than 0.4 ns from its clock's mean moves to the nearest leaf
+  buffer of its tree whose registers lie within 0.2 ns of it (``flow/port_skew.tcl``).
+
+The clone of ``clean-6`` was pulled to fd7a6c3 and ``make signoff`` run again. It kept
+placement, the tree, routing and the repair round, whose inputs were unchanged, and
+redid the routes stage in 32 min::
+
+    port test_mode: 21 antenna diodes moved to port_buffer_test_mode_net
+    port register spare_g127_flop0 at 4.993 ns against a mean of 4.355: from clkbuf_leaf_36_clk_regs to clkbuf_leaf_722_clk_regs, 253.8 um away
+    port register u_bank_ind0/p1_rdata[22]$_DFFE_PP_ at 4.994 ns against a mean of 4.355: from clkbuf_leaf_34_clk_regs to clkbuf_leaf_722_clk_regs, 210.3 um away
+
+The run was stopped by hand as it began the respin, to leave memory to the base's
+sign-off, and ``make signoff-base`` then ran the sign-off (``signoff-clean7``, six
+jobs) and the own checks in 57 min. So ``clean-7`` is a resumed run.
+
+SIGNOFF FAIL with 28 checks passed, ``clocks``, DRC, LVS and ``record`` among them
+(``runs/signoff_clean7.txt``). Only ``electrical`` failed: 27 pins on the net of
+``port_buffer_test_mode``'s output read 1.711 ns against 1.5 at ss_100C_1v60
+(``u_rst_sync/_4_/A`` the worst). The diodes now load the port buffer, a buf_2, and
+the electrical pass after the move read that net with its old parasitics, from
+before the diodes joined it, so it saw no miss. The routes stage now also sizes such a
+buffer to buf_8. Setup stays at +0.369 ns (``func``) and +0.109 ns (``shift``). Hold
+fell from +0.049 to +0.004 ns at ff_n40C_1v95, on the scan path from
+``spare_g127_flop0``, which moved to an earlier leaf, to ``spare_g127_flop1``, which
+stayed on the late one. It is met, but the routes stage repairs no hold after its
+moves, and a spare group's two flip-flops should move together. ``scan-shift``,
+``xcheck`` and ``utilization`` pass, and ``spare-check`` is unchanged (5.75%, 61
+cells beyond 60 um).
