@@ -563,3 +563,10 @@ stayed on the late one. It is met, but the routes stage repairs no hold after it
 moves, and a spare group's two flip-flops should move together. ``scan-shift``,
 ``xcheck`` and ``utilization`` pass, and ``spare-check`` is unchanged (5.75%, 61
 cells beyond 60 um).
+
+The buf_8 was tried in the working build (run ``try8``): the routes stage of 1f4d1b7's
+parent, with the port buffer sized up, ran on the repair round's database of
+``clean-7`` at six threads, and ``signoff run -D variant=try8 --only electrical``
+then found no pin over slew or capacitance at any corner (19 of 20 items passed; the
+one failure was the pending row for that slew, under which nothing failed any more,
+so the row is gone). The other checks, and the spare pair's move, were not run on it.
