@@ -4,6 +4,78 @@
 # is inserted. Every other net comes in held as FIXED wiring (respin_hold.py), which the
 # detailed router does not rip up; its wiring is still compared with the input, and a net
 # that moved fails the step.
+
+# The detailed router's count and report leave out shorts between a touched net and held
+# wiring (handoff_overrun_set_n on u_ring/u_regs/_0212_ in the flag of run respin-try5), and
+# so does drt::check_drc in the routing session. drt::check_drc in a session that reads the
+# written database finds them, so the routed database is checked by this script once more
+# with LMM_RESPIN_CHECK set, over the area of every touched net.
+if { [info exists ::env(LMM_RESPIN_CHECK)] } {
+  read_db $::env(LMM_RESPIN_CHECK)
+  set block [ord::get_db_block]
+  set touched {}
+  set list [open $::env(LMM_RESPIN_NETS)]
+  foreach name [split [string trim [read $list]] "\n"] {
+    set net [$block findNet $name]
+    if { $net ne "NULL" } {
+      dict set touched $name $net
+    }
+  }
+  close $list
+
+  set found {}
+  set index 0
+  dict for {name net} $touched {
+    if { [llength [$net getGuides]] == 0 } {
+      continue
+    }
+    set area {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if { $area eq {} } {
+        set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      lassign $area x1 y1 x2 y2
+      set area [list [expr { min($x1, [$box xMin]) }] [expr { min($y1, [$box yMin]) }] \
+        [expr { max($x2, [$box xMax]) }] [expr { max($y2, [$box yMax]) }]]
+    }
+    set part [file rootname $::env(LMM_RESPIN_OUT)]_check_[incr index].rpt
+    file delete -force $part
+    drt::check_drc -box $area -output_file $part
+    if { ![file exists $part] } {
+      error "check_drc wrote no report for $name"
+    }
+    set report [open $part]
+    set text [read $report]
+    close $report
+    file delete $part
+    set markers [regexp -all -inline -line {^violation type:.*\n\s*srcs:.*\n\s*bbox = .*$} $text]
+    if { [llength $markers] != [regexp -all -line {^\s*violation type:} $text]
+         || ([llength $markers] == 0 && [string trim $text] ne "") } {
+      error "check_drc report for $name not read"
+    }
+    foreach marker $markers {
+      dict set found $marker 1
+    }
+  }
+  set check_violations 0
+  set list [open [file rootname $::env(LMM_RESPIN_OUT)]_check_drc.rpt w]
+  foreach marker [dict keys $found] {
+    regexp -line {srcs:(.*)$} $marker all sources
+    set own 0
+    foreach source [split [string trim $sources] " "] {
+      if { [string match net:* $source] && [dict exists $touched [string range $source 4 end]] } {
+        set own 1
+      }
+    }
+    puts $list "[expr { $own ? "touched" : "other" }] $marker"
+    incr check_violations $own
+  }
+  close $list
+  puts "check_drc violations on touched nets: $check_violations, others in their areas: [expr { [dict size $found] - $check_violations }]"
+  exit 0
+}
+
 source $::env(LMM_ROOT)/flow/respin_lib.tcl
 respin_read
 set start [clock seconds]
@@ -137,6 +209,7 @@ puts "detailed route violations: $router_violations counted by the router, $viol
 if { $router_violations != $violations } {
   error "the router counted $router_violations violations and its report holds $violations"
 }
+
 set antennas [check_antennas -report_file [file rootname $::env(LMM_RESPIN_OUT)]_antenna.rpt]
 puts "antenna violations: $antennas"
 puts [format "routed in %d s" [expr { [clock seconds] - $start }]]
@@ -172,8 +245,23 @@ foreach inst [$::block getInsts] {
 if { $cells > 0 || [llength [$::block getInsts]] != [dict size $::respin_cells] } {
   error "$cells cells changed in routing"
 }
-if { $violations > 0 || $antennas > 0 || [llength $moved] > 0 } {
-  write_db [file rootname $::env(LMM_RESPIN_OUT)]_failed.odb
-  error "routing left $violations violations and $antennas antenna violations, and moved [llength $moved] held nets"
+
+# the written database in a session of its own
+set unchecked [file rootname $::env(LMM_RESPIN_OUT)]_unchecked.odb
+write_db $unchecked
+set ::env(LMM_RESPIN_CHECK) $unchecked
+if { [catch { exec openroad -exit -no_init -threads [ord::thread_count] [info script] 2>@ stderr } output] } {
+  error "check_drc session failed: $output"
 }
-write_db $::env(LMM_RESPIN_OUT)
+unset ::env(LMM_RESPIN_CHECK)
+if { ![regexp -line {^check_drc violations on touched nets: ([0-9]+),.*$} $output line check_violations] } {
+  error "check_drc session printed no count:\n$output"
+}
+puts $line
+
+if { $violations > 0 || $check_violations > 0 || $antennas > 0 || [llength $moved] > 0 } {
+  file rename -force $unchecked [file rootname $::env(LMM_RESPIN_OUT)]_failed.odb
+  error "routing left $violations violations, $check_violations violations on touched nets found by\
+    check_drc and $antennas antenna violations, and moved [llength $moved] held nets"
+}
+file rename -force $unchecked $::env(LMM_RESPIN_OUT)

@@ -564,7 +564,7 @@ moves, and a spare group's two flip-flops should move together. ``scan-shift``,
 ``xcheck`` and ``utilization`` pass, and ``spare-check`` is unchanged (5.75%, 61
 cells beyond 60 um).
 
-The buf_8 was tried in the working build (run ``try8``): the routes stage of 1f4d1b7's
+The buf_8 was tried in the working build (run ``try8``): the routes stage of fd7a6c3
 parent, with the port buffer sized up, ran on the repair round's database of
 ``clean-7`` at six threads, and ``signoff run -D variant=try8 --only electrical``
 then found no pin over slew or capacitance at any corner (19 of 20 items passed; the
