@@ -305,7 +305,15 @@ agree with it.
        release re-encoded 84,627 to 84,635 nets, and every re-encoded wire equals
        the original in all but its type. Routed from the same flag edit without the
        hold, as a planted fault, the step moved 26 other nets, three clock nets
-       among them, and failed. The clock arrival comparison is not yet run.
+       among them, and failed. ``make clock-arrivals`` compares the clock arrival
+       at every register and SRAM clock pin of a respin with its base, one session
+       per corner (ss_100C_1v60 max, ff_n40C_1v95 min). On the flag routed on the
+       final database of ``clean-5`` (run ``respin-try5``, scratch) one sink,
+       ``u_ring/u_regs/step_count[26]``, read 4.13 ps later at ss and 1.09 ps at ff,
+       against a tolerance of 1 ps, so the check failed. The cause, probably
+       coupling to the new nets, was not analysed, and the tolerance is not yet
+       settled. A copy with one leaf buffer swapped to a smaller one failed by
+       131.78 ps.
    * - E4
      - The respin's sign-off names ``respin_$variant/1_2_yosys.v`` as ``files.synth``,
        and no make target writes it. Equivalence, size and gate-level simulation
@@ -483,8 +491,16 @@ agree with it.
        where it cannot be read. Run the step once on a copy with a planted short, and
        once with a moved clock segment (E3).
      - The moved-net check failed on the unheld flag edit of ``respin-try4``
-       (26 nets, three of them clock nets; see E3). The planted short is not yet
-       run.
+       (26 nets, three of them clock nets; see E3). The routing step now reads the
+       router's own count of its last iteration and fails where it cannot be read or
+       differs from the report. In ``respin-try5`` (the flag on the final database of
+       ``clean-5``, scratch) the router's count and report, and ``drt::check_drc`` in
+       the routing session, all missed a short between the touched net
+       ``handoff_overrun_set_n`` and held wiring at ``u_ring/u_regs/_0212_``, which
+       ``drt::check_drc`` found in a session that read the written database. The step
+       now runs that check in a session of its own over every touched net's area and
+       fails on any violation there. That check has not yet been seen to run end to
+       end, and the planted short is not yet finished.
    * - E13
      - ``respin.mk`` copies the base's flow-mode constraints into both respin
        variants. Once the base carries the reserve of E1, the copy keeps the 9.5 ns
