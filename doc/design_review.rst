@@ -499,8 +499,12 @@ agree with it.
        ``handoff_overrun_set_n`` and held wiring at ``u_ring/u_regs/_0212_``, which
        ``drt::check_drc`` found in a session that read the written database. The step
        now runs that check in a session of its own over every touched net's area and
-       fails on any violation there. That check has not yet been seen to run end to
-       end, and the planted short is not yet finished.
+       fails on a violation that names a touched net (others are listed). A short
+       planted on held wiring over a touched pin passed the router's count and the
+       in-session check, and failed the separate session (11 markers on touched
+       nets). With that check the flag of ``respin-try5`` fails, so the flag respin
+       is open, and the same check finds shorts on the flag and clamp databases of
+       ``respin-try4`` too, so their "0 violations" in E3 does not hold.
    * - E13
      - ``respin.mk`` copies the base's flow-mode constraints into both respin
        variants. Once the base carries the reserve of E1, the copy keeps the 9.5 ns
