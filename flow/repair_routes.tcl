@@ -8,6 +8,9 @@
 # placed and routed. A buffer beside the driver of each net within 5% of a limit served here
 # once, and broke the capacitance limit of a small driver (run eco-6), so it was dropped.
 #
+# Hold pass: after the port skew moves (port_skew.tcl), hold is repaired with the repair
+# round's margin of 0.05 ns, which touches only the paths that this stage changed.
+#
 # Routing completion: six clock nets that the round made (the ring_clk root buffer's net and
 # five delay-buffer nets) ended with pins and no wire in runs eco-2 and eco-3, although each
 # had a global route before detailed routing. Each net with two or more pins and no wire is
@@ -76,6 +79,21 @@ report_worst_slack -max
 report_worst_slack -min
 lmm_read_mode func
 source $::env(LMM_ROOT)/flow/port_skew.tcl
+lmm_read_mode flow
+
+# Hold on the paths that the moves and the electrical pass changed, with the repair round's
+# margin: a spare group's flip-flop pair moved to an earlier leaf and its chain hop to the
+# next group (spare_g127_flop1 to spare_g380_flop0/SCD) missed hold by 0.001 ns at
+# ff_n40C_1v95 in run clean-8. Paths that the round left above the margin are not touched.
+puts "before the hold pass:"
+report_worst_slack -min
+repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
+puts "after the hold pass:"
+report_worst_slack -max
+report_worst_slack -min
+lmm_read_mode shift
+report_worst_slack -max
+report_worst_slack -min
 lmm_read_mode flow
 lmm_restore_spares
 lmm_legalize
