@@ -9,35 +9,59 @@ RESPIN_FLAG_DIR = $(FLOW_WORK)/results/sky130hd/lmm/$(RESPIN_FLAG)
 RESPIN_BOTH_DIR = $(FLOW_WORK)/results/sky130hd/lmm/$(RESPIN_BOTH)
 RESPIN_REPORTS = $(FLOW_WORK)/reports/sky130hd/lmm
 RESPIN_ENV = LMM_ROOT=$(ROOT) LMM_RESPIN_REACH=$(RESPIN_REACH)
-RESPIN_SCRIPTS = $(addprefix $(ROOT)/flow/,respin_lib.tcl respin_hold.py respin_route.tcl route.tcl)
+RESPIN_SCRIPTS = $(addprefix $(ROOT)/flow/,respin_lib.tcl respin_access.py respin_route.py respin_route.tcl route.tcl)
+RESPIN_LEFS = $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
+  $(foreach macro,$(SRAMS),$(VIEWS_DIR)/$(macro).lef)
+PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/sky130hd/lef
+# attempts of a change: spare cells at the violations of one attempt are barred from the next
+RESPIN_ATTEMPTS ?= 3
 
-# every net but the change's is held as FIXED wiring while the change is routed
-define respin_route
-	$(RESPIN_ENV) LMM_RESPIN_HOLD=FIXED LMM_RESPIN_IN=$(1).odb LMM_RESPIN_NETS=$(1).nets LMM_RESPIN_OUT=$(1)_held.odb \
-	$(OPENROAD) -python -exit $(ROOT)/flow/respin_hold.py
-	$(RESPIN_ENV) LMM_RESPIN_IN=$(1)_held.odb LMM_RESPIN_NETS=$(1).nets LMM_RESPIN_OUT=$(1)_routed.odb \
+# A change ($(1), a script under flow/) on the database $(2), routed and checked as $(3). Its
+# files are $(4).*. Spare pins with no place for a via are barred first (respin_access.py);
+# each attempt then makes the change, routes its nets with every other net held
+# (respin_route.py) and splices the wiring in; an attempt whose routing leaves violations
+# bars the spare cells at them. The routed database is checked in a session of its own
+# (respin_route.tcl).
+define respin_change
+	$(RESPIN_ENV) LMM_RESPIN_IN=$(2) LMM_RESPIN_BLOCKED=$(4).blocked \
+	$(OPENROAD) -python -exit $(ROOT)/flow/respin_access.py
+	set -e; export $(RESPIN_ENV) LMM_RESPIN_BLOCKED=$(4).blocked LMM_RESPIN_NETS=$(4).nets \
+	  LMM_RESPIN_SPARES=$(4).spares LMM_RESPIN_DEF=$(4)_unrouted.def LMM_RESPIN_UNROUTED=$(4)_unrouted.odb \
+	  LMM_RESPIN_WIRES=$(4)_wires.json LMM_RESPIN_DRC=$(4)_drc.rpt LMM_RESPIN_ROUTE_LOG=$(4)_route.log \
+	  LMM_RESPIN_LEFS="$(RESPIN_LEFS)"; \
+	attempt=1; while :; do \
+	  echo "respin $(1): attempt $$attempt"; \
+	  LMM_RESPIN_IN=$(2) LMM_RESPIN_OUT=$(4).odb $(OPENROAD) -exit -no_init $(ROOT)/flow/$(1).tcl; \
+	  LMM_RESPIN_STEP=prepare LMM_RESPIN_IN=$(4).odb $(OPENROAD) -python -exit $(ROOT)/flow/respin_route.py; \
+	  status=0; LMM_RESPIN_STEP=route LMM_RESPIN_IN=$(4).odb \
+	    $(OPENROAD) -python -exit -threads $(NUM_CORES) $(ROOT)/flow/respin_route.py > $(4)_route.log 2>&1 || status=$$?; \
+	  grep -v '^\[INFO ODB-0094\]' $(4)_route.log | tail -40; \
+	  [ $$status = 0 ]; \
+	  if LMM_RESPIN_STEP=splice LMM_RESPIN_IN=$(4).odb LMM_RESPIN_OUT=$(4)_unchecked.odb \
+	       $(OPENROAD) -python -exit $(ROOT)/flow/respin_route.py; then break; fi; \
+	  [ $$attempt -lt $(RESPIN_ATTEMPTS) ]; \
+	  LMM_RESPIN_STEP=exclude LMM_RESPIN_IN=$(4).odb $(OPENROAD) -python -exit $(ROOT)/flow/respin_route.py; \
+	  attempt=$$((attempt + 1)); \
+	done
+	$(RESPIN_ENV) LMM_RESPIN_CHECK=$(4)_unchecked.odb LMM_RESPIN_NETS=$(4).nets LMM_RESPIN_OUT=$(3) \
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/respin_route.tcl
-	$(RESPIN_ENV) LMM_RESPIN_HOLD=ROUTED LMM_RESPIN_IN=$(1)_routed.odb LMM_RESPIN_NETS=$(1).nets LMM_RESPIN_OUT=$(2) \
-	$(OPENROAD) -python -exit $(ROOT)/flow/respin_hold.py
 endef
 
 .PHONY: respin respin-flag respin-both
 
 respin: respin-flag respin-both
 
-# edit, then route the touched nets; the routed database is written only without violations
+# the routed database is written only without violations
 $(RESPIN_FLAG_DIR)/6_1_fill.odb: $(RESPIN_BASE)/6_final.odb $(ROOT)/flow/respin_flag.tcl $(RESPIN_SCRIPTS)
 	@mkdir -p $(@D)
-	$(RESPIN_ENV) LMM_RESPIN_IN=$< LMM_RESPIN_OUT=$(@D)/respin_flag.odb \
-	$(OPENROAD) -exit -no_init $(ROOT)/flow/respin_flag.tcl
-	$(call respin_route,$(@D)/respin_flag,$@)
+	rm -f $(@D)/respin_flag.blocked
+	$(call respin_change,respin_flag,$<,$@,$(@D)/respin_flag)
 	cp $(RESPIN_BASE)/6_1_fill.sdc $(@D)/6_1_fill.sdc
 
 $(RESPIN_BOTH_DIR)/6_1_fill.odb: $(RESPIN_FLAG_DIR)/6_1_fill.odb $(ROOT)/flow/respin_clamp.tcl $(RESPIN_SCRIPTS)
 	@mkdir -p $(@D)
-	$(RESPIN_ENV) LMM_RESPIN_IN=$< LMM_RESPIN_OUT=$(@D)/respin_clamp.odb \
-	$(OPENROAD) -exit -no_init $(ROOT)/flow/respin_clamp.tcl
-	$(call respin_route,$(@D)/respin_clamp,$@)
+	rm -f $(@D)/respin_clamp.blocked
+	$(call respin_change,respin_clamp,$<,$@,$(@D)/respin_clamp)
 	cp $(RESPIN_BASE)/6_1_fill.sdc $(@D)/6_1_fill.sdc
 
 # spare-cell maps: the base, and each variant with the change that uses each cell

@@ -20,6 +20,19 @@ proc respin_read { } {
   foreach net [$::block getNets] {
     dict set ::respin_pins [$net getName] [respin_net_pins $net]
   }
+  # spare cells that a change may not take: a pin with no place for a via
+  # (respin_access.py), or a cell at a violation of an earlier routing attempt
+  set ::respin_blocked {}
+  if { [info exists ::env(LMM_RESPIN_BLOCKED)] && [file exists $::env(LMM_RESPIN_BLOCKED)] } {
+    set list [open $::env(LMM_RESPIN_BLOCKED)]
+    foreach line [split [string trim [read $list]] "\n"] {
+      if { [llength $line] > 0 } {
+        dict set ::respin_blocked [lindex $line 0] 1
+      }
+    }
+    close $list
+  }
+  puts "spare cells barred from this change: [dict size $::respin_blocked]"
 }
 
 proc respin_cell_state { inst } {
@@ -110,7 +123,7 @@ proc respin_take { master anchors { pattern spare_* } } {
   set best_distance 0
   foreach inst $::respin_spares {
     if { [[$inst getMaster] getName] ne "sky130_fd_sc_hd__$master" || ![string match $pattern [$inst getName]]
-         || ![respin_free $inst] } {
+         || ![respin_free $inst] || [dict exists $::respin_blocked [$inst getName]] } {
       continue
     }
     lassign [respin_centre $inst] cx cy

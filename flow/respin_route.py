@@ -1,0 +1,474 @@
+# Routing of a respin change with every other net held, in three sessions (LMM_RESPIN_STEP):
+#
+#   prepare  LMM_RESPIN_IN, with the nets that the change touched listed in LMM_RESPIN_NETS:
+#            their wires are taken off, and the design is written as LMM_RESPIN_DEF and
+#            LMM_RESPIN_UNROUTED (a database).
+#   route    a scratch design from LMM_RESPIN_LEFS and LMM_RESPIN_DEF. Every other net with
+#            wiring becomes a special net whose shapes are special wires, so that the router
+#            can neither rip it up nor route over it; the touched nets alone are then routed
+#            globally and in detail, in met1 to met4, and their wiring is written to
+#            LMM_RESPIN_WIRES. The detailed router moves neighbours and clock trunks even
+#            where their wiring is of type FIXED, and in runs respin-try4 and respin-try5 it
+#            left shorts against such wiring that its own count missed.
+#   splice   LMM_RESPIN_UNROUTED with the wiring of LMM_RESPIN_WIRES, written as
+#            LMM_RESPIN_OUT. Every cell, and the wiring of every net but the touched ones,
+#            must equal those of LMM_RESPIN_IN, or the step fails.
+#
+# The scratch design is read from DEF, since special wires made in a design read from the
+# flow's database stopped the router. No cell is added, moved or resized, and no antenna
+# diode is inserted; the checks of the routed database follow in respin_route.tcl.
+import json
+import os
+import re
+import sys
+
+import faulthandler
+
+import odb
+
+# a crash in the bindings names the Python line
+faulthandler.enable()
+
+ENV = os.environ
+OPCODES = ("PATH", "JUNCTION", "SHORT", "VWIRE", "POINT", "POINT_EXT", "VIA", "TECH_VIA",
+           "RECT", "ITERM", "BTERM", "RULE", "END_DECODE")
+RAW_RECT = 14
+
+
+def fail(message):
+    print(f"respin route: {message}", flush=True)
+    sys.exit(1)
+
+
+def opcode_name(code):
+    for name in OPCODES:
+        if code == getattr(odb.dbWireDecoder, name):
+            return name
+    fail(f"unknown wire opcode {code}")
+
+
+def raw_stream(wire):
+    return [(wire.getOpcode(i), wire.getData(i)) for i in range(wire.length())]
+
+
+def touched_names(block):
+    """Touched nets that BLOCK holds: the list also names nets that the change renamed."""
+    with open(ENV["LMM_RESPIN_NETS"]) as listing:
+        names = {name for name in listing.read().split() if block.findNet(name) is not None}
+    if not names:
+        fail(f"no net of {ENV['LMM_RESPIN_NETS']} in the design")
+    return names
+
+
+def decode(wire):
+    """Steps of a wire by name: layers, vias, pins and rules, with points in database units.
+    A patch's offsets come from the raw stream, since the decoder gives them only through
+    reference arguments."""
+    raw = raw_stream(wire)
+    rects = [[data for _, data in raw[i:i + 4]]
+             for i, (code, _) in enumerate(raw) if code & 0x1F == RAW_RECT]
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    steps = []
+    while True:
+        name = opcode_name(decoder.next())
+        if name == "END_DECODE":
+            return steps
+        kind = str(decoder.getWireType()) if name in ("PATH", "JUNCTION", "SHORT", "VWIRE") else None
+        if name == "PATH":
+            steps.append([name, decoder.getLayer().getName(), kind])
+        elif name == "JUNCTION":
+            steps.append([name, decoder.getJunctionValue(), kind])
+        elif name in ("SHORT", "VWIRE"):
+            steps.append([name, decoder.getJunctionValue(), decoder.getLayer().getName(), kind])
+        elif name == "POINT":
+            steps.append([name, decoder.getJunctionId(), list(decoder.getPoint())])
+        elif name == "POINT_EXT":
+            steps.append([name, decoder.getJunctionId(), list(decoder.getPoint_ext())])
+        elif name == "VIA":
+            steps.append([name, decoder.getJunctionId(), decoder.getVia().getName()])
+        elif name == "TECH_VIA":
+            steps.append([name, decoder.getJunctionId(), decoder.getTechVia().getName()])
+        elif name == "RECT":
+            steps.append([name, rects.pop(0), decoder.getLayer().getName()])
+        elif name == "ITERM":
+            iterm = decoder.getITerm()
+            steps.append([name, iterm.getInst().getName(), iterm.getMTerm().getName()])
+        elif name == "BTERM":
+            steps.append([name, decoder.getBTerm().getName()])
+        elif name == "RULE":
+            steps.append([name, decoder.getRule().getName()])
+
+
+def encode(block, tech, wire, steps):
+    """Writes STEPS (from decode) into WIRE of BLOCK, with TECH's layers and vias, by name."""
+
+    def layer(name):
+        found = tech.findLayer(name)
+        if found is None:
+            fail(f"layer {name} not in the database")
+        return found
+
+    def rule(name):
+        found = block.findNonDefaultRule(name)
+        if found is None:
+            fail(f"non-default rule {name} not in the database")
+        return found
+
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    ids = {}
+    for index, step in enumerate(steps):
+        name = step[0]
+        following = steps[index + 1] if index + 1 < len(steps) else None
+        extra = [rule(following[1])] if following is not None and following[0] == "RULE" else []
+        if name == "PATH":
+            encoder.newPath(layer(step[1]), step[2], *extra)
+        elif name == "JUNCTION":
+            encoder.newPath(ids[step[1]], step[2], *extra)
+        elif name == "SHORT":
+            encoder.newPathShort(ids[step[1]], layer(step[2]), step[3], *extra)
+        elif name == "VWIRE":
+            encoder.newPathVirtualWire(ids[step[1]], layer(step[2]), step[3], *extra)
+        elif name == "POINT":
+            ids[step[1]] = encoder.addPoint(*step[2])
+        elif name == "POINT_EXT":
+            x, y, extension = step[2]
+            ids[step[1]] = encoder.addPoint(x, y, extension, 0)
+        elif name == "VIA":
+            via = block.findVia(step[2])
+            if via is None:
+                fail(f"via {step[2]} not in the block")
+            ids[step[1]] = encoder.addVia(via)
+        elif name == "TECH_VIA":
+            via = tech.findVia(step[2])
+            if via is None:
+                fail(f"via {step[2]} not in the technology")
+            ids[step[1]] = encoder.addTechVia(via)
+        elif name == "RECT":
+            encoder.addRect(*step[1])
+        elif name == "ITERM":
+            inst = block.findInst(step[1])
+            iterm = inst.findITerm(step[2]) if inst is not None else None
+            if iterm is None:
+                fail(f"pin {step[1]}/{step[2]} not in the database")
+            encoder.addITerm(iterm)
+        elif name == "BTERM":
+            encoder.addBTerm(block.findBTerm(step[1]))
+    encoder.end()
+
+
+def read_block(path):
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    return database, database.getChip().getBlock()
+
+
+def prepare():
+    database, block = read_block(ENV["LMM_RESPIN_IN"])
+    names = touched_names(block)
+    for name in sorted(names):
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    odb.write_db(database, ENV["LMM_RESPIN_UNROUTED"])
+    if odb.write_def(block, ENV["LMM_RESPIN_DEF"]) is False:
+        fail("DEF not written")
+    print(f"respin route: {len(names)} nets unrouted, design written as DEF")
+
+
+def via_origin(shape, via):
+    box = via.getBBox()
+    return shape.xMin() - box.xMin(), shape.yMin() - box.yMin()
+
+
+def hold(block, tech, net, kept):
+    """Makes NET special, with each shape of its wiring that KEPT accepts as a special wire.
+    The shapes are of type STRIPE: the detailed router extends a special wire of type NONE by
+    half its width at both ends, which put held met1 0.07 um nearer than drawn and left
+    spacing misses that no route could mend."""
+    wire = net.getWire()
+    swire = odb.dbSWire_create(net, "ROUTED")
+    count = 0
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if not kept(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
+                continue
+            if box.isVia():
+                via = box.getTechVia()
+                if via is not None:
+                    x, y = via_origin(box, via)
+                    odb.dbSBox_create(swire, via, x, y, "NONE")
+                else:
+                    via = box.getVia()
+                    x, y = via_origin(box, via)
+                    odb.dbSBox_create(swire, via, x, y, "NONE")
+            else:
+                odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(),
+                                  box.xMax(), box.yMax(), "STRIPE")
+            count += 1
+    # patches, which the path iterator passes over: offsets from the last point, on the
+    # layer of the path at that point
+    point = None
+    for step in decode(wire):
+        if step[0] in ("PATH", "JUNCTION", "SHORT", "VWIRE"):
+            point = None
+        elif step[0] in ("POINT", "POINT_EXT"):
+            point = step[2][:2]
+        elif step[0] == "RECT":
+            if point is None:
+                fail(f"{net.getName()}: a patch without a point before it")
+            x1, y1, x2, y2 = step[1]
+            if not kept(point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2):
+                continue
+            layer = tech.findLayer(step[2])
+            odb.dbSBox_create(swire, layer, point[0] + x1, point[1] + y1, point[0] + x2,
+                              point[1] + y2, "STRIPE")
+            count += 1
+    odb.dbWire_destroy(wire)
+    net.setSpecial()
+    return count
+
+
+def route():
+    from openroad import Design, Tech
+
+    session = Tech()
+    for lef in ENV["LMM_RESPIN_LEFS"].split():
+        session.readLef(lef)
+    design = Design(session)
+    design.readDef(ENV["LMM_RESPIN_DEF"])
+    block = design.getBlock()
+    names = touched_names(block)
+
+    # The scratch design keeps only the cells and wiring near the touched nets: the boxes of
+    # their pins grown by LMM_RESPIN_MARGIN um. The router's set-up for the whole block took
+    # over half an hour; its global routes must then lie inside the kept boxes, less a fifth
+    # of the margin, and the routed database is checked in full by respin_route.tcl.
+    margin = int(float(ENV.get("LMM_RESPIN_MARGIN", "40")) * block.getDbUnitsPerMicron())
+    boxes = []
+    for name in sorted(names):
+        net = block.findNet(name)
+        pins = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
+        if pins:
+            boxes.append((min(b.xMin() for b in pins) - margin, min(b.yMin() for b in pins) - margin,
+                          max(b.xMax() for b in pins) + margin, max(b.yMax() for b in pins) + margin))
+
+    def kept(x1, y1, x2, y2, inset=0):
+        return any(x1 < b[2] - inset and x2 > b[0] + inset and y1 < b[3] - inset and y2 > b[1] + inset
+                   for b in boxes)
+
+    removed = 0
+    for inst in list(block.getInsts()):
+        box = inst.getBBox()
+        if not kept(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
+            if any(iterm.getNet() is not None and iterm.getNet().getName() in names
+                   for iterm in inst.getITerms()):
+                fail(f"{inst.getName()}, on a touched net, lies outside the kept boxes")
+            inst.setDoNotTouch(False)
+            odb.dbInst_destroy(inst)
+            removed += 1
+    held = shapes = 0
+    for net in block.getNets():
+        net.clearGuides()
+        if net.getName() in names or net.isSpecial() or net.getWire() is None:
+            continue
+        shapes += hold(block, session.getDB().getTech(), net, kept)
+        held += 1
+    # nets without wiring that join two pins or more would be routed too
+    regular = [net.getName() for net in block.getNets() if not net.isSpecial()
+               and len(net.getITerms()) + len(net.getBTerms()) > 1]
+    print(f"respin route: {removed} cells outside {len(boxes)} boxes taken out of the scratch design;"
+          f" {held} nets held as {shapes} special shapes; nets to route: {len(regular)}", flush=True)
+    strays = sorted(set(regular) - names)
+    if strays:
+        fail(f"nets of two pins or more without wiring, which the change did not touch: {strays[:10]}")
+
+    root = ENV["LMM_ROOT"]
+    drc = ENV["LMM_RESPIN_DRC"]
+    if os.path.exists(drc):
+        os.remove(drc)
+    tcl = design.evalTclString
+    tcl(f"source {root}/flow/route.tcl")
+    tcl("global_route -allow_congestion")
+    unguided = [name for name in names
+                if len(block.findNet(name).getGuides()) == 0
+                and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
+    if unguided:
+        fail(f"{len(unguided)} nets to route have no global route: {unguided}")
+    # The global routes left the detailed router no way round held wiring at some pins (a
+    # met1 run of refactor_busy across a held stub in a trial on clean-7's base), so each
+    # touched net is guided instead over the box of its pins grown by LMM_RESPIN_GUIDE um,
+    # on met1 to met4, in whole global-routing cells; the box must lie inside the kept area.
+    grow = int(float(ENV.get("LMM_RESPIN_GUIDE", "10")) * block.getDbUnitsPerMicron())
+    grid = block.getGCellGrid()
+    xs = sorted(grid.getGridX())
+    ys = sorted(grid.getGridY())
+
+    def snap(values, low, high):
+        below = [v for v in values if v <= low]
+        above = [v for v in values if v >= high]
+        return (below[-1] if below else values[0]), (above[0] if above else block.getDieArea().xMax()
+                                                      if values is xs else block.getDieArea().yMax())
+
+    tech = session.getDB().getTech()
+    layers = [tech.findLayer(name) for name in ("met1", "met2", "met3", "met4")]
+    for name in sorted(names):
+        net = block.findNet(name)
+        pins = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
+        if len(pins) < 2:
+            continue
+        x1, x2 = snap(xs, min(b.xMin() for b in pins) - grow, max(b.xMax() for b in pins) + grow)
+        y1, y2 = snap(ys, min(b.yMin() for b in pins) - grow, max(b.yMax() for b in pins) + grow)
+        if not kept(x1, y1, x1 + 1, y1 + 1, inset=margin // 5) or not kept(x2 - 1, y2 - 1, x2, y2, inset=margin // 5):
+            fail(f"{name}: its guide box leaves the kept area")
+        for guide in list(net.getGuides()):
+            odb.dbGuide.destroy(guide)
+        for layer in layers:
+            odb.dbGuide.create(net, layer, layer, odb.Rect(x1, y1, x2, y2), False)
+    # the router made no progress after its eighth iteration in the trials
+    iterations = int(ENV.get("LMM_RESPIN_END_ITER", "24"))
+    status = tcl(f"catch {{ detailed_route -droute_end_iter {iterations} -verbose 1"
+                 f" -output_drc {drc} }} ::respin_message")
+    if status != "0":
+        fail(f"detailed route failed: {tcl('set ::respin_message')}")
+    print("respin route: detailed route ended", flush=True)
+
+    wires = {}
+    for name in sorted(names):
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            wires[name] = decode(net.getWire())
+    used = {step[2] for steps in wires.values() for step in steps if step[0] == "VIA"}
+    if used:
+        fail(f"the routing uses vias of the scratch block, which the database lacks: {sorted(used)}")
+    with open(ENV["LMM_RESPIN_WIRES"], "w") as out:
+        json.dump(wires, out)
+    print(f"respin route: wiring of {len(wires)} nets written", flush=True)
+
+
+def router_count(log):
+    """The router's own count after its last iteration, from the route session's log LOG.
+    Lines can come interleaved from two threads, so the count is taken only where it follows
+    the start of the last iteration."""
+    with open(log) as source:
+        output = source.read()
+    starts = [m.start() for m in re.finditer(r"^\[INFO DRT-0195\] Start ", output, re.M)]
+    counts = list(re.finditer(r"^\[INFO DRT-0199\]\s+Number of violations = ([0-9]+)\.\s*$",
+                              output, re.M))
+    complete = [m.start() for m in re.finditer(r"^\[INFO DRT-0198\] Complete detail routing\.",
+                                               output, re.M)]
+    ended = [m.start() for m in re.finditer(r"^respin route: detailed route ended$", output, re.M)]
+    if not starts or not counts or not complete or not ended:
+        fail(f"{log} has no iteration start, violation count, completion or end line")
+    if counts[-1].start() < starts[-1] or complete[-1] < counts[-1].start() or ended[-1] < complete[-1]:
+        fail(f"{log} has no readable violation count for the last iteration")
+    return int(counts[-1].group(1))
+
+
+def check_report():
+    """The route session's count against its report; both must be zero."""
+    drc = ENV["LMM_RESPIN_DRC"]
+    router = router_count(ENV["LMM_RESPIN_ROUTE_LOG"])
+    if not os.path.exists(drc):
+        fail(f"detailed route wrote no report {drc}")
+    with open(drc) as report:
+        text = report.read()
+    reported = len(re.findall(r"^\s*violation type:", text, re.M))
+    if reported == 0 and text.strip():
+        fail(f"no violation read from {drc}, which is not empty")
+    print(f"detailed route violations: {router} counted by the router, {reported} in {drc}")
+    if router != reported:
+        fail(f"the router counted {router} violations and its report holds {reported}")
+    if reported:
+        fail(f"routing left {reported} violations")
+
+
+def wiring(net):
+    wire = net.getWire()
+    raw = raw_stream(wire) if wire is not None else []
+    boxes = []
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            layer = box.getTechLayer().getName() if not box.isVia() else (
+                box.getTechVia() or box.getBlockVia()).getName()
+            boxes.append((layer, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return raw, boxes
+
+
+def cell(inst):
+    return (inst.getMaster().getName(), tuple(inst.getLocation()), str(inst.getOrient()),
+            str(inst.getPlacementStatus()))
+
+
+def splice():
+    check_report()
+    database, block = read_block(ENV["LMM_RESPIN_UNROUTED"])
+    with open(ENV["LMM_RESPIN_WIRES"]) as source:
+        wires = json.load(source)
+    names = touched_names(block)
+    for name, steps in sorted(wires.items()):
+        if name not in names:
+            fail(f"wiring of {name}, which the change did not touch")
+        net = block.findNet(name)
+        if net is None or net.getWire() is not None:
+            fail(f"{name}: missing or already wired in the unrouted database")
+        wire = odb.dbWire_create(net)
+        encode(block, database.getTech(), wire, steps)
+        if decode(wire) != steps:
+            fail(f"{name}: spliced wiring differs from the routed")
+    _, base = read_block(ENV["LMM_RESPIN_IN"])
+    moved = [net.getName() for net in base.getNets()
+             if net.getName() not in names
+             and (block.findNet(net.getName()) is None
+                  or wiring(block.findNet(net.getName())) != wiring(net))]
+    cells = [inst.getName() for inst in base.getInsts()
+             if block.findInst(inst.getName()) is None
+             or cell(block.findInst(inst.getName())) != cell(inst)]
+    if len(base.getInsts()) != len(block.getInsts()):
+        cells.append("cell count")
+    print(f"respin route: {len(wires)} nets spliced; other nets changed: {len(moved)}; "
+          f"cells changed: {len(cells)}")
+    if moved or cells:
+        fail(f"held nets {moved[:10]} or cells {cells[:10]} differ from the input")
+    odb.write_db(database, ENV["LMM_RESPIN_OUT"])
+
+
+def exclude():
+    """After a routing attempt with violations: the spare cells of the change (LMM_RESPIN_SPARES)
+    within 1 um of a violation of LMM_RESPIN_DRC are added to LMM_RESPIN_BLOCKED, so that the
+    change takes other spares in its next attempt. Fails where no such cell is found."""
+    with open(ENV["LMM_RESPIN_DRC"]) as report:
+        text = report.read()
+    boxes = [tuple(int(round(float(v) * 1000)) for v in m.groups())
+             for m in re.finditer(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", text)]
+    if not boxes or len(boxes) != len(re.findall(r"^\s*violation type:", text, re.M)):
+        fail(f"no violation location read from {ENV['LMM_RESPIN_DRC']}")
+    with open(ENV["LMM_RESPIN_SPARES"]) as listing:
+        used = [line.split()[0] for line in listing if line.strip()]
+    database, block = read_block(ENV["LMM_RESPIN_IN"])
+    if block.getDbUnitsPerMicron() != 1000:
+        fail("violation boxes are read in nm, but the database unit is not")
+    near = set()
+    for name in used:
+        box = block.findInst(name).getBBox()
+        for x1, y1, x2, y2 in boxes:
+            if box.xMin() < x2 + 1000 and box.xMax() > x1 - 1000 and box.yMin() < y2 + 1000 and box.yMax() > y1 - 1000:
+                near.add(name)
+    if not near:
+        fail(f"no spare cell of the change lies at any of the {len(boxes)} violations")
+    with open(ENV["LMM_RESPIN_BLOCKED"], "a") as out:
+        for name in sorted(near):
+            out.write(f"{name} routing\n")
+    print(f"respin route: {len(boxes)} violations; spare cells barred for the next attempt: {sorted(near)}")
+
+
+steps = {"prepare": prepare, "route": route, "splice": splice, "exclude": exclude}
+if ENV.get("LMM_RESPIN_STEP") not in steps:
+    fail(f"LMM_RESPIN_STEP must be one of {sorted(steps)}")
+steps[ENV["LMM_RESPIN_STEP"]]()
