@@ -570,3 +570,29 @@ parent, with the port buffer sized up, ran on the repair round's database of
 then found no pin over slew or capacitance at any corner (19 of 20 items passed; the
 one failure was the pending row for that slew, under which nothing failed any more,
 so the row is gone). The other checks, and the spare pair's move, were not run on it.
+
+Port buffer at buf_8 and the spare pair moved together (run ``clean-8``)
+------------------------------------------------------------------------
+
+The clone of ``clean-7`` was pulled to bfada2c, whose flow differs from fd7a6c3 only
+in the routes stage: the test_mode port buffer is sized to buf_8, and a spare group's
+two flip-flops move to a new leaf together. ``make flow-routes`` kept placement, the
+tree, routing and the repair round, whose inputs were unchanged, and redid the routes
+stage (28 min, twelve threads). ``make signoff-base SIGNOFF_JOBS=8`` then ran the
+sign-off (``signoff-clean8``) and the own checks in 61 min, exit status 2
+(``runs/signoff_clean8.txt``). So ``clean-8`` is a resumed run.
+
+SIGNOFF FAIL with 28 checks passed. ``electrical`` and ``clocks`` now pass at every
+corner: the worst slew is 1.432 ns against 1.484 on ``u_bank_thr0/p0_rdata[23]``, and
+port skew 0.357 ns against 0.5 at ss_100C_1v60. Only ``slack`` failed, on one
+endpoint at ff_n40C_1v95 in both modes: hold on the chain hop from
+``spare_g127_flop1`` to ``spare_g380_flop0/SCD``, -0.001 ns. Moving the pair together
+mended the hop inside the group (+0.004 ns in ``clean-7``) and moved the miss to the
+hop out of it, since the next group stayed on the late leaf. Setup is +0.369 ns
+(``func``) and +0.137 ns (``shift``) at ss_100C_1v60, power 127.4 mW, IR drop 0.31%.
+``scan-shift``, ``xcheck`` and ``utilization`` pass, and ``spare-check`` is unchanged
+(5.75%, 61 cells beyond 60 um).
+
+The routes stage now repairs hold with the repair round's margin of 0.05 ns after its
+moves (b016ef2). Only paths below that margin are touched, so it acts on what the
+stage itself changed. Run ``clean-9`` judges it.
