@@ -4,7 +4,11 @@
 RESPIN_BASE ?= $(FLOW_WORK)/results/sky130hd/lmm/final
 RESPIN_FLAG ?= respin_flag
 RESPIN_BOTH ?= respin_both
-RESPIN_REACH ?= 60
+# largest distance, in um, from a gate's logic to the spare cell that it takes. Every logic
+# cell has a group within 60 um, but a change can need more of one cell type than the
+# nearest groups hold once cells with blocked pins are barred: on clean-9's base the flag's
+# clear gate found no free nor2_1 within 60 um. Sign-off judges the longer wires' timing.
+RESPIN_REACH ?= 90
 RESPIN_FLAG_DIR = $(FLOW_WORK)/results/sky130hd/lmm/$(RESPIN_FLAG)
 RESPIN_BOTH_DIR = $(FLOW_WORK)/results/sky130hd/lmm/$(RESPIN_BOTH)
 RESPIN_REPORTS = $(FLOW_WORK)/reports/sky130hd/lmm

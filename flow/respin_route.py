@@ -440,32 +440,38 @@ def splice():
 
 
 def exclude():
-    """After a routing attempt with violations: the spare cells of the change (LMM_RESPIN_SPARES)
-    within 1 um of a violation of LMM_RESPIN_DRC are added to LMM_RESPIN_BLOCKED, so that the
-    change takes other spares in its next attempt. Fails where no such cell is found."""
+    """After a routing attempt with violations: each spare cell of the change (LMM_RESPIN_SPARES)
+    with a pin on a touched net that a violation of LMM_RESPIN_DRC names, within 1 um of that
+    violation, is added to LMM_RESPIN_BLOCKED, so that the change takes another spare in its
+    next attempt. Fails where no such cell is found."""
     with open(ENV["LMM_RESPIN_DRC"]) as report:
         text = report.read()
-    boxes = [tuple(int(round(float(v) * 1000)) for v in m.groups())
-             for m in re.finditer(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", text)]
-    if not boxes or len(boxes) != len(re.findall(r"^\s*violation type:", text, re.M)):
+    found = [(m.group(1).split(), tuple(int(round(float(v) * 1000)) for v in m.groups()[1:]))
+             for m in re.finditer(r"srcs: (.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", text)]
+    if not found or len(found) != len(re.findall(r"^\s*violation type:", text, re.M)):
         fail(f"no violation location read from {ENV['LMM_RESPIN_DRC']}")
     with open(ENV["LMM_RESPIN_SPARES"]) as listing:
-        used = [line.split()[0] for line in listing if line.strip()]
+        used = {line.split()[0] for line in listing if line.strip()}
     database, block = read_block(ENV["LMM_RESPIN_IN"])
     if block.getDbUnitsPerMicron() != 1000:
         fail("violation boxes are read in nm, but the database unit is not")
     near = set()
-    for name in used:
-        box = block.findInst(name).getBBox()
-        for x1, y1, x2, y2 in boxes:
-            if box.xMin() < x2 + 1000 and box.xMax() > x1 - 1000 and box.yMin() < y2 + 1000 and box.yMax() > y1 - 1000:
-                near.add(name)
+    for sources, (x1, y1, x2, y2) in found:
+        for source in sources:
+            net = block.findNet(source[4:].replace("\\/", "/")) if source.startswith("net:") else None
+            if net is None:
+                continue
+            for iterm in net.getITerms():
+                box = iterm.getBBox()
+                if iterm.getInst().getName() in used and box.xMin() < x2 + 1000 and box.xMax() > x1 - 1000 \
+                        and box.yMin() < y2 + 1000 and box.yMax() > y1 - 1000:
+                    near.add(iterm.getInst().getName())
     if not near:
-        fail(f"no spare cell of the change lies at any of the {len(boxes)} violations")
+        fail(f"no pin of a spare cell of the change lies at any of the {len(found)} violations")
     with open(ENV["LMM_RESPIN_BLOCKED"], "a") as out:
         for name in sorted(near):
             out.write(f"{name} routing\n")
-    print(f"respin route: {len(boxes)} violations; spare cells barred for the next attempt: {sorted(near)}")
+    print(f"respin route: {len(found)} violations; spare cells barred for the next attempt: {sorted(near)}")
 
 
 steps = {"prepare": prepare, "route": route, "splice": splice, "exclude": exclude}
