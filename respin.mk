@@ -62,11 +62,12 @@ $(RESPIN_FLAG_DIR)/6_1_fill.odb: $(RESPIN_BASE)/6_final.odb $(ROOT)/flow/respin_
 	$(call respin_change,respin_flag,$<,$@,$(@D)/respin_flag)
 	cp $(RESPIN_BASE)/6_1_fill.sdc $(@D)/6_1_fill.sdc
 
-$(RESPIN_BOTH_DIR)/6_1_fill.odb: $(RESPIN_FLAG_DIR)/6_1_fill.odb $(ROOT)/flow/respin_clamp.tcl $(RESPIN_SCRIPTS)
+$(RESPIN_BOTH_DIR)/6_1_fill.odb: $(RESPIN_FLAG_DIR)/6_1_fill.odb $(ROOT)/flow/respin_clamp.tcl $(RESPIN_SCRIPTS) \
+  $(ROOT)/flow/respin_sdc.py
 	@mkdir -p $(@D)
 	rm -f $(@D)/respin_clamp.blocked
 	$(call respin_change,respin_clamp,$<,$@,$(@D)/respin_clamp)
-	cp $(RESPIN_BASE)/6_1_fill.sdc $(@D)/6_1_fill.sdc
+	$(PYTHON_EXE) $(ROOT)/flow/respin_sdc.py $(RESPIN_BASE)/6_1_fill.sdc $(@D)/6_1_fill.sdc
 
 # spare-cell maps: the base, and each variant with the change that uses each cell
 respin-flag: $(RESPIN_FLAG_DIR)/6_1_fill.odb
