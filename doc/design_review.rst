@@ -139,7 +139,7 @@ recorded under ``runs/``.
        cover of the logic, 5.70% in 508 groups with 81 cells beyond 60 um in the
        clean-checkout run ``clean-4`` (``signoff-clean4``), and 5.75% in 505 groups
        with 61 cells beyond 60 um in the uninterrupted clean-checkout run
-       ``clean-6`` (``make spare-check`` in that run), still open
+       ``clean-6`` (``make spare-check`` in that run, the same in ``clean-9``), still open
    * - R12
      - The core was sized from netlist and macro area only. Taps (about 0.05 mm2)
        and spares bring the placed utilization to about 46.3%.
@@ -154,7 +154,7 @@ recorded under ``runs/``.
      - low
      - The limit is 3% of the supply of the analysis corner.
      - the sign-off ``ir`` check, 0.31% on each rail (runs ``signoff-full1``,
-       ``signoff-clean2``, ``signoff-clean4`` and ``signoff-clean6``)
+       ``signoff-clean2``, ``signoff-clean4``, ``signoff-clean6`` and ``signoff-clean9``)
    * - S1
      - Slot 0 holds segment 4 and slot 1 segment 5, and the mover enters segment 6.
        If the incoming slot keeps segment 4's currents and stored derivatives, the
@@ -296,19 +296,27 @@ agree with it.
        then spliced back into the base database. Compare the clock arrival at every
        sink before and after, at ss and ff. Show the new check failing once on a
        copy with one clock segment moved.
-     - Every net outside the change now enters the router as FIXED wiring, which
-       the detailed router does not rip up (``flow/respin_hold.py``), and is
-       released to ROUTED afterwards; the routing step fails when any held net's
-       wiring changed. In run ``respin-try4`` on the routed base of ``clean-4`` the
-       flag (19 nets) and the clamp (67 nets) routed with 0 violations and
-       0 antenna violations, and no other net's wiring changed. Each hold and
-       release re-encoded 84,627 to 84,635 nets, and every re-encoded wire equals
-       the original in all but its type. Routed from the same flag edit without the
-       hold, as a planted fault, the step moved 26 other nets, three clock nets
-       among them, and failed. ``make clock-arrivals`` compares the clock arrival
-       at every register and SRAM clock pin of a respin with its base, one session
-       per corner (ss_100C_1v60 max, ff_n40C_1v95 min). On the flag routed on the
-       final database of ``clean-5`` (run ``respin-try5``, scratch) one sink,
+     - The first hold re-encoded every net outside the change as FIXED wiring. In
+       run ``respin-try4`` on the routed base of ``clean-4`` no other net's wiring
+       changed under it, while the same flag edit routed without the hold moved
+       26 other nets, three clock nets among them, and failed. But the router left
+       shorts against FIXED wiring that its own count missed (E12), so that hold
+       is gone. Routing now follows the method of the plan: the changed database is
+       written as DEF, and a scratch design read from it keeps only the cells and
+       wiring within 40 um of the touched nets' pins. Every other net there becomes a
+       special net whose wire shapes are special wires of type STRIPE, which the
+       router can neither rip up nor extend (with type NONE it extends each shape
+       by half its width, and held met1 then stood 0.07 um nearer than drawn). The
+       touched nets are routed there in met1 to met4, each guided over its pins' box
+       grown by 10 um, and their wiring is spliced into the database by name
+       (``flow/respin_route.py``). The splice fails if any other net's wiring or any
+       cell differs from the changed database. Spare pins with no room for a via
+       beside held met1 are barred first (``flow/respin_access.py``), and an attempt
+       whose routing ends with violations bars the spare cells whose pins lie at
+       them, for up to three attempts. ``make clock-arrivals`` compares the clock
+       arrival at every register and SRAM clock pin of a respin with its base, one
+       session per corner (ss_100C_1v60 max, ff_n40C_1v95 min). On the flag routed
+       on the final database of ``clean-5`` (run ``respin-try5``, scratch) one sink,
        ``u_ring/u_regs/step_count[26]``, read 4.13 ps later at ss and 1.09 ps at ff,
        against a tolerance of 1 ps, so the check failed. The cause, probably
        coupling to the new nets, was not analysed, and the tolerance is not yet

@@ -596,3 +596,38 @@ hop out of it, since the next group stayed on the late leaf. Setup is +0.369 ns
 The routes stage now repairs hold with the repair round's margin of 0.05 ns after its
 moves (b016ef2). Only paths below that margin are touched, so it acts on what the
 stage itself changed. Run ``clean-9`` judges it.
+
+Hold after the moves (run ``clean-9``)
+--------------------------------------
+
+The clone of ``clean-8`` was pulled to b016ef2, whose flow differs from bfada2c only
+in the routes stage: after the port skew moves, hold is repaired with the repair
+round's margin of 0.05 ns. ``make flow-routes`` kept every earlier stage and redid the
+routes stage (32 min, twelve threads). The hold pass read -0.04 ns in the flow mode
+before it, found three endpoints and inserted three hold buffers::
+
+    before the hold pass:
+    worst slack min -0.04
+    [INFO RSZ-0046] Found 3 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% |  -0.037 |  -0.037 | spare_g380_flop0/SCD
+        final |       0 |       3 |            0 |    +0.0% |   0.051 |   0.000 | u_assembler/op_factor[1][6]$_DFFE_PP_/SCD
+    after the hold pass:
+    worst slack min 0.05
+
+``make signoff-base SIGNOFF_JOBS=8`` then ran the sign-off (``signoff-clean9``) and the
+own checks in 57 min, exit status 0 (``runs/signoff_clean9.txt``)::
+
+    SIGNOFF PASS lmm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Setup is +0.369 ns (``func``) and +0.137 ns (``shift``) at ss_100C_1v60, hold
++0.051 ns at ff_n40C_1v95 (``u_tracker/step_vel[6]`` to ``u_interp/held_vel[6]``),
+worst slew 1.432 ns against 1.484, port skew 0.357 ns against 0.5, power 127.4 mW,
+IR drop 0.31% (estimates, from the SRAMs' typical-only models), 0 DRC markers and a
+clean LVS of 529,797 instances. ``scan-shift``, ``xcheck`` and ``utilization`` pass;
+``spare-check`` stays open as pending (5.75%, 61 cells beyond 60 um). The lock check
+was not applicable, since the clone has no lock folder beside it.
+
+``clean-9`` is a resumed run: placement, the tree, routing and the repair round come
+from the uninterrupted run ``clean-6`` (d6ec8f2), whose stage inputs are unchanged at
+b016ef2, and only the routes stage and the sign-off ran at b016ef2. An uninterrupted
+``make signoff`` of this state from an empty clone has not been run.

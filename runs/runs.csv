@@ -32,3 +32,4 @@ clean-6,d6ec8f2,"whole flow, sign-off and own checks",0.112,0,0.049,0,0,5511756,
 clean-7,fd7a6c3,"routes stage again, sign-off and own checks",0.109,0,0.004,0,0,5511756,842325,"clone of clean-6 pulled to fd7a6c3: placement to the repair round kept, routes stage redone (port net diodes to the port buffer output, two late port registers to an earlier leaf), stopped by hand at the respin, then make signoff-base at six jobs; SIGNOFF FAIL with 28 passed, clocks now met, electrical failed on the test_mode port buffer output net (1.711 ns); hold +0.004 ns on a spare group chain path (runs/closure.rst, runs/signoff_clean7.txt)"
 try8,fd7a6c3 and the buf_8 edit of 1f4d1b7,routes stage and electrical only,not taken,not taken,not taken,0,not taken,5511756,not taken,"working build, six threads: routes stage with the test_mode port buffer sized to buf_8, on the repair round database of clean-7; signoff --only electrical: no pin over slew or capacitance at any corner; spare pair move and other checks not run (runs/closure.rst)"
 clean-8,bfada2c,"routes stage again, sign-off and own checks",0.137,0,-0.001,0,0,5511756,842340,"clone of clean-7 pulled to bfada2c: placement to the repair round kept, routes stage redone in 28 min (test_mode port buffer at buf_8, spare flip-flop pair moved together), then make signoff-base at eight jobs, 61 min, exit status 2; SIGNOFF FAIL with 28 passed, electrical and clocks met, slack failed on one hold endpoint at ff_n40C_1v95 (spare_g127_flop1 to spare_g380_flop0/SCD, -0.001 ns); WNS is shift mode, func +0.369; cell area as the record check prints it, to four digits (runs/closure.rst, runs/signoff_clean8.txt)"
+clean-9,b016ef2,"routes stage again, sign-off and own checks",0.137,0,0.051,0,0,5511756,842365,"clone of clean-8 pulled to b016ef2: placement to the repair round kept (from clean-6), routes stage redone in 32 min with a hold pass after the port skew moves (3 hold buffers), then make signoff-base at eight jobs, 57 min, exit status 0; SIGNOFF PASS lmm with 29 passed (lock not applicable in the clone); spare-check open as pending; WNS is shift mode, func +0.369 (runs/closure.rst, runs/signoff_clean9.txt)"
