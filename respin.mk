@@ -96,8 +96,11 @@ ARRIVALS_RESPIN ?= $(RESPIN_FLAG_DIR)/6_final.odb
 ARRIVALS_BASE_SPEF ?= $(basename $(ARRIVALS_BASE))
 ARRIVALS_RESPIN_SPEF ?= $(basename $(ARRIVALS_RESPIN))
 ARRIVALS_DIR ?= $(RESPIN_REPORTS)/clock_arrivals
-# largest difference allowed at a sink, in ps
-ARRIVALS_TOLERANCE ?= 1
+# largest difference allowed at a sink, in ps. The tree's cells and wires stay; what moves a
+# sink is the coupling of its held wires to the new nets beside them: 4.13 ps at ss on one
+# sink in run respin-try5 (about 1 fF on three clock nets). 5 ps is a tenth of the hold
+# margin that the flow keeps (0.05 ns), and a swapped leaf buffer moved its sinks 131.78 ps.
+ARRIVALS_TOLERANCE ?= 5
 
 .PHONY: clock-arrivals
 clock-arrivals:
@@ -118,3 +121,10 @@ clock-arrivals:
 	  grep '^clock-arrivals:' $(ARRIVALS_DIR)/clock_arrivals_$$corner.log || echo "clock-arrivals: FAIL $$corner: no result line"; \
 	done; \
 	exit $$status
+
+# the clamp's logic check seen failing: one reciprocal load moved back to the unclamped pivot
+# on the clamped database before routing (scripts/respin_clamp_fault.tcl)
+.PHONY: respin-clamp-fault
+respin-clamp-fault: $(RESPIN_BOTH_DIR)/6_1_fill.odb
+	$(RESPIN_ENV) LMM_RESPIN_IN=$(RESPIN_BOTH_DIR)/respin_clamp.odb \
+	$(OPENROAD) -exit -no_init $(ROOT)/scripts/respin_clamp_fault.tcl
