@@ -367,10 +367,17 @@ proc respin_pivot_loads { net } {
       set output [expr { [$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y] }]
       set kind other
       if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+        set kinds {}
         foreach load [respin_pivot_loads [$output getNet]] {
+          dict set kinds [lindex $load 0] 1
           if { [string match recip* [lindex $load 0]] } {
             set kind [expr { [string match *inv* [[$inst getMaster] getName]] ? "recip_inverter" : "recip_buffer" }]
           }
+        }
+        # a repair buffer on the scan path alone (u_refactor/rebuffer13746 to an SCD pin
+        # on pivot bit 10 of clean-9's base) is a scan load
+        if { $kind eq "other" && [dict keys $kinds] eq {scan} } {
+          set kind scan
         }
       }
       lappend loads [list $kind $iterm]
