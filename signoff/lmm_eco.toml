@@ -18,8 +18,10 @@ gds = "build/flow/results/sky130hd/lmm/respin_$variant/6_final.gds"
 [frozen]
 start = "build/flow/results/sky130hd/lmm/final/6_final.odb"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4"]
-reason = "metal-only respin on spare cells: the changed nets are routed again in met1 to met4, and cells, fill, the clock tree and pins stay as in the base"
+# the layers named here keep their wires, vias and fill; the respin may change mcon, met1 to
+# met4 and the vias between them, and base_layers keeps the cells, fill and taps below them
+layers = ["via4", "met5"]
+reason = "metal-only respin on spare cells: the changed nets are routed again in met1 to met4, and cells, fill, the clock tree, pins, via4 and met5 stay as in the base"
 
 [[mode]]
 name = "func"
