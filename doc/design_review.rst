@@ -512,7 +512,14 @@ agree with it.
        in-session check, and failed the separate session (11 markers on touched
        nets). With that check the flag of ``respin-try5`` fails, so the flag respin
        is open, and the same check finds shorts on the flag and clamp databases of
-       ``respin-try4`` too, so their "0 violations" in E3 does not hold.
+       ``respin-try4`` too, so their "0 violations" in E3 does not hold. The hold is
+       now by special wiring in a scratch design (E3). On the base of ``clean-9``
+       (run ``respin-9``) the flag's first attempt ended with 2 violations at spare
+       pins under held met1, counted by the router and in its report alike; the
+       second, with those two cells barred, routed to 0, and the separate check then
+       found 0 violations on touched nets and 0 antenna violations. The splice
+       compares every other net's wiring and every cell with the changed database,
+       and fails on any difference.
    * - E13
      - ``respin.mk`` copies the base's flow-mode constraints into both respin
        variants. Once the base carries the reserve of E1, the copy keeps the 9.5 ns

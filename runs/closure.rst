@@ -631,3 +631,38 @@ was not applicable, since the clone has no lock folder beside it.
 from the uninterrupted run ``clean-6`` (d6ec8f2), whose stage inputs are unchanged at
 b016ef2, and only the routes stage and the sign-off ran at b016ef2. An uninterrupted
 ``make signoff`` of this state from an empty clone has not been run.
+
+Respin on the base of ``clean-9`` (run ``respin-9``)
+----------------------------------------------------
+
+Both changes were made on the final database of ``clean-9`` in its clone, with the
+respin routing of 4f54af5 and its follow-ups (``make respin-build``, six threads).
+Every net outside a change is held as special wiring in a scratch design read from
+DEF, in which only the cells within 40 um of the touched nets' pins are kept, and the
+routed nets' wiring is spliced back into the database (``flow/respin_route.py``).
+
+Before each change, 18 pins of 3,561 spare cells were found with no place for an
+L1M1 via beside other nets' met1 (13 outputs Y, 5 outputs X), and their cells were
+barred. The flag then took nine gates in four groups. Its first routing attempt ended
+after 24 iterations with 2 violations, both at spare pins under held met1
+(``handoff_overrun_write_n`` against ``net9019`` at ``spare_g099_nor2``, and
+``handoff_overrun_read`` against ``_0745_`` at ``spare_g244_mux2``). The step barred
+those two cells and made the change again. The clear gate then found no free nor2_1
+within 60 um of its logic, so the reach is now 90 um (fbc384b): it took
+``spare_g057_nor2`` at 84.0 um. The second attempt, nine gates in five groups
+(``spare_g057``, ``g070``, ``g072``, ``g099``, ``g360``), routed its 21 nets in five
+iterations to 0 violations, counted by the router and in its report alike::
+
+    respin route: 21 nets spliced; other nets changed: 0; cells changed: 0
+    check_drc violations on touched nets: 0, others in their areas: 2
+    antenna violations: 0
+
+The two other markers of ``drt::check_drc`` lie on base nets (``rsttree_0_37_net``, an
+NS Metal marker, and ``u_interp/net8784`` on li1) and are the base's own; the sign-off
+deck passes the base.
+
+``make clock-arrivals`` on the flag, with both databases extracted by ``make
+extract``: the largest change at any of 10,558 sinks is 1.85 ps at ss_100C_1v60 and
+0.53 ps at ff_n40C_1v95, both at ``u_ring/u_regs/segment_page0[0][0]``. That run
+still used the tolerance of 1 ps and so failed at ss; under the tolerance of 5 ps
+that 6d38859 set it passes.
