@@ -666,3 +666,41 @@ extract``: the largest change at any of 10,558 sinks is 1.85 ps at ss_100C_1v60 
 0.53 ps at ff_n40C_1v95, both at ``u_ring/u_regs/segment_page0[0][0]``. That run
 still used the tolerance of 1 ps and so failed at ss; under the tolerance of 5 ps
 that 6d38859 set it passes.
+
+The clamp (25 gates: 2 and4_1, 2 nor4_1, 2 and2_1, mux2_1, buf_8, inv_2, or2_4, 7
+nor2_4 and 8 and2_4, all in the clamp clusters ``spare_r0`` to ``spare_r2``; logic
+check 0 misses over 2,048 pivot values) was first stopped by a repair buffer on pivot
+bit 10 that feeds only a scan input, which the load map did not know (35d3931 counts
+such a buffer as a scan load). Its first routing attempt then routed 60 nets to 5
+violations after 24 iterations (``respin_clamp_drc.rpt`` of ``respin-9``)::
+
+    Short          u_refactor/pivot_n[13]   against clknet_leaf_123_u_refactor/gclk   (955.03, 1138.08) met1
+    Metal Spacing  u_refactor/pivot_n[16]   against clknet_leaf_63_u_assembler/gclk  (956.89, 1127.39) met1
+    Short          u_refactor/pivot_one_high against u_refactor/_00087_ (two markers)  (931.66, 1125.50) met1
+    Short          u_refactor/pivot_one_high against recip_mantissa[3][12]            (931.66, 1125.16) met1
+
+Two are at the ``Q_N`` pins of the pivot flip-flops of bits 13 and 16, under held
+clock-leaf met1; the step bars only spare cells, so these stay. The other three are at
+the output of ``spare_r0_nor4b``, which the step barred. The second attempt then
+found no free nor4_1 within 90 um, since ``spare_r0`` holds two and the clamp needs
+both, and the build stopped. So the clamp respin is not routed on this base, and
+``respin_both`` has no database and no sign-off. What would mend it, not yet written:
+a blocked ``Q_N`` pin barred like a spare cell, so that the bit takes a group
+inverter on ``Q`` as it already does where a flip-flop has no ``Q_N``; and a
+two-level form of a 4-input test on group cells where a cluster's cell is barred.
+
+Own checks of the flag variant (``respin_flag``), in the clone, after its build:
+
+* ``scan-shift-flag``: 0 of 20 chains miss, 852 shift cycles; ``xcheck-flag`` on the
+  patched RTL: 0 unknown values at 3,120 edges. Both pass.
+* ``clock-arrivals`` at 6d38859's tolerance of 5 ps: passes at both corners, largest
+  difference 1.85 ps (ss_100C_1v60) and 0.53 ps (ff_n40C_1v95).
+* ``layer-xor-flag`` fails: li1.drawing differs by 0.00255 um2 in the tile
+  (745,495;995,745). The cause, found by listing the L1M1 vias that the respin added or
+  removed on its nets: an L1M1 via's li1 pad (0.17 um square) overhangs the small li1
+  pins of the mux2_1 spares. The base's tie-net vias on ``spare_g099_mux2``,
+  ``spare_g057_mux2`` and ``spare_g360_mux2`` overhang as well, and the respin's new
+  vias there (``u_ring/reg_read_data[3]``, ``u_ring/u_regs/handoff_overrun``) sit at
+  other points, so the li1 outline changes. Every layer through li1 must stay, so this
+  is a real miss of the metal-only rule. Not yet mended: new L1M1 vias would have to
+  keep their li1 pad inside the pin, or sit where a removed via's pad was.
