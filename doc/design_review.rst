@@ -258,9 +258,11 @@ agree with it.
        pivot flop's ``Q`` drives 128 fF (2.03 ns) once the cluster's inputs hang on
        it. The clusters need output gates of drive 4 beside the reciprocal's loads.
        The clusters of the base now hold drive-4 masks and read the test on the
-       pivot flip-flops' ``Q_N`` (run ``clean-6``). The clamp on that base was not
-       routed, because its router ran out of memory beside the base's sign-off, so
-       its slack is not yet measured.
+       pivot flip-flops' ``Q_N`` (run ``clean-6``). On the base of ``clean-9`` (run
+       ``respin-9``) the clamp's 25 gates passed their logic check, but its routing
+       ended with violations at the ``Q_N`` pins of pivot bits 13 and 16 and at a
+       nor4 output, all under held met1, and the cluster has no second nor4 to take.
+       So the clamp is not routed and its slack is not yet measured.
    * - E2
      - The clamp has only been built on a scratch database whose clusters were laid
        over existing cells. It was never legal, routed or timed, and ``respin_both``
@@ -319,9 +321,10 @@ agree with it.
        on the final database of ``clean-5`` (run ``respin-try5``, scratch) one sink,
        ``u_ring/u_regs/step_count[26]``, read 4.13 ps later at ss and 1.09 ps at ff,
        against a tolerance of 1 ps, so the check failed. The cause, probably
-       coupling to the new nets, was not analysed, and the tolerance is not yet
-       settled. A copy with one leaf buffer swapped to a smaller one failed by
-       131.78 ps.
+       coupling to the new nets, was not analysed. The tolerance is now 5 ps, a
+       tenth of the flow's hold margin (6d38859). On the flag of ``respin-9`` the
+       largest difference was 1.85 ps at ss and 0.53 ps at ff, and the check passes.
+       A copy with one leaf buffer swapped to a smaller one failed by 131.78 ps.
    * - E4
      - The respin's sign-off names ``respin_$variant/1_2_yosys.v`` as ``files.synth``,
        and no make target writes it. Equivalence, size and gate-level simulation
@@ -386,8 +389,12 @@ agree with it.
        reciprocal load still reached from ``Q`` or ``Q_N`` of those bits. On the
        final database of ``clean-5`` the trace found, for each bit, the reciprocal's
        loads, a scan input and, on bits 7:0, the hold logic, with no other load. The
-       check has not yet been seen to fail on a planted load, because no clamp has
-       been built on a base with the new clusters.
+       check has not yet been seen to fail on a planted load. ``make
+       respin-clamp-fault`` plants one (a reciprocal load of ``pivot_clamped[3]``
+       moved back to the pivot's ``Q``) and requires the check to count it; it has not
+       run, because the clamp's build on ``clean-9`` stopped before a routed database
+       (E1). On that base the trace met a repair buffer on bit 10 that feeds only a
+       scan input, which now counts as a scan load (35d3931).
    * - E7
      - The clusters ``spare_r0`` to ``spare_r2`` hold ``nor4_1``, ``and2_1``,
        ``or2_1`` and ``buf_4``. The statement of work (Targets) lists spare groups of
@@ -531,4 +538,7 @@ agree with it.
      - Time the respin variants in the sign-off modes only (``routed-timing``), or
        drop the reserve from the respin's copy of the constraints with a written
        reason. Record the figures from those modes.
-     - The final report and ``routed-timing`` of ``respin_both``.
+     - ``flow/respin_sdc.py`` writes ``respin_both``'s flow-mode constraints
+       without that ``set_max_delay``, and fails unless it finds exactly one (seen
+       failing on its own output). Not yet exercised by a build of ``respin_both``
+       (E1).
