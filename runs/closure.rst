@@ -704,3 +704,28 @@ Own checks of the flag variant (``respin_flag``), in the clone, after its build:
   other points, so the li1 outline changes. Every layer through li1 must stay, so this
   is a real miss of the metal-only rule. Not yet mended: new L1M1 vias would have to
   keep their li1 pad inside the pin, or sit where a removed via's pad was.
+
+Sign-off of the flag variant: ``signoff run signoff/lmm_eco.toml -D variant=flag -j 5
+--record`` in the clone at fdd55fc (``signoff-respin9-flag``, 56 min, exit status 0,
+``runs/signoff_respin9_flag.txt``)::
+
+    SIGNOFF PASS lmm_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+``frozen`` passes every item (placement, base_layers, clock_tree, pins, pin_order,
+outline, via4 and met5 unchanged), with 0 cells added, removed, resized or moved and 22
+nets rerouted. ``equiv`` proves 9,535 registers and 206 outputs against the synthesis
+of the patched RTL; ``bench``, ``rtl``, DRC and LVS pass. Setup +0.369 ns (``func``)
+and +0.136 ns (``shift``), hold +0.052 ns. ``record`` was not compared, since the run
+wrote the level's first figures to ``runs/signoff.csv``. A first run at fbc384b
+(``signoff-respin9-flag0``) failed only ``frozen``: ``signoff/lmm_eco.toml`` then
+named mcon to met4 under ``layers``, which lists the layers that must keep their
+wiring, and the respin's own wiring changed them (fixed in fdd55fc).
+
+The ``lmm_eco`` PASS and the failing layer XOR disagree on li1 because the sign-off's
+``frozen`` ``layers`` list names via4 and met5 only and ``base_layers`` compares cells,
+not the li1 pads of vias; the XOR is the stricter check here, and the flag variant is
+not accepted while it fails. The respin's views were built in the clone (``make
+handoff HANDOFF_VARIANT=respin_flag``): ``handoff-check`` gave 31 passed and 1 failed,
+the same ``lib-ss_100C_1v60-routed`` item that fails for the base (the model against
+the routed block with the sign-off constraints, absolute window of 0.6 ns; the scaled
+comparison passes). That failure is listed and not yet analysed.

@@ -33,3 +33,5 @@ clean-7,fd7a6c3,"routes stage again, sign-off and own checks",0.109,0,0.004,0,0,
 try8,fd7a6c3 and the buf_8 edit of 1f4d1b7,routes stage and electrical only,not taken,not taken,not taken,0,not taken,5511756,not taken,"working build, six threads: routes stage with the test_mode port buffer sized to buf_8, on the repair round database of clean-7; signoff --only electrical: no pin over slew or capacitance at any corner; spare pair move and other checks not run (runs/closure.rst)"
 clean-8,bfada2c,"routes stage again, sign-off and own checks",0.137,0,-0.001,0,0,5511756,842340,"clone of clean-7 pulled to bfada2c: placement to the repair round kept, routes stage redone in 28 min (test_mode port buffer at buf_8, spare flip-flop pair moved together), then make signoff-base at eight jobs, 61 min, exit status 2; SIGNOFF FAIL with 28 passed, electrical and clocks met, slack failed on one hold endpoint at ff_n40C_1v95 (spare_g127_flop1 to spare_g380_flop0/SCD, -0.001 ns); WNS is shift mode, func +0.369; cell area as the record check prints it, to four digits (runs/closure.rst, runs/signoff_clean8.txt)"
 clean-9,b016ef2,"routes stage again, sign-off and own checks",0.137,0,0.051,0,0,5511756,842365,"clone of clean-8 pulled to b016ef2: placement to the repair round kept (from clean-6), routes stage redone in 32 min with a hold pass after the port skew moves (3 hold buffers), then make signoff-base at eight jobs, 57 min, exit status 0; SIGNOFF PASS lmm with 29 passed (lock not applicable in the clone); spare-check open as pending; WNS is shift mode, func +0.369 (runs/closure.rst, runs/signoff_clean9.txt)"
+respin-9 flag,fbc384b (sign-off at fdd55fc),"metal-only flag respin on clean-9's final database, sign-off and own checks",0.136,0,0.052,0,0,5511756,842365,"clone of clean-9: make respin-build at six threads; flag routed at its second attempt (2 violations at spare pins in the first), 21 nets, 0 other nets or cells changed; signoff-respin9-flag SIGNOFF PASS lmm_eco with 29 passed (record written, not compared); scan-shift and xcheck pass; clock arrivals within 1.85 ps; layer XOR fails on li1 (0.00255 um2) (runs/closure.rst, runs/signoff_respin9_flag.txt)"
+respin-9 clamp,35d3931,metal-only clamp respin on respin-9's flag,not taken,not taken,not taken,0,5 router violations,5511756,not taken,"clone of clean-9: 25 gates, logic check 0 misses; first routing attempt ended with 5 violations (Q_N pins of pivot bits 13 and 16 and spare_r0_nor4b's output under held met1); second attempt found no free nor4_1; respin_both not built (runs/closure.rst)"
