@@ -389,12 +389,15 @@ agree with it.
        reciprocal load still reached from ``Q`` or ``Q_N`` of those bits. On the
        final database of ``clean-5`` the trace found, for each bit, the reciprocal's
        loads, a scan input and, on bits 7:0, the hold logic, with no other load. The
-       check has not yet been seen to fail on a planted load. ``make
-       respin-clamp-fault`` plants one (a reciprocal load of ``pivot_clamped[3]``
-       moved back to the pivot's ``Q``) and requires the check to count it; it has not
-       run, because the clamp's build on ``clean-9`` stopped before a routed database
-       (E1). On that base the trace met a repair buffer on bit 10 that feeds only a
-       scan input, which now counts as a scan load (35d3931).
+       check was seen to fail on a planted load: ``scripts/respin_clamp_fault.tcl``
+       (``make respin-clamp-fault``) on the clamped, unrouted database of run
+       ``respin-9`` found 0 misses as built, then moved the reciprocal load
+       ``u_refactor/u_recip/_13437_/A`` of ``pivot_clamped[3]`` back to the pivot
+       register's ``Q`` and counted 1 miss ("pivot bit 3 still reaches
+       u_refactor/u_recip/_13437_ unclamped"). It ran by hand on that database, since
+       the clamp's build stopped before its routed database, on which the make target
+       depends (E1). On that base the trace met a repair buffer on bit 10 that feeds
+       only a scan input, which now counts as a scan load (35d3931).
    * - E7
      - The clusters ``spare_r0`` to ``spare_r2`` hold ``nor4_1``, ``and2_1``,
        ``or2_1`` and ``buf_4``. The statement of work (Targets) lists spare groups of

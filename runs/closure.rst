@@ -729,3 +729,13 @@ handoff HANDOFF_VARIANT=respin_flag``): ``handoff-check`` gave 31 passed and 1 f
 the same ``lib-ss_100C_1v60-routed`` item that fails for the base (the model against
 the routed block with the sign-off constraints, absolute window of 0.6 ns; the scaled
 comparison passes). That failure is listed and not yet analysed.
+
+The clamp's logic check seen failing (E6): ``scripts/respin_clamp_fault.tcl`` on the
+clamp's database of the first attempt (clamped, not routed), by hand, since ``make
+respin-clamp-fault`` needs the routed ``respin_both``::
+
+    clamp fault: misses on the database as built: 0
+    clamp fault: u_refactor/u_recip/_13437_/A moved back to u_refactor/pivot\[3\]$_SDFFE_PP0P_/Q
+    clamp: pivot bit 3 still reaches u_refactor/u_recip/_13437_ unclamped
+    clamp fault: misses with the planted fault: 1
+    clamp fault: caught
