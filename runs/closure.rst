@@ -444,7 +444,7 @@ The repair round is now named ``repair`` (``make repair``, variant ``repair``) a
 its scripts ``flow/repair*.tcl``.
 
 ``make signoff`` then ran uninterrupted in an empty clone of d6ec8f2 with an empty
-``HOME`` at twelve threads, from 07:18 to 12:01 (283 min). Two helper jobs shared the
+``HOME`` at twelve threads, from 07:18 to 12:01 (283 min). Two other jobs shared the
 machine during detailed routing.
 
 .. list-table::
