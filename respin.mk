@@ -17,15 +17,16 @@ RESPIN_SCRIPTS = $(addprefix $(ROOT)/flow/,respin_lib.tcl respin_access.py respi
 RESPIN_LEFS = $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
   $(foreach macro,$(SRAMS),$(VIEWS_DIR)/$(macro).lef)
 PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/sky130hd/lef
-# attempts of a change: spare cells at the violations of one attempt are barred from the next
-RESPIN_ATTEMPTS ?= 3
+# attempts of a change: spare cells and pins at the violations of one attempt, of routing or of
+# li1, are barred from the next
+RESPIN_ATTEMPTS ?= 4
 
 # A change ($(1), a script under flow/) on the database $(2), routed and checked as $(3). Its
 # files are $(4).*. Spare pins with no place for a via are barred first (respin_access.py);
 # each attempt then makes the change, routes its nets with every other net held
-# (respin_route.py) and splices the wiring in; an attempt whose routing leaves violations
-# bars the spare cells at them. The routed database is checked in a session of its own
-# (respin_route.tcl).
+# (respin_route.py) and splices the wiring in; an attempt whose routing leaves violations,
+# or draws li1 beyond the base's, bars the spare cells and pins at them. The routed database
+# is checked in a session of its own (respin_route.tcl).
 define respin_change
 	$(RESPIN_ENV) LMM_RESPIN_IN=$(2) LMM_RESPIN_BLOCKED=$(4).blocked \
 	$(OPENROAD) -python -exit $(ROOT)/flow/respin_access.py

@@ -545,3 +545,29 @@ agree with it.
        without that ``set_max_delay``, and fails unless it finds exactly one (seen
        failing on its own output). Not yet exercised by a build of ``respin_both``
        (E1).
+   * - E14
+     - Every layer through li1 must stay in the respin, but the respin's router drew
+       L1M1 pads on the met1 tracks, where a pad's li1 square overhangs a narrow li1
+       pin by 5 nm (the A0 pin of a ``mux2_1`` spare) to 55 nm (``Q_N`` of the
+       pivot register). The base's own tie-net pads overhang the same pins, so
+       taking such a spare also removes li1. Sign-off's ``frozen`` check compares
+       the cells and the layers it names (via4, met5), not the li1 of vias, so it
+       passed the flag of ``respin-9`` while the layer XOR failed it on li1 by
+       0.00255 um2.
+     - high
+     - Keep every new L1M1 via inside its li1 pin. Where a removed pad overhung the
+       cells' li1, keep its li1 square as a patch on the net that the pin is on
+       now. Check li1 when the wiring is spliced in, and bar the spare cells or
+       pins at a miss for the next attempt.
+     - The routing step keeps each L1M1 via on a li1 pin inside the pin. The
+       splice lists the li1 of every touched net's wiring before and after, keeps
+       removed li1 that lay beyond the cells' li1, and fails on new li1 beyond the
+       cells' li1 and the input's. On the flag wiring of ``respin-9`` it kept 3
+       patches and failed on 1 new pad (``u_ring/reg_read_data[3]`` at
+       ``spare_g099_mux2``, 0.17 by 0.005 um beyond the pin), which matches the
+       XOR's 0.00255 um2 (three squares of 0.00085 um2: two removed tie pads and
+       that new pad). With vias kept inside the pins, the flag's read mux first
+       found no legal via at ``u_ring/u_regs/_2091_/A1``, a load of the status
+       decode that the change rerouted; the read mux now selects on the inverted
+       decode, so that the decode's net keeps its wiring. The layer XOR of the
+       respin against the base is the final check (runs/closure.rst).

@@ -95,33 +95,69 @@ proc clamp_gate { role master anchors pins output { pattern spare_r* } } {
   return [respin_net $output]
 }
 
+# a pivot bit's Q_N where the flop has one and no routing attempt has barred it
+proc clamp_q_n { bit } {
+  global q_n pivot
+  if { ![dict exists $q_n $bit] } {
+    return "NULL"
+  }
+  if { [dict exists $::respin_blocked_pins "[[dict get $pivot $bit] getName]/Q_N"] } {
+    puts "pivot bit $bit: Q_N barred by an earlier routing attempt"
+    return "NULL"
+  }
+  return [dict get $q_n $bit]
+}
+
 # inverted pivot bit: the flop's Q_N on a net of its own, or a group inverter where the flop
-# has none
+# has none or its Q_N is barred
 proc clamp_inverted { bit } {
-  global q q_n pivot
+  global q pivot
   set name "u_refactor/pivot_n\\\[$bit\\\]"
-  if { [dict exists $q_n $bit] } {
-    set pin [dict get $q_n $bit]
+  set pin [clamp_q_n $bit]
+  if { $pin ne "NULL" } {
     if { [$pin getNet] eq "NULL" } {
       respin_connect $pin [respin_new_net $name]
     }
     return [$pin getNet]
   }
+  if { [$::block findNet $name] ne "NULL" } {
+    return [$::block findNet $name]
+  }
   clamp_gate invert_$bit inv_1 [list [dict get $pivot $bit]] [list A [dict get $q $bit]] $name spare_g*
+}
+
+# a test that four pivot bits all equal VALUE, on net NAME: an and4_1 (VALUE 0) or nor4_1
+# (VALUE 1) of the inverted bits from the clusters beside the register; where the clusters
+# have none left (each holds two), nor2(nand2, nand2) from the groups, on the inverted bits
+# for VALUE 0 and on Q for VALUE 1
+proc clamp_equal { role bits value name } {
+  global q pivot
+  set flops [lmap bit $bits { dict get $pivot $bit }]
+  set master [expr { $value ? "nor4_1" : "and4_1" }]
+  set inverted [lmap bit $bits { clamp_inverted $bit }]
+  if { ![catch { clamp_gate $role $master $flops [list A [lindex $inverted 0] B [lindex $inverted 1] \
+                   C [lindex $inverted 2] D [lindex $inverted 3]] $name } net] } {
+    return $net
+  }
+  if { ![string match "no free *" $net] } {
+    error $net
+  }
+  puts "clamp $role: $net; two levels of group cells in its place"
+  set inputs [expr { $value ? [lmap bit $bits { dict get $q $bit }] : $inverted }]
+  set pair_high [clamp_gate ${role}_nand_high nand2_1 [lrange $flops 0 1] \
+    [list A [lindex $inputs 0] B [lindex $inputs 1]] ${name}_nand_high spare_g*]
+  set pair_low [clamp_gate ${role}_nand_low nand2_1 [lrange $flops 2 3] \
+    [list A [lindex $inputs 2] B [lindex $inputs 3]] ${name}_nand_low spare_g*]
+  clamp_gate $role nor2_1 [list [respin_driver $pair_high] [respin_driver $pair_low]] \
+    [list A $pair_high B $pair_low] $name spare_g*
 }
 
 # small: bits 22:15 all zero on a positive pivot, all one on a negative one, read on the
 # flops' Q_N, which carry no other load (Q drives the reciprocal: 2 ns at ss_100C_1v60)
-set flops_high [lmap bit {22 21 20 19} { dict get $pivot $bit }]
-set flops_low [lmap bit {18 17 16 15} { dict get $pivot $bit }]
-set zero_high [clamp_gate zero_high and4_1 $flops_high \
-  [list A [clamp_inverted 22] B [clamp_inverted 21] C [clamp_inverted 20] D [clamp_inverted 19]] u_refactor/pivot_zero_high]
-set zero_low [clamp_gate zero_low and4_1 $flops_low \
-  [list A [clamp_inverted 18] B [clamp_inverted 17] C [clamp_inverted 16] D [clamp_inverted 15]] u_refactor/pivot_zero_low]
-set one_high [clamp_gate one_high nor4_1 $flops_high \
-  [list A [clamp_inverted 22] B [clamp_inverted 21] C [clamp_inverted 20] D [clamp_inverted 19]] u_refactor/pivot_one_high]
-set one_low [clamp_gate one_low nor4_1 $flops_low \
-  [list A [clamp_inverted 18] B [clamp_inverted 17] C [clamp_inverted 16] D [clamp_inverted 15]] u_refactor/pivot_one_low]
+set zero_high [clamp_equal zero_high {22 21 20 19} 0 u_refactor/pivot_zero_high]
+set zero_low [clamp_equal zero_low {18 17 16 15} 0 u_refactor/pivot_zero_low]
+set one_high [clamp_equal one_high {22 21 20 19} 1 u_refactor/pivot_one_high]
+set one_low [clamp_equal one_low {18 17 16 15} 1 u_refactor/pivot_one_low]
 set zero [clamp_gate zero and2_1 [list [respin_driver $zero_high] [respin_driver $zero_low]] \
   [list A $zero_high B $zero_low] u_refactor/pivot_zero]
 set one [clamp_gate one and2_1 [list [respin_driver $one_high] [respin_driver $one_low]] \
@@ -143,10 +179,11 @@ clamp_bit 15 [clamp_gate clamp_15 or2_4 [list [dict get $pivot 15] [respin_drive
 for {set bit 14} {$bit >= 8} {incr bit -1} {
   set name "u_refactor/pivot_clamped\\\[$bit\\\]"
   set anchors [list [dict get $pivot $bit] [respin_driver $small]]
-  if { [dict exists $q_n $bit] } {
+  if { [clamp_q_n $bit] ne "NULL" } {
     clamp_bit $bit [clamp_gate clamp_$bit nor2_4 $anchors [list A [clamp_inverted $bit] B $small] $name]
   } else {
-    # no Q_N and no and2 left in the clusters: a group mux keeps Q unless small, on its tie net
+    # no Q_N, or a barred one, and no and2 left in the clusters: a group mux keeps Q unless
+    # small, on its tie net
     clamp_bit $bit [clamp_gate clamp_$bit mux2_1 $anchors [list A0 [dict get $q $bit] S $small] $name spare_g*]
   }
 }

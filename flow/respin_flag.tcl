@@ -80,9 +80,12 @@ lassign [flag_gate set_n nand2_1 [list [respin_driver $handoff] [respin_driver $
 lassign [flag_gate next nand2_1 [list $set_gate $hold_n_gate $flop] [list A $set_n B $hold_n]] next_gate next
 respin_connect [$flop findITerm D] $next
 
-# read: STATUS bit 3 reads the flag where the read mux gave 0
+# read: STATUS bit 3 reads the flag where the read mux gave 0. The select is the inverted
+# decode, so that the decode's own net keeps its wiring: rerouted, its load
+# u_ring/u_regs/_2091_/A1 had no legal via inside the pin beside held met1 (run respin-10's
+# trials), and every new via must lie inside its pin so that li1 stays
 lassign [flag_gate read mux2_1 [list [respin_driver $read_bit] [[lindex $read_loads 0] getInst] $flop] \
-  [list A0 $read_bit A1 $flag S $status]] read_gate read
+  [list A0 $flag A1 $read_bit S $status_n]] read_gate read
 foreach iterm $read_loads {
   respin_connect $iterm $read
 }

@@ -21,18 +21,23 @@ proc respin_read { } {
     dict set ::respin_pins [$net getName] [respin_net_pins $net]
   }
   # spare cells that a change may not take: a pin with no place for a via
-  # (respin_access.py), or a cell at a violation of an earlier routing attempt
+  # (respin_access.py), or a cell at a violation of an earlier routing attempt; each line
+  # names a cell and a pin, and a pin of another cell at such a violation is barred alone
   set ::respin_blocked {}
+  set ::respin_blocked_pins {}
   if { [info exists ::env(LMM_RESPIN_BLOCKED)] && [file exists $::env(LMM_RESPIN_BLOCKED)] } {
     set list [open $::env(LMM_RESPIN_BLOCKED)]
     foreach line [split [string trim [read $list]] "\n"] {
-      if { [llength $line] > 0 } {
-        dict set ::respin_blocked [lindex $line 0] 1
+      # names keep their backslashes, so the line is split as text, not read as a list
+      set fields [regexp -all -inline {\S+} $line]
+      if { [llength $fields] >= 2 } {
+        dict set ::respin_blocked [lindex $fields 0] 1
+        dict set ::respin_blocked_pins "[lindex $fields 0]/[lindex $fields 1]" 1
       }
     }
     close $list
   }
-  puts "spare cells barred from this change: [dict size $::respin_blocked]"
+  puts "cells and pins barred from this change: [dict size $::respin_blocked] cells, [dict size $::respin_blocked_pins] pins"
 }
 
 proc respin_cell_state { inst } {

@@ -6,13 +6,17 @@
 #   route    a scratch design from LMM_RESPIN_LEFS and LMM_RESPIN_DEF. Every other net with
 #            wiring becomes a special net whose shapes are special wires, so that the router
 #            can neither rip it up nor route over it; the touched nets alone are then routed
-#            globally and in detail, in met1 to met4, and their wiring is written to
-#            LMM_RESPIN_WIRES. The detailed router moves neighbours and clock trunks even
+#            globally and in detail, in met1 to met4, with each L1M1 via inside its li1
+#            pin, and their wiring is written to LMM_RESPIN_WIRES. The detailed router moves neighbours and clock trunks even
 #            where their wiring is of type FIXED, and in runs respin-try4 and respin-try5 it
 #            left shorts against such wiring that its own count missed.
 #   splice   LMM_RESPIN_UNROUTED with the wiring of LMM_RESPIN_WIRES, written as
 #            LMM_RESPIN_OUT. Every cell, and the wiring of every net but the touched ones,
-#            must equal those of LMM_RESPIN_IN, or the step fails.
+#            must equal those of LMM_RESPIN_IN, or the step fails. li1 must stay as well:
+#            where a removed L1M1 pad overhung the cells' li1, its li1 is kept as a patch,
+#            and a new pad beyond the cells' li1 and the input's fails the step, with a
+#            marker in LMM_RESPIN_DRC for the exclude step.
+#   exclude  after a failed attempt, the pins at the violations are barred (see there).
 #
 # The scratch design is read from DEF, since special wires made in a design read from the
 # flow's database stopped the router. No cell is added, moved or resized, and no antenna
@@ -182,38 +186,20 @@ def via_origin(shape, via):
     return shape.xMin() - box.xMin(), shape.yMin() - box.yMin()
 
 
-def hold(block, tech, net, kept):
-    """Makes NET special, with each shape of its wiring that KEPT accepts as a special wire.
-    The shapes are of type STRIPE: the detailed router extends a special wire of type NONE by
-    half its width at both ends, which put held met1 0.07 um nearer than drawn and left
-    spacing misses that no route could mend."""
-    wire = net.getWire()
-    swire = odb.dbSWire_create(net, "ROUTED")
-    count = 0
+def path_shapes(wire):
+    """The shapes of WIRE's paths (segments and vias); patches are not among them."""
     path = odb.dbWirePath()
     shape = odb.dbWirePathShape()
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     while paths.getNextPath(path):
         while paths.getNextShape(shape):
-            box = shape.shape
-            if not kept(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
-                continue
-            if box.isVia():
-                via = box.getTechVia()
-                if via is not None:
-                    x, y = via_origin(box, via)
-                    odb.dbSBox_create(swire, via, x, y, "NONE")
-                else:
-                    via = box.getVia()
-                    x, y = via_origin(box, via)
-                    odb.dbSBox_create(swire, via, x, y, "NONE")
-            else:
-                odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(),
-                                  box.xMax(), box.yMax(), "STRIPE")
-            count += 1
-    # patches, which the path iterator passes over: offsets from the last point, on the
-    # layer of the path at that point
+            yield shape.shape
+
+
+def patches(name, wire):
+    """The patches of WIRE, which the path iterator passes over, as (layer name, rectangle):
+    their offsets count from the last point before them."""
     point = None
     for step in decode(wire):
         if step[0] in ("PATH", "JUNCTION", "SHORT", "VWIRE"):
@@ -222,14 +208,35 @@ def hold(block, tech, net, kept):
             point = step[2][:2]
         elif step[0] == "RECT":
             if point is None:
-                fail(f"{net.getName()}: a patch without a point before it")
+                fail(f"{name}: a patch without a point before it")
             x1, y1, x2, y2 = step[1]
-            if not kept(point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2):
-                continue
-            layer = tech.findLayer(step[2])
-            odb.dbSBox_create(swire, layer, point[0] + x1, point[1] + y1, point[0] + x2,
-                              point[1] + y2, "STRIPE")
-            count += 1
+            yield step[2], (point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)
+
+
+def hold(block, tech, net, kept):
+    """Makes NET special, with each shape of its wiring that KEPT accepts as a special wire.
+    The shapes are of type STRIPE: the detailed router extends a special wire of type NONE by
+    half its width at both ends, which put held met1 0.07 um nearer than drawn and left
+    spacing misses that no route could mend."""
+    wire = net.getWire()
+    swire = odb.dbSWire_create(net, "ROUTED")
+    count = 0
+    for box in path_shapes(wire):
+        if not kept(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
+            continue
+        if box.isVia():
+            via = box.getTechVia() or box.getVia()
+            x, y = via_origin(box, via)
+            odb.dbSBox_create(swire, via, x, y, "NONE")
+        else:
+            odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(),
+                              box.xMax(), box.yMax(), "STRIPE")
+        count += 1
+    for layer, (x1, y1, x2, y2) in patches(net.getName(), wire):
+        if not kept(x1, y1, x2, y2):
+            continue
+        odb.dbSBox_create(swire, tech.findLayer(layer), x1, y1, x2, y2, "STRIPE")
+        count += 1
     odb.dbWire_destroy(wire)
     net.setSpecial()
     return count
@@ -331,9 +338,15 @@ def route():
             odb.dbGuide.destroy(guide)
         for layer in layers:
             odb.dbGuide.create(net, layer, layer, odb.Rect(x1, y1, x2, y2), False)
-    # the router made no progress after its eighth iteration in the trials
-    iterations = int(ENV.get("LMM_RESPIN_END_ITER", "24"))
+    # the router made no progress after its eighth iteration in the trials, and each of its
+    # later iterations took up to four minutes (run respin-10's trials)
+    iterations = int(ENV.get("LMM_RESPIN_END_ITER", "12"))
+    # Every layer through li1 must stay. The router's L1M1 pads sit on the met1 tracks and
+    # overhung li1 pins by 5 to 55 nm (a mux2_1 spare's A0, and eleven Q_N pins of the pivot
+    # register, in run respin-10's trials), so each via on a li1 pin is kept inside the pin;
+    # the splice checks li1 as well.
     status = tcl(f"catch {{ detailed_route -droute_end_iter {iterations} -verbose 1"
+                 f" -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1"
                  f" -output_drc {drc} }} ::respin_message")
     if status != "0":
         fail(f"detailed route failed: {tcl('set ::respin_message')}")
@@ -406,6 +419,118 @@ def cell(inst):
             str(inst.getPlacementStatus()))
 
 
+def li1_shapes(net):
+    """li1 of a net's wiring (the li1 pads of its vias, and any li1 path or patch), as
+    rectangles in database units."""
+    shapes = []
+    wire = net.getWire() if net is not None else None
+    if wire is None:
+        return shapes
+    for box in path_shapes(wire):
+        if box.isVia():
+            via = box.getTechVia() or box.getVia()
+            x, y = via_origin(box, via)
+            shapes += [(x + b.xMin(), y + b.yMin(), x + b.xMax(), y + b.yMax()) for b in via.getBoxes()
+                       if b.getTechLayer() is not None and b.getTechLayer().getName() == "li1"]
+        elif box.getTechLayer().getName() == "li1":
+            shapes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    shapes += [rect for layer, rect in patches(net.getName(), wire) if layer == "li1"]
+    return shapes
+
+
+class CellLi1:
+    """li1 of the cells' layouts (pins and obstructions) over a block, by 10 um bins, with the
+    pin that each pin shape belongs to."""
+
+    BIN = 10000
+
+    def __init__(self, block):
+        self.bins = {}
+        for inst in block.getInsts():
+            box = inst.getBBox()
+            for bx in range(box.xMin() // self.BIN, box.xMax() // self.BIN + 1):
+                for by in range(box.yMin() // self.BIN, box.yMax() // self.BIN + 1):
+                    self.bins.setdefault((bx, by), []).append(inst)
+
+    def shapes(self, x1, y1, x2, y2):
+        """(rectangle, iterm or None) of every li1 shape of the cells over the rectangle."""
+        found = []
+        seen = set()
+        for bx in range(x1 // self.BIN, x2 // self.BIN + 1):
+            for by in range(y1 // self.BIN, y2 // self.BIN + 1):
+                for inst in self.bins.get((bx, by), ()):
+                    if inst.getName() in seen:
+                        continue
+                    seen.add(inst.getName())
+                    master = inst.getMaster()
+                    orient = str(inst.getOrient())
+                    x0, y0 = inst.getLocation()
+                    if orient not in ("R0", "MX"):
+                        fail(f"{inst.getName()}: orientation {orient}")
+                    geometry = [(box, inst.findITerm(mterm.getName())) for mterm in master.getMTerms()
+                                for mpin in mterm.getMPins() for box in mpin.getGeometry()]
+                    geometry += [(box, None) for box in master.getObstructions()]
+                    for box, iterm in geometry:
+                        if box.getTechLayer() is None or box.getTechLayer().getName() != "li1":
+                            continue
+                        if orient == "R0":
+                            low, high = y0 + box.yMin(), y0 + box.yMax()
+                        else:
+                            low, high = y0 + master.getHeight() - box.yMax(), y0 + master.getHeight() - box.yMin()
+                        rect = (x0 + box.xMin(), low, x0 + box.xMax(), high)
+                        if rect[0] < x2 and rect[2] > x1 and rect[1] < y2 and rect[3] > y1:
+                            found.append((rect, iterm))
+        return found
+
+
+def uncovered(rect, cover):
+    """Points of RECT, on the kit's 5 nm grid, that no rectangle of COVER holds."""
+    x1, y1, x2, y2 = rect
+    return [(x, y) for x in range(x1 + 2, x2, 5) for y in range(y1 + 2, y2, 5)
+            if not any(a <= x <= c and b <= y <= d for a, b, c, d in cover)]
+
+
+def keep_li1(block, base, names, cells):
+    """Every layer through li1 must stay. Where the input's wiring of a touched net had li1
+    beyond the cells' li1 (an L1M1 pad that overhangs a narrow pin, as the base's router drew
+    them on mux2_1 pins), the same li1 rectangle is kept as a patch on the net that the pin
+    is on now; a new pad beyond the cells' li1 and the input's li1 is a violation. Returns
+    the patches by net and the violations as (net, rectangle) pairs."""
+    before = {name: set(li1_shapes(base.findNet(name))) for name in names}
+    after = {name: set(li1_shapes(block.findNet(name))) for name in names}
+    everything_before = [rect for rects in before.values() for rect in rects]
+    patches = {}
+    for name in sorted(names):
+        for rect in sorted(before[name] - after[name]):
+            own = cells.shapes(*rect)
+            if not uncovered(rect, [shape for shape, _ in own]):
+                continue
+            pins = {iterm for shape, iterm in own if iterm is not None and shape[0] < rect[2]
+                    and shape[2] > rect[0] and shape[1] < rect[3] and shape[3] > rect[1]}
+            nets = {iterm.getNet().getName() for iterm in pins if iterm.getNet() is not None}
+            if len(nets) != 1:
+                fail(f"li1 of {name} at {rect} overhangs pins on nets {sorted(nets)}, not on one net")
+            patches.setdefault(nets.pop(), []).append(rect)
+    violations = []
+    for name in sorted(names):
+        for rect in sorted(after[name] - before[name]):
+            cover = [shape for shape, _ in cells.shapes(*rect)] + everything_before
+            if uncovered(rect, cover):
+                violations.append((name, rect))
+    return patches, violations
+
+
+def li1_patch_steps(rects):
+    """Wire steps that draw RECTS on li1, each as a patch at its own centre point."""
+    steps = []
+    for rect in rects:
+        x = (rect[0] + rect[2]) // 2
+        y = (rect[1] + rect[3]) // 2
+        steps += [["PATH", "li1", "ROUTED"], ["POINT", None, [x, y]],
+                  ["RECT", [rect[0] - x, rect[1] - y, rect[2] - x, rect[3] - y], "li1"]]
+    return steps
+
+
 def splice():
     check_report()
     database, block = read_block(ENV["LMM_RESPIN_UNROUTED"])
@@ -423,6 +548,28 @@ def splice():
         if decode(wire) != steps:
             fail(f"{name}: spliced wiring differs from the routed")
     _, base = read_block(ENV["LMM_RESPIN_IN"])
+    patches, violations = keep_li1(block, base, names, CellLi1(block))
+    for name, rects in sorted(patches.items()):
+        net = block.findNet(name)
+        steps = decode(net.getWire()) if net.getWire() is not None else []
+        extra = li1_patch_steps(rects)
+        wire = net.getWire() or odb.dbWire_create(net)
+        encode(block, database.getTech(), wire, steps + extra)
+        written = decode(wire)
+        if written[:len(steps)] != steps or [step[0::2] for step in written[len(steps):]] != \
+                [step[0::2] for step in extra]:
+            fail(f"{name}: wiring with its li1 patches differs from what was written")
+    print(f"respin route: li1 kept as {sum(len(r) for r in patches.values())} patches on {len(patches)} nets "
+          f"where removed pads overhung the cells' li1; new pads beyond the input's li1: {len(violations)}")
+    if violations:
+        # written as markers of the route's report, which the exclude step reads
+        with open(ENV["LMM_RESPIN_DRC"], "a") as report:
+            for name, (x1, y1, x2, y2) in violations:
+                report.write(f"violation type: li1 beyond the input's li1 (respin splice)\n"
+                             f"\tsrcs: net:{name}\n\tbbox = ({x1 / 1000:.4f}, {y1 / 1000:.4f}) - "
+                             f"({x2 / 1000:.4f}, {y2 / 1000:.4f}) on Layer li1\n")
+        fail(f"{len(violations)} new li1 pads lie beyond the cells' li1 and the input's: "
+             f"{[name for name, _ in violations][:10]}")
     moved = [net.getName() for net in base.getNets()
              if net.getName() not in names
              and (block.findNet(net.getName()) is None
@@ -440,10 +587,10 @@ def splice():
 
 
 def exclude():
-    """After a routing attempt with violations: each spare cell of the change (LMM_RESPIN_SPARES)
-    with a pin on a touched net that a violation of LMM_RESPIN_DRC names, within 1 um of that
-    violation, is added to LMM_RESPIN_BLOCKED, so that the change takes another spare in its
-    next attempt. Fails where no such cell is found."""
+    """After a routing attempt with violations: each pin on a touched net (LMM_RESPIN_NETS) that a
+    violation of LMM_RESPIN_DRC names, within 1 um of that violation, is added to
+    LMM_RESPIN_BLOCKED, so that the change takes another spare cell, or another pin, in its next
+    attempt. Fails where no such pin is found."""
     with open(ENV["LMM_RESPIN_DRC"]) as report:
         text = report.read()
     found = [(m.group(1).split(), tuple(int(round(float(v) * 1000)) for v in m.groups()[1:]))
@@ -455,23 +602,31 @@ def exclude():
     database, block = read_block(ENV["LMM_RESPIN_IN"])
     if block.getDbUnitsPerMicron() != 1000:
         fail("violation boxes are read in nm, but the database unit is not")
+    with open(ENV["LMM_RESPIN_NETS"]) as listing:
+        touched = {line.strip() for line in listing if line.strip()}
     near = set()
     for sources, (x1, y1, x2, y2) in found:
         for source in sources:
             net = block.findNet(source[4:].replace("\\/", "/")) if source.startswith("net:") else None
-            if net is None:
+            if net is None or net.getName() not in touched:
                 continue
             for iterm in net.getITerms():
                 box = iterm.getBBox()
-                if iterm.getInst().getName() in used and box.xMin() < x2 + 1000 and box.xMax() > x1 - 1000 \
-                        and box.yMin() < y2 + 1000 and box.yMax() > y1 - 1000:
-                    near.add(iterm.getInst().getName())
-    if not near:
-        fail(f"no pin of a spare cell of the change lies at any of the {len(found)} violations")
+                if box.xMin() < x2 + 1000 and box.xMax() > x1 - 1000 and box.yMin() < y2 + 1000 \
+                        and box.yMax() > y1 - 1000:
+                    near.add((iterm.getInst().getName(), iterm.getMTerm().getName()))
+    # a spare cell of the change is barred whole; any other pin is barred as a pin, which a
+    # change avoids where it has another way (the clamp reads a pivot bit on a spare
+    # inverter in place of a barred Q_N)
+    spares = sorted({name for name, _ in near if name in used})
+    pins = sorted(f"{name}/{pin}" for name, pin in near if name not in used)
+    if not spares and not pins:
+        fail(f"no pin of a touched net lies at any of the {len(found)} violations")
     with open(ENV["LMM_RESPIN_BLOCKED"], "a") as out:
-        for name in sorted(near):
-            out.write(f"{name} routing\n")
-    print(f"respin route: {len(found)} violations; spare cells barred for the next attempt: {sorted(near)}")
+        for name, pin in sorted(near):
+            out.write(f"{name} {pin} routing\n")
+    print(f"respin route: {len(found)} violations; barred for the next attempt: spare cells {spares}, "
+          f"other pins {pins}")
 
 
 steps = {"prepare": prepare, "route": route, "splice": splice, "exclude": exclude}
