@@ -233,12 +233,12 @@ flow-routes: flow-repair
 # the whole sign-off run: the respin of both variants is built once the base is routed,
 # then the base and the respin are signed off side by side; every part runs, and any miss
 # that signoff/pending does not list fails the run. A respin routed beside a sign-off ran
-# out of memory (12 GB for the router), so the two do not overlap, and the sign-off
-# sessions share the cores.
+# out of memory (12 GB for the router), so the two do not overlap, and the three sign-off
+# sessions (the base and both respin variants) share the cores.
 OWN_CHECK := $(ROOT)/scripts/own_check.sh
 OWN_CHECKS := scan-shift xcheck spare-check utilization
 SIGNOFF_JOBS ?= 8
-RESPIN_SIGNOFF_JOBS ?= 6
+RESPIN_SIGNOFF_JOBS ?= 4
 signoff: flow-routes
 	@status=0; \
 	$(MAKE) --no-print-directory -k respin-build || status=1; \
@@ -253,7 +253,8 @@ signoff-base:
 	exit $$status
 
 # both variants of the respin on the base's final database, each signed off in a session of
-# its own, with the layer XOR against the base, the scan shift and the four-state run
+# its own, side by side, with the layer XOR against the base, the scan shift and the
+# four-state run
 RESPIN_SIGNOFF_CONFIG := signoff/lmm_eco.toml
 RESPIN_VARIANTS := flag both
 respin-build:
@@ -266,19 +267,23 @@ respin-build:
 
 signoff-respin:
 	@status=0; \
+	$(MAKE) --no-print-directory -k -j2 $(addprefix signoff-respin-,$(RESPIN_VARIANTS)) || status=1; \
+	exit $$status
+
+# one variant: its sign-off, then its layer XOR, scan shift and four-state run
+signoff-respin-%:
+	@status=0; \
 	mkdir -p $(BUILD_DIR)/signoff; \
-	for variant in $(RESPIN_VARIANTS); do \
-	  $(SIGNOFF) run $(RESPIN_SIGNOFF_CONFIG) -D variant=$$variant -j $(RESPIN_SIGNOFF_JOBS) \
-	    --out $(BUILD_DIR)/signoff/lmm_eco-$$variant > $(BUILD_DIR)/signoff/lmm_eco-$$variant.log 2>&1 || status=1; \
-	  tail -1 $(BUILD_DIR)/signoff/lmm_eco-$$variant.log; \
-	  results=$(FLOW_WORK)/results/sky130hd/lmm/respin_$$variant; \
-	  $(OWN_CHECK) layer-xor-$$variant $(MAKE) --no-print-directory layer-xor XOR_DIR=$(CHECKS_DIR)/respin_$$variant \
-	    XOR_BASE=$(FINAL_RESULTS)/6_final.gds XOR_RESPIN=$$results/6_final.gds || status=1; \
-	  $(OWN_CHECK) scan-shift-$$variant $(MAKE) --no-print-directory scan-shift SCAN_ODB=$$results/6_final.odb \
-	    SCAN_DIR=$(CHECKS_DIR)/respin_$$variant/scan || status=1; \
-	  $(OWN_CHECK) xcheck-$$variant $(MAKE) --no-print-directory xcheck XCHECK_DIR=$(CHECKS_DIR)/respin_$$variant/xcheck \
-	    VERILOG_FILES="$(patsubst $(ROOT)/rtl/%,$(ROOT)/build/respin/$$variant/rtl/%,$(VERILOG_FILES))" || status=1; \
-	done; \
+	$(SIGNOFF) run $(RESPIN_SIGNOFF_CONFIG) -D variant=$* -j $(RESPIN_SIGNOFF_JOBS) \
+	  --out $(BUILD_DIR)/signoff/lmm_eco-$* > $(BUILD_DIR)/signoff/lmm_eco-$*.log 2>&1 || status=1; \
+	tail -1 $(BUILD_DIR)/signoff/lmm_eco-$*.log; \
+	results=$(FLOW_WORK)/results/sky130hd/lmm/respin_$*; \
+	$(OWN_CHECK) layer-xor-$* $(MAKE) --no-print-directory layer-xor XOR_DIR=$(CHECKS_DIR)/respin_$* \
+	  XOR_BASE=$(FINAL_RESULTS)/6_final.gds XOR_RESPIN=$$results/6_final.gds || status=1; \
+	$(OWN_CHECK) scan-shift-$* $(MAKE) --no-print-directory scan-shift SCAN_ODB=$$results/6_final.odb \
+	  SCAN_DIR=$(CHECKS_DIR)/respin_$*/scan || status=1; \
+	$(OWN_CHECK) xcheck-$* $(MAKE) --no-print-directory xcheck XCHECK_DIR=$(CHECKS_DIR)/respin_$*/xcheck \
+	  VERILOG_FILES="$(patsubst $(ROOT)/rtl/%,$(ROOT)/build/respin/$*/rtl/%,$(VERILOG_FILES))" || status=1; \
 	exit $$status
 
 # continuous integration: sources and bench, the flow through detailed placement with
