@@ -91,7 +91,8 @@ respin-both: $(RESPIN_BOTH_DIR)/6_1_fill.odb
 
 # clock arrival at every register and SRAM clock pin of a respin against its base, at
 # ss_100C_1v60 with max RC and ff_n40C_1v95 with min RC, one session per corner; the SPEF
-# of each database is the pair that 'make extract' writes beside it
+# of each database is the pair that 'make extract' writes beside it, and a pair older than
+# its database fails the target (a rebuilt respin once kept its predecessor's)
 ARRIVALS_BASE ?= $(RESPIN_BASE)/6_final.odb
 ARRIVALS_RESPIN ?= $(RESPIN_FLAG_DIR)/6_final.odb
 ARRIVALS_BASE_SPEF ?= $(basename $(ARRIVALS_BASE))
@@ -106,6 +107,11 @@ ARRIVALS_TOLERANCE ?= 5
 .PHONY: clock-arrivals
 clock-arrivals:
 	@mkdir -p $(ARRIVALS_DIR)
+	for pair in $(ARRIVALS_BASE):$(ARRIVALS_BASE_SPEF) $(ARRIVALS_RESPIN):$(ARRIVALS_RESPIN_SPEF); do \
+	  for rc in max min; do \
+	    [ $${pair#*:}_$$rc.spef -nt $${pair%%:*} ] || { echo "clock-arrivals: FAIL $${pair#*:}_$$rc.spef is missing or older than $${pair%%:*}; run make extract"; exit 1; }; \
+	  done; \
+	done
 	status=0; jobs=; \
 	for corner in ss_100C_1v60:max ff_n40C_1v95:min; do \
 	  LMM_ROOT=$(ROOT) LMM_VIEWS_DIR=$(VIEWS_DIR) LMM_CORNER=$${corner%:*} LMM_ARRIVALS_DIR=$(ARRIVALS_DIR) \
