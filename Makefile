@@ -233,12 +233,14 @@ flow-routes: flow-repair
 # the whole sign-off run: the respin of both variants is built once the base is routed,
 # then the base and the respin are signed off side by side; every part runs, and any miss
 # that signoff/pending does not list fails the run. A respin routed beside a sign-off ran
-# out of memory (12 GB for the router), so the two do not overlap, and the three sign-off
-# sessions (the base and both respin variants) share the cores.
+# out of memory (12 GB for the router), so the two do not overlap, and the sign-off sessions
+# share the cores. A sign-off session held 11 GB, with its layout extraction (3 GB) and DRC
+# (2.6 GB) beside it, in run respin-10, so no more than two run at once: the respin's
+# variants are signed off one after the other, beside the base.
 OWN_CHECK := $(ROOT)/scripts/own_check.sh
 OWN_CHECKS := scan-shift xcheck spare-check utilization
 SIGNOFF_JOBS ?= 8
-RESPIN_SIGNOFF_JOBS ?= 4
+RESPIN_SIGNOFF_JOBS ?= 6
 signoff: flow-routes
 	@status=0; \
 	$(MAKE) --no-print-directory -k respin-build || status=1; \
@@ -253,8 +255,7 @@ signoff-base:
 	exit $$status
 
 # both variants of the respin on the base's final database, each signed off in a session of
-# its own, side by side, with the layer XOR against the base, the scan shift and the
-# four-state run
+# its own, with the layer XOR against the base, the scan shift and the four-state run
 RESPIN_SIGNOFF_CONFIG := signoff/lmm_eco.toml
 RESPIN_VARIANTS := flag both
 respin-build:
@@ -267,7 +268,9 @@ respin-build:
 
 signoff-respin:
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j2 $(addprefix signoff-respin-,$(RESPIN_VARIANTS)) || status=1; \
+	for variant in $(RESPIN_VARIANTS); do \
+	  $(MAKE) --no-print-directory signoff-respin-$$variant || status=1; \
+	done; \
 	exit $$status
 
 # one variant: its sign-off, then its layer XOR, scan shift and four-state run
