@@ -262,7 +262,14 @@ agree with it.
        ``respin-9``) the clamp's 25 gates passed their logic check, but its routing
        ended with violations at the ``Q_N`` pins of pivot bits 13 and 16 and at a
        nor4 output, all under held met1, and the cluster has no second nor4 to take.
-       So the clamp is not routed and its slack is not yet measured.
+       On the same base in run ``respin-10`` the clamp routed at its second attempt
+       with 27 gates (``one_low`` from two group ``nand2_1`` and a group ``nor2_1``,
+       since the cluster's second ``nor4_1`` was barred), and sign-off
+       (``signoff-respin10-both``, routed parasitics, ``func`` at ss_100C_1v60)
+       reads +0.095 ns on its worst path, ``pivot[18]`` through
+       ``spare_g131_nand2``, ``spare_g043_nor2``, ``and2_1``, ``mux2_1``, ``buf_8``,
+       ``inv_2`` and ``and2_4`` to ``u_recip/normal[18]``, which is the block's
+       worst setup path (+0.369 ns on the base). Met, with little to spare.
    * - E2
      - The clamp has only been built on a scratch database whose clusters were laid
        over existing cells. It was never legal, routed or timed, and ``respin_both``
@@ -280,8 +287,12 @@ agree with it.
        about the same delay, 2.72 ns at ss. Change the clusters to hold these cells.
        Then run ``make respin`` on the closure run's final database, with its maps,
        final report, extraction and timing, and keep a run record of it.
-     - Nothing yet. That run, with the clamp's logic check and the respin's
-       sign-off on ``respin_both``, covers it.
+     - The clusters hold the clamp's cells and the clamp reads ``Q_N`` where it
+       can (E1). Run ``respin-10`` built ``respin_both`` by ``make respin`` on the
+       final database of ``clean-9``, with its spare map, final report, extraction
+       and clock arrival comparison, and signed it off (``signoff-respin10-both``,
+       29 passed, ``rtl`` failed; runs/closure.rst). The logic check gave 0 misses
+       over 2,048 pivot values.
    * - E3
      - In the flag trial the detailed router changed the wiring of 19 nets outside
        the change. Among them were the clock leaves ``clknet_leaf_652_clk_regs``
@@ -396,7 +407,9 @@ agree with it.
        register's ``Q`` and counted 1 miss ("pivot bit 3 still reaches
        u_refactor/u_recip/_13437_ unclamped"). It ran by hand on that database, since
        the clamp's build stopped before its routed database, on which the make target
-       depends (E1). On that base the trace met a repair buffer on bit 10 that feeds
+       depends (E1). In run ``respin-10`` ``make respin-clamp-fault`` ran on the
+       routed ``respin_both`` with the same result: 0 misses as built, 1 with the
+       planted load. On that base the trace met a repair buffer on bit 10 that feeds
        only a scan input, which now counts as a scan load (35d3931).
    * - E7
      - The clusters ``spare_r0`` to ``spare_r2`` hold ``nor4_1``, ``and2_1``,
@@ -543,8 +556,9 @@ agree with it.
        reason. Record the figures from those modes.
      - ``flow/respin_sdc.py`` writes ``respin_both``'s flow-mode constraints
        without that ``set_max_delay``, and fails unless it finds exactly one (seen
-       failing on its own output). Not yet exercised by a build of ``respin_both``
-       (E1).
+       failing on its own output). The build of ``respin_both`` in run
+       ``respin-10`` wrote its constraints so, and its stock final report ran on
+       them.
    * - E14
      - Every layer through li1 must stay in the respin, but the respin's router drew
        L1M1 pads on the met1 tracks, where a pad's li1 square overhangs a narrow li1
@@ -570,4 +584,6 @@ agree with it.
        found no legal via at ``u_ring/u_regs/_2091_/A1``, a load of the status
        decode that the change rerouted; the read mux now selects on the inverted
        decode, so that the decode's net keeps its wiring. The layer XOR of the
-       respin against the base is the final check (runs/closure.rst).
+       respin against the base is the final check: on the flag of run
+       ``respin-10`` (7 li1 patches, no new li1) it passes, with li1.drawing the
+       same as the base's (runs/closure.rst).

@@ -739,3 +739,139 @@ respin-clamp-fault`` needs the routed ``respin_both``::
     clamp: pivot bit 3 still reaches u_refactor/u_recip/_13437_ unclamped
     clamp fault: misses with the planted fault: 1
     clamp fault: caught
+
+li1 and the clamp's routing (run ``respin-10``)
+-----------------------------------------------
+
+The layer XOR failed the flag of ``respin-9`` on li1 by 0.00255 um2 (E14). Listing the
+li1 of the touched nets' wiring before and after the respin, against the li1 of the
+cells, gives exactly that area: three L1M1 pads of 0.17 um, each 0.005 um beyond a
+``mux2_1`` spare's pin. Two are tie-net pads that the respin removed from
+``spare_g099_mux2`` and ``spare_g360_mux2``, and one is the new pad of
+``u_ring/reg_read_data[3]`` on ``spare_g099_mux2``. The router puts its pads on the met1
+tracks, and a pin that is not centred on a track then gets a pad that overhangs it.
+
+What changed (b2fe7ec):
+
+* The splice lists the li1 of every touched net's wiring in the changed database and in
+  the routed one. Removed li1 that lay beyond the cells' li1 is kept, as a li1 patch on
+  the net that the pin is on now. New li1 beyond the cells' li1 and the input's fails the
+  splice, with a marker in the route's report for the exclude step. On the flag wiring
+  of ``respin-9`` it kept 3 patches and failed on the one new pad, as the XOR did.
+* The detailed router keeps each L1M1 via inside its li1 pin
+  (``-via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1``).
+* The exclude step bars every pin of a touched net at a violation: a spare cell of the
+  change as a whole cell, any other pin as a pin. The clamp reads a pivot bit through a
+  group inverter where its ``Q_N`` is barred (a ``mux2_1`` for bits 14:8), and builds a
+  4-input test as ``nor2(nand2, nand2)`` from group cells where the clusters have no
+  ``and4_1`` or ``nor4_1`` left.
+* The router stops after 12 iterations (24 before): in these trials no violation was
+  removed after the eighth, and each later iteration took up to four minutes.
+* A change gets four attempts (three before).
+
+Trials on the final database of ``clean-9``, at four threads, in a scratch folder:
+
+* Clamp on ``respin-9``'s flag, with ``Q_N`` of bits 13 and 16 and ``spare_r0_nor4b``
+  barred by hand (28 gates, logic check 0 misses): without vias kept in the pins it
+  routed to 0 violations, but the splice found 12 new pads beyond the cells' li1, 11 of
+  them on the pivot register's ``Q_N`` pins (``pivot_n[8]`` to ``pivot_n[22]``, up to
+  0.055 um beyond the pin). With vias kept in the pins: 0 violations, 19 li1 patches, 0
+  new pads beyond, and the separate check found 0 violations on touched nets and 0
+  antenna violations.
+* Flag with pads on the tracks (the router's default): attempt 1 left 2 violations
+  (``spare_g099_nor2`` and ``spare_g244_mux2`` barred); attempts 2, 3 and 4 routed to 0
+  violations, and each failed the li1 check on one or two new pads, three times on
+  ``reg_read_data[3]`` at the read mux's ``A0`` (``spare_g099_mux2``, ``g206``,
+  ``g070``) and once on the tie net ``spare_g057_lo`` at ``spare_g057_flop1/D``.
+* Flag with vias kept in the pins and the read mux selected by the status decode
+  ``u_ring/u_regs/_0766_``: attempts 1 and 2 ended with violations at
+  ``u_ring/u_regs/_2091_/A1``, a load of that decode, beside held met1 of
+  ``mem_wdata[18]``; the change reroutes the whole decode net, and that pin has no legal
+  via inside it. The read mux now selects on the inverted decode ``_0980_``, which the
+  clear gate already reads, with the data inputs swapped, so that ``_0766_`` keeps its
+  wiring.
+* Both changes as committed: the flag routed at attempt 2 (attempt 1: 2 violations,
+  ``spare_g099_nor2`` and ``spare_g244_mux2`` barred), with 7 li1 patches on 5 nets and
+  no new li1; the clamp (25 gates) left 2 violations at ``spare_r0_nor4b`` in attempt 1,
+  and at attempt 2 (27 gates, ``one_low`` from ``spare_g131_nand2``,
+  ``spare_g043_nand2`` and ``spare_g043_nor2``) routed to 0 violations with 19 li1
+  patches on 16 nets and no new li1. The separate check found 0 violations on touched
+  nets and 0 antenna violations for each.
+
+The respin as built by make (run ``respin-10``): the clone of ``clean-9`` pulled to
+2bf9860, ``make respin-build`` (both variants' sources and synthesis, then ``make
+respin`` at twelve threads; 78 min with a ``make signoff`` running beside it, exit
+status 0), then ``make signoff-respin``. The flag took the same nine cells as in
+``respin-9`` and routed at attempt 2 (attempt 1: 2 violations, ``spare_g099_nor2`` and
+``spare_g244_mux2`` barred), 20 nets spliced, 7 li1 patches on 5 nets, no new li1. The
+clamp left 2 violations at ``spare_r0_nor4b`` in attempt 1 and routed at attempt 2 with
+27 gates (``one_low`` as ``nor2(nand2, nand2)`` from ``spare_g131`` and ``spare_g043``),
+66 nets spliced, 19 li1 patches on 16 nets, no new li1. For each change the splice found
+0 other nets and 0 cells changed, and the separate check found 0 violations on touched
+nets and 0 antenna violations. The spare-cell map of ``respin_both`` is excerpted in
+``runs/respin10_spares.txt``: the flag's nine cells in ``spare_g057``, ``g070``,
+``g072``, ``g099`` and ``g360``, and the clamp's 27 in ``spare_r0`` to ``spare_r2``,
+``spare_g043`` and ``spare_g131``.
+
+``make respin-clamp-fault`` on the routed ``respin_both``: 0 misses as built, 1 miss with
+``u_refactor/u_recip/_13437_/A`` moved back to ``pivot[3]/Q`` ("clamp fault: caught").
+
+``make clock-arrivals`` for each variant against the base, after ``make extract`` of
+each variant (``make extract FLOW_VARIANT=respin_flag`` and ``respin_both``):
+
+    respin_flag  ss_100C_1v60  ok, 10,558 sinks, largest 3.12 ps at u_ring/u_regs/ctl_dt[0]/CLK
+    respin_flag  ff_n40C_1v95  ok, 10,558 sinks, largest 0.88 ps at u_ring/u_regs/ctl_dt[15]/CLK
+    respin_both  ss_100C_1v60  ok, 10,558 sinks, largest 4.17 ps at u_refactor/operand_b[16]/CLK
+    respin_both  ff_n40C_1v95  ok, 10,558 sinks, largest 1.03 ps at u_refactor/operand_b[16]/CLK
+
+The first try of the flag's comparison read the extracted parasitics that ``respin-9``
+had left beside the rebuilt database; ``make clock-arrivals`` now fails where a SPEF
+is older than its database (60258f6), seen failing on exactly that pair.
+
+``make signoff-respin`` then signed off the two variants side by side (2bf9860, four
+jobs each). The flag's session was ended by the kernel's out-of-memory killer 38 min
+in (its sign-off process held 11.4 GB, the other session as much, each with a DRC of
+4.1 GB beside it, and a stopped ``make signoff`` of run ``clean-10`` held 1.7 GB), so
+the flag variant has no sign-off from this run. 3bcb8fd signs the variants off one
+after the other again. The flag's own checks ran after its session ended:
+
+* ``layer-xor-flag`` passes: li1.drawing and every other layer that must stay are the
+  same as the base's, and only mcon, met1 to met4 and via to via3 differ
+  (``runs/respin10_flag_xor.txt``). The li1 miss of ``respin-9`` is mended.
+* ``scan-shift-flag``: 0 of 20 chains miss, 852 shift cycles. ``xcheck-flag``: 0
+  unknown values at 3,120 edges.
+
+Sign-off of ``respin_both`` (``signoff-respin10-both``, 78 min, the first 38 beside the flag's session, ``runs/signoff_respin10_both.txt``)::
+
+    SIGNOFF FAIL lmm_eco (not signed off): 29 passed; failed: rtl; not applicable: lock, rebuilt, levels, faults
+
+``frozen`` passes all 8 items: 0 cells added, removed, resized or moved, 88 nets
+rerouted, via4 and met5 unchanged. ``equiv`` proves the final netlist against the
+synthesis of the patched RTL; ``bench``, ``gatesim``, DRC, LVS, antenna, electrical,
+IR (0.31%, estimate) and ``record`` pass. Setup +0.095 ns (``func``) and +0.136 ns
+(``shift``) at ss_100C_1v60, hold +0.052 ns at ff_n40C_1v95. The worst setup path is
+the clamp's: ``pivot[18]`` through ``spare_g131_nand2``, ``spare_g043_nor2``,
+``spare_r0_and2a``, ``spare_r0_mux2``, ``spare_r0_buf0`` (buf_8), ``spare_r0_inv0`` and
+``spare_r2_and2d`` to ``u_refactor/u_recip/normal[18]``.
+
+``rtl`` fails: it matched the final netlist's registers with its own synthesis of the
+patched RTL and found 89 registers of the RTL and 8 of the netlist without a partner,
+and 1,107 registers whose next state differs through them. The netlist's unpartnered
+registers are the one-hot ``u_ring.u_exec.state[0]`` to ``[5]`` and two registers of
+``u_ring.u_outstanding``; the RTL's include ``u_exec.state`` as three binary bits, and
+registers of ``u_interp``, ``u_assembler``, ``u_lanes`` and the ring FIFOs, in modules
+that neither patch touches. On the base and on the flag variant of ``respin-9`` the
+same check passed, with only ``u_tracker.word_res[4]`` and ``response_write[15]``
+unpartnered in the RTL, and the flow's own synthesis of the patched RTL
+(``respin_both/1_2_yosys.v``) has the same one-hot ``u_exec.state[0]`` to ``[5]`` as
+the base's. So the check's synthesis of the patched RTL recoded ``u_exec`` and merged
+registers differently from its synthesis of the base RTL. The check alone on the same
+inputs (``signoff run signoff/lmm_eco.toml -D variant=both --only rtl -j 2``, in the
+clone, not a sign-off) then passed all 7 items in 890 s: 9,608 of 9,741 registers
+proved, the rest (133 compare points of ``u_assembler.part_low`` and others) with 0
+differences in 64 random runs of 20,000 cycles, and only ``u_tracker.word_res[4]`` and
+``response_write[15]`` unpartnered, as on the base. The failing run had counted 9,554
+registers and had no random item. So the check's verdict on unchanged inputs differed
+between a session under memory pressure (the run in which the kernel ended the flag's
+session) and a session alone; ``respin_both`` needs a full sign-off run alone before
+its verdict stands.
