@@ -75,8 +75,8 @@ recorded under ``runs/``.
        south, 40 um to a core edge), none is flush with the core edge, and the south
        row was refitted.
      - the floorplan check in CI, and global routing without overflow in the first
-       full pass (run ``grt-base-5``) and in the clean-checkout runs ``clean-4`` and
-       ``clean-6``
+       full pass (run ``grt-base-5``) and in the clean-checkout runs ``clean-4``,
+       ``clean-6`` and ``clean-10`` (the last beside the lock folder)
    * - R6
      - The mechanical model needs the thrust of step :math:`n` to compute the state
        of step :math:`n+1`. With the thrust at the end of a step, step :math:`n+1`
@@ -139,7 +139,8 @@ recorded under ``runs/``.
        cover of the logic, 5.70% in 508 groups with 81 cells beyond 60 um in the
        clean-checkout run ``clean-4`` (``signoff-clean4``), and 5.75% in 505 groups
        with 61 cells beyond 60 um in the uninterrupted clean-checkout run
-       ``clean-6`` (``make spare-check`` in that run, the same in ``clean-9``), still open
+       ``clean-6`` (``make spare-check`` in that run, the same in ``clean-9`` and in
+       the clean-checkout run ``clean-10``), still open
    * - R12
      - The core was sized from netlist and macro area only. Taps (about 0.05 mm2)
        and spares bring the placed utilization to about 46.3%.
@@ -154,7 +155,8 @@ recorded under ``runs/``.
      - low
      - The limit is 3% of the supply of the analysis corner.
      - the sign-off ``ir`` check, 0.31% on each rail (runs ``signoff-full1``,
-       ``signoff-clean2``, ``signoff-clean4``, ``signoff-clean6`` and ``signoff-clean9``)
+       ``signoff-clean2``, ``signoff-clean4``, ``signoff-clean6``, ``signoff-clean9``
+       and ``signoff-clean10``)
    * - S1
      - Slot 0 holds segment 4 and slot 1 segment 5, and the mover enters segment 6.
        If the incoming slot keeps segment 4's currents and stored derivatives, the
