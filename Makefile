@@ -230,21 +230,21 @@ flow-routes: flow-repair
 	  $(REPAIR_RESULTS)/repair.inputs $(addprefix $(ROOT)/flow/,repair_routes.tcl repair_lib.tcl sta_setup.tcl port_skew.tcl route.tcl extract.tcl) -- \
 	  $(MAKE) --no-print-directory routes
 
-# the whole sign-off run: the respin of both variants is built once the base is routed,
-# then the base and the respin are signed off side by side; every part runs, and any miss
-# that signoff/pending does not list fails the run. A respin routed beside a sign-off ran
-# out of memory (12 GB for the router), so the two do not overlap, and the sign-off sessions
-# share the cores. A sign-off session held 11 GB, with its layout extraction (3 GB) and DRC
-# (2.6 GB) beside it, in run respin-10, so no more than two run at once: the respin's
-# variants are signed off one after the other, beside the base.
+# the whole sign-off run: once the base is routed, the base is signed off while the respin
+# of both variants is built beside it, and then each respin variant is signed off in turn;
+# every part runs, and any miss that signoff/pending does not list fails the run. A
+# sign-off session held 11 GB, with its layout extraction (3 GB) and DRC (up to 5 GB)
+# beside it, and two sessions side by side ran out of memory in run respin-10, so only
+# one session runs at a time; the respin's routing (under 3 GB in that run) and its GDS
+# fit beside one.
 OWN_CHECK := $(ROOT)/scripts/own_check.sh
 OWN_CHECKS := scan-shift xcheck spare-check utilization
 SIGNOFF_JOBS ?= 8
-RESPIN_SIGNOFF_JOBS ?= 6
+RESPIN_SIGNOFF_JOBS ?= 8
 signoff: flow-routes
 	@status=0; \
-	$(MAKE) --no-print-directory -k respin-build || status=1; \
-	$(MAKE) --no-print-directory -k -j2 signoff-base signoff-respin || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-base respin-build || status=1; \
+	$(MAKE) --no-print-directory -k signoff-respin || status=1; \
 	exit $$status
 
 .PHONY: respin-build signoff-base signoff-respin
