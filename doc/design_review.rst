@@ -292,8 +292,10 @@ agree with it.
      - The clusters hold the clamp's cells and the clamp reads ``Q_N`` where it
        can (E1). Run ``respin-10`` built ``respin_both`` by ``make respin`` on the
        final database of ``clean-9``, with its spare map, final report, extraction
-       and clock arrival comparison, and signed it off (``signoff-respin10-both``,
-       29 passed, ``rtl`` failed; runs/closure.rst). The logic check gave 0 misses
+       and clock arrival comparison, and signed it off: SIGNOFF PASS with 30
+       passed in a session alone (``signoff-respin10-both2``), after a first
+       session beside another under memory pressure had failed ``rtl``
+       (``signoff-respin10-both``; runs/closure.rst). The logic check gave 0 misses
        over 2,048 pivot values.
    * - E3
      - In the flag trial the detailed router changed the wiring of 19 nets outside
