@@ -246,10 +246,17 @@ library names, so they need the block netlist.
 
 The views have these known limits:
 
-* The models' hold figures exceed sign-off's at 174 inputs at ss_100C_1v60 by more
+* Sign-off's hold figures exceed the models' at 174 inputs at ss_100C_1v60 by more
   than 0.6 ns (worst ``cnv_volt_data[8]``, 0.887 ns). The gap is always positive and
-  about 20% of the clock insertion delay at each corner (0.297 ns at ff), which fits
-  the derates and the clock driver that the models leave out.
+  about 20% of the clock insertion delay at each corner (0.297 ns at ff). It is the
+  clock port's driver and the derates, which the models leave out. At ``cnv_volt_valid``
+  (hold 2.903 ns with the sign-off constraints, 1.973 ns in the model) the buf_2 on
+  ``clk`` accounts for 0.660 ns and the derates for 0.269 ns. Without both, the routed
+  block gives the model's figure to the picosecond. These figures come from four
+  sessions on the base of run ``clean-9`` with ``lmm_max.spef`` at ss_100C_1v60: the
+  sign-off constraints, then ``model/lmm_func.sdc``, then that file without derates, then
+  without clock uncertainty as well, which changed nothing. The top applies its own
+  derates and its own driver at ``clk``.
 * Each output has one clock-to-output delay, the latest. A top-level hold check
   against an output is therefore optimistic. The largest gap is ``cnv_volt_ready``,
   earliest 6.843 ns against 9.288 ns in the model at ss and 2.357 against 3.072 ns at
