@@ -158,8 +158,11 @@ routes:
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/repair_routes.tcl
 	$(MAKE) --no-print-directory FLOW_VARIANT=final variant-finish
 
+# the GDS merge reads the DEF that the final report writes, so the two never run side by
+# side, even under a parent's -j
 variant-finish: views
-	$(PHYSICAL) do-6_report do-gds
+	$(PHYSICAL) do-6_report
+	$(PHYSICAL) do-gds
 
 # slow corner with max RC, fast corner with min RC, in both sign-off modes, one session each;
 # PARASITICS=placement takes placement estimates in place of the extracted SPEF
