@@ -515,7 +515,10 @@ agree with it.
        of bits 1:0 and the index decode, within each change's budget. Give the
        values in the register map.
      - The bench's ``ID`` read, once it expects each variant's value, and
-       ``equiv`` of the respin.
+       ``equiv`` of the respin. Not done: in release 1.0 both respin variants keep
+       ``ID`` at 0x4C4D4D01, so software cannot tell the three steppings apart. The
+       change would add spare cells to both respin scripts and needs new routing
+       and sign-off runs of both variants.
    * - E12
      - The violation, antenna and moved-net checks of ``respin_route.tcl`` were never
        seen to fail on a bad input, as the trial report says. A missing DRC report

@@ -4,11 +4,14 @@ Matlock-LMM integration
 ``lmm`` is a hard block of 2,740 um by 2,740 um with the northeast quarter cut away
 for the converter-model engine. It has one supply pair (VDD and VSS) on met5, 442
 signal pins on met2 and met3 along four edges of the L, two clocks and two
-asynchronous resets. The block is not signed off. Its last sign-off, ``signoff-eco6``
-at aa3e3be, gave SIGNOFF OPEN with slew and capacitance, the mutant bar and the step
-goal open, and the spare check missed. Unless a figure names another run, it was read
-from the routed database of variant ``final`` made by run ``eco-6`` at aa3e3be, which
-is also the database of the hand-off views below. SRAM timing and power rest on the macros' typical-only models, so every figure
+asynchronous resets. The base of release 1.0 is the routed database of variant
+``final`` made by run ``clean-10`` (``make signoff`` from an empty clone of 8429bdd),
+which reached SIGNOFF PASS with 30 checks passed (``signoff-clean10``). The release
+run ``release-1.0`` at 824147d kept that database, because the content of its inputs
+is unchanged. The spare cells' share of cell area and their coverage are still open
+(see Spare cells). Unless a figure names another run, it was read from the base of
+release 1.0 (run ``clean-10``), which is also the database of the hand-off views
+below. SRAM timing and power rest on the macros' typical-only models, so every figure
 that involves them is an estimate.
 
 Outline
@@ -20,7 +23,7 @@ The die is a six-vertex polygon with the vertices (0, 0), (0, 2740), (1370, 2740
 10.88 um in y, with the vertices (10.12, 10.88), (10.12, 2728.16), (1359.76, 2728.16),
 (1359.76, 1357.28), (2729.64, 1357.28) and (2729.64, 10.88). Its area is
 5,511,756 um2, and its bounding box (10.12, 10.88) to (2729.64, 2728.16) is the
-7.3897e6 um2 that ``signoff-eco6`` reports as core area.
+7.3897e6 um2 that ``signoff-clean10`` reports as core area.
 
 Inside the block, signal wires use met1 to met4 and met5 carries only the grid. In
 the routed DEF, met5 occurs in no signal net, and li1 only at the L1M1 vias on cell
@@ -31,7 +34,7 @@ row and in the northwest quarter, as the specification's Floorplan section gives
 The abstract LEF obstructs li1 and met1 to met5 over the core of the L. The notch is
 free of obstructions on every layer, and on met5 the strips between the core and the
 die edges are free too, so the chip's grid can reach the strap ends. The hand-off
-check measured 98.1 to 98.5% of the L area obstructed on met1 to met5, so no
+check measured 98.1 to 98.4% of the L area obstructed on met1 to met5, so no
 top-level wire can cross the block outside the notch.
 
 Pins
@@ -83,11 +86,12 @@ on VSS. Of these, 199 are on the west edge (x = 10.12) and 99 on the east edge b
 the notch (x = 2729.64). The 100 upper-arm ends at x = 1368.4 face the converter-model
 engine and are not feed points.
 
-The block's own static drop, fed at these 298 ends, was 5.64 mV (0.31%)
-on VDD and 5.54 mV (0.31%) on VSS at 130.5 mW in ``signoff-eco6`` (5.63 and 5.53 mV
-in ``signoff-clean2``). It is an estimate, because the SRAM power rests on typical-only
-models. The top-level drop to the strap ends adds to it, and the target is 3% of the
-supply on each rail.
+The block's own static drop, fed at these 298 ends with ideal supplies, is 5.58 mV
+(0.31%) on VDD and 5.48 mV (0.30%) on VSS, both worst at ``u_table_exit/u_macro``,
+with 127.4 mW on the workload test in ``func`` mode at tt_025C_1v80. These figures
+come from the base's sign-off in run ``release-1.0``. They are estimates, because the
+SRAM power rests on typical-only models. The top-level drop to the strap ends adds to
+the block's own, and the target is 3% of the supply on each rail.
 
 Clocks and resets
 -----------------
@@ -104,21 +108,21 @@ Clocks and resets
      - 12.0 ns
      - 40.0 ns
      - every unit, both ports of every SRAM, the ring client's ``clk`` half
-     - 3.12 to 4.39, 1.77 to 2.47, 1.19 to 1.62
+     - 3.03 to 4.20, 1.71 to 2.36, 1.15 to 1.54
    * - ``ring_clk``
      - 50.0 ns
      - 40.0 ns
      - the ring client's parser, forwarding stage, responder and outstanding list
-     - 1.67 to 1.77, 0.95 to 1.01, 0.64 to 0.67
+     - 1.82 to 2.02, 1.03 to 1.15, 0.69 to 0.77
 
 The insertion delays are the rising-edge minimum and maximum clock-tree paths of the
 hand-off models, which take an ideal edge at the pin. The clocks are asynchronous to
 each other. Sign-off assumes a ``sky130_fd_sc_hd__buf_2`` driving every input, clocks
 included, and 10 fF on every output. With that driver and max RC parasitics at
-ss_100C_1v60, ``clk`` (0.063 pF) sees a rising transition of 0.485 ns at the pin and
-``ring_clk`` (0.011 pF) 0.102 ns, in a session on the ``eco-6`` database with
-``lmm_max.spef`` and the ``func`` constraints. The top's clock should reach ``clk``
-with a transition no slower than that (see the limits of the views below).
+ss_100C_1v60, ``clk`` (0.0715 pF) sees a rising transition of 0.549 ns at the pin and
+``ring_clk`` (0.0127 pF) 0.115 ns, in a session on the base with ``lmm_max.spef`` and
+the ``func`` constraints. The top's clock should reach ``clk`` with a transition no
+slower than that (see the limits of the views below).
 
 Every port budget is taken from the block's mean clock arrival at its registers, so
 the top's clock tree must be balanced to that arrival. Inputs must arrive within the
@@ -185,25 +189,27 @@ constrained.
 
 The chains are stitched by location after placement. Chain :math:`n` runs from
 ``scan_in[n]`` to ``scan_out[n]``, and each chain is clocked by one clock only, so
-the chains hold no lockup latches. ``make scan-shift`` on the routed netlist
-(``signoff-eco6``) traced every chain and shifted it at these lengths:
+the chains hold no lockup latches. ``make scan-shift`` on the routed netlist (run
+``release-1.0``) traced every chain and shifted it, with 0 of 20 chains missing, at
+these lengths:
 
 ==========  ============  ==========================
 chains      clock         flip-flops a chain
 ==========  ============  ==========================
-0 to 17     ``clk``       564 or 565 (10,160 in all)
+0 to 17     ``clk``       551 or 552 (9,924 in all)
 18, 19      ``ring_clk``  310
 ==========  ============  ==========================
 
-The 10,780 scan flip-flops include the 1,246 spare flip-flops. A full load takes 565
-shift cycles, 22.6 us at 40.0 ns.
+The 10,544 scan flip-flops include the 1,010 spare flip-flops. A full load takes 552
+shift cycles, 22.08 us at 40.0 ns.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views of variant ``final`` into ``build/handoff/final/``,
-and those of a respin with ``HANDOFF_VARIANT``. The present views were built from the database of ``eco-6`` with the hand-off scripts of
-e3085de.
+and those of a respin with ``HANDOFF_VARIANT``. The present views were built from the
+base of release 1.0 with the hand-off scripts of 824147d, in the checkout of run
+``release-1.0``.
 
 .. list-table::
    :header-rows: 1
@@ -219,11 +225,11 @@ e3085de.
      - timing models of ``func`` mode with max, min and nominal RC parasitics (tt is not
        a sign-off corner, but the only one at which the SRAM views match the cells)
    * - ``lmm.v``
-     - netlist of the logic cells, without fill, tap and diode cells (88,176 instances)
+     - netlist of the logic cells, without fill, tap and diode cells (86,562 instances)
    * - ``lmm_lvs.v``
-     - every placed cell with VDD and VSS ports (533,890 instances)
+     - every placed cell with VDD and VSS ports (529,799 instances)
    * - ``lmm_max.spef``, ``lmm_min.spef``, ``lmm_nom.spef``
-     - parasitics from the kit's extraction rules, 84,511 nets, 914.0, 743.5 and 834.3 pF
+     - parasitics from the kit's extraction rules, 83,500 nets, 890.2, 724.0 and 812.3 pF
    * - ``lmm_func.sdc``
      - the block constraints of ``func`` (``clk`` 12.0 ns, ``ring_clk`` 50.0 ns,
        ``scan_en`` and ``test_mode`` at 0), with the routed clock tree propagated
@@ -237,42 +243,49 @@ e3085de.
      - port reference, port figures and the check report
 
 Each Liberty model is written in a session with its own corner only. With the slow
-and fast corners loaded together, the fast model took clock-to-output delays 1.92 to
-6.05 ns above the one-corner ff model and the slow corner's header. The three
-finished models read together without error or warning (check ``lib-read``). The check of the hand-off views passed 31
-checks and failed one, ``lib-ss_100C_1v60-routed``. The written SDCs name pins inside
-the block (the port delays use register clock pins as reference) and the SRAM
-library names, so they need the block netlist.
+and fast corners loaded together, the fast model of run ``eco-6`` took clock-to-output
+delays 1.92 to 6.05 ns above the one-corner ff model and the slow corner's header. The
+three finished models read together without error or warning (check ``lib-read``).
+The check of the hand-off views passed 31 checks and failed one,
+``lib-ss_100C_1v60-routed`` (the first limit below). Its scaled form, which allows a
+quarter of the model's insertion delay, passes at every corner. The written SDCs name
+pins inside the block (the port delays use register clock pins as reference) and the
+SRAM library names, so they need the block netlist.
 
 The views have these known limits:
 
-* Sign-off's hold figures exceed the models' at 174 inputs at ss_100C_1v60 by more
-  than 0.6 ns (worst ``cnv_volt_data[8]``, 0.887 ns). The gap is always positive and
-  about 20% of the clock insertion delay at each corner (0.297 ns at ff). It is the
-  clock port's driver and the derates, which the models leave out. At ``cnv_volt_valid``
-  (hold 2.903 ns with the sign-off constraints, 1.973 ns in the model) the buf_2 on
-  ``clk`` accounts for 0.660 ns and the derates for 0.269 ns. Without both, the routed
-  block gives the model's figure to the picosecond. These figures come from four
-  sessions on the base of run ``clean-9`` with ``lmm_max.spef`` at ss_100C_1v60: the
-  sign-off constraints, then ``model/lmm_func.sdc``, then that file without derates, then
-  without clock uncertainty as well, which changed nothing. The top applies its own
-  derates and its own driver at ``clk``.
+* Sign-off's hold figures exceed the models' by more than 0.6 ns at all 174 inputs
+  timed on ``clk`` at ss_100C_1v60, by 0.843 to 0.948 ns (worst ``mech_state_valid``,
+  2.538 against 1.591 ns). The gap is always positive. On ``clk`` inputs it is 20 to
+  23% of the clock's insertion delay at ss and 18 to 20% at ff (0.280 to 0.311 ns),
+  and on the 36 ``ring_clk`` inputs 0.250 to 0.317 ns at ss. It is the clock port's
+  driver and the derates, which the models leave out. At ``cnv_volt_valid`` (hold
+  2.903 ns with the sign-off constraints, 1.973 ns in the model) the buf_2 on ``clk``
+  accounts for 0.660 ns and the derates for 0.269 ns. Without both, the routed block
+  gives the model's figure to the picosecond. These figures come from four sessions on
+  the base of run ``clean-9`` with ``lmm_max.spef`` at ss_100C_1v60: the sign-off
+  constraints, then ``model/lmm_func.sdc``, then that file without derates, then
+  without clock uncertainty as well, which changed nothing. The check tables of the
+  present views give ``cnv_volt_valid`` 2.9025 and 1.9733 ns. The top applies its
+  own derates and its own driver at ``clk``.
 * Each output has one clock-to-output delay, the latest. A top-level hold check
-  against an output is therefore optimistic. The largest gap is ``cnv_volt_ready``,
-  earliest 6.843 ns against 9.288 ns in the model at ss and 2.357 against 3.072 ns at
-  ff. For hold, the top should rely on the 0.0 ns minimum budget.
+  against an output is therefore optimistic. Among the outputs driven by a register,
+  the largest gap is ``cnv_volt_ready``, earliest 6.155 ns against 8.582 ns in the
+  model at ss and 2.159 against 2.890 ns at ff. For hold, the top should rely on the
+  0.0 ns minimum budget.
 * The LEF is a 2,740 um square with the notch free of obstructions, because the tech
   LEF has no OVERLAP layer. A placer sees the converter-model engine in the notch as
   an overlap. The outline is the polygon given above.
 * The models cover ``func`` only. ``scan_en`` and ``test_mode`` have no arcs, and
   ``rst_n`` and ``ring_rst_n`` have no setup or hold arcs. No shift-mode model exists,
   so shift is timed with the netlist, the SPEF and ``lmm_shift.sdc``.
-* The models take an ideal edge at ``clk`` and ``ring_clk``. With that edge the
-  half-cycle path from ``u_bank_thr0``'s read data to its capture register misses
-  setup by 0.026 ns at ss_100C_1v60 with derates, against +0.10 ns worst with the
-  sign-off constraints. The path is inside the block and not in the model. If the
-  top's transition at ``clk`` is slower than the buf_2 figure above, the block must
-  be timed again with its netlist. The path's SRAM arc is an estimate.
+* The models take an ideal edge at ``clk`` and ``ring_clk``, and the block's internal
+  paths are not in them. In a session on the base with ``model/lmm_func.sdc``, which
+  takes that edge, and ``lmm_max.spef`` at ss_100C_1v60, the worst setup slack inside
+  the block is +0.370 ns, as with the sign-off constraints, and the half-cycle read
+  paths of ``u_bank_thr0`` keep +3.296 ns. If the top's transition at ``clk`` is
+  slower than the buf_2 figure above, the block must be timed again with its netlist.
+  The read paths' SRAM arcs are estimates.
 
 Not checked: ``lmm_lvs.v`` through LVS, the LEF in a top-level placer or router, and
 the written SDCs read back.
@@ -295,30 +308,105 @@ tied low to the group's tie cell (net ``spare_gNNN_lo``). The flip-flops have th
 input tied low, take the ungated ``clk`` from a leaf of the tree and the engine's
 synchronized reset, and sit in the scan chains. A flip-flop taken into a change
 keeps its place in its chain, so the chain keeps its length and the patterns change.
+The base of release 1.0 holds 505 groups (4,040 cells).
 
-The flow's detailed-placement hook (``flow/spare_map.tcl``) writes the map to
-``build/flow/reports/sky130hd/lmm/<variant>/spare_map.txt``, one line a cell, with the
-instance, group, master and the lower left corner in um after legalization. The
-present map is that of variant ``base`` (run ``place-base`` at c083c07), with 623
-groups and 4,984 cells. Later stages move and resize some spares. Against the routed
-database of ``eco-6``, 867 cells lie up to 42.2 um from their map position and 19
-flip-flops are ``sdfrtp_2`` or ``sdfrtp_4``, so the map is used to find the groups
-near a change and the routed database gives each cell's place and master. In
-``signoff-eco6`` the groups took 6.94% of cell area, and 52 logic cells lay beyond
-60 um of a group (open).
+The groups' share and coverage are open. In run ``release-1.0`` the spare check gave
+MISS, with the same figures as in ``clean-10``: the groups take 5.75% of cell area
+(47,055 of 817,697 um2) against 3% planned and at most 3.5%, and 61 of 82,486 logic
+cells lie beyond 60 um of a group centre, the farthest 208.2 um (``rsttree_0_88``).
 
 The pivot clamp of the next stepping needs about 25 gates beside the pivot register.
 The flow places three clusters there for it (``spare_r0`` to ``spare_r2``, within
-40 um of the register), which hold two ``and4_1``, two ``nor4_1``, two ``and2_1``,
-a ``mux2_1``, a ``buf_8``, an ``inv_2``, an ``or2_4``, eight ``nor2_4`` and eight
-``and2_4`` between them, with a tie cell in each. The present routed block predates them and holds none, so they
-come with the next base run. The map lists the ``spare_g`` groups only, and the clusters are found by name in
-the database. In ``eco-6`` the 24 pivot flip-flops lie between (887.3, 1074.4) and
-(966.5, 1126.1) um. The flow keeps 2.5 ns of setup slack from the pivot register into
-the reciprocal for the clamp's gates, and sign-off times that path at the full period.
+40 um of the register), which hold two ``and4_1``, two ``nor4_1``, two ``and2_1``, a
+``mux2_1``, a ``buf_8``, an ``inv_2``, an ``or2_4``, eight ``nor2_4`` and eight
+``and2_4`` between them, with a tie cell in each. In the base of release 1.0 the
+clusters hold 11, 9 and 9 cells between (916.8, 1123.4) and (954.5, 1147.8) um, each
+within 22 um of the mean position of the 24 pivot flip-flops, whose lower left
+corners lie between (880.4, 1079.8) and (954.0, 1183.2) um. The flow keeps 2.5 ns of
+setup slack from the pivot register into the reciprocal for the clamp's gates, and
+sign-off times that path at the full period.
 
-The respin is metal-only and takes free spare cells only. Its layer XOR against the
+Two maps list the spare cells, a header line and then one line a cell with the
+instance, the group, the master and the lower left corner in um. The flow's
+detailed-placement hook (``flow/spare_map.tcl``) writes
+``build/flow/reports/sky130hd/lmm/<variant>/spare_map.txt`` after legalization. It
+lists the ``spare_g`` groups only, and for variant ``base`` of run ``clean-10`` it
+holds the 505 groups and 4,040 cells. ``make respin`` (``flow/respin_map.tcl``) writes
+a map of the routed base (``spare_map_base.txt`` in the reports folder of
+``respin_flag``) and one of each respin variant (``spare_map.txt`` in the variant's
+folder). These are read from the routed database, list the clusters as groups as
+well, and add a sixth column with the change that uses the cell, or ``free``. In run
+``release-1.0`` the map of the routed base holds 508 groups and 4,069 cells, all
+free.
+
+Later stages move and resize some spares. Against the routed base, 658 cells of the
+placement map lie up to 27.0 um from their map position and 9 flip-flops have
+another master, so that 16 of the 1,010 are ``sdfrtp_2`` or ``sdfrtp_4``. A change
+therefore finds the free cells of the groups and clusters near its logic in either
+map, and takes each cell's place and master from the routed database (or the map of
+the routed base, which agrees with it).
+
+The respin of release 1.0 was built this way (run ``respin-10``). The flag takes nine
+cells in the groups ``spare_g057``, ``g070``, ``g072``, ``g099`` and ``g360``. The
+clamp takes 27 cells, 24 of them in the clusters. In place of ``spare_r0_nor4b``, which
+was barred after the first routing attempt left violations at it, the clamp builds its
+four-input test from a ``nor2_1`` and two ``nand2_1`` in ``spare_g043`` and
+``spare_g131``. Run ``release-1.0`` rebuilt the respin on its base and took the same
+cells for both changes.
+
+Respin
+------
+
+A respin is metal-only and takes free spare cells only. Its layer XOR against the
 base (``make layer-xor``) lets mcon, met1 to met4 and via to via3 differ and holds
-every other layer, met5 and the grid included. The outline, the supply pins and the
-cell placement therefore stay, and the respin's views come from ``make handoff
-HANDOFF_VARIANT=<name>``. No view has been built for a respin yet.
+every other layer, li1, met5 and the grid included. The outline, the pins, the supply
+pins and the cell placement therefore stay, and the respin's views come from ``make
+handoff HANDOFF_VARIANT=<name>`` with the same file set as the base's.
+
+Release 1.0 has two respin variants on its base. ``respin_both``, the respin of
+record, adds the pivot clamp and the ``handoff_overrun`` flag (``STATUS`` bit 3), and
+``respin_flag`` adds the flag alone. ``make respin`` builds both from the routed base,
+and ``make signoff`` signs each off as level ``lmm_eco``.
+
+The views of ``respin_both`` were built in run ``respin-10`` on the base of
+``clean-9``, whose routed database equals that of ``clean-10`` except for two net
+names that carry the checkout path. Against the views of the base of release 1.0
+they differ as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``respin_both`` against the base
+   * - ``lmm.lef``
+     - the same bytes (``diff`` finds no line that differs), so the outline, the 442
+       signal pins and the supply pins stay
+   * - ``lmm.gds``
+     - only mcon, met1 to met4 and via to via3 differ, li1 and every other layer are
+       the same (``make layer-xor``, run ``respin-10``)
+   * - ``lmm.v``, ``lmm_lvs.v``
+     - the same 86,562 and 529,799 instances, with spare cells connected into the
+       changes (0 cells added, removed, resized or moved and 88 nets rerouted in
+       ``signoff-respin10-both2``)
+   * - ``lmm_max.spef``, ``lmm_min.spef``, ``lmm_nom.spef``
+     - 83,549 nets, 890.9, 724.5 and 812.9 pF
+   * - Liberty models
+     - every port figure within 4.2 ps of the base's (largest at ``cnv_volt_ready``
+       at ss), insertion delays within 1 ps
+   * - ``lmm_func.sdc``, ``lmm_shift.sdc``, ``model/lmm_func.sdc``
+     - the same bytes
+   * - ``check/report.txt``
+     - 31 passed and 1 failed, the same ``lib-ss_100C_1v60-routed`` as the base
+
+The clock arrival at every register and SRAM clock pin of ``respin_both`` is within
+4.17 ps of the base's at ss_100C_1v60 and 1.03 ps at ff_n40C_1v95 (``make
+clock-arrivals``, run ``respin-10``). Its sign-off ``signoff-respin10-both2`` gave
+SIGNOFF PASS as ``lmm_eco`` with 30 checks passed, setup +0.095 ns (``func``, the
+clamp's path from ``pivot[18]``) and +0.136 ns (``shift``) at ss_100C_1v60, hold
++0.052 ns at ff_n40C_1v95 and 127.4 mW (estimate). A top that takes the respin keeps
+its floorplan and routing and replaces the GDS, the netlists, the parasitics and the
+models.
+
+``ID`` reads 0x4C4D4D01 in the base and in both respin variants of release 1.0, and
+``STATUS`` bit 3 reads 0 on the base and on a respin without an overrun. Software can
+therefore not tell the base from a respin by its registers (design review, E11).
