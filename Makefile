@@ -233,27 +233,34 @@ flow-routes: flow-repair
 	  $(REPAIR_RESULTS)/repair.inputs $(addprefix $(ROOT)/flow/,repair_routes.tcl repair_lib.tcl sta_setup.tcl port_skew.tcl route.tcl extract.tcl) -- \
 	  $(MAKE) --no-print-directory routes
 
-# the whole sign-off run: once the base is routed, the base is signed off while the respin
-# of both variants is built beside it, and then each respin variant is signed off in turn;
-# every part runs, and any miss that signoff/pending does not list fails the run. A
-# sign-off session held 11 GB, with its layout extraction (3 GB) and DRC (up to 5 GB)
-# beside it, and two sessions side by side ran out of memory in run respin-10, so only
-# one session runs at a time; the respin's routing (under 3 GB in that run) and its GDS
-# fit beside one.
+# the whole sign-off run: once the base is routed, scripts/signoff_run.sh signs off the base
+# and each respin variant one session after another, and builds the respin and runs each
+# level's own checks beside those sessions; every part runs, and any miss that
+# signoff/pending does not list fails the run. A sign-off session held 11.4 GB, with a DRC
+# of 4.1 GB beside it, and two sessions side by side ran out of memory in run respin-10, so
+# only one session runs at a time; the respin's routing (under 3 GB in that run), its GDS
+# and the own checks fit beside one.
 OWN_CHECK := $(ROOT)/scripts/own_check.sh
 OWN_CHECKS := scan-shift xcheck spare-check utilization
 SIGNOFF_JOBS ?= 8
 RESPIN_SIGNOFF_JOBS ?= 8
+SIGNOFF_RUN_DIR := $(BUILD_DIR)/signoff/run
 signoff: flow-routes
-	@status=0; \
-	$(MAKE) --no-print-directory -k -j2 signoff-base respin-build || status=1; \
-	$(MAKE) --no-print-directory -k signoff-respin || status=1; \
-	exit $$status
+	$(ROOT)/scripts/signoff_run.sh $(SIGNOFF_RUN_DIR) $(MAKE)
 
-.PHONY: respin-build signoff-base signoff-respin
+# the base: its session, then its own checks
+.PHONY: signoff-base signoff-session-base signoff-checks-base
 signoff-base:
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory signoff-session-base || status=1; \
+	$(MAKE) --no-print-directory signoff-checks-base || status=1; \
+	exit $$status
+
+signoff-session-base:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+signoff-checks-base:
+	@status=0; \
 	for check in $(OWN_CHECKS); do $(OWN_CHECK) $$check $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
@@ -261,6 +268,7 @@ signoff-base:
 # its own, with the layer XOR against the base, the scan shift and the four-state run
 RESPIN_SIGNOFF_CONFIG := signoff/lmm_eco.toml
 RESPIN_VARIANTS := flag both
+.PHONY: respin-build signoff-respin
 respin-build:
 	@status=0; \
 	for variant in $(RESPIN_VARIANTS); do \
@@ -276,13 +284,24 @@ signoff-respin:
 	done; \
 	exit $$status
 
-# one variant: its sign-off, then its layer XOR, scan shift and four-state run
+# one variant: its session, then its own checks
 signoff-respin-%:
 	@status=0; \
-	mkdir -p $(BUILD_DIR)/signoff; \
+	$(MAKE) --no-print-directory signoff-session-respin-$* || status=1; \
+	$(MAKE) --no-print-directory signoff-checks-respin-$* || status=1; \
+	exit $$status
+
+signoff-session-respin-%:
+	@mkdir -p $(BUILD_DIR)/signoff
+	@status=0; \
 	$(SIGNOFF) run $(RESPIN_SIGNOFF_CONFIG) -D variant=$* -j $(RESPIN_SIGNOFF_JOBS) \
 	  --out $(BUILD_DIR)/signoff/lmm_eco-$* > $(BUILD_DIR)/signoff/lmm_eco-$*.log 2>&1 || status=1; \
 	tail -1 $(BUILD_DIR)/signoff/lmm_eco-$*.log; \
+	exit $$status
+
+# the layer XOR against the base, the scan shift and the four-state run of one variant
+signoff-checks-respin-%:
+	@status=0; \
 	results=$(FLOW_WORK)/results/sky130hd/lmm/respin_$*; \
 	$(OWN_CHECK) layer-xor-$* $(MAKE) --no-print-directory layer-xor XOR_DIR=$(CHECKS_DIR)/respin_$* \
 	  XOR_BASE=$(FINAL_RESULTS)/6_final.gds XOR_RESPIN=$$results/6_final.gds || status=1; \

@@ -381,8 +381,11 @@ agree with it.
        signs off the base and each variant with their own checks (layer XOR, scan
        shift and four-state run on each respin). A first try ran the respin's router
        beside the base's sign-off, and the kernel stopped the router at 12 GB, so the
-       respin is now built before the sign-offs. No complete run with the respin part
-       has been made.
+       respin was then built before the sign-offs, and later beside the base's
+       session once its routing had shrunk to the changed nets (under 3 GB). Two
+       sign-off sessions side by side ran out of memory in run ``respin-10``, so
+       ``scripts/signoff_run.sh`` runs one session at a time and puts the respin's build
+       and each level's own checks beside them.
    * - E6
      - ``respin_clamp.tcl`` moves only the loads of pivot Q whose instances are named
        ``u_refactor/u_recip/*``, and ``respin_check_clamp`` only counts such loads
