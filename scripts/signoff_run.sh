@@ -21,15 +21,23 @@ mkdir -p "$log_dir"
 failed="$log_dir/failed"
 : > "$failed"
 
+# the verdict lines of a part's log (sign-off and own checks), else its last line
+verdicts() {
+  local lines
+  lines=$(grep -a -E '^(SIGNOFF |PASSED: |FAILED: |OPEN: )' "$1" | cut -c1-200 | paste -sd';' -)
+  [ -n "$lines" ] || lines=$(tail -1 "$1")
+  echo "$lines"
+}
+
 # part NAME TARGET... : one make call, logged; a miss is written to the list of failed parts
 part() {
   local name=$1
   shift
   echo "start $name $(date -u +%H:%M:%S)"
   if "${make[@]}" "$@" > "$log_dir/$name.log" 2>&1; then
-    echo "end   $name $(date -u +%H:%M:%S) passed: $(tail -1 "$log_dir/$name.log")"
+    echo "end   $name $(date -u +%H:%M:%S) passed: $(verdicts "$log_dir/$name.log")"
   else
-    echo "end   $name $(date -u +%H:%M:%S) FAILED: $(tail -1 "$log_dir/$name.log")"
+    echo "end   $name $(date -u +%H:%M:%S) FAILED: $(verdicts "$log_dir/$name.log")"
     echo "$name" >> "$failed"
   fi
 }
