@@ -6,9 +6,12 @@ for the converter-model engine. It has one supply pair (VDD and VSS) on met5, 44
 signal pins on met2 and met3 along four edges of the L, two clocks and two
 asynchronous resets. The base of release 1.0 is the routed database of variant
 ``final`` made by run ``clean-10`` (``make signoff`` from an empty clone of 8429bdd),
-which reached SIGNOFF PASS with 30 checks passed (``signoff-clean10``). The release
-run ``release-1.0`` at 824147d kept that database, because the content of its inputs
-is unchanged. The spare cells' share of cell area and their coverage are still open
+which reached SIGNOFF PASS with 30 checks passed (``signoff-clean10``). Run
+``release-1.0b``, a ``make signoff`` at 824147d, kept that database, because the content
+of its inputs is unchanged, and signed the base off again with 30 checks passed; it was
+cut off during the respin's sign-off when its machine was replaced, and its reports went
+with the machine, so the figures quoted from it here were read from them before then
+(``runs/release.rst``). The spare cells' share of cell area and their coverage are still open
 (see Spare cells). Unless a figure names another run, it was read from the base of
 release 1.0 (run ``clean-10``), which is also the database of the hand-off views
 below. SRAM timing and power rest on the macros' typical-only models, so every figure
@@ -89,7 +92,7 @@ engine and are not feed points.
 The block's own static drop, fed at these 298 ends with ideal supplies, is 5.58 mV
 (0.31%) on VDD and 5.48 mV (0.30%) on VSS, both worst at ``u_table_exit/u_macro``,
 with 127.4 mW on the workload test in ``func`` mode at tt_025C_1v80. These figures
-come from the base's sign-off in run ``release-1.0``. They are estimates, because the
+come from the base's sign-off in run ``release-1.0b``. They are estimates, because the
 SRAM power rests on typical-only models. The top-level drop to the strap ends adds to
 the block's own, and the target is 3% of the supply on each rail.
 
@@ -190,7 +193,7 @@ constrained.
 The chains are stitched by location after placement. Chain :math:`n` runs from
 ``scan_in[n]`` to ``scan_out[n]``, and each chain is clocked by one clock only, so
 the chains hold no lockup latches. ``make scan-shift`` on the routed netlist (run
-``release-1.0``) traced every chain and shifted it, with 0 of 20 chains missing, at
+``release-1.0b``) traced every chain and shifted it, with 0 of 20 chains missing, at
 these lengths:
 
 ==========  ============  ==========================
@@ -209,7 +212,7 @@ Hand-off views
 ``make handoff`` builds the views of variant ``final`` into ``build/handoff/final/``,
 and those of a respin with ``HANDOFF_VARIANT``. The present views were built from the
 base of release 1.0 with the hand-off scripts of 824147d, in the checkout of run
-``release-1.0``.
+``release-1.0b``.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +313,7 @@ synchronized reset, and sit in the scan chains. A flip-flop taken into a change
 keeps its place in its chain, so the chain keeps its length and the patterns change.
 The base of release 1.0 holds 505 groups (4,040 cells).
 
-The groups' share and coverage are open. In run ``release-1.0`` the spare check gave
+The groups' share and coverage are open. In run ``release-1.0b`` the spare check gave
 MISS, with the same figures as in ``clean-10``: the groups take 5.75% of cell area
 (47,055 of 817,697 um2) against 3% planned and at most 3.5%, and 61 of 82,486 logic
 cells lie beyond 60 um of a group centre, the farthest 208.2 um (``rsttree_0_88``).
@@ -336,7 +339,7 @@ a map of the routed base (``spare_map_base.txt`` in the reports folder of
 ``respin_flag``) and one of each respin variant (``spare_map.txt`` in the variant's
 folder). These are read from the routed database, list the clusters as groups as
 well, and add a sixth column with the change that uses the cell, or ``free``. In run
-``release-1.0`` the map of the routed base holds 508 groups and 4,069 cells, all
+``release-1.0b`` the map of the routed base holds 508 groups and 4,069 cells, all
 free.
 
 Later stages move and resize some spares. Against the routed base, 658 cells of the
@@ -351,7 +354,7 @@ cells in the groups ``spare_g057``, ``g070``, ``g072``, ``g099`` and ``g360``. T
 clamp takes 27 cells, 24 of them in the clusters. In place of ``spare_r0_nor4b``, which
 was barred after the first routing attempt left violations at it, the clamp builds its
 four-input test from a ``nor2_1`` and two ``nand2_1`` in ``spare_g043`` and
-``spare_g131``. Run ``release-1.0`` rebuilt the respin on its base and took the same
+``spare_g131``. Run ``release-1.0b`` rebuilt the respin on its base and took the same
 cells for both changes.
 
 Respin

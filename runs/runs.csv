@@ -39,3 +39,5 @@ respin-10 flag,2bf9860,"metal-only flag respin on clean-9's final database with 
 respin-10 both,2bf9860,"metal-only clamp respin on respin-10's flag, sign-off",0.095,0,0.052,0,0,5511756,842365,"clone of clean-9: clamp routed at its second attempt with 27 gates (spare_r0_nor4b barred after the first), 66 nets, 19 li1 patches, no new li1; logic check 0 misses; make respin-clamp-fault caught its planted load; clock arrivals within 4.17 ps; signoff-respin10-both SIGNOFF FAIL lmm_eco with 29 passed and rtl failed (unpartnered registers in modules that neither patch touches, in a session under memory pressure; rtl alone on the same inputs then passed); layer XOR passes (li1 same); WNS is the clamp path in func at ss_100C_1v60 (runs/closure.rst, runs/signoff_respin10_both.txt)"
 clean-10,8429bdd,"make signoff from an empty clone beside the lock folder",0.137,0,0.051,0,0,5511756,842365,"empty clone of 8429bdd at /work/clean10, empty HOME, twelve threads, 366 min (25 of them stopped by hand while respin-10's sign-offs ran), exit status 2; SIGNOFF PASS lmm with 30 passed (lock compared and passed); scan-shift, xcheck, utilization pass, spare-check open as pending; the routed database equals clean-9's but for two net names that carry the source path; its respin (the code of 8429bdd) repeated respin-9 (clamp not routed) and its respin sign-off was ended by hand to keep the base's session alone in memory; WNS is shift mode, func +0.369 (runs/closure.rst, runs/signoff_clean10.txt)"
 respin-10 both (second sign-off),2bf9860,"sign-off of respin_both alone",0.095,0,0.052,0,0,5511756,842365,"clone of clean-9, same respin_both database as respin-10 both: signoff-respin10-both2 alone at six jobs, 76 min, exit status 0; SIGNOFF PASS lmm_eco with 30 passed (rtl 7 of 7; lock not applicable in the clone); 0 cells changed, 88 nets rerouted; WNS is the clamp path in func at ss_100C_1v60 (runs/closure.rst, runs/signoff_respin10_both2.txt)"
+release-1.0a,45199e7,"make signoff with the flow stages kept, sign-off and own checks",0.137,0,0.051,0,0,5511756,842365,"clone at /work/clean10 beside the lock folder, build linked to clean-10's cache folder, empty HOME, twelve threads; flow stages kept (inputs' content unchanged); base sign-off SIGNOFF PASS lmm with 30 passed; respin_both's GDS merge failed because under -j2 it ran beside its final report (fixed in 824147d); stopped by hand as the flag's sign-off started (runs/release.rst)"
+release-1.0b,824147d,"make signoff with the flow stages kept, sign-off and own checks",0.137,0,0.051,0,0,5511756,842365,"same clone and cache folder; base sign-off signoff-release SIGNOFF PASS lmm with 30 passed (figures equal signoff-clean10's); scan-shift, xcheck, utilization pass, spare-check open; both respin variants routed on respin-10's spare cells; cut off in the flag's sign-off session when the machine was replaced, and its reports went with it (runs/release.rst)"
