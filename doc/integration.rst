@@ -5,15 +5,14 @@ Matlock-LMM integration
 for the converter-model engine. It has one supply pair (VDD and VSS) on met5, 442
 signal pins on met2 and met3 along four edges of the L, two clocks and two
 asynchronous resets. The base of release 1.0 is the routed database of variant
-``final`` made by run ``clean-10`` (``make signoff`` from an empty clone of 8429bdd),
-which reached SIGNOFF PASS with 30 checks passed (``signoff-clean10``). Run
-``release-1.0b``, a ``make signoff`` at 824147d, kept that database, because the content
-of its inputs is unchanged, and signed the base off again with 30 checks passed; it was
-cut off during the respin's sign-off when its machine was replaced, and its reports went
-with the machine, so the figures quoted from it here were read from them before then
-(``runs/release.rst``). The spare cells' share of cell area and their coverage are still open
+``final`` made by run ``release-1.0``: ``make flow-routes`` from an empty build folder
+at 303bff1, then ``make signoff`` at 62f9b72, which kept those flow stages and signed
+the base off with 30 checks passed (``signoff-release``) and both respin variants with
+31 each (``runs/release.rst``). Its sign-off figures equal those of run ``clean-10``,
+the earlier base built from nothing at 8429bdd. The spare cells' share of cell area
+and their coverage are still open
 (see Spare cells). Unless a figure names another run, it was read from the base of
-release 1.0 (run ``clean-10``), which is also the database of the hand-off views
+release 1.0 (run ``release-1.0``), which is also the database of the hand-off views
 below. SRAM timing and power rest on the macros' typical-only models, so every figure
 that involves them is an estimate.
 
@@ -92,7 +91,7 @@ engine and are not feed points.
 The block's own static drop, fed at these 298 ends with ideal supplies, is 5.58 mV
 (0.31%) on VDD and 5.48 mV (0.30%) on VSS, both worst at ``u_table_exit/u_macro``,
 with 127.4 mW on the workload test in ``func`` mode at tt_025C_1v80. These figures
-come from the base's sign-off in run ``release-1.0b``. They are estimates, because the
+come from the base's sign-off in run ``release-1.0``. They are estimates, because the
 SRAM power rests on typical-only models. The top-level drop to the strap ends adds to
 the block's own, and the target is 3% of the supply on each rail.
 
@@ -193,7 +192,7 @@ constrained.
 The chains are stitched by location after placement. Chain :math:`n` runs from
 ``scan_in[n]`` to ``scan_out[n]``, and each chain is clocked by one clock only, so
 the chains hold no lockup latches. ``make scan-shift`` on the routed netlist (run
-``release-1.0b``) traced every chain and shifted it, with 0 of 20 chains missing, at
+``release-1.0``) traced every chain and shifted it, with 0 of 20 chains missing, at
 these lengths:
 
 ==========  ============  ==========================
@@ -210,9 +209,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of variant ``final`` into ``build/handoff/final/``,
-and those of a respin with ``HANDOFF_VARIANT``. The present views were built from the
-base of release 1.0 with the hand-off scripts of 824147d, in the checkout of run
-``release-1.0b``.
+and those of a respin with ``HANDOFF_VARIANT``. The present views were built by ``make handoff``
+from the base of release 1.0 in the checkout of run ``release-1.0`` at 62f9b72, after
+its ``make signoff`` (13 min, ``handoff-check: 31 passed, 1 failed``).
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +312,7 @@ synchronized reset, and sit in the scan chains. A flip-flop taken into a change
 keeps its place in its chain, so the chain keeps its length and the patterns change.
 The base of release 1.0 holds 505 groups (4,040 cells).
 
-The groups' share and coverage are open. In run ``release-1.0b`` the spare check gave
+The groups' share and coverage are open. In run ``release-1.0`` the spare check gave
 MISS, with the same figures as in ``clean-10``: the groups take 5.75% of cell area
 (47,055 of 817,697 um2) against 3% planned and at most 3.5%, and 61 of 82,486 logic
 cells lie beyond 60 um of a group centre, the farthest 208.2 um (``rsttree_0_88``).
@@ -333,13 +332,13 @@ Two maps list the spare cells, a header line and then one line a cell with the
 instance, the group, the master and the lower left corner in um. The flow's
 detailed-placement hook (``flow/spare_map.tcl``) writes
 ``build/flow/reports/sky130hd/lmm/<variant>/spare_map.txt`` after legalization. It
-lists the ``spare_g`` groups only, and for variant ``base`` of run ``clean-10`` it
+lists the ``spare_g`` groups only, and for variant ``base`` of run ``release-1.0`` it
 holds the 505 groups and 4,040 cells. ``make respin`` (``flow/respin_map.tcl``) writes
 a map of the routed base (``spare_map_base.txt`` in the reports folder of
 ``respin_flag``) and one of each respin variant (``spare_map.txt`` in the variant's
 folder). These are read from the routed database, list the clusters as groups as
 well, and add a sixth column with the change that uses the cell, or ``free``. In run
-``release-1.0b`` the map of the routed base holds 508 groups and 4,069 cells, all
+``release-1.0`` the map of the routed base holds 508 groups and 4,069 cells, all
 free.
 
 Later stages move and resize some spares. Against the routed base, 658 cells of the
@@ -349,13 +348,13 @@ therefore finds the free cells of the groups and clusters near its logic in eith
 map, and takes each cell's place and master from the routed database (or the map of
 the routed base, which agrees with it).
 
-The respin of release 1.0 was built this way (run ``respin-10``). The flag takes nine
+The respin of release 1.0 was built this way (run ``release-1.0``; first in run
+``respin-10``). The flag takes nine
 cells in the groups ``spare_g057``, ``g070``, ``g072``, ``g099`` and ``g360``. The
 clamp takes 27 cells, 24 of them in the clusters. In place of ``spare_r0_nor4b``, which
 was barred after the first routing attempt left violations at it, the clamp builds its
 four-input test from a ``nor2_1`` and two ``nand2_1`` in ``spare_g043`` and
-``spare_g131``. Run ``release-1.0b`` rebuilt the respin on its base and took the same
-cells for both changes.
+``spare_g131``. The used lines of the map of ``respin_both`` are the same in both runs.
 
 Respin
 ------
@@ -371,10 +370,11 @@ record, adds the pivot clamp and the ``handoff_overrun`` flag (``STATUS`` bit 3)
 ``respin_flag`` adds the flag alone. ``make respin`` builds both from the routed base,
 and ``make signoff`` signs each off as level ``lmm_eco``.
 
-The views of ``respin_both`` were built in run ``respin-10`` on the base of
-``clean-9``, whose routed database equals that of ``clean-10`` except for two net
-names that carry the checkout path. Against the views of the base of release 1.0
-they differ as follows:
+The views of ``respin_both`` were built by ``make handoff HANDOFF_VARIANT=respin_both``
+in the same checkout of run ``release-1.0`` (13 min, ``handoff-check: 31 passed, 1
+failed``). Against the views of the base of release 1.0 they differ as follows (the
+Liberty comparison is from the views of run ``respin-10``, whose SPEF and netlists
+have the same counts and totals):
 
 .. list-table::
    :header-rows: 1
@@ -386,11 +386,11 @@ they differ as follows:
        signal pins and the supply pins stay
    * - ``lmm.gds``
      - only mcon, met1 to met4 and via to via3 differ, li1 and every other layer are
-       the same (``make layer-xor``, run ``respin-10``)
+       the same (``make layer-xor``, run ``release-1.0``)
    * - ``lmm.v``, ``lmm_lvs.v``
      - the same 86,562 and 529,799 instances, with spare cells connected into the
        changes (0 cells added, removed, resized or moved and 88 nets rerouted in
-       ``signoff-respin10-both2``)
+       ``signoff-release-both``)
    * - ``lmm_max.spef``, ``lmm_min.spef``, ``lmm_nom.spef``
      - 83,549 nets, 890.9, 724.5 and 812.9 pF
    * - Liberty models
@@ -402,11 +402,15 @@ they differ as follows:
      - 31 passed and 1 failed, the same ``lib-ss_100C_1v60-routed`` as the base
 
 The clock arrival at every register and SRAM clock pin of ``respin_both`` is within
-4.17 ps of the base's at ss_100C_1v60 and 1.03 ps at ff_n40C_1v95 (``make
-clock-arrivals``, run ``respin-10``). Its sign-off ``signoff-respin10-both2`` gave
-SIGNOFF PASS as ``lmm_eco`` with 30 checks passed, setup +0.095 ns (``func``, the
-clamp's path from ``pivot[18]``) and +0.136 ns (``shift``) at ss_100C_1v60, hold
-+0.052 ns at ff_n40C_1v95 and 127.4 mW (estimate). A top that takes the respin keeps
+4.17 ps of the base's at ss_100C_1v60 and 1.03 ps at ff_n40C_1v95, and of
+``respin_flag`` within 3.12 ps and 0.88 ps (``make clock-arrivals`` after ``make
+extract`` of each variant, in the checkout of run ``release-1.0`` after its ``make
+signoff``; tolerance 5 ps). The sign-off of ``respin_both`` in that run,
+``signoff-release-both``, gave SIGNOFF PASS as ``lmm_eco`` with 31 checks passed, setup
++0.095 ns (``func``, the clamp's path) and +0.136 ns (``shift``) at ss_100C_1v60, hold
++0.052 ns at ff_n40C_1v95 and 127.4 mW (estimate); that of ``respin_flag``,
+``signoff-release-flag``, gave SIGNOFF PASS with 31 passed, +0.369 ns and +0.136 ns,
+hold +0.052 ns. A top that takes the respin keeps
 its floorplan and routing and replaces the GDS, the netlists, the parasitics and the
 models.
 

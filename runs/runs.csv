@@ -41,3 +41,4 @@ clean-10,8429bdd,"make signoff from an empty clone beside the lock folder",0.137
 respin-10 both (second sign-off),2bf9860,"sign-off of respin_both alone",0.095,0,0.052,0,0,5511756,842365,"clone of clean-9, same respin_both database as respin-10 both: signoff-respin10-both2 alone at six jobs, 76 min, exit status 0; SIGNOFF PASS lmm_eco with 30 passed (rtl 7 of 7; lock not applicable in the clone); 0 cells changed, 88 nets rerouted; WNS is the clamp path in func at ss_100C_1v60 (runs/closure.rst, runs/signoff_respin10_both2.txt)"
 release-1.0a,45199e7,"make signoff with the flow stages kept, sign-off and own checks",0.137,0,0.051,0,0,5511756,842365,"clone at /work/clean10 beside the lock folder, build linked to clean-10's cache folder, empty HOME, twelve threads; flow stages kept (inputs' content unchanged); base sign-off SIGNOFF PASS lmm with 30 passed; respin_both's GDS merge failed because under -j2 it ran beside its final report (fixed in 824147d); stopped by hand as the flag's sign-off started (runs/release.rst)"
 release-1.0b,824147d,"make signoff with the flow stages kept, sign-off and own checks",0.137,0,0.051,0,0,5511756,842365,"same clone and cache folder; base sign-off signoff-release SIGNOFF PASS lmm with 30 passed (figures equal signoff-clean10's); scan-shift, xcheck, utilization pass, spare-check open; both respin variants routed on respin-10's spare cells; cut off in the flag's sign-off session when the machine was replaced, and its reports went with it (runs/release.rst)"
+release-1.0,62f9b72 (flow at 303bff1),"make flow-routes from an empty build, then make signoff: sign-off and own checks of lmm and both respin variants",0.137,0,0.051,0,0,5511756,842365,"empty clone at /work/clean10 beside the lock folder, empty build folder and HOME, twelve threads; make flow-routes at 303bff1 100 min, then make signoff at 62f9b72 (stages kept, no stage input changed) 99.6 min, exit status 0; signoff-release SIGNOFF PASS lmm 30 passed; signoff-release-flag SIGNOFF PASS lmm_eco 31 passed (setup +0.369/+0.136, hold +0.052, 21 nets rerouted); signoff-release-both SIGNOFF PASS lmm_eco 31 passed (setup +0.095 func/+0.136 shift, hold +0.052, 88 nets rerouted); layer XOR, scan shift, four-state run pass on both variants; spare-check open as listed; WNS is shift mode, func +0.369 (runs/release.rst)"
