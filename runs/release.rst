@@ -299,6 +299,15 @@ After the run, ``make extract`` of ``final``, ``respin_flag`` and ``respin_both`
 ss_100C_1v60 and 0.88 ps at ff_n40C_1v95, ``respin_both`` 4.17 ps and 1.03 ps, each
 ``ok`` against the tolerance of 5 ps (the same as in run ``respin-10``).
 
+Release bars
+------------
+
+After the run, in the same checkout and on the same databases, ``signoff run
+signoff/lmm.toml --release -j 8`` gave SIGNOFF PASS ``lmm`` with 30 passed (37 min),
+and ``signoff run signoff/lmm_eco.toml -D variant=both --release -j 8`` SIGNOFF PASS
+``lmm_eco`` with 31 passed (37 min). ``-D variant=flag --release`` gave SIGNOFF PASS ``lmm_eco`` with 31 passed
+(31 min). The sessions ran one at a time.
+
 Hand-off views
 --------------
 
@@ -325,7 +334,6 @@ Not run
 * ``make signoff`` in one piece from an empty build folder at 62f9b72: the flow ran
   as ``make flow-routes`` at 303bff1 just before it, in the same clone, and ``make
   signoff`` kept its stages (above). The two commits differ in no stage input.
-* ``signoff run --release``.
 * Hand-off views of ``respin_flag``.
 * LVS of the hand-off netlist ``lmm_lvs.v`` and the LEF in a top-level placer.
 * The failure path of ``scripts/signoff_run.sh`` on the real flow: it was seen only
