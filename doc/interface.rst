@@ -194,20 +194,26 @@ for a write request and for a read response. This node's number is the parameter
      - no
 
 Messages for other nodes are forwarded through one register stage, unchanged. A
+flit taken at a ``ring_clk`` edge is offered on ``ring_out`` from the second edge
+after it when ``ring_out`` is free. A
 message for this node with a request opcode is executed in the ``clk`` domain and
 answered with exactly one response: a read response with the word, a write
 acknowledge, or an error response. A response carries the request's word address,
 this node as source and the request's source as destination. A message for this node
-with a response or reserved opcode is discarded, with its data flit for opcode 100.
+with a response opcode is discarded, with its data flit for opcode 100.
 
 The two flits of a message always leave ``ring_out`` back to back: once a header has
 left, only its own data flit may follow. At a message boundary a forwarded message
 has priority over a local response.
 
-The ring side accepts a local request only when the response path has room for its
-response, so at most four requests are outstanding. Responses leave in request order.
-A local request that cannot be accepted yet holds the flits behind it, forwarded ones
-included. A response is copied out of the response FIFO before its header is sent,
+The ring side passes a local request to the ``clk`` domain only when the response FIFO
+has room for its response, so at most four passed requests wait for their responses.
+In front of that the parser holds one whole request and a two-flit input register,
+and the responder holds a copied-out response beside the one on ``ring_out``, so
+``ring_in`` takes at most nine requests that have no response yet. Responses leave in
+request order. A local request that cannot be passed yet holds the flits behind it,
+forwarded ones included, and a forwarded message behind it reaches the message
+boundary only once that request is passed. A response is copied out of the response FIFO before its header is sent,
 so a response that has started always finishes.
 
 An error response means that the request may or may not have been executed. It is
@@ -246,8 +252,8 @@ are ignored on writes.
      - 0 ``reset_seen`` (reset 1, W1C); 1 ``table_miss`` (sticky, W1C); 2
        ``write_refused`` (sticky, W1C); 3 reserved for ``handoff_overrun``, reads 0; 4
        ``waiting`` (read only); 5 ``refactor_busy`` (read only); 6 ``pair_valid``
-       (read only); 15:8 ``miss_segment`` (read only); 23:16 ``lower_segment``
-       (read only)
+       (read only); 15:8 ``miss_segment`` (read only, reset 0); 23:16
+       ``lower_segment`` (read only, reset 0)
    * - 0x004, 0x005
      - ``SLOT0_PAGE``, ``SLOT1_PAGE``
      - read, write commits
@@ -257,7 +263,8 @@ are ignored on writes.
    * - 0x006
      - ``STEP_COUNT``
      - read only
-     - 31:0 steps completed since reset
+     - 31:0 steps completed since reset, each counted one ``clk`` edge after its
+       currents enter the ``cnv_curr`` output register
    * - 0x007
      - ``HANDOFF_COUNT``
      - read only
@@ -265,8 +272,8 @@ are ignored on writes.
    * - 0x008
      - ``REFACTOR_CYCLES``
      - read only
-     - 7:0 cycles from the last handoff flag to its factor delivery; 15:8 the
-       largest since reset; both saturate at 255
+     - 7:0 cycles from the last handoff flag to its factor delivery (reset 0); 15:8
+       the largest since reset (reset 0); both saturate at 255
    * - 0x800 to 0xFFF
      - banks
      - read-write
@@ -320,15 +327,18 @@ For a handoff flagged in cycle :math:`t` and delivered in cycle :math:`t+n`, whe
    * - step record loaded by the tracker (``mech_state_ready`` rises in the next
        cycle)
      - :math:`t+1`, or :math:`t+2` for a downward handoff whose state found the front
-       stage idle, and :math:`t+4` for the first step after ``run``
+       stage idle, and for the first step after ``run`` :math:`t+4` less the cycles
+       that its swaps waited, but at least :math:`t+1`
    * - last coupling word, ``refactor_busy`` rises
-     - 15 cycles after the load (:math:`t+16` or :math:`t+17`, :math:`t+19` for the
-       first step after ``run``), later while both coupling buffers are full
+     - 15 cycles after the load (:math:`t+16` or :math:`t+17`, and for the first step
+       after ``run`` 15 cycles after its load), later while both coupling buffers are
+       full
    * - factor delivery, ``refactor_busy`` falls
      - :math:`t+n`, at least 66 cycles after the last coupling word
    * - ``mech_thrust_valid`` of the handoff step
-     - at least 40 cycles after delivery, exactly 40 when the step waits only for its
-       factor set
+     - at least the ``mech_thrust_valid`` cycle of the lane schedule in the
+       specification plus 2 after delivery (40 at two lanes), exactly that when the
+       step waits only for its factor set
 
 The tracker swaps pages only while the interpolator is idle and its step register is
 empty. The interpolator stays busy from taking a handoff step until it has read the
@@ -390,7 +400,9 @@ The ``clk`` domain takes its decisions in one fixed order within a cycle:
      - never the same word: port 1 reads only active pages and the ring writes only
        standby pages
    * - ring write to ``CONTROL`` while a step runs
-     - takes effect at once; ``run`` = 0 stops stepping before the next step starts
+     - takes effect at once; ``run`` = 0 stops stepping before the next step starts,
+       and the front stage finishes a ``mech_state`` that it has taken, page swaps,
+       handoff flag and refactorization included
    * - ring write to ``STEP_SCALE`` while a step runs
      - the step uses the value that was set when it started
    * - ring response and a forwarded message at a message boundary

@@ -184,7 +184,7 @@ waits, ``STATUS.waiting`` is 1, the sticky ``STATUS.table_miss`` is set and
 cycle until the page is committed. A waiting step keeps its position and its
 tracker decision. The two swaps of the first step are granted independently, so a
 slot whose swap is granted keeps its new page while the other slot waits, and when
-both are refused ``miss_segment`` holds the lower segment. ``miss_segment`` keeps its
+both are refused ``miss_segment`` holds slot 0's segment. ``miss_segment`` keeps its
 value until the next refusal. ``pair_valid`` and ``lower_segment`` change with the
 handoff flag, not while the step waits. A swap is requested only while the
 interpolator holds no step, so a page is never read after it has been swapped out.
@@ -429,8 +429,9 @@ planned 37,000 cells. With a generic gate mapping of the whole block (Yosys
 which maps adders without ABC for speed, gives about 1.8 times as many cells (87,431
 at three lanes, 98,367 at four) and also ranks two lanes nearest. At two lanes a step
 takes 75 cycles between handoffs, against 55 at four, because the right-hand side is
-bound by issue on two lanes. The thrust leaves in cycle 38, so a mechanical model that
-answers within about 6 cycles keeps the step rate with the front stage's 31 cycles.
+bound by issue on two lanes. The thrust leaves in cycle 38, so a mechanical model whose next
+``mech_state`` is taken within 5 cycles of the thrust transfer keeps the step rate (at
+other lane counts, the step cycles less the ``mech_thrust_valid`` cycle less 32).
 
 The specification bounds a step at 64 cycles with four lanes and at 75 with two. The
 two-lane bound adds the substitution work's extra issue cycles to the four-lane one.
