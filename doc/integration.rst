@@ -171,7 +171,7 @@ The two resets may be applied and released in either order, and overlapping puls
 need only their own minimum. Each domain's reset leaves the other domain running.
 ``ring_rst_n`` is the reset of the whole ring and must reach every node on the ring
 at the same time, and no sender may continue a message across it. After the later
-release both FIFOs run within 600 ns (12 ``ring_clk`` cycles), so the first ring
+release both FIFOs run within 800 ns (16 ``ring_clk`` cycles), so the first ring
 request should follow after that. A request that meets the ``clk`` domain in reset
 gets an error response.
 

@@ -472,24 +472,34 @@ domain is reset from it at clock edges, so it enters reset at the second or thir
 clock after the pin falls and leaves it at the second or third edge after the pin
 rises. In test mode the pins drive these resets directly.
 
-Both FIFOs are stopped, cleared and restarted together by a handshake between the
-halves. Each half sends the other one flag, which is 0 while that half is stopped and
-1 while it is ready or running. A half stops at a clock edge (no push, no pop) when
-its own reset arrives or when it sees the other flag fall. A half clears its FIFO
-pointers only while it sees the other flag at 0, so a Gray pointer never changes
-while the other half reads it. A half that stopped for its own reset raises its flag
-two cycles after its pointers are cleared, once its reset is released. A half that
-stopped because the other one did keeps its flag at 0 until it sees the other flag
-rise, so the stop is always seen by both halves. A half runs once both flags are 1.
+Both FIFOs are stopped, cleared and restarted together by a four-phase handshake
+between the halves. Each half sends the other a request and an acknowledge, and
+reads both of the other half's flags through two-flop synchronizers. A reset of a
+half asks for a restart: the half raises its request once it sees the other
+acknowledge at 0, and keeps it raised through the rest of its reset until it sees the
+acknowledge at 1. The other half stops when it sees the request, clears its FIFO
+pointers and raises its acknowledge, which follows the request down again. A half
+clears its pointers only while the other half is certain to be stopped, that is
+while it sees the other request, or while its own request is raised and answered, so
+a Gray pointer never changes while the other half reads it. A half runs once it sees
+all four flags at 0. A reset forces the half's own acknowledge to 0. A reset that
+meets a request already lowered, while its acknowledge is still seen, waits for the
+acknowledge to fall before it raises the request again, so that neither half can miss
+a restart or take the answer to an earlier one.
 
 When the ring side stops because the ``clk`` half did, every outstanding request that
 had been passed to the ``clk`` domain is turned into an error response, which is built
 from the ring side's own copy of the header. While the ``clk`` half is in its own reset,
-a new local request is answered with an error at once. While only the ring side
-restarts, a new local request waits until the FIFOs run. The ``clk`` half drops the
-request that it was executing when it stops, and pushes a memory response no earlier
-than the fourth ``clk`` edge after the edge at which the memory took the request, so a
-request whose memory access was deselected by ``rst_n`` is never acknowledged.
+a new local request is answered with an error at once, which holds while the ring
+side sees the ``clk`` half's request. While only the ring side restarts, a new local
+request waits until the FIFOs run. The ``clk`` half drops the request that it was
+executing when it stops, and pushes a memory response no earlier than the fourth
+``clk`` edge after the edge at which the memory took the request, so a request whose
+memory access was deselected by ``rst_n`` is never acknowledged. Any other response is
+pushed no earlier than the third ``clk`` edge after the edge that captured it, by
+which time a fall of ``rst_n`` before that capture has stopped the ``clk`` half. A
+register access whose capture can meet the engine's asynchronous reset is therefore
+answered with an error.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -503,8 +513,9 @@ needs a third ``ring_clk`` period, because the pin alone holds ``ring_in_ready``
 inside the first stage's setup window, the ring side is cleared only at the fourth edge
 after the fall, so the pin must still be low at the third. With two periods a flit
 could move at that edge from the ring side's state before the reset. The other domain
-needs no minimum, because each half holds its flag at 0 until the other half has
-seen it. Two resets that overlap, in either order, need only their own minimum.
+needs no minimum, because a request and its acknowledge each hold their level until
+the other half has seen it. Two resets that overlap, in either order, need only their
+own minimum.
 
 .. list-table::
    :header-rows: 1
@@ -522,11 +533,12 @@ seen it. Two resets that overlap, in either order, need only their own minimum.
      - each its own minimum, 150 ns for both at once
      - 80 ns
 
-After the later release both FIFOs run within 600 ns (12 ``ring_clk`` cycles) in
-functional mode. The worst case is a short ``rst_n`` pulse, which crosses five
-synchronizers in turn: the ``clk`` reset, the ring side seeing the stop, the ``clk``
-half seeing the ring side stopped, the ring side seeing the ``clk`` flag rise and the
-``clk`` half seeing the ring side's flag rise. Each takes at most 4 cycles of its
-clock with the state change that follows it, and the ``clk`` half waits 2 cycles
-after clearing. That is :math:`3 \times 4 \times 12 + 2 \times 4 \times 50 + 2
-\times 12 = 568` ns.
+After the later release both FIFOs run within 800 ns (16 ``ring_clk`` cycles) in
+functional mode. The worst case is a reset that meets its half's request already
+lowered, before the acknowledge has been seen to fall. Six synchronizers are then
+crossed in turn, three in each domain: the acknowledge falls, the request rises, the
+acknowledge rises, the request falls, and the other half runs as its acknowledge
+falls, which this half sees last. The request fell before the reset was asserted, so
+no later than the release. Each crossing takes at most 4 cycles of its clock with the
+state change that follows it, which gives :math:`3 \times 4 \times 50 + 3 \times 4
+\times 12 = 744` ns.

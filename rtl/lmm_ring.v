@@ -65,49 +65,44 @@ module lmm_ring #(
   wire ring_side_rst_n = test_mode ? ring_rst_n : ring_reset_sync;
 
   // fifo handshake, one per domain
-  wire clk_up;
-  wire clk_initiator;
+  wire clk_request;
+  wire clk_acknowledge;
   wire clk_run;
   wire clk_clear;
-  wire ring_up;
-  wire ring_initiator;
+  wire ring_request;
+  wire ring_acknowledge;
   wire ring_run;
   wire ring_clear;
+  wire clk_requesting;
 
   lmm_ring_link u_clk_link (
-    .clk       (clk),
-    .rst_n     (clk_side_rst_n),
-    .other_up  (ring_up),
-    .up        (clk_up),
-    .initiator (clk_initiator),
-    .run       (clk_run),
-    .clear     (clk_clear)
+    .clk               (clk),
+    .rst_n             (clk_side_rst_n),
+    .other_request     (ring_request),
+    .other_acknowledge (ring_acknowledge),
+    .request           (clk_request),
+    .acknowledge       (clk_acknowledge),
+    .other_requesting  (),
+    .run               (clk_run),
+    .clear             (clk_clear)
   );
 
   lmm_ring_link u_ring_link (
-    .clk       (ring_clk),
-    .rst_n     (ring_side_rst_n),
-    .other_up  (clk_up),
-    .up        (ring_up),
-    .initiator (ring_initiator),
-    .run       (ring_run),
-    .clear     (ring_clear)
+    .clk               (ring_clk),
+    .rst_n             (ring_side_rst_n),
+    .other_request     (clk_request),
+    .other_acknowledge (clk_acknowledge),
+    .request           (ring_request),
+    .acknowledge       (ring_acknowledge),
+    .other_requesting  (clk_requesting),
+    .run               (ring_run),
+    .clear             (ring_clear)
   );
 
-  // the ring side answers at once while the clk side is down; a reset of
-  // its own only stalls requests, since the clk side comes back within cycles
-  wire clk_down;
-
-  lmm_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_clk_down_sync (
-    .clk   (ring_clk),
-    .rst_n (ring_side_rst_n),
-    .d     (clk_initiator),
-    .q     (clk_down)
-  );
-
-  wire answer_at_once = !ring_initiator || clk_down;
+  // the ring side answers at once while the clk half asks for a restart, which
+  // it does from its reset until the ring side has cleared; a reset of the ring
+  // side alone only stalls requests, since the clk side comes back within cycles
+  wire answer_at_once = clk_requesting;
 
   // ring side
   wire        forward_valid;

@@ -123,6 +123,7 @@ module lmm_ring_exec #(
   reg [2:0]  response_opcode;
   reg [31:0] response_word;
   reg [1:0]  wait_count;
+  reg        memory_response;
 
   assign request_pop   = (state == IDLE) && run && !request_empty;
   assign response_push = (state == PUSH) && run && !response_full;
@@ -136,7 +137,9 @@ module lmm_ring_exec #(
   end
 
   // a memory response is pushed four cycles after its port-0 cycle, so a
-  // reset that deselected the macro has reached this fsm before the push
+  // reset that deselected the macro has reached this fsm before the push. Any
+  // other response waits until the third edge after its capture, so that a
+  // capture that meets the asynchronous engine reset is never pushed
   always @(posedge clk) begin
     if (!rst_n || !run) begin
       state <= IDLE;
@@ -153,7 +156,7 @@ module lmm_ring_exec #(
           if (exec_memory)
             state <= ISSUED;
           else
-            state <= PUSH;
+            state <= WAIT;
         end
         ISSUED: begin
           if (mem_accepted)
@@ -172,10 +175,17 @@ module lmm_ring_exec #(
   end
 
   always @(posedge clk) begin
-    if (state == ISSUED)
+    if (in_exec)
+      wait_count <= 2'd1;
+    else if (state == ISSUED)
       wait_count <= 2'd2;
     else if (state == WAIT)
       wait_count <= wait_count - 2'd1;
+  end
+
+  always @(posedge clk) begin
+    if (in_exec)
+      memory_response <= exec_memory && !write;
   end
 
   always @(posedge clk) begin
@@ -187,7 +197,7 @@ module lmm_ring_exec #(
         response_opcode <= OP_WRITE_ACK;
       else
         response_opcode <= OP_READ_RESPONSE;
-    end else if ((state == WAIT) && (wait_count == 2'd0) && !write) begin
+    end else if ((state == WAIT) && (wait_count == 2'd0) && memory_response) begin
       response_word <= mem_word;
     end
   end

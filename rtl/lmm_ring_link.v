@@ -1,79 +1,75 @@
 module lmm_ring_link (
   input  wire clk,
   input  wire rst_n,
-  input  wire other_up,
-  output reg  up,
-  output reg  initiator,
+  input  wire other_request,
+  input  wire other_acknowledge,
+  output reg  request,
+  output reg  acknowledge,
+  output wire other_requesting,
   output wire run,
   output wire clear
 );
 
-  localparam STOP  = 2'd0;
-  localparam READY = 2'd1;
-  localparam RUN   = 2'd2;
+  reg pending;
+  reg running;
 
-  reg [1:0] state;
-  reg       cleared;
-  reg       settled;
+  wire other_request_seen;
+  wire other_acknowledge_seen;
 
-  wire other_up_sync;
-
-  // the other half's flag is sampled through a reset of this half, so that a
-  // reset never shows the other half as stopped when it is not
-  lmm_sync u_other_up_sync (
+  // the other half's flags are sampled through a reset of this half, so that a
+  // reset never hides a request or an answer of the other half
+  lmm_sync u_request_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     (other_up),
-    .q     (other_up_sync)
+    .d     (other_request),
+    .q     (other_request_seen)
   );
 
-  // pointers clear only while the other half is seen stopped
-  assign clear = (state == STOP) && !other_up_sync;
-  assign run   = (state == RUN) && rst_n;
+  lmm_sync u_acknowledge_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (other_acknowledge),
+    .q     (other_acknowledge_seen)
+  );
 
-  wire stopped_clear = (state == STOP) && (cleared || !other_up_sync);
-  wire stopped_settle = (state == STOP) && cleared;
+  assign other_requesting = other_request_seen;
+  assign run = running && rst_n;
 
-  // a half that stopped on its own reset raises up once cleared; one that
-  // stopped because the other went down waits for the other to come up first,
-  // so the other is certain to have seen it stopped
+  // pointers clear only while the other half is known to be stopped: it is
+  // requesting, or it answers this half's request, which it holds until it
+  // sees the request fall
+  assign clear = !running && (other_request_seen || (request && other_acknowledge_seen));
+
+  // four-phase handshake: a request rises only while the answer is seen low
+  // and falls only once the answer is seen high, and an answer follows the
+  // other request. A reset that meets a raised request keeps it, and one that
+  // meets a lowered request whose answer is still seen waits for that answer
+  // to fall, so that neither half can miss an edge or take a stale answer
   always @(posedge clk) begin
     if (!rst_n) begin
-      state     <= STOP;
-      up        <= 1'b0;
-      initiator <= 1'b1;
-      cleared   <= stopped_clear;
-      settled   <= stopped_settle;
+      acknowledge <= 1'b0;
+      running     <= 1'b0;
+      if (request || !other_acknowledge_seen) begin
+        request <= 1'b1;
+        pending <= 1'b0;
+      end else begin
+        pending <= 1'b1;
+      end
     end else begin
-      case (state)
-        STOP: begin
-          cleared <= stopped_clear;
-          settled <= stopped_settle;
-          if (settled && (initiator || other_up_sync)) begin
-            up <= 1'b1;
-            if (other_up_sync) begin
-              state     <= RUN;
-              initiator <= 1'b0;
-            end else begin
-              state <= READY;
-            end
-          end
-        end
-        READY: begin
-          if (other_up_sync) begin
-            state     <= RUN;
-            initiator <= 1'b0;
-          end
-        end
-        default: begin
-          if (!other_up_sync) begin
-            state   <= STOP;
-            up      <= 1'b0;
-            cleared <= 1'b0;
-            settled <= 1'b0;
-          end
-        end
-      endcase
+      if (other_request_seen)
+        acknowledge <= 1'b1;
+      else
+        acknowledge <= 1'b0;
+
+      if (request) begin
+        if (other_acknowledge_seen)
+          request <= 1'b0;
+      end else if (pending && !other_acknowledge_seen) begin
+        request <= 1'b1;
+        pending <= 1'b0;
+      end
+
+      running <= !pending && !request && !other_request_seen && !other_acknowledge_seen;
     end
   end
 

@@ -76,8 +76,8 @@ reason = "the ring side samples ring_rst_n in a two-flop synchronizer and is res
 
 [[crossing]]
 scheme = "synchronizer"
-from = ["u_ring.u_clk_link.up", "u_ring.u_ring_link.up", "u_ring.u_clk_link.initiator"]
-reason = "FIFO handshake flags, each held until the other half has seen it"
+from = ["u_ring.u_clk_link.request", "u_ring.u_clk_link.acknowledge", "u_ring.u_ring_link.request", "u_ring.u_ring_link.acknowledge"]
+reason = "four-phase FIFO handshake flags, each a register read through a two-flop synchronizer: a request rises only while its answer is seen low and holds until the answer is seen high, through a reset too, and an answer holds until the request is seen low or its own half is reset, which then requests a restart of its own"
 
 [[crossing]]
 scheme = "synchronizer"
