@@ -72,8 +72,8 @@
    "+test=ring_collide",
    "+test=pivots",
    "+test=backpressure",
-   "+test=forward",
-   "+test=reset_engine",
+   "+test=forward +then=reset_restart",
+   "+test=reset_engine +then=reset_access",
    "+test=reset_ring",
    "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
    "+test=track_ends"

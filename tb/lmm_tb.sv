@@ -48,6 +48,12 @@ module lmm_tb;
 
   localparam int MAX_ENTRIES = 65536;
 
+  // both FIFOs run this long after the later reset release (interface description, Resets)
+  localparam real RESTART_NS = 600.0;
+
+  // factor delivery limit after a handoff flag, in clk cycles
+  localparam int REFACTOR_LIMIT = 96;
+
   localparam int STYLE_NORMAL   = 0;
   localparam int STYLE_EXTREME  = 1;
   localparam int STYLE_ZERO     = 2;
@@ -149,6 +155,7 @@ module lmm_tb;
 
   int error_count;
   string test_name;
+  string next_test;
 
   function automatic void fail(string message);
     error_count++;
@@ -207,6 +214,7 @@ module lmm_tb;
   int responses_seen;
   int forwarded_seen;
   event response_header_out;
+  event request_header_in;
   realtime engine_reset_until;
 
   function automatic int new_entry(int kind);
@@ -259,6 +267,7 @@ module lmm_tb;
           entries[flit.tag].uncertain = 1'b1;
         stream.push_back(flit.tag);
         resp_expect.push_back(flit.tag);
+        -> request_header_in;
       end
       ROLE_FWD_HEADER, ROLE_FWD_DATA:
         fwd_expect.push_back(flit.data);
@@ -1260,8 +1269,7 @@ module lmm_tb;
     out_state = 0;
   endfunction
 
-  task automatic engine_reset(real length_ns);
-    #(1.3);
+  task automatic engine_pulse(real length_ns);
     rst_n = 1'b0;
     on_engine_reset();
     #(length_ns);
@@ -1269,12 +1277,21 @@ module lmm_tb;
     engine_reset_until = $realtime + 4.0 * ring_period_ns + 4.0 * period_ns;
   endtask
 
-  task automatic ring_reset(real length_ns);
-    #(1.3);
+  task automatic ring_pulse(real length_ns);
     ring_rst_n = 1'b0;
     on_ring_reset();
     #(length_ns);
     ring_rst_n = 1'b1;
+  endtask
+
+  task automatic engine_reset(real length_ns);
+    #(1.3);
+    engine_pulse(length_ns);
+  endtask
+
+  task automatic ring_reset(real length_ns);
+    #(1.3);
+    ring_pulse(length_ns);
   endtask
 
   task automatic both_reset(real length_ns);
@@ -1341,6 +1358,37 @@ module lmm_tb;
       fail($sformatf("REFACTOR_CYCLES largest %0d is below the last %0d", data[15:8], data[7:0]));
   endtask
 
+  // Every run that hands off checks its largest delivery time, but only the workload prints it as a
+  // figure. The sign-off takes figures from passing runs alone, so a figure from any other run would
+  // stand in for a failing workload. The workload therefore includes the slowest handoffs seen here
+  // (back to back and reversing).
+  // A reset of rst_n clears the register, so tests read it before such a reset where the read moves
+  // no timing that the test depends on.
+  bit refactor_reported;
+  int refactor_largest;
+
+  task automatic note_refactor();
+    int largest;
+    report_refactor(largest);
+    if (largest > refactor_largest)
+      refactor_largest = largest;
+  endtask
+
+  task automatic refactor_figure();
+    refactor_reported = 1'b1;
+    note_refactor();
+    if (refactor_largest == 0) begin
+      $display("%s: no factor delivery seen", test_name);
+      return;
+    end
+    if (test_name == "workload")
+      $display("FIGURE refactor_cycles %0d", refactor_largest);
+    else
+      $display("%s: largest factor delivery %0d cycles", test_name, refactor_largest);
+    if (refactor_largest > REFACTOR_LIMIT)
+      fail($sformatf("factor delivery took %0d cycles, the limit is %0d", refactor_largest, REFACTOR_LIMIT));
+  endtask
+
   task automatic report_volt_release(string what);
     $display("%s: voltage release checked in %0d steps", what, volt_releases_checked);
     if (volt_releases_checked == 0)
@@ -1348,7 +1396,7 @@ module lmm_tb;
   endtask
 
   task automatic test_workload();
-    int largest;
+    int route [14] = '{13, 12, 11, 12, 13, 12, 11, 12, 13, 12, 13, 12, 11, 12};
     logic [31:0] data;
     measure_steps = 1'b1;
     volt_release_check = 1'b1;
@@ -1362,18 +1410,23 @@ module lmm_tb;
     go_to_pair(12, 11, 10);
     go_to_pair(11, 12, 10);
     stop_feed();
+
+    // one handoff every step, reversing, each state offered as soon as it can be taken
+    prepare_segment(11);
+    prepare_segment(14);
+    foreach (route[index])
+      push_in_pair(route[index]);
+    settle();
+
     check_counters("workload");
-    report_refactor(largest);
     $display("FIGURE step_cycles %0d", max_step_interval);
-    $display("FIGURE refactor_cycles %0d", largest);
+    refactor_figure();
     $display("workload: %0d steps, %0d handoffs checked", steps_checked, handoffs_checked);
     report_volt_release("workload");
     if (max_step_interval == 0)
       fail("no step interval away from handoffs was measured");
     if (max_step_interval > STEP_INTERVAL)
       fail($sformatf("steps start %0d cycles apart between handoffs, the interface gives %0d", max_step_interval, STEP_INTERVAL));
-    if (largest > 96)
-      fail($sformatf("factor delivery took %0d cycles, the limit is 96", largest));
   endtask
 
   task automatic test_closed_loop();
@@ -1402,8 +1455,8 @@ module lmm_tb;
     logic [31:0] data;
     ring_read(REG_REFACTOR_CYCLES, data);
     $display("%s: REFACTOR_CYCLES last %0d largest %0d", what, data[7:0], data[15:8]);
-    if (data[7:0] > 96)
-      fail($sformatf("%s: factor delivery took %0d cycles, the limit is 96", what, data[7:0]));
+    if (data[7:0] > REFACTOR_LIMIT)
+      fail($sformatf("%s: factor delivery took %0d cycles, the limit is %0d", what, data[7:0], REFACTOR_LIMIT));
     if (data[7:0] == 0)
       fail($sformatf("%s: REFACTOR_CYCLES shows no delivery", what));
   endtask
@@ -1888,6 +1941,7 @@ module lmm_tb;
       wait_steps(3);
     end
     stop_feed();
+    note_refactor();
     reset_cut_sweep(latency);
     check_counters("reset_engine");
     check_memories();
@@ -1982,6 +2036,7 @@ module lmm_tb;
     settle();
     expect_register(REG_STATUS, 32'h00FF_0040, 32'h0002_0040, "pair after the jump forward");
     check_counters("track start");
+    note_refactor();
 
     // the last pair, restarted after a reset of the clk domain
     engine_reset(engine_reset_min_ns);
@@ -2012,6 +2067,7 @@ module lmm_tb;
     end
     expect_register(REG_STATUS, 32'h00FF_0040, 32'h00FC_0040, "pair after moving back from the end");
     check_counters("back from the end");
+    note_refactor();
 
     // a start_segment of 255 starts the last pair
     engine_reset(engine_reset_min_ns);
@@ -2026,6 +2082,7 @@ module lmm_tb;
     settle();
     expect_register(REG_STATUS, 32'h00FF_0040, 32'h00FE_0040, "pair after a start at segment 255");
     check_counters("start at 255");
+    note_refactor();
 
     // an odd start_segment, with segment k in slot 1
     engine_reset(engine_reset_min_ns);
@@ -2042,6 +2099,193 @@ module lmm_tb;
     check_counters("start at 253");
   endtask
 
+  // resets with no traffic, each followed by a read of ID once the FIFOs must run again
+
+  function automatic real random_ns(real low, real high);
+    return low + real'($urandom_range(int'((high - low) * 1000.0))) / 1000.0;
+  endfunction
+
+  // A read of ID after the restart time. Only the first failing cases of a group are listed, so that
+  // the run reaches every group before the error limit ends it.
+  localparam int LISTED_FAILURES = 8;
+  int restart_failures;
+  int group_failures;
+
+  task automatic restart_failed(string message);
+    restart_failures++;
+    group_failures++;
+    if (group_failures <= LISTED_FAILURES)
+      fail(message);
+  endtask
+
+  task automatic close_group(string what, int cases);
+    $display("reset_restart: %s, %0d of %0d cases fail", what, group_failures, cases);
+    if (group_failures > LISTED_FAILURES)
+      fail($sformatf("%s: %0d more cases fail", what, group_failures - LISTED_FAILURES));
+    group_failures = 0;
+  endtask
+
+  task automatic read_id_after_restart(string what);
+    int tag;
+    realtime limit;
+    #(RESTART_NS);
+    tag = ring_request(OP_READ, REG_ID, 32'd0, EXPECT_ANY, 0);
+    limit = $realtime + 20000.0;
+    while (!entries[tag].done && $realtime < limit)
+      @(posedge ring_clk);
+    if (!entries[tag].done) begin
+      restart_failed($sformatf("%s: no answer to a read of ID %0.0f ns after the later release", what, RESTART_NS));
+      both_reset(reset_min_ns);
+      #(RESTART_NS);
+    end else if (entries[tag].resp_op != OP_RDATA) begin
+      restart_failed($sformatf("%s: read of ID %0.0f ns after the later release answered with opcode %b",
+                               what, RESTART_NS, entries[tag].resp_op));
+    end else if (entries[tag].rdata !== 32'h4C4D4D01) begin
+      restart_failed($sformatf("%s: ID reads %h", what, entries[tag].rdata));
+    end
+    ring_idle();
+  endtask
+
+  // a start at the given phase of the 300 ns period of the two clocks, or at a random time when negative
+  // (printed as -1)
+  task automatic start_phase(real phase_ns);
+    bit aligned;
+    if (phase_ns < 0.0) begin
+      #(random_ns(0.0, 50.0));
+      return;
+    end
+    align_clocks(aligned);
+    if (!aligned)
+      fail($sformatf("clk period %0.2f ns never meets ring_clk in phase", period_ns));
+    #(phase_ns);
+  endtask
+
+  task automatic bounce_case(real first_ns, real high_ns, real second_ns, real phase_ns = -1.0);
+    start_phase(phase_ns);
+    engine_pulse(first_ns);
+    #(high_ns);
+    engine_pulse(second_ns);
+    read_id_after_restart($sformatf("rst_n low %0.3f ns, high %0.3f ns, low %0.3f ns, phase %0.1f ns",
+                                    first_ns, high_ns, second_ns, phase_ns));
+  endtask
+
+  // rst_n falls start_ns after ring_rst_n; a start past the ring pulse comes after its release
+  task automatic overlap_case(real ring_ns, real start_ns, real engine_ns, real phase_ns = -1.0);
+    start_phase(phase_ns);
+    fork
+      ring_pulse(ring_ns);
+      begin
+        #(start_ns);
+        engine_pulse(engine_ns);
+      end
+    join
+    read_id_after_restart($sformatf("ring_rst_n low %0.3f ns, rst_n low from %0.3f ns for %0.3f ns, phase %0.1f ns",
+                                    ring_ns, start_ns, engine_ns, phase_ns));
+  endtask
+
+  task automatic test_reset_restart();
+    int cases;
+    int total;
+    real ring_ns;
+    restart_failures = 0;
+    group_failures = 0;
+    total = 0;
+
+    // rst_n released and asserted again before the FIFOs run
+    for (int index = 0; index < 60; index++)
+      bounce_case(random_ns(engine_reset_min_ns, 400.0), random_ns(10.0, 600.0), random_ns(engine_reset_min_ns, 64.0));
+    close_group("bounced rst_n", 60);
+    total += 60;
+
+    // inputs that failed before, at every phase of the two clocks in 2 ns steps
+    cases = 0;
+    for (real phase = 0.0; phase < 300.0; phase += 2.0) begin
+      bounce_case(357.0, 30.0, 64.0, phase);
+      bounce_case(307.0, 81.0, 24.0, phase);
+      overlap_case(201.0, 66.0, 24.0, phase);
+      cases += 3;
+    end
+    close_group("earlier failures at every phase", cases);
+    total += cases;
+
+    // rst_n inside ring_rst_n at every offset
+    cases = 0;
+    for (int round = 0; round < 4; round++) begin
+      ring_ns = random_ns(ring_reset_min_ns, 250.0);
+      for (real start = 0.0; start < ring_ns; start += 2.0) begin
+        overlap_case(ring_ns, start, random_ns(engine_reset_min_ns, 30.0));
+        cases++;
+      end
+    end
+    close_group("rst_n inside ring_rst_n", cases);
+    total += cases;
+
+    // rst_n after ring_rst_n at every gap
+    cases = 0;
+    for (int round = 0; round < 2; round++) begin
+      ring_ns = random_ns(ring_reset_min_ns, 250.0);
+      for (real gap = 0.0; gap <= RESTART_NS; gap += 2.0) begin
+        overlap_case(ring_ns, ring_ns + gap, engine_reset_min_ns);
+        cases++;
+      end
+    end
+    close_group("rst_n after ring_rst_n", cases);
+    total += cases;
+    $display("reset_restart: %0d cases, %0d fail", total, restart_failures);
+  endtask
+
+  // A read of STEP_SCALE with rst_n falling at every point of its path. The register is reset with the
+  // engine, so a read response must carry the word written before the reset.
+  task automatic test_reset_access();
+    localparam logic [31:0] WORD = 32'h009A2E46;
+    int tag;
+    int cases;
+    int errors_seen;
+    int words_seen;
+    int wrong;
+    realtime limit;
+    real low_ns;
+    cases = 0;
+    errors_seen = 0;
+    words_seen = 0;
+    wrong = 0;
+    ring_write(REG_STEP_SCALE, WORD);
+    expect_register(REG_STEP_SCALE, 32'hFFFF_FFFF, WORD, "STEP_SCALE before the sweep");
+    for (real offset = 0.0; offset <= 300.0; offset += 2.5) begin
+      #(random_ns(0.0, 300.0));
+      tag = ring_request(OP_READ, REG_STEP_SCALE, 32'd0, EXPECT_ANY, 0);
+      while (!entries[tag].sent)
+        @(request_header_in);
+      #(offset);
+      low_ns = random_ns(37.0, 58.0);
+      engine_pulse(low_ns);
+      limit = $realtime + 20000.0;
+      while (!entries[tag].done && $realtime < limit)
+        @(posedge ring_clk);
+      cases++;
+      if (!entries[tag].done) begin
+        wrong++;
+        fail($sformatf("no answer to a read of STEP_SCALE with rst_n falling %0.1f ns after its header", offset));
+        both_reset(reset_min_ns);
+      end else if (entries[tag].resp_op == OP_ERROR) begin
+        errors_seen++;
+      end else if (entries[tag].resp_op == OP_RDATA && entries[tag].rdata === WORD) begin
+        words_seen++;
+      end else begin
+        wrong++;
+        fail($sformatf("rst_n falling %0.1f ns after the header of a read of STEP_SCALE (low %0.3f ns): opcode %b, word %h",
+                       offset, low_ns, entries[tag].resp_op, entries[tag].rdata));
+      end
+      ring_idle();
+      #(RESTART_NS);
+      ring_write(REG_STEP_SCALE, WORD);
+    end
+    $display("reset_access: %0d falls, %0d error responses, %0d reads of the word, %0d wrong", cases, errors_seen,
+             words_seen, wrong);
+    if (errors_seen == 0 || words_seen == 0)
+      fail("the sweep does not reach both an error response and a read of the word");
+  endtask
+
   // watchdog
   initial begin
     #(5_000_000.0);
@@ -2051,9 +2295,11 @@ module lmm_tb;
 
   // start
   bit started;
+  bit second_started;
 
   initial begin
     started = 1'b0;
+    second_started = 1'b0;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     ring_in_valid = 1'b0;
@@ -2123,6 +2369,10 @@ module lmm_tb;
     reset_min_ns = ring_reset_min_ns;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    next_test = "";
+    void'($value$plusargs("then=%s", next_test));
+    refactor_reported = 1'b0;
+    refactor_largest = 0;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -2136,9 +2386,18 @@ module lmm_tb;
     repeat (4) @(posedge ring_clk);
 
     started = 1'b1;
-    if (test_name != "workload" && test_name != "closed_loop" && test_name != "handoff" && test_name != "table_miss" && test_name != "ring_collide" && test_name != "pivots" && test_name != "backpressure" && test_name != "forward" && test_name != "reset_engine" && test_name != "reset_ring" && test_name != "reset_both" && test_name != "track_ends")
+    if (!known_test(test_name))
       fail($sformatf("unknown test %s", test_name));
+    if (next_test != "" && !known_test(next_test))
+      fail($sformatf("unknown test %s", next_test));
   end
+
+  function automatic bit known_test(string name);
+    return name == "workload" || name == "closed_loop" || name == "handoff" || name == "table_miss" ||
+           name == "ring_collide" || name == "pivots" || name == "backpressure" || name == "forward" ||
+           name == "reset_engine" || name == "reset_ring" || name == "reset_both" || name == "track_ends" ||
+           name == "reset_restart" || name == "reset_access";
+  endfunction
 
   // one process a test keeps each test's inlined tasks apart
   initial begin
@@ -2237,13 +2496,45 @@ module lmm_tb;
     end
   end
 
+  initial begin
+    wait (started);
+    if (test_name != "reset_restart")
+      wait (second_started);
+    if (test_name == "reset_restart") begin
+      test_reset_restart();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name != "reset_access")
+      wait (second_started);
+    if (test_name == "reset_access") begin
+      test_reset_access();
+      end_test();
+    end
+  end
+
   task automatic end_test();
     ring_idle();
+    if (handoffs_checked > 0 && !refactor_reported)
+      refactor_figure();
     for (int tag = 0; tag < entry_count; tag++)
         if (entries[tag].kind == KIND_REQUEST && entries[tag].sent && !entries[tag].done)
           fail($sformatf("request %0d to %h never answered", tag, entries[tag].addr));
     $display("%s: %0d steps checked, %0d mismatches, %0d requests, %0.1f us", test_name, steps_checked,
              step_mismatches, entry_count, $realtime / 1000.0);
+    if (next_test != "") begin
+      // a second test in the same run, from a reset of both domains with stepping drained
+      stop_feed();
+      both_reset(reset_min_ns);
+      #(RESTART_NS);
+      test_name = next_test;
+      next_test = "";
+      second_started = 1'b1;
+      return;
+    end
     finish_run();
   endtask
 
