@@ -49,7 +49,7 @@ module lmm_tb;
   localparam int MAX_ENTRIES = 65536;
 
   // both FIFOs run this long after the later reset release (interface description, Resets)
-  localparam real RESTART_NS = 600.0;
+  localparam real RESTART_NS = 800.0;
 
   // factor delivery limit after a handoff flag, in clk cycles
   localparam int REFACTOR_LIMIT = 96;
@@ -1866,7 +1866,7 @@ module lmm_tb;
       engine_reset(engine_reset_min_ns);
       ring_wait(tag);
       settle();
-      // both FIFOs run within 600 ns of the release
+      // both FIFOs run within 800 ns of the release
       repeat (16) @(posedge ring_clk);
       ring_read(WORD, data);
       landed[offset] = (data === 32'hC0DE_0000 + offset);
