@@ -7,7 +7,8 @@ module lmm_lane_schedule #(
   output reg  [34:0]           write,
   output reg  [LANES-1:0]    busy,
   output reg                 volt_release,
-  output reg                 step_end
+  output reg                 step_end,
+  output wire [6:0]          last_cycle
 );
 
   // lane control word: issue, a source, b source, subtract, double, first, kind
@@ -134,6 +135,8 @@ module lmm_lane_schedule #(
       localparam [1:0] RND21 = 2'd1;
       localparam [1:0] RND23 = 2'd2;
       localparam [1:0] SCL23 = 2'd3;
+
+      assign last_cycle = 7'd74;
 
       always @(*) begin
         control = {LANES*18{1'b0}};
@@ -624,6 +627,8 @@ module lmm_lane_schedule #(
       localparam [1:0] RND23 = 2'd2;
       localparam [1:0] SCL23 = 2'd3;
 
+      assign last_cycle = 7'd59;
+
       always @(*) begin
         control = {LANES*18{1'b0}};
         write = 35'd0;
@@ -1071,6 +1076,8 @@ module lmm_lane_schedule #(
       localparam [1:0] RND23 = 2'd2;
       localparam [1:0] SCL23 = 2'd3;
 
+      assign last_cycle = 7'd54;
+
       always @(*) begin
         control = {LANES*18{1'b0}};
         write = 35'd0;
@@ -1504,6 +1511,8 @@ module lmm_lane_schedule #(
       localparam [1:0] RND23 = 2'd2;
       localparam [1:0] SCL23 = 2'd3;
 
+      assign last_cycle = 7'd50;
+
       always @(*) begin
         control = {LANES*18{1'b0}};
         write = 35'd0;
@@ -1923,6 +1932,8 @@ module lmm_lane_schedule #(
       localparam [1:0] RND21 = 2'd1;
       localparam [1:0] RND23 = 2'd2;
       localparam [1:0] SCL23 = 2'd3;
+
+      assign last_cycle = 7'd48;
 
       always @(*) begin
         control = {LANES*18{1'b0}};
