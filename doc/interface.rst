@@ -323,7 +323,7 @@ For a handoff flagged in cycle :math:`t` and delivered in cycle :math:`t+n`, whe
        stage idle, and :math:`t+4` for the first step after ``run``
    * - last coupling word, ``refactor_busy`` rises
      - 15 cycles after the load (:math:`t+16` or :math:`t+17`, :math:`t+19` for the
-       first step after ``run``), later while both coupling buffers are full
+       first step after ``run``)
    * - factor delivery, ``refactor_busy`` falls
      - :math:`t+n`, at least 66 cycles after the last coupling word
    * - ``mech_thrust_valid`` of the handoff step
@@ -331,13 +331,15 @@ For a handoff flagged in cycle :math:`t` and delivered in cycle :math:`t+n`, whe
        factor set
 
 The tracker swaps pages only while the interpolator is idle and its step register is
-empty. The interpolator stays busy from taking a handoff step until it has read the
+empty, and at a handoff only once the refactorization unit could start on the new set
+by the time its last coupling word arrives (see Handoff timing in the
+specification). The interpolator stays busy from taking a handoff step until it has read the
 step's samples, at least 10 cycles after the last coupling word. A handoff is
 therefore never flagged while the previous handoff's coupling words are in flight. It
 sets ``handoff_overrun`` when it is flagged before the delivery cycle of the previous
 set, and it leaves the flag as it is when it is flagged in that cycle or later. The
 cycles above were read from the RTL. In the ``handoff`` run of the respin's testbench
-the nearest two handoff steps were loaded 26 cycles apart.
+the nearest two handoff steps were loaded 68 cycles apart.
 
 Starting
 ~~~~~~~~
@@ -398,8 +400,8 @@ The ``clk`` domain takes its decisions in one fixed order within a cycle:
    * - ring response and a forwarded message while a message is half sent
      - the half-sent message finishes first, whichever it is
    * - two handoffs while one refactorization runs
-     - the second reads its coupling entries at once and is factored when the first
-       ends; the front stage waits for a third
+     - the second's page swaps wait until the refactorization unit could start on its
+       set within 16 cycles, then its coupling entries are read and factored at once
 
 Resets
 ------

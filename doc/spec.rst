@@ -567,15 +567,35 @@ the time.
      - about 16 (flag, three cycles of latency, eleven words, one cycle of hand-over)
    * - last coupling word to ``fs_done`` (factor delivery)
      - 66
-   * - ``handoff_flag`` to factor delivery, an isolated handoff
-     - 82 to 85 (``REFACTOR_CYCLES`` in the testbench runs ``workload`` and ``handoff``)
+   * - ``handoff_flag`` to factor delivery
+     - 82 to 85 (``REFACTOR_CYCLES`` in the testbench runs ``workload`` and ``handoff``,
+       the latter with a handoff on every step)
    * - goal
      - at most 96
 
-A second handoff that arrives while a factorization runs is read into the second
-coupling buffer at once and factored when the first ends and the lanes have taken
-the first set, so its delivery can exceed 96 cycles (124 was seen in the ``handoff``
-run). The lanes take a delivered set at the start of the first step of the new pair.
+The lanes take a delivered set at the start of the first step of the new pair, and a
+new set can start only in the cycle after that, because the standby factor set is
+written from the start. The tracker therefore requests the page swaps of a handoff
+only while the refactorization unit admits it (``handoff_open``), that is, while a new
+set could start within the 16 cycles that its coupling words need in any case. The
+unit admits a handoff
+
+* when it is idle and no delivered set waits for the lanes;
+* when it is idle, a delivered set waits and the lanes will take it within 16 cycles;
+* when the running factorization has reached step 50 of its schedule, the second
+  coupling buffer is free, and the lanes will take the set within 16 cycles once it is
+  delivered.
+
+A new set can start no earlier than 67 cycles after the cycle in which the running one
+shows step 0, and no earlier than the cycle after the lanes take the waiting set. The lanes will take it within 16 cycles (``take_soon``)
+when their next record is a handoff record, its voltages are in, the previous thrust
+has been taken, ``run`` is 1, and the running step reaches its last cycle within 16
+cycles with the current register free, so it cannot hold. The admission is registered
+and holds in the cycle after these conditions. A held handoff waits at the tracker
+with its step, so the factorization starts in the same cycle as it would with the
+coupling words read at once, and neither the delivery of the earlier set nor any
+step is delayed. If ``run`` is cleared after a handoff has been admitted, its
+delivery waits until stepping resumes.
 
 Memories
 --------
