@@ -403,7 +403,9 @@ The ``clk`` domain takes its decisions in one fixed order within a cycle:
    * - ring write to ``CONTROL`` while a step runs
      - takes effect at once; ``run`` = 0 stops stepping before the next step starts,
        and the front stage finishes a ``mech_state`` that it has taken, page swaps,
-       handoff flag and refactorization included
+       handoff flag and refactorization included, unless its handoff is admitted only
+       once the lanes take a set (Handoff timing in the specification), which then
+       waits for ``run``
    * - ring write to ``STEP_SCALE`` while a step runs
      - the step uses the value that was set when it started
    * - ring response and a forwarded message at a message boundary
