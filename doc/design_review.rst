@@ -64,8 +64,10 @@ recorded under ``runs/``.
      - :math:`L_0` is symmetric and is factored as :math:`L D L^T` with 50
        multiplies. Each pivot's square term is formed while its reciprocal runs, so
        the chain is one reciprocal and one multiply-subtract per pivot.
-     - ``FIGURE refactor_cycles`` of ``workload`` against the goal of 96, and the
-       model comparison of every step after a handoff
+     - ``REFACTOR_CYCLES`` bits 15:8 against the goal of 96 at the end of every run
+       that hands off, back-to-back and reversing handoffs included (``FIGURE
+       refactor_cycles`` of ``workload``), and the model comparison of every step
+       after a handoff
    * - R5
      - The macros' LEFs have ``csb0``, ``web0``, ``clk0`` and high ``addr0`` bits on
        the west edge (met3) and ``csb1`` and middle ``addr1`` bits on the east edge.
@@ -103,7 +105,8 @@ recorded under ``runs/``.
      - medium
      - The header reads go first and feed the refactorization unit straight from the
        capture registers.
-     - ``FIGURE refactor_cycles`` of ``workload`` and ``handoff``
+     - ``REFACTOR_CYCLES`` bits 15:8 of ``workload`` and ``handoff`` against the goal
+       of 96
    * - R9
      - Rewriting the exit table takes about 33 steps. A step that interpolates
        between two words across the write front uses one old and one new sample.
@@ -461,7 +464,7 @@ agree with it.
        it with ``STATUS``. It is left undecided near a delivery or a clear, which
        happened at no counter check. ``design`` and ``bench`` of the respin's
        sign-off pass on ``flag`` and ``both``, and in ``handoff`` the nearest
-       handoff steps were loaded 26 cycles apart. Planted in a copy of the patched
+       handoff steps were loaded 68 cycles apart. Planted in a copy of the patched
        RTL and not kept, a tracker that swaps pages with the interpolator busy
        failed the assertion in ``handoff`` and ``track_ends`` (loads 9 and 10
        cycles apart), a flag set by every handoff failed the counter checks of ten
