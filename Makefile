@@ -243,6 +243,9 @@ flow-routes: flow-repair
 OWN_CHECK := $(ROOT)/scripts/own_check.sh
 OWN_CHECKS := scan-shift xcheck spare-check utilization
 SIGNOFF_JOBS ?= 8
+# --record after a change that moves the main figures, so that each session renews its rows
+# of runs/signoff.csv
+SIGNOFF_FLAGS ?=
 RESPIN_SIGNOFF_JOBS ?= 8
 SIGNOFF_RUN_DIR := $(BUILD_DIR)/signoff/run
 signoff: flow-routes
@@ -257,7 +260,7 @@ signoff-base:
 	exit $$status
 
 signoff-session-base:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-checks-base:
 	@status=0; \
@@ -294,7 +297,7 @@ signoff-respin-%:
 signoff-session-respin-%:
 	@mkdir -p $(BUILD_DIR)/signoff
 	@status=0; \
-	$(SIGNOFF) run $(RESPIN_SIGNOFF_CONFIG) -D variant=$* -j $(RESPIN_SIGNOFF_JOBS) \
+	$(SIGNOFF) run $(RESPIN_SIGNOFF_CONFIG) -D variant=$* -j $(RESPIN_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  --out $(BUILD_DIR)/signoff/lmm_eco-$* > $(BUILD_DIR)/signoff/lmm_eco-$*.log 2>&1 || status=1; \
 	tail -1 $(BUILD_DIR)/signoff/lmm_eco-$*.log; \
 	exit $$status
