@@ -595,8 +595,10 @@ cycles with the current register free, so it cannot hold. The admission is regis
 and holds in the cycle after these conditions. A held handoff waits at the tracker
 with its step, so the factorization starts in the same cycle as it would with the
 coupling words read at once, and neither the delivery of the earlier set nor any
-step is delayed. If ``run`` is cleared after a handoff has been admitted, its
-delivery waits until stepping resumes.
+step is delayed. At two lanes a handoff at every step therefore leaves the steps 75
+cycles apart when each ``mech_state`` is offered as soon as it can be taken, because
+each set is delivered before the step that takes the previous one ends. If ``run`` is
+cleared after a handoff has been admitted, its delivery waits until stepping resumes.
 
 Memories
 --------

@@ -764,6 +764,9 @@ module lmm_tb;
   bit previous_handoff;
   longint previous_curr_cycle;
   longint max_step_interval;
+  bit measure_handoff_steps;
+  longint max_handoff_interval;
+  int handoff_intervals;
   longint handoff_steps [$];
 
   function automatic bit entry_applies(lmm_model target, int tag, bit report, bit executed = 1'b0);
@@ -963,6 +966,11 @@ module lmm_tb;
     if (measure_steps && have_previous_step && !handoff && !previous_handoff)
       if (cu_cycle[0] - previous_curr_cycle > max_step_interval)
         max_step_interval = cu_cycle[0] - previous_curr_cycle;
+    if (measure_handoff_steps && have_previous_step && handoff && previous_handoff) begin
+      handoff_intervals++;
+      if (cu_cycle[0] - previous_curr_cycle > max_handoff_interval)
+        max_handoff_interval = cu_cycle[0] - previous_curr_cycle;
+    end
     previous_curr_cycle = cu_cycle[0];
     previous_handoff = handoff;
     have_previous_step = 1'b1;
@@ -1414,9 +1422,11 @@ module lmm_tb;
     // one handoff every step, reversing, each state offered as soon as it can be taken
     prepare_segment(11);
     prepare_segment(14);
+    measure_handoff_steps = 1'b1;
     foreach (route[index])
       push_in_pair(route[index]);
     settle();
+    measure_handoff_steps = 1'b0;
 
     check_counters("workload");
     $display("FIGURE step_cycles %0d", max_step_interval);
@@ -1427,6 +1437,11 @@ module lmm_tb;
       fail("no step interval away from handoffs was measured");
     if (max_step_interval > STEP_INTERVAL)
       fail($sformatf("steps start %0d cycles apart between handoffs, the interface gives %0d", max_step_interval, STEP_INTERVAL));
+    $display("workload: %0d back-to-back handoff steps, largest interval %0d cycles", handoff_intervals, max_handoff_interval);
+    if (handoff_intervals == 0)
+      fail("no interval between two handoff steps was measured");
+    if (max_handoff_interval > STEP_INTERVAL)
+      fail($sformatf("handoff steps start %0d cycles apart with a handoff at every step, the specification gives %0d", max_handoff_interval, STEP_INTERVAL));
   endtask
 
   task automatic test_closed_loop();
@@ -2337,6 +2352,9 @@ module lmm_tb;
     measure_steps = 1'b0;
     have_previous_step = 1'b0;
     max_step_interval = 0;
+    max_handoff_interval = 0;
+    handoff_intervals = 0;
+    measure_handoff_steps = 1'b0;
     steps_checked = 0;
     handoffs_checked = 0;
     step_mismatches = 0;
