@@ -42,3 +42,4 @@ respin-10 both (second sign-off),2bf9860,"sign-off of respin_both alone",0.095,0
 release-1.0a,45199e7,"make signoff with the flow stages kept, sign-off and own checks",0.137,0,0.051,0,0,5511756,842365,"clone at /work/clean10 beside the lock folder, build linked to clean-10's cache folder, empty HOME, twelve threads; flow stages kept (inputs' content unchanged); base sign-off SIGNOFF PASS lmm with 30 passed; respin_both's GDS merge failed because under -j2 it ran beside its final report (fixed in 824147d); stopped by hand as the flag's sign-off started (runs/release.rst)"
 release-1.0b,824147d,"make signoff with the flow stages kept, sign-off and own checks",0.137,0,0.051,0,0,5511756,842365,"same clone and cache folder; base sign-off signoff-release SIGNOFF PASS lmm with 30 passed (figures equal signoff-clean10's); scan-shift, xcheck, utilization pass, spare-check open; both respin variants routed on respin-10's spare cells; cut off in the flag's sign-off session when the machine was replaced, and its reports went with it (runs/release.rst)"
 release-1.0,62f9b72 (flow at 303bff1),"make flow-routes from an empty build, then make signoff: sign-off and own checks of lmm and both respin variants",0.137,0,0.051,0,0,5511756,842365,"empty clone at /work/clean10 beside the lock folder, empty build folder and HOME, twelve threads; make flow-routes at 303bff1 100 min, then make signoff at 62f9b72 (stages kept, no stage input changed) 99.6 min, exit status 0; signoff-release SIGNOFF PASS lmm 30 passed; signoff-release-flag SIGNOFF PASS lmm_eco 31 passed (setup +0.369/+0.136, hold +0.052, 21 nets rerouted); signoff-release-both SIGNOFF PASS lmm_eco 31 passed (setup +0.095 func/+0.136 shift, hold +0.052, 88 nets rerouted); layer XOR, scan shift, four-state run pass on both variants; spare-check open as listed; WNS is shift mode, func +0.369 (runs/release.rst)"
+clean-11,47051ea (bench and documents at bf44515),"make signoff from an empty build: flow, base sign-off and own checks; respin stopped",0.099,0,0.050,0,0,5511756,845480,"empty clone at /work/clean11 beside the lock folder, empty build folder and HOME, twelve threads, SIGNOFF_FLAGS=--record; flow 134 min with 0 detailed-routing violations, make signoff exit status 2 after 187 min; base SIGNOFF FAIL lmm with 28 passed, clocks failed (clock-pin slew 212.81 ps at tt against 150, 44 of 10,560 pins); scan shift, four-state run, utilization pass, spare-check open; the flag change stopped on synthesized net names of the earlier netlist, so no respin was built or judged (runs/clean11.rst, runs/signoff_clean11.txt)"
