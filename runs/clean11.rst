@@ -179,8 +179,11 @@ judged a database.
 Causes and what was not done
 ----------------------------
 
-The clock-pin slew miss was not diagnosed in this run: the leaf that drives the 44
-pins, its load and its wire were not read. The row stands in ``signoff/pending``.
+The clock-pin slew miss was read only as far as its net: the worst pin is a sink of
+``clknet_leaf_376_clk_regs``, driven by the clkbuf_16 ``clkbuf_leaf_376_clk_regs`` at
+(1336.8, 2148.8) um with 45 sinks within 73 by 169 um, so the 44 pins over are most
+likely that one leaf. Its input slew, its wiring and why the repair round left it were
+not read. The row stands in ``signoff/pending``.
 
 The flag change names the register file's synthesized nets (``_1005_``, ``_1014_``,
 ``_0724_``, ``_0731_``, ``_0732_``, ``_0766_``, ``_0980_``) and checks the driver of
