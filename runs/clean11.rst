@@ -188,7 +188,14 @@ not read. The row stands in ``signoff/pending``.
 The flag change names the register file's synthesized nets (``_1005_``, ``_1014_``,
 ``_0724_``, ``_0731_``, ``_0732_``, ``_0766_``, ``_0980_``) and checks the driver of
 each before it takes it. The new synthesis numbers them differently, so the check
-stopped the change before any edit. The script must find those nets by their driver
-and inputs in the new netlist, and the clamp script must be run on the result. Until
+stopped the change before any edit. A search of clean-11's routed base by driver
+and inputs (a script not kept) found the same decode under other numbers: the write
+nand2 is ``_1007_``, the inverted data bit ``_1016_``, the address nand2 ``_0723_``, the
+nor2 ``_0730_`` and its inverter ``_0731_``, and the ``STATUS`` decode a nor2_4,
+``_0758_``. That decode has no inverter in the new netlist, while the flag change takes
+the inverted decode as the select of its read mux and as an input of its clear gate.
+The change must therefore find its nets by driver and inputs and take the inverted
+decode from a spare inverter of its own (ten gates), and the clamp change must then be
+run on its result. Until
 then neither respin variant exists for the current RTL, and release 1.0's respin
 databases are of the earlier RTL. Both are open.
