@@ -2,7 +2,9 @@
 # repair round move to the nearest leaf buffer of their tree whose arrival brings them within
 # 0.2 ns of it. The round's port clock scan lists only early registers, and in run clean-6
 # two bank read-data registers on one late leaf (u_bank_ind0/p1_rdata[22], 0.604 ns after
-# the mean) broke the port skew limit of 0.5 ns.
+# the mean) broke the port skew limit of 0.5 ns. A leaf takes moved registers only while its
+# sinks stay within the largest count that the tree builder gave a leaf of its tree; a
+# register with no such leaf within reach stays where it is.
 set skew_limit 0.4
 set skew_target 0.2
 set leaf_reach [expr { 300 * [$block getDbUnitsPerMicron] }]
@@ -39,11 +41,19 @@ if { [dict size $port_registers] == 0 } {
   error "no register on a port path: the port skew scan found no paths"
 }
 
-# leaf buffers by tree
+# leaf buffers by tree, with each leaf's sink count and each tree's largest count
 set leaves {}
+set leaf_sinks {}
+set tree_sinks {}
 foreach inst [$block getInsts] {
   if { [regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] all tree] } {
     dict lappend leaves $tree $inst
+    set net [[$inst findITerm X] getNet]
+    set sinks [expr { $net eq "NULL" ? 0 : [llength [$net getITerms]] - 1 }]
+    dict set leaf_sinks [$inst getName] $sinks
+    if { ![dict exists $tree_sinks $tree] || $sinks > [dict get $tree_sinks $tree] } {
+      dict set tree_sinks $tree $sinks
+    }
   }
 }
 
@@ -104,26 +114,6 @@ foreach clock [all_clocks] {
       puts [format "port register %s at %.3f ns against a mean of %.3f: not on a leaf, left" $name $arrival $mean]
       continue
     }
-    lassign [[$iterm getInst] getLocation] x y
-    set best "NULL"
-    set best_distance 0
-    foreach inst [dict get $leaves $tree] {
-      set leaf_arrival [lmm_leaf_arrival $inst]
-      if { $leaf_arrival eq "" } {
-        continue
-      }
-      lassign [$inst getLocation] lx ly
-      set distance [expr { abs($lx - $x) + abs($ly - $y) }]
-      if { abs($leaf_arrival - $mean) < $skew_target && $distance <= $leaf_reach
-           && ($best eq "NULL" || $distance < $best_distance) } {
-        set best $inst
-        set best_distance $distance
-      }
-    }
-    if { $best eq "NULL" } {
-      puts [format "port register %s at %.3f ns against a mean of %.3f: no leaf within reach, left" $name $arrival $mean]
-      continue
-    }
     # a spare group's two flip-flops are chained, so they move together to keep that
     # path's hold (+0.004 ns at ff_n40C_1v95 in run clean-7 with one of them moved)
     set cells [list [$iterm getInst]]
@@ -136,14 +126,47 @@ foreach clock [all_clocks] {
         }
       }
     }
+    lassign [[$iterm getInst] getLocation] x y
+    set best "NULL"
+    set best_distance 0
+    foreach inst [dict get $leaves $tree] {
+      set leaf_arrival [lmm_leaf_arrival $inst]
+      if { $leaf_arrival eq "" } {
+        continue
+      }
+      lassign [$inst getLocation] lx ly
+      set distance [expr { abs($lx - $x) + abs($ly - $y) }]
+      # a leaf takes no more sinks than the tree builder gave any leaf of its tree: in run
+      # clean-11, 39 registers moved onto one clkbuf_16 leaf (45 sinks, against at most 16
+      # elsewhere), and its clock pins' slew was 212.81 ps against 150 at tt_025C_1v80
+      if { abs($leaf_arrival - $mean) < $skew_target && $distance <= $leaf_reach
+           && [dict get $leaf_sinks [$inst getName]] + [llength $cells] <= [dict get $tree_sinks $tree]
+           && ($best eq "NULL" || $distance < $best_distance) } {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if { $best eq "NULL" } {
+      puts [format "port register %s at %.3f ns against a mean of %.3f: no leaf with room within reach, left" $name $arrival $mean]
+      continue
+    }
     foreach cell $cells {
       set clock_pin [$cell findITerm CLK]
       $clock_pin disconnect
       $clock_pin connect [[$best findITerm X] getNet]
     }
+    dict incr leaf_sinks [$best getName] [llength $cells]
+    dict incr leaf_sinks [$driver getName] [expr { -[llength $cells] }]
     puts [format "port register %s at %.3f ns against a mean of %.3f: from %s to %s, %.1f um away" $name \
       $arrival $mean [$driver getName] [$best getName] [ord::dbu_to_microns $best_distance]]
     incr skew_moved
   }
 }
 puts "port registers moved for skew: $skew_moved"
+dict for {tree most} $tree_sinks {
+  set now 0
+  foreach inst [dict get $leaves $tree] {
+    set now [expr { max($now, [dict get $leaf_sinks [$inst getName]]) }]
+  }
+  puts "tree $tree: most sinks on a leaf $now, before the moves $most"
+}
