@@ -313,7 +313,7 @@ proc respin_non_spare_loads { net } {
   return $loads
 }
 
-proc respin_check_flag { } {
+proc respin_check_flag { request_net data_net status_net } {
   set flag_net [respin_net u_ring/u_regs/handoff_overrun]
   set read_net [respin_net u_ring/u_regs/handoff_overrun_read]
   set misses [respin_non_spare_loads [respin_net {u_ring/reg_read_data\[3\]}]]
@@ -331,8 +331,7 @@ proc respin_check_flag { } {
       set $name [expr { ($code >> $bit) & 1 }]
     }
     set ::respin_values [dict create handoff_flag $handoff_flag refactor_busy $refactor_busy \
-      u_ring/u_regs/_1005_ [expr { !$write }] u_ring/u_regs/_1014_ [expr { !$data }] \
-      u_ring/u_regs/_0766_ $status u_ring/u_regs/_0980_ [expr { !$status }] \
+      [$request_net getName] [expr { !$write }] [$data_net getName] [expr { !$data }] [$status_net getName] $status \
       u_ring/u_regs/handoff_overrun $flag {u_ring/reg_read_data\[3\]} $read]
     set next [expr { $handoff_flag && $refactor_busy || $flag && !($write && $data && $status) }]
     if { [respin_eval [[$flop findITerm D] getNet]] != $next } {
