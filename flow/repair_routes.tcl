@@ -9,7 +9,9 @@
 # once, and broke the capacitance limit of a small driver (run eco-6), so it was dropped.
 #
 # Hold pass: after the port skew moves (port_skew.tcl), hold is repaired with the repair
-# round's margin of 0.05 ns, which touches only the paths that this stage changed.
+# round's margin of 0.05 ns, which touches only the paths that this stage changed. The nets
+# whose pins changed get placement estimates first, since the SPEF read before the change
+# gives a new pin no wire.
 #
 # Routing completion: six clock nets that the round made (the ring_clk root buffer's net and
 # five delay-buffer nets) ended with pins and no wire in runs eco-2 and eco-3, although each
@@ -80,6 +82,73 @@ report_worst_slack -min
 lmm_read_mode func
 source $::env(LMM_ROOT)/flow/port_skew.tcl
 lmm_read_mode flow
+
+# Names of the nets that the snapshot saw with other pins than they have now
+proc lmm_changed_nets { } {
+  set changed {}
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    if { [dict exists $::before_nets $name] && [dict get $::before_nets $name] ne [lmm_net_pins $net] } {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+# SPEF IN written to OUT without the D_NET sections of the nets NAMES; the SPEF maps names to
+# numbers, and a name is compared with its backslashes taken off. Returns the count dropped.
+proc lmm_spef_without { in out names } {
+  set wanted {}
+  foreach name $names {
+    dict set wanted [string map {\\ {}} $name] 1
+  }
+  set ids {}
+  set dropped 0
+  set skip 0
+  set source [open $in]
+  set sink [open $out w]
+  while { [gets $source line] >= 0 } {
+    if { [regexp {^(\*[0-9]+) (\S+)$} $line all id name] && [dict exists $wanted [string map {\\ {}} $name]] } {
+      dict set ids $id 1
+    } elseif { [regexp {^\*D_NET (\S+) } $line all id] } {
+      set skip [dict exists $ids $id]
+      incr dropped $skip
+    }
+    if { !$skip } {
+      puts $sink $line
+    }
+    if { $skip && $line eq "*END" } {
+      set skip 0
+    }
+  }
+  close $source
+  close $sink
+  return $dropped
+}
+
+# Nets whose pins changed keep the parasitics of their old pins when the extracted SPEF was read
+# before the change, and a pin added to such a net gets no wire: in run clean-12 a port register
+# moved to clkbuf_leaf_379_clk_regs was clocked 0.06 ns early at ff_n40C_1v95 by that, and its
+# scan input missed hold by 0.011 ns at sign-off after the hold pass had left it at +0.056. Those
+# nets get placement estimates here, every other net the SPEF pair MAX and MIN again, written
+# without the changed nets into DIR.
+proc lmm_reread_parasitics { max min dir } {
+  set changed [lmm_changed_nets]
+  set dropped 0
+  foreach corner {slow fast} spef [list $max $min] {
+    set filtered [file join $dir [file rootname [file tail $spef]]_unchanged.spef]
+    set dropped [lmm_spef_without $spef $filtered $changed]
+    set ::lmm_filtered_$corner $filtered
+  }
+  puts "nets with changed pins: [llength $changed], left out of the SPEF: $dropped"
+  estimate_parasitics -placement
+  read_spef -corner slow $::lmm_filtered_slow
+  read_spef -corner fast $::lmm_filtered_fast
+  file delete $::lmm_filtered_slow $::lmm_filtered_fast
+}
+
+# the nets that the electrical pass and the moves changed are estimated, the rest extracted
+lmm_reread_parasitics $::env(LMM_STA_SPEF_MAX) $::env(LMM_STA_SPEF_MIN) [file dirname $::env(LMM_REPAIR_OUT)]
 
 # Hold on the paths that the moves and the electrical pass changed, with the repair round's
 # margin: a spare group's flip-flop pair moved to an earlier leaf and its chain hop to the
