@@ -590,7 +590,8 @@ def exclude():
     """After a routing attempt with violations: each pin on a touched net (LMM_RESPIN_NETS) that a
     violation of LMM_RESPIN_DRC names, within 1 um of that violation, is added to
     LMM_RESPIN_BLOCKED, so that the change takes another spare cell, or another pin, in its next
-    attempt. Fails where no such pin is found."""
+    attempt; where a violation names a group's tie net, every cell that the change took from
+    that group is barred too. Fails where no such pin is found."""
     with open(ENV["LMM_RESPIN_DRC"]) as report:
         text = report.read()
     found = [(m.group(1).split(), tuple(int(round(float(v) * 1000)) for v in m.groups()[1:]))
@@ -605,11 +606,20 @@ def exclude():
     with open(ENV["LMM_RESPIN_NETS"]) as listing:
         touched = {line.strip() for line in listing if line.strip()}
     near = set()
+    tie_groups = set()
     for sources, (x1, y1, x2, y2) in found:
         for source in sources:
             net = block.findNet(source[4:].replace("\\/", "/")) if source.startswith("net:") else None
             if net is None or net.getName() not in touched:
                 continue
+            # A group's tie net is touched only because the change takes a cell of that group,
+            # and its new route must still reach the group's untaken cells: on clean-12's base
+            # spare_g197_lo shorted with a held net at spare_g197_mux2's tied pins in three
+            # attempts, while only those pins were barred. Every cell that the change took
+            # from such a group is barred, so that the tie net keeps its wiring.
+            tie = re.fullmatch(r"(spare_[gr]\d+)_lo", net.getName())
+            if tie:
+                tie_groups.add(tie.group(1))
             for iterm in net.getITerms():
                 box = iterm.getBBox()
                 if box.xMin() < x2 + 1000 and box.xMax() > x1 - 1000 and box.yMin() < y2 + 1000 \
@@ -618,6 +628,9 @@ def exclude():
     # a spare cell of the change is barred whole; any other pin is barred as a pin, which a
     # change avoids where it has another way (the clamp reads a pivot bit on a spare
     # inverter in place of a barred Q_N)
+    for name in used:
+        if name.rsplit("_", 1)[0] in tie_groups:
+            near.add((name, "tie"))
     spares = sorted({name for name, _ in near if name in used})
     pins = sorted(f"{name}/{pin}" for name, pin in near if name not in used)
     if not spares and not pins:
