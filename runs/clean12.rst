@@ -85,8 +85,17 @@ met1 with the held net ``u_ring/u_regs/_0258_`` at (882.4, 643.0) um, beside the
 of ``spare_g197_mux2``. The exclusion barred those pins, which stay on the tie net anyway,
 so attempts three and four repeated the short. The exclusion now also bars every cell
 that the change took from a group whose tie net a violation names, so that the tie net
-keeps its pins and its wiring (``flow/respin_route.py``). No sign-off run has judged that
-yet.
+keeps its pins and its wiring (``flow/respin_route.py``).
+
+After the run, the flag change with this exclusion was built by hand on a copy of
+clean-12's final database (``make`` of the flag's routed database in another checkout at
+00ed9d3). The second attempt barred ``spare_g197_inv0`` as well, and the third routed with
+0 violations; the splice changed 21 nets and no other net or cell. The separate check
+then found 0 violations on touched nets but one antenna violation:
+``u_ring/u_regs/handoff_overrun_set_n``, from ``spare_g064_nand2`` to
+``spare_g080_nand2/A``, with a met3 side-area ratio of 468.46 against 400, so no
+database was written. The respin's routing repairs no antenna, and a violation of the
+separate check bars no cell for another attempt. That is open.
 
 Figures of the base:
 
