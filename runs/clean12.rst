@@ -135,3 +135,18 @@ on a copy of the final database).
 In the same clone, ``make handoff`` on this base built the views and passed 32 of 32
 items of its own check, ``lib-ss_100C_1v60-routed`` included. The base it judged is not
 signed off, so the views are not a hand-off.
+
+Run clean-13: the base with the mended routes stage
+---------------------------------------------------
+
+In the same clone, pulled to 3e3690d, ``make flow-routes`` redid the routes stage with
+the re-read parasitics (15:07 to 15:20 UTC, earlier stages kept by content; detailed
+routing ended with 0 violations), and ``make signoff-base SIGNOFF_FLAGS=--record`` signed
+off the base (``runs/signoff_clean13.txt``): SIGNOFF FAIL ``lmm`` with 28 passed, where
+``slack`` failed on one item only, its pending hold row, under which nothing failed any
+more. Every other check passed, ``clocks`` included. Hold is +0.037 ns at ff_n40C_1v95
+(``u_lanes/cnv_curr_data[93]`` to ``[117]``, a scan hop), setup +0.099 ns, clock-pin slew
+147.33 ps, port skew 0.442 ns, power 128.6 mW (estimate). Scan shift, the four-state run
+and utilization pass; the spare check is open as listed. The hold row is removed from
+``signoff/pending``; no session has run with it removed. The respin was not built in
+this run.

@@ -44,3 +44,4 @@ release-1.0b,824147d,"make signoff with the flow stages kept, sign-off and own c
 release-1.0,62f9b72 (flow at 303bff1),"make flow-routes from an empty build, then make signoff: sign-off and own checks of lmm and both respin variants",0.137,0,0.051,0,0,5511756,842365,"empty clone at /work/clean10 beside the lock folder, empty build folder and HOME, twelve threads; make flow-routes at 303bff1 100 min, then make signoff at 62f9b72 (stages kept, no stage input changed) 99.6 min, exit status 0; signoff-release SIGNOFF PASS lmm 30 passed; signoff-release-flag SIGNOFF PASS lmm_eco 31 passed (setup +0.369/+0.136, hold +0.052, 21 nets rerouted); signoff-release-both SIGNOFF PASS lmm_eco 31 passed (setup +0.095 func/+0.136 shift, hold +0.052, 88 nets rerouted); layer XOR, scan shift, four-state run pass on both variants; spare-check open as listed; WNS is shift mode, func +0.369 (runs/release.rst)"
 clean-11,47051ea (bench and documents at bf44515),"make signoff from an empty build: flow, base sign-off and own checks; respin stopped",0.099,0,0.050,0,0,5511756,845480,"empty clone at /work/clean11 beside the lock folder, empty build folder and HOME, twelve threads, SIGNOFF_FLAGS=--record; flow 134 min with 0 detailed-routing violations, make signoff exit status 2 after 187 min; base SIGNOFF FAIL lmm with 28 passed, clocks failed (clock-pin slew 212.81 ps at tt against 150, 44 of 10,560 pins); scan shift, four-state run, utilization pass, spare-check open; the flag change stopped on synthesized net names of the earlier netlist, so no respin was built or judged (runs/clean11.rst, runs/signoff_clean11.txt)"
 clean-12,09fc48d (routes stage at fd05acb),"routes stage redone on clean-11's repair round, then make signoff: base sign-off and own checks; respin stopped",0.099,0,-0.011,0,0,5511756,845470,"clean-11's clone and build folder, twelve threads, SIGNOFF_FLAGS=--record; make flow-routes 20 min with 0 detailed-routing violations, then make signoff with every flow stage kept, exit status 2 after 63 min; base SIGNOFF FAIL lmm with 27 passed: clock-pin slew met (147.33 ps), its pending row no longer needed; hold -0.011 ns at ff_n40C_1v95 on one scan hop into a moved register; scan shift, four-state run, utilization pass, spare-check open; the flag change found its nets (10 gates) but each of four routing attempts ended with violations, so no respin was built or judged (runs/clean12.rst, runs/signoff_clean12.txt)"
+clean-13,3e3690d,"routes stage redone with the re-read parasitics, then make signoff-base: base sign-off and own checks",0.099,0,0.037,0,0,5511756,845480,"clean-11's clone and build folder, twelve threads, SIGNOFF_FLAGS=--record; make flow-routes 13 min with 0 detailed-routing violations, make signoff-base 43 min; SIGNOFF FAIL lmm with 28 passed, slack failed only on its pending hold row (nothing under it failed); hold +0.037, clock-pin slew 147.33 ps, port skew 0.442 ns; scan shift, four-state run, utilization pass, spare-check open; no respin built (runs/clean12.rst, runs/signoff_clean13.txt)"

@@ -1,12 +1,12 @@
 name,figure,value
 lmm,bench_refactor_cycles,85
 lmm,bench_step_cycles,75
-lmm,cell_area_um2,845470
+lmm,cell_area_um2,845480
 lmm,core_area_um2,7.3897e+06
 lmm,die_area_um2,7.5076e+06
 lmm,excepted_endpoints,6010
 lmm,exceptions,10
-lmm,hold_slack_ns,-0.010929
+lmm,hold_slack_ns,0.036981
 lmm,max_delays_ns,12
 lmm,period_ns,12
 lmm,power_mw,128.575
