@@ -63,7 +63,6 @@ module lmm #(
   wire [7:0]  st_lower_segment;
   wire        handoff_flag;
   wire        refactor_busy;
-  wire        handoff_open;
   wire        factor_delivered;
   wire        step_done;
 
@@ -117,7 +116,6 @@ module lmm #(
   wire [28:0] fs_data;
   wire        fs_done;
   wire        fs_ready;
-  wire        take_soon;
 
   assign factor_delivered = fs_done;
 
@@ -153,7 +151,6 @@ module lmm #(
     .swap_req         (swap_req),
     .swap_segment     (swap_segment),
     .swap_grant       (swap_grant),
-    .handoff_open     (handoff_open),
     .seg_rd_en        (seg_rd_en),
     .seg_rd_addr      (seg_rd_addr),
     .seg_rd_data      (seg_rd_data),
@@ -254,9 +251,7 @@ module lmm #(
     .fs_data      (fs_data),
     .fs_done      (fs_done),
     .fs_ready     (fs_ready),
-    .take_soon    (take_soon),
-    .busy         (refactor_busy),
-    .handoff_open (handoff_open)
+    .busy         (refactor_busy)
   );
 
   lmm_lanes #(
@@ -281,7 +276,6 @@ module lmm #(
     .fs_data           (fs_data),
     .fs_done           (fs_done),
     .fs_ready          (fs_ready),
-    .take_soon         (take_soon),
     .cnv_volt_valid    (cnv_volt_valid),
     .cnv_volt_ready    (cnv_volt_ready),
     .cnv_volt_data     (cnv_volt_data),

@@ -22,7 +22,6 @@ module lmm_lanes #(
   input  wire [28:0]  fs_data,
   input  wire         fs_done,
   output wire         fs_ready,
-  output wire         take_soon,
 
   input  wire         cnv_volt_valid,
   output wire         cnv_volt_ready,
@@ -79,8 +78,7 @@ module lmm_lanes #(
     .busy         (busy),
     .thrust_load  (thrust_load),
     .curr_load    (curr_load),
-    .volt_release (volt_release),
-    .take_soon    (take_soon)
+    .volt_release (volt_release)
   );
 
   // factor store

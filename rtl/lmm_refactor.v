@@ -15,10 +15,8 @@ module lmm_refactor (
   output reg  [28:0] fs_data,
   output reg         fs_done,
   input  wire        fs_ready,
-  input  wire        take_soon,
 
-  output wire        busy,
-  output reg         handoff_open
+  output wire        busy
 );
 
   localparam MAC = 2'd0;
@@ -256,23 +254,6 @@ module lmm_refactor (
   end
 
   assign finish = done_valid;
-
-  // handoff admission
-  // a handoff's last coupling word arrives 16 cycles after its flag, so the flag is held
-  // until a new set could start by then: 67 - step cycles after the running set shows
-  // step, and one cycle after the lanes take the waiting set. the decision is registered,
-  // so both bounds are looked at one cycle early
-  wire standby_free = fs_ready & ~fs_done;
-  wire open_running = (step >= 7'd50) & ~allocated[~head] & take_soon;
-  wire open_idle = ~|allocated & (standby_free | take_soon);
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      handoff_open <= 1'b0;
-    end else begin
-      handoff_open <= running ? open_running : open_idle;
-    end
-  end
 
   // coupling entries of the head buffer
   wire [31:0] word0 = head ? words1[0] : words0[0];

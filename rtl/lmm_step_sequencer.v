@@ -18,8 +18,7 @@ module lmm_step_sequencer #(
   output reg [LANES-1:0]     busy,
   output wire                thrust_load,
   output wire                curr_load,
-  output wire                volt_release,
-  output wire                take_soon
+  output wire                volt_release
 );
 
   reg       running;
@@ -48,14 +47,6 @@ module lmm_step_sequencer #(
 
   assign rec_ready = run & volt_full & factors_there & ~thrust_full & free;
   assign start = rec_valid & rec_ready;
-
-  // a handoff record waits with all its inputs and the running step ends within 16 cycles
-  // with no hold, so a delivered set is taken by then. past that cycle of every table the
-  // thrust has been written and the voltages released, so both flags belong to the next step
-  wire [6:0] last_cycle;
-  wire       near_end = (cycle >= last_cycle - 7'd16) & ~curr_full;
-
-  assign take_soon = rec_valid & rec_handoff & run & volt_full & ~thrust_full & (~running | near_end);
 
   // cycle count
   reg       running_next;
@@ -90,8 +81,7 @@ module lmm_step_sequencer #(
     .write        (table_write),
     .busy         (table_busy),
     .volt_release (table_volt),
-    .step_end     (table_end),
-    .last_cycle   (last_cycle)
+    .step_end     (table_end)
   );
 
   always @(posedge clk or negedge rst_n) begin

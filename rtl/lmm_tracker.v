@@ -17,7 +17,6 @@ module lmm_tracker (
   output wire [1:0]  swap_req,
   output reg  [15:0] swap_segment,
   input  wire [1:0]  swap_grant,
-  input  wire        handoff_open,
 
   output wire        seg_rd_en,
   output wire [7:0]  seg_rd_addr,
@@ -109,9 +108,8 @@ module lmm_tracker (
   wire [7:0] swap_segment_down = base - 8'd1;
   wire [7:0] base_next         = base + 8'd1;
 
-  // swaps wait for an idle interpolator, so no step still reads the page that is swapped out,
-  // and for the refactorization unit to admit the handoff
-  wire swap_open = step_ready && !step_valid && handoff_open;
+  // swaps wait for an idle interpolator, so no step still reads the page that is swapped out
+  wire swap_open = step_ready && !step_valid;
 
   assign swap_req = swap_pending & {2{swap_open}};
 
