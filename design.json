@@ -67,7 +67,7 @@
   "plusargs": [
    "+test=workload",
    "+test=closed_loop",
-   "+test=handoff",
+   "+test=handoff +then=late_inputs",
    "+test=table_miss",
    "+test=ring_collide",
    "+test=pivots",
@@ -76,7 +76,7 @@
    "+test=reset_engine +then=reset_access",
    "+test=reset_ring",
    "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
-   "+test=track_ends"
+   "+test=track_ends +then=handoff_wait"
   ]
  },
  "spec": "doc/spec.rst",

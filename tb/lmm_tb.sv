@@ -1415,6 +1415,7 @@ module lmm_tb;
   // no timing that the test depends on.
   bit refactor_reported;
   int refactor_largest;
+  longint test_handoffs;
 
   task automatic note_refactor();
     int largest;
@@ -2633,6 +2634,7 @@ module lmm_tb;
     void'($value$plusargs("then=%s", next_test));
     refactor_reported = 1'b0;
     refactor_largest = 0;
+    test_handoffs = 0;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -2758,6 +2760,8 @@ module lmm_tb;
 
   initial begin
     wait (started);
+    if (test_name != "late_inputs")
+      wait (second_started);
     if (test_name == "late_inputs") begin
       test_late_inputs();
       end_test();
@@ -2766,6 +2770,8 @@ module lmm_tb;
 
   initial begin
     wait (started);
+    if (test_name != "handoff_wait")
+      wait (second_started);
     if (test_name == "handoff_wait") begin
       test_handoff_wait();
       end_test();
@@ -2794,7 +2800,7 @@ module lmm_tb;
 
   task automatic end_test();
     ring_idle();
-    if (handoffs_checked > 0 && !refactor_reported)
+    if (handoffs_checked > test_handoffs && !refactor_reported)
       refactor_figure();
     for (int tag = 0; tag < entry_count; tag++)
         if (entries[tag].kind == KIND_REQUEST && entries[tag].sent && !entries[tag].done)
@@ -2808,6 +2814,10 @@ module lmm_tb;
       #(RESTART_NS);
       test_name = next_test;
       next_test = "";
+      // the reset cleared REFACTOR_CYCLES, so a second test that hands off gives its own figure
+      refactor_reported = 1'b0;
+      refactor_largest = 0;
+      test_handoffs = handoffs_checked;
       second_started = 1'b1;
       return;
     end
