@@ -63,11 +63,14 @@ recorded under ``runs/``.
      - high
      - :math:`L_0` is symmetric and is factored as :math:`L D L^T` with 50
        multiplies. Each pivot's square term is formed while its reciprocal runs, so
-       the chain is one reciprocal and one multiply-subtract per pivot.
+       the chain is one reciprocal and one multiply-subtract per pivot. An isolated
+       handoff is delivered 82 to 85 cycles after its flag. Back-to-back handoffs and
+       handoffs after a late take still miss the goal, for the reasons that Handoff
+       timing in the specification derives.
      - ``REFACTOR_CYCLES`` bits 15:8 against the goal of 96 at the end of every run
        that hands off, back-to-back and reversing handoffs included (``FIGURE
        refactor_cycles`` of ``workload``), and the model comparison of every step
-       after a handoff
+       after a handoff. The largest figure is 127, a listed miss.
    * - R5
      - The macros' LEFs have ``csb0``, ``web0``, ``clk0`` and high ``addr0`` bits on
        the west edge (met3) and ``csb1`` and middle ``addr1`` bits on the east edge.
@@ -462,9 +465,11 @@ agree with it.
        flag counts the handoffs that are certainly and possibly not yet delivered,
        from the loads and the thrusts, and the counter check of every test compares
        it with ``STATUS``. It is left undecided near a delivery or a clear, which
-       happened at no counter check. ``design`` and ``bench`` of the respin's
-       sign-off pass on ``flag`` and ``both``, and in ``handoff`` the nearest
-       handoff steps were loaded 68 cycles apart. Planted in a copy of the patched
+       happened at no counter check. ``design`` of the respin's sign-off passes on
+       ``flag`` and ``both``, and its ``bench`` fails only on the factor delivery
+       figure of three runs, the listed miss of Handoff timing in the
+       specification. In ``handoff`` the nearest handoff steps were loaded 26
+       cycles apart. Planted in a copy of the patched
        RTL and not kept, a tracker that swaps pages with the interpolator busy
        failed the assertion in ``handoff`` and ``track_ends`` (loads 9 and 10
        cycles apart), a flag set by every handoff failed the counter checks of ten

@@ -331,7 +331,7 @@ For a handoff flagged in cycle :math:`t` and delivered in cycle :math:`t+n`, whe
        that its swaps waited, but at least :math:`t+1`
    * - last coupling word, ``refactor_busy`` rises
      - 15 cycles after the load (:math:`t+16` or :math:`t+17`, and for the first step
-       after ``run`` 15 cycles after its load)
+       after ``run`` 15 cycles after its load), later while both coupling buffers are full
    * - factor delivery, ``refactor_busy`` falls
      - :math:`t+n`, at least 66 cycles after the last coupling word
    * - ``mech_thrust_valid`` of the handoff step
@@ -340,15 +340,13 @@ For a handoff flagged in cycle :math:`t` and delivered in cycle :math:`t+n`, whe
        step waits only for its factor set
 
 The tracker swaps pages only while the interpolator is idle and its step register is
-empty, and at a handoff only once the refactorization unit could start on the new set
-by the time its last coupling word arrives (see Handoff timing in the
-specification). The interpolator stays busy from taking a handoff step until it has read the
+empty. The interpolator stays busy from taking a handoff step until it has read the
 step's samples, at least 10 cycles after the last coupling word. A handoff is
 therefore never flagged while the previous handoff's coupling words are in flight. It
 sets ``handoff_overrun`` when it is flagged before the delivery cycle of the previous
 set, and it leaves the flag as it is when it is flagged in that cycle or later. The
 cycles above were read from the RTL. In the ``handoff`` run of the respin's testbench
-the nearest two handoff steps were loaded 68 cycles apart.
+the nearest two handoff steps were loaded 26 cycles apart.
 
 Starting
 ~~~~~~~~
@@ -403,9 +401,7 @@ The ``clk`` domain takes its decisions in one fixed order within a cycle:
    * - ring write to ``CONTROL`` while a step runs
      - takes effect at once; ``run`` = 0 stops stepping before the next step starts,
        and the front stage finishes a ``mech_state`` that it has taken, page swaps,
-       handoff flag and refactorization included, unless its handoff is admitted only
-       once the lanes take a set (Handoff timing in the specification), which then
-       waits for ``run``
+       handoff flag and refactorization included
    * - ring write to ``STEP_SCALE`` while a step runs
      - the step uses the value that was set when it started
    * - ring response and a forwarded message at a message boundary
@@ -413,8 +409,8 @@ The ``clk`` domain takes its decisions in one fixed order within a cycle:
    * - ring response and a forwarded message while a message is half sent
      - the half-sent message finishes first, whichever it is
    * - two handoffs while one refactorization runs
-     - the second's page swaps wait until the refactorization unit could start on its
-       set within 16 cycles, then its coupling entries are read and factored at once
+     - the second reads its coupling entries at once and is factored once the first is
+       delivered and the lanes have taken it; the front stage waits for a third
 
 Resets
 ------

@@ -568,37 +568,53 @@ the time.
      - about 16 (flag, three cycles of latency, eleven words, one cycle of hand-over)
    * - last coupling word to ``fs_done`` (factor delivery)
      - 66
-   * - ``handoff_flag`` to factor delivery
-     - 82 to 85 (``REFACTOR_CYCLES`` in the testbench runs ``workload`` and ``handoff``,
-       the latter with a handoff on every step)
+   * - ``handoff_flag`` to factor delivery, the unit idle and no set waiting
+     - 82 to 85
+   * - ``handoff_flag`` to factor delivery, a set factored or waiting at the flag
+     - up to 127 with every input offered as soon as it can be taken
+       (``REFACTOR_CYCLES`` in the testbench runs ``workload`` and ``handoff``), and
+       without bound when the lanes take the waiting set late
    * - goal
-     - at most 96
+     - at most 96, not met
 
 The lanes take a delivered set at the start of the first step of the new pair, and a
 new set can start only in the cycle after that, because the standby factor set is
-written from the start. The tracker therefore requests the page swaps of a handoff
-only while the refactorization unit admits it (``handoff_open``), that is, while a new
-set could start within the 16 cycles that its coupling words need in any case. The
-unit admits a handoff
+written from the start. A handoff that is flagged while a set is factored reads its
+coupling words into the second buffer at once, and its factorization starts in the
+cycle after the lanes take the earlier set. No step waits for this beyond its own
+inputs, so at two lanes a handoff at every step leaves the steps 75 cycles apart
+when each ``mech_state`` is offered as soon as it can be taken. A step that takes a
+set can itself wait for its voltages or for the previous thrust to be taken, and
+the next set's delivery then waits with it. ``REFACTOR_CYCLES`` counts from the flag
+and saturates at 255.
 
-* when it is idle and no delivered set waits for the lanes;
-* when it is idle, a delivered set waits and the lanes will take it within 16 cycles;
-* when the running factorization has reached step 50 of its schedule, the second
-  coupling buffer is free, and the lanes will take the set within 16 cycles once it is
-  delivered.
+Goal of 96 cycles
+~~~~~~~~~~~~~~~~~
 
-A new set can start no earlier than 67 cycles after the cycle in which the running one
-shows step 0, and no earlier than the cycle after the lanes take the waiting set. The lanes will take it within 16 cycles (``take_soon``)
-when their next record is a handoff record, its voltages are in, the previous thrust
-has been taken, ``run`` is 1, and the running step reaches its last cycle within 16
-cycles with the current register free, so it cannot hold. The admission is registered
-and holds in the cycle after these conditions. A held handoff waits at the tracker
-with its step, so the factorization starts in the same cycle as it would with the
-coupling words read at once, and neither the delivery of the earlier set nor any
-step is delayed. At two lanes a handoff at every step therefore leaves the steps 75
-cycles apart when each ``mech_state`` is offered as soon as it can be taken, because
-each set is delivered before the step that takes the previous one ends. If ``run`` is
-cleared after a handoff has been admitted, its delivery waits until stepping resumes.
+The goal is met for a handoff that finds the unit idle and no set waiting. It is not
+met for back-to-back handoffs, whose flags can come 26 cycles apart, nor after a late
+take, and the design is not signed off against it. The bounds below follow from the
+schedule and were not built.
+
+* The 55 operations of a set are issued in schedule steps 0 to 56. With one
+  multiply-subtract unit, a second set can issue no operation before step 57 of the
+  first, which comes 73 cycles after the first flag. Its delivery then comes at least
+  73 + 66 = 139 cycles after the first flag, or 113 cycles after its own. Starting the
+  second set on the first set's last issue therefore cannot meet 96, and it would
+  also need storage for the second set's factors until the lanes take the first.
+* Meeting 96 for flags 26 cycles apart needs the second set to start no later than
+  26 + 96 - 66 = 56 cycles after the first flag, while the first set still issues.
+  That takes a second multiply-subtract unit and reciprocal with their value
+  registers, about the size of the unit itself, against the block's planned 37,000
+  cells.
+* After a late take the standby set is still occupied. A delivery within 96 cycles
+  then needs a further factor set for every handoff that the front stage can hold
+  while the lanes wait, because the wait for the converter model has no bound.
+
+Holding the flag until the unit could start the set, within the 16 cycles of its
+coupling reads, met the figure only by starting the interval later. It delivered no set
+sooner, and after a late take it delayed the next handoff's coupling reads and its
+step (84 cycles between handoff steps at two lanes, against 75), so it is not used.
 
 Memories
 --------

@@ -651,8 +651,8 @@ module lmm_tb;
 
   // port events in clk cycles
   bit watch_ports;
-  bit state_ready_before;
-  bit thrust_rise_before;
+  bit state_ready_seen;
+  bit thrust_valid_seen;
   longint state_cycles [$];
   longint state_ready_rises [$];
   longint volt_cycles [$];
@@ -664,19 +664,19 @@ module lmm_tb;
     if (watch_ports && rst_n) begin
       if (mech_state_valid && mech_state_ready)
         state_cycles.push_back(cycle);
-      if (mech_state_ready && !state_ready_before)
+      if (mech_state_ready && !state_ready_seen)
         state_ready_rises.push_back(cycle);
       if (cnv_volt_valid && cnv_volt_ready)
         volt_cycles.push_back(cycle);
-      if (mech_thrust_valid && !thrust_rise_before)
+      if (mech_thrust_valid && !thrust_valid_seen)
         thrust_rises.push_back(cycle);
       if (mech_thrust_valid && mech_thrust_ready)
         thrust_cycles.push_back(cycle);
       if (cnv_curr_valid && cnv_curr_ready)
         curr_cycles.push_back(cycle);
     end
-    state_ready_before <= mech_state_ready;
-    thrust_rise_before <= mech_thrust_valid;
+    state_ready_seen <= mech_state_ready;
+    thrust_valid_seen <= mech_thrust_valid;
   end
 
   function automatic void clear_port_events();
@@ -1553,204 +1553,6 @@ module lmm_tb;
     end
     check_counters("handoff");
     $display("handoff: %0d handoffs in %0d steps", handoffs_checked, steps_checked);
-  endtask
-
-  // late inputs and long handoff waits
-
-  // mech_thrust_valid of a handoff step comes at least this many cycles after its factor delivery
-  localparam int THRUST_AFTER_DELIVERY = 40;
-
-  // pair (k, k+1) running, with the pages of pair (k+1, k+2) committed as well
-  task automatic shake_start(int k);
-    setup(k, 24'h028F5C, k - 10, k + 10);
-    repeat (3)
-      push_in_pair(k);
-    settle();
-    prepare_segment(k + 2);
-  endtask
-
-  // States alternate between segments k+1 and k, so every step hands off, and each is offered as soon
-  // as it can be taken. The first voltages are taken volt_delay cycles after the first state, or the
-  // first thrust thrust_delay cycles after it is valid.
-  task automatic shake(int k, int count, int volt_delay, int thrust_delay);
-    longint limit;
-    longint handoffs_before;
-    clear_port_events();
-    watch_ports = 1'b1;
-    volt_withheld = (volt_delay > 0);
-    thrust_withheld = (thrust_delay > 0);
-    handoffs_before = handoffs_checked;
-    for (int index = 0; index < count; index++)
-      push_in_pair((index % 2 == 0) ? k + 1 : k);
-
-    // released at a falling edge: the drivers raise valid or ready at the next edge, the transfer follows
-    limit = cycle + 20000;
-    while ((volt_withheld || thrust_withheld) && cycle < limit) begin
-      @(negedge clk);
-      if (volt_withheld && state_cycles.size() > 0 && cycle >= state_cycles[0] + volt_delay - 1)
-        volt_withheld = 1'b0;
-      if (thrust_withheld && thrust_rises.size() > 0 && cycle >= thrust_rises[0] + thrust_delay - 1)
-        thrust_withheld = 1'b0;
-    end
-    if (volt_withheld || thrust_withheld) begin
-      fail("shake: the held input was never released");
-      volt_withheld = 1'b0;
-      thrust_withheld = 1'b0;
-    end
-    settle();
-    watch_ports = 1'b0;
-
-    if (handoffs_checked - handoffs_before != count)
-      fail($sformatf("shake: %0d of %0d steps handed off", handoffs_checked - handoffs_before, count));
-    if (state_cycles.size() != count || volt_cycles.size() != count || thrust_cycles.size() != count ||
-        thrust_rises.size() != count || curr_cycles.size() != count)
-      fail($sformatf("shake: %0d states, %0d voltages, %0d thrusts and %0d currents for %0d steps",
-                     state_cycles.size(), volt_cycles.size(), thrust_cycles.size(), curr_cycles.size(), count));
-  endtask
-
-  // the first rise of mech_state_ready after a cycle
-  function automatic longint ready_rise_after(longint after);
-    foreach (state_ready_rises[index])
-      if (state_ready_rises[index] > after)
-        return state_ready_rises[index];
-    return -1;
-  endfunction
-
-  function automatic string cycle_list(longint events [$], longint origin);
-    string text;
-    text = "";
-    foreach (events[index])
-      text = {text, $sformatf(" %0d", events[index] - origin)};
-    return text;
-  endfunction
-
-  function automatic void show_shake(string what);
-    longint origin;
-    origin = state_cycles[0];
-    $display("%s: states%s, voltages%s, thrust valid%s, thrust taken%s, currents taken%s, mech_state_ready rises%s",
-             what, cycle_list(state_cycles, origin), cycle_list(volt_cycles, origin), cycle_list(thrust_rises, origin),
-             cycle_list(thrust_cycles, origin), cycle_list(curr_cycles, origin), cycle_list(state_ready_rises, origin));
-  endfunction
-
-  // A handoff step whose state and voltages were taken, and the thrust ahead of it taken, at least two
-  // cycles before the currents of the step ahead of it were taken, could start at the edge that ended
-  // that step, so its currents must follow within one step interval.
-  function automatic int judge_late_inputs(string what);
-    longint inputs_in;
-    longint interval;
-    int judged;
-    judged = 0;
-    if (curr_cycles.size() < 2 || state_cycles.size() < curr_cycles.size() || volt_cycles.size() < curr_cycles.size() ||
-        thrust_cycles.size() < curr_cycles.size() - 1) begin
-      fail($sformatf("late inputs, %s: too few port events to judge", what));
-      return 0;
-    end
-    show_shake($sformatf("late inputs, %s", what));
-    for (int index = 1; index < curr_cycles.size(); index++) begin
-      inputs_in = state_cycles[index];
-      if (volt_cycles[index] > inputs_in)
-        inputs_in = volt_cycles[index];
-      if (thrust_cycles[index - 1] > inputs_in)
-        inputs_in = thrust_cycles[index - 1];
-      interval = curr_cycles[index] - curr_cycles[index - 1];
-      if (inputs_in + 2 > curr_cycles[index - 1]) begin
-        $display("late inputs, %s: step %0d inputs in %0d cycles before the currents ahead, %0d cycles after them, not judged",
-                 what, index, curr_cycles[index - 1] - inputs_in, interval);
-        continue;
-      end
-      judged++;
-      $display("late inputs, %s: step %0d inputs in %0d cycles before the currents ahead, %0d cycles after them",
-               what, index, curr_cycles[index - 1] - inputs_in, interval);
-      if (interval > STEP_INTERVAL)
-        fail($sformatf("late inputs, %s: handoff step %0d started %0d cycles after the one ahead with its inputs in, the specification gives %0d",
-                       what, index, interval, STEP_INTERVAL));
-    end
-    if (judged == 0)
-      fail($sformatf("late inputs, %s: no handoff step had its inputs in", what));
-    return judged;
-  endfunction
-
-  task automatic test_late_inputs();
-    int delays [3] = '{40, 143, 300};
-    int judged;
-    judged = 0;
-    shake_start(80);
-    foreach (delays[index]) begin
-      shake(80, 4, delays[index], 0);
-      judged += judge_late_inputs($sformatf("voltages %0d cycles late", delays[index]));
-    end
-    foreach (delays[index]) begin
-      shake(80, 4, 0, delays[index]);
-      judged += judge_late_inputs($sformatf("first thrust %0d cycles late", delays[index]));
-    end
-    check_counters("late inputs");
-    $display("late inputs: %0d handoff step intervals judged", judged);
-  endtask
-
-  // Two handoffs with the first voltages held back. The tracker flags the second handoff as soon as the
-  // interpolator has read the first step, within one step interval of its state, and REFACTOR_CYCLES
-  // counts from that flag to the delivery, which can only follow the take of the first set.
-  task automatic judge_handoff_wait(string what);
-    logic [31:0] data;
-    longint rise;
-    longint flag_earliest;
-    longint flag_latest;
-    longint delivery_earliest;
-    longint delivery_latest;
-    longint low;
-    longint high;
-    if (state_cycles.size() < 2 || volt_cycles.size() < 1 || thrust_rises.size() < 2) begin
-      fail($sformatf("handoff wait, %s: too few port events to judge", what));
-      return;
-    end
-    show_shake($sformatf("handoff wait, %s", what));
-    rise = ready_rise_after(state_cycles[1]);
-    if (rise < 0) begin
-      fail($sformatf("handoff wait, %s: mech_state_ready never rose after the second state", what));
-      return;
-    end
-
-    // the step record is loaded one or two cycles after the flag, and mech_state_ready rises the cycle after
-    flag_earliest = rise - 3;
-    flag_latest = rise - 2;
-    $display("handoff wait, %s: second flag at %0d or %0d, %0d cycles after its state", what,
-             flag_earliest - state_cycles[0], flag_latest - state_cycles[0], flag_latest - state_cycles[1]);
-    if (flag_latest - state_cycles[1] > STEP_INTERVAL)
-      fail($sformatf("handoff wait, %s: the second handoff was flagged %0d cycles after its state, at most %0d expected",
-                     what, flag_latest - state_cycles[1], STEP_INTERVAL));
-    if (flag_latest > state_cycles[1] + STEP_INTERVAL)
-      flag_latest = state_cycles[1] + STEP_INTERVAL;
-
-    // the lanes take the first set no earlier than the cycle after the first voltages, and the second set
-    // is written only after that take
-    delivery_earliest = volt_cycles[0] + 1;
-    delivery_latest = thrust_rises[1] - THRUST_AFTER_DELIVERY;
-    low = delivery_earliest - flag_latest;
-    high = delivery_latest - flag_earliest;
-    if (low > 255)
-      low = 255;
-    if (high > 255)
-      high = 255;
-
-    ring_read(REG_REFACTOR_CYCLES, data);
-    $display("handoff wait, %s: REFACTOR_CYCLES %h (last %0d, largest %0d), expected last at least %0d and at most %0d",
-             what, data, data[7:0], data[15:8], low, high);
-    if (data[7:0] < low || data[7:0] > high)
-      fail($sformatf("handoff wait, %s: REFACTOR_CYCLES last %0d, the second flag and its delivery give at least %0d and at most %0d",
-                     what, data[7:0], low, high));
-    if (data[15:8] < data[7:0] || data[15:8] < low)
-      fail($sformatf("handoff wait, %s: REFACTOR_CYCLES largest %0d, at least %0d and the last %0d expected",
-                     what, data[15:8], low, data[7:0]));
-  endtask
-
-  task automatic test_handoff_wait();
-    int delays [3] = '{400, 500, 600};
-    shake_start(80);
-    foreach (delays[index]) begin
-      shake(80, 2, delays[index], 0);
-      judge_handoff_wait($sformatf("voltages %0d cycles late", delays[index]));
-    end
-    check_counters("handoff wait");
   endtask
 
   task automatic test_table_miss();
@@ -2660,6 +2462,204 @@ module lmm_tb;
            name == "reset_engine" || name == "reset_ring" || name == "reset_both" || name == "track_ends" ||
            name == "reset_restart" || name == "reset_access" || name == "late_inputs" || name == "handoff_wait";
   endfunction
+
+  // late inputs and long handoff waits
+
+  // mech_thrust_valid of a handoff step comes at least this many cycles after its factor delivery
+  localparam int THRUST_AFTER_DELIVERY = 40;
+
+  // pair (k, k+1) running, with the pages of pair (k+1, k+2) committed as well
+  task automatic shake_start(int k);
+    setup(k, 24'h028F5C, k - 10, k + 10);
+    repeat (3)
+      push_in_pair(k);
+    settle();
+    prepare_segment(k + 2);
+  endtask
+
+  // States alternate between segments k+1 and k, so every step hands off, and each is offered as soon
+  // as it can be taken. The first voltages are taken volt_delay cycles after the first state, or the
+  // first thrust thrust_delay cycles after it is valid.
+  task automatic shake(int k, int count, int volt_delay, int thrust_delay);
+    longint limit;
+    longint handoffs_before;
+    clear_port_events();
+    watch_ports = 1'b1;
+    volt_withheld = (volt_delay > 0);
+    thrust_withheld = (thrust_delay > 0);
+    handoffs_before = handoffs_checked;
+    for (int index = 0; index < count; index++)
+      push_in_pair((index % 2 == 0) ? k + 1 : k);
+
+    // released at a falling edge: the drivers raise valid or ready at the next edge, the transfer follows
+    limit = cycle + 20000;
+    while ((volt_withheld || thrust_withheld) && cycle < limit) begin
+      @(negedge clk);
+      if (volt_withheld && state_cycles.size() > 0 && cycle >= state_cycles[0] + volt_delay - 1)
+        volt_withheld = 1'b0;
+      if (thrust_withheld && thrust_rises.size() > 0 && cycle >= thrust_rises[0] + thrust_delay - 1)
+        thrust_withheld = 1'b0;
+    end
+    if (volt_withheld || thrust_withheld) begin
+      fail("shake: the held input was never released");
+      volt_withheld = 1'b0;
+      thrust_withheld = 1'b0;
+    end
+    settle();
+    watch_ports = 1'b0;
+
+    if (handoffs_checked - handoffs_before != count)
+      fail($sformatf("shake: %0d of %0d steps handed off", handoffs_checked - handoffs_before, count));
+    if (state_cycles.size() != count || volt_cycles.size() != count || thrust_cycles.size() != count ||
+        thrust_rises.size() != count || curr_cycles.size() != count)
+      fail($sformatf("shake: %0d states, %0d voltages, %0d thrusts and %0d currents for %0d steps",
+                     state_cycles.size(), volt_cycles.size(), thrust_cycles.size(), curr_cycles.size(), count));
+  endtask
+
+  // the first rise of mech_state_ready after a cycle
+  function automatic longint ready_rise_after(longint after);
+    foreach (state_ready_rises[index])
+      if (state_ready_rises[index] > after)
+        return state_ready_rises[index];
+    return -1;
+  endfunction
+
+  function automatic string cycle_list(longint events [$], longint origin);
+    string text;
+    text = "";
+    foreach (events[index])
+      text = {text, $sformatf(" %0d", events[index] - origin)};
+    return text;
+  endfunction
+
+  function automatic void show_shake(string what);
+    longint origin;
+    origin = state_cycles[0];
+    $display("%s: states%s, voltages%s, thrust valid%s, thrust taken%s, currents taken%s, mech_state_ready rises%s",
+             what, cycle_list(state_cycles, origin), cycle_list(volt_cycles, origin), cycle_list(thrust_rises, origin),
+             cycle_list(thrust_cycles, origin), cycle_list(curr_cycles, origin), cycle_list(state_ready_rises, origin));
+  endfunction
+
+  // A handoff step whose state and voltages were taken, and the thrust ahead of it taken, at least two
+  // cycles before the currents of the step ahead of it were taken, could start at the edge that ended
+  // that step, so its currents must follow within one step interval.
+  function automatic int judge_late_inputs(string what);
+    longint inputs_in;
+    longint interval;
+    int judged;
+    judged = 0;
+    if (curr_cycles.size() < 2 || state_cycles.size() < curr_cycles.size() || volt_cycles.size() < curr_cycles.size() ||
+        thrust_cycles.size() < curr_cycles.size() - 1) begin
+      fail($sformatf("late inputs, %s: too few port events to judge", what));
+      return 0;
+    end
+    show_shake($sformatf("late inputs, %s", what));
+    for (int index = 1; index < curr_cycles.size(); index++) begin
+      inputs_in = state_cycles[index];
+      if (volt_cycles[index] > inputs_in)
+        inputs_in = volt_cycles[index];
+      if (thrust_cycles[index - 1] > inputs_in)
+        inputs_in = thrust_cycles[index - 1];
+      interval = curr_cycles[index] - curr_cycles[index - 1];
+      if (inputs_in + 2 > curr_cycles[index - 1]) begin
+        $display("late inputs, %s: step %0d inputs in %0d cycles before the currents ahead, %0d cycles after them, not judged",
+                 what, index, curr_cycles[index - 1] - inputs_in, interval);
+        continue;
+      end
+      judged++;
+      $display("late inputs, %s: step %0d inputs in %0d cycles before the currents ahead, %0d cycles after them",
+               what, index, curr_cycles[index - 1] - inputs_in, interval);
+      if (interval > STEP_INTERVAL)
+        fail($sformatf("late inputs, %s: handoff step %0d started %0d cycles after the one ahead with its inputs in, the specification gives %0d",
+                       what, index, interval, STEP_INTERVAL));
+    end
+    if (judged == 0)
+      fail($sformatf("late inputs, %s: no handoff step had its inputs in", what));
+    return judged;
+  endfunction
+
+  task automatic test_late_inputs();
+    int delays [3] = '{40, 143, 300};
+    int judged;
+    judged = 0;
+    shake_start(80);
+    foreach (delays[index]) begin
+      shake(80, 4, delays[index], 0);
+      judged += judge_late_inputs($sformatf("voltages %0d cycles late", delays[index]));
+    end
+    foreach (delays[index]) begin
+      shake(80, 4, 0, delays[index]);
+      judged += judge_late_inputs($sformatf("first thrust %0d cycles late", delays[index]));
+    end
+    check_counters("late inputs");
+    $display("late inputs: %0d handoff step intervals judged", judged);
+  endtask
+
+  // Two handoffs with the first voltages held back. The tracker flags the second handoff as soon as the
+  // interpolator has read the first step, within one step interval of its state, and REFACTOR_CYCLES
+  // counts from that flag to the delivery, which can only follow the take of the first set.
+  task automatic judge_handoff_wait(string what);
+    logic [31:0] data;
+    longint rise;
+    longint flag_earliest;
+    longint flag_latest;
+    longint delivery_earliest;
+    longint delivery_latest;
+    longint low;
+    longint high;
+    if (state_cycles.size() < 2 || volt_cycles.size() < 1 || thrust_rises.size() < 2) begin
+      fail($sformatf("handoff wait, %s: too few port events to judge", what));
+      return;
+    end
+    show_shake($sformatf("handoff wait, %s", what));
+    rise = ready_rise_after(state_cycles[1]);
+    if (rise < 0) begin
+      fail($sformatf("handoff wait, %s: mech_state_ready never rose after the second state", what));
+      return;
+    end
+
+    // the step record is loaded one or two cycles after the flag, and mech_state_ready rises the cycle after
+    flag_earliest = rise - 3;
+    flag_latest = rise - 2;
+    $display("handoff wait, %s: second flag at %0d or %0d, %0d cycles after its state", what,
+             flag_earliest - state_cycles[0], flag_latest - state_cycles[0], flag_latest - state_cycles[1]);
+    if (flag_latest - state_cycles[1] > STEP_INTERVAL)
+      fail($sformatf("handoff wait, %s: the second handoff was flagged %0d cycles after its state, at most %0d expected",
+                     what, flag_latest - state_cycles[1], STEP_INTERVAL));
+    if (flag_latest > state_cycles[1] + STEP_INTERVAL)
+      flag_latest = state_cycles[1] + STEP_INTERVAL;
+
+    // the lanes take the first set no earlier than the cycle after the first voltages, and the second set
+    // is written only after that take
+    delivery_earliest = volt_cycles[0] + 1;
+    delivery_latest = thrust_rises[1] - THRUST_AFTER_DELIVERY;
+    low = delivery_earliest - flag_latest;
+    high = delivery_latest - flag_earliest;
+    if (low > 255)
+      low = 255;
+    if (high > 255)
+      high = 255;
+
+    ring_read(REG_REFACTOR_CYCLES, data);
+    $display("handoff wait, %s: REFACTOR_CYCLES %h (last %0d, largest %0d), expected last at least %0d and at most %0d",
+             what, data, data[7:0], data[15:8], low, high);
+    if (data[7:0] < low || data[7:0] > high)
+      fail($sformatf("handoff wait, %s: REFACTOR_CYCLES last %0d, the second flag and its delivery give at least %0d and at most %0d",
+                     what, data[7:0], low, high));
+    if (data[15:8] < data[7:0] || data[15:8] < low)
+      fail($sformatf("handoff wait, %s: REFACTOR_CYCLES largest %0d, at least %0d and the last %0d expected",
+                     what, data[15:8], low, data[7:0]));
+  endtask
+
+  task automatic test_handoff_wait();
+    int delays [3] = '{400, 500, 600};
+    shake_start(80);
+    foreach (delays[index]) begin
+      shake(80, 2, delays[index], 0);
+      judge_handoff_wait($sformatf("voltages %0d cycles late", delays[index]));
+    end
+    check_counters("handoff wait");
+  endtask
 
   // one process a test keeps each test's inlined tasks apart
   initial begin
