@@ -594,8 +594,9 @@ def exclude():
     that group is barred too. Fails where no such pin is found."""
     with open(ENV["LMM_RESPIN_DRC"]) as report:
         text = report.read()
-    found = [(m.group(1).split(), tuple(int(round(float(v) * 1000)) for v in m.groups()[1:]))
-             for m in re.finditer(r"srcs: (.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", text)]
+    found = [(m.group(1), m.group(2).split(), tuple(int(round(float(v) * 1000)) for v in m.groups()[2:]))
+             for m in re.finditer(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = "
+                                  r"\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", text)]
     if not found or len(found) != len(re.findall(r"^\s*violation type:", text, re.M)):
         fail(f"no violation location read from {ENV['LMM_RESPIN_DRC']}")
     with open(ENV["LMM_RESPIN_SPARES"]) as listing:
@@ -607,11 +608,19 @@ def exclude():
         touched = {line.strip() for line in listing if line.strip()}
     near = set()
     tie_groups = set()
-    for sources, (x1, y1, x2, y2) in found:
+    antennas = set()
+    for kind, sources, (x1, y1, x2, y2) in found:
         for source in sources:
             net = block.findNet(source[4:].replace("\\/", "/")) if source.startswith("net:") else None
             if net is None or net.getName() not in touched:
                 continue
+            # The ratio of an antenna violation is set by the whole net's wiring, which
+            # follows from where its cells lie, so every spare cell that the change put on
+            # the net is barred (respin_route.tcl writes these markers).
+            if kind.startswith("antenna"):
+                antennas.update((iterm.getInst().getName(), iterm.getMTerm().getName())
+                                for iterm in net.getITerms() if iterm.getInst().getName() in used)
+                near |= antennas
             # A group's tie net is touched only because the change takes a cell of that group,
             # and its new route must still reach the group's untaken cells: on clean-12's base
             # spare_g197_lo shorted with a held net at spare_g197_mux2's tied pins in three
@@ -637,9 +646,9 @@ def exclude():
         fail(f"no pin of a touched net lies at any of the {len(found)} violations")
     with open(ENV["LMM_RESPIN_BLOCKED"], "a") as out:
         for name, pin in sorted(near):
-            out.write(f"{name} {pin} routing\n")
+            out.write(f"{name} {pin} {'antenna' if (name, pin) in antennas else 'routing'}\n")
     print(f"respin route: {len(found)} violations; barred for the next attempt: spare cells {spares}, "
-          f"other pins {pins}")
+          f"other pins {pins}; for antenna violations: {sorted(f'{name}/{pin}' for name, pin in antennas)}")
 
 
 steps = {"prepare": prepare, "route": route, "splice": splice, "exclude": exclude}
