@@ -17,16 +17,19 @@ RESPIN_SCRIPTS = $(addprefix $(ROOT)/flow/,respin_lib.tcl respin_access.py respi
 RESPIN_LEFS = $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
   $(foreach macro,$(SRAMS),$(VIEWS_DIR)/$(macro).lef)
 PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/sky130hd/lef
-# attempts of a change: spare cells and pins at the violations of one attempt, of routing or of
-# li1, are barred from the next
-RESPIN_ATTEMPTS ?= 4
+# attempts of a change: spare cells and pins at the violations of one attempt, of routing, of
+# li1 or of the routed check, are barred from the next. On clean-13's base the flag routed
+# clean only at its fourth attempt, and then broke the antenna rule, so two more are allowed.
+RESPIN_ATTEMPTS ?= 6
 
 # A change ($(1), a script under flow/) on the database $(2), routed and checked as $(3). Its
 # files are $(4).*. Spare pins with no place for a via are barred first (respin_access.py);
 # each attempt then makes the change, routes its nets with every other net held
-# (respin_route.py) and splices the wiring in; an attempt whose routing leaves violations,
-# or draws li1 beyond the base's, bars the spare cells and pins at them. The routed database
-# is checked in a session of its own (respin_route.tcl).
+# (respin_route.py), splices the wiring in and checks the routed database in a session of
+# its own (respin_route.tcl), which writes $(3) only without violations. An attempt whose
+# routing leaves violations, or draws li1 beyond the base's, bars the spare cells and pins
+# at them; an antenna violation on a net of the change bars every spare cell of the change
+# on that net.
 define respin_change
 	$(RESPIN_ENV) LMM_RESPIN_IN=$(2) LMM_RESPIN_BLOCKED=$(4).blocked \
 	$(OPENROAD) -python -exit $(ROOT)/flow/respin_access.py
@@ -43,13 +46,15 @@ define respin_change
 	  grep -v '^\[INFO ODB-0094\]' $(4)_route.log | tail -40; \
 	  [ $$status = 0 ]; \
 	  if LMM_RESPIN_STEP=splice LMM_RESPIN_IN=$(4).odb LMM_RESPIN_OUT=$(4)_unchecked.odb \
-	       $(OPENROAD) -python -exit $(ROOT)/flow/respin_route.py; then break; fi; \
+	       $(OPENROAD) -python -exit $(ROOT)/flow/respin_route.py \
+	     && LMM_RESPIN_CHECK=$(4)_unchecked.odb LMM_RESPIN_OUT=$(3) \
+	       $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/respin_route.tcl; then break; fi; \
 	  [ $$attempt -lt $(RESPIN_ATTEMPTS) ]; \
 	  LMM_RESPIN_STEP=exclude LMM_RESPIN_IN=$(4).odb $(OPENROAD) -python -exit $(ROOT)/flow/respin_route.py; \
 	  attempt=$$((attempt + 1)); \
-	done
-	$(RESPIN_ENV) LMM_RESPIN_CHECK=$(4)_unchecked.odb LMM_RESPIN_NETS=$(4).nets LMM_RESPIN_OUT=$(3) \
-	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(ROOT)/flow/respin_route.tcl
+	done; \
+	echo "respin $(1): routed and checked at attempt $$attempt"; \
+	[ -f $(3) ]
 endef
 
 .PHONY: respin respin-flag respin-both
