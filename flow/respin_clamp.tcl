@@ -188,10 +188,20 @@ for {set bit 14} {$bit >= 8} {incr bit -1} {
   }
 }
 set small_n [clamp_gate small_n inv_2 [list [respin_driver $small]] [list A $small] u_refactor/pivot_small_n]
+# the cluster beside the register holds exactly eight and2_4, so once a routing attempt bars
+# one, a bit takes the group mux of bits 14:8 in its place
 for {set bit 7} {$bit >= 0} {incr bit -1} {
   set name "u_refactor/pivot_clamped\\\[$bit\\\]"
-  clamp_bit $bit [clamp_gate clamp_$bit and2_4 [list [dict get $pivot $bit] [respin_driver $small_n]] \
-    [list A [dict get $q $bit] B $small_n] $name]
+  if { [catch { clamp_gate clamp_$bit and2_4 [list [dict get $pivot $bit] [respin_driver $small_n]] \
+                  [list A [dict get $q $bit] B $small_n] $name } net] } {
+    if { ![string match "no free *" $net] } {
+      error $net
+    }
+    puts "clamp_$bit: $net; a group mux in its place"
+    set net [clamp_gate clamp_$bit mux2_1 [list [dict get $pivot $bit] [respin_driver $small]] \
+      [list A0 [dict get $q $bit] S $small] $name spare_g*]
+  }
+  clamp_bit $bit $net
 }
 
 set misses [respin_check_clamp]
