@@ -64,14 +64,14 @@ respin: respin-flag respin-both
 # the routed database is written only without violations
 $(RESPIN_FLAG_DIR)/6_1_fill.odb: $(RESPIN_BASE)/6_final.odb $(ROOT)/flow/respin_flag.tcl $(RESPIN_SCRIPTS)
 	@mkdir -p $(@D)
-	rm -f $(@D)/respin_flag.blocked
+	rm -f $@ $(@D)/respin_flag.blocked
 	$(call respin_change,respin_flag,$<,$@,$(@D)/respin_flag)
 	cp $(RESPIN_BASE)/6_1_fill.sdc $(@D)/6_1_fill.sdc
 
 $(RESPIN_BOTH_DIR)/6_1_fill.odb: $(RESPIN_FLAG_DIR)/6_1_fill.odb $(ROOT)/flow/respin_clamp.tcl $(RESPIN_SCRIPTS) \
   $(ROOT)/flow/respin_sdc.py
 	@mkdir -p $(@D)
-	rm -f $(@D)/respin_clamp.blocked
+	rm -f $@ $(@D)/respin_clamp.blocked
 	$(call respin_change,respin_clamp,$<,$@,$(@D)/respin_clamp)
 	$(PYTHON_EXE) $(ROOT)/flow/respin_sdc.py $(RESPIN_BASE)/6_1_fill.sdc $(@D)/6_1_fill.sdc
 
