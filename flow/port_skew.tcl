@@ -3,8 +3,9 @@
 # 0.2 ns of it. The round's port clock scan lists only early registers, and in run clean-6
 # two bank read-data registers on one late leaf (u_bank_ind0/p1_rdata[22], 0.604 ns after
 # the mean) broke the port skew limit of 0.5 ns. A leaf takes moved registers only while its
-# sinks stay within the largest count that the tree builder gave a leaf of its tree; a
-# register with no such leaf within reach stays where it is.
+# sinks stay within the largest count that the tree builder gave a leaf of its tree. Where
+# no such leaf within reach comes within 0.2 ns, the one nearest the mean within 0.4 ns
+# serves, and a register with neither stays where it is.
 set skew_limit 0.4
 set skew_target 0.2
 set leaf_reach [expr { 300 * [$block getDbUnitsPerMicron] }]
@@ -129,6 +130,9 @@ foreach clock [all_clocks] {
     lassign [[$iterm getInst] getLocation] x y
     set best "NULL"
     set best_distance 0
+    set nearest_mean "NULL"
+    set nearest_offset 0
+    set nearest_distance 0
     foreach inst [dict get $leaves $tree] {
       set leaf_arrival [lmm_leaf_arrival $inst]
       if { $leaf_arrival eq "" } {
@@ -139,12 +143,27 @@ foreach clock [all_clocks] {
       # a leaf takes no more sinks than the tree builder gave any leaf of its tree: in run
       # clean-11, 39 registers moved onto one clkbuf_16 leaf (45 sinks, against at most 16
       # elsewhere), and its clock pins' slew was 212.81 ps against 150 at tt_025C_1v80
-      if { abs($leaf_arrival - $mean) < $skew_target && $distance <= $leaf_reach
-           && [dict get $leaf_sinks [$inst getName]] + [llength $cells] <= [dict get $tree_sinks $tree]
-           && ($best eq "NULL" || $distance < $best_distance) } {
+      if { $distance > $leaf_reach
+           || [dict get $leaf_sinks [$inst getName]] + [llength $cells] > [dict get $tree_sinks $tree] } {
+        continue
+      }
+      set offset [expr { abs($leaf_arrival - $mean) }]
+      if { $offset < $skew_target && ($best eq "NULL" || $distance < $best_distance) } {
         set best $inst
         set best_distance $distance
       }
+      if { $offset < $skew_limit && ($nearest_mean eq "NULL" || $offset < $nearest_offset) } {
+        set nearest_mean $inst
+        set nearest_offset $offset
+        set nearest_distance $distance
+      }
+    }
+    # in run clean-14 every leaf within reach of spare_g313_flop0, a chain end in the
+    # northwest corner, was 0.21 ns or more after the mean, and the register stayed 0.69 ns
+    # late; a leaf within the limit then serves, the one nearest the mean
+    if { $best eq "NULL" && $nearest_mean ne "NULL" } {
+      set best $nearest_mean
+      set best_distance $nearest_distance
     }
     if { $best eq "NULL" } {
       puts [format "port register %s at %.3f ns against a mean of %.3f: no leaf with room within reach, left" $name $arrival $mean]
