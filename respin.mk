@@ -29,17 +29,19 @@ RESPIN_ATTEMPTS ?= 6
 # its own (respin_route.tcl), which writes $(3) only without violations. An attempt whose
 # routing leaves violations, or draws li1 beyond the base's, bars the spare cells and pins
 # at them; an antenna violation on a net of the change bars every spare cell of the change
-# on that net.
+# on that net, and a held net that a short meets at a load of the changed logic is routed
+# again with the change ($(4).freed).
 define respin_change
 	$(RESPIN_ENV) LMM_RESPIN_IN=$(2) LMM_RESPIN_BLOCKED=$(4).blocked \
 	$(OPENROAD) -python -exit $(ROOT)/flow/respin_access.py
 	set -e; export $(RESPIN_ENV) LMM_RESPIN_BLOCKED=$(4).blocked LMM_RESPIN_NETS=$(4).nets \
-	  LMM_RESPIN_SPARES=$(4).spares LMM_RESPIN_DEF=$(4)_unrouted.def LMM_RESPIN_UNROUTED=$(4)_unrouted.odb \
+	  LMM_RESPIN_SPARES=$(4).spares LMM_RESPIN_FREED=$(4).freed LMM_RESPIN_DEF=$(4)_unrouted.def LMM_RESPIN_UNROUTED=$(4)_unrouted.odb \
 	  LMM_RESPIN_WIRES=$(4)_wires.json LMM_RESPIN_DRC=$(4)_drc.rpt LMM_RESPIN_ROUTE_LOG=$(4)_route.log \
 	  LMM_RESPIN_LEFS="$(RESPIN_LEFS)"; \
 	attempt=1; while :; do \
 	  echo "respin $(1): attempt $$attempt"; \
 	  LMM_RESPIN_IN=$(2) LMM_RESPIN_OUT=$(4).odb $(OPENROAD) -exit -no_init $(ROOT)/flow/$(1).tcl; \
+	  if [ -s $(4).freed ]; then sort -u $(4).nets $(4).freed -o $(4).nets; fi; \
 	  LMM_RESPIN_STEP=prepare LMM_RESPIN_IN=$(4).odb $(OPENROAD) -python -exit $(ROOT)/flow/respin_route.py; \
 	  status=0; LMM_RESPIN_STEP=route LMM_RESPIN_IN=$(4).odb \
 	    $(OPENROAD) -python -exit -threads $(NUM_CORES) $(ROOT)/flow/respin_route.py > $(4)_route.log 2>&1 || status=$$?; \
@@ -64,14 +66,14 @@ respin: respin-flag respin-both
 # the routed database is written only without violations
 $(RESPIN_FLAG_DIR)/6_1_fill.odb: $(RESPIN_BASE)/6_final.odb $(ROOT)/flow/respin_flag.tcl $(RESPIN_SCRIPTS)
 	@mkdir -p $(@D)
-	rm -f $@ $(@D)/respin_flag.blocked
+	rm -f $@ $(@D)/respin_flag.blocked $(@D)/respin_flag.freed
 	$(call respin_change,respin_flag,$<,$@,$(@D)/respin_flag)
 	cp $(RESPIN_BASE)/6_1_fill.sdc $(@D)/6_1_fill.sdc
 
 $(RESPIN_BOTH_DIR)/6_1_fill.odb: $(RESPIN_FLAG_DIR)/6_1_fill.odb $(ROOT)/flow/respin_clamp.tcl $(RESPIN_SCRIPTS) \
   $(ROOT)/flow/respin_sdc.py
 	@mkdir -p $(@D)
-	rm -f $@ $(@D)/respin_clamp.blocked
+	rm -f $@ $(@D)/respin_clamp.blocked $(@D)/respin_clamp.freed
 	$(call respin_change,respin_clamp,$<,$@,$(@D)/respin_clamp)
 	$(PYTHON_EXE) $(ROOT)/flow/respin_sdc.py $(RESPIN_BASE)/6_1_fill.sdc $(@D)/6_1_fill.sdc
 

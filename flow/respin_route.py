@@ -609,7 +609,21 @@ def exclude():
     near = set()
     tie_groups = set()
     antennas = set()
+    freed = set()
     for kind, sources, (x1, y1, x2, y2) in found:
+        # A short at a pin that the change cannot give up, a load of the changed logic, is not
+        # cured by barring: on clean-14's base the clamp's pivot_clamped[8] shorted with the
+        # held u_refactor/u_recip/_06146_ at u_recip/_13441_/B in five attempts. The held
+        # signal net is then routed again with the change in the next attempt.
+        nets = [block.findNet(source[4:].replace("\\/", "/")) for source in sources if source.startswith("net:")]
+        nets = [net for net in nets if net is not None]
+        loads = [iterm for net in nets if net.getName() in touched for iterm in net.getITerms()
+                 if iterm.getInst().getName() not in used and iterm.isInputSignal()
+                 and iterm.getBBox().xMin() < x2 + 1000 and iterm.getBBox().xMax() > x1 - 1000
+                 and iterm.getBBox().yMin() < y2 + 1000 and iterm.getBBox().yMax() > y1 - 1000]
+        if loads and not kind.startswith("antenna"):
+            freed.update(net.getName() for net in nets if net.getName() not in touched
+                         and not net.isSpecial() and net.getSigType() == "SIGNAL")
         for source in sources:
             net = block.findNet(source[4:].replace("\\/", "/")) if source.startswith("net:") else None
             if net is None or net.getName() not in touched:
@@ -647,8 +661,12 @@ def exclude():
     with open(ENV["LMM_RESPIN_BLOCKED"], "a") as out:
         for name, pin in sorted(near):
             out.write(f"{name} {pin} {'antenna' if (name, pin) in antennas else 'routing'}\n")
+    with open(ENV["LMM_RESPIN_FREED"], "a") as out:
+        for name in sorted(freed):
+            out.write(f"{name}\n")
     print(f"respin route: {len(found)} violations; barred for the next attempt: spare cells {spares}, "
-          f"other pins {pins}; for antenna violations: {sorted(f'{name}/{pin}' for name, pin in antennas)}")
+          f"other pins {pins}; for antenna violations: {sorted(f'{name}/{pin}' for name, pin in antennas)}; "
+          f"held nets routed again with the change: {sorted(freed)}")
 
 
 steps = {"prepare": prepare, "route": route, "splice": splice, "exclude": exclude}
