@@ -45,3 +45,5 @@ release-1.0,62f9b72 (flow at 303bff1),"make flow-routes from an empty build, the
 clean-11,47051ea (bench and documents at bf44515),"make signoff from an empty build: flow, base sign-off and own checks; respin stopped",0.099,0,0.050,0,0,5511756,845480,"empty clone at /work/clean11 beside the lock folder, empty build folder and HOME, twelve threads, SIGNOFF_FLAGS=--record; flow 134 min with 0 detailed-routing violations, make signoff exit status 2 after 187 min; base SIGNOFF FAIL lmm with 28 passed, clocks failed (clock-pin slew 212.81 ps at tt against 150, 44 of 10,560 pins); scan shift, four-state run, utilization pass, spare-check open; the flag change stopped on synthesized net names of the earlier netlist, so no respin was built or judged (runs/clean11.rst, runs/signoff_clean11.txt)"
 clean-12,09fc48d (routes stage at fd05acb),"routes stage redone on clean-11's repair round, then make signoff: base sign-off and own checks; respin stopped",0.099,0,-0.011,0,0,5511756,845470,"clean-11's clone and build folder, twelve threads, SIGNOFF_FLAGS=--record; make flow-routes 20 min with 0 detailed-routing violations, then make signoff with every flow stage kept, exit status 2 after 63 min; base SIGNOFF FAIL lmm with 27 passed: clock-pin slew met (147.33 ps), its pending row no longer needed; hold -0.011 ns at ff_n40C_1v95 on one scan hop into a moved register; scan shift, four-state run, utilization pass, spare-check open; the flag change found its nets (10 gates) but each of four routing attempts ended with violations, so no respin was built or judged (runs/clean12.rst, runs/signoff_clean12.txt)"
 clean-13,3e3690d,"routes stage redone with the re-read parasitics, then make signoff-base: base sign-off and own checks",0.099,0,0.037,0,0,5511756,845480,"clean-11's clone and build folder, twelve threads, SIGNOFF_FLAGS=--record; make flow-routes 13 min with 0 detailed-routing violations, make signoff-base 43 min; SIGNOFF FAIL lmm with 28 passed, slack failed only on its pending hold row (nothing under it failed); hold +0.037, clock-pin slew 147.33 ps, port skew 0.442 ns; scan shift, four-state run, utilization pass, spare-check open; no respin built (runs/clean12.rst, runs/signoff_clean13.txt)"
+clean-14,b309d99 (sign-off at 9b9c897),"make flow-routes from an empty build, then make signoff: base sign-off, own checks, flag session; clamp unrouted",0.178,0,0.056,0,0,5511756,842700,"empty clone at /work/clean14 beside the lock folder, empty build folder and HOME, twelve threads, SIGNOFF_FLAGS=--record; flow 123 min with 0 detailed-routing violations; base SIGNOFF FAIL lmm with 21 passed: port skew 0.659 ns at spare_g313_flop0, power, ir and goals without pending rows while the workload run fails on the factor delivery figure; flag routed at attempt 2 and its session failed the same way; the clamp's six attempts ended on a short at u_refactor/u_recip/_13441_/B; stopped after the flag's session (runs/clean14.rst)"
+clean-15,e54f9aa (sign-off at bf3569c),"routes stage redone on clean-14's repair round, then make signoff",0.178,0,0.056,0,0,5511756,842703,"copy of clean-14's build folder in /work/clean15, twelve threads, SIGNOFF_FLAGS=--record; routes stage 16 min with 0 detailed-routing violations; base SIGNOFF OPEN lmm with 22 passed, port skew 0.429 ns, clock-pin slew 108.9 ps; scan shift, four-state run, utilization pass, spare-check open (runs/clean14.rst, runs/signoff_clean15.txt)"
