@@ -139,3 +139,32 @@ The runs
        skew 0.429 ns; scan shift, four-state run and utilization pass, spare check open
    * - clean-15, flag change
      - routed and checked at attempt 2
+   * - clean-15, ``lmm_eco`` session of ``respin_flag``, 20:42 to 21:17
+     - SIGNOFF OPEN, 23 passed, ``frozen`` among them (``runs/signoff_clean15_flag.txt``);
+       layer XOR, scan shift and four-state run pass (``runs/clean15_flag_xor.txt``)
+   * - clean-15, clamp change at 9983826 on the flag's database, 20:52 to 21:18
+     - attempt 1 barred ``spare_r2_and2e``; attempt 2 left the short at ``_13441_/B`` and
+       freed ``u_refactor/u_recip/_06146_``; attempt 3 routed and checked, 61 nets spliced,
+       no other net or cell changed, 0 antenna violations; 25 spare cells, ``clamp_0`` on a
+       group mux2_1 (``spare_g072_mux2``) for want of a free and2_4
+   * - clean-15, ``lmm_eco`` session of ``respin_both``, 21:19 to 22:01
+     - SIGNOFF FAIL, 20 passed (``runs/signoff_clean15_both.txt``): setup -0.060 ns at
+       ss_100C_1v60 from ``u_refactor/pivot[16]`` Q_N to ``u_recip/normal[23]``; ``equiv``
+       finds the next states of ``u_refactor.pivot[6]`` and ``pivot[7]`` different from the
+       patched RTL's synthesis, and ``rtl`` those two and bit 15 of four response FIFO
+       entries; the change's own logic check gave 0 misses over 2048 pivot values, so the
+       fault lies outside what that check compares; not yet traced. Layer XOR
+       (``runs/clean15_both_xor.txt``), scan shift and four-state run pass
+   * - clean-15, ``make clock-arrivals`` for each variant
+     - 10,557 sinks; largest change 4.02 ps at ss and 1.13 ps at ff for both variants
+       (tolerance 5 ps)
+   * - clean-15, ``make handoff`` on the base
+     - 32 of 32 items of the hand-off check pass
+
+When the respin scripts changed at 9983826, a ``make respin-both`` in the clone began to
+build the flag again, because its scripts are its inputs. It was stopped, the flag's
+database was restored from a copy of its build at bf3569c and its spare list rebuilt from
+its spare map, and the clamp was built with the flag's target held (``make -o``). A
+``make`` from the committed files builds the flag again with the new exclusion, which
+changes only attempts after a violation. The ``lmm_eco`` rows of ``runs/signoff.csv`` stay
+those of release 1.0, since the ``both`` session failed.

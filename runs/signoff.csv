@@ -1,19 +1,16 @@
 name,figure,value
-lmm,bench_refactor_cycles,85
-lmm,bench_step_cycles,75
-lmm,cell_area_um2,845480
+lmm,cell_area_um2,842703
 lmm,core_area_um2,7.3897e+06
 lmm,die_area_um2,7.5076e+06
-lmm,excepted_endpoints,6010
+lmm,excepted_endpoints,5976
 lmm,exceptions,10
-lmm,hold_slack_ns,0.036981
+lmm,hold_slack_ns,0.056463
 lmm,max_delays_ns,12
 lmm,period_ns,12
-lmm,power_mw,128.575
-lmm,setup_slack_ns,0.099194
-lmm,synth_cells,76469
-lmm,timed_endpoints,60466
-lmm,wire_length_um,4.65364e+06
+lmm,setup_slack_ns,0.178417
+lmm,synth_cells,75714
+lmm,timed_endpoints,60396
+lmm,wire_length_um,4.6082e+06
 lmm_eco,bench_refactor_cycles,85
 lmm_eco,bench_step_cycles,75
 lmm_eco,cell_area_um2,842365
