@@ -7,8 +7,7 @@ module lmm_lane_schedule #(
   output reg  [34:0]           write,
   output reg  [LANES-1:0]    busy,
   output reg                 volt_release,
-  output reg                 step_end,
-  output wire [6:0]          last_cycle
+  output reg                 step_end
 );
 
   // lane control word: issue, a source, b source, subtract, double, first, kind
@@ -135,8 +134,6 @@ module lmm_lane_schedule #(
       localparam [1:0] RND21 = 2'd1;
       localparam [1:0] RND23 = 2'd2;
       localparam [1:0] SCL23 = 2'd3;
-
-      assign last_cycle = 7'd74;
 
       always @(*) begin
         control = {LANES*18{1'b0}};
@@ -627,8 +624,6 @@ module lmm_lane_schedule #(
       localparam [1:0] RND23 = 2'd2;
       localparam [1:0] SCL23 = 2'd3;
 
-      assign last_cycle = 7'd59;
-
       always @(*) begin
         control = {LANES*18{1'b0}};
         write = 35'd0;
@@ -1076,8 +1071,6 @@ module lmm_lane_schedule #(
       localparam [1:0] RND23 = 2'd2;
       localparam [1:0] SCL23 = 2'd3;
 
-      assign last_cycle = 7'd54;
-
       always @(*) begin
         control = {LANES*18{1'b0}};
         write = 35'd0;
@@ -1511,8 +1504,6 @@ module lmm_lane_schedule #(
       localparam [1:0] RND23 = 2'd2;
       localparam [1:0] SCL23 = 2'd3;
 
-      assign last_cycle = 7'd50;
-
       always @(*) begin
         control = {LANES*18{1'b0}};
         write = 35'd0;
@@ -1932,8 +1923,6 @@ module lmm_lane_schedule #(
       localparam [1:0] RND21 = 2'd1;
       localparam [1:0] RND23 = 2'd2;
       localparam [1:0] SCL23 = 2'd3;
-
-      assign last_cycle = 7'd48;
 
       always @(*) begin
         control = {LANES*18{1'b0}};

@@ -182,55 +182,45 @@ module lmm_regs (
     end
   end
 
-  // refactorization time, two handoffs in flight at most, delivered in order
-  reg       oldest_valid;
-  reg       second_valid;
-  reg [7:0] oldest_cycles;
-  reg [7:0] second_cycles;
+  // refactorization time. A handoff is flagged only while the interpolator is idle, and
+  // the interpolator stays busy with a handoff step until one of the refactorization
+  // unit's two coupling buffers is free; a buffer is freed in the cycle of its set's
+  // delivery. So at most three flags are undelivered at once (two in the buffers and
+  // one waiting in the interpolator), and sets are delivered in the order of their flags.
+  // Each of the three gets a timer; timer 0 is the oldest.
+  reg [1:0] in_flight;
+  reg [7:0] timer [0:2];
   reg [7:0] last_cycles;
   reg [7:0] largest_cycles;
 
-  wire [7:0] oldest_next = (oldest_cycles == 8'd255) ? 8'd255 : oldest_cycles + 8'd1;
-  wire [7:0] second_next = (second_cycles == 8'd255) ? 8'd255 : second_cycles + 8'd1;
-  wire       delivered   = factor_delivered && oldest_valid;
+  wire       delivered = factor_delivered && (in_flight != 2'd0);
+  wire [1:0] kept      = in_flight - {1'b0, delivered};
 
+  integer t;
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      oldest_valid   <= 1'b0;
-      second_valid   <= 1'b0;
-      oldest_cycles  <= 8'd0;
-      second_cycles  <= 8'd0;
+      in_flight      <= 2'd0;
       last_cycles    <= 8'd0;
       largest_cycles <= 8'd0;
+      for (t = 0; t < 3; t = t + 1)
+        timer[t] <= 8'd0;
     end else begin
       if (delivered) begin
-        last_cycles <= oldest_cycles;
-        if (oldest_cycles > largest_cycles)
-          largest_cycles <= oldest_cycles;
+        last_cycles <= timer[0];
+        if (timer[0] > largest_cycles)
+          largest_cycles <= timer[0];
       end
-
-      if (delivered) begin
-        if (second_valid) begin
-          oldest_cycles <= second_next;
-          second_valid  <= handoff_flag;
-          second_cycles <= 8'd1;
-        end else begin
-          oldest_valid  <= handoff_flag;
-          oldest_cycles <= 8'd1;
-        end
-      end else begin
-        if (oldest_valid)
-          oldest_cycles <= oldest_next;
-        if (second_valid)
-          second_cycles <= second_next;
-        if (handoff_flag && !oldest_valid) begin
-          oldest_valid  <= 1'b1;
-          oldest_cycles <= 8'd1;
-        end else if (handoff_flag && !second_valid) begin
-          second_valid  <= 1'b1;
-          second_cycles <= 8'd1;
-        end
+      // the timers move down one place at a delivery, and each counts on, saturating
+      for (t = 0; t < 3; t = t + 1) begin
+        if (delivered && t < 2)
+          timer[t] <= (timer[t + 1] == 8'd255) ? 8'd255 : timer[t + 1] + 8'd1;
+        else
+          timer[t] <= (timer[t] == 8'd255) ? 8'd255 : timer[t] + 8'd1;
       end
+      // a flag starts the first free timer at 1
+      if (handoff_flag)
+        timer[kept] <= 8'd1;
+      in_flight <= kept + {1'b0, handoff_flag};
     end
   end
 
