@@ -64,13 +64,15 @@ recorded under ``runs/``.
      - :math:`L_0` is symmetric and is factored as :math:`L D L^T` with 50
        multiplies. Each pivot's square term is formed while its reciprocal runs, so
        the chain is one reciprocal and one multiply-subtract per pivot. An isolated
-       handoff is delivered 82 to 85 cycles after its flag. Back-to-back handoffs and
-       handoffs after a late take still miss the goal, for the reasons that Handoff
-       timing in the specification derives.
-     - ``REFACTOR_CYCLES`` bits 15:8 against the goal of 96 at the end of every run
-       that hands off, back-to-back and reversing handoffs included (``FIGURE
-       refactor_cycles`` of ``workload``), and the model comparison of every step
-       after a handoff. The largest figure is 127, a listed miss.
+       handoff is delivered 82 to 85 cycles after its flag. A handoff that is flagged
+       while the lanes still do earlier steps waits for them to take the set before
+       it, and one after a late take waits with the lanes, so both still miss the
+       goal, as Handoff timing in the specification derives.
+     - ``REFACTOR_CYCLES`` bits 15:8 at the end of every run that hands off, and the
+       model comparison of every step after a handoff. The workload's ``FIGURE
+       refactor_cycles`` is judged against the goal of 96 by sign-off. With every
+       input offered at once the largest interval is 274 cycles at two lanes and 234
+       at six (the register saturates at 255), a listed miss.
    * - R5
      - The macros' LEFs have ``csb0``, ``web0``, ``clk0`` and high ``addr0`` bits on
        the west edge (met3) and ``csb1`` and middle ``addr1`` bits on the east edge.

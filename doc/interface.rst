@@ -296,9 +296,12 @@ Any other address is unmapped. A write to ``ID``, ``STEP_COUNT``, ``HANDOFF_COUN
 or ``REFACTOR_CYCLES`` gets an error response and changes nothing.
 
 ``STEP_COUNT`` and ``HANDOFF_COUNT`` wrap at :math:`2^{32}`. ``REFACTOR_CYCLES`` times
-up to two handoffs at once: a flag in cycle :math:`t` delivered in cycle :math:`t+n`
-counts :math:`n`. A third flag while two are in flight is not timed, and a delivery
-with none in flight is ignored. A read of ``STATUS`` or ``SLOTn_PAGE`` returns the
+every handoff: a flag in cycle :math:`t` delivered in cycle :math:`t+n` counts
+:math:`n`, and sets are delivered in the order of their flags. At most three flags are
+undelivered at once, because the tracker flags a handoff only while the interpolator is
+idle, and the interpolator holds a handoff step until one of the refactorization
+unit's two coupling buffers is free, which happens in the cycle of a delivery. A
+delivery with no flag in flight is ignored. A read of ``STATUS`` or ``SLOTn_PAGE`` returns the
 state after the tracker's swap of the same cycle. When both slots' swaps are refused
 in one cycle, ``miss_segment`` takes slot 0's segment. A write of one to
 ``table_miss`` or ``write_refused`` in the cycle in which it is set clears it, and a
@@ -410,7 +413,11 @@ The ``clk`` domain takes its decisions in one fixed order within a cycle:
      - the half-sent message finishes first, whichever it is
    * - two handoffs while one refactorization runs
      - the second reads its coupling entries at once and is factored once the first is
-       delivered and the lanes have taken it; the front stage waits for a third
+       delivered and the lanes have taken it. A third reads its entries into the first's
+       buffer once the first is delivered, and the tracker can then flag a fourth,
+       whose step waits in the interpolator for a free buffer. So the front stage flags
+       up to four handoffs before the lanes take the first set, and no more until the
+       second set is delivered
 
 Resets
 ------

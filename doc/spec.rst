@@ -570,10 +570,11 @@ the time.
      - 66
    * - ``handoff_flag`` to factor delivery, the unit idle and no set waiting
      - 82 to 85
-   * - ``handoff_flag`` to factor delivery, a set factored or waiting at the flag
-     - up to 127 with every input offered as soon as it can be taken
-       (``REFACTOR_CYCLES`` in the testbench runs ``workload`` and ``handoff``), and
-       without bound when the lanes take the waiting set late
+   * - ``handoff_flag`` to factor delivery, every input offered as soon as it can be
+       taken
+     - up to 274 at two lanes and 234 at six
+   * - ``handoff_flag`` to factor delivery, the lanes taking a set late
+     - without bound
    * - goal
      - at most 96, not met
 
@@ -588,28 +589,62 @@ set can itself wait for its voltages or for the previous thrust to be taken, and
 the next set's delivery then waits with it. ``REFACTOR_CYCLES`` counts from the flag
 and saturates at 255.
 
+The front stage can run ahead of the lanes. It flags up to four handoffs before the
+lanes take the first set: the standby set holds the first, the two coupling buffers
+hold the second and third, and the fourth waits in the interpolator for a free buffer
+(interface, Requests that meet). Each of the last three is factored only after the
+lanes take the set before it, which they do at the start of that set's step. The
+largest interval is therefore reached when handoffs follow steps without one, with
+every input offered at once. The front stage then flags the handoff of step
+:math:`n` 18 cycles after the lanes start step :math:`n-4`, and its set is delivered
+67 cycles after the lanes start step :math:`n-1`. With a step interval :math:`P`,
+the second, third and fourth handoffs wait :math:`3P - 18 + 67` cycles, and when the
+unit's 68 cycles a set exceed :math:`P`, each further set comes :math:`68 - P` cycles
+later still.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - step interval :math:`P`
+     - second, third and fourth handoff, cycles from flag to delivery
+   * - 2
+     - 75
+     - 274, 274 and 274
+   * - 6
+     - 49
+     - 196, 215 and 234
+
+These are the intervals of the testbench run ``handoff_chain`` at both lane counts,
+read by a monitor of ``handoff_flag`` and ``fs_done`` (run ``flag-monitor``). After a late
+take the standby set stays occupied for as long as the lanes wait for their voltages
+or for the thrust to be taken, and the waiting sets wait with it, so that interval has
+no bound.
+
 Goal of 96 cycles
 ~~~~~~~~~~~~~~~~~
 
 The goal is met for a handoff that finds the unit idle and no set waiting. It is not
-met for back-to-back handoffs, whose flags can come 26 cycles apart, nor after a late
-take, and the design is not signed off against it. The bounds below follow from the
+met for a handoff that is flagged while an earlier set is factored or waits for the
+lanes, and the design is not signed off against it. The bounds below follow from the
 schedule and were not built.
 
 * The 55 operations of a set are issued in schedule steps 0 to 56. With one
   multiply-subtract unit, a second set can issue no operation before step 57 of the
   first, which comes 73 cycles after the first flag. Its delivery then comes at least
-  73 + 66 = 139 cycles after the first flag, or 113 cycles after its own. Starting the
-  second set on the first set's last issue therefore cannot meet 96, and it would
-  also need storage for the second set's factors until the lanes take the first.
+  73 + 66 = 139 cycles after the first flag, or 113 cycles after its own for flags 26
+  cycles apart. Starting the second set on the first set's last issue therefore
+  cannot meet 96, and it would also need storage for the second set's factors until
+  the lanes take the first.
 * Meeting 96 for flags 26 cycles apart needs the second set to start no later than
   26 + 96 - 66 = 56 cycles after the first flag, while the first set still issues.
   That takes a second multiply-subtract unit and reciprocal with their value
   registers, about the size of the unit itself, against the block's planned 37,000
   cells.
-* After a late take the standby set is still occupied. A delivery within 96 cycles
-  then needs a further factor set for every handoff that the front stage can hold
-  while the lanes wait, because the wait for the converter model has no bound.
+* A handoff that the front stage flags while the lanes still do earlier steps waits
+  for the lanes to take the set before it. Delivering it within 96 cycles needs a
+  factor set for each of the four handoffs that can be flagged ahead of the lanes, not
+  two, and the same after a late take, whose wait has no bound.
 
 Holding the flag until the unit could start the set, within the 16 cycles of its
 coupling reads, met the figure only by starting the interval later. It delivered no set
