@@ -26,55 +26,37 @@ foreach bit [lsort -integer [dict keys $pivot]] {
 }
 puts "pivot bits with Q_N: [lsort -integer [dict keys $q_n]]"
 
-# a load whose logic cone comes back to the flop's own D within three levels, and reaches
-# nothing in the reciprocal, is its hold logic (nand3 and o21ai around sdfxtp_1 on bits 7:0)
-proc clamp_hold_logic { iterm flop } {
-  set d [$flop findITerm D]
-  set front [list [$iterm getInst]]
-  set own 0
-  for {set level 0} {$level < 3} {incr level} {
-    set next {}
-    foreach inst $front {
-      foreach pin [$inst getITerms] {
-        if { ![$pin isOutputSignal] || [$pin getNet] eq "NULL" } {
-          continue
-        }
-        foreach load [[$pin getNet] getITerms] {
-          if { [$load isOutputSignal] } {
-            continue
-          }
-          if { [string match u_refactor/u_recip/* [[$load getInst] getName]] } {
-            return 0
-          }
-          if { $load eq $d } {
-            set own 1
-          } elseif { [[$load getInst] findITerm CLK] eq "NULL" } {
-            lappend next [$load getInst]
-          }
-        }
-      }
-    }
-    set front $next
-  }
-  return $own
-}
-
-# the reciprocal's loads of bits 15:0, through repair buffers, scan inputs aside; a load
-# behind an inverter or of any other kind has no place in the clamp, and Q_N, which the
-# masks of bits 14:8 read, must not reach the reciprocal
+# the reciprocal's loads of bits 15:0, through repair buffers, are moved to the clamp; every
+# other load stays on the pivot (scan inputs, the register's own hold logic), and must not
+# reach the reciprocal through logic of its own, which the clamp cannot split
 set loads {}
 for {set bit 0} {$bit < 16} {incr bit} {
   dict set loads $bit {}
   foreach load [respin_pivot_loads [dict get $q $bit]] {
     lassign $load kind iterm
+    set inst [$iterm getInst]
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
     switch $kind {
       recip - recip_buffer { dict lappend loads $bit $iterm }
+      recip_inverted {
+        error "pivot bit $bit: $name reads the pivot through an inverter that also drives other logic"
+      }
       scan {}
       default {
-        if { [clamp_hold_logic $iterm [dict get $pivot $bit]] } {
-          continue
+        if { ![respin_sequential $inst] } {
+          set outputs {}
+          foreach pin [$inst getITerms] {
+            if { [$pin isOutputSignal] && [$pin getNet] ne "NULL" } {
+              lappend outputs [$pin getNet]
+            }
+          }
+          foreach end [respin_fanout_ends $outputs u_refactor/u_recip/*] {
+            if { [string match u_refactor/u_recip/* $end] } {
+              error "pivot bit $bit: $name reaches the reciprocal at $end through logic that the clamp cannot split"
+            }
+          }
         }
-        error "pivot bit $bit: load [[$iterm getInst] getName]/[[$iterm getMTerm] getName] ($kind) is not in the clamp's map"
+        puts "pivot bit $bit: $name stays on the pivot"
       }
     }
   }
@@ -166,48 +148,58 @@ set select [clamp_gate select mux2_1 [list [respin_driver $zero] [respin_driver 
   [list A0 $zero A1 $one S [dict get $q 23]] u_refactor/pivot_small_select]
 set small [clamp_gate small buf_8 [list [respin_driver $select]] [list A $select] u_refactor/pivot_small]
 
-# clamped bits, each by a drive-4 gate that takes the bit's load in the reciprocal: 15 set,
-# 14:8 cleared on Q_N, 7:0 cleared on Q
 proc clamp_bit { bit net } {
   foreach iterm [dict get $::loads $bit] {
     respin_connect $iterm $net
   }
 }
+
+proc clamp_small_n { } {
+  global small
+  set net [$::block findNet u_refactor/pivot_small_n]
+  if { $net ne "NULL" } {
+    return $net
+  }
+  clamp_gate small_n inv_2 [list [respin_driver $small]] [list A $small] u_refactor/pivot_small_n
+}
+
+# A cleared bit takes a drive-4 gate of the clusters: nor2_4 of Q_N and small where the flop
+# has a Q_N, and otherwise and2_4 of Q and small_n, or nor2_4 on a group inverter of Q. A
+# group mux2_1 is the last resort, because it drives the reciprocal's loads weakly: on bit
+# 0 of run clean-15 it took 1.06 ns at ss_100C_1v60 and missed setup by 0.060 ns.
+proc clamp_clear { bit } {
+  global q pivot small
+  set name "u_refactor/pivot_clamped\\\[$bit\\\]"
+  set flop [dict get $pivot $bit]
+  set anchors [list $flop [respin_driver $small]]
+  set q_n [expr { [clamp_q_n $bit] ne "NULL" }]
+  set inverted [expr { $q_n || [respin_available inv_1 [list $flop] spare_g*] }]
+  set order [expr { $q_n ? {nor2 and2} : {and2 nor2} }]
+  foreach kind $order {
+    if { $kind eq "nor2" && $inverted && [respin_available nor2_4 $anchors spare_r*] } {
+      return [clamp_gate clamp_$bit nor2_4 $anchors [list A [clamp_inverted $bit] B $small] $name]
+    }
+    if { $kind eq "and2" && [respin_available and2_4 $anchors spare_r*] } {
+      set small_n [clamp_small_n]
+      return [clamp_gate clamp_$bit and2_4 $anchors [list A [dict get $q $bit] B $small_n] $name]
+    }
+  }
+  puts "clamp_$bit: no free nor2_4 or and2_4 in the clusters; a group mux in its place"
+  clamp_gate clamp_$bit mux2_1 $anchors [list A0 [dict get $q $bit] S $small] $name spare_g*
+}
+
+# clamped bits: 15 set, 14:0 cleared, 14:8 first for the Q_N that they have
 set name {u_refactor/pivot_clamped\[15\]}
 clamp_bit 15 [clamp_gate clamp_15 or2_4 [list [dict get $pivot 15] [respin_driver $small]] \
   [list A [dict get $q 15] B $small] $name]
-for {set bit 14} {$bit >= 8} {incr bit -1} {
-  set name "u_refactor/pivot_clamped\\\[$bit\\\]"
-  set anchors [list [dict get $pivot $bit] [respin_driver $small]]
-  if { [clamp_q_n $bit] ne "NULL" } {
-    clamp_bit $bit [clamp_gate clamp_$bit nor2_4 $anchors [list A [clamp_inverted $bit] B $small] $name]
-  } else {
-    # no Q_N, or a barred one, and no and2 left in the clusters: a group mux keeps Q unless
-    # small, on its tie net
-    clamp_bit $bit [clamp_gate clamp_$bit mux2_1 $anchors [list A0 [dict get $q $bit] S $small] $name spare_g*]
-  }
-}
-set small_n [clamp_gate small_n inv_2 [list [respin_driver $small]] [list A $small] u_refactor/pivot_small_n]
-# the cluster beside the register holds exactly eight and2_4, so once a routing attempt bars
-# one, a bit takes the group mux of bits 14:8 in its place
-for {set bit 7} {$bit >= 0} {incr bit -1} {
-  set name "u_refactor/pivot_clamped\\\[$bit\\\]"
-  if { [catch { clamp_gate clamp_$bit and2_4 [list [dict get $pivot $bit] [respin_driver $small_n]] \
-                  [list A [dict get $q $bit] B $small_n] $name } net] } {
-    if { ![string match "no free *" $net] } {
-      error $net
-    }
-    puts "clamp_$bit: $net; a group mux in its place"
-    set net [clamp_gate clamp_$bit mux2_1 [list [dict get $pivot $bit] [respin_driver $small]] \
-      [list A0 [dict get $q $bit] S $small] $name spare_g*]
-  }
-  clamp_bit $bit $net
+for {set bit 14} {$bit >= 0} {incr bit -1} {
+  clamp_bit $bit [clamp_clear $bit]
 }
 
 set misses [respin_check_clamp]
-puts "clamp: logic misses over 2048 pivot values: $misses"
+puts "clamp: misses against the patched RTL: $misses"
 if { $misses > 0 } {
-  error "the clamp's gates do not give the clamped pivot"
+  error "the clamp does not match the patched RTL"
 }
 
 respin_finish clamp

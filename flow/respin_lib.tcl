@@ -114,7 +114,7 @@ proc respin_free { inst } {
 
 # the free spare cell of MASTER nearest the centre of the cells ANCHORS, among the groups
 # that match PATTERN; it must lie within LMM_RESPIN_REACH um
-proc respin_take { master anchors { pattern spare_* } } {
+proc respin_nearest { master anchors pattern } {
   set x 0
   set y 0
   foreach anchor $anchors {
@@ -138,8 +138,19 @@ proc respin_take { master anchors { pattern spare_* } } {
       set best_distance $distance
     }
   }
-  set reach [expr { $::env(LMM_RESPIN_REACH) * $::dbu }]
-  if { $best eq "NULL" || $best_distance > $reach } {
+  if { $best_distance > $::env(LMM_RESPIN_REACH) * $::dbu } {
+    set best "NULL"
+  }
+  list $best $best_distance $x $y
+}
+
+proc respin_available { master anchors { pattern spare_* } } {
+  expr { [lindex [respin_nearest $master $anchors $pattern] 0] ne "NULL" }
+}
+
+proc respin_take { master anchors { pattern spare_* } } {
+  lassign [respin_nearest $master $anchors $pattern] best best_distance x y
+  if { $best eq "NULL" } {
     error [format "no free %s within %s um of (%.1f, %.1f)" $master $::env(LMM_RESPIN_REACH) \
       [expr { double($x) / $::dbu }] [expr { double($y) / $::dbu }]]
   }
@@ -344,18 +355,18 @@ proc respin_check_flag { request_net data_net status_net } {
   return $misses
 }
 
-# the reciprocal's pivot for every value of pivot bits 23:15 with four patterns of bits 14:0;
-# the reciprocal must take bits 15:0 from the clamp alone
-# Loads of a pivot bit's net, followed through buffers and inverters, as a list of
-# {kind iterm} with kind recip (a data pin in the reciprocal), scan (a scan input), or
-# other. A buffer or inverter outside the reciprocal is reported as recip_buffer or
-# recip_inverter where anything behind it reaches the reciprocal: the flow's repair names
-# its buffers place* or rebuffer*, and puts some of them outside the unit.
+# Loads of a pivot bit's net, followed through buffers and inverters outside the
+# reciprocal, as a list of {kind iterm}: recip (a data pin in the reciprocal), recip_buffer
+# (a buffer or inverter whose loads all lie in the reciprocal, moved as a whole), scan (a
+# scan input, or a buffer on the scan path alone) or other. The flow's repair names its
+# buffers place* or rebuffer*, puts some of them outside the unit, and may give one buffer
+# loads in the reciprocal and in other logic: such a buffer stays on the pivot and its
+# loads are listed in its place, recip_inverted where an inverter lies between.
 proc respin_buffered { inst } {
   regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+|inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]
 }
 
-proc respin_pivot_loads { net } {
+proc respin_pivot_loads { net { inverted 0 } } {
   set loads {}
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -366,25 +377,23 @@ proc respin_pivot_loads { net } {
     if { $pin in {SCD SCE} } {
       lappend loads [list scan $iterm]
     } elseif { [string match u_refactor/u_recip/* [$inst getName]] } {
-      lappend loads [list recip $iterm]
+      lappend loads [list [expr { $inverted ? "recip_inverted" : "recip" }] $iterm]
     } elseif { [respin_buffered $inst] } {
       set output [expr { [$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y] }]
-      set kind other
-      if { $output ne "NULL" && [$output getNet] ne "NULL" } {
-        set kinds {}
-        foreach load [respin_pivot_loads [$output getNet]] {
-          dict set kinds [lindex $load 0] 1
-          if { [string match recip* [lindex $load 0]] } {
-            set kind [expr { [string match *inv* [[$inst getMaster] getName]] ? "recip_inverter" : "recip_buffer" }]
-          }
-        }
-        # a repair buffer on the scan path alone (u_refactor/rebuffer13746 to an SCD pin
-        # on pivot bit 10 of clean-9's base) is a scan load
-        if { $kind eq "other" && [dict keys $kinds] eq {scan} } {
-          set kind scan
-        }
+      if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+        lappend loads [list other $iterm]
+        continue
       }
-      lappend loads [list $kind $iterm]
+      set flip [expr { $inverted ^ [string match *inv* [[$inst getMaster] getName]] }]
+      set behind [respin_pivot_loads [$output getNet] $flip]
+      set kinds [lsort -unique [lmap load $behind { lindex $load 0 }]]
+      if { $kinds eq {scan} } {
+        lappend loads [list scan $iterm]
+      } elseif { [llength $kinds] > 0 && [lsearch -not -glob $kinds recip*] < 0 } {
+        lappend loads [list [expr { $inverted ? "recip_inverted" : "recip_buffer" }] $iterm]
+      } else {
+        lappend loads {*}$behind
+      }
     } else {
       lappend loads [list other $iterm]
     }
@@ -392,6 +401,93 @@ proc respin_pivot_loads { net } {
   return $loads
 }
 
+# a flip-flop, latch or macro, where a walk through logic ends
+proc respin_sequential { inst } {
+  if { [[$inst getMaster] isBlock] } {
+    return 1
+  }
+  foreach pin {CLK CLK_N GATE GATE_N} {
+    if { [$inst findITerm $pin] ne "NULL" } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the pins where the logic driven by NETS ends: data pins of flip-flops, latches and
+# macros, ports, and the first pin of any cell whose name matches a pattern of STOP
+proc respin_stops { inst stop } {
+  foreach pattern $stop {
+    if { [string match $pattern [$inst getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc respin_fanout_ends { nets { stop {} } } {
+  set seen {}
+  set ends {}
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets end]
+    set nets [lreplace $nets end end]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      dict set ends [$bterm getName] 1
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [respin_sequential $inst] || [respin_stops $inst $stop] } {
+        dict set ends "[$inst getName]/[[$iterm getMTerm] getName]" 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $ends]
+}
+
+# the clamp's gates: the spare cells behind the pivot_clamped nets, back to the register
+proc respin_clamp_cells { } {
+  set cells {}
+  set nets {}
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lappend nets [respin_net "u_refactor/pivot_clamped\\\[$bit\\\]"]
+  }
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets end]
+    set nets [lreplace $nets end end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isOutputSignal] || [respin_group $inst] eq {} || [dict exists $cells [$inst getName]] } {
+        continue
+      }
+      dict set cells [$inst getName] $inst
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return [dict values $cells]
+}
+
+# The clamp against the patched RTL, in which the reciprocal alone reads pivot_clamped:
+# the logic that the clamp's gates drive must end in the reciprocal and nowhere else, so
+# that no other register's next state changes, the pivot must reach the reciprocal only
+# through the clamp, and the reciprocal's pivot must be the clamped one for every value of
+# pivot bits 23:15 with four patterns of bits 14:0. Each miss is printed.
 proc respin_check_clamp { } {
   set q {}
   set q_n {}
@@ -405,6 +501,35 @@ proc respin_check_clamp { } {
     }
   }
   set misses 0
+  set cells [respin_clamp_cells]
+  set names [lmap cell $cells { $cell getName }]
+
+  # the clamp's fan-out
+  set driven {}
+  foreach cell $cells {
+    foreach iterm [$cell getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        lappend driven [$iterm getNet]
+      }
+    }
+  }
+  foreach end [respin_fanout_ends $driven u_refactor/u_recip/*] {
+    if { ![string match u_refactor/u_recip/* $end] } {
+      puts "clamp: the clamp's logic reaches $end outside the reciprocal"
+      incr misses
+    }
+  }
+  dict for {bit net} $q_n {
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] && [[$iterm getInst] getName] ni $names
+           && [[$iterm getMTerm] getName] ni {SCD SCE} } {
+        puts "clamp: pivot bit $bit: Q_N drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName] beside the clamp"
+        incr misses
+      }
+    }
+  }
+
+  # the unclamped pivot, walked up to the clamp's gates
   set outputs {}
   for {set bit 0} {$bit < 24} {incr bit} {
     if { $bit < 16 } {
@@ -413,22 +538,28 @@ proc respin_check_clamp { } {
       if { [dict exists $q_n $bit] } {
         lappend unclamped [dict get $q_n $bit]
       }
+      set ends {}
       foreach pivot_net $unclamped {
-        foreach load [respin_pivot_loads $pivot_net] {
-          if { [string match recip* [lindex $load 0]] } {
-            puts "clamp: pivot bit $bit still reaches [[[lindex $load 1] getInst] getName] unclamped"
-            incr misses
-          }
+        lappend ends {*}[respin_fanout_ends [list $pivot_net] [list u_refactor/u_recip/* {*}$names]]
+      }
+      foreach end $ends {
+        if { [string match u_refactor/u_recip/* $end] } {
+          puts "clamp: pivot bit $bit still reaches $end unclamped"
+          incr misses
         }
       }
     } else {
       set net [dict get $q $bit]
     }
     if { [respin_non_spare_loads $net] == 0 } {
+      puts "clamp: pivot bit $bit: [$net getName] has no load in the logic"
       incr misses
     }
     lappend outputs $net
   }
+
+  # the clamped value
+  set values 0
   for {set high 0} {$high < 512} {incr high} {
     foreach low {0x0000 0x7fff 0x5555 0x2aaa} {
       set pivot [expr { ($high << 15) | $low }]
@@ -444,10 +575,13 @@ proc respin_check_clamp { } {
       set clamped [expr { $small ? (($pivot & 0xff0000) | 0x8000) : $pivot }]
       foreach net $outputs bit [lsort -integer [dict keys $q]] {
         if { [respin_eval $net] != (($clamped >> $bit) & 1) } {
-          incr misses
+          incr values
         }
       }
     }
   }
-  return $misses
+  if { $values > 0 } {
+    puts "clamp: $values bit values of the reciprocal's pivot differ from the clamp over 2048 pivot values"
+  }
+  return [expr { $misses + $values }]
 }
