@@ -136,9 +136,11 @@ clock-arrivals:
 	done; \
 	exit $$status
 
-# the clamp's logic check seen failing: one reciprocal load moved back to the unclamped pivot
-# on the clamped database before routing (scripts/respin_clamp_fault.tcl)
+# the clamp's check seen failing on the clamped database before routing: one reciprocal load
+# moved back to the unclamped pivot, then a load of other logic moved to the clamped pivot
+# (scripts/respin_clamp_fault.tcl). RESPIN_CLAMP_FAULT_IN names another clamped database.
+RESPIN_CLAMP_FAULT_IN ?= $(RESPIN_BOTH_DIR)/respin_clamp.odb
 .PHONY: respin-clamp-fault
 respin-clamp-fault: $(RESPIN_BOTH_DIR)/6_1_fill.odb
-	$(RESPIN_ENV) LMM_RESPIN_IN=$(RESPIN_BOTH_DIR)/respin_clamp.odb \
+	$(RESPIN_ENV) LMM_RESPIN_IN=$(RESPIN_CLAMP_FAULT_IN) \
 	$(OPENROAD) -exit -no_init $(ROOT)/scripts/respin_clamp_fault.tcl
