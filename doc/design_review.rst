@@ -407,25 +407,21 @@ agree with it.
        those that reach the reciprocal, and fail on any load that is not a clamp
        gate, the flop's own hold logic or a scan input. Show the check failing once
        on a copy with one reciprocal load left behind a buffer.
-     - ``respin_clamp.tcl`` follows each load of bits 15:0 through buffers and
-       inverters outside the reciprocal, moves the reciprocal's loads and the buffers
-       that lead to them, accepts the hold logic of bits 7:0 (a cone that comes back
-       to the flop's own D within three levels) and scan inputs, and fails on any
-       other load and on a loaded ``Q_N``. ``respin_check_clamp`` counts every
-       reciprocal load still reached from ``Q`` or ``Q_N`` of those bits. On the
-       final database of ``clean-5`` the trace found, for each bit, the reciprocal's
-       loads, a scan input and, on bits 7:0, the hold logic, with no other load. The
-       check was seen to fail on a planted load: ``scripts/respin_clamp_fault.tcl``
-       (``make respin-clamp-fault``) on the clamped, unrouted database of run
-       ``respin-9`` found 0 misses as built, then moved the reciprocal load
-       ``u_refactor/u_recip/_13437_/A`` of ``pivot_clamped[3]`` back to the pivot
-       register's ``Q`` and counted 1 miss ("pivot bit 3 still reaches
-       u_refactor/u_recip/_13437_ unclamped"). It ran by hand on that database, since
-       the clamp's build stopped before its routed database, on which the make target
-       depends (E1). In run ``respin-10`` ``make respin-clamp-fault`` ran on the
-       routed ``respin_both`` with the same result: 0 misses as built, 1 with the
-       planted load. On that base the trace met a repair buffer on bit 10 that feeds
-       only a scan input, which now counts as a scan load (35d3931).
+     - ``respin_clamp.tcl`` follows each load of the pivot through buffers and
+       inverters. A buffer or inverter moves to the clamped net only when every load
+       behind it is in the reciprocal; otherwise it stays on the pivot and the
+       reciprocal's pins behind it move one by one. Any other load stays on the pivot,
+       and the edit fails when that load's logic reaches the reciprocal.
+       ``respin_check_clamp`` evaluates the clamp over 2048 pivot values, counts every
+       reciprocal load still reached from the unclamped pivot, and counts every end of
+       the clamp's own fan-out outside ``u_refactor/u_recip`` as a miss. On run
+       ``clean-15``'s base an earlier rule moved two repair buffers (bits 6 and 7)
+       that fed both the reciprocal and the register's own hold gate, so the
+       sign-off's ``equiv`` failed on ``u_refactor.pivot[6]`` and ``pivot[7]``. On
+       that database the new check counts 2 misses, and ``make respin-clamp-fault``
+       plants both faults on a clamp built by the new rule (a reciprocal load moved
+       back to the pivot, and a load of other logic moved onto the clamped net) and
+       counts 1 miss for each.
    * - E7
      - The clusters ``spare_r0`` to ``spare_r2`` hold ``nor4_1``, ``and2_1``,
        ``or2_1`` and ``buf_4``. The statement of work (Targets) lists spare groups of
