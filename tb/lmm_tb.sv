@@ -2460,7 +2460,8 @@ module lmm_tb;
     return name == "workload" || name == "closed_loop" || name == "handoff" || name == "table_miss" ||
            name == "ring_collide" || name == "pivots" || name == "backpressure" || name == "forward" ||
            name == "reset_engine" || name == "reset_ring" || name == "reset_both" || name == "track_ends" ||
-           name == "reset_restart" || name == "reset_access" || name == "late_inputs" || name == "handoff_wait";
+           name == "reset_restart" || name == "reset_access" || name == "late_inputs" || name == "handoff_wait" ||
+           name == "handoff_chain";
   endfunction
 
   // late inputs and long handoff waits
@@ -2661,6 +2662,200 @@ module lmm_tb;
     check_counters("handoff wait");
   endtask
 
+  // handoff chains, REFACTOR_CYCLES against each flag's own delivery
+
+  // Bounds of each handoff of a chain, in monitor cycles, from the handoff cycles of the interface
+  // description (Register map) and from Handoff timing and Lane schedule in the specification:
+  // - the load of a step record is the cycle before mech_state_ready rises, and its flag the cycle before
+  //   the load, or two cycles before for a downward handoff whose state found the front stage idle. A state
+  //   taken within 25 cycles of the previous handoff's load found the interpolator busy with that step.
+  // - the lanes take a set at the start of its step, the mech_thrust_valid cycle of the lane schedule
+  //   plus one before the step's mech_thrust_valid rises.
+  // - a delivery comes 66 cycles after its factorization starts, which is no earlier than the last
+  //   coupling word (15 cycles after the load) nor than the cycle after the lanes take the previous set,
+  //   and it comes before the take of its own set.
+  // - with at most one earlier set undelivered at the load a coupling buffer is free, so the last word
+  //   comes 15 cycles after the load, the factorization starts at the later of the two events above and
+  //   the delivery cycle is exact.
+  localparam int THRUST_CYCLE = 38;
+  localparam int LOAD_TO_LAST_WORD = 15;
+  localparam int LAST_WORD_TO_DELIVERY = 66;
+  localparam int HANDOFF_BUSY = 25;
+  localparam int CHAIN_SEGMENT = 150;
+
+  int chain_pair;
+  int chain_largest;
+  longint chain_flag_low [$];
+  longint chain_flag_high [$];
+  longint chain_delivery_low [$];
+  longint chain_delivery_high [$];
+
+  function automatic int saturate(longint cycles);
+    if (cycles > 255)
+      return 255;
+    return (cycles < 0) ? 0 : int'(cycles);
+  endfunction
+
+  task automatic read_refactor(string what, output logic [31:0] data);
+    ring_read(REG_REFACTOR_CYCLES, data);
+    $display("%s: REFACTOR_CYCLES %h (last %0d, largest %0d)", what, data, data[7:0], data[15:8]);
+  endtask
+
+  // Steps of pair (k, k+1) or (k+1, k+2), each 1 a handoff, with every input offered at once. The
+  // register is read once stepping has drained.
+  task automatic chain(string what, int k, bit steps [$]);
+    bit downward [$];
+    longint origin;
+    longint handoffs_before;
+    longint rise;
+    longint load;
+    longint take;
+    longint previous_load;
+    longint previous_take;
+    longint low;
+    longint high;
+    int handoffs;
+    int count_low;
+    int count_high;
+    int largest_low;
+    int largest_high;
+    string events;
+    logic [31:0] data;
+
+    clear_port_events();
+    watch_ports = 1'b1;
+    handoffs_before = handoffs_checked;
+    handoffs = 0;
+    foreach (steps[index]) begin
+      downward.push_back(steps[index] && chain_pair != k);
+      if (steps[index]) begin
+        chain_pair = (chain_pair == k) ? k + 1 : k;
+        handoffs++;
+      end
+      push_in_pair(chain_pair);
+    end
+    settle();
+    watch_ports = 1'b0;
+    if (handoffs_checked - handoffs_before != handoffs)
+      fail($sformatf("%s: the reference saw %0d of %0d handoffs", what, handoffs_checked - handoffs_before, handoffs));
+    if (state_cycles.size() != steps.size() || thrust_rises.size() != steps.size()) begin
+      fail($sformatf("%s: %0d states and %0d thrusts for %0d steps", what, state_cycles.size(), thrust_rises.size(),
+                     steps.size()));
+      return;
+    end
+    show_shake(what);
+
+    chain_flag_low.delete();
+    chain_flag_high.delete();
+    chain_delivery_low.delete();
+    chain_delivery_high.delete();
+    origin = state_cycles[0];
+    previous_load = -1;
+    previous_take = -1;
+    largest_low = chain_largest;
+    largest_high = chain_largest;
+    events = "";
+    foreach (steps[index]) begin
+      if (!steps[index])
+        continue;
+      rise = ready_rise_after(state_cycles[index]);
+      if (rise < 0) begin
+        fail($sformatf("%s: mech_state_ready never rose after state %0d", what, index));
+        return;
+      end
+      load = rise - 1;
+      take = thrust_rises[index] - THRUST_CYCLE - 1;
+      chain_flag_high.push_back(load - 1);
+      if (downward[index] && !(index > 0 && steps[index - 1] && state_cycles[index] < previous_load + HANDOFF_BUSY))
+        chain_flag_low.push_back(load - 2);
+      else
+        chain_flag_low.push_back(load - 1);
+
+      low = load + LOAD_TO_LAST_WORD + LAST_WORD_TO_DELIVERY;
+      if (previous_take >= 0 && previous_take + 1 + LAST_WORD_TO_DELIVERY > low)
+        low = previous_take + 1 + LAST_WORD_TO_DELIVERY;
+      high = take - 1;
+      if ((chain_delivery_high.size() < 2 || chain_delivery_high[chain_delivery_high.size() - 2] < load) && low < high)
+        high = low;
+      if (low > high)
+        fail($sformatf("%s: the handoff of step %0d is delivered no earlier than cycle %0d and before its take in %0d",
+                       what, index, low - origin, take - origin));
+      chain_delivery_low.push_back(low);
+      chain_delivery_high.push_back(high);
+
+      count_low = saturate(low - chain_flag_high[$]);
+      count_high = saturate(high - chain_flag_low[$]);
+      if (count_low > largest_low)
+        largest_low = count_low;
+      if (count_high > largest_high)
+        largest_high = count_high;
+      if (chain_flag_low[$] == chain_flag_high[$])
+        events = {events, $sformatf(" %0d", chain_flag_low[$] - origin)};
+      else
+        events = {events, $sformatf(" %0d or %0d", chain_flag_low[$] - origin, chain_flag_high[$] - origin)};
+      if (low == high)
+        events = {events, $sformatf(" to %0d,", low - origin)};
+      else
+        events = {events, $sformatf(" to %0d..%0d,", low - origin, high - origin)};
+      previous_load = load;
+      previous_take = take;
+    end
+    if (handoffs == 0)
+      return;
+    $display("%s: flags and deliveries%s", what, events.substr(0, events.len() - 2));
+
+    read_refactor(what, data);
+    count_low = saturate(chain_delivery_low[$] - chain_flag_high[$]);
+    count_high = saturate(chain_delivery_high[$] - chain_flag_low[$]);
+    $display("%s: expected last %0d to %0d, largest %0d to %0d", what, count_low, count_high, largest_low, largest_high);
+    if (data[7:0] < count_low || data[7:0] > count_high)
+      fail($sformatf("%s: REFACTOR_CYCLES %h, the last flag and its own delivery give %0d to %0d cycles", what, data,
+                     count_low, count_high));
+    if (data[15:8] < largest_low || data[15:8] > largest_high)
+      fail($sformatf("%s: REFACTOR_CYCLES %h, the largest since reset is %0d to %0d cycles", what, data, largest_low,
+                     largest_high));
+    chain_largest = data[15:8];
+  endtask
+
+  task automatic test_handoff_chain();
+    bit steps [$];
+    int length;
+    logic [31:0] data;
+    shake_start(CHAIN_SEGMENT);
+    read_refactor("start pair", data);
+    chain_largest = data[15:8];
+    chain_pair = CHAIN_SEGMENT;
+    steps = '{1, 1, 1, 1};
+    chain("first shake", CHAIN_SEGMENT, steps);
+
+    // four steps without a handoff, then one to eight handoffs, each count from the same start
+    for (int handoffs = 1; handoffs <= 8; handoffs++) begin
+      steps = '{0, 0, 0, 0};
+      repeat (handoffs)
+        steps.push_back(1'b1);
+      chain($sformatf("%0d handoffs after four steps", handoffs), CHAIN_SEGMENT, steps);
+      if (chain_pair != CHAIN_SEGMENT) begin
+        steps = '{1};
+        chain("back to the start pair", CHAIN_SEGMENT, steps);
+      end
+    end
+
+    // random runs of handoffs and of steps without one
+    for (int round = 0; round < 4; round++) begin
+      steps.delete();
+      while (steps.size() < 16) begin
+        length = $urandom_range(3);
+        repeat (length)
+          steps.push_back(1'b0);
+        length = 1 + $urandom_range(5);
+        repeat (length)
+          steps.push_back(1'b1);
+      end
+      chain($sformatf("random runs %0d", round), CHAIN_SEGMENT, steps);
+    end
+    check_counters("handoff chain");
+  endtask
+
   // one process a test keeps each test's inlined tasks apart
   initial begin
     wait (started);
@@ -2774,6 +2969,16 @@ module lmm_tb;
       wait (second_started);
     if (test_name == "handoff_wait") begin
       test_handoff_wait();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name != "handoff_chain")
+      wait (second_started);
+    if (test_name == "handoff_chain") begin
+      test_handoff_chain();
       end_test();
     end
   end
