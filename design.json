@@ -68,7 +68,7 @@
    "+test=workload",
    "+test=closed_loop",
    "+test=handoff +then=late_inputs",
-   "+test=table_miss",
+   "+test=table_miss +then=handoff_chain",
    "+test=ring_collide",
    "+test=pivots",
    "+test=backpressure",

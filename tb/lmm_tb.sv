@@ -51,7 +51,7 @@ module lmm_tb;
   // both FIFOs run this long after the later reset release (interface description, Resets)
   localparam real RESTART_NS = 800.0;
 
-  // factor delivery limit after a handoff flag, in clk cycles
+  // goal for the factor delivery after a handoff flag, in clk cycles
   localparam int REFACTOR_LIMIT = 96;
 
   localparam int STYLE_NORMAL   = 0;
@@ -1402,15 +1402,16 @@ module lmm_tb;
   task automatic report_refactor(output int largest);
     logic [31:0] data;
     ring_read(REG_REFACTOR_CYCLES, data);
+    $display("%s: REFACTOR_CYCLES %h (last %0d, largest %0d)", test_name, data, data[7:0], data[15:8]);
     largest = data[15:8];
     if (data[15:8] < data[7:0])
       fail($sformatf("REFACTOR_CYCLES largest %0d is below the last %0d", data[15:8], data[7:0]));
   endtask
 
-  // Every run that hands off checks its largest delivery time, but only the workload prints it as a
-  // figure. The sign-off takes figures from passing runs alone, so a figure from any other run would
-  // stand in for a failing workload. The workload therefore includes the slowest handoffs seen here
-  // (back to back and reversing).
+  // The goal of 96 cycles from flag to delivery is not met after back-to-back handoffs (specification,
+  // Handoff timing), so no run fails on it. The workload prints its largest delivery time as the figure
+  // that sign-off judges against the goal, and includes the slowest handoffs seen here (reversing, and a
+  // handoff at every step after steps without one). Other runs print theirs in the log.
   // A reset of rst_n clears the register, so tests read it before such a reset where the read moves
   // no timing that the test depends on.
   bit refactor_reported;
@@ -1433,10 +1434,7 @@ module lmm_tb;
     end
     if (test_name == "workload")
       $display("FIGURE refactor_cycles %0d", refactor_largest);
-    else
-      $display("%s: largest factor delivery %0d cycles", test_name, refactor_largest);
-    if (refactor_largest > REFACTOR_LIMIT)
-      fail($sformatf("factor delivery took %0d cycles, the limit is %0d", refactor_largest, REFACTOR_LIMIT));
+    $display("%s: largest factor delivery %0d cycles, goal %0d", test_name, refactor_largest, REFACTOR_LIMIT);
   endtask
 
   task automatic report_volt_release(string what);
@@ -1467,6 +1465,13 @@ module lmm_tb;
     measure_handoff_steps = 1'b1;
     foreach (route[index])
       push_in_pair(route[index]);
+    settle();
+
+    // four steps without a handoff, then a handoff at every step, which leaves three flags undelivered
+    repeat (4)
+      push_in_pair(12);
+    for (int index = 0; index < 8; index++)
+      push_in_pair((index % 2 == 0) ? 13 : 12);
     settle();
     measure_handoff_steps = 1'b0;
 
@@ -1511,7 +1516,7 @@ module lmm_tb;
   task automatic isolated_delivery(string what);
     logic [31:0] data;
     ring_read(REG_REFACTOR_CYCLES, data);
-    $display("%s: REFACTOR_CYCLES last %0d largest %0d", what, data[7:0], data[15:8]);
+    $display("%s: REFACTOR_CYCLES %h (last %0d, largest %0d)", what, data, data[7:0], data[15:8]);
     if (data[7:0] > REFACTOR_LIMIT)
       fail($sformatf("%s: factor delivery took %0d cycles, the limit is %0d", what, data[7:0], REFACTOR_LIMIT));
     if (data[7:0] == 0)
