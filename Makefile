@@ -333,3 +333,44 @@ include handoff.mk
 include xor.mk
 include respin_sources.mk
 include respin.mk
+
+# the bench at another lane count, on a copy of the RTL whose top-level LANES default is changed:
+# make bench-lanes LANES=6. Sign-off builds two lanes only. The clock gate cell is modelled by its
+# Liberty function, as in sign-off's bench. Each run is given +lanes, and a run that fails, crashes or
+# does not end fails the target.
+LANES ?= 6
+LANES_RTL ?= $(VERILOG_FILES)
+LANES_DIR := $(BUILD_DIR)/lanes/$(LANES)
+LANES_RUNS ?= test=workload test=closed_loop test=handoff,then=late_inputs test=table_miss,then=handoff_chain \
+	test=ring_collide test=pivots test=backpressure test=forward,then=reset_restart \
+	test=reset_engine,then=reset_access test=reset_ring test=reset_both,verilator+rand+reset+2,verilator+seed+5 \
+	test=track_ends,then=handoff_wait
+.PHONY: bench-lanes
+
+bench-lanes: $(SRAM_MODELS)
+	rm -rf $(LANES_DIR)
+	mkdir -p $(LANES_DIR)/rtl $(LANES_DIR)/logs
+	cp $(LANES_RTL) $(LANES_DIR)/rtl/
+	sed -i -e 's/^\( *parameter *LANES *= *\)[0-9]*,$$/\1$(LANES),/' $(LANES_DIR)/rtl/lmm.v
+	test $$(grep -c '^ *parameter *LANES *= *$(LANES),$$' $(LANES_DIR)/rtl/lmm.v) -eq 1
+	printf '%s\n' 'module sky130_fd_sc_hd__sdlclkp_4 (input wire CLK, input wire GATE, input wire SCE, output wire GCLK);' \
+	  '  logic enable;' '  always_latch if (!CLK) enable = GATE | SCE;' '  assign GCLK = CLK & enable;' 'endmodule' \
+	  > $(LANES_DIR)/clock_gate_cell.v
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+	  --build-jobs 2 --MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module lmm_tb --Mdir $(LANES_DIR)/obj -o bench \
+	  $(SRAM_MODELS) $(LANES_DIR)/clock_gate_cell.v $(addprefix $(LANES_DIR)/rtl/,$(notdir $(LANES_RTL))) \
+	  $(ROOT)/model/lmm_model.sv $(ROOT)/tb/lmm_tb.sv > $(LANES_DIR)/build.log 2>&1 \
+	  || { tail -20 $(LANES_DIR)/build.log; exit 1; }
+	@status=0; \
+	for run in $(LANES_RUNS); do \
+	  log=$(LANES_DIR)/logs/$$run.log; \
+	  timeout 600 $(LANES_DIR)/obj/bench +verilator+seed+1 $$(echo "+$$run" | sed 's/,/ +/g') +lanes=$(LANES) \
+	    +period_ns=12 > $$log 2>&1; code=$$?; \
+	  last=$$(grep -v '^- \|^$$' $$log | tail -1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	    echo "pass $$run"; \
+	  else \
+	    echo "FAIL $$run (exit $$code): $$last"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -8,8 +8,11 @@ module lmm_tb;
   localparam logic [7:0] HOST = 8'h01;
   localparam logic [7:0] FOREIGN_SOURCE = 8'h42;
 
-  // step interval between handoffs that the interface gives for this two-lane block
-  localparam int STEP_INTERVAL = 75;
+  // lane count of the build under test (+lanes=N, 2 unless given), with its step cycles and its
+  // mech_thrust_valid cycle from the lane schedule in the specification
+  int lanes;
+  int step_interval;
+  int thrust_cycle;
 
   localparam logic [2:0] OP_READ  = 3'b000;
   localparam logic [2:0] OP_WRITE = 3'b001;
@@ -640,7 +643,7 @@ module lmm_tb;
   bit thrust_valid_before;
 
   always @(posedge clk) begin
-    if (volt_release_check && rst_n && mech_thrust_valid && !thrust_valid_before) begin
+    if (volt_release_check && lanes == 2 && rst_n && mech_thrust_valid && !thrust_valid_before) begin
       volt_releases_checked++;
       if (volt_ready_history[2] || !volt_ready_history[1])
         fail($sformatf("cnv_volt_ready in cycles 35 to 37 of a step was %b, expected 0, 1 and either", volt_ready_history));
@@ -1438,6 +1441,10 @@ module lmm_tb;
   endtask
 
   task automatic report_volt_release(string what);
+    if (lanes != 2) begin
+      $display("%s: voltage release not checked, its cycles are given for two lanes only", what);
+      return;
+    end
     $display("%s: voltage release checked in %0d steps", what, volt_releases_checked);
     if (volt_releases_checked == 0)
       fail("no release of the voltage register was checked");
@@ -1482,13 +1489,15 @@ module lmm_tb;
     report_volt_release("workload");
     if (max_step_interval == 0)
       fail("no step interval away from handoffs was measured");
-    if (max_step_interval > STEP_INTERVAL)
-      fail($sformatf("steps start %0d cycles apart between handoffs, the interface gives %0d", max_step_interval, STEP_INTERVAL));
+    if (max_step_interval > step_interval)
+      fail($sformatf("steps start %0d cycles apart between handoffs, the interface gives %0d", max_step_interval, step_interval));
     $display("workload: %0d back-to-back handoff steps, largest interval %0d cycles", handoff_intervals, max_handoff_interval);
-    if (handoff_intervals == 0)
+    if (lanes != 2)
+      $display("workload: handoff step interval not judged, the specification gives it for two lanes only");
+    else if (handoff_intervals == 0)
       fail("no interval between two handoff steps was measured");
-    if (max_handoff_interval > STEP_INTERVAL)
-      fail($sformatf("handoff steps start %0d cycles apart with a handoff at every step, the specification gives %0d", max_handoff_interval, STEP_INTERVAL));
+    else if (max_handoff_interval > step_interval)
+      fail($sformatf("handoff steps start %0d cycles apart with a handoff at every step, the specification gives %0d", max_handoff_interval, step_interval));
   endtask
 
   task automatic test_closed_loop();
@@ -1509,8 +1518,8 @@ module lmm_tb;
     $display("closed loop: %0d steps, largest step interval away from handoffs %0d cycles", steps_checked, max_step_interval);
     if (max_step_interval == 0)
       fail("no step interval away from handoffs was measured");
-    if (max_step_interval > STEP_INTERVAL)
-      fail($sformatf("closed-loop steps start %0d cycles apart, the interface gives %0d", max_step_interval, STEP_INTERVAL));
+    if (max_step_interval > step_interval)
+      fail($sformatf("closed-loop steps start %0d cycles apart, the interface gives %0d", max_step_interval, step_interval));
   endtask
 
   task automatic isolated_delivery(string what);
@@ -2448,6 +2457,17 @@ module lmm_tb;
     model = new();
     sync_views();
     $display("test %s seed %0d clk %0.2f ns", test_name, seed, period_ns);
+    lanes = 2;
+    void'($value$plusargs("lanes=%d", lanes));
+    case (lanes)
+      2: begin step_interval = 75; thrust_cycle = 38; end
+      3: begin step_interval = 60; thrust_cycle = 29; end
+      4: begin step_interval = 55; thrust_cycle = 22; end
+      5: begin step_interval = 51; thrust_cycle = 16; end
+      6: begin step_interval = 49; thrust_cycle = 15; end
+      default: fail($sformatf("no lane schedule for %0d lanes", lanes));
+    endcase
+    $display("lanes %0d: %0d step cycles, mech_thrust_valid from cycle %0d", lanes, step_interval, thrust_cycle);
 
     #(reset_min_ns);
     rst_n = 1'b1;
@@ -2470,9 +2490,6 @@ module lmm_tb;
   endfunction
 
   // late inputs and long handoff waits
-
-  // mech_thrust_valid of a handoff step comes at least this many cycles after its factor delivery
-  localparam int THRUST_AFTER_DELIVERY = 40;
 
   // pair (k, k+1) running, with the pages of pair (k+1, k+2) committed as well
   task automatic shake_start(int k);
@@ -2560,6 +2577,10 @@ module lmm_tb;
       return 0;
     end
     show_shake($sformatf("late inputs, %s", what));
+    if (lanes != 2) begin
+      $display("late inputs, %s: handoff steps not judged, the specification gives their interval for two lanes only", what);
+      return 0;
+    end
     for (int index = 1; index < curr_cycles.size(); index++) begin
       inputs_in = state_cycles[index];
       if (volt_cycles[index] > inputs_in)
@@ -2575,9 +2596,9 @@ module lmm_tb;
       judged++;
       $display("late inputs, %s: step %0d inputs in %0d cycles before the currents ahead, %0d cycles after them",
                what, index, curr_cycles[index - 1] - inputs_in, interval);
-      if (interval > STEP_INTERVAL)
+      if (interval > step_interval)
         fail($sformatf("late inputs, %s: handoff step %0d started %0d cycles after the one ahead with its inputs in, the specification gives %0d",
-                       what, index, interval, STEP_INTERVAL));
+                       what, index, interval, step_interval));
     end
     if (judged == 0)
       fail($sformatf("late inputs, %s: no handoff step had its inputs in", what));
@@ -2629,16 +2650,16 @@ module lmm_tb;
     flag_latest = rise - 2;
     $display("handoff wait, %s: second flag at %0d or %0d, %0d cycles after its state", what,
              flag_earliest - state_cycles[0], flag_latest - state_cycles[0], flag_latest - state_cycles[1]);
-    if (flag_latest - state_cycles[1] > STEP_INTERVAL)
+    if (flag_latest - state_cycles[1] > step_interval)
       fail($sformatf("handoff wait, %s: the second handoff was flagged %0d cycles after its state, at most %0d expected",
-                     what, flag_latest - state_cycles[1], STEP_INTERVAL));
-    if (flag_latest > state_cycles[1] + STEP_INTERVAL)
-      flag_latest = state_cycles[1] + STEP_INTERVAL;
+                     what, flag_latest - state_cycles[1], step_interval));
+    if (flag_latest > state_cycles[1] + step_interval)
+      flag_latest = state_cycles[1] + step_interval;
 
     // the lanes take the first set no earlier than the cycle after the first voltages, and the second set
     // is written only after that take
     delivery_earliest = volt_cycles[0] + 1;
-    delivery_latest = thrust_rises[1] - THRUST_AFTER_DELIVERY;
+    delivery_latest = thrust_rises[1] - thrust_cycle - 2;
     low = delivery_earliest - flag_latest;
     high = delivery_latest - flag_earliest;
     if (low > 255)
@@ -2682,7 +2703,6 @@ module lmm_tb;
   // - with at most one earlier set undelivered at the load a coupling buffer is free, so the last word
   //   comes 15 cycles after the load, the factorization starts at the later of the two events above and
   //   the delivery cycle is exact.
-  localparam int THRUST_CYCLE = 38;
   localparam int LOAD_TO_LAST_WORD = 15;
   localparam int LAST_WORD_TO_DELIVERY = 66;
   localparam int HANDOFF_BUSY = 25;
@@ -2769,7 +2789,7 @@ module lmm_tb;
         return;
       end
       load = rise - 1;
-      take = thrust_rises[index] - THRUST_CYCLE - 1;
+      take = thrust_rises[index] - thrust_cycle - 1;
       chain_flag_high.push_back(load - 1);
       if (downward[index] && !(index > 0 && steps[index - 1] && state_cycles[index] < previous_load + HANDOFF_BUSY))
         chain_flag_low.push_back(load - 2);
