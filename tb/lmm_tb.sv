@@ -1412,9 +1412,10 @@ module lmm_tb;
   endtask
 
   // The goal of 96 cycles from flag to delivery is not met after back-to-back handoffs (specification,
-  // Handoff timing), so no run fails on it. The workload prints its largest delivery time as the figure
+  // Handoff timing), so no run fails on its largest delivery time. The workload prints it as the figure
   // that sign-off judges against the goal, and includes the slowest handoffs seen here (reversing, and a
-  // handoff at every step after steps without one). Other runs print theirs in the log.
+  // handoff at every step after steps without one). Other runs print theirs in the log. A handoff that
+  // finds the unit idle and no set waiting must still meet the goal (isolated_delivery).
   // A reset of rst_n clears the register, so tests read it before such a reset where the read moves
   // no timing that the test depends on.
   bit refactor_reported;
@@ -2710,10 +2711,6 @@ module lmm_tb;
 
   int chain_pair;
   int chain_largest;
-  longint chain_flag_low [$];
-  longint chain_flag_high [$];
-  longint chain_delivery_low [$];
-  longint chain_delivery_high [$];
 
   function automatic int saturate(longint cycles);
     if (cycles > 255)
@@ -2730,6 +2727,10 @@ module lmm_tb;
   // register is read once stepping has drained.
   task automatic chain(string what, int k, bit steps [$]);
     bit downward [$];
+    longint flag_low [$];
+    longint flag_high [$];
+    longint done_low [$];
+    longint done_high [$];
     longint origin;
     longint handoffs_before;
     longint rise;
@@ -2770,10 +2771,6 @@ module lmm_tb;
     end
     show_shake(what);
 
-    chain_flag_low.delete();
-    chain_flag_high.delete();
-    chain_delivery_low.delete();
-    chain_delivery_high.delete();
     origin = state_cycles[0];
     previous_load = -1;
     previous_take = -1;
@@ -2790,34 +2787,34 @@ module lmm_tb;
       end
       load = rise - 1;
       take = thrust_rises[index] - thrust_cycle - 1;
-      chain_flag_high.push_back(load - 1);
+      flag_high.push_back(load - 1);
       if (downward[index] && !(index > 0 && steps[index - 1] && state_cycles[index] < previous_load + HANDOFF_BUSY))
-        chain_flag_low.push_back(load - 2);
+        flag_low.push_back(load - 2);
       else
-        chain_flag_low.push_back(load - 1);
+        flag_low.push_back(load - 1);
 
       low = load + LOAD_TO_LAST_WORD + LAST_WORD_TO_DELIVERY;
       if (previous_take >= 0 && previous_take + 1 + LAST_WORD_TO_DELIVERY > low)
         low = previous_take + 1 + LAST_WORD_TO_DELIVERY;
       high = take - 1;
-      if ((chain_delivery_high.size() < 2 || chain_delivery_high[chain_delivery_high.size() - 2] < load) && low < high)
+      if ((done_high.size() < 2 || done_high[done_high.size() - 2] < load) && low < high)
         high = low;
       if (low > high)
         fail($sformatf("%s: the handoff of step %0d is delivered no earlier than cycle %0d and before its take in %0d",
                        what, index, low - origin, take - origin));
-      chain_delivery_low.push_back(low);
-      chain_delivery_high.push_back(high);
+      done_low.push_back(low);
+      done_high.push_back(high);
 
-      count_low = saturate(low - chain_flag_high[$]);
-      count_high = saturate(high - chain_flag_low[$]);
+      count_low = saturate(low - flag_high[$]);
+      count_high = saturate(high - flag_low[$]);
       if (count_low > largest_low)
         largest_low = count_low;
       if (count_high > largest_high)
         largest_high = count_high;
-      if (chain_flag_low[$] == chain_flag_high[$])
-        events = {events, $sformatf(" %0d", chain_flag_low[$] - origin)};
+      if (flag_low[$] == flag_high[$])
+        events = {events, $sformatf(" %0d", flag_low[$] - origin)};
       else
-        events = {events, $sformatf(" %0d or %0d", chain_flag_low[$] - origin, chain_flag_high[$] - origin)};
+        events = {events, $sformatf(" %0d or %0d", flag_low[$] - origin, flag_high[$] - origin)};
       if (low == high)
         events = {events, $sformatf(" to %0d,", low - origin)};
       else
@@ -2830,8 +2827,8 @@ module lmm_tb;
     $display("%s: flags and deliveries%s", what, events.substr(0, events.len() - 2));
 
     read_refactor(what, data);
-    count_low = saturate(chain_delivery_low[$] - chain_flag_high[$]);
-    count_high = saturate(chain_delivery_high[$] - chain_flag_low[$]);
+    count_low = saturate(done_low[$] - flag_high[$]);
+    count_high = saturate(done_high[$] - flag_low[$]);
     $display("%s: expected last %0d to %0d, largest %0d to %0d", what, count_low, count_high, largest_low, largest_high);
     if (data[7:0] < count_low || data[7:0] > count_high)
       fail($sformatf("%s: REFACTOR_CYCLES %h, the last flag and its own delivery give %0d to %0d cycles", what, data,
