@@ -8,8 +8,11 @@ module lmm_tb;
   localparam logic [7:0] HOST = 8'h01;
   localparam logic [7:0] FOREIGN_SOURCE = 8'h42;
 
-  // step interval between handoffs that the interface gives for this two-lane block
-  localparam int STEP_INTERVAL = 75;
+  // lane count of the build under test (+lanes=N, 2 unless given), with its step cycles and its
+  // mech_thrust_valid cycle from the lane schedule in the specification
+  int lanes;
+  int step_interval;
+  int thrust_cycle;
 
   localparam logic [2:0] OP_READ  = 3'b000;
   localparam logic [2:0] OP_WRITE = 3'b001;
@@ -51,7 +54,7 @@ module lmm_tb;
   // both FIFOs run this long after the later reset release (interface description, Resets)
   localparam real RESTART_NS = 800.0;
 
-  // factor delivery limit after a handoff flag, in clk cycles
+  // goal for the factor delivery after a handoff flag, in clk cycles
   localparam int REFACTOR_LIMIT = 96;
 
   localparam int STYLE_NORMAL   = 0;
@@ -640,7 +643,7 @@ module lmm_tb;
   bit thrust_valid_before;
 
   always @(posedge clk) begin
-    if (volt_release_check && rst_n && mech_thrust_valid && !thrust_valid_before) begin
+    if (volt_release_check && lanes == 2 && rst_n && mech_thrust_valid && !thrust_valid_before) begin
       volt_releases_checked++;
       if (volt_ready_history[2] || !volt_ready_history[1])
         fail($sformatf("cnv_volt_ready in cycles 35 to 37 of a step was %b, expected 0, 1 and either", volt_ready_history));
@@ -1402,15 +1405,17 @@ module lmm_tb;
   task automatic report_refactor(output int largest);
     logic [31:0] data;
     ring_read(REG_REFACTOR_CYCLES, data);
+    $display("%s: REFACTOR_CYCLES %h (last %0d, largest %0d)", test_name, data, data[7:0], data[15:8]);
     largest = data[15:8];
     if (data[15:8] < data[7:0])
       fail($sformatf("REFACTOR_CYCLES largest %0d is below the last %0d", data[15:8], data[7:0]));
   endtask
 
-  // Every run that hands off checks its largest delivery time, but only the workload prints it as a
-  // figure. The sign-off takes figures from passing runs alone, so a figure from any other run would
-  // stand in for a failing workload. The workload therefore includes the slowest handoffs seen here
-  // (back to back and reversing).
+  // The goal of 96 cycles from flag to delivery is not met after back-to-back handoffs (specification,
+  // Handoff timing), so no run fails on its largest delivery time. The workload prints it as the figure
+  // that sign-off judges against the goal, and includes the slowest handoffs seen here (reversing, and a
+  // handoff at every step after steps without one). Other runs print theirs in the log. A handoff that
+  // finds the unit idle and no set waiting must still meet the goal (isolated_delivery).
   // A reset of rst_n clears the register, so tests read it before such a reset where the read moves
   // no timing that the test depends on.
   bit refactor_reported;
@@ -1433,13 +1438,14 @@ module lmm_tb;
     end
     if (test_name == "workload")
       $display("FIGURE refactor_cycles %0d", refactor_largest);
-    else
-      $display("%s: largest factor delivery %0d cycles", test_name, refactor_largest);
-    if (refactor_largest > REFACTOR_LIMIT)
-      fail($sformatf("factor delivery took %0d cycles, the limit is %0d", refactor_largest, REFACTOR_LIMIT));
+    $display("%s: largest factor delivery %0d cycles, goal %0d", test_name, refactor_largest, REFACTOR_LIMIT);
   endtask
 
   task automatic report_volt_release(string what);
+    if (lanes != 2) begin
+      $display("%s: voltage release not checked, its cycles are given for two lanes only", what);
+      return;
+    end
     $display("%s: voltage release checked in %0d steps", what, volt_releases_checked);
     if (volt_releases_checked == 0)
       fail("no release of the voltage register was checked");
@@ -1468,6 +1474,13 @@ module lmm_tb;
     foreach (route[index])
       push_in_pair(route[index]);
     settle();
+
+    // four steps without a handoff, then a handoff at every step, which leaves three flags undelivered
+    repeat (4)
+      push_in_pair(12);
+    for (int index = 0; index < 8; index++)
+      push_in_pair((index % 2 == 0) ? 13 : 12);
+    settle();
     measure_handoff_steps = 1'b0;
 
     check_counters("workload");
@@ -1477,13 +1490,15 @@ module lmm_tb;
     report_volt_release("workload");
     if (max_step_interval == 0)
       fail("no step interval away from handoffs was measured");
-    if (max_step_interval > STEP_INTERVAL)
-      fail($sformatf("steps start %0d cycles apart between handoffs, the interface gives %0d", max_step_interval, STEP_INTERVAL));
+    if (max_step_interval > step_interval)
+      fail($sformatf("steps start %0d cycles apart between handoffs, the interface gives %0d", max_step_interval, step_interval));
     $display("workload: %0d back-to-back handoff steps, largest interval %0d cycles", handoff_intervals, max_handoff_interval);
-    if (handoff_intervals == 0)
+    if (lanes != 2)
+      $display("workload: handoff step interval not judged, the specification gives it for two lanes only");
+    else if (handoff_intervals == 0)
       fail("no interval between two handoff steps was measured");
-    if (max_handoff_interval > STEP_INTERVAL)
-      fail($sformatf("handoff steps start %0d cycles apart with a handoff at every step, the specification gives %0d", max_handoff_interval, STEP_INTERVAL));
+    else if (max_handoff_interval > step_interval)
+      fail($sformatf("handoff steps start %0d cycles apart with a handoff at every step, the specification gives %0d", max_handoff_interval, step_interval));
   endtask
 
   task automatic test_closed_loop();
@@ -1504,14 +1519,14 @@ module lmm_tb;
     $display("closed loop: %0d steps, largest step interval away from handoffs %0d cycles", steps_checked, max_step_interval);
     if (max_step_interval == 0)
       fail("no step interval away from handoffs was measured");
-    if (max_step_interval > STEP_INTERVAL)
-      fail($sformatf("closed-loop steps start %0d cycles apart, the interface gives %0d", max_step_interval, STEP_INTERVAL));
+    if (max_step_interval > step_interval)
+      fail($sformatf("closed-loop steps start %0d cycles apart, the interface gives %0d", max_step_interval, step_interval));
   endtask
 
   task automatic isolated_delivery(string what);
     logic [31:0] data;
     ring_read(REG_REFACTOR_CYCLES, data);
-    $display("%s: REFACTOR_CYCLES last %0d largest %0d", what, data[7:0], data[15:8]);
+    $display("%s: REFACTOR_CYCLES %h (last %0d, largest %0d)", what, data, data[7:0], data[15:8]);
     if (data[7:0] > REFACTOR_LIMIT)
       fail($sformatf("%s: factor delivery took %0d cycles, the limit is %0d", what, data[7:0], REFACTOR_LIMIT));
     if (data[7:0] == 0)
@@ -2443,6 +2458,17 @@ module lmm_tb;
     model = new();
     sync_views();
     $display("test %s seed %0d clk %0.2f ns", test_name, seed, period_ns);
+    lanes = 2;
+    void'($value$plusargs("lanes=%d", lanes));
+    case (lanes)
+      2: begin step_interval = 75; thrust_cycle = 38; end
+      3: begin step_interval = 60; thrust_cycle = 29; end
+      4: begin step_interval = 55; thrust_cycle = 22; end
+      5: begin step_interval = 51; thrust_cycle = 16; end
+      6: begin step_interval = 49; thrust_cycle = 15; end
+      default: fail($sformatf("no lane schedule for %0d lanes", lanes));
+    endcase
+    $display("lanes %0d: %0d step cycles, mech_thrust_valid from cycle %0d", lanes, step_interval, thrust_cycle);
 
     #(reset_min_ns);
     rst_n = 1'b1;
@@ -2460,13 +2486,11 @@ module lmm_tb;
     return name == "workload" || name == "closed_loop" || name == "handoff" || name == "table_miss" ||
            name == "ring_collide" || name == "pivots" || name == "backpressure" || name == "forward" ||
            name == "reset_engine" || name == "reset_ring" || name == "reset_both" || name == "track_ends" ||
-           name == "reset_restart" || name == "reset_access" || name == "late_inputs" || name == "handoff_wait";
+           name == "reset_restart" || name == "reset_access" || name == "late_inputs" || name == "handoff_wait" ||
+           name == "handoff_chain";
   endfunction
 
   // late inputs and long handoff waits
-
-  // mech_thrust_valid of a handoff step comes at least this many cycles after its factor delivery
-  localparam int THRUST_AFTER_DELIVERY = 40;
 
   // pair (k, k+1) running, with the pages of pair (k+1, k+2) committed as well
   task automatic shake_start(int k);
@@ -2554,6 +2578,10 @@ module lmm_tb;
       return 0;
     end
     show_shake($sformatf("late inputs, %s", what));
+    if (lanes != 2) begin
+      $display("late inputs, %s: handoff steps not judged, the specification gives their interval for two lanes only", what);
+      return 0;
+    end
     for (int index = 1; index < curr_cycles.size(); index++) begin
       inputs_in = state_cycles[index];
       if (volt_cycles[index] > inputs_in)
@@ -2569,9 +2597,9 @@ module lmm_tb;
       judged++;
       $display("late inputs, %s: step %0d inputs in %0d cycles before the currents ahead, %0d cycles after them",
                what, index, curr_cycles[index - 1] - inputs_in, interval);
-      if (interval > STEP_INTERVAL)
+      if (interval > step_interval)
         fail($sformatf("late inputs, %s: handoff step %0d started %0d cycles after the one ahead with its inputs in, the specification gives %0d",
-                       what, index, interval, STEP_INTERVAL));
+                       what, index, interval, step_interval));
     end
     if (judged == 0)
       fail($sformatf("late inputs, %s: no handoff step had its inputs in", what));
@@ -2623,16 +2651,16 @@ module lmm_tb;
     flag_latest = rise - 2;
     $display("handoff wait, %s: second flag at %0d or %0d, %0d cycles after its state", what,
              flag_earliest - state_cycles[0], flag_latest - state_cycles[0], flag_latest - state_cycles[1]);
-    if (flag_latest - state_cycles[1] > STEP_INTERVAL)
+    if (flag_latest - state_cycles[1] > step_interval)
       fail($sformatf("handoff wait, %s: the second handoff was flagged %0d cycles after its state, at most %0d expected",
-                     what, flag_latest - state_cycles[1], STEP_INTERVAL));
-    if (flag_latest > state_cycles[1] + STEP_INTERVAL)
-      flag_latest = state_cycles[1] + STEP_INTERVAL;
+                     what, flag_latest - state_cycles[1], step_interval));
+    if (flag_latest > state_cycles[1] + step_interval)
+      flag_latest = state_cycles[1] + step_interval;
 
     // the lanes take the first set no earlier than the cycle after the first voltages, and the second set
     // is written only after that take
     delivery_earliest = volt_cycles[0] + 1;
-    delivery_latest = thrust_rises[1] - THRUST_AFTER_DELIVERY;
+    delivery_latest = thrust_rises[1] - thrust_cycle - 2;
     low = delivery_earliest - flag_latest;
     high = delivery_latest - flag_earliest;
     if (low > 255)
@@ -2659,6 +2687,195 @@ module lmm_tb;
       judge_handoff_wait($sformatf("voltages %0d cycles late", delays[index]));
     end
     check_counters("handoff wait");
+  endtask
+
+  // handoff chains, REFACTOR_CYCLES against each flag's own delivery
+
+  // Bounds of each handoff of a chain, in monitor cycles, from the handoff cycles of the interface
+  // description (Register map) and from Handoff timing and Lane schedule in the specification:
+  // - the load of a step record is the cycle before mech_state_ready rises, and its flag the cycle before
+  //   the load, or two cycles before for a downward handoff whose state found the front stage idle. A state
+  //   taken within 25 cycles of the previous handoff's load found the interpolator busy with that step.
+  // - the lanes take a set at the start of its step, the mech_thrust_valid cycle of the lane schedule
+  //   plus one before the step's mech_thrust_valid rises.
+  // - a delivery comes 66 cycles after its factorization starts, which is no earlier than the last
+  //   coupling word (15 cycles after the load) nor than the cycle after the lanes take the previous set,
+  //   and it comes before the take of its own set.
+  // - with at most one earlier set undelivered at the load a coupling buffer is free, so the last word
+  //   comes 15 cycles after the load, the factorization starts at the later of the two events above and
+  //   the delivery cycle is exact.
+  localparam int LOAD_TO_LAST_WORD = 15;
+  localparam int LAST_WORD_TO_DELIVERY = 66;
+  localparam int HANDOFF_BUSY = 25;
+  localparam int CHAIN_SEGMENT = 150;
+
+  int chain_pair;
+  int chain_largest;
+
+  function automatic int saturate(longint cycles);
+    if (cycles > 255)
+      return 255;
+    return (cycles < 0) ? 0 : int'(cycles);
+  endfunction
+
+  task automatic read_refactor(string what, output logic [31:0] data);
+    ring_read(REG_REFACTOR_CYCLES, data);
+    $display("%s: REFACTOR_CYCLES %h (last %0d, largest %0d)", what, data, data[7:0], data[15:8]);
+  endtask
+
+  // Steps of pair (k, k+1) or (k+1, k+2), each 1 a handoff, with every input offered at once. The
+  // register is read once stepping has drained.
+  task automatic chain(string what, int k, bit steps [$]);
+    bit downward [$];
+    longint flag_low [$];
+    longint flag_high [$];
+    longint done_low [$];
+    longint done_high [$];
+    longint origin;
+    longint handoffs_before;
+    longint rise;
+    longint load;
+    longint take;
+    longint previous_load;
+    longint previous_take;
+    longint low;
+    longint high;
+    int handoffs;
+    int count_low;
+    int count_high;
+    int largest_low;
+    int largest_high;
+    string events;
+    logic [31:0] data;
+
+    clear_port_events();
+    watch_ports = 1'b1;
+    handoffs_before = handoffs_checked;
+    handoffs = 0;
+    foreach (steps[index]) begin
+      downward.push_back(steps[index] && chain_pair != k);
+      if (steps[index]) begin
+        chain_pair = (chain_pair == k) ? k + 1 : k;
+        handoffs++;
+      end
+      push_in_pair(chain_pair);
+    end
+    settle();
+    watch_ports = 1'b0;
+    if (handoffs_checked - handoffs_before != handoffs)
+      fail($sformatf("%s: the reference saw %0d of %0d handoffs", what, handoffs_checked - handoffs_before, handoffs));
+    if (state_cycles.size() != steps.size() || thrust_rises.size() != steps.size()) begin
+      fail($sformatf("%s: %0d states and %0d thrusts for %0d steps", what, state_cycles.size(), thrust_rises.size(),
+                     steps.size()));
+      return;
+    end
+    show_shake(what);
+
+    origin = state_cycles[0];
+    previous_load = -1;
+    previous_take = -1;
+    largest_low = chain_largest;
+    largest_high = chain_largest;
+    events = "";
+    foreach (steps[index]) begin
+      if (!steps[index])
+        continue;
+      rise = ready_rise_after(state_cycles[index]);
+      if (rise < 0) begin
+        fail($sformatf("%s: mech_state_ready never rose after state %0d", what, index));
+        return;
+      end
+      load = rise - 1;
+      take = thrust_rises[index] - thrust_cycle - 1;
+      flag_high.push_back(load - 1);
+      if (downward[index] && !(index > 0 && steps[index - 1] && state_cycles[index] < previous_load + HANDOFF_BUSY))
+        flag_low.push_back(load - 2);
+      else
+        flag_low.push_back(load - 1);
+
+      low = load + LOAD_TO_LAST_WORD + LAST_WORD_TO_DELIVERY;
+      if (previous_take >= 0 && previous_take + 1 + LAST_WORD_TO_DELIVERY > low)
+        low = previous_take + 1 + LAST_WORD_TO_DELIVERY;
+      high = take - 1;
+      if ((done_high.size() < 2 || done_high[done_high.size() - 2] < load) && low < high)
+        high = low;
+      if (low > high)
+        fail($sformatf("%s: the handoff of step %0d is delivered no earlier than cycle %0d and before its take in %0d",
+                       what, index, low - origin, take - origin));
+      done_low.push_back(low);
+      done_high.push_back(high);
+
+      count_low = saturate(low - flag_high[$]);
+      count_high = saturate(high - flag_low[$]);
+      if (count_low > largest_low)
+        largest_low = count_low;
+      if (count_high > largest_high)
+        largest_high = count_high;
+      if (flag_low[$] == flag_high[$])
+        events = {events, $sformatf(" %0d", flag_low[$] - origin)};
+      else
+        events = {events, $sformatf(" %0d or %0d", flag_low[$] - origin, flag_high[$] - origin)};
+      if (low == high)
+        events = {events, $sformatf(" to %0d,", low - origin)};
+      else
+        events = {events, $sformatf(" to %0d..%0d,", low - origin, high - origin)};
+      previous_load = load;
+      previous_take = take;
+    end
+    if (handoffs == 0)
+      return;
+    $display("%s: flags and deliveries%s", what, events.substr(0, events.len() - 2));
+
+    read_refactor(what, data);
+    count_low = saturate(done_low[$] - flag_high[$]);
+    count_high = saturate(done_high[$] - flag_low[$]);
+    $display("%s: expected last %0d to %0d, largest %0d to %0d", what, count_low, count_high, largest_low, largest_high);
+    if (data[7:0] < count_low || data[7:0] > count_high)
+      fail($sformatf("%s: REFACTOR_CYCLES %h, the last flag and its own delivery give %0d to %0d cycles", what, data,
+                     count_low, count_high));
+    if (data[15:8] < largest_low || data[15:8] > largest_high)
+      fail($sformatf("%s: REFACTOR_CYCLES %h, the largest since reset is %0d to %0d cycles", what, data, largest_low,
+                     largest_high));
+    chain_largest = data[15:8];
+  endtask
+
+  task automatic test_handoff_chain();
+    bit steps [$];
+    int length;
+    logic [31:0] data;
+    shake_start(CHAIN_SEGMENT);
+    read_refactor("start pair", data);
+    chain_largest = data[15:8];
+    chain_pair = CHAIN_SEGMENT;
+    steps = '{1, 1, 1, 1};
+    chain("first shake", CHAIN_SEGMENT, steps);
+
+    // four steps without a handoff, then one to eight handoffs, each count from the same start
+    for (int handoffs = 1; handoffs <= 8; handoffs++) begin
+      steps = '{0, 0, 0, 0};
+      repeat (handoffs)
+        steps.push_back(1'b1);
+      chain($sformatf("%0d handoffs after four steps", handoffs), CHAIN_SEGMENT, steps);
+      if (chain_pair != CHAIN_SEGMENT) begin
+        steps = '{1};
+        chain("back to the start pair", CHAIN_SEGMENT, steps);
+      end
+    end
+
+    // random runs of handoffs and of steps without one
+    for (int round = 0; round < 4; round++) begin
+      steps.delete();
+      while (steps.size() < 16) begin
+        length = $urandom_range(3);
+        repeat (length)
+          steps.push_back(1'b0);
+        length = 1 + $urandom_range(5);
+        repeat (length)
+          steps.push_back(1'b1);
+      end
+      chain($sformatf("random runs %0d", round), CHAIN_SEGMENT, steps);
+    end
+    check_counters("handoff chain");
   endtask
 
   // one process a test keeps each test's inlined tasks apart
@@ -2774,6 +2991,16 @@ module lmm_tb;
       wait (second_started);
     if (test_name == "handoff_wait") begin
       test_handoff_wait();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name != "handoff_chain")
+      wait (second_started);
+    if (test_name == "handoff_chain") begin
+      test_handoff_chain();
       end_test();
     end
   end
