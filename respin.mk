@@ -29,7 +29,7 @@ RESPIN_ATTEMPTS ?= 6
 # its own (respin_route.tcl), which writes $(3) only without violations. An attempt whose
 # routing leaves violations, or draws li1 beyond the base's, bars the spare cells and pins
 # at them; an antenna violation on a net of the change bars every spare cell of the change
-# on that net, and a held net that a short meets at a load of the changed logic is routed
+# on that net, and a held net that a short meets at a pin of the changed logic is routed
 # again with the change ($(4).freed).
 define respin_change
 	$(RESPIN_ENV) LMM_RESPIN_IN=$(2) LMM_RESPIN_BLOCKED=$(4).blocked \

@@ -611,17 +611,19 @@ def exclude():
     antennas = set()
     freed = set()
     for kind, sources, (x1, y1, x2, y2) in found:
-        # A short at a pin that the change cannot give up, a load of the changed logic, is not
-        # cured by barring: on clean-14's base the clamp's pivot_clamped[8] shorted with the
-        # held u_refactor/u_recip/_06146_ at u_recip/_13441_/B in five attempts. The held
-        # signal net is then routed again with the change in the next attempt.
+        # A short at a pin that the change cannot give up, a pin of the changed logic that is not
+        # a spare's, is not cured by barring: on clean-14's base the clamp's pivot_clamped[8]
+        # shorted with the held u_refactor/u_recip/_06146_ at the load u_recip/_13441_/B in five
+        # attempts, and on clean-16's the flag's write strobe u_ring/u_regs/_0286_ with the held
+        # u_ring/mem_load at its driver _1723_/Y in six. The held signal net is then routed again
+        # with the change in the next attempt.
         nets = [block.findNet(source[4:].replace("\\/", "/")) for source in sources if source.startswith("net:")]
         nets = [net for net in nets if net is not None]
-        loads = [iterm for net in nets if net.getName() in touched for iterm in net.getITerms()
-                 if iterm.getInst().getName() not in used and iterm.isInputSignal()
+        fixed_pins = [iterm for net in nets if net.getName() in touched for iterm in net.getITerms()
+                 if iterm.getInst().getName() not in used and (iterm.isInputSignal() or iterm.isOutputSignal())
                  and iterm.getBBox().xMin() < x2 + 1000 and iterm.getBBox().xMax() > x1 - 1000
                  and iterm.getBBox().yMin() < y2 + 1000 and iterm.getBBox().yMax() > y1 - 1000]
-        if loads and not kind.startswith("antenna"):
+        if fixed_pins and not kind.startswith("antenna"):
             freed.update(net.getName() for net in nets if net.getName() not in touched
                          and not net.isSpecial() and net.getSigType() == "SIGNAL")
         for source in sources:
