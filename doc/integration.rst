@@ -16,10 +16,11 @@ release 1.0 (run ``release-1.0``), which is also the database of the hand-off vi
 below. SRAM timing and power rest on the macros' typical-only models, so every figure
 that involves them is an estimate.
 
-The RTL changed after release 1.0 in the ring client alone. Its base, run ``clean-15``
-(``runs/clean14.rst``), is not signed off, because the factor delivery goal is missed. ``make handoff`` built its views in that
-run's checkout, and their check passed all 32 items. The figures below remain those of
-release 1.0.
+The RTL changed after release 1.0 in the ring client's FIFO restart and reset answer and
+in the ``REFACTOR_CYCLES`` timers; its ports and register map are unchanged. Its base, run ``clean-16`` (``runs/clean16.rst``), gave
+SIGNOFF OPEN with only the factor delivery goal open, a listed miss. ``make handoff`` built its views in that
+run's checkout, and their check passed all 32 items.
+The figures below remain those of release 1.0.
 
 Outline
 -------
