@@ -100,3 +100,105 @@ At two lanes, the lanes started steps at 23993, 24068, 24143, 24218, 24293 and 2
 after the start at 24068, four steps before its own, and delivered at 24360, 67 cycles
 after the start at 24293. The specification's Handoff timing derives the figures
 from these offsets.
+
+Layout
+------
+
+``make flow-routes`` ran from 02:37 to 05:05 UTC on 29 December (148 min) at d1b3f93,
+and ``make signoff SIGNOFF_FLAGS=--record`` started at 05:05 at 262e927 in the same
+checkout, after a pull that changed no flow input, so each flow stage was kept
+("inputs unchanged ... stage kept"). The base's detailed routing ended with 0
+violations, and its last round reported worst setup slack 0.10 ns and hold 0.05 ns
+at the flow's own corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, base (variant ``final``)
+     - clean-15 (b309d99)
+     - clean-16 (d1b3f93)
+   * - setup at ss_100C_1v60, ``func`` and ``shift``
+     - +0.178, +0.554 ns
+     - +0.094, +1.083 ns
+   * - hold at ff_n40C_1v95
+     - +0.056 ns
+     - +0.034 ns
+   * - clock-pin slew at typical, port skew
+     - 108.9 ps, 0.429 ns
+     - 114.0 ps, 0.384 ns
+   * - cells in the flow's netlist, logic cells
+     - 75,714, 72,514
+     - 76,571, 73,391
+   * - power, static drop (estimates)
+     - not judged
+     - 129.1 mW, 5.62 mV (0.31%)
+   * - mutants, coverage, gate-level runs
+     - not judged
+     - 26 of 30 and 18 of 20; 97.9% lines, 95.7% branches; 24 of 24
+   * - spare share and far cells (``spare-check``)
+     - not recorded
+     - 5.81% in 513 groups; 55 of 83,447 beyond 60 um, farthest 108.6 um
+
+The base's session gave SIGNOFF OPEN with 28 passed and only ``goals`` open
+(``runs/signoff_clean16.txt``)::
+
+    OPEN  goals        3 of 4 items passed, 0 s
+            fail bench_refactor_cycles: 255 (at most 96) [open: ...]
+    SIGNOFF OPEN lmm (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Respin
+------
+
+The flag's respin, built beside the base's session, failed all six attempts on one
+short. The change gives the flag's clear gate a load on the write strobe
+``u_ring/u_regs/_0286_``, so that net is routed again, and at its driver
+``u_ring/u_regs/_1723_/Y`` it met the held ``u_ring/mem_load`` on met1::
+
+    violation type: Short
+        srcs: net:u_ring/mem_load net:u_ring/u_regs/_0286_
+        bbox = (1078.4000, 549.8800) - (1078.5400, 550.0200) on Layer met1
+    respin route: 2 violations; barred for the next attempt: spare cells [], other pins ['u_ring/u_regs/_1723_/Y']
+
+Barring a pin of the changed logic that is not a spare's cannot help, and the rule that
+routes the held net again with the change covered only loads. It now covers any such
+pin, drivers included (262e927). The run's ``respin-flag`` part was stopped during its
+sixth attempt, at 05:28, and ``make respin-flag`` was run by hand in the same checkout
+with 262e927's scripts while the base's session went on. The run's script was held
+(SIGSTOP) from 05:28 until after that build had ended at 05:43 and the base's session at 05:46, so that its clamp build and
+the flag's session read a finished database, and then continued (SIGCONT). Neither
+changed an input of the base. In the new build the first attempt barred
+``_1723_/Y`` and freed ``u_ring/mem_load``, and the second routed and passed its check.
+
+The clamp ran with the load rule and fan-out check of bccbe36 and routed and passed
+its check at its first attempt, with 25 spare cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - attempts
+     - gates
+     - sign-off
+     - clock arrivals against the base, ss and ff
+   * - ``respin_flag``
+     - 2 (the hand build)
+     - 9
+     - SIGNOFF OPEN ``lmm_eco``, 29 passed, ``goals`` open (``runs/signoff_clean16_flag.txt``)
+     - 0.94 ps, 0.24 ps
+   * - ``respin_both``
+     - 1
+     - 25 for the clamp
+     - SIGNOFF OPEN ``lmm_eco``, 29 passed, ``goals`` open; ``equiv``, ``rtl`` and ``slack`` pass (``runs/signoff_clean16_both.txt``)
+     - 3.90 ps, 1.18 ps
+
+The clock arrivals came from ``make clock-arrivals`` after ``make extract`` of each
+variant at four threads, once ``make signoff``'s sessions had written their databases.
+``make handoff`` on the base passed all 32 items of its check.
+
+Both variants passed their own checks: the layer XOR against the base (li1 and every
+layer that must stay unchanged; ``runs/clean16_flag_xor.txt``,
+``runs/clean16_both_xor.txt``), scan shift (0 of 20 chains miss) and the four-state run
+(0 unknowns at 3,120 edges). ``make signoff`` ended at 07:10 with exit status 2,
+because the stopped ``respin-flag`` part counts as failed
+("signoff_run.sh: failed parts: respin-flag"); every other part passed, with
+``spare-check`` open as listed.

@@ -47,3 +47,4 @@ clean-12,09fc48d (routes stage at fd05acb),"routes stage redone on clean-11's re
 clean-13,3e3690d,"routes stage redone with the re-read parasitics, then make signoff-base: base sign-off and own checks",0.099,0,0.037,0,0,5511756,845480,"clean-11's clone and build folder, twelve threads, SIGNOFF_FLAGS=--record; make flow-routes 13 min with 0 detailed-routing violations, make signoff-base 43 min; SIGNOFF FAIL lmm with 28 passed, slack failed only on its pending hold row (nothing under it failed); hold +0.037, clock-pin slew 147.33 ps, port skew 0.442 ns; scan shift, four-state run, utilization pass, spare-check open; no respin built (runs/clean12.rst, runs/signoff_clean13.txt)"
 clean-14,b309d99 (sign-off at 9b9c897),"make flow-routes from an empty build, then make signoff: base sign-off, own checks, flag session; clamp unrouted",0.178,0,0.056,0,0,5511756,842700,"empty clone at /work/clean14 beside the lock folder, empty build folder and HOME, twelve threads, SIGNOFF_FLAGS=--record; flow 123 min with 0 detailed-routing violations; base SIGNOFF FAIL lmm with 21 passed: port skew 0.659 ns at spare_g313_flop0, power, ir and goals without pending rows while the workload run fails on the factor delivery figure; flag routed at attempt 2 and its session failed the same way; the clamp's six attempts ended on a short at u_refactor/u_recip/_13441_/B; stopped after the flag's session (runs/clean14.rst)"
 clean-15,e54f9aa (sign-off at bf3569c),"routes stage redone on clean-14's repair round, then make signoff",0.178,0,0.056,0,0,5511756,842703,"copy of clean-14's build folder in /work/clean15, twelve threads, SIGNOFF_FLAGS=--record; routes stage 16 min with 0 detailed-routing violations; base SIGNOFF OPEN lmm with 22 passed, port skew 0.429 ns, clock-pin slew 108.9 ps; scan shift, four-state run, utilization pass, spare-check open (runs/clean14.rst, runs/signoff_clean15.txt)"
+clean-16,d1b3f93 (sign-off at 262e927),"make flow-routes from an empty build, then make signoff: base, respin_flag and respin_both sessions and own checks",0.094,0,0.034,0,0,5511756,848855,"empty clone at /work/clean16 beside the lock folder, empty build folder and HOME, twelve threads, SIGNOFF_FLAGS=--record; flow 148 min with 0 detailed-routing violations; base SIGNOFF OPEN lmm with 28 passed, only the refactor goal open (255 against 96); clock-pin slew 114.0 ps, port skew 0.384 ns, 129.1 mW, IR 0.31% (estimates); scan shift, four-state run, utilization pass, spare-check open; flag respin rebuilt by hand after its six attempts failed, SIGNOFF OPEN lmm_eco with 29 passed; clamp routed at attempt 1, respin_both SIGNOFF OPEN lmm_eco with 29 passed; layer XOR, scan shift, four-state run pass on both; make signoff exit 2 for the stopped flag build; make handoff 32 of 32 (runs/clean16.rst, runs/signoff_clean16.txt)"
